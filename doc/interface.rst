@@ -1,0 +1,445 @@
+=====================================
+Valance-SCHED ports and registers
+=====================================
+
+1. Design
+=========
+
+Valance-SCHED takes packet descriptors from the traffic manager, stamps each
+with a weighted-fair-queuing finish tag, keeps them in 16 x ``CLASSES`` linked
+queues, picks the smallest eligible head tag once every 5 cycles, packs the
+picked packets into one open DVB-S2X short frame per MODCOD and streams closed
+frames to the framer. This document gives what is seen at the ports and in
+the registers, with the outcome wherever requests meet on one address or
+resource. The internal structure is in doc/plan.rst.
+
+Time at the core ports is counted in ``clk`` cycles. A transfer on a
+valid/ready port completes at a rising edge at which both are high. The
+*cycle count* is a free-running 16-bit counter that is 0 in the first cycle in
+which the synchronized core reset is released and then wraps. It is the time
+base of the pick times in frame headers.
+
+2. Ports
+========
+
+The ports are listed below. Every input and output is registered within a
+short run of its pin.
+
+=================  ====  =====  ==========  ======  ===========================================
+Port               Dir   Width  Clock       Edge    Use
+=================  ====  =====  ==========  ======  ===========================================
+``clk``            in    1                  north   Core clock, 12.8 ns
+``rst_n``          in    1      async       north   Core reset, active low
+``tm_valid``       in    1      ``clk``     west    Descriptor valid
+``tm_desc``        in    64     ``clk``     west    Descriptor (section 3)
+``tm_ready``       out   1      ``clk``     west    Descriptor ready, from a flip-flop
+``acm_valid``      in    1      ``clk``     west    ACM update valid
+``acm_update``     in    16     ``clk``     west    ACM update (section 4)
+``fr_valid``       out   1      ``clk``     east    Frame beat valid
+``fr_data``        out   48     ``clk``     east    Header or handle beat (section 5)
+``fr_ready``       in    1      ``clk``     east    Framer ready
+``ring_clk``       in    1                  north   Ring clock, 100 ns, asynchronous to ``clk``
+``ring_rst_n``     in    1      async       north   Ring reset, active low
+``ring_in_valid``  in    1      ``ring_clk``  north  Ring byte valid
+``ring_in_data``   in    8      ``ring_clk``  north  Ring byte
+``ring_out_valid`` out   1      ``ring_clk``  north  Ring byte valid
+``ring_out_data``  out   8      ``ring_clk``  north  Ring byte
+``test_mode``      in    1      static      south   Reset synchronizer bypass for scan
+``scan_en``        in    1      static      south   Scan shift enable and clock-gate test enable
+``scan_in``        in    10     both        south   Chains 0 to 8 on ``clk``, chain 9 on ``ring_clk``
+``scan_out``       out   10     both        south   Chain outputs
+=================  ====  =====  ==========  ======  ===========================================
+
+In functional operation ``test_mode`` and ``scan_en`` are low. Chains 0 to 8
+hold the core flip-flops and chain 9 the ring node's. The chains are stitched
+after placement, so the RTL ties ``scan_out`` low.
+
+3. Traffic manager port
+=======================
+
+3.1 Descriptor
+--------------
+
+The descriptor fields are listed below.
+
+===========  ========  =====================================================
+Bits         Field     Meaning
+===========  ========  =====================================================
+[15:0]       handle    Buffer handle, returned to the framer unchanged
+[31:16]      length    Packet length in bytes
+[41:32]      terminal  Terminal number, 0 to 1023
+[63:42]                Ignored
+===========  ========  =====================================================
+
+3.2 Handshake and rate
+----------------------
+
+``tm_ready`` comes from a flip-flop. A descriptor is accepted at a rising
+edge at which ``tm_valid`` and ``tm_ready`` are both high. The traffic manager
+may hold ``tm_valid`` high for any time and may change the descriptor while it
+is not accepted. The port accepts at least one descriptor every two cycles
+while the store has a free row, and ``tm_ready`` is low in the cycle after
+each acceptance.
+
+A row of the descriptor store is reserved at acceptance and released if the
+descriptor is dropped. ``tm_ready`` falls early enough that a descriptor that
+can still arrive after it falls always finds a row, so no accepted descriptor
+is ever lost for want of a row. With all 1,024 rows in queues or reserved,
+``tm_ready`` stays low until a pick frees a row.
+
+3.3 Checks and drops
+--------------------
+
+The terminal map entry of the descriptor's terminal is read when it is
+accepted. Its MODCOD and class select the queue
+(queue = MODCOD x ``CLASSES`` + class). The descriptor is dropped and counted
+for the first reason that applies, in the order below.
+
+=====  ===========================================  =======================
+Order  Reason                                       Counter
+=====  ===========================================  =======================
+1      Length is zero                               ``DROP_ZERO``
+2      Length is above the MODCOD's payload         ``DROP_LENGTH``
+3      Terminal is disabled                         ``DROP_DISABLED``
+4      Class is ``CLASSES`` or more                 ``DROP_CLASS``
+=====  ===========================================  =======================
+
+A length of 2,048 or more is above every payload. A dropped descriptor leaves
+no trace at the framer port.
+
+3.4 Finish tag
+--------------
+
+Tags are 24 bits and wrap. Tag a is earlier than tag b when
+(a - b) mod 2^24 is 2^23 or more. The cost of a packet is
+
+    air time = (length x symbols per byte of its MODCOD) >> 6
+
+    cost = min(air time x inverse weight of its queue, 2^20 - 1)
+
+A packet that arrives at an empty queue gets the tag V + cost, where V is the
+virtual time. A packet behind another gets the tag of the packet ahead plus
+its own cost. V is the tag of the last picked packet, and a pick sets it to
+the later of V and the winner's tag. A head tag that lies behind V is raised
+to V within 16 cycles.
+
+3.5 Enqueue latency
+-------------------
+
+A descriptor accepted in the cycle with cycle count a into an empty queue has
+its head tag registered for the selector at the seventh rising edge after
+acceptance (enqueue latency 7). It can be picked from the next cycle, and the
+pick time of a pick is the cycle count two cycles after its selection starts,
+so an isolated descriptor has pick time a + 7 + 3 = a + 10. The longest
+enqueue latency since the counters were cleared is kept in ``MAX_ENQUEUE``.
+
+4. ACM update port
+==================
+
+An update is taken at each rising edge at which ``acm_valid`` is high. It
+holds the terminal in bits [9:0] and the new MODCOD in bits [13:10]. Bits
+[15:14] are ignored. The update rewrites the MODCOD of the terminal map entry
+and leaves its class and enable as they are, by a read-modify-write on port 0
+of the terminal map.
+
+The port has no ready. Updates wait in a four-entry buffer, and one whose
+buffer entry is not free is dropped and counted in ``ACM_OVERFLOW``. The
+burst that the buffer absorbs and the sustained rate are given in section
+4.1. A descriptor that is looked up in the same cycle as the write of its
+terminal sees the new entry. Two updates of one terminal are applied in order,
+and the second sees the first's MODCOD.
+
+While the core is in reset or clearing the terminal map, updates are ignored
+and not counted.
+
+4.1 ACM burst
+-------------
+
+The read-modify-write takes port 0 for one read and one write, two cycles
+apart, and a new update starts every three cycles. Updates on consecutive
+cycles are all taken up to the burst below, and the next is dropped.
+
+=====================================================  ========
+Figure                                                 Value
+=====================================================  ========
+Sustained rate                                         1 per 3 cycles
+Longest burst on consecutive cycles with no overflow   6
+=====================================================  ========
+
+5. Framer port
+==============
+
+5.1 Beats
+---------
+
+Each closed frame is sent as one header beat followed by its handle beats, two
+handles to a beat, in the order in which the packets were picked. A frame of n
+packets takes 1 + ceil(n / 2) beats. Frames are sent in the order in which
+they were closed. The header and handle beats are laid out below.
+
+===========  =================  ============================================
+Bits         Header beat        Handle beat
+===========  =================  ============================================
+[47]         1                  0
+[46:45]      Close reason       0
+[44:41]      MODCOD             0
+[40:31]      Packet count       0
+[30:20]      Data field length  0
+[19:16]      0                  0
+[15:0]       Pick time          First handle
+[31:16]      (part of above)    Second handle, 0 when absent
+===========  =================  ============================================
+
+In a handle beat bits [31:16] hold the later handle and bits [15:0] the
+earlier one. The data field length is the sum of the packet lengths in bytes.
+The pick time is the cycle count at the pick of the frame's first packet. The
+close reasons are listed below.
+
+=====  ============  ===========================================================
+Code   Reason        Cause
+=====  ============  ===========================================================
+0      Full          The data field length equals the MODCOD's payload
+1      Padded        The next picked packet of the MODCOD did not fit
+2      Latency       The first packet reached the MODCOD's latency bound
+3      List full     The frame list had no free block while a queue waited
+=====  ============  ===========================================================
+
+5.2 Handshake
+-------------
+
+A beat transfers at a rising edge at which ``fr_valid`` and ``fr_ready`` are
+both high. Once ``fr_valid`` is high it stays high, with ``fr_data`` unchanged,
+until the beat transfers. ``fr_ready`` may stay low for any time. A header beat
+(bit 47 set) always starts a new frame, and the framer must discard any frame
+that it has not received whole when a header beat arrives. This is what keeps
+the framer in step after a core reset (section 8.1).
+
+5.3 Frame rules
+---------------
+
+Each MODCOD has one open frame, filled to that MODCOD's payload. A picked
+packet is appended when it fits. Otherwise the open frame closes padded and
+the packet opens the next frame. A frame whose data field length reaches the
+payload closes full. A frame closes for latency once the age of its first
+packet (cycle count minus pick time) has reached the MODCOD's latency bound,
+and the bound is remembered, so a frame that waits longer than 2^16 cycles
+still counts as late. With a bound of zero every frame holds exactly one
+packet. A packet whose length is above its MODCOD's payload when it is
+appended is dropped and counted in ``DROP_APPEND``.
+
+The frame list holds 512 handles in 64 blocks of eight, and every frame starts
+on a block. A frame that closes returns its blocks once it has been sent. When
+no block is free, no pick is in flight, no closed frame waits to be sent and a
+queue is not empty, the open frame that holds the most blocks closes with
+reason list full (the lowest MODCOD on a tie).
+
+Each MODCOD has two closed-frame entries waiting for the output. A MODCOD can
+be picked only while it has a free entry and a block is free, with the pick in
+flight counted as taking one of each. A close that finds no free entry waits,
+and its MODCOD cannot be picked until it has closed. No packet and no frame is
+ever lost or reordered within its MODCOD.
+
+6. Register ring
+================
+
+6.1 Frames
+----------
+
+The register ring carries frames of exactly seven bytes on ``ring_in_data``,
+with ``ring_in_valid`` high for seven consecutive ``ring_clk`` cycles and low
+for at least one cycle between frames. A run of valid bytes of any other
+length is discarded. The frame layout is listed below.
+
+=====  =====================================================================
+Byte   Content
+=====  =====================================================================
+0      [7:6] kind, [5:0] hop count (requests) or status (responses)
+1      Address [15:8]
+2      Address [7:0]
+3..6   Data [31:24], [23:16], [15:8], [7:0]
+=====  =====================================================================
+
+The kinds are 1 (read request), 2 (write request) and 3 (response). A request
+whose hop count is not zero is passed on with the hop count less one. A
+request with a hop count of zero is taken by this block, which answers it with
+a response frame of the same address. Responses and frames of kind 0 are passed
+on unchanged. Every frame is passed on or answered starting in the cycle after
+its last byte arrives, so a frame takes eight ring cycles through the block.
+The response of a read holds the register's value, and that of a write holds
+the data written.
+
+6.2 Status
+----------
+
+A response gives one of the status codes below in byte 0, bits [5:0].
+
+======  ================  ==================================================
+Code    Name              Meaning
+======  ================  ==================================================
+0       Done              The access took effect
+1       Not ready         The core is in reset or clearing the terminal map
+2       Not decoded       No register at this address for this access
+======  ================  ==================================================
+
+A response with a status other than done carries data 0 and had no effect.
+
+6.3 Timing and ordering
+-----------------------
+
+The ring master keeps one request outstanding on the ring. A frame that
+arrives while the block holds an access of its own, from the last byte of the
+request to the last byte of its response, is discarded. A write is done in
+the core domain a few core cycles after the request crosses, and its response
+follows within 12 ring cycles of the request's last byte. Ring accesses reach
+port 0 of the terminal map only while no ACM update is between its read and
+its write, so neither write is lost (hazard 9). A ring write and an ACM update
+of one terminal are applied in the order in which they reach port 0.
+
+7. Register map
+===============
+
+Registers are 32 bits wide, read back as written, with unused bits reading 0.
+Writes to read-only registers are answered not decoded.
+
+7.1 Configuration
+-----------------
+
+The configuration registers are listed below. m is a MODCOD (0 to 15) and c a
+class.
+
+====================  ============  =====  ==========================================
+Address               Name          Bits   Reset value and meaning
+====================  ============  =====  ==========================================
+0x0000 + terminal     ``TERMINAL``  [7:0]  0. [3:0] MODCOD, [6:4] class, [7] enable
+0x0400 + m            ``PAYLOAD``   [10:0] Payload in bytes, table below
+0x0410 + m            ``SYMBOLS``   [11:0] Symbols per byte, 6 fraction bits, table below
+0x0420 + m            ``BOUND``     [15:0] 7,813. Latency bound in cycles (100 us)
+0x0500 + 8 m + c      ``WEIGHT``    [7:0]  2^c. Inverse weight of queue (m, c)
+0x0600                ``CONTROL``   [0]    0. Writing 1 clears the status registers
+====================  ============  =====  ==========================================
+
+``WEIGHT`` addresses with c of ``CLASSES`` or more are not decoded. The
+terminal map is cleared to 0 (disabled) after every core reset. The reset
+values of ``PAYLOAD`` and ``SYMBOLS`` follow the DVB-S2X short frame (16,200
+coded bits, data field = Kbch - 80 bits) and are listed below.
+
+=====  ==============  ============  ==========
+m      Modulation      ``PAYLOAD``   ``SYMBOLS``
+=====  ==============  ============  ==========
+0      QPSK 1/4        374           1386
+1      QPSK 1/3        644           805
+2      QPSK 2/5        779           665
+3      QPSK 1/2        869           597
+4      QPSK 3/5        1184          438
+5      QPSK 2/3        1319          393
+6      QPSK 3/4        1454          357
+7      QPSK 5/6        1634          317
+8      8PSK 3/5        1184          292
+9      8PSK 2/3        1319          262
+10     8PSK 3/4        1454          238
+11     8PSK 5/6        1634          211
+12     16APSK 2/3      1319          197
+13     16APSK 3/4      1454          178
+14     16APSK 5/6      1634          159
+15     16APSK 8/9      1769          147
+=====  ==============  ============  ==========
+
+A write of ``PAYLOAD`` or ``BOUND`` takes effect for the next check that reads
+it. A frame already fuller than a reduced payload closes padded at the next
+pick of its MODCOD.
+
+7.2 Status
+----------
+
+The status registers are read-only. Counters are 32 bits and wrap. A write of 1
+to ``CONTROL`` bit 0 sets every counter and maximum to 0. The status registers
+are listed below.
+
+=======  ====================  ==============================================
+Address  Name                  Content
+=======  ====================  ==============================================
+0x0700   ``PICKS``             Packets picked
+0x0701   ``ACCEPTED``          Descriptors accepted
+0x0702   ``DROP_ZERO``         Dropped at the ingress, length zero
+0x0703   ``DROP_LENGTH``       Dropped at the ingress, length above payload
+0x0704   ``DROP_DISABLED``     Dropped at the ingress, terminal disabled
+0x0705   ``DROP_CLASS``        Dropped at the ingress, class out of range
+0x0706   ``DROP_APPEND``       Dropped at the append, longer than the payload
+0x0707   ``ACM_OVERFLOW``      ACM updates lost to a full buffer
+0x0708   ``CLOSED_FULL``       Frames closed full
+0x0709   ``CLOSED_PADDED``     Frames closed padded
+0x070A   ``CLOSED_LATENCY``    Frames closed at the latency bound
+0x070B   ``CLOSED_LIST``       Frames closed with the frame list full
+0x070C   ``MAX_PICK``          Longest pick interval in cycles, [15:0]
+0x070D   ``MAX_ENQUEUE``       Longest enqueue latency in cycles, [7:0]
+0x070E   ``FREE_ROWS``         Rows neither queued nor reserved, [10:0]
+=======  ====================  ==============================================
+
+``MAX_PICK`` holds the longest interval between the pick times of two
+successive picks in which, in every cycle, some queue was eligible or a pick
+was in flight. Under backlog with ``fr_ready`` high it is 5. ``MAX_ENQUEUE``
+holds the longest enqueue latency of a descriptor that arrived at an empty
+queue.
+
+8. Resets
+=========
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through two flip-flops of its own
+clock. With ``test_mode`` high both synchronizers are bypassed.
+
+8.1 Core reset alone
+--------------------
+
+When ``rst_n`` falls, ``tm_ready`` and ``fr_valid`` fall at once, so no
+transfer completes at either port at any edge while ``rst_n`` is low. Every
+descriptor accepted before, queued or in flight, every open and closed frame,
+and the configuration and status registers are lost. A frame whose beats had
+partly transferred stays unfinished at the framer, and the next beat after the
+reset is a header beat.
+
+After the release the terminal map is cleared, one row a cycle, in cycles 0
+to 1023 of the cycle count. Until then ``tm_ready`` and ``fr_valid`` stay low,
+ACM updates are ignored and ring accesses are answered not ready.
+``tm_ready`` is first high in the cycle with cycle count 1025, and a
+descriptor presented then is accepted. An ACM update is taken from the cycle
+with cycle count 1024. The ring node keeps running, and an access that is cut
+by the core reset is answered not ready and may or may not have taken effect.
+
+8.2 Ring reset alone
+--------------------
+
+While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ring input is
+ignored. Scheduling goes on unchanged. An access cut by the ring reset gets no
+response and may or may not have taken effect. After the release the node
+waits for the core to settle the cut access, so the first request may be
+answered up to 12 ring cycles later than usual. The first frame may start at
+the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+
+9. Requests that meet
+=====================
+
+The outcome of each case in which requests meet on one address or resource is
+listed below. The hazard numbers are those of doc/plan.rst.
+
+======  ===========================================================  ===========================================
+Hazard  Case                                                         Outcome
+======  ===========================================================  ===========================================
+1       Enqueue to a queue whose only packet is being picked         The new descriptor becomes the head in the
+                                                                     same refill and is never lost
+2       Two enqueues to one queue back to back                       The second follows the first
+3       Lookup and write (ACM, ring or clear) of one terminal in     The lookup returns the new entry
+        one cycle
+4       Two ACM updates of one terminal in the pipeline              Applied in order, the second sees the first
+5       Link write and free-list push to one macro in one cycle      One waits, and no data is lost
+6       Pick in flight and eligibility of the next pick              The pick in flight counts as a close and a
+                                                                     block taken, so no packet or frame is lost
+7       Scrubber and refill or enqueue of one queue in one cycle     The refill or enqueue wins
+8       Ring access while the core is in reset, ring reset during    Answered not ready. A cut access may or may
+        an access                                                    not take effect, and neither side hangs
+9       Ring write of a terminal inside an ACM update of it          Ring waits until the update has written, so
+                                                                     both take effect in order
+10      Ring write of the terminal map during the clear              Answered not ready, with no effect
+11      Two closes of one MODCOD from one pick (padded, then full)   The full frame waits for an entry, and both
+                                                                     frames reach the framer
+======  ===========================================================  ===========================================
