@@ -25,30 +25,30 @@ base of the pick times in frame headers.
 The ports are listed below. Every input and output is registered within a
 short run of its pin.
 
-=================  ====  =====  ==========  ======  ===========================================
-Port               Dir   Width  Clock       Edge    Use
-=================  ====  =====  ==========  ======  ===========================================
-``clk``            in    1                  north   Core clock, 12.8 ns
-``rst_n``          in    1      async       north   Core reset, active low
-``tm_valid``       in    1      ``clk``     west    Descriptor valid
-``tm_desc``        in    64     ``clk``     west    Descriptor (section 3)
-``tm_ready``       out   1      ``clk``     west    Descriptor ready, from a flip-flop
-``acm_valid``      in    1      ``clk``     west    ACM update valid
-``acm_update``     in    16     ``clk``     west    ACM update (section 4)
-``fr_valid``       out   1      ``clk``     east    Frame beat valid
-``fr_data``        out   48     ``clk``     east    Header or handle beat (section 5)
-``fr_ready``       in    1      ``clk``     east    Framer ready
-``ring_clk``       in    1                  north   Ring clock, 100 ns, asynchronous to ``clk``
-``ring_rst_n``     in    1      async       north   Ring reset, active low
-``ring_in_valid``  in    1      ``ring_clk``  north  Ring byte valid
-``ring_in_data``   in    8      ``ring_clk``  north  Ring byte
-``ring_out_valid`` out   1      ``ring_clk``  north  Ring byte valid
-``ring_out_data``  out   8      ``ring_clk``  north  Ring byte
-``test_mode``      in    1      static      south   Reset synchronizer bypass for scan
-``scan_en``        in    1      static      south   Scan shift enable and clock-gate test enable
-``scan_in``        in    10     both        south   Chains 0 to 8 on ``clk``, chain 9 on ``ring_clk``
-``scan_out``       out   10     both        south   Chain outputs
-=================  ====  =====  ==========  ======  ===========================================
+==================  ===  =====  ============  =====  =================================================
+Port                Dir  Width  Clock         Edge   Use
+==================  ===  =====  ============  =====  =================================================
+``clk``             in   1                    north  Core clock, 12.8 ns
+``rst_n``           in   1      async         north  Core reset, active low
+``tm_valid``        in   1      ``clk``       west   Descriptor valid
+``tm_desc``         in   64     ``clk``       west   Descriptor (section 3)
+``tm_ready``        out  1      ``clk``       west   Descriptor ready, from a flip-flop
+``acm_valid``       in   1      ``clk``       west   ACM update valid
+``acm_update``      in   16     ``clk``       west   ACM update (section 4)
+``fr_valid``        out  1      ``clk``       east   Frame beat valid
+``fr_data``         out  48     ``clk``       east   Header or handle beat (section 5)
+``fr_ready``        in   1      ``clk``       east   Framer ready
+``ring_clk``        in   1                    north  Ring clock, 100 ns, asynchronous to ``clk``
+``ring_rst_n``      in   1      async         north  Ring reset, active low
+``ring_in_valid``   in   1      ``ring_clk``  north  Ring byte valid
+``ring_in_data``    in   8      ``ring_clk``  north  Ring byte
+``ring_out_valid``  out  1      ``ring_clk``  north  Ring byte valid
+``ring_out_data``   out  8      ``ring_clk``  north  Ring byte
+``test_mode``       in   1      static        south  Reset synchronizer bypass for scan
+``scan_en``         in   1      static        south  Scan shift enable and clock-gate test enable
+``scan_in``         in   10     both          south  Chains 0 to 8 on ``clk``, chain 9 on ``ring_clk``
+``scan_out``        out  10     both          south  Chain outputs
+==================  ===  =====  ============  =====  =================================================
 
 In functional operation ``test_mode`` and ``scan_en`` are low. Chains 0 to 8
 hold the core flip-flops and chain 9 the ring node's. The chains are stitched
@@ -121,7 +121,9 @@ A packet that arrives at an empty queue gets the tag V + cost, where V is the
 virtual time. A packet behind another gets the tag of the packet ahead plus
 its own cost. V is the tag of the last picked packet, and a pick sets it to
 the later of V and the winner's tag. A head tag that lies behind V is raised
-to V within 16 cycles.
+to V within ``CLASSES`` x 4 cycles (16 at 64 queues). The selector takes the
+earliest head tag among the eligible queues, and equal tags go to the lower
+queue number.
 
 3.5 Enqueue latency
 -------------------
@@ -175,25 +177,25 @@ Longest burst on consecutive cycles with no overflow   6
 Each closed frame is sent as one header beat followed by its handle beats, two
 handles to a beat, in the order in which the packets were picked. A frame of n
 packets takes 1 + ceil(n / 2) beats. Frames are sent in the order in which
-they were closed. The header and handle beats are laid out below.
+they were closed. The header beat is laid out below.
 
-===========  =================  ============================================
-Bits         Header beat        Handle beat
-===========  =================  ============================================
-[47]         1                  0
-[46:45]      Close reason       0
-[44:41]      MODCOD             0
-[40:31]      Packet count       0
-[30:20]      Data field length  0
-[19:16]      0                  0
-[15:0]       Pick time          First handle
-[31:16]      (part of above)    Second handle, 0 when absent
-===========  =================  ============================================
+===========  =====================================================
+Bits         Header beat field
+===========  =====================================================
+[47]         1, marks a header beat
+[46:45]      Close reason
+[44:41]      MODCOD
+[40:31]      Packet count, 1 to 512
+[30:20]      Data field length in bytes
+[19:16]      0
+[15:0]       Pick time of the frame's first packet
+===========  =====================================================
 
-In a handle beat bits [31:16] hold the later handle and bits [15:0] the
-earlier one. The data field length is the sum of the packet lengths in bytes.
-The pick time is the cycle count at the pick of the frame's first packet. The
-close reasons are listed below.
+A handle beat has bit 47 clear, bits [46:32] zero, the earlier handle in
+bits [15:0] and the later one in bits [31:16]. The last beat of a frame with an
+odd packet count has 0 in bits [31:16]. The data field length is the sum of the
+packet lengths. The pick time is the cycle count at the pick of the frame's
+first packet. The close reasons are listed below.
 
 =====  ============  ===========================================================
 Code   Reason        Cause
@@ -292,8 +294,10 @@ request to the last byte of its response, is discarded. A write is done in
 the core domain a few core cycles after the request crosses, and its response
 follows within 12 ring cycles of the request's last byte. Ring accesses reach
 port 0 of the terminal map only while no ACM update is between its read and
-its write, so neither write is lost (hazard 9). A ring write and an ACM update
-of one terminal are applied in the order in which they reach port 0.
+its write, so neither write is lost (hazard 9). While a ring access waits, no
+new ACM update starts, and the buffer goes on taking updates, so a ring access
+waits at most one update. A ring write and an ACM update of one terminal are
+applied in the order in which they reach port 0.
 
 7. Register map
 ===============
@@ -307,16 +311,16 @@ Writes to read-only registers are answered not decoded.
 The configuration registers are listed below. m is a MODCOD (0 to 15) and c a
 class.
 
-====================  ============  =====  ==========================================
-Address               Name          Bits   Reset value and meaning
-====================  ============  =====  ==========================================
-0x0000 + terminal     ``TERMINAL``  [7:0]  0. [3:0] MODCOD, [6:4] class, [7] enable
-0x0400 + m            ``PAYLOAD``   [10:0] Payload in bytes, table below
-0x0410 + m            ``SYMBOLS``   [11:0] Symbols per byte, 6 fraction bits, table below
-0x0420 + m            ``BOUND``     [15:0] 7,813. Latency bound in cycles (100 us)
-0x0500 + 8 m + c      ``WEIGHT``    [7:0]  2^c. Inverse weight of queue (m, c)
-0x0600                ``CONTROL``   [0]    0. Writing 1 clears the status registers
-====================  ============  =====  ==========================================
+====================  ============  ======  ==========================================
+Address               Name          Bits    Reset value and meaning
+====================  ============  ======  ==========================================
+0x0000 + terminal     ``TERMINAL``  [7:0]   0. [3:0] MODCOD, [6:4] class, [7] enable
+0x0400 + m            ``PAYLOAD``   [10:0]  Payload in bytes, table below
+0x0410 + m            ``SYMBOLS``   [11:0]  Symbols per byte, 6 fraction bits, table below
+0x0420 + m            ``BOUND``     [15:0]  7,813. Latency bound in cycles (100 us)
+0x0500 + 8 m + c      ``WEIGHT``    [7:0]   2^c. Inverse weight of queue (m, c)
+0x0600                ``CONTROL``   [0]     0. Writing 1 clears the status registers
+====================  ============  ======  ==========================================
 
 ``WEIGHT`` addresses with c of ``CLASSES`` or more are not decoded. The
 terminal map is cleared to 0 (disabled) after every core reset. The reset
