@@ -1,0 +1,192 @@
+=============================
+Valance-SCHED design review
+=============================
+
+The plan of the block (doc/plan.rst) was reviewed before design work by
+engineers who had no part in it and who were given only the block
+specification and the plan. They worked concrete cases through it step by
+step, covering area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the hazards of
+the design. They recomputed its budgets and recorded only faults that they
+could show with a failing case. Findings R1 to R24 come from the first review
+and S1 to S6 from a second review of the plan. Each fix is now part of
+doc/plan.rst, or of doc/interface.rst where it shows at the ports.
+
+1. Findings
+===========
+
+The findings are listed below with the testbench run or flow run that covers
+each of them. A bench run provokes the failing case and checks the outcome
+at the ports. The review run replays the concrete cases of this table.
+
+====  ==========================================  ========  ==========================================  ====================
+ID    Failing case                                Severity  Fix, or reason for none                     Covered by
+====  ==========================================  ========  ==========================================  ====================
+R1    MODCOD 15 (payload 1,769 bytes) gets a      Serious   Two closed-frame entries per MODCOD. A      review, closes
+      1,500-byte and then a 300-byte packet                 MODCOD is eligible only with a free entry
+      while another MODCOD holds the output. The            and a free block, counting the pick in
+      first frame closes and takes the only                 flight, and closes not caused by a pick
+      closed-frame slot. The next frame opens               wait while the entries are full.
+      with 1,500 bytes, the 300-byte packet does
+      not fit, and its padded close finds the
+      slot taken.
+
+R2    Fixed regions of 32 handles per frame.      Serious   The frame list is a common pool of 64       workload, closes
+      With 40-byte packets at 16APSK 8/9 (44                blocks of eight handles, with chains and a
+      fit) a frame closes at 32 packets, 72%                free-block list in flops. A frame starts
+      full, while 480 of 512 handle slots are               on a block boundary and takes blocks as it
+      free. Backlog on one MODCOD then loses one            grows.
+      or two cycles a frame and reaches only
+      15.43 M packets/s.
+
+R3    A queue holds only row 5, which is picked,  Serious   A link write whose target row was freed     review, hazards
+      and the free-list push writes W1 of row 5.            after its commit was prepared is
+      An enqueue prepared while the tail still              cancelled, and the refill loads the new
+      read 5 then writes its link into W1 of row            descriptor as head (hazard 1).
+      5. The free list now links to a live row,
+      which is handed out twice later.
+
+R4    Only the first packet of a frame carries a  Serious   ``MAX_PICK`` and ``MAX_ENQUEUE`` measure    workload
+      pick time, so in a full frame most picks              the two latencies in hardware and are read
+      are not seen at the port, and an eligible             over the ring. The testbench checks them
+      head tag is an internal event. Two of the             at the port with every latency bound at
+      three figures cannot be measured.                     zero and with isolated descriptors.
+
+R5    With 1,022 rows in use, three descriptors   Serious   A row is reserved at acceptance and         review, store_full
+      are accepted two cycles apart before the              released on a drop. The registered
+      first reaches allocation at edge 6. The               ``tm_ready`` falls while no row is free
+      third finds no row.                                   after all reservations.
+
+R6    A queue is disabled while its terminals     Serious   There is no queue enable. A terminal is     drops
+      stay enabled. At 1% of a 12.5 M packets/s             disabled in the terminal map, and its
+      load it holds all 1,024 rows after 8.2 ms,            descriptors are dropped at the ingress.
+      and ``tm_ready`` then stays low for all
+      queues.
+
+R7    An ACM update reads terminal 300 in cycle   Serious   The ring reaches port 0 of the terminal     review, hazards
+      c, a ring write disables the terminal one             map only while the read-modify-write
+      cycle later, and the ACM write-back two               pipeline is empty (hazard 9).
+      cycles after c enables it again.
+
+R8    Each macro has signal pins on both side     Serious   Channels of at least 50 um at the row ends  placement run, CI
+      faces (``addr0[7:1]``, ``csb0`` and                   and along the edges, and gaps of at least   floorplan check
+      ``web0`` on the left and ``addr1[3:1]``               70 um between macros, wide enough for
+      and ``csb1`` on the right of the 32x256,              tapped rows beside the halos.
+      ``clk0`` on the left of the 8x1024). A
+      macro at the end of a row has one of these
+      faces on the core boundary in any
+      orientation.
+
+R9    One compare-and-select level takes about    Serious   Two levels a cycle over P0 to P2, with the  placement run
+      3.3 ns at ss_100C_1v60. A stage of three              head index carried down the tree so that
+      levels with scan flop clock to output and             the last level drives the macro address.
+      setup, 0.4 ns uncertainty and 5% derate
+      takes about 12 ns before any wire.
+
+R10   If the cell count points to a ``CLASSES``   Serious   The tree is written for the chosen count.   placement run
+      of 5, the tree has 80 leaves and a seventh            80 queues are adopted only with a split
+      level, and a stage of four levels takes               over P0 to P2 that closes at placement.
+      about 15.3 ns.
+
+R11   The macro stack needs a core of at least    Serious   The outline is derived from the rule and    placement run, CI
+      2,229 by 1,451 um. A 46% outline with too             checked against the stack at the first      floorplan check
+      little standard-cell area is smaller, and             synthesis. If the stack does not fit, the
+      the terminal map then leaves no rows for              arrangement changes and the utilization
+      its registers.                                        stays.
+
+R12   A queue whose head fell behind V wins       Minor     A pick sets V to the later of V and the     tag_wrap
+      after its MODCOD unblocks, and setting V              winner tag.
+      to its tag moves V back.
+
+R13   ``PAYLOAD`` of a MODCOD is rewritten below  Minor     The length is checked again at the append.  drops
+      the length of a packet already queued, and            A packet that cannot fit an empty frame is
+      the append builds an oversize frame.                  dropped and counted in ``DROP_APPEND``.
+
+R14   The framer holds ``fr_ready`` low for more  Minor     A sticky expired bit for each open frame.   stalls
+      than 2^16 cycles. The 16-bit age of an
+      open frame wraps, and an expired frame
+      reads as young.
+
+R15   A ring reset during a register write        Minor     The held buses have no reset, the ring      resets, ring
+      clears the held address and data while the            node waits for the acknowledge to fall
+      core is taking them.                                  after a ring reset, and a cut access may
+                                                            or may not take effect.
+
+R16   A scan capture that pulses both clocks      Minor     Each capture pulses one clock only. This    None (a rule for
+      captures paths between the domains, which             is a rule for the test patterns and is      test patterns)
+      are not timed in any mode.                            stated in the specification.
+
+R17   ``rst_n`` is asserted asynchronously at     Minor     ``tm_ready`` and ``fr_valid`` fall with     resets
+      the port registers, so a transfer in the              ``rst_n``, and no transfer completes while
+      cycle in which it falls is ambiguous.                 it is low. The testbench asserts each
+                                                            reset in mid-traffic.
+
+R18   Once the counter has handed out all 1,024   Minor     Four free rows are kept in flops, and a     workload, store_full
+      rows, each free-list pop needs a store                row freed at P4 is handed out directly.
+      read, and allocation slows to one row in
+      three cycles.
+
+R19   Two frames share a frame-list word, and a   Minor     A frame starts on a block boundary (R2).    closes
+      streamer read during the byte-masked write
+      of the other half returns undefined data.
+
+R20   ``fr_ready`` falls while frame-list reads   Minor     The skid is as deep as the beats already    stalls
+      are in flight, and a two-entry skid is one            requested.
+      beat short.
+
+R21   The queue state was counted as 46 bits.     Minor     Corrected in the plan.                      None (a figure of
+      Head tag, head index, tail index and the                                                          the plan)
+      non-empty bit make 45.
+
+R22   The port-1 address pins were drawn on the   Minor     Corrected, with the P2 address buffered     placement run
+      wrong edge. ``addr1[7:4]`` sit at the                 for each bank.
+      right end of the port-0 edge and
+      ``addr1[3:1]`` low on the right face.
+
+R23   Packets longer than the payload of a        Minor     The specification states the supported      drops
+      robust MODCOD are dropped (374 bytes at               lengths for each MODCOD, and the traffic
+      QPSK 1/4 short frames).                               manager segments longer packets.
+
+R24   One copy of the SRAM views cannot serve     Minor     The set-up script only removes the 512x32.  set-up script check
+      both the hand-over, which needs the kit               The flow makes its own run-time copies
+      views without the 512x32, and the flow,               from its output.
+      which needs no 0.04 ns transition limit
+      and needs antenna gate area.
+
+S1    The open frame of MODCOD 15 holds 1,000     Serious   A full close waits for a free entry and     review, closes
+      bytes, and one of its two entries holds a             keeps its MODCOD ineligible until it has
+      frame waiting for the output. A 1,769-byte            closed (hazard 11).
+      packet is picked. Its padded close takes
+      the last entry, and the new frame is full
+      at once and needs another.
+
+S2    One block is free and a pick that will      Serious   A MODCOD is eligible only while a block is  review, closes
+      open a frame in it is in flight. The next             free besides the one reserved for the pick
+      selection, made before that append, picks             in flight.
+      a MODCOD whose last block is full, and its
+      packet finds no block.
+
+S3    All 64 blocks are held by open frames of    Serious   When no block is free, no pick is in        review, closes
+      MODCODs with empty queues and long latency            flight, no closed frame waits and a queue
+      bounds. No MODCOD can take a packet, so no            is non-empty, the open frame with the most
+      pick happens, and no frame closes until a             blocks closes with reason list full.
+      bound runs out.
+
+S4    After a core reset a ring write to          Serious   Ring accesses are answered not ready until  review, resets, ring
+      ``TERMINAL`` 5 arrives during the clear.              the clear has ended.
+      It is answered done, and the clear then
+      reaches row 5 and erases it.
+
+S5    A terminal of MODCOD 15 is written with     Serious   A class of ``CLASSES`` or more is dropped   review, drops
+      class 5 while ``CLASSES`` is 4. Its queue             at the ingress and counted in
+      index is 65, beyond the 64 queues, and the            ``DROP_CLASS``.
+      rows it takes are not freed again. At
+      lower MODCODs the packets land in a queue
+      of the next MODCOD.
+
+S6    ``rst_n`` falls after the header and three  Serious   Bit 47 marks a header beat, and a header    review, resets
+      handle beats of a frame. After the reset              beat ends any unfinished frame at the
+      the framer still counts beats of the old              framer.
+      frame and takes the next header as a
+      handle beat.
+====  ==========================================  ========  ==========================================  ====================

@@ -1,0 +1,744 @@
+==========================
+Valance-SCHED block plan
+==========================
+
+1. Design
+=========
+
+Valance-SCHED is the forward-link packet scheduler of the satellite gateway
+chip. It serves one wideband carrier of up to 4 Gb/s. Descriptors from the
+traffic manager are stamped with a weighted-fair-queuing finish tag and kept
+in 16 x ``CLASSES`` linked queues, one for each MODCOD and service class. The
+smallest eligible head tag is picked once every 5 cycles, and the picked
+packets are packed into one open DVB-S2X short frame per MODCOD. Closed frames
+are streamed to the framer as a header beat followed by handle beats. ACM
+updates from the return link rewrite the MODCOD of a terminal, and
+configuration arrives on a register ring. What is seen at the ports and in
+the registers is specified in doc/interface.rst.
+
+The block is built in sky130hd (sky130_fd_sc_hd) at 78.125 MHz (12.8 ns), with
+about 38,000 placed cells and ten SRAM macros of the release that withdrew
+the 512x32. It is hardened flat as one level, ``valance_sched``. The pick loop
+runs from the head-tag flops through the descriptor store and back, and a
+partition boundary inside it would cost a register stage that the 5-cycle
+budget does not have.
+
+2. Units
+========
+
+The units and their modules are listed below. SRAMs, clock gates and
+synchronizers are reached only through the wrappers.
+
+===============  ===================  ============================================  ==============
+Unit             Module               Function                                      Macros
+===============  ===================  ============================================  ==============
+Ingress          ``ingress``          West-edge input register, terminal lookup,
+                                      air time and cost, drops
+Terminal map     ``term_map``         Lookup port, ACM read-modify-write, ring      1 x 8x1024
+                                      access, clear after reset
+Queue manager    ``queue_mgr``        Head and tail state of each queue, enqueue    8 x 32x256
+                                      commit, refill, free rows, store control
+Selector         ``selector``         64-way minimum of eligible head tags over
+                                      three cycles, V, scrubber
+Frame builder    ``frame_builder``    Open and closed frames, fill and close        1 x 32x256
+                                      rules, latency timers, frame list
+Frame output     ``frame_out``        Header and handle beats, skid register at
+                                      the east edge
+Ring node        ``ring_node``        Ring protocol in the ring clock domain,
+                                      handshake to the core
+Registers        ``cfg_regs``         Configuration and status registers in the
+                                      core domain
+Wrappers         ``ram_256x32``,      One interface each for the kit macros and
+                 ``ram_1024x8``,      cells
+                 ``clock_gate``,
+                 ``sync_2ff``,
+                 ``reset_sync``
+===============  ===================  ============================================  ==============
+
+The selector and the queue manager form the pick loop and are written first.
+
+3. Queues, tags and descriptors
+===============================
+
+3.1 Queues
+----------
+
+A descriptor goes to queue MODCOD x ``CLASSES`` + class, taken from the
+terminal map entry (doc/interface.rst, section 3.3). ``CLASSES`` is the sizing
+parameter. It may be 3, 4 or 5 (48, 64 or 80 queues), and 4 is planned.
+
+Each queue keeps its head tag (24 bits), head index (10), tail index (10) and
+a non-empty bit in flops, 45 bits a queue. There is no queue enable. A
+terminal is disabled in the terminal map instead, and its descriptors are
+dropped at the ingress, so no queue can hold rows that will not be picked.
+
+3.2 Finish tags and virtual time
+--------------------------------
+
+The tag order, the tag rule and the cost of a packet are defined in
+doc/interface.rst, section 3.4. On equal tags the lower queue index wins.
+Only the head tag of each queue is stored. A row behind the head keeps its
+cost, and the refill forms the successor tag as the winner tag plus that
+cost.
+
+V is held in the selector. At P2 it is set to the later of V and the winner
+tag. A stale head that wins after its MODCOD unblocks thus cannot move it
+back.
+
+The scrubber visits the queues of one MODCOD each cycle (four queues at 64)
+and raises any head tag that lies behind V to V. A sweep therefore takes 16
+cycles at any queue count. A refill or enqueue of the queue under visit
+wins over the scrubber. The refill raises the tag that it loads to V when it
+lies behind V, because a refill that met the scrubber would otherwise skip
+that visit.
+
+3.3 Tag range
+-------------
+
+Two tags compare correctly while they are less than 2^23 apart. The steps
+below show that no live head tag comes near that distance from V.
+
+1. A head tag is written at V or later. An enqueue into an empty queue writes
+   V + cost, the scrubber writes V, and the refill writes the winner tag plus
+   cost, raised to V.
+2. A head tag is written below V + 2^20. The cost is below 2^20, and after a
+   pick V is at least the winner tag. As V only moves forward, a live head
+   tag stays below V + 2^20.
+3. A pick moves V forward by less than 2^20, because the winner is a live
+   head tag and is below V + 2^20 by step 2.
+4. The scrubber visits each queue every 16 cycles, and picks are at least 5
+   cycles apart. At most four picks fall between two visits, and V moves less
+   than 4 x 2^20 = 2^22 in that time. A head tag is at V or later after a
+   visit and after any later write (step 1). It is therefore less than 2^22
+   behind V.
+
+All live head tags lie between V - 2^22 and V + 2^20. Two of them differ by
+less than 5 x 2^20, which leaves 3 x 2^20 of margin below 2^23.
+
+3.4 Descriptor rows
+-------------------
+
+A descriptor takes one 64-bit row, split over the two macros of its bank. The
+bank is index[1:0] and the row is index[9:2]. The words are laid out below.
+
+====  =======  ======================================  ===================================
+Word  Bits     Field                                   Written by
+====  =======  ======================================  ===================================
+W0    [15:0]   Handle                                  Enqueue commit
+W0    [26:16]  Length in bytes                         Enqueue commit
+W1    [9:0]    Successor index, or next free row       Link write, free-list push
+W1    [29:10]  Successor cost                          Link write
+====  =======  ======================================  ===================================
+
+One read of the head row returns the successor index and cost for the
+refill, and the handle and length for the frame builder. Eleven bits hold
+any stored length, because a length above the payload of its MODCOD is
+dropped at the ingress and no payload exceeds 2,047 bytes.
+
+3.5 Free rows
+-------------
+
+After a core reset a counter hands out rows 0 to 1023 in order, and the store
+needs no initialization. Freed rows then form a last-in, first-out list
+linked through the index field of W1. Four free rows are kept ready in flops.
+A row freed at P4 goes straight into them when one is empty and is pushed
+onto the list otherwise. An allocation does not wait for a store read. A pop reads W1 of the
+list head on port 1 of its bank in a cycle without a pick read there, and a
+push writes it on port 0.
+
+A row is reserved when a descriptor is accepted and released if the
+descriptor is dropped. ``FREE_ROWS`` counts rows that are neither queued nor
+reserved. ``tm_ready`` comes from a flop and is low in the cycle after each
+acceptance. Its next value can thus count the acceptance under way, and it is
+high only while a row is free after all reservations.
+
+4. Pick loop
+============
+
+4.1 Cycle budget
+----------------
+
+Each stage of the pick loop and the ingress is a path from one scan flop to
+the next at ss_100C_1v60. The time left for logic and wire in one cycle is
+
+    (12.8 - 0.4 - 0.45) / 1.05 - 0.7 = 10.7 ns
+
+where 0.4 ns is the setup uncertainty, 0.45 ns the setup of a scan flop
+(sky130_fd_sc_hd__sdfxtp_1) through its scan mux, 1.05 the late derate and
+0.7 ns the clock to output of the launching flop under a moderate load. A
+stage that ends at a macro pin has the macro setup of 0.11 ns (0.103 ns
+typical plus 10%) in place of the flop setup, which gives 11.0 ns.
+
+One compare-and-select level is a 24-bit compare (generate stage and borrow
+prefix, 2.1 ns) followed by the select of tag, queue and head index (select
+buffer 0.8 ns, mux 0.4 ns), about 3.3 ns at that corner. Two levels take
+6.6 ns and leave 4.1 ns of the cycle for wire. Three would leave 0.8 ns, so
+the six levels of the 64-way tree are spread two to a cycle.
+
+4.2 Steps
+---------
+
+The steps of one pick are listed below with their delay and the time left
+for runs and buffers. Delays are planned figures at ss_100C_1v60 before
+placement. Those marked SRAM rest on the typical-only macro view and include
+the 10% derate.
+
+=====  =============================================  ==================  ==========  ==========
+Cycle  Step                                           Place               Delay (ns)  Left (ns)
+=====  =============================================  ==================  ==========  ==========
+P0     Registered eligible mask applied, levels 1     Head-tag array,     6.9         3.8
+       and 2 (64 to 16), registered                   die centre
+P1     Levels 3 and 4 (16 to 4), registered           Die centre          6.6         4.1
+P2     Levels 5 and 6 (4 to 1). The winner index      Centre to the four  6.6         4.4
+       drives ``addr1`` and ``csb1`` of its bank.     banks
+       Winner queue and tag registered, V updated
+P3     Macro read. Data follow the falling edge and   Port-1 edge of      6.9 SRAM    4.8 SRAM
+       are caught in the catching register of the     each bank
+       bank
+P4     4:1 bank select, successor tag = winner tag    Banks to centre     3.8         6.9
+       + cost raised to V, refill or queue empty,
+       handle and length to the frame builder
+=====  =============================================  ==================  ==========  ==========
+
+At P3 the read data leave the macro 0.53 ns after the falling edge at 6.4 ns
+(0.48 ns typical plus 10%). The macro output is characterized only up to
+about 28 fF, so the catching register sits against the port-1 edge and the
+long run to the centre gets the whole of P4. The same arrangement ends each
+data trunk of the 6400 in a catching register (6400 Central Processor
+Training Manual, chapter I, Physical Characteristics). At P4 the difference
+V minus winner tag is formed in advance, and the raise to V costs only a mux
+after the add.
+
+A queue is eligible when it is non-empty and its MODCOD passes the test of
+section 6.2. One pick is in flight at a time, and the next starts at P0 in
+the cycle after P4. Under backlog picks are therefore 5 cycles apart. When no
+queue is eligible at P0, P0 repeats. The enqueue commit and the refill load
+the mask bit with the head. A queue refilled at P4 thus takes part in the
+next P0.
+
+The tree is written for the chosen queue count. At 80 queues it has seven
+levels, and a stage of four levels needs about 15.3 ns. That count is
+adopted only with a split over P0 to P2 that closes at the placement run.
+
+5. Ingress
+==========
+
+A descriptor accepted at edge 0 has an eligible head tag at edge 7 when its
+queue was empty, two cycles inside the 9-cycle target. The stages are listed
+below, with delays and time left derived as in section 4.1.
+
+====  ==================================================  ============  ==========
+Edge  Step                                                Delay (ns)    Left (ns)
+====  ==================================================  ============  ==========
+0     Descriptor caught in the west-edge input register   5.8 at pin    5.9
+1     Terminal drives ``addr1`` of the terminal map       0.3           10.7
+2     Map entry caught after the falling-edge read,       7.0 SRAM      3.5 SRAM
+      bypassed by a port-0 write of the same terminal     + 1.2
+3     Queue index formed, symbols per byte, payload and   4.0           6.7
+      inverse weight selected, length and class checked
+4     Air time = (length x symbols per byte) >> 6,        6.0           4.7
+      11 x 12 bits
+5     Cost = air time x inverse weight, 17 x 8 bits,      5.5           5.2
+      saturated at 2^20 - 1
+6     Row allocated, tail and non-empty bit read with     4.2           6.5
+      forwarding from the commit before, V + cost formed
+7     Commit. An empty queue gets its head tag, index     1.2           9.8
+      and mask bit. Otherwise the link is written into
+      W1 of the tail row. W0 is written and the tail
+      index updated
+====  ==================================================  ============  ==========
+
+At edge 2 the map data leave the 8x1024 0.56 ns after the falling edge
+(0.51 ns typical plus 10%). The port accepts one descriptor in two cycles
+while a row is free. Drops are decided at edge 3 in the order of
+doc/interface.rst, section 3.3, and release the reservation. The multiplier
+delays are the least certain figures here, and edges 4 and 5 are the first
+to check after synthesis.
+
+6. Frame builder and output
+===========================
+
+6.1 Frames
+----------
+
+The fill and close rules are specified in doc/interface.rst, section 5.3. In
+short, each MODCOD has one open frame filled to its payload. A packet that
+does not fit closes the frame padded and opens the next one. A frame also
+closes full, for latency once its first packet has waited the bound of its
+MODCOD, and list full when the frame list has run out of blocks. A packet
+longer than its payload at the append is dropped and counted.
+
+The frame builder keeps the state below in flops.
+
+=====================  =====  ====  ================================================
+Item                   Count  Bits  Content
+=====================  =====  ====  ================================================
+Open frame             16     54    Fill (11), packet count (10), first pick time
+                                    (16), expired, first and last block (6 each),
+                                    next slot (3), open
+Closed-frame entry     32     46    Packet count, data field length, close reason,
+                                    pick time, first block, valid
+Block link             64     6     Next block of a frame chain or of the free list
+Close order            32     5     Closed-frame entries in the order of closing
+Pick in flight         1      32    MODCOD, length, handle, valid
+=====================  =====  ====  ================================================
+
+The frame list is one 256x32 macro of 64 blocks of four words. A block holds
+eight handles, two to a word, and the word address is block x 4 + word. A
+handle is written on port 0 into one half of a word under ``wmask0``, and the
+streamer reads one word a beat on port 1. A frame starts on a block boundary,
+so no word holds handles of two frames.
+
+The age of each open frame (cycle count minus first pick time) is compared
+with its bound every cycle. The expired bit is sticky until the close, which
+keeps a frame that waits longer than 2^16 cycles from reading as young.
+
+6.2 Eligibility and closes
+--------------------------
+
+The winner of P2 becomes the pick in flight until it is appended after P4.
+The MODCODs whose queues were in the mask at P0 of the selection under way
+are its candidates. For each MODCOD the frame builder gives one bit of the
+next mask, which is set only when all of the following hold:
+
+* a closed-frame entry is free besides the one that the pick in flight may
+  take, if that pick is of this MODCOD,
+* a block is free besides the one reserved for the pick in flight,
+* no full close of this MODCOD is waiting for an entry.
+
+A pick closes the open frame of its MODCOD at the append when the packet
+does not fit (padded) or when the frame has expired (latency), and the
+packet then opens the next frame. A frame that the packet fills closes full.
+One pick can thus cause two closes, of the old frame and then of the new
+one, when the packet fills the new frame by itself. The second close waits
+for an entry and keeps its MODCOD out of the mask (hazard 11). With a bound
+of zero, each pick finds the frame of the previous pick expired, and every
+frame holds one packet.
+
+The latency close of a frame whose MODCOD gets no pick and the list-full
+close happen without a pick. They are taken for a MODCOD only when it is
+neither a candidate nor in flight, and only with a free entry. A count on which a mask
+bit relied is thus not changed under a pick. A list-full close takes the
+open frame with the most blocks (the lowest MODCOD on a tie) when no block
+is free, no pick is in flight, no closed frame waits to be sent and a queue
+is non-empty.
+
+6.3 Output
+----------
+
+Closed frames are sent in the order of closing. The streamer sends the
+header from the closed-frame entry and then reads one frame-list word for
+each handle beat. Once the last beat is sent, the blocks of the frame return
+to the free list and its entry is freed. Bit 47 marks a header beat, and the
+framer uses it to find the next frame after a core reset.
+
+``fr_ready`` arrives 4.5 ns into the cycle from logic in the framer. It
+drives only the enables of the skid register at the east edge, and the
+streamer sees a registered copy. The skid holds all beats that can be
+requested before that copy stops the streamer.
+
+7. Memories
+===========
+
+7.1 Ports
+---------
+
+The ten macros and the use of their two ports are listed below. Port 0 reads
+and writes, with its pins on the bottom edge and the left face. Port 1 only
+reads. Its data and clock pins are on the top edge, while ``addr1[7:4]`` sit
+at the right end of the bottom edge and ``addr1[3:1]`` and ``csb1`` on the
+right face of the 32x256.
+
+=================  =====================================  =====  =============================  ========================
+Memory             Macro                                  Count  Port 0                         Port 1
+=================  =====================================  =====  =============================  ========================
+Terminal map       ``sky130_sram_1kbyte_1rw1r_8x1024_8``  1      ACM read-modify-write, ring    Ingress lookup
+                                                                 access, clear after reset
+Descriptor store   ``sky130_sram_1kbyte_1rw1r_32x256_8``  8      W0 write, W1 link write,       Pick read, free-list
+                                                                 free-list push                 pop read
+Frame list         ``sky130_sram_1kbyte_1rw1r_32x256_8``  1      Handle write, one half-word    Streamer read
+                                                                 under the byte mask
+=================  =====================================  =====  =============================  ========================
+
+7.2 Banks
+---------
+
+The store has four banks of two macros, W0 and W1, selected by index[1:0].
+Interleaving on the low bits spreads the rows handed out by the counter over
+the four banks, and a link write and a free-list push meet in one bank only
+about one time in four (hazard 5). It is the phasing of the 6400 central
+memory banks (6400 Central Processor Training Manual, chapter III, Central
+Memory Banks). The 4:1 select at P4 is driven by the winner index bits
+registered at P2.
+
+7.3 Release change and views
+----------------------------
+
+The store was planned as four 512x32 macros
+(``sky130_sram_2kbyte_1rw1r_32x512_8``), two banks of two words with a 2:1
+select at P4. The release withdrew that macro. The store is now eight 256x32
+macros, four banks deep by two words wide, and the select at P4 grows to
+4:1. Macro area in the store rises from 1.14 to 1.53 mm2. All latencies of
+the original plan stand.
+
+The set-up script, which is handed over, copies the SRAM views of the
+installed kit to build/ without the 512x32 and changes nothing else. The flow
+makes its own run-time copies from that output: a Liberty view without the
+0.04 ns transition limit on the address and mask pins, which no cell meets,
+and a LEF with antenna gate area on the input pins. Those pins are listed as
+macro pins in the sign-off configuration. No 512x32 may appear in any
+netlist, LEF or GDS of the block.
+
+The macros have typical Liberty views only (tt, 1.8 V, 25 C). Figures that
+rest on them are estimates and carry a 10% derate.
+
+8. Hazards
+==========
+
+The cases below are where requests meet inside the block. Their outcome at
+the ports is given in doc/interface.rst, section 9, and the testbench
+provokes each one.
+
+1. Enqueue to a queue whose only packet is being picked, at every offset from
+   P2 to one cycle after P4. P4 compares the tail row of the commit with the
+   row it frees. On a match the link write is cancelled, which keeps it out
+   of a free row, and the new descriptor is loaded as head with the winner
+   tag plus its cost.
+2. Back-to-back enqueues to one queue. The tail index and non-empty bit of
+   the first commit are forwarded to the second at edge 6.
+3. A lookup and a port-0 write (ACM, ring or clear) of one terminal in one
+   cycle. The read data of the macro are undefined then, and the lookup takes
+   the write data instead.
+4. Two ACM updates of one terminal. An update reads, and writes two cycles
+   later. The next starts three cycles after it and reads the result of the
+   first.
+5. A link write and a free-list push to one W1 macro in one cycle. The push
+   waits in a holding register, and a pop read of that row is answered from
+   it.
+6. The pick in flight and the eligibility of the next pick. The frame builder
+   counts the pick in flight as taking an entry and a block (section 6.2).
+7. The scrubber and a refill or enqueue of one queue in one cycle. The refill
+   or enqueue wins, and the refill applies the raise to V itself.
+8. A ring access while the core is in reset, and a ring reset during an
+   access. The ring node answers not ready while ``core_ready`` is low. The
+   held buses have no reset, and after a ring reset the node waits for the
+   acknowledge to fall before its first request.
+9. A ring write of a terminal inside an ACM read-modify-write of it. The ring
+   reaches port 0 of the terminal map only while that pipeline is empty.
+10. A ring write of the terminal map during the clear after a core reset.
+    ``core_ready`` stays low until the clear ends, and the access is answered
+    not ready with no effect.
+11. Two closes of one MODCOD from one pick, of the old frame and then of a
+    new frame that the packet fills. The full close waits for an entry while
+    its MODCOD stays out of the mask.
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks and modes
+--------------------
+
+The block has two clocks, asynchronous to each other in the functional mode.
+
+============  ============  ==========  =======  ============================
+Clock         Port          Functional  Shift    Domain
+============  ============  ==========  =======  ============================
+``clk``       ``clk``       12.8 ns     50 ns    All logic but the ring node
+``ring_clk``  ``ring_clk``  100 ns      50 ns    Ring node
+============  ============  ==========  =======  ============================
+
+Uncertainty is 0.4 ns for setup and 50 ps for hold. Setup is signed off at
+ss_100C_1v60, and hold at ss_100C_1v60 and ff_n40C_1v95, with 5% derates on
+cells and nets.
+
+The sign-off modes are listed below.
+
+=========  =============  ===========  =======================================
+Mode       ``test_mode``  ``scan_en``  Use
+=========  =============  ===========  =======================================
+``func``   0              0            Operation, and scan capture
+``shift``  1              1            Scan shift, both clocks at 50 ns
+=========  =============  ===========  =======================================
+
+Each scan capture pulses one clock only, because the paths between the two
+domains are not timed in any mode.
+
+9.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a ``reset_sync`` of two flops
+in its own domain, which ``test_mode`` bypasses. What each reset does inside
+the block is listed below. The outcome at the ports is given in
+doc/interface.rst, section 8.
+
+==============  ==============================================================
+Reset alone     Effect inside the block
+==============  ==============================================================
+Core            Queue state, free-row counter and lists, frame-builder state,
+                configuration and status registers are reset. The store and
+                frame list are not initialized. Port 0 clears the terminal
+                map, one row a cycle, for 1,024 cycles. Until then
+                ``tm_ready`` and ``fr_valid`` stay low, ACM updates are
+                ignored and ``core_ready`` is low.
+Ring            The ring node is reset and drops its request. The held buses
+                keep their value. Scheduling runs on, and after the release
+                the node waits for the acknowledge to fall before its first
+                request.
+==============  ==============================================================
+
+Flops on pure data paths (the ingress data, the catching registers, the skid
+data and the held buses) have no reset.
+
+9.3 Crossings
+-------------
+
+The ring node reaches ``cfg_regs`` and the terminal map over a four-phase
+request and acknowledge handshake. The signals that cross are listed below.
+
+=================================  ==============  ==============  ==========================================
+Signal                             From            To              Method
+=================================  ==============  ==============  ==========================================
+Request                            ``ring_clk``    ``clk``         ``sync_2ff``
+Address, write data, kind          ``ring_clk``    ``clk``         Held from before the request until the
+                                                                   acknowledge, no reset
+Acknowledge                        ``clk``         ``ring_clk``    ``sync_2ff``
+Read data, status                  ``clk``         ``ring_clk``    Held from before the acknowledge until
+                                                                   the request falls
+``core_ready``                     ``clk``         ``ring_clk``    ``sync_2ff``, level
+=================================  ==============  ==============  ==========================================
+
+``core_ready`` is high when the core is out of reset and the clear has
+ended. The ring node answers not ready without a request while it is low,
+and abandons a request under way when it falls. The held buses must settle
+before the synchronized request or acknowledge samples them at least two
+destination cycles later. All paths between the two clocks are bounded at
+one core period (12.8 ns) without clock latency, which keeps that margin,
+and have no hold check.
+
+10. Floorplan and clocking
+==========================
+
+10.1 Arrangement
+----------------
+
+The floorplan follows the data flow from west to east, with the descriptor
+banks above and below a central band.
+
+::
+
+                    north pins: clk, rst_n, ring_* in the central gap
+        +-----------------------------------------------------------------------+
+        |  [B0 W0]  [B0 W1]         gap         [B1 W0]  [B1 W1]                |  MX
+        |     catching registers 0                catching registers 1          |
+      W |  [TM] ingress, cost   queue state, selector, V   frame builder [FL]   |  E
+        |     catching registers 2                catching registers 3          |
+        |  [B2 W0]  [B2 W1]         gap         [B3 W0]  [B3 W1]                |  R0
+        +-----------------------------------------------------------------------+
+                    south pins: test_mode, scan_en, scan_in, scan_out
+
+The placement of each part is given below.
+
+=========================  ==============================  ===========  =====================================
+Part                       Place                           Orientation  Reason
+=========================  ==============================  ===========  =====================================
+Banks 0 and 1              Top row, west and east halves   MX           Port 1 faces the band
+Banks 2 and 3              Bottom row                      R0           Port 1 faces the band
+Terminal map (TM)          West end of the band            R0           Port-0 controls face the west pins
+Frame list (FL)            East end of the band            R0           Port-1 address faces the east pins
+Catching registers         In the band against the                      Short run from ``dout1``
+                           port-1 edge of each bank
+Head tags, selector, V     Die centre                                   Equal runs to the four banks
+Skid register              East edge                                    ``fr_ready`` reaches it directly
+=========================  ==============================  ===========  =====================================
+
+Port 0 of each descriptor macro faces the die edge, and the pick address
+enters at the right end of that edge and on the right face. A channel with
+rows therefore runs between each macro row and the die edge and is reached
+through the gaps between macros. The longest P2 run, from the die centre to
+``addr1[7:4]`` of the W0 macro of bank 0, is about 1.3 mm Manhattan, against
+the 4.4 ns left at P2.
+
+10.2 Channels and pins
+----------------------
+
+Each macro has signal pins on both side faces (``addr0[7:1]``, ``csb0`` and
+``web0`` on the left and ``addr1[3:1]`` and ``csb1`` on the right of the
+32x256, ``clk0`` on the left of the 8x1024). No macro may touch the core edge
+or another macro. Each macro has a placement halo of 20 um, and the spaces
+below leave rows beside the halos wide enough for taps, which rows under
+14 um do not get.
+
+=====================================================  ============  ==============
+Space                                                  Minimum (um)  Rows left (um)
+=====================================================  ============  ==============
+Macro to core edge, and at row ends                    50            30
+Between two macros of a row                            70            30
+Between a macro row and the terminal map in the band   55            15
+=====================================================  ============  ==============
+
+The traffic manager and ACM ports are on the west edge, the framer ports on
+the east edge, the clocks, resets and ring ports in the centre of the north
+edge and the test ports on the south edge. Each input and output is
+registered within a short run of its pin.
+
+10.3 Power grid
+---------------
+
+Met1 rails, met4 vertical straps and met5 horizontal straps form the grid.
+Only met5 runs over the macros, joined to the met4 supply ring of each macro.
+Signals route on met1 to met5. The static drop must stay within 3% of the
+supply on each rail with 5 mW added for each accessed macro, and the strap
+pitch is set from the drop analysis. The block is one level and takes the
+whole 3%.
+
+10.4 Clock tree
+---------------
+
+One tree serves ``clk`` from the north pin, and a small tree serves
+``ring_clk`` inside the ring node. The SRAM clock pins join the register
+tree and are balanced with the registers. A later SRAM clock would move
+margin from P3 (4.8 ns) to P2 (4.4 ns) and is used only if the placement run
+shows P2 short. Clock gates (``sky130_fd_sc_hd__sdlclkp``) sit behind
+``clock_gate`` with ``scan_en`` as test enable. Port delays are counted from
+the mean clock arrival at the registers. Skew and insertion delay are
+measured by the project's own script.
+
+10.5 Scan
+---------
+
+Every flop is a scan flop. The core flops form nine chains of about 1,070
+flops on ``scan_in[8:0]``, and the ring node has chain 9 of about 130 flops,
+so no chain crosses clocks. Chains are stitched by location after the first
+global placement, and ``scan_en`` is buffered as a tree. At 20 MHz a core
+chain shifts in about 54 us.
+
+11. Sizes and margins
+=====================
+
+11.1 Flops
+----------
+
+The flops of each unit at 64 queues are estimated below from the state that
+the unit holds.
+
+==========================  =========================================================  =====
+Unit                        Main state                                                 Flops
+==========================  =========================================================  =====
+Queue manager               64 queues x 45, catching registers 4 x 57, four free       3,280
+                            rows, counter, list head, reservations, write staging
+Selector                    Mask 64, P0 16 x 41, P1 4 x 41, winner 41, V 24, scrubber  960
+Ingress and terminal map    Input register 43, six stages of about 45, ACM buffer      440
+                            4 x 14, read-modify-write and clear
+Frame builder               Open frames 16 x 54, closed entries 32 x 46, block links   2,950
+                            64 x 6, close order 32 x 5, pick in flight
+Frame output                Skid 5 x 48, output register 49, streamer state            320
+Registers                   Configuration 16 x (11 + 12 + 16) + 64 x 8 = 1,136,        1,680
+                            status 12 x 32 + 16 + 8 + 11 = 419, handshake and
+                            measurement
+Core total                                                                             9,630
+Ring node                   Frame and delay registers, held buses, synchronizers       130
+==========================  =========================================================  =====
+
+11.2 Cells
+----------
+
+The planned size of each unit at 64 queues, before buffers, is listed below.
+Cell counts here exclude tap, fill and decap cells.
+
+=============================================  ======
+Unit                                           Cells
+=============================================  ======
+Queue state and refill                         7,000
+Selector tree and scrubber                     7,500
+Store control, catching registers, free list   2,500
+Ingress, terminal map control, multipliers     4,500
+Registers and status counters                  4,500
+Frame builder and output                       5,000
+Ring node and synchronizers                    1,000
+Total before buffers                           32,000
+=============================================  ======
+
+Placement and the clock tree are expected to add about 6,000 buffers, for
+about 38,000 placed cells. Cells are counted at the first synthesis, and
+``CLASSES`` is then set within its range to come nearest 38,000.
+
+11.3 Outline
+------------
+
+The core area is the area of the macros and their halos plus the
+standard-cell area at the first placement divided by 0.46, at an aspect
+ratio of about 3:2. The macro areas are listed below.
+
+=========================  ==================  ==========  ==============  =====  ==============
+Macro                      Size (um)           Area (mm2)  With halo       Count  Total with
+                                                           (mm2)                  halo (mm2)
+=========================  ==================  ==========  ==============  =====  ==============
+32x256                     479.78 x 397.5      0.191       0.227           9      2.047
+8x1024                     455.3 x 446.46      0.203       0.241           1      0.241
+Total                                          1.920                       10     2.288
+=========================  ==================  ==========  ==============  =====  ==============
+
+The macro stack sets the smallest core. Its width is four macros with two
+end channels and three gaps, 4 x 479.78 + 2 x 50 + 3 x 70 = 2,229 um. Its
+height is two macro rows, two edge channels and a band that holds the
+terminal map with its channels, 2 x 397.5 + 2 x 50 + 446.46 + 2 x 55 =
+1,451 um. That is 3.24 mm2 at an aspect ratio of 1.54.
+
+At exactly 3:2 the width binds, and the core must be at least 2,229 x
+1,486 um (3.31 mm2). The 46% rule reaches that with 0.46 x (3.31 - 2.29) =
+0.47 mm2 of standard cells. Allowing the aspect ratio up to 1.54, the stack
+itself (3.24 mm2) needs 0.44 mm2. The standard-cell area is estimated at
+0.42 to 0.53 mm2, from about 9,800 scan flops of 26 to 31 um2 and 28,000
+other cells of 6 to 8 um2. The first synthesis decides. If the cells come
+out under 0.44 mm2, the arrangement changes and the utilization stays.
+
+11.4 Port budgets
+-----------------
+
+The port delays of the specification and the time they leave inside the
+block are listed below. An input leaves (12.4 - delay - 0.45) / 1.05 for the
+run to its register, and an output leaves (12.4 - delay) / 1.05 for the
+clock to output and the run to its pin.
+
+===============  ======  ==============  ===============  ==================
+Interface        Edge    Input (ns)      Output (ns)      Left inside (ns)
+===============  ======  ==============  ===============  ==================
+Traffic manager  West    5.8             5.1              5.9 in, 7.0 out
+ACM update       West    5.1                              6.5 in
+Framer           East    4.5             3.8              7.1 in, 8.2 out
+Register ring    North   50% of 100 ns   50% of 100 ns    46.8 in, 47.2 out
+===============  ======  ==============  ===============  ==================
+
+The framer takes 4.5 + 3.8 = 8.3 ns, 65% of the period. Its ready comes from
+logic and has 7.1 ns left to reach the 50 enables of the skid register. No
+other logic sees it before it is registered. The burst that
+the ACM buffer absorbs is given in doc/interface.rst, section 4.1.
+
+11.5 Throughput and latency
+---------------------------
+
+The rates and latencies of the plan are listed below against the targets.
+
+===============================  ===============================  ================
+Figure                           Plan                             Target
+===============================  ===============================  ================
+Pick rate                        78.125 MHz / 5 = 15.625 M/s      At least 15.6 M/s
+Pick interval                    5 cycles                         At most 5
+Enqueue latency                  7 cycles                         At most 9
+Input rate                       One descriptor in 2 cycles
+Load at 4 Gb/s                   12.5 M/s of 40-byte packets
+===============================  ===============================  ================
+
+The pick rate has 25% margin over 40-byte packets at the full carrier rate.
+The sustained workload measures the three targets in three phases (backlog
+on all MODCODs, backlog on one MODCOD, and every latency bound at zero) and
+reports the worst of each. The two latencies are internal events, so
+``MAX_PICK`` and ``MAX_ENQUEUE`` measure them in hardware, and the testbench
+also checks them at the framer port in the phase with zero bounds.
+
+12. Status
+==========
+
+The RTL is being written. The figures in this document are planned, and none
+has been measured yet.
