@@ -1,0 +1,113 @@
+# ===========================================================================
+# valance_sched.common.sdc
+# Clock, port and crossing constraints of both modes
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Clock margins
+# ---------------------------------------------------------------------------
+set_clock_uncertainty -setup 0.40 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------------------
+# Environment
+# ---------------------------------------------------------------------------
+# Every input, clocks included, is driven by a buf_4 and every output drives 10 fF (loads in pF).
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late  1.05
+set_timing_derate -net_delay  -early 0.95
+set_timing_derate -net_delay  -late  1.05
+
+# The SRAMs have a typical view only, so they get twice the derate of the cells.
+set sram_cells [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late  1.10 $sram_cells
+
+# The flow's SRAM views drop the 0.04 ns limit on address and mask pins, which no cell meets. The timer
+# takes no slew limit on pins, so a limit of 1.0 ns is set on the whole design and binds there too.
+set_max_transition 1.0 [current_design]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Read and ignored bits of the descriptor and the ACM update
+set tm_read   {tm_valid}
+set tm_unread {}
+for {set bit 0} {$bit < 64} {incr bit} {
+    if {$bit < 42} { lappend tm_read "tm_desc\[$bit\]" } else { lappend tm_unread "tm_desc\[$bit\]" }
+}
+set acm_read   {acm_valid}
+set acm_unread {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    if {$bit < 14} { lappend acm_read "acm_update\[$bit\]" } else { lappend acm_unread "acm_update\[$bit\]" }
+}
+
+# Traffic manager, west
+set_input_delay  {*}$core_outside -max 5.8 [get_ports $tm_read]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports $tm_read]
+set_output_delay {*}$core_outside -max 5.1 [get_ports tm_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports tm_ready]
+
+# ACM update, west
+set_input_delay  {*}$core_outside -max 5.1 [get_ports $acm_read]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports $acm_read]
+
+# The ignored bits drive nothing. They get their budgets without a reference pin, because with one the
+# timer takes each such port for an endpoint that no check covers once the tree is built.
+set_input_delay  -clock clk -max 5.8 [get_ports $tm_unread]
+set_input_delay  -clock clk -min 0.0 [get_ports $tm_unread]
+set_input_delay  -clock clk -max 5.1 [get_ports $acm_unread]
+set_input_delay  -clock clk -min 0.0 [get_ports $acm_unread]
+
+# Framer, east
+set_input_delay  {*}$core_outside -max 4.5 [get_ports fr_ready]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports fr_ready]
+set_output_delay {*}$core_outside -max 3.8 [get_ports {fr_valid fr_data[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {fr_valid fr_data[*]}]
+
+# Register ring, north
+set ring_budget [expr {0.5 * $ring_period}]
+set_input_delay  {*}$ring_outside -max $ring_budget [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay  {*}$ring_outside -min 0.0          [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_outside -max $ring_budget [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_outside -min 0.0          [get_ports {ring_out_valid ring_out_data[*]}]
+
+# ---------------------------------------------------------------------------
+# Crossings and asynchronous resets
+# ---------------------------------------------------------------------------
+# The ring handshake and its held address and data cross between clk and ring_clk through two-flop
+# synchronizers. The data is held until acknowledged, so these paths are bounded at one core period from
+# launch to capture and are never hold-checked.
+set crossing_bound $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $crossing_bound
+# Held data needs no hold check across the asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# As above, from the ring domain into the core.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $crossing_bound
+# Held data needs no hold check across the asynchronous clocks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# rst_n and ring_rst_n are asserted asynchronously and released through their own domain's synchronizer.
+# Each is given to its own clock so that no input is left without a delay, then bounded at one period of
+# that clock and left without a hold check.
+set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+# The core reset is asynchronous, so its own bound replaces the clock's.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
+# The raw core reset has no hold requirement against the clock.
+set_false_path -hold -from [get_ports rst_n]
+# As above, for the ring domain.
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
+# The raw ring reset has no hold requirement against the clock.
+set_false_path -hold -from [get_ports ring_rst_n]

@@ -1,0 +1,115 @@
+# ===========================================================================
+# flow.mk
+# Set-up, synthesis and layout targets through placement
+# ===========================================================================
+# Include from the project's Makefile. The tool calls themselves are in tools/flow.mk, included below.
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_BUILD   := build/flow
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+KIT_DIR      := build/kit/sky130_sram_macros
+KIT_SOURCE   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+PYTHON       ?= python3
+RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+FLOW_STAGES  := synth 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_place 7_scan_stitch 8_detail_place
+FLOW_VIEWS   := $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
+                $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+FLOW_SDC     := $(wildcard constraints/*.sdc)
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/scan_cells.tcl $(FLOW_SDC) $(FLOW_VIEWS)
+SYNTH_NET    := $(FLOW_BUILD)/synth/valance_sched.v
+PLACED       := $(FLOW_BUILD)/8_detail_place
+
+.PHONY: setup views synth floorplan place floorplan-check early flow-tests FORCE
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stamp holds the hashes of a step's inputs and is rewritten only when they change, so make redoes a
+# step on a change of content, never on a date alone.
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ---------------------------------------------------------------------------
+# Set-up and run-time views
+# ---------------------------------------------------------------------------
+setup: build/kit/manifest.sha256
+
+$(FLOW_STAMPS)/kit.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum scripts/setup_kit.sh; cd $(KIT_SOURCE) && find . -type f -printf '%P %s\n' | sort; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/kit/manifest.sha256: $(FLOW_STAMPS)/kit.sha256
+	scripts/setup_kit.sh build/kit
+	cd build/kit && find sky130_sram_macros -type f | sort | xargs sha256sum > manifest.sha256
+
+views: $(FLOW_VIEWS)
+
+$(FLOW_STAMPS)/views.sha256: FORCE build/kit/manifest.sha256
+	$(call write_stamp,$@,flow/make_views.py build/kit/manifest.sha256)
+
+$(FLOW_VIEWS) &: $(FLOW_STAMPS)/views.sha256
+	$(PYTHON) flow/make_views.py --kit $(KIT_DIR) --out $(FLOW_BUILD)/views
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+synth: $(SYNTH_NET)
+
+$(FLOW_STAMPS)/synth.sha256: FORCE $(FLOW_VIEWS)
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json or RTL_FILES)"; exit 1; }
+	$(call write_stamp,$@,tools/synth.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_VIEWS) $(RTL_FILES))
+
+$(SYNTH_NET): $(FLOW_STAMPS)/synth.sha256
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(SYNTH_RUN) $(FLOW_BUILD)/synth $(RTL_FILES) > $(FLOW_BUILD)/logs/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/synth.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+# Each stage runs flow/NAME.tcl on the database of the stage before it and writes its own.
+define flow_stage
+$(FLOW_STAMPS)/$(1).sha256: FORCE $(2)
+	$$(call write_stamp,$$@,flow/$(3).tcl $(FLOW_COMMON) $(2))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_STAMPS)/$(1).sha256
+	@mkdir -p $(FLOW_BUILD)/logs
+	$$(ROUTER_RUN) flow/$(3).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+stage_script = $(subst $(firstword $(subst _, ,$(1)))_,,$(1))
+stage_output = $(if $(filter synth,$(1)),$(SYNTH_NET),$(FLOW_BUILD)/$(1).odb)
+
+$(foreach index,2 3 4 5 6 7 8 9,$(eval $(call flow_stage,$(word $(index),$(FLOW_STAGES)),$(call stage_output,$(word $(index),x $(FLOW_STAGES))),$(call stage_script,$(word $(index),$(FLOW_STAGES))))))
+
+floorplan: $(FLOW_BUILD)/4_pdn.odb
+place: $(PLACED).odb
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+floorplan-check: $(PLACED).odb
+	$(PYTHON) scripts/check_floorplan.py $(PLACED).def --start $(FLOW_BUILD)/5_scan_swap.def
+
+early: $(PLACED).odb
+	signoff run signoff/valance_sched.toml --early $(PLACED).def
+
+# Each check is seen to fail on a bad input kept in tests/cases.
+flow-tests: $(PLACED).odb
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_misplaced.def --only macros,pins > $(FLOW_BUILD)/logs/floorplan_negative.log 2>&1; \
+	    then echo "flow-tests: check_floorplan passed a misplaced floorplan"; exit 1; fi
+	@grep -q "FAIL macro u_queue_mgr.u_bank2_w0.u_ram has pins" $(FLOW_BUILD)/logs/floorplan_negative.log
+	@grep -q "FAIL pin fr_ready is on the left edge, not the right" $(FLOW_BUILD)/logs/floorplan_negative.log
+	@echo "flow-tests: check_floorplan fails a misplaced floorplan"
+	@if FLOW_CHECK_MODE=func FLOW_CHECK_SDC=tests/cases/flow_check_unmatched.sdc $(ROUTER_RUN) flow/flow_check.tcl \
+	    > $(FLOW_BUILD)/logs/flow_check_negative.log 2>&1; then echo "flow-tests: flow_check passed an unmatched constraint"; exit 1; fi
+	@grep -q "constraint matches nothing: get_ports tm_descriptor_typo" $(FLOW_BUILD)/logs/flow_check_negative.log
+	@echo "flow-tests: flow_check fails an unmatched constraint"
+
+include tools/flow.mk
