@@ -222,18 +222,19 @@ the framer in step after a core reset (section 8.1).
 Each MODCOD has one open frame, filled to that MODCOD's payload. A picked
 packet is appended when it fits. Otherwise the open frame closes padded and
 the packet opens the next frame. A frame whose data field length reaches the
-payload closes full. A frame closes for latency once the age of its first
-packet (cycle count minus pick time) has reached the MODCOD's latency bound,
-and the bound is remembered, so a frame that waits longer than 2^16 cycles
-still counts as late. With a bound of zero every frame holds exactly one
-packet. A packet whose length is above its MODCOD's payload when it is
+payload closes full. A frame is late once the age of its first packet
+(cycle count minus pick time) has reached the MODCOD's latency bound, and this
+is remembered, so a frame that waits longer than 2^16 cycles still counts as
+late. A late frame closes for latency at the next pick of its MODCOD, before
+that packet is appended, or else within 12 cycles of becoming late while it
+has a free entry. With a bound of zero every frame holds exactly one packet. A packet whose length is above its MODCOD's payload when it is
 appended is dropped and counted in ``DROP_APPEND``.
 
 The frame list holds 512 handles in 64 blocks of eight, and every frame starts
 on a block. A frame that closes returns its blocks once it has been sent. When
-no block is free, no pick is in flight, no closed frame waits to be sent and a
-queue is not empty, the open frame that holds the most blocks closes with
-reason list full (the lowest MODCOD on a tie).
+no block is free, no pick is in flight, no closed frame waits or is being
+sent and a queue is not empty, the open frame that holds the most blocks
+closes with reason list full (the lowest MODCOD on a tie).
 
 Each MODCOD has two closed-frame entries waiting for the output. A MODCOD can
 be picked only while it has a free entry and a block is free, with the pick in
@@ -265,8 +266,9 @@ The kinds are 1 (read request), 2 (write request) and 3 (response). A request
 whose hop count is not zero is passed on with the hop count less one. A
 request with a hop count of zero is taken by this block, which answers it with
 a response frame of the same address. Responses and frames of kind 0 are passed
-on unchanged. Every frame is passed on or answered starting in the cycle after
-its last byte arrives, so a frame takes eight ring cycles through the block.
+on unchanged. A frame that is passed on leaves the block starting in the third
+ring cycle after its last byte arrives, because the end of a run is known
+only once ``ring_in_valid`` has been seen low.
 The response of a read holds the register's value, and that of a write holds
 the data written.
 
@@ -319,7 +321,7 @@ Address               Name          Bits    Reset value and meaning
 0x0410 + m            ``SYMBOLS``   [11:0]  Symbols per byte, 6 fraction bits, table below
 0x0420 + m            ``BOUND``     [15:0]  7,813. Latency bound in cycles (100 us)
 0x0500 + 8 m + c      ``WEIGHT``    [7:0]   2^c. Inverse weight of queue (m, c)
-0x0600                ``CONTROL``   [0]     0. Writing 1 clears the status registers
+0x0600                ``CONTROL``   [0]     0. Each write with bit 0 set clears status
 ====================  ============  ======  ==========================================
 
 ``WEIGHT`` addresses with c of ``CLASSES`` or more are not decoded. The
@@ -350,13 +352,14 @@ m      Modulation      ``PAYLOAD``   ``SYMBOLS``
 
 A write of ``PAYLOAD`` or ``BOUND`` takes effect for the next check that reads
 it. A frame already fuller than a reduced payload closes padded at the next
-pick of its MODCOD.
+pick of its MODCOD that is not dropped at the append, or for latency.
 
 7.2 Status
 ----------
 
-The status registers are read-only. Counters are 32 bits and wrap. A write of 1
-to ``CONTROL`` bit 0 sets every counter and maximum to 0. The status registers
+The status registers are read-only. Counters are 32 bits and wrap. Each write
+to ``CONTROL`` with bit 0 set sets every counter and maximum to 0 once, and
+``CONTROL`` reads back the value last written. The status registers
 are listed below.
 
 =======  ====================  ==============================================
