@@ -236,7 +236,8 @@ no block is free, no pick is in flight, no closed frame waits or is being
 sent and a queue is not empty, the open frame that holds the most blocks
 closes with reason list full (the lowest MODCOD on a tie).
 
-Each MODCOD has two closed-frame entries waiting for the output. A MODCOD can
+Each MODCOD has two closed-frame entries waiting for the output, and an entry
+is free again once the output has sent the frame's header. A MODCOD can
 be picked only while it has a free entry and a block is free, with the pick in
 flight counted as taking one of each. A close that finds no free entry waits,
 and its MODCOD cannot be picked until it has closed. No packet and no frame is

@@ -1,0 +1,34 @@
+# ===========================================================================
+# scenario.py
+# Scheduler set-up common to the model tests
+# ===========================================================================
+
+from registers import ADDR_TERMINAL, DONE, terminal_entry
+from timing import CLEAR_CYCLES, FIRST_ACCEPT
+from valance_sched_model import Descriptor, Scheduler
+
+
+def configured(terminals=(), classes=4, framer_ready=None, writes=()):
+    """Scheduler past the terminal map clear, with terminals and registers set."""
+    sched = Scheduler(classes, framer_ready)
+    sched.run(until=CLEAR_CYCLES)
+    for terminal, (modcod, service_class) in dict(terminals).items():
+        status, _ = sched.write(ADDR_TERMINAL + terminal, terminal_entry(modcod, service_class))
+        assert status == DONE
+    for address, data in writes:
+        status, _ = sched.write(address, data)
+        assert status == DONE
+    return sched
+
+
+def spaced(items, start=FIRST_ACCEPT, spacing=2):
+    """(cycle, Descriptor) pairs for (handle, length, terminal) triples."""
+    return [(start + spacing * index, Descriptor(*item)) for index, item in enumerate(items)]
+
+
+def ready_from(first_cycle):
+    return lambda cycle: cycle >= first_cycle
+
+
+def summary(frame):
+    return (frame.modcod, frame.reason, frame.count, frame.length)
