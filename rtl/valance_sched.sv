@@ -3,7 +3,7 @@
 // Forward-link packet scheduler top level
 // ===========================================================================
 module valance_sched #(
-    parameter int CLASSES = 4
+    parameter int CLASSES = 3
 ) (
     input  logic         clk,
     input  logic         rst_n,
