@@ -47,7 +47,7 @@ set utilization       0.46
 set aspect_ratio      1.5
 set core_margin       10.0
 set site              unithd
-set macro_halo        25.0
+set macro_halo        28.0
 set edge_channel      50.0
 set macro_gap         70.0
 set max_aspect_ratio  1.6
