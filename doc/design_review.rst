@@ -39,10 +39,11 @@ R2    Fixed regions of 32 handles per frame.      Serious   The frame list is a 
       or two cycles a frame and reaches only
       15.43 M packets/s.
 
-R3    A queue holds only row 5, which is picked,  Serious   A link write whose target row was freed     review, hazards
-      and the free-list push writes W1 of row 5.            after its commit was prepared is
-      An enqueue prepared while the tail still              cancelled, and the refill loads the new
-      read 5 then writes its link into W1 of row            descriptor as head (hazard 1).
+R3    A queue holds only row 5, which is picked,  Serious   The commit reads the tail in its own        review, hazards
+      and the free-list push writes W1 of row 5.            cycle, and a row freed at P4 joins the
+      An enqueue prepared while the tail still              free list a cycle later, so a link never
+      read 5 then writes its link into W1 of row            lands in a freed row. The refill loads the
+                                                            new descriptor as head (hazard 1).
       5. The free list now links to a live row,
       which is handed out twice later.
 
@@ -94,7 +95,7 @@ R11   The macro stack needs a core of at least    Serious   The outline is deriv
       the terminal map then leaves no rows for              arrangement changes and the utilization
       its registers.                                        stays.
 
-R12   A queue whose head fell behind V wins       Minor     A pick sets V to the later of V and the     tag_wrap
+R12   A queue whose head fell behind V wins       Minor     A pick sets V to the later of V and the     closes
       after its MODCOD unblocks, and setting V              winner tag.
       to its tag moves V back.
 

@@ -65,7 +65,9 @@ The selector and the queue manager form the pick loop and are written first.
 
 A descriptor goes to queue MODCOD x ``CLASSES`` + class, taken from the
 terminal map entry (doc/interface.rst, section 3.3). ``CLASSES`` is the sizing
-parameter. It may be 3, 4 or 5 (48, 64 or 80 queues), and 4 is planned.
+parameter. It may be 3, 4 or 5 (48, 64 or 80 queues). Four were planned, and
+3 was chosen at the first synthesis because 48 queues place nearest the
+planned 38,000 cells (runs/size_and_classes.rst).
 
 Each queue keeps its head tag (24 bits), head index (10), tail index (10) and
 a non-empty bit in flops, 45 bits a queue. There is no queue enable. A
@@ -740,5 +742,6 @@ also checks them at the framer port in the phase with zero bounds.
 12. Status
 ==========
 
-The RTL is being written. The figures in this document are planned, and none
-has been measured yet.
+The RTL, the testbench and the flow through detailed placement exist. The
+figures above are planned ones unless a run is named, and the measured
+figures are in runs/ and in the README.
