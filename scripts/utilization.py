@@ -187,16 +187,53 @@ def lef_files(settings):
     return [settings["tech_lef"], settings["cell_lef"], *settings["sram_lefs"].split()]
 
 
+def latest_stage(flow_dir, suffix):
+    """The file of the highest-numbered stage with that suffix, such as 8_detail_place.def."""
+    stages = []
+    for path in Path(flow_dir).glob(f"*.{suffix}"):
+        found = re.fullmatch(rf"(\d+)_[a-z_]+\.{suffix}", path.name)
+        if found:
+            stages.append((int(found.group(1)), path))
+    if not stages:
+        raise CheckError(f"no stage has written a .{suffix} file in {flow_dir}")
+    return max(stages)[1]
+
+
+def check(start_file, final_file, target, tolerance, masters, halo):
+    """Starting utilization against the target; the final one is reported only."""
+    start = utilization(read_def(start_file), masters, halo)["utilization"]
+    print(f"utilization: starting {start:.4f} in {start_file}, target {target:.3f} within {tolerance:.3f}")
+    if final_file:
+        final = utilization(read_def(final_file), masters, halo)["utilization"]
+        print(f"utilization: final    {final:.4f} in {final_file}")
+    if abs(start - target) > tolerance + 1e-9:
+        print(f"utilization: FAIL starting utilization {start:.4f} is not within {tolerance:.3f} of {target:.3f}")
+        return False
+    print("utilization: PASS")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell area over the core outside macros and halos")
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", help="DEF at the start of placement, or any DEF for its figures")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--json", action="store_true")
+    parser.add_argument("--target", type=float, help="required starting utilization as a fraction")
+    parser.add_argument("--tolerance", type=float, default=0.005, help="allowed distance from the target")
+    parser.add_argument("--final", nargs="?", const="latest", help="DEF to report the final utilization of "
+                        "(without a value, the latest stage in the DEF's folder)")
     args = parser.parse_args()
+    if args.final and args.target is None:
+        parser.error("--final needs --target")
     try:
         settings = flow_settings(args.settings)
-        figures = utilization(read_def(args.def_file), read_lef(lef_files(settings)), float(settings["macro_halo"]))
-    except (CheckError, OSError, KeyError) as error:
+        masters = read_lef(lef_files(settings))
+        halo = float(settings["macro_halo"])
+        if args.target is not None:
+            final = latest_stage(Path(args.def_file).parent, "def") if args.final == "latest" else args.final
+            sys.exit(0 if check(args.def_file, final, args.target, args.tolerance, masters, halo) else 1)
+        figures = utilization(read_def(args.def_file), masters, halo)
+    except (CheckError, OSError, KeyError, ValueError) as error:
         sys.exit(f"utilization: {error}")
     if args.json:
         print(json.dumps(figures, indent=1))

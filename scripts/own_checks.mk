@@ -1,0 +1,103 @@
+# ===========================================================================
+# own_checks.mk
+# Scan shift, reset, 512x32 and utilization checks
+# ===========================================================================
+# The checks read what the flow has built and never build it, so they judge the latest stage there is.
+# Each *-negative target requires its check to fail on a bad input from tests/cases.
+
+PYTHON         ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+RTL_FILES      ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+OWN_FLOW       := build/flow
+OWN_DIR        := build/own_checks
+OWN_NEGATIVE   := $(OWN_DIR)/negative
+
+include tools/own_checks.mk
+
+.PHONY: own-checks own-checks-negative scan-shift reset-x no-512x32 utilization-check \
+        scan-shift-negative reset-x-negative no-512x32-negative utilization-negative
+
+own-checks: scan-shift reset-x no-512x32 utilization-check
+
+own-checks-negative: scan-shift-negative reset-x-negative no-512x32-negative utilization-negative
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+# SCAN_NETLIST picks another netlist than the latest stage's.
+SCAN_NETLIST ?=
+SCAN_SHIFT   := $(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIM)" --flow $(OWN_FLOW)
+
+scan-shift:
+	$(SCAN_SHIFT) --work $(OWN_DIR)/scan_shift $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
+
+# The placed netlist has each chain's first flop on its scan_in port, which the swap needs.
+scan-shift-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@sed -f tests/cases/scan_chain_swap.sed $(OWN_FLOW)/8_detail_place.v > $(OWN_NEGATIVE)/scan_swapped.v
+	@test "$$(diff $(OWN_FLOW)/8_detail_place.v $(OWN_NEGATIVE)/scan_swapped.v | grep -c '^>')" -eq 2 \
+	    || { echo "scan-shift-negative: the swap did not change exactly two scan connections"; exit 1; }
+	@if $(SCAN_SHIFT) --work $(OWN_NEGATIVE)/scan_shift --netlist $(OWN_NEGATIVE)/scan_swapped.v \
+	    > $(OWN_NEGATIVE)/scan_shift.log 2>&1; then echo "scan-shift-negative: scan_shift passed swapped chains"; exit 1; fi
+	@grep -q "FAIL chain 2 never delivers" $(OWN_NEGATIVE)/scan_shift.log
+	@grep -q "FAIL chain 3 never delivers" $(OWN_NEGATIVE)/scan_shift.log
+	@echo "scan-shift-negative: scan_shift fails a netlist with the inputs of chains 2 and 3 swapped"
+
+# ---------------------------------------------------------------------------
+# Reset
+# ---------------------------------------------------------------------------
+# The RTL in four states, with the SRAM and clock-gate models of the testbench
+RESET_FILES := $(wildcard tb/models/*.sv) $(RTL_FILES) scripts/reset_x_tb.sv
+
+reset-x:
+	@mkdir -p $(OWN_DIR)
+	@$(call reset_sim,$(RESET_FILES),$(OWN_DIR)/reset_x.log) || { tail -20 $(OWN_DIR)/reset_x.log; exit 1; }
+	@grep 'reset_x:' $(OWN_DIR)/reset_x.log
+	@test "$$(grep -o 'reset_x: .*' $(OWN_DIR)/reset_x.log | tail -1)" = "reset_x: PASS"
+
+reset-x-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@sed -E -f tests/cases/reset_x_fr_valid.sed rtl/frame_out.sv > $(OWN_NEGATIVE)/frame_out.sv
+	@test "$$(diff rtl/frame_out.sv $(OWN_NEGATIVE)/frame_out.sv | grep -c '^<')" -eq 1 \
+	    || { echo "reset-x-negative: the reset of fr_valid is no longer where the case expects it"; exit 1; }
+	@if $(call reset_sim,$(subst rtl/frame_out.sv,$(OWN_NEGATIVE)/frame_out.sv,$(RESET_FILES)),$(OWN_NEGATIVE)/reset_x.log); \
+	    then echo "reset-x-negative: reset_x passed fr_valid without a reset"; exit 1; fi
+	@grep -q "reset_x: fr_valid is X" $(OWN_NEGATIVE)/reset_x.log
+	@echo "reset-x-negative: reset_x fails an fr_valid flop without a reset"
+
+# ---------------------------------------------------------------------------
+# No 512x32
+# ---------------------------------------------------------------------------
+no-512x32:
+	$(KLAYOUT_PYTHON) scripts/check_no_512x32.py --flow $(OWN_FLOW)
+
+no-512x32-negative:
+	@rm -rf $(OWN_NEGATIVE)/kit && mkdir -p $(OWN_NEGATIVE)/kit/sky130_sram_macros/lef
+	@touch $(OWN_NEGATIVE)/kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+	@$(KLAYOUT_PYTHON) tests/cases/layout_512x32.py $(OWN_NEGATIVE)/layout_512x32.gds
+	@if $(KLAYOUT_PYTHON) scripts/check_no_512x32.py --flow $(OWN_FLOW) --kit $(OWN_NEGATIVE)/kit \
+	    tests/cases/netlist_512x32.v $(OWN_NEGATIVE)/layout_512x32.gds > $(OWN_NEGATIVE)/no_512x32.log 2>&1; \
+	    then echo "no-512x32-negative: check_no_512x32 passed files of the 512x32"; exit 1; fi
+	@grep -q "FAIL tests/cases/netlist_512x32.v names the 512x32" $(OWN_NEGATIVE)/no_512x32.log
+	@grep -q "FAIL GDS $(OWN_NEGATIVE)/layout_512x32.gds holds cells of the 512x32" $(OWN_NEGATIVE)/no_512x32.log
+	@grep -q "FAIL kit .*sky130_sram_2kbyte_1rw1r_32x512_8.lef is a file of the 512x32" $(OWN_NEGATIVE)/no_512x32.log
+	@echo "no-512x32-negative: check_no_512x32 fails a netlist, a GDS and a kit copy with the 512x32"
+
+# ---------------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------------
+# The specification's starting utilization, within half a point, on the DEF that enters placement
+STARTING_UTILIZATION := 0.46
+UTILIZATION_POINTS   := 0.005
+
+utilization-check:
+	$(PYTHON) scripts/utilization.py $(OWN_FLOW)/5_scan_swap.def --final \
+	    --target $(STARTING_UTILIZATION) --tolerance $(UTILIZATION_POINTS)
+
+utilization-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@if $(PYTHON) scripts/utilization.py tests/cases/utilization_scan_swapped.def --target $(STARTING_UTILIZATION) \
+	    --tolerance $(UTILIZATION_POINTS) > $(OWN_NEGATIVE)/utilization.log 2>&1; \
+	    then echo "utilization-negative: utilization passed a core at 60%"; exit 1; fi
+	@grep -q "FAIL starting utilization 0.6034 is not within" $(OWN_NEGATIVE)/utilization.log
+	@echo "utilization-negative: utilization fails a core at 60%"
