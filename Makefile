@@ -10,6 +10,7 @@ CONFIG := signoff/valance_sched.toml
 
 include model/model.mk
 include flow/flow.mk
+include scripts/own_checks.mk
 
 .PHONY: help bench signoff-function ci-flow
 
