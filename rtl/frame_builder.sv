@@ -79,8 +79,6 @@ module frame_builder (
     logic [5:0]  next_block [64];
 
     // selected MODCOD
-    logic [3:0]  select_modcod;
-    logic        select_load;
     logic        select_clock;
     logic        sel_active;
     logic        sel_pending;
@@ -110,23 +108,19 @@ module frame_builder (
     logic        pending_set;
     logic        closes_direct;
 
-    // non-pick close request
-    logic        request_valid;
-    logic        request_captured;
-    logic [3:0]  request_modcod;
-    logic [1:0]  request_reason;
-    logic        request_inflight;
-    logic        capture;
-    logic        close_now;
-    logic        arm;
-    logic [3:0]  arm_modcod;
-    logic [1:0]  arm_reason;
+    // close without a pick
+    logic [15:0] closable;
     logic [15:0] pending_ready;
     logic [15:0] latency_ready;
     logic        list_condition;
     logic        list_condition_held;
     logic [3:0]  list_target;
     logic [3:0]  list_target_next;
+    logic        close_due;
+    logic        close_vetoed;
+    logic        close_now;
+    logic [3:0]  close_modcod;
+    logic [1:0]  close_reason;
 
     // closed-frame queue
     logic        push;
@@ -143,7 +137,6 @@ module frame_builder (
 
     // eligibility
     logic [15:0] inflight_one;
-    logic [15:0] busy;
     logic        any_inflight;
     logic        blocks_ok;
     logic [15:0] eligible_next;
@@ -185,7 +178,6 @@ module frame_builder (
         for (int m = 0; m < 16; m++) begin
             inflight_one[m] = (inflight_valid && inflight_modcod == 4'(m)) ||
                               (pick_valid && pick_modcod == 4'(m));
-            busy[m]         = candidate_modcods[m] || inflight_one[m];
         end
     end
 
@@ -201,26 +193,23 @@ module frame_builder (
     // =======================================================================
     // Selected MODCOD
     // =======================================================================
-    // A pick's MODCOD is selected in P3 and P4, a requested close's otherwise.
-    assign select_modcod = inflight_valid ? inflight_modcod : request_modcod;
-    assign select_load   = inflight_valid || capture;
-
+    // Loaded in P3 and P4, so the append sees a close made up to P2
     clock_gate u_select_gate (
         .clk         (clk),
-        .enable      (select_load),
+        .enable      (inflight_valid),
         .test_enable (scan_en),
         .gated_clk   (select_clock)
     );
 
     always_ff @(posedge select_clock) begin
-        sel_active  <= open_active[select_modcod];
-        sel_pending <= open_pending[select_modcod];
-        sel_count   <= open_count[select_modcod];
-        sel_fill    <= open_fill[select_modcod];
-        sel_time    <= open_time[select_modcod];
-        sel_head    <= open_head[select_modcod];
-        sel_tail    <= open_tail[select_modcod];
-        sel_payload <= cfg_payload[select_modcod*11 +: 11];
+        sel_active  <= open_active[inflight_modcod];
+        sel_pending <= open_pending[inflight_modcod];
+        sel_count   <= open_count[inflight_modcod];
+        sel_fill    <= open_fill[inflight_modcod];
+        sel_time    <= open_time[inflight_modcod];
+        sel_head    <= open_head[inflight_modcod];
+        sel_tail    <= open_tail[inflight_modcod];
+        sel_payload <= cfg_payload[inflight_modcod*11 +: 11];
     end
 
     // =======================================================================
@@ -296,7 +285,7 @@ module frame_builder (
                 open_active[m]  <= !closes_direct;
                 open_pending[m] <= pending_set;
                 open_expired[m] <= !opens && !closes_direct && open_late[m];
-            end else if (close_now && request_modcod == 4'(m)) begin
+            end else if (close_now && close_modcod == 4'(m)) begin
                 open_active[m]  <= 1'b0;
                 open_pending[m] <= 1'b0;
                 open_expired[m] <= 1'b0;
@@ -389,65 +378,41 @@ module frame_builder (
     // =======================================================================
     // Closes without a pick
     // =======================================================================
-    // A request first clears the MODCOD's eligible bit. Its state is then
-    // captured in a cycle with no pick in P3 or P4 and no pick of it in the
-    // tree, and the frame closes in the next cycle, which has no append.
+    // A candidate is closed only while both its entries are free, so the pick
+    // that may follow still finds one. That test vetoes the chosen MODCOD
+    // rather than taking part in the choice, which keeps candidate_modcods
+    // off the record mux. No close is made while a pick of the MODCOD is in
+    // P3 or P4, nor in an append cycle, whose push has the queue's one write.
     always_comb begin
         for (int m = 0; m < 16; m++) begin
-            pending_ready[m] = open_pending[m] && entries_used[m] != 2'd2 && !inflight_one[m];
-            latency_ready[m] = open_active[m] && open_expired[m] && !open_pending[m] &&
-                               entries_used[m] != 2'd2 && !inflight_one[m];
+            closable[m]      = !(inflight_valid && inflight_modcod == 4'(m)) && entries_used[m] != 2'd2;
+            pending_ready[m] = open_pending[m] && closable[m];
+            latency_ready[m] = open_active[m] && open_expired[m] && !open_pending[m] && closable[m];
         end
     end
 
     assign list_condition = free_blocks == 7'd0 && !inflight_valid && !pick_valid &&
                             candidate_modcods == 16'd0 && fifo_count == 6'd0 &&
-                            !stream_busy && any_queue_nonempty && !request_valid;
+                            !stream_busy && any_queue_nonempty;
 
+    // Waiting full closes first, then latency, then list full
     always_comb begin
-        arm        = 1'b0;
-        arm_modcod = 4'd0;
-        arm_reason = REASON_FULL;
+        close_due    = 1'b1;
+        close_modcod = list_target;
+        close_reason = REASON_LIST;
         if (pending_ready != 16'd0) begin
-            arm        = 1'b1;
-            arm_modcod = lowest_of_sixteen(pending_ready);
+            close_modcod = lowest_of_sixteen(pending_ready);
+            close_reason = REASON_FULL;
         end else if (latency_ready != 16'd0) begin
-            arm        = 1'b1;
-            arm_modcod = lowest_of_sixteen(latency_ready);
-            arm_reason = REASON_LATENCY;
-        end else if (list_condition && list_condition_held) begin
-            arm        = 1'b1;
-            arm_modcod = list_target;
-            arm_reason = REASON_LIST;
-        end
-        if (request_valid) begin
-            arm = 1'b0;
+            close_modcod = lowest_of_sixteen(latency_ready);
+            close_reason = REASON_LATENCY;
+        end else begin
+            close_due    = 1'b0;
         end
     end
 
-    assign request_inflight = inflight_one[request_modcod];
-    assign capture          = request_valid && !request_captured && !inflight_valid &&
-                              !busy[request_modcod];
-    assign close_now        = request_valid && request_captured;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            request_valid    <= 1'b0;
-            request_captured <= 1'b0;
-            request_modcod   <= 4'd0;
-            request_reason   <= REASON_FULL;
-        end else if (arm) begin
-            request_valid    <= 1'b1;
-            request_captured <= 1'b0;
-            request_modcod   <= arm_modcod;
-            request_reason   <= arm_reason;
-        end else if (close_now || (request_valid && request_inflight)) begin
-            request_valid    <= 1'b0;
-            request_captured <= 1'b0;
-        end else if (capture) begin
-            request_captured <= 1'b1;
-        end
-    end
+    assign close_vetoed = candidate_modcods[close_modcod] && entries_used[close_modcod] != 2'd0;
+    assign close_now    = !append && (close_due ? !close_vetoed : list_condition && list_condition_held);
 
     // List-full target, the open frame with the most blocks
     always_comb begin
@@ -488,14 +453,17 @@ module frame_builder (
     // =======================================================================
     assign push        = close_now || (append && !drop && (close_old || new_full));
     assign push_new    = append && !close_old;
-    assign push_modcod = append ? pick_modcod : request_modcod;
-    assign push_reason = append ? (close_old ? old_reason : REASON_FULL) : request_reason;
+    assign push_modcod = append ? pick_modcod : close_modcod;
+    assign push_reason = append ? (close_old ? old_reason : REASON_FULL) : close_reason;
 
     always_comb begin
         if (push_new) begin
             push_record = {push_modcod, push_reason, new_count, new_fill, new_time, new_head};
-        end else begin
+        end else if (append) begin
             push_record = {push_modcod, push_reason, sel_count, sel_fill, sel_time, sel_head};
+        end else begin
+            push_record = {push_modcod, push_reason, open_count[close_modcod], open_fill[close_modcod],
+                           open_time[close_modcod], open_head[close_modcod]};
         end
     end
 
@@ -559,21 +527,20 @@ module frame_builder (
     // =======================================================================
     // The pick in flight counts as one close and one block. A pending frame
     // also counts as one close, the one that the next append of its MODCOD
-    // makes, so every append finds at most one entry in use. A close made
-    // this cycle is not yet in the state, so its MODCOD is masked here.
+    // makes, and so does a close made in this cycle, which is not yet in
+    // entries_used. The second close of a pick is not yet pending, so its
+    // MODCOD is masked here.
     assign any_inflight = inflight_valid || pick_valid;
     assign blocks_ok    = any_inflight ? free_blocks >= 7'd2 : free_blocks != 7'd0;
 
     always_comb begin
         for (int m = 0; m < 16; m++) begin
+            logic closing;
             logic entries_ok;
-            logic held;
-            entries_ok       = (inflight_one[m] || open_pending[m]) ? entries_used[m] == 2'd0 :
-                                                                      entries_used[m] != 2'd2;
-            held             = (request_valid && request_modcod == 4'(m)) ||
-                               (arm && arm_modcod == 4'(m)) ||
-                               (pending_set && pick_modcod == 4'(m));
-            eligible_next[m] = blocks_ok && entries_ok && !held;
+            closing          = close_now && close_modcod == 4'(m);
+            entries_ok       = (inflight_one[m] || open_pending[m] || closing) ? entries_used[m] == 2'd0 :
+                                                                                 entries_used[m] != 2'd2;
+            eligible_next[m] = blocks_ok && entries_ok && !(pending_set && pick_modcod == 4'(m));
         end
     end
 
@@ -610,6 +577,10 @@ module frame_builder (
         append && !drop && need_block |-> free_blocks != 7'd0);
 
     close_apart_from_append: assert property (@(posedge clk) disable iff (!rst_n)
-        close_now |-> !append && open_active[request_modcod]);
+        close_now |-> !append && open_active[close_modcod]);
+
+    close_outside_pick: assert property (@(posedge clk) disable iff (!rst_n)
+        close_now |-> !inflight_one[close_modcod] &&
+                      (!candidate_modcods[close_modcod] || entries_used[close_modcod] == 2'd0));
 
 endmodule

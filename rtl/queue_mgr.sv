@@ -59,7 +59,8 @@ module queue_mgr #(
     // -----------------------------------------------------------------------
     // Commit lookup
     // -----------------------------------------------------------------------
-    logic [9:0]  tail_array [QUEUES];
+    logic [9:0]  tail_array [2**QUEUE_BITS];
+    logic        nonempty_array [2**QUEUE_BITS];
     logic [9:0]  commit_tail;
     logic        link_write;
     logic        link_target_is_winner;
@@ -67,8 +68,8 @@ module queue_mgr #(
     logic [23:0] commit_tag;
 
     assign commit_tail        = tail_array[commit_queue];
-    assign commit_queue_empty = ~queue_nonempty[commit_queue];
-    assign link_write         = commit_valid & queue_nonempty[commit_queue];
+    assign commit_queue_empty = ~nonempty_array[commit_queue];
+    assign link_write         = commit_valid & nonempty_array[commit_queue];
     assign commit_tag         = virtual_time + 24'(commit_cost);
 
     // Hazard 1: a link into the winner's row after the pick has read it is
@@ -274,6 +275,9 @@ module queue_mgr #(
     logic        successor_valid;
     logic [9:0]  successor_index;
     logic [19:0] successor_cost;
+    logic [23:0] successor_sum;
+    logic [23:0] virtual_lead;
+    logic        successor_behind;
     logic [23:0] successor_tag;
 
     // Bank select
@@ -298,7 +302,14 @@ module queue_mgr #(
         end
     end
 
-    assign successor_tag = winner_tag + 24'(successor_cost);
+    // Raise to V. P2 leaves V no earlier than the winner, so V - winner tag
+    // is below 2^23 and the successor lies behind V exactly when its cost is
+    // below that lead. The lead is formed from local flops before the cost
+    // arrives from the banks.
+    assign successor_sum    = winner_tag + 24'(successor_cost);
+    assign virtual_lead     = virtual_time - winner_tag;
+    assign successor_behind = 24'(successor_cost) < virtual_lead;
+    assign successor_tag    = successor_behind ? virtual_time : successor_sum;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -389,7 +400,15 @@ module queue_mgr #(
         assign head_tag[q*24 +: 24]   = tag;
         assign head_index[q*10 +: 10] = index;
         assign queue_nonempty[q]      = nonempty;
+        assign nonempty_array[q]      = nonempty;
         assign tail_array[q]          = tail;
+    end
+
+    // Queue numbers past the last queue read as empty, so no select runs
+    // past the tables
+    for (genvar q = QUEUES; q < 2**QUEUE_BITS; q++) begin : g_unused_queue
+        assign nonempty_array[q] = 1'b0;
+        assign tail_array[q]     = 10'd0;
     end
 
     assign any_queue_nonempty = |queue_nonempty;
@@ -501,5 +520,8 @@ module queue_mgr #(
 
     commits_apart: assert property (@(posedge clk) disable iff (!rst_n)
         commit_valid |=> !commit_valid);
+
+    refill_raise_rule: assert property (@(posedge clk) disable iff (!rst_n)
+        stage_p4 && successor_valid |-> successor_behind == (24'(successor_sum - virtual_time) >= 24'h800000));
 
 endmodule
