@@ -150,7 +150,7 @@ module ingress #(
     logic [10:0]          payload_table [16];
     logic [11:0]          symbols_table [16];
     logic [CLASSES*8-1:0] weight_table  [16];
-    logic [7:0]           class_weight  [CLASSES];
+    logic [7:0]           class_weight  [2**CLASS_BITS];
     logic [3:0]           entry_modcod;
     logic [2:0]           entry_class;
     logic                 entry_enable;
@@ -167,8 +167,14 @@ module ingress #(
         assign weight_table[m]  = cfg_inverse_weight[m*CLASSES*8 +: CLASSES*8];
     end
 
-    for (genvar c = 0; c < CLASSES; c++) begin : g_class_weight
-        assign class_weight[c] = modcod_weights[c*8 +: 8];
+    // Class codes beyond CLASSES select weight 0, so no select runs past the
+    // table. Their descriptors are dropped at edge 3 anyway.
+    for (genvar c = 0; c < 2**CLASS_BITS; c++) begin : g_class_weight
+        if (c < CLASSES) begin : g_used
+            assign class_weight[c] = modcod_weights[c*8 +: 8];
+        end else begin : g_unused
+            assign class_weight[c] = 8'd0;
+        end
     end
 
     assign entry_modcod   = lookup_entry[3:0];
