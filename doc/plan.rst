@@ -318,9 +318,11 @@ of zero, each pick finds the frame of the previous pick expired, and every
 frame holds one packet.
 
 The latency close of a frame whose MODCOD gets no pick and the list-full
-close happen without a pick. They are taken for a MODCOD only when it is
-neither a candidate nor in flight, and only with a free entry. A count on which a mask
-bit relied is thus not changed under a pick. A list-full close takes the
+close happen without a pick. One such close is made in any cycle without an
+append, for the lowest MODCOD that has a free entry and no pick in P3 or P4.
+A candidate is closed only while both its entries are free, and the mask
+registered in that cycle counts the entry that the close takes, so a MODCOD
+leaves the mask only when the close leaves it no free entry. A list-full close takes the
 open frame with the most blocks (the lowest MODCOD on a tie) when no block
 is free, no pick is in flight, no closed frame waits to be sent and a queue
 is non-empty.
