@@ -70,9 +70,11 @@ store_full    All 1,024 rows filled at the full rate with the framer held  3.2, 
               off, ``FREE_ROWS`` read as 0, then a fill with drops mixed
               in. Every packet comes out once and ``FREE_ROWS`` returns
               to 1,024.
-stalls        ``fr_ready`` low for 70,000 cycles with a frame held open    5.2, 5.3                   R14, R20                     2.4 s
-              behind two closed frames, then random stalls on eight
-              MODCODs.
+stalls        ``fr_ready`` low for 70,000 cycles with a frame held open    5.2, 5.3                   R14, R20, hazard 11, S1      3.3 s
+              behind two closed frames and a later frame of another
+              MODCOD that must leave first, a full close waiting for an
+              entry beside an open frame of another MODCOD, then random
+              stalls on eight MODCODs.
 closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 5.3, 7.1              hazard 7, R13, R19           0.6 s
               open frame, ``PAYLOAD`` lowered under queued packets and an
               open frame, a list-full close over eight MODCODs, and tag

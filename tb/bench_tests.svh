@@ -191,7 +191,9 @@
             end
         end
 
-        // Reset once a frame is part sent, with more than one beat to come
+        // Reset once a frame is part sent, with more than one beat to come and
+        // the framer ready, so that frame-list reads are in flight
+        u_framer.ready_mode = u_framer.READY_HIGH;
         waited = 0;
         while (!(u_framer.current != null && u_framer.current.handles.size() > 0 && u_framer.handles_due > 2)
                && waited < 2000) begin
@@ -891,23 +893,47 @@
     // MODCOD 5 holds two closed frames and an open one while the output is
     // stalled by a MODCOD 4 frame, so the open frame can only close for
     // latency after the stall, more than 2^16 cycles after its pick.
+    function automatic int log_position(frame item);
+        foreach (frame_log[i]) begin
+            if (frame_log[i] == item) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
     task automatic run_stalls();
         int log_start;
         int value;
         frame found [$];
+        frame others [$];
         setup_queues(0, 7);
         clear_status();
         step_name = "long stall";
         log_start = frame_log.size();
         u_framer.ready_mode = u_framer.READY_LOW;
-        occupy_output(4);
+
+        // Sixteen packets fill MODCOD 4's frame exactly, and its nine beats
+        // are more than the output holds, so MODCOD 5's closed frames stay
+        // in their entries through the stall
+        for (int i = 0; i < 16; i++) begin
+            void'(u_tm.send(payload[4] / 16, terminal_of(4, 0, 0)));
+        end
+        wait_accepted();
+        cycles(100);
         void'(u_tm.send(1319, terminal_of(5, 0, 0)));
         void'(u_tm.send(1000, terminal_of(5, 1, 0), core_cycle + 20));
         void'(u_tm.send(400, terminal_of(5, 0, 0), core_cycle + 40));
         wait_accepted();
-        cycles(70000);
+
+        // A MODCOD 6 frame that closes full once MODCOD 5's frame is late
+        // leaves ahead of it, because the late frame waits for an entry
+        cycles(20000);
+        void'(u_tm.send(payload[6], terminal_of(6, 0, 0)));
+        wait_accepted();
+        cycles(50000);
         reg_read(ADDR_STATUS + ST_PICKS, value);
-        expect_equal("PICKS during the stall", value, 4);
+        expect_equal("PICKS during the stall", value, 20);
         u_framer.ready_mode = u_framer.READY_HIGH;
         drain(20000);
         if (u_framer.longest_stall <= 65536) begin
@@ -920,6 +946,49 @@
             expect_frame("first frame", found[0], REASON_FULL, 1, 1319);
             expect_frame("second frame", found[1], REASON_PADDED, 1, 1000);
             expect_frame("frame held open through the stall", found[2], REASON_LATENCY, 1, 400);
+            frames_of(6, log_start, others);
+            if (others.size() != 1) begin
+                fail($sformatf("%0d MODCOD 6 frames after the stall, expected 1", others.size()));
+            end else if (log_position(others[0]) > log_position(found[2])) begin
+                fail("late MODCOD 5 frame closed while both its entries were taken, ahead of MODCOD 6");
+            end
+        end
+
+        // MODCOD 7 waits with a full frame and no free entry while MODCOD 5
+        // takes two packets into one open frame, which stays open until its
+        // bound
+        step_name = "full close waiting beside another MODCOD";
+        log_start = frame_log.size();
+        u_framer.ready_mode = u_framer.READY_LOW;
+        for (int i = 0; i < 16; i++) begin
+            void'(u_tm.send(payload[4] / 16, terminal_of(4, 0, 0)));
+        end
+        wait_accepted();
+        cycles(100);
+        void'(u_tm.send(payload[7], terminal_of(7, 0, 0)));
+        void'(u_tm.send(100, terminal_of(7, 0, 0), core_cycle + 20));
+        void'(u_tm.send(payload[7], terminal_of(7, 0, 0), core_cycle + 40));
+        wait_accepted();
+        cycles(40);
+        void'(u_tm.send(50, terminal_of(5, 0, 0)));
+        void'(u_tm.send(60, terminal_of(5, 0, 0), core_cycle + 20));
+        wait_accepted();
+        cycles(9000);
+        u_framer.ready_mode = u_framer.READY_HIGH;
+        drain(5000);
+        frames_of(7, log_start, found);
+        if (found.size() != 3) begin
+            fail($sformatf("%0d MODCOD 7 frames, expected 3:%s", found.size(), frames_text(found)));
+        end else begin
+            expect_frame("MODCOD 7 first frame", found[0], REASON_FULL, 1, payload[7]);
+            expect_frame("MODCOD 7 padded frame", found[1], REASON_PADDED, 1, 100);
+            expect_frame("MODCOD 7 frame that waited", found[2], REASON_FULL, 1, payload[7]);
+        end
+        frames_of(5, log_start, found);
+        if (found.size() != 1) begin
+            fail($sformatf("%0d MODCOD 5 frames, expected 1:%s", found.size(), frames_text(found)));
+        end else begin
+            expect_frame("MODCOD 5 frame beside the waiting close", found[0], REASON_LATENCY, 2, 110);
         end
 
         // Random stalls with traffic on every MODCOD
