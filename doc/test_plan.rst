@@ -81,8 +81,8 @@ closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 
               wrap at bound zero with costs near 2^20.
 ring          Reset values, read-back with unused bits, not-decoded        6, 7                       hazard 8, S4                 1.6 s
               addresses, writes of status registers, counters and their
-              clear, hop counts, passed frames, runs of other lengths, and
-              a frame that arrives while an access is held.
+              clear, hop counts, passed frames, runs of other lengths,
+              and a frame that arrives while an access is held.
 drops         Each drop reason and the first that applies, lengths of      3.3, 4.1, 7.2              R23, S5                      0.7 s
               2,048 and more, ACM bursts of 5 to 8 and the sustained
               rate.
