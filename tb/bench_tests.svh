@@ -991,6 +991,27 @@
             expect_frame("MODCOD 5 frame beside the waiting close", found[0], REASON_LATENCY, 2, 110);
         end
 
+        // Every MODCOD fills both its entries behind a stalled output (a full
+        // frame and a padded one) and then holds a frame past its bound. No late frame may close before
+        // an entry of its own MODCOD is free, or the 32 entries overflow.
+        step_name = "every entry taken";
+        setup_queues(8, 15);
+        u_framer.ready_mode = u_framer.READY_LOW;
+        for (int i = 0; i < 16; i++) begin
+            void'(u_tm.send(payload[4] / 16, terminal_of(4, 0, 0)));
+        end
+        wait_accepted();
+        cycles(100);
+        for (int m = 0; m < MODCODS; m++) begin
+            void'(u_tm.send(payload[m], terminal_of(m, 0, 0)));
+            void'(u_tm.send(payload[m] / 2 + 1, terminal_of(m, 0, 0)));
+            void'(u_tm.send(payload[m] / 2 + 1, terminal_of(m, 0, 0)));
+        end
+        wait_accepted();
+        cycles(9000);
+        u_framer.ready_mode = u_framer.READY_HIGH;
+        drain(5000);
+
         // Random stalls with traffic on every MODCOD
         step_name = "random stalls";
         u_framer.ready_mode = u_framer.READY_RANDOM;
