@@ -13,5 +13,6 @@ beside this file.
    :header-rows: 1
 
 The synthesis slack is the synthesis tool's own estimate with a layout
-model. Run place-c3 was made with ``CLASSES`` = 3 and a macro halo of 28 um
+model. Run place-final is the CI flow on the RTL with the single-cycle close
+and the tied-off queue tables, from a clean checkout. Run place-c3 was made with ``CLASSES`` = 3 and a macro halo of 28 um
 on top of commit 1c67f9a, the change that the next commit makes.
