@@ -1206,10 +1206,8 @@
             reg_write(ADDR_TERMINAL + terminal, data);
             reg_expect(ADDR_TERMINAL + terminal, data & 'hFF);
         end
-        for (int i = 0; i < 4; i++) begin
-            int m;
+        for (int m = 0; m < MODCODS; m++) begin
             int c;
-            m = random_range(0, MODCODS - 1);
             c = random_range(0, classes - 1);
             reg_write(ADDR_PAYLOAD + m, 'hFFFF_F000 | random_range(1, 2047));
             reg_expect(ADDR_PAYLOAD + m, payload[m]);
