@@ -194,26 +194,27 @@ checks covers them.
 ==========
 
 The sign-off command's mutant check caught 26 of 30 mutants over all modules
-and 15 of 20 in control logic at commit 5b2b5b0 of the bench, against bars
+and 15 of 20 in control logic with the bench of commit 3bebf44, against bars
 of 85% and 70%. The survivors below have no test that catches them yet, and
 each stays open.
 
-=======================================================  ====================================================
-Survivor                                                 Why no run catches it yet
-=======================================================  ====================================================
-ring_node.sv:136, ``take`` stuck at 1 (held fields)      The held fields are read only after the core takes
-                                                         them, long before a later frame can overwrite them
-frame_out.sv:176, ``memory_valid`` never reset           The clock runs during reset and the stage follows a
-                                                         reset register, so it clears itself
-frame_builder.sv:224, reason of a waiting full close     Needs a pick of the waiting MODCOD that is appended
-                                                         before the waiting close is made
-selector.sv:216, one bit of ``held_candidates``          The candidate veto delays closes but changes no
-                                                         frame that the ports show in the runs
-cfg_regs.sv:253, ``decoding`` stuck at 1 for writes      Writes to undecoded addresses select no register
-cfg_regs.sv:435, bit 11 of ``DROP_APPEND``               Needs 2,048 drops at the append
-cfg_regs.sv:181, map access state inverted               Changes only when a terminal-map response is sent
-ring_node.sv:157, acknowledge stuck low after ring reset Needs a ring reset while the core still acknowledges
-=======================================================  ====================================================
+==========================================================  ====================================================
+Survivor                                                    Why no run catches it yet
+==========================================================  ====================================================
+ring_node.sv:136, ``take`` stuck at 1 (held fields)         The held fields are read only after the core takes
+                                                            them, long before a later frame can overwrite them
+frame_out.sv:176, ``memory_valid`` never reset              The clock runs during reset and the stage follows a
+                                                            reset register, so it clears itself
+frame_builder.sv:224, reason of a waiting full close        Needs a pick of the waiting MODCOD that is appended
+                                                            before the waiting close is made
+selector.sv:216, one bit of ``held_candidates``             The candidate veto delays closes but changes no
+                                                            frame that the ports show in the runs
+cfg_regs.sv:253, ``decoding`` stuck at 1 for writes         Writes to undecoded addresses select no register
+cfg_regs.sv:435, bit 11 of ``DROP_APPEND``                  Needs 2,048 drops at the append
+cfg_regs.sv:181, map access state inverted                  Changes only when a terminal-map response is sent
+ring_node.sv:157, acknowledge stuck low after ring reset    Needs a ring reset while the core still acknowledges
+==========================================================  ====================================================
 
-The survivor that kept ``SYMBOLS`` of MODCOD 15 from being written is caught
-since the ring run writes and reads back every MODCOD's registers.
+The survivor that kept ``SYMBOLS`` of MODCOD 15 from being written is now
+caught: the ring run writes and reads back every MODCOD's registers, and it
+failed on that mutant applied by hand.
