@@ -113,3 +113,4 @@ flow-tests: $(PLACED).odb
 	@echo "flow-tests: flow_check fails an unmatched constraint"
 
 include tools/flow.mk
+include flow/route.mk

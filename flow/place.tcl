@@ -33,6 +33,31 @@ foreach row {{bank0 bank1} {bank2 bank3}} {
     }
 }
 
+# Edge channels beside the macro rows are kept for the wires that reach port 0 and the band's far ends.
+set core [[block] getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+lassign [dict get $plan bank2_w0] west_x south_y
+lassign [dict get $plan bank1_w1] east_x north_y orient width height
+set east_x [expr {$east_x + $width}]
+set north_top [expr {$north_y + $height}]
+lassign [dict get $plan band] band_low band_high
+create_blockage -soft -region [list $core_x0 $core_y0 $core_x1 $south_y]
+create_blockage -soft -region [list $core_x0 $north_top $core_x1 $core_y1]
+create_blockage -soft -region [list $core_x0 $south_y $west_x $band_low]
+create_blockage -soft -region [list $core_x0 $band_high $west_x $north_top]
+create_blockage -soft -region [list $east_x $south_y $core_x1 $band_low]
+create_blockage -soft -region [list $east_x $band_high $core_x1 $north_top]
+
+# The channels between the band-end macros and the rows are kept for the wires that pass their corners.
+foreach role {term_map frame_list} {
+    lassign [dict get $plan $role] x y orient width height
+    create_blockage -soft -region [list $x $band_low [expr {$x + $width}] $y]
+    create_blockage -soft -region [list $x [expr {$y + $height}] [expr {$x + $width}] $band_high]
+}
+
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------

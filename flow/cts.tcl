@@ -1,0 +1,79 @@
+# ===========================================================================
+# cts.tcl
+# Clock trees, timing repair at both corners
+# ===========================================================================
+
+source flow/route_common.tcl
+
+read_corners 8_detail_place
+free_test_ports
+set_placement_padding -masters $npc_padded_cells -left $place_padding -right $place_padding
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+puts "cts: ports buffered again: [buffer_bare_ports]"
+
+# ---------------------------------------------------------------------------
+# Pick paths before the tree
+# ---------------------------------------------------------------------------
+# The slack of P2 and P3 with ideal clocks decides where the macro clock pins sit on the register tree.
+estimate_parasitics -placement
+lassign [pick_path_slacks $slow_corner] p2_ideal p3_ideal
+puts [format "cts: ideal clocks, P2 slack %.3f ns, P3 slack %.3f ns" $p2_ideal $p3_ideal]
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+# The macro clock pins are sinks of the register tree and are balanced with the flops. A later macro clock
+# would move slack from P3 to P2, but it would take the same time from the hold of every macro input,
+# which has about 0.2 ns at the fast corner, and after repair both paths have more slack than the worst
+# path of the block (the stage report gives them).
+set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_route_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew
+
+# The constraints are read again, so that the port budgets count from the mean arrival of the tree.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+free_test_ports
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+report_timing_summary [report_file 9_cts].tree
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair sizes loads up to the limits themselves, without the margins, so the limits are repaired
+# again before hold repair.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+estimate_for hold placement
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: ports buffered again after repair: [buffer_bare_ports]"
+
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+estimate_for setup placement
+lassign [pick_path_slacks $slow_corner] p2_tree p3_tree
+report_timing_summary [report_file 9_cts]
+set report [open [report_file 9_cts] a]
+foreach corner [list $slow_corner $fast_corner] {
+    puts $report [format "setup_wns_%-11s %.3f" $corner [worst_slack -max -corner $corner]]
+    puts $report [format "hold_wns_%-12s %.3f" $corner [worst_slack -min -corner $corner]]
+}
+puts $report [format "p2_ideal_ns      %.3f" $p2_ideal]
+puts $report [format "p3_ideal_ns      %.3f" $p3_ideal]
+puts $report [format "p2_tree_ns       %.3f" $p2_tree]
+puts $report [format "p3_tree_ns       %.3f" $p3_tree]
+close $report
+report_design_area
+
+write_stage 9_cts
+write_def $build_dir/9_cts.def

@@ -1,0 +1,47 @@
+# ===========================================================================
+# picture.tcl
+# Layout pictures of a stage from its DEF
+# ===========================================================================
+# PICTURE_STAGE names the stage (12_final unless set). Run with QT_QPA_PLATFORM=offscreen.
+
+source flow/settings.tcl
+
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "12_final"}]
+set image_dir $build_dir/img
+file mkdir $image_dir
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach view $sram_lefs { read_lef $view }
+read_def $build_dir/$stage.def
+
+proc draw_pictures {} {
+    global stage image_dir
+
+    set die [[ord::get_db_block] getDieArea]
+    set height [ord::dbu_to_microns [$die dy]]
+    set resolution [expr {$height / 1000.0}]
+
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+    save_image -resolution $resolution $image_dir/$stage.png
+
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Instances/Physical/Fill cell" visible false
+    save_image -resolution $resolution $image_dir/${stage}_placement.png
+
+    # The small picture for the README
+    if {$stage eq "12_final"} {
+        gui::set_display_controls "Shape Types/Routing/*" visible true
+        save_image -resolution [expr {$height / 400.0}] $image_dir/valance_sched_small.png
+    }
+}
+
+gui::show draw_pictures false

@@ -1,0 +1,102 @@
+# ===========================================================================
+# route.mk
+# Clock tree, routing, final views, GDS and pictures
+# ===========================================================================
+# Included from flow/flow.mk. The router calls are in tools/route.mk, whose variables the stamps below need,
+# so it is included first.
+
+include tools/route.mk
+
+FLOW_HOME    ?= /opt/orfs/flow
+OPENROAD     ?= openroad
+ROUTE_COMMON := $(FLOW_COMMON) flow/route_common.tcl flow/route_settings.tcl $(ROUTE_HOOKS)
+FINAL        := $(FLOW_BUILD)/12_final
+IMAGE_DIR    := $(FLOW_BUILD)/img
+
+STORE_MACRO  := sky130_sram_1kbyte_1rw1r_32x256_8
+MAP_MACRO    := sky130_sram_1kbyte_1rw1r_8x1024_8
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+LAYOUT_LEFS  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                $(filter %.lef,$(FLOW_VIEWS))
+LAYOUT_GDS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                $(KIT_DIR)/gds/$(STORE_MACRO).gds $(KIT_DIR)/gds/$(MAP_MACRO).gds
+
+.PHONY: cts groute route final gds picture congestion-map clock-report route-tests
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+# As the stages before them, each reads the database of the stage before it and writes its own. Arguments:
+# stage, database read, script, further inputs.
+define route_stage
+$(FLOW_STAMPS)/$(1).sha256: FORCE $(2)
+	$$(call write_stamp,$$@,flow/$(3).tcl $(4) $(ROUTE_COMMON) $(2))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_STAMPS)/$(1).sha256
+	@mkdir -p $(FLOW_BUILD)/logs
+	$$(ROUTE_RUN) flow/$(3).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call route_stage,9_cts,$(PLACED).odb,cts,))
+$(eval $(call route_stage,10_groute,$(FLOW_BUILD)/9_cts.odb,global_route,))
+$(eval $(call route_stage,11_route,$(FLOW_BUILD)/10_groute.odb,route,))
+$(eval $(call route_stage,12_final,$(FLOW_BUILD)/11_route.odb,final,flow/fill.tcl))
+
+cts: $(FLOW_BUILD)/9_cts.odb
+groute: $(FLOW_BUILD)/10_groute.odb
+route: $(FLOW_BUILD)/11_route.odb
+final: $(FINAL).odb
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+gds: $(FINAL).gds
+
+$(FLOW_STAMPS)/gds.sha256: FORCE $(FINAL).odb
+	$(call write_stamp,$@,flow/gds.py $(FINAL).def $(LAYOUT_LEFS) $(LAYOUT_GDS) $(KLAYOUT_TECH))
+
+$(FINAL).gds: $(FLOW_STAMPS)/gds.sha256
+	$(PYTHON) flow/gds.py --def $(FINAL).def --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    $(addprefix --gds ,$(LAYOUT_GDS)) --top valance_sched --out $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/logs/gds.log
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+picture: $(IMAGE_DIR)/12_final.png
+
+$(FLOW_STAMPS)/picture.sha256: FORCE $(FINAL).odb
+	$(call write_stamp,$@,flow/picture.tcl $(FINAL).def $(filter %.lef,$(FLOW_VIEWS)))
+
+$(IMAGE_DIR)/12_final.png: $(FLOW_STAMPS)/picture.sha256
+	PICTURE_STAGE=12_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
+	    > $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
+	@test -s $(IMAGE_DIR)/valance_sched_small.png || { echo "picture: no small picture was written"; exit 1; }
+
+# The global route stage leaves 10_groute.overflow.def in place of its database when it overflows.
+congestion-map:
+	@layout=$$(ls -t $(FLOW_BUILD)/10_groute.overflow.def $(FLOW_BUILD)/10_groute.def 2>/dev/null | head -1); \
+	    test -n "$$layout" || { echo "congestion-map: run the global route stage first"; exit 1; }; \
+	    $(PYTHON) scripts/congestion_map.py --def $$layout --report $(FLOW_BUILD)/reports/10_groute.rpt.congestion \
+	    $(addprefix --lef ,$(filter %.lef,$(FLOW_VIEWS))) --out $(IMAGE_DIR)/10_groute_congestion.png
+
+# ---------------------------------------------------------------------------
+# Clock report and checks
+# ---------------------------------------------------------------------------
+clock-report: $(FINAL).odb
+	CLOCK_REPORT_STAGE=12_final $(ROUTE_RUN) scripts/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/clock_report.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/clock_12_final.rpt
+
+# Each check is seen to fail on a bad input kept in tests/cases.
+route-tests: $(FLOW_BUILD)/9_cts.odb
+	@if ROUTE_CONGESTION_REPORT=tests/cases/congestion_overflow.rpt $(ROUTE_RUN) flow/route.tcl \
+	    > $(FLOW_BUILD)/logs/route_negative.log 2>&1; then echo "route-tests: route passed an overflowing global route"; exit 1; fi
+	@grep -q "the global route is over capacity by 3 tracks" $(FLOW_BUILD)/logs/route_negative.log
+	@echo "route-tests: route stops on an overflowing global route"
+	@if CLOCK_REPORT_STAGE=9_cts CLOCK_REPORT_SDC=tests/cases/clock_report_ideal.sdc $(ROUTE_RUN) scripts/clock_report.tcl \
+	    > $(FLOW_BUILD)/logs/clock_report_negative.log 2>&1; then echo "route-tests: clock_report measured an ideal clock"; exit 1; fi
+	@grep -q "clk is an ideal clock" $(FLOW_BUILD)/logs/clock_report_negative.log
+	@echo "route-tests: clock_report fails on ideal clocks"

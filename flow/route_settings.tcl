@@ -1,0 +1,98 @@
+# ===========================================================================
+# route_settings.tcl
+# Clock tree, routing and final stage settings
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Timing corners
+# ---------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at both. The SRAMs have a typical view only, which is read
+# into both corners and derated by the constraints.
+set slow_corner       ss_100C_1v60
+set fast_corner       ff_n40C_1v95
+set typical_corner    tt_025C_1v80
+set corner_libs [dict create \
+    $slow_corner    $slow_lib \
+    $fast_corner    $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+    $typical_corner $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib]
+
+set rc_rules_dir      $pdk_root/sky130A/libs.tech/openlane
+set corner_rc_rules [dict create \
+    $slow_corner    $rc_rules_dir/rules.openrcx.sky130A.max.calibre \
+    $fast_corner    $rc_rules_dir/rules.openrcx.sky130A.min.calibre \
+    $typical_corner $rc_rules_dir/rules.openrcx.sky130A.nom.calibre]
+
+# ---------------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------------
+set port_buffer       sky130_fd_sc_hd__buf_2
+
+# The NPC shapes of these cells come within 0.27 um of those of some neighbours (npc.2 of the kit's deck),
+# so each keeps one free site on either side whenever cells are legalized. Every such pair of the kit's
+# cells that the block uses has one of the two in it.
+set npc_padded_cells  {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+set clock_buffers     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew    0.20
+set min_clock_layer   met3
+
+# The tree is given a slew aim of 180 ps at the slow corner. With the libraries' own aim the register clock
+# pins ended at 151 ps at the typical corner, over the 150 ps that sign-off allows, and with this one at
+# 113 ps.
+set clock_max_slew    0.18
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+# Hold is repaired to 0.15 ns before routing, because a margin of 0.10 ns came out 0.04 ns at the fast
+# corner once extracted with its own rules.
+set hold_margin       0.15
+
+# Shares of the slew and load limits, in percent, kept in hand before routing. Without them the read data
+# nets of the macros came out 0.01 pF over the 0.03 pF limit of their output pins.
+set slew_margin       20
+set cap_margin        20
+
+# Setup repair options on the global routes that only the router in use knows, set by its hook file
+set route_repair_options {}
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Signals stay below met5 and only the clock uses it. A signal that crossed a macro on met5 reached the
+# macro's input through a via4 with no row below it for a diode, and antenna repair could not mend it.
+set max_signal_layer  met4
+
+# Capacity is held back on met1 alone, for pin access. The detailed router cleared this block within ten
+# iterations and a minute at every adjustment tried, and larger ones left single tracks over capacity at
+# the corner of the terminal map and in the head-tag array.
+set layer_adjustments {
+    met1  0.15
+    met2  0.00
+    met3  0.00
+    met4  0.00
+    met5  0.00
+}
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+set antenna_diode     sky130_fd_sc_hd__diode_2
+set antenna_margin    30
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+set route_iterations  64
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+set fill_cells {
+    sky130_fd_sc_hd__fill_8  sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2  sky130_fd_sc_hd__fill_1
+}

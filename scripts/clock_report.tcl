@@ -1,0 +1,119 @@
+# ===========================================================================
+# clock_report.tcl
+# Skew and insertion delay of each clock tree
+# ===========================================================================
+# CLOCK_REPORT_STAGE names the database (12_final unless set), CLOCK_REPORT_SDC another constraints file.
+
+source flow/route_common.tcl
+
+set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "12_final"}]
+set sdc   [expr {[info exists ::env(CLOCK_REPORT_SDC)] ? $::env(CLOCK_REPORT_SDC) : $func_sdc}]
+set corners [list $slow_corner $typical_corner $fast_corner]
+
+set ::clock_tree_built 1
+read_corners $stage $corners $sdc
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# The final stage leaves a SPEF for each corner. Earlier stages are estimated from the placement.
+set spef_files [lmap corner $corners { file join $build_dir $stage.$corner.spef }]
+if {[llength [lmap file $spef_files { expr {[file exists $file] ? $file : [continue]} }]] == [llength $corners]} {
+    foreach corner $corners file $spef_files { read_spef -corner $corner $file }
+    set parasitics extracted
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement"
+}
+
+# ---------------------------------------------------------------------------
+# Sinks
+# ---------------------------------------------------------------------------
+# Arrival of the rising edge at a clock pin, midway between early and late, in ns.
+proc rise_arrival {clock pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set text [string trim $text]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "clock_report: no rising arrival of $clock at [get_full_name $pin] in '$text'"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc rise_slew {pin corner} {
+    with_output_to_variable text [list report_slews -corner $corner -digits 4 $pin]
+    if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> low high]} {
+        error "clock_report: no slew at [get_full_name $pin] in '[string trim $text]'"
+    }
+    return $high
+}
+
+# Clock pins of the registers on paths from or to the data ports.
+proc port_register_pins {} {
+    set skip {clk ring_clk rst_n ring_rst_n test_mode scan_en}
+    set inputs [lmap port [all_inputs] { expr {[get_name $port] in $skip ? [continue] : $port} }]
+    set pins {}
+    foreach {direction ports end} [list from $inputs endpoint to [all_outputs] startpoint] {
+        foreach path [find_timing_paths -$direction $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            set cell [[get_property $path $end] instance]
+            foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] { dict set pins [get_full_name $pin] 1 }
+        }
+    }
+    if {![dict size $pins]} { error "clock_report: no register on a port path" }
+    return $pins
+}
+
+proc summary {values} {
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+        error "clock_report: [get_name $clock] is an ideal clock, so no tree is measured"
+    }
+}
+set port_pins [port_register_pins]
+set lines [list "stage $stage, parasitics $parasitics, latencies in ns midway between early and late" ""]
+lappend lines [format "%-9s %-13s %-9s %6s %8s %8s %8s %8s %9s" clock corner sinks count min mean max skew slew_max]
+foreach clock [lmap object [all_clocks] { get_name $object }] {
+    set groups [dict create registers {} macros {}]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set group [expr {[get_property [$pin instance] ref_name] in $sram_masters ? "macros" : "registers"}]
+        dict lappend groups $group $pin
+    }
+    if {![llength [dict get $groups registers]]} { error "clock_report: $clock reaches no register" }
+
+    foreach corner $corners {
+        set means {}
+        set port_gaps {}
+        dict for {group pins} $groups {
+            if {![llength $pins]} continue
+            set arrivals [lmap pin $pins { rise_arrival $clock $pin $corner }]
+            set slews    [lmap pin $pins { rise_slew $pin $corner }]
+            lassign [summary $arrivals] low mean high
+            dict set means $group $mean
+            lappend lines [format "%-9s %-13s %-9s %6d %8.3f %8.3f %8.3f %8.3f %9.3f" $clock $corner $group \
+                [llength $pins] $low $mean $high [expr {$high - $low}] [tcl::mathfunc::max {*}$slews]]
+            if {$group ne "registers"} continue
+            foreach pin $pins arrival $arrivals {
+                if {[dict exists $port_pins [get_full_name $pin]]} { lappend port_gaps [expr {abs($arrival - $mean)}] }
+            }
+        }
+        if {[llength $port_gaps]} {
+            lappend lines [format "%-9s %-13s %d port registers, at most %.3f ns from the mean of the registers" $clock $corner \
+                [llength $port_gaps] [tcl::mathfunc::max {*}$port_gaps]]
+        }
+        if {[dict exists $means macros]} {
+            lappend lines [format "%-9s %-13s macro clock pins %+.3f ns from the mean of the registers" $clock $corner \
+                [expr {[dict get $means macros] - [dict get $means registers]}]]
+        }
+    }
+}
+
+set report_path [report_file clock_$stage]
+write_lines $report_path $lines
+puts [join $lines \n]
