@@ -1,0 +1,25 @@
+# ===========================================================================
+# hooks.tcl
+# laypnr settings for the tree and routing stages
+# ===========================================================================
+# Sourced by flow/route_common.tcl when FLOW_HOOKS names this file.
+
+# laypnr sizes every cell together on a setup repair before detailed routing. -few_cells keeps the
+# repair on the failing paths, so the routes that it changes stay within capacity.
+set route_repair_options {-few_cells}
+
+# Estimates foretell the extraction with the slow corner's rules, which the final timing uses. With the
+# platform's wire values alone, the paths into the clock gates of the head tags read 0.6 ns faster before
+# routing than after.
+proc router_views_hook {} {
+    global corner_rc_rules slow_corner
+    set_extraction_rules_file [dict get $corner_rc_rules $slow_corner]
+}
+
+# laypnr estimates every corner from one set of rules, so hold repair foretells the fast corner's rules
+# instead. With the slow corner's rules, hold at the fast corner read 0.1 ns better before routing than
+# sign-off found it.
+proc router_hold_views_hook {} {
+    global corner_rc_rules fast_corner
+    set_extraction_rules_file [dict get $corner_rc_rules $fast_corner]
+}
