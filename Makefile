@@ -17,6 +17,8 @@ include scripts/own_checks.mk
 help:
 	@echo "targets: model-test bench signoff-function setup synth floorplan place flow-check"
 	@echo "         floorplan-check flow-tests eqcheck early ci-flow"
+	@echo "         cts groute route final gds picture clock-report route-tests eqcheck-final"
+	@echo "         own-checks own-checks-negative"
 
 # ---------------------------------------------------------------------------
 # Testbench and function checks

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/valance_sched.v"
-def = "build/flow/8_detail_place.def"
+def = "build/flow/12_final.def"
+gds = "build/flow/12_final.gds"
 
 # ===========================================================================
 # Modes
