@@ -31,7 +31,7 @@ SCAN_SHIFT   := $(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIM)" --flow
 scan-shift:
 	$(SCAN_SHIFT) --work $(OWN_DIR)/scan_shift $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
 
-# The placed netlist has each chain's first flop on its scan_in port, which the swap needs.
+# The swap needs the first cell of each chain (a flop, or a port buffer) on its scan_in port.
 scan-shift-negative:
 	@mkdir -p $(OWN_NEGATIVE)
 	@sed -f tests/cases/scan_chain_swap.sed $(OWN_FLOW)/8_detail_place.v > $(OWN_NEGATIVE)/scan_swapped.v
