@@ -591,7 +591,10 @@ registered within a short run of its pin.
 
 Met1 rails, met4 vertical straps and met5 horizontal straps form the grid.
 Only met5 runs over the macros, joined to the met4 supply ring of each macro.
-Signals route on met1 to met5. The static drop must stay within 3% of the
+Signals route on met1 to met4, and met5 carries only the grid. Signals were
+planned on met1 to met5, but nets into the SRAM pins that crossed the macros
+on met5 broke the antenna rule with no row below for a diode
+(runs/route_first.rst). The static drop must stay within 3% of the
 supply on each rail with 5 mW added for each accessed macro, and the strap
 pitch is set from the drop analysis. The block is one level and takes the
 whole 3%.
