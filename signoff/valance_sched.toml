@@ -33,6 +33,38 @@ lib = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 # ===========================================================================
+# Structure
+# ===========================================================================
+[[allow]]
+what = "unread_input"
+names = ["tm_desc[42]", "tm_desc[43]", "tm_desc[44]", "tm_desc[45]", "tm_desc[46]", "tm_desc[47]", "tm_desc[48]", "tm_desc[49]", "tm_desc[50]", "tm_desc[51]", "tm_desc[52]", "tm_desc[53]", "tm_desc[54]", "tm_desc[55]", "tm_desc[56]", "tm_desc[57]", "tm_desc[58]", "tm_desc[59]", "tm_desc[60]", "tm_desc[61]", "tm_desc[62]", "tm_desc[63]", "acm_update[14]", "acm_update[15]"]
+reason = "the specification leaves descriptor bits 63 to 42 and ACM update bits 15 and 14 unused, and they are ignored"
+
+# ===========================================================================
+# Crossings
+# ===========================================================================
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_request", "u_cfg_regs.ring_acknowledge", "u_cfg_regs.core_ready"]
+reason = "four-phase request and acknowledge between the ring node and the registers, and the core's ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_address", "u_ring_node.ring_write_data", "u_ring_node.ring_write"]
+reason = "held by the ring node from before its request until the acknowledge, and taken by the core when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.ring_read_data", "u_cfg_regs.ring_status"]
+reason = "held by the core from before its acknowledge until the request falls, and taken by the ring node when its synchronized acknowledge rises"
+
+# ===========================================================================
 # Scan
 # ===========================================================================
 [[inserted]]
