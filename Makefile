@@ -12,13 +12,13 @@ include model/model.mk
 include flow/flow.mk
 include scripts/own_checks.mk
 
-.PHONY: help bench signoff-function ci-flow
+.PHONY: help bench signoff-function ci-flow signoff layout
 
 help:
 	@echo "targets: model-test bench signoff-function setup synth floorplan place flow-check"
 	@echo "         floorplan-check flow-tests eqcheck early ci-flow"
 	@echo "         cts groute route final gds picture clock-report route-tests eqcheck-final"
-	@echo "         own-checks own-checks-negative"
+	@echo "         own-checks own-checks-negative layout signoff"
 
 # ---------------------------------------------------------------------------
 # Testbench and function checks
@@ -33,3 +33,13 @@ signoff-function:
 # Flow as run in continuous integration
 # ---------------------------------------------------------------------------
 ci-flow: setup synth place flow-check floorplan-check flow-tests eqcheck early
+
+# ---------------------------------------------------------------------------
+# Whole layout and sign-off
+# ---------------------------------------------------------------------------
+layout: setup synth place picture clock-report gds
+
+# Every result from a clean checkout to the GDS, then the sign-off command and
+# the project's own checks with their negative cases
+signoff: layout eqcheck-final route-tests own-checks own-checks-negative
+	signoff run $(CONFIG)
