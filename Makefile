@@ -18,7 +18,7 @@ help:
 	@echo "targets: model-test bench signoff-function setup synth floorplan place flow-check"
 	@echo "         floorplan-check flow-tests eqcheck early ci-flow"
 	@echo "         cts groute route final gds picture clock-report route-tests eqcheck-final"
-	@echo "         own-checks own-checks-negative layout signoff"
+	@echo "         own-checks own-checks-negative layout handoff signoff"
 
 # ---------------------------------------------------------------------------
 # Testbench and function checks

@@ -17,7 +17,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Environment
 # ---------------------------------------------------------------------------
 # Every input, clocks included, is driven by a buf_4 and every output drives 10 fF (loads in pF).
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without the driving cell, which would
+# otherwise be counted into every arc of the timing model
+if {![info exists ::views_without_driver]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 set_timing_derate -cell_delay -early 0.95

@@ -100,3 +100,25 @@ route-tests: $(FLOW_BUILD)/9_cts.odb
 	    > $(FLOW_BUILD)/logs/clock_report_negative.log 2>&1; then echo "route-tests: clock_report measured an ideal clock"; exit 1; fi
 	@grep -q "clk is an ideal clock" $(FLOW_BUILD)/logs/clock_report_negative.log
 	@echo "route-tests: clock_report fails on ideal clocks"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# One session a corner, each from the final database and its own SPEF
+HANDOFF     := $(FLOW_BUILD)/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: handoff
+
+$(HANDOFF)/valance_sched_%.lib: $(FINAL).odb flow/views.tcl
+	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
+	VIEW_CORNER=$* $(ROUTE_RUN) flow/views.tcl > $(FLOW_BUILD)/logs/views_$*.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }
+
+handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/valance_sched_$(corner).lib) $(FINAL).gds
+	cp $(FINAL).gds $(FINAL).v $(HANDOFF)/
+	cp $(FLOW_BUILD)/12_final.*.spef $(HANDOFF)/
+	cp constraints/valance_sched.common.sdc constraints/valance_sched.func.sdc constraints/valance_sched.shift.sdc \
+	    constraints/valance_sched.scan.sdc $(HANDOFF)/
+	@test -s $(HANDOFF)/valance_sched.lef || { echo "handoff: no LEF was written"; exit 1; }
+	@ls $(HANDOFF)
