@@ -747,6 +747,13 @@ also checks them at the framer port in the phase with zero bounds.
 12. Status
 ==========
 
-The RTL, the testbench and the flow through detailed placement exist. The
-figures above are planned ones unless a run is named, and the measured
+The RTL, the testbench and the flow from synthesis to a routed GDS exist.
+The figures above are planned ones unless a run is named, and the measured
 figures are in runs/ and in the README.
+
+The RTL is frozen at commit 478bba6. At the first placement of the frozen RTL
+the standard cells covered 411,756 um2 (354,666 um2 synthesized and 57,090
+um2 added by the scan flops), and the 46% rule gave a core of 2,238.4 x
+1,493.3 um (3.342 mm2, 1.50:1) around 2,443,694 um2 of macros and halos
+(run place-final). A later change of the RTL needs a reason from a report, a
+review or a failing test, and is recorded in runs/.
