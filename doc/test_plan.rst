@@ -194,8 +194,9 @@ checks covers them.
 ==========
 
 The sign-off command's mutant check caught 26 of 30 mutants over all modules
-and 15 of 20 in control logic with the bench of commit 3bebf44, against bars
-of 85% and 70%. The survivors below have no test that catches them yet, and
+and 15 of 20 in control logic with the bench of commit 3bebf44, and 26 of 30
+and 16 of 20 in run signoff-first (commit b2efa55), against bars of 85% and
+70%. The survivors below have no test that catches them yet, and
 each stays open.
 
 ==========================================================  ====================================================
