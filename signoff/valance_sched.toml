@@ -74,6 +74,20 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # ===========================================================================
+# Faults of this design
+# ===========================================================================
+# Each undoes a rule that a review case depends on, and a bench run must fail
+[[fault]]
+name = "eligible_without_inflight_block"
+patch = "tests/faults/eligible_without_inflight_block.patch"
+fails = "bench:run/test=store_full"
+
+[[fault]]
+name = "ring_ready_during_clear"
+patch = "tests/faults/ring_ready_during_clear.patch"
+fails = "bench:run/test=resets"
+
+# ===========================================================================
 # Port drivers, loads and test-mode budgets
 # ===========================================================================
 # Every port: the driver and load of the constraints
