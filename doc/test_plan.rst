@@ -219,3 +219,27 @@ ring_node.sv:157, acknowledge stuck low after ring reset    Needs a ring reset w
 The survivor that kept ``SYMBOLS`` of MODCOD 15 from being written is now
 caught: the ring run writes and reads back every MODCOD's registers, and it
 failed on that mutant applied by hand.
+
+8. Faults of the design
+=======================
+
+The sign-off configuration lists two faults that undo a rule of the review,
+each as a patch in tests/faults. The sign-off command plants each in a copy
+of the project and requires the named run to fail. Both were caught in the first
+faults run (2 of 2 caught, 128 s).
+
+================================  =============================================  ==================
+Fault                             Change                                         Run that fails
+================================  =============================================  ==================
+eligible_without_inflight_block   A MODCOD is eligible with one free block        store_full
+                                  even while a pick is in flight
+ring_ready_during_clear           Ring accesses are taken during the             resets (and every
+                                  terminal-map clear                              other run)
+================================  =============================================  ==================
+
+The first fault is reported by the frame builder's own assertion that a
+block is free at every append. Built without assertions, the store_full run
+still fails on it at the ports, with handles of MODCOD 1 delivered in a
+MODCOD 4 frame. The review run passes with it, because its case for the
+block rule has no free block at all, which the changed rule still keeps
+ineligible.
