@@ -291,9 +291,12 @@ A response with a status other than done carries data 0 and had no effect.
 6.3 Timing and ordering
 -----------------------
 
-The ring master keeps one request outstanding on the ring. A frame that
-arrives while the block holds an access of its own, from the last byte of the
-request to the last byte of its response, is discarded. A write is done in
+The ring master keeps one request outstanding on the ring. A frame arrives
+in the ring cycle after its last byte, when ``ring_in_valid`` is low and the
+run is known to be seven bytes long. A frame that arrives while the block
+holds an access of its own, from the request's arrival up to the ring cycle
+in which the last byte of the response is on ``ring_out_data``, is discarded.
+A frame that arrives in that cycle or later is taken or passed on as usual. A write is done in
 the core domain a few core cycles after the request crosses, and its response
 follows within 12 ring cycles of the request's last byte. Ring accesses reach
 port 0 of the terminal map only while no ACM update is between its read and

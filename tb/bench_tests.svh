@@ -1164,6 +1164,159 @@
     // =======================================================================
     // Register ring
     // =======================================================================
+    // Stored bits of a configuration register
+    function automatic int register_mask(int address);
+        if (address < ADDR_PAYLOAD) begin
+            return 'hFF;
+        end else if (address < ADDR_SYMBOLS) begin
+            return 'h7FF;
+        end else if (address < ADDR_BOUND) begin
+            return 'hFFF;
+        end else if (address < ADDR_WEIGHT) begin
+            return 'hFFFF;
+        end
+        return 'hFF;
+    endfunction
+
+    // Data that changes the register
+    function automatic int fresh_data(int address);
+        int data;
+        do begin
+            data = $urandom;
+        end while ((data & register_mask(address)) == register_value(address));
+        return data;
+    endfunction
+
+    // Widest gap tried between a request and a frame behind it
+    localparam int FOLLOWER_GAP_LIMIT = 16;
+
+    // Request with a whole frame some idle cycles behind it: a write of
+    // another register (follower 0), a request for another node (1), a
+    // response (2) or a frame of kind 0 (3). The margin returned is the ring
+    // cycle in which the frame arrives less that of the response's last byte.
+    task automatic frame_behind_access(input int address, input int other, input int gap, input int follower,
+                                       output longint margin);
+        int kind;
+        int data;
+        int expected;
+        int status;
+        int value;
+        bit answered;
+        int follower_data;
+        logic [55:0] behind;
+        logic [55:0] passed;
+        longint follower_end;
+        longint response_end;
+        string request;
+
+        kind = (follower + gap) % 2 == 0 ? RING_WRITE : RING_READ;
+        data = kind == RING_WRITE ? fresh_data(address) : 0;
+        expected = kind == RING_WRITE ? data : register_value(address);
+        follower_data = fresh_data(other);
+        case (follower)
+            0:       behind = u_ring.frame_of(RING_WRITE, 0, other, follower_data);
+            1:       behind = u_ring.frame_of(random_range(RING_READ, RING_WRITE), random_range(1, 63), other,
+                                              follower_data);
+            2:       behind = u_ring.frame_of(RING_RESPONSE, STATUS_DONE, address, $urandom);
+            default: behind = u_ring.frame_of(0, random_range(0, 63), other, follower_data);
+        endcase
+        passed = behind;
+        if (follower == 1) begin
+            passed[53:48] = behind[53:48] - 1;
+        end
+        request = $sformatf("%s %04h with a frame %0d idle cycles behind it", kind == RING_READ ? "read" : "write",
+                            address, gap);
+
+        u_ring.access_with_follower(kind, address, data, behind, gap, status, value, answered, follower_end,
+                                    response_end);
+        // A frame arrives in the cycle after its last byte, when the idle
+        // cycle shows that its run has ended
+        margin = follower_end + 1 - response_end;
+        // Without a response there is no margin, and a large one ends the
+        // sweep of gaps
+        if (!answered) begin
+            fail($sformatf("no response to %s", request));
+            margin = FOLLOWER_GAP_LIMIT;
+            ring_cycles(20);
+            return;
+        end else if (status != STATUS_DONE || value != expected) begin
+            fail($sformatf("%s answered status %0d data %08h, expected status %0d data %08h", request, status,
+                           value, STATUS_DONE, expected));
+        end
+        if (trace) begin
+            $display("TRACE follower %0d %04h gap %0d frame end %0d response end %0d", follower, address, gap,
+                     follower_end, response_end);
+        end
+
+        // Discarded when it arrives before the response's last byte, handled
+        // as usual from that cycle on
+        if (margin < 0) begin
+            u_ring.follower_discarded();
+        end else if (follower == 0) begin
+            u_ring.follower_taken(RING_WRITE, other, follower_data, status, value, answered);
+            if (!answered) begin
+                fail($sformatf("no response to write %04h arriving %0d ring cycles after the response to %s",
+                               other, margin, request));
+            end else if (status != STATUS_DONE || value != follower_data) begin
+                fail($sformatf("write %04h arriving %0d ring cycles after the response to %s answered status %0d data %08h, expected status %0d data %08h",
+                               other, margin, request, status, value, STATUS_DONE, follower_data));
+            end
+        end else begin
+            u_ring.expect_follower_passed(passed);
+            ring_cycles(20);
+        end
+        reg_expect(other, register_value(other));
+        reg_expect(address, register_value(address));
+    endtask
+
+    // Gaps from 1 until the frame behind arrives two ring cycles after the
+    // response's last byte, so that both outcomes are seen
+    task automatic frames_behind_access(int address, int other, int follower);
+        longint margin;
+        int last_discarded = 0;
+        int first_handled = 0;
+        longint discarded_margin = 0;
+        longint handled_margin = 0;
+        for (int gap = 1; gap <= FOLLOWER_GAP_LIMIT; gap++) begin
+            frame_behind_access(address, other, gap, follower, margin);
+            if (margin < 0) begin
+                last_discarded = gap;
+                discarded_margin = margin;
+            end else if (first_handled == 0) begin
+                first_handled = gap;
+                handled_margin = margin;
+            end
+            if (margin >= 2) begin
+                break;
+            end
+        end
+        if (first_handled == 0) begin
+            fail($sformatf("frame %0d behind a request to %04h still arrived before the response ended at gap %0d",
+                           follower, address, FOLLOWER_GAP_LIMIT));
+        end
+        info($sformatf("frame %0d behind %04h: arrives before the response ends up to gap %0d (margin %0d), not from gap %0d (margin %0d)",
+                       follower, address, last_discarded, discarded_margin, first_handled, handled_margin));
+    endtask
+
+    // Burst to MODCODs 0 to 3 and one drop of each ingress reason
+    task automatic counted_traffic();
+        for (int i = 0; i < 30; i++) begin
+            void'(send_random(0, 3, 1, 300));
+        end
+        void'(u_tm.send(0, terminal_of(1, 0, 0)));
+        void'(u_tm.send(payload[2] + 1, terminal_of(2, 0, 0)));
+        void'(u_tm.send(100, terminal_of(9, 0, 7)));
+        void'(u_tm.send(100, terminal_of(2, classes, 6)));
+        drain();
+    endtask
+
+    // The burst backs up the queues and its first descriptor finds them
+    // empty, so both maxima are known.
+    task automatic expect_maxima();
+        reg_expect(ADDR_STATUS + ST_MAX_PICK, PICK_INTERVAL);
+        reg_expect(ADDR_STATUS + ST_MAX_ENQUEUE, ENQUEUE_LATENCY);
+    endtask
+
     task automatic run_ring();
         int value;
         int addresses [$];
@@ -1253,6 +1406,24 @@
         clear_status();
         check_status();
 
+        // Each CONTROL write with bit 0 set clears once, and the access right
+        // after it reads the counters
+        step_name = "clear once";
+        set_terminal(terminal_of(2, classes, 6), 2, classes, 1'b1);
+        for (int i = 0; i < 2; i++) begin
+            reg_write(ADDR_CONTROL, 1);
+            clear_status_expectation();
+            counted_traffic();
+            check_status();
+            expect_maxima();
+            reg_expect(ADDR_CONTROL, 1);
+        end
+        reg_write(ADDR_CONTROL, 'hFFFF_FFFE);
+        counted_traffic();
+        check_status();
+        expect_maxima();
+        reg_expect(ADDR_CONTROL, 0);
+
         // Hop counts, passing frames and responses of other nodes
         step_name = "ring forwarding";
         for (int hop = 1; hop < 64; hop += 9) begin
@@ -1287,24 +1458,33 @@
         end
         reg_expect(ADDR_TERMINAL + 41, int'(term_entry[41]));
 
-        // A frame that arrives while the block holds an access is dropped
-        step_name = "frame during an access";
-        u_ring.queue_frame(u_ring.frame_of(RING_WRITE, 0, ADDR_TERMINAL + 42, 'h8E), 2, '0, 1);
-        u_ring.queue_frame(u_ring.frame_of(0, 1, 'h2222, 'h3333), 0, '0, 1);
-        u_ring.access_open = 1'b1;
-        u_ring.access_address = ADDR_TERMINAL + 42;
-        u_ring.response_frame.delete();
-        u_ring.wait_sent();
-        ring_cycles(30);
-        if (u_ring.response_frame.size() != 1) begin
-            fail($sformatf("%0d responses to a write with a frame behind it, expected 1",
-                           u_ring.response_frame.size()));
-        end else if (u_ring.response_frame[0][53:48] != STATUS_DONE) begin
-            fail("write with a frame behind it not done");
+        // Frames behind an access, on both sides of the response's last byte
+        step_name = "frames during an access";
+        for (int follower = 0; follower < 4; follower++) begin
+            frames_behind_access(ADDR_BOUND + 12, ADDR_BOUND + 13, follower);
+            frames_behind_access(ADDR_TERMINAL + 42, ADDR_TERMINAL + 43, follower);
         end
-        u_ring.access_open = 1'b0;
-        register_written(ADDR_TERMINAL + 42, 'h8E, core_cycle, core_cycle);
-        reg_expect(ADDR_TERMINAL + 42, 'h8E);
+        check_status();
+
+        // A write just before a core reset is lost, and the first access
+        // after the clear reads the reset value
+        step_name = "write before a core reset";
+        addresses = '{ADDR_PAYLOAD + 6, ADDR_BOUND + 14, ADDR_WEIGHT + 8 * 11 + 2};
+        foreach (addresses[i]) begin
+            int reset_value;
+            reset_value = i == 0 ? DEFAULT_PAYLOAD[6] : i == 1 ? DEFAULT_BOUND : 1 << 2;
+            value = $urandom;
+            while ((value & register_mask(addresses[i])) == reset_value) begin
+                value = $urandom;
+            end
+            reg_write(addresses[i], value);
+            cycles(i == 0 ? 0 : 40 * i);
+            assert_core_reset();
+            cycles(8);
+            release_core_reset();
+            wait_until_cycle(FIRST_ACCEPT + 4);
+            reg_expect(addresses[i], reset_value);
+        end
         check_status();
     endtask
 
@@ -1314,6 +1494,10 @@
     task automatic run_drops();
         int lengths [$];
         int terminal;
+        int handles [$];
+        int dropped;
+        int value;
+        int reduced_payload = 400;
         setup_queues(0, MODCODS - 1);
         set_terminal(terminal_of(2, 0, 7), 2, 0, 1'b0);
         set_terminal(terminal_of(3, classes, 7), 3, classes, 1'b1);
@@ -1367,5 +1551,38 @@
         end
         cycles(260);
         expect_equal("ACM updates lost at one every three cycles", u_acm.overflow_count, 2);
+        check_status();
+
+        // More than 2,048 drops at the append. Each round queues long packets
+        // behind a stalled framer, where MODCOD 15 stops once its entries are
+        // taken, then lowers PAYLOAD under them. A last packet of the reduced
+        // payload is appended and closes full, which settles the drops.
+        step_name = "append drops";
+        append_drops_allowed = 1'b1;
+        for (int round = 0; round < 3; round++) begin
+            u_framer.ready_mode = u_framer.READY_LOW;
+            for (int i = 0; i < 1000; i++) begin
+                handles.push_back(u_tm.send(random_range(reduced_payload + 1, 900), terminal_of(15, 0, 0)));
+            end
+            void'(u_tm.send(reduced_payload, terminal_of(15, 0, 0)));
+            wait_accepted(4000);
+            cycles(20);
+            reg_write(ADDR_PAYLOAD + 15, reduced_payload);
+            u_framer.ready_mode = u_framer.READY_HIGH;
+            drain(10000);
+            reg_write(ADDR_PAYLOAD + 15, DEFAULT_PAYLOAD[15]);
+        end
+        append_drops_allowed = 1'b0;
+        dropped = 0;
+        foreach (handles[i]) begin
+            if (packet_of(handles[i]) != null && packet_of(handles[i]).state == DROPPED) begin
+                dropped++;
+            end
+        end
+        if (dropped <= 2048) begin
+            fail($sformatf("only %0d packets dropped at the append, the step needs more than 2048", dropped));
+        end
+        reg_read(ADDR_STATUS + ST_DROP_APPEND, value);
+        expect_equal("DROP_APPEND", value, dropped);
         check_status();
     endtask

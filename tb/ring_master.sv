@@ -18,6 +18,7 @@ module ring_master (
     localparam int SEND_PLAIN    = 0;
     localparam int SEND_PASS     = 1;
     localparam int SEND_REQUEST  = 2;
+    localparam int SEND_FOLLOWER = 3;
 
     localparam int RESPONSE_LIMIT = 12;
 
@@ -48,6 +49,15 @@ module ring_master (
     bit     after_reset = 0;
     int     longest_response = 0;
 
+    // Frame sent behind the next request
+    bit          follower_due = 0;
+    logic [55:0] follower_frame = '0;
+    int          follower_gap = 1;
+    longint      follower_last_byte = -1;
+    longint      follower_core_cycle = 0;
+    longint      response_last_byte = -1;
+    bit          follower_discard = 0;
+
     initial begin
         ring_in_valid = 1'b0;
         ring_in_data = '0;
@@ -65,6 +75,8 @@ module ring_master (
         response_start.delete();
         access_open = 1'b0;
         access_last_byte = -1;
+        follower_due = 1'b0;
+        follower_discard = 1'b0;
     endfunction
 
     function automatic logic [55:0] frame_of(int kind, int field, int address, int data);
@@ -115,6 +127,11 @@ module ring_master (
         if (access_open && value[55:54] == 2'(RING_RESPONSE) && int'(value[47:32]) == access_address) begin
             response_frame.push_back(value);
             response_start.push_back(start);
+            return;
+        end
+        if (follower_discard && value[47:32] == follower_frame[47:32]) begin
+            fail($sformatf("frame %014h arriving in ring cycle %0d, before the response ending in %0d, was not discarded and left as %014h in ring cycle %0d",
+                           follower_frame, follower_last_byte + 1, response_last_byte, value, start));
             return;
         end
         fail($sformatf("unexpected ring frame %014h in ring cycle %0d", value, start));
@@ -170,6 +187,10 @@ module ring_master (
                 SEND_REQUEST: begin
                     access_last_byte = ring_cycle;
                 end
+                SEND_FOLLOWER: begin
+                    follower_last_byte = ring_cycle;
+                    follower_core_cycle = core_cycle;
+                end
                 default: ;
             endcase
         end
@@ -221,8 +242,10 @@ module ring_master (
         end
     endfunction
 
+    // With sent set the request is the frame that went behind the last
+    // request, and the block took it.
     task automatic serve(input int kind, input int address, input int data, output int status,
-                          output int value, output bit answered, input int limit = 0);
+                          output int value, output bit answered, input int limit = 0, input bit sent = 0);
         longint deadline;
         logic [55:0] response;
         longint start;
@@ -233,7 +256,7 @@ module ring_master (
             limit = after_reset ? 2 * RESPONSE_LIMIT : RESPONSE_LIMIT;
         end
         wait_sent();
-        first_cycle = core_cycle;
+        first_cycle = sent ? follower_core_cycle : core_cycle;
         epoch = core_epoch;
 
         // The write can take effect before its response, so the register
@@ -245,8 +268,18 @@ module ring_master (
         access_open = 1'b1;
         access_address = address & 'hFFFF;
         access_last_byte = -1;
+        response_last_byte = -1;
         response_frame.delete();
-        queue_frame(frame_of(kind, 0, address, data), SEND_REQUEST, '0, 1);
+        if (sent) begin
+            access_last_byte = follower_last_byte;
+        end else if (follower_due) begin
+            follower_last_byte = -1;
+            queue_frame(frame_of(kind, 0, address, data), SEND_REQUEST, '0, follower_gap);
+            queue_frame(follower_frame, SEND_FOLLOWER, '0, 1);
+            follower_due = 1'b0;
+        end else begin
+            queue_frame(frame_of(kind, 0, address, data), SEND_REQUEST, '0, 1);
+        end
         while (access_last_byte < 0) begin
             @(posedge ring_clk);
             if (ring_in_reset) begin
@@ -269,6 +302,7 @@ module ring_master (
         answered = 1'b1;
         response = response_frame.pop_front();
         start = response_start.pop_front();
+        response_last_byte = start + 6;
         status = int'(response[53:48]);
         value = int'(response[31:0]);
         if (start - access_last_byte > longest_response) begin
@@ -293,6 +327,7 @@ module ring_master (
     int          request_address [$];
     int          request_data [$];
     int          request_limit [$];
+    bit          request_sent [$];
     int          request_id [$];
     int          next_request = 0;
     int          result_status [int];
@@ -310,11 +345,12 @@ module ring_master (
             end
             id = request_id[0];
             serve(request_kind[0], request_address[0], request_data[0], status, value, answered,
-                  request_limit[0]);
+                  request_limit[0], request_sent[0]);
             void'(request_kind.pop_front());
             void'(request_address.pop_front());
             void'(request_data.pop_front());
             void'(request_limit.pop_front());
+            void'(request_sent.pop_front());
             void'(request_id.pop_front());
             result_status[id] = status;
             result_value[id] = value;
@@ -324,13 +360,14 @@ module ring_master (
 
     // Request to this block. With answered low no response came.
     task automatic access(input int kind, input int address, input int data, output int status,
-                          output int value, output bit answered, input int limit = 0);
+                          output int value, output bit answered, input int limit = 0, input bit sent = 0);
         int id;
         id = next_request++;
         request_kind.push_back(kind);
         request_address.push_back(address);
         request_data.push_back(data);
         request_limit.push_back(limit);
+        request_sent.push_back(sent);
         request_id.push_back(id);
         while (!result_answered.exists(id)) begin
             @(posedge ring_clk);
@@ -341,6 +378,43 @@ module ring_master (
         result_status.delete(id);
         result_value.delete(id);
         result_answered.delete(id);
+    endtask
+
+    // Request with a whole frame some idle cycles behind it. Returns once
+    // the frame is sent, with the ring cycles of its last byte and of the
+    // response's last byte, and the caller then expects the frame discarded,
+    // passed on or taken.
+    task automatic access_with_follower(input int kind, input int address, input int data,
+                                        input logic [55:0] follower, input int gap, output int status,
+                                        output int value, output bit answered, output longint follower_end,
+                                        output longint response_end);
+        follower_frame = follower;
+        follower_gap = gap;
+        follower_due = 1'b1;
+        access(kind, address, data, status, value, answered);
+        wait_sent();
+        follower_end = follower_last_byte;
+        response_end = response_last_byte;
+    endtask
+
+    // Frame behind the last request, passed on with the usual delay
+    function automatic void expect_follower_passed(logic [55:0] expected);
+        pass_frame.push_back(expected);
+        pass_start.push_back(follower_last_byte + PASS_DELAY);
+    endfunction
+
+    // Frame behind the last request, discarded by the block. Output from it
+    // can take a response time and a frame to appear.
+    task automatic follower_discarded();
+        follower_discard = 1'b1;
+        repeat (RESPONSE_LIMIT + 8) @(posedge ring_clk);
+        follower_discard = 1'b0;
+    endtask
+
+    // Request behind the last request, taken by the block and answered
+    task automatic follower_taken(input int kind, input int address, input int data, output int status,
+                                  output int value, output bit answered);
+        access(kind, address, data, status, value, answered, 0, 1'b1);
     endtask
 
     // Access with the response that the register map gives
