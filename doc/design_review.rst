@@ -161,7 +161,7 @@ S1    The open frame of MODCOD 15 holds 1,000     Serious   A full close waits f
       the last entry, and the new frame is full
       at once and needs another.
 
-S2    One block is free and a pick that will      Serious   A MODCOD is eligible only while a block is  review, closes
+S2    One block is free and a pick that will      Serious   A MODCOD is eligible only while a block is  review, store_full
       open a frame in it is in flight. The next             free besides the one reserved for the pick
       selection, made before that append, picks             in flight.
       a MODCOD whose last block is full, and its

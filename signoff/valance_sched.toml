@@ -80,7 +80,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[fault]]
 name = "eligible_without_inflight_block"
 patch = "tests/faults/eligible_without_inflight_block.patch"
-fails = "bench:run/test=store_full"
+fails = "bench:run/test=review"
 
 [[fault]]
 name = "ring_ready_during_clear"

@@ -788,7 +788,7 @@
         end
     endtask
 
-    // Cases 2 and 3, every block of the frame list held by two open frames
+    // Case 3, every block of the frame list held by two open frames
     task automatic fill_frame_list();
         for (int i = 0; i < 369 + 129; i++) begin
             if (i < 2 * 129) begin
@@ -827,6 +827,161 @@
         end
     endtask
 
+    // Case 2, a selection made while the pick in flight takes the last free
+    // block. Open filler frames hold 58 blocks and a MODCOD 0 frame of 40
+    // handles five more. Each packet of the pair that follows needs a block,
+    // and the second is accepted 2 + gap cycles after the first, which puts
+    // it at every cycle of the first one's pick over gaps 0 to 4.
+    //
+    // The framer stays ready. Frames closed while fr_ready is low are taken
+    // into the output stage and may give their blocks back early, and no
+    // frame that holds a counted block closes before the pair.
+    localparam int CASE2_FILLER_BLOCKS = 58;
+    localparam int CASE2_OPENER_BOUND  = 40;
+
+    function automatic int undelivered(int handles [$]);
+        int count;
+        count = 0;
+        foreach (handles[i]) begin
+            if (packet_of(handles[i]) == null || packet_of(handles[i]).state != DELIVERED) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    // With the opener first, the 41st MODCOD 0 packet fills a frame of its
+    // own. With the 41st first, it is one byte in a sixth block.
+    task automatic case2_trial(bit opener_first, int gap);
+        int log_start;
+        int opener;
+        int forty_first;
+        int first;
+        int second;
+        int spacing;
+        int handles [$];
+        longint start;
+        longint first_accepted;
+        longint list_header;
+        longint second_pick;
+        frame found [$];
+        frame opened [$];
+
+        if (opener_first) begin
+            step_name = $sformatf("case 2, new frame first, gap %0d", gap);
+        end else begin
+            step_name = $sformatf("case 2, 41st handle first, gap %0d", gap);
+        end
+        log_start = frame_log.size();
+
+        // Blocks 59 to 63
+        start = core_cycle;
+        for (int i = 0; i < 40; i++) begin
+            handles.push_back(u_tm.send(1, terminal_of(0, 0, 0)));
+        end
+        wait_accepted();
+        wait_until_cycle(start + 40 * PICK_INTERVAL + 100);
+
+        // The pair, with one block free
+        start = core_cycle + 2;
+        if (opener_first) begin
+            opener = u_tm.send(100, terminal_of(3, 0, 0), start);
+            forty_first = u_tm.send(payload[0], terminal_of(0, 0, 0), start + 2 + gap);
+            first = opener;
+            second = forty_first;
+        end else begin
+            forty_first = u_tm.send(1, terminal_of(0, 0, 0), start);
+            opener = u_tm.send(100, terminal_of(3, 0, 0), start + 2 + gap);
+            first = forty_first;
+            second = opener;
+        end
+        handles.push_back(forty_first);
+        handles.push_back(opener);
+        wait_accepted();
+        if (packet_of(first) == null || packet_of(second) == null) begin
+            return;
+        end
+        first_accepted = packet_of(first).accepted;
+        spacing = int'(packet_of(second).accepted - first_accepted);
+        if (spacing != 2 + gap) begin
+            fail($sformatf("case 2: pair accepted %0d cycles apart, expected %0d", spacing, 2 + gap));
+        end
+
+        for (int waited = 0; waited < 1000 && undelivered(handles) > 0; waited++) begin
+            @(posedge clk);
+        end
+        if (undelivered(handles) > 0) begin
+            fail($sformatf("case 2: %0d of %0d packets of the trial missing at the framer after 1000 cycles",
+                           undelivered(handles), handles.size()));
+            return;
+        end
+
+        // Frames of the trial
+        frames_of(0, log_start, found);
+        frames_of(3, log_start, opened);
+        if (found.size() != (opener_first ? 2 : 1)) begin
+            fail($sformatf("case 2: %0d MODCOD 0 frames, expected %0d:%s", found.size(), opener_first ? 2 : 1,
+                           frames_text(found)));
+            return;
+        end
+        expect_frame("case 2 frame closed for a full list", found[0], REASON_LIST, opener_first ? 40 : 41,
+                     opener_first ? 40 : 41);
+        if (opener_first) begin
+            expect_frame("case 2 frame of the 41st packet", found[1], REASON_FULL, 1, payload[0]);
+        end
+        if (opened.size() != 1) begin
+            fail($sformatf("case 2: %0d MODCOD 3 frames, expected 1:%s", opened.size(), frames_text(opened)));
+            return;
+        end
+        expect_frame("case 2 opened frame", opened[0], REASON_LATENCY, 1, 100);
+
+        // The first of the pair is picked at once. The second needs a block
+        // of the frame closed for a full list and cannot be picked before
+        // that frame's header has left.
+        list_header = found[0].header_cycle;
+        second_pick = opener_first ? found[1].pick_time : opened[0].pick_time;
+        if (opener_first && opened[0].pick_time != first_accepted + PICK_DELAY) begin
+            fail($sformatf("case 2: MODCOD 3 picked at %0d with one block free, expected %0d",
+                           opened[0].pick_time, first_accepted + PICK_DELAY));
+        end
+        if (second_pick <= list_header) begin
+            fail($sformatf("case 2: MODCOD %0d picked at %0d with no block free, before the frame closed for a full list left at %0d",
+                           opener_first ? 0 : 3, second_pick, list_header));
+        end
+    endtask
+
+    task automatic review_case2();
+        longint start;
+        step_name = "case 2";
+        reg_write(ADDR_BOUND + 3, CASE2_OPENER_BOUND);
+
+        // Filler frames hold five blocks or fewer, and the list-full close
+        // then takes the MODCOD 0 frame, the lowest MODCOD on a tie.
+        start = core_cycle;
+        for (int i = 0; i < 40; i++) begin
+            for (int m = 4; m < MODCODS; m++) begin
+                if (i < (m < 14 ? 40 : 32)) begin
+                    void'(u_tm.send(1, terminal_of(m, 0, 0)));
+                end
+            end
+        end
+        wait_accepted();
+        wait_until_cycle(start + PICK_INTERVAL * 8 * CASE2_FILLER_BLOCKS + 100);
+
+        for (int order = 0; order < 2; order++) begin
+            for (int gap = 0; gap < PICK_INTERVAL; gap++) begin
+                case2_trial(order == 0, gap);
+            end
+        end
+
+        step_name = "case 2";
+        if (core_cycle >= start + bound[4]) begin
+            fail("case 2: the sweep outlasted the latency bound of the filler frames");
+        end
+        reg_write(ADDR_BOUND + 3, DEFAULT_BOUND);
+        drain();
+    endtask
+
     task automatic run_review();
         setup_queues(0, MODCODS - 1);
         set_bounds(0, 3, 0);
@@ -846,7 +1001,8 @@
         drop_at_rate("case 5", terminal_of(6, classes, 7), 300);
         review_r7();
         review_list_full(3, 2, 40);
-        review_list_full(2, 0, 40);
+        review_list_full(3, 0, 40);
+        review_case2();
         step_name = "";
         drain();
         check_status();

@@ -483,6 +483,7 @@ module valance_sched_tb;
             "workload":    watchdog_us = 1200.0;
             "stalls":      watchdog_us = 1600.0;
             "resets":      watchdog_us = 1200.0;
+            "review":      watchdog_us = 1200.0;
             "ring":        watchdog_us = 2000.0;
             "drops":       watchdog_us = 1200.0;
             default:       watchdog_us = 900.0;
