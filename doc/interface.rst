@@ -231,13 +231,16 @@ has a free entry. With a bound of zero every frame holds exactly one packet. A p
 appended is dropped and counted in ``DROP_APPEND``.
 
 The frame list holds 512 handles in 64 blocks of eight, and every frame starts
-on a block. A frame that closes returns its blocks once it has been sent. When
+on a block. A closed frame returns each of its blocks to the free list once
+the output has read that block's handles from the frame list, which can be
+before those beats transfer to the framer. When
 no block is free, no pick is in flight, no closed frame waits or is being
 sent and a queue is not empty, the open frame that holds the most blocks
 closes with reason list full (the lowest MODCOD on a tie).
 
 Each MODCOD has two closed-frame entries waiting for the output, and an entry
-is free again once the output has sent the frame's header. A MODCOD can
+is free again once the output has taken the frame's header, which can be
+before the header transfers to the framer. A MODCOD can
 be picked only while it has a free entry and a block is free, with the pick in
 flight counted as taking one of each. A close that finds no free entry waits,
 and its MODCOD cannot be picked until it has closed. No packet and no frame is

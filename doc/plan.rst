@@ -332,8 +332,10 @@ is non-empty.
 
 Closed frames are sent in the order of closing. The streamer sends the
 header from the closed-frame entry and then reads one frame-list word for
-each handle beat. Once the last beat is sent, the blocks of the frame return
-to the free list and its entry is freed. Bit 47 marks a header beat, and the
+each handle beat. Each block returns to the free list once the streamer has
+read its handles, and the entry is freed once the streamer takes the
+header. Bit 47
+marks a header beat, and the
 framer uses it to find the next frame after a core reset.
 
 ``fr_ready`` arrives 4.5 ns into the cycle from logic in the framer. It
