@@ -63,8 +63,9 @@ hazards       Enqueue behind the pick of a queue's only packet at every    3.4, 
               list in use, lookups swept against an ACM write and against
               a ring write, two ACM updates of one terminal, a burst
               behind a stalled framer, stale heads raised to V that tie.
-review        R1, R3, R5, R6 and R7 and the second-review cases by name,   3.2, 3.3, 5.3, 6.3, 9      R1, R3, R5, R6, R7,          1.4 s
-              each as the review describes it.                                                        hazards 1, 9, 11, S1 to S3,
+review        R1, R3, R5, R6 and R7 and the second-review cases by name,   3.2, 3.3, 5.3, 6.3, 9      R1, R3, R5, R6, R7,          1.7 s
+              each as the review describes it. S2 is swept over every                                 hazards 1, 9, 11, S1 to S3,
+              offset of the pick loop with one block free.
                                                                                                       S5
 store_full    All 1,024 rows filled at the full rate with the framer held  3.2, 7.2                   R5, R18                      1.8 s
               off, ``FREE_ROWS`` read as 0, then a fill with drops mixed
@@ -79,16 +80,19 @@ closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 
               open frame, ``PAYLOAD`` lowered under queued packets and an
               open frame, a list-full close over eight MODCODs, and tag
               wrap at bound zero with costs near 2^20.
-ring          Reset values, read-back with unused bits, not-decoded        6, 7                       hazard 8, S4                 1.6 s
-              addresses, writes of status registers, counters and their
-              clear, hop counts, passed frames, runs of other lengths,
-              and a frame that arrives while an access is held.
-drops         Each drop reason and the first that applies, lengths of      3.3, 4.1, 7.2              R23, S5                      0.7 s
+ring          Reset values, read-back with unused bits, not-decoded        6, 7, 8.1                  hazard 8, S4                 3.4 s
+              addresses, writes of status registers, counters read first
+              after a ``CONTROL`` clear, registers read first after a
+              core reset, hop counts, passed frames, runs of other
+              lengths, and frames of each kind behind a held access at
+              growing gaps, on both sides of the discard boundary.
+drops         Each drop reason and the first that applies, lengths of      3.3, 4.1, 5.3, 7.2         R23, S5                      1.4 s
               2,048 and more, ACM bursts of 5 to 8 and the sustained
-              rate.
+              rate, and over 2,048 drops at the append in three rounds
+              of ``PAYLOAD`` lowered under queued packets.
 ============  ===========================================================  =========================  ===========================  =======
 
-All nine runs take about 12 s together. A run that fails stops after 20
+All nine runs take about 16 s together. A run that fails stops after 20
 error messages, except the workload run, which always goes on to print its
 figures.
 
@@ -190,34 +194,67 @@ are not checked by the bench, because they are tied low in the RTL and driven
 by the chains in a netlist. The scan shift simulation of the project's own
 checks covers them.
 
+The reference model frees a closed-frame entry when the header transfers and
+returns a frame's blocks after its last beat. The design does both earlier,
+when the output takes the header and reads each block. The bench depends on
+neither time. It checks the contents and order of frames, and that a packet
+waiting on a list-full close is picked after that frame's header.
+
 7. Mutants
 ==========
 
 The sign-off command's mutant check caught 26 of 30 mutants over all modules
-and 15 of 20 in control logic with the bench of commit 3bebf44, and 26 of 30
-and 16 of 20 in run signoff-first (commit b2efa55), against bars of 85% and
-70%. The survivors below have no test that catches them yet, and
-each stays open.
+and 16 of 20 in control logic in run signoff-first (commit b2efa55), and
+26 of 30 and 18 of 20 in run signoff-second (commit 36fd92e), against bars of
+85% and 70%. Two survivors of signoff-first are caught since then: a
+``CONTROL`` write whose clear was repeated until the next ring access
+(``cfg_regs.sv:253``, ``decoding`` stuck at 1 for writes), now seen by the
+ring run, which reads a counter as the first access after the clear, and
+bit 11 of ``DROP_APPEND`` (``cfg_regs.sv:435``), now seen by the drops run,
+which makes over 2,048 drops at the append.
+
+The survivors below stay open. For each, the reason why no run catches it
+was worked out from the RTL and the clocks of the specification, and was not
+proved. A test of the ports that the specification allows cannot see any of
+them, by that reasoning.
 
 ==========================================================  ====================================================
-Survivor                                                    Why no run catches it yet
+Survivor                                                    Why no run catches it
 ==========================================================  ====================================================
-ring_node.sv:136, ``take`` stuck at 1 (held fields)         The held fields are read only after the core takes
-                                                            them, long before a later frame can overwrite them
-frame_out.sv:176, ``memory_valid`` never reset              The clock runs during reset and the stage follows a
-                                                            reset register, so it clears itself
-frame_builder.sv:224, reason of a waiting full close        Needs a pick of the waiting MODCOD that is appended
-                                                            before the waiting close is made
-selector.sv:216, one bit of ``held_candidates``             The candidate veto delays closes but changes no
-                                                            frame that the ports show in the runs
-cfg_regs.sv:253, ``decoding`` stuck at 1 for writes         Writes to undecoded addresses select no register
-cfg_regs.sv:435, bit 11 of ``DROP_APPEND``                  Needs 2,048 drops at the append
-cfg_regs.sv:181, map access state inverted                  Changes only when a terminal-map response is sent
-ring_node.sv:157, acknowledge stuck low after ring reset    Needs a ring reset while the core still acknowledges
+ring_node.sv:136, ``take`` stuck at 1 for the held write    The core samples the write flag within about 40 ns
+flag                                                        of the request, and the next byte of a later frame
+                                                            arrives 200 ns after it at the earliest. The
+                                                            frames sent behind a held access in the ring run
+                                                            do not catch it.
+frame_out.sv:176, ``memory_valid`` never reset              The core reset is released through two flip-flops,
+                                                            so at least two clock edges pass in reset, at which
+                                                            the stage loads the reset request stage and is
+                                                            clear when the reset ends
+frame_builder.sv:224, reason of a waiting full close at     A MODCOD with a waiting full frame is eligible only
+the append                                                  with both entries free, and the waiting frame closes
+                                                            as soon as the first entry frees, before a pick can
+                                                            reach the append. Coverage shows this branch is
+                                                            never taken.
+selector.sv:216, bit 4 of ``held_candidates``               The candidate mask only holds back a latency close
+                                                            of a MODCOD with one free entry while its pick may
+                                                            follow. Inverted, the close is made up to 2 cycles
+                                                            earlier or later, and the packet then opens the
+                                                            next frame, as section 5.3 of the interface allows.
+                                                            Frame contents and order do not change.
+cfg_regs.sv:181, map access state inverted                  The acknowledge of a terminal-map access rises one
+                                                            core cycle later, so its response leaves at most
+                                                            one ring cycle later, within the 12 ring cycles
+                                                            that the interface allows.
+ring_node.sv:157, acknowledge stuck low in the wait state   The wait state is entered only when a request is
+                                                            taken while the core still acknowledges an older
+                                                            one. The core drops its acknowledge about 50 ns
+                                                            after the request falls, and the next request is
+                                                            taken at least seven ring cycles later, so the
+                                                            state is never entered at the specified clocks.
 ==========================================================  ====================================================
 
-The survivor that kept ``SYMBOLS`` of MODCOD 15 from being written is now
-caught: the ring run writes and reads back every MODCOD's registers, and it
+The survivor that kept ``SYMBOLS`` of MODCOD 15 from being written was caught
+earlier: the ring run writes and reads back every MODCOD's registers, and it
 failed on that mutant applied by hand.
 
 8. Faults of the design
@@ -225,21 +262,25 @@ failed on that mutant applied by hand.
 
 The sign-off configuration lists two faults that undo a rule of the review,
 each as a patch in tests/faults. The sign-off command plants each in a copy
-of the project and requires the named run to fail. Both were caught in the first
-faults run (2 of 2 caught, 128 s).
+of the project and requires the named run to fail. Both were caught in a
+faults run on a clean clone of commit 55bec7b (2 of 2, 128 s) and in run
+signoff-second.
 
-================================  =============================================  ==================
-Fault                             Change                                         Run that fails
-================================  =============================================  ==================
-eligible_without_inflight_block   A MODCOD is eligible with one free block        store_full
+================================  ==========================================  ======================
+Fault                             Change                                      Runs that fail
+================================  ==========================================  ======================
+eligible_without_inflight_block   A MODCOD is eligible with one free block    review, store_full
                                   even while a pick is in flight
-ring_ready_during_clear           Ring accesses are taken during the             resets (and every
-                                  terminal-map clear                              other run)
-================================  =============================================  ==================
+ring_ready_during_clear           Ring accesses are taken during the          resets and every other
+                                  terminal-map clear                          run
+================================  ==========================================  ======================
 
 The first fault is reported by the frame builder's own assertion that a
-block is free at every append. Built without assertions, the store_full run
-still fails on it at the ports, with handles of MODCOD 1 delivered in a
-MODCOD 4 frame. The review run passes with it, because its case for the
-block rule has no free block at all, which the changed rule still keeps
+block is free at every append. Built without assertions, both runs still
+fail on it at the ports. The store_full run delivers handles of MODCOD 1 in
+a MODCOD 4 frame, and the review run loses a packet in its case for S2,
+which leaves exactly one free block and sends two packets that each need a
+new block, at every offset of the pick loop. Before that case was added
+(commit f71b4a6) the review run passed on this fault, because its case
+for S2 had no free block at all, which the changed rule still keeps
 ineligible.
