@@ -6,7 +6,7 @@
 
 TOOL_THREADS := 8
 
-.PHONY: flow-check eqcheck
+.PHONY: flow-check equivalence
 
 SYNTH_RUN    := gatesyn tools/synth.tcl
 ROUTER_RUN   := laypnr -threads $(TOOL_THREADS) -exit
@@ -27,7 +27,7 @@ flow-check: $(PLACED).odb
 EQ_DIR       := $(FLOW_BUILD)/eqcheck
 EQ_LIBS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(FLOW_VIEWS))
 
-eqcheck: $(PLACED).odb
+equivalence: $(PLACED).odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top valance_sched $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(TOOL_THREADS) \
 	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(FLOW_BUILD)/logs/eqcheck_reference.log 2>&1 \

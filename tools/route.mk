@@ -4,7 +4,7 @@
 # ===========================================================================
 # Included by flow/route.mk. The stages read their laypnr settings from tools/hooks.tcl.
 
-.PHONY: eqcheck-final
+.PHONY: equivalence-final
 
 ROUTE_HOOKS  := tools/hooks.tcl
 ROUTE_RUN     = FLOW_HOOKS=$(ROUTE_HOOKS) $(ROUTER_RUN)
@@ -12,10 +12,10 @@ ROUTE_RUN     = FLOW_HOOKS=$(ROUTE_HOOKS) $(ROUTER_RUN)
 # ---------------------------------------------------------------------------
 # Equivalence of the final netlist
 # ---------------------------------------------------------------------------
-# As the eqcheck target of tools/flow.mk, on the netlist of the final stage and in a folder of its own.
+# As the equivalence target of tools/flow.mk, on the netlist of the final stage and in a folder of its own.
 EQ_FINAL_DIR := $(FLOW_BUILD)/eqcheck_final
 
-eqcheck-final: $(FLOW_BUILD)/12_final.odb
+equivalence-final: $(FLOW_BUILD)/12_final.odb
 	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
 	gatesyn ref --top valance_sched $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(TOOL_THREADS) \
 	    --findings $(EQ_FINAL_DIR)/in/findings.txt -o $(EQ_FINAL_DIR)/in/reference.v $(RTL_FILES) \
