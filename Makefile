@@ -16,8 +16,8 @@ include scripts/own_checks.mk
 
 help:
 	@echo "targets: model-test bench signoff-function setup synth floorplan place flow-check"
-	@echo "         floorplan-check flow-tests eqcheck early ci-flow"
-	@echo "         cts groute route final gds picture clock-report route-tests eqcheck-final"
+	@echo "         floorplan-check flow-tests equivalence early ci-flow"
+	@echo "         cts groute route final gds picture clock-report route-tests equivalence-final"
 	@echo "         own-checks own-checks-negative layout handoff signoff"
 
 # ---------------------------------------------------------------------------
@@ -32,7 +32,7 @@ signoff-function:
 # ---------------------------------------------------------------------------
 # Flow as run in continuous integration
 # ---------------------------------------------------------------------------
-ci-flow: setup synth place flow-check floorplan-check flow-tests eqcheck early
+ci-flow: setup synth place flow-check floorplan-check flow-tests equivalence early
 
 # ---------------------------------------------------------------------------
 # Whole layout and sign-off
@@ -41,5 +41,5 @@ layout: setup synth place picture clock-report gds
 
 # Every result from a clean checkout to the GDS, then the sign-off command and
 # the project's own checks with their negative cases
-signoff: layout eqcheck-final route-tests own-checks own-checks-negative
+signoff: layout equivalence-final route-tests own-checks own-checks-negative
 	signoff run $(CONFIG)

@@ -7,8 +7,9 @@ Run signoff-first: full sign-off run
 
 The whole layout was rebuilt from the files of commit b2efa55 into an empty
 build folder with ``make layout`` (synthesis to GDS in 2 minutes 13 seconds
-of wall time at 8 threads), followed by ``make eqcheck-final route-tests
-own-checks own-checks-negative`` and by the sign-off command in full:
+of wall time at 8 threads), followed by the final equivalence run, the route
+tests, the project's own checks with their failing cases, and the sign-off
+command in full:
 
 ::
 
@@ -114,9 +115,9 @@ where named.
   non-default rule were checked against the LEF's spacing only. The KLayout
   deck ran on the whole GDS and found nothing.
 - The comparison with the RTL rests on random cycles for 31 of 27,744
-  compare points (``u_ingress.s4_air_time``). The project's own equivalence
-  run (``make eqcheck-final``) proved the final netlist equal to the RTL in
-  full, with scan_en held at 0, in the same build.
+  compare points (``u_ingress.s4_air_time``). The project's own final
+  equivalence run proved the final netlist equal to the RTL in full, with
+  scan_en held at 0, in the same build.
 - Equivalence and the comparison with the RTL hold only with scan_en at 0,
   and leave the scan outputs out. The project's scan shift simulation covers
   the chains (``make own-checks``: every chain delivers its sequence).
