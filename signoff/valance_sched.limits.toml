@@ -91,3 +91,10 @@ max = 5
 [[goal]]
 figure = "bench_enqueue_latency_cycles"
 max = 9
+
+# Outline set at RTL freeze from 46% starting utilization, about 3:2
+# (core 2,238.4 x 1,493.3 um, die 3,421,870 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 3355000
+max = 3430000
