@@ -29,13 +29,29 @@ set_timing_derate -cell_delay -late  1.05
 set_timing_derate -net_delay  -early 0.95
 set_timing_derate -net_delay  -late  1.05
 
-# The SRAMs have a typical view only, so they get twice the derate of the cells.
+# The SRAMs have a typical view only. Their delay and check arcs are scaled to the corner by the largest
+# ss/tt and the smallest ff/tt delay ratio of a set of standard cells, with the 5% of the cells on top,
+# and never by less than 10%. A session that loads several corners, or names none in SIGNOFF_CORNER,
+# takes the slow late and the fast early derate, which bounds every corner.
+set sram_derates [dict create \
+    ss_100C_1v60 {0.900 2.200} \
+    tt_025C_1v80 {0.900 1.100} \
+    ff_n40C_1v95 {0.553 1.100} \
+    bounds       {0.553 2.200}]
+set sram_corner bounds
+foreach name {::SIGNOFF_CORNER ::env(SIGNOFF_CORNER)} {
+    if {[info exists $name] && [dict exists $sram_derates [set $name]]} { set sram_corner [set $name] }
+}
+lassign [dict get $sram_derates $sram_corner] sram_early sram_late
 set sram_cells [get_lib_cells */sky130_sram_*]
-set_timing_derate -cell_delay -early 0.90 $sram_cells
-set_timing_derate -cell_delay -late  1.10 $sram_cells
+set_timing_derate -cell_delay -early $sram_early $sram_cells
+set_timing_derate -cell_delay -late  $sram_late  $sram_cells
+set_timing_derate -cell_check -early $sram_early $sram_cells
+set_timing_derate -cell_check -late  $sram_late  $sram_cells
 
-# The flow's SRAM views drop the 0.04 ns limit on address and mask pins, which no cell meets. The timer
-# takes no slew limit on pins, so a limit of 1.0 ns is set on the whole design and binds there too.
+# The kit's 0.04 ns limit on the SRAM address and mask pins is met by no cell. The timer takes no slew
+# limit on pins, so these pins are held to the design's 1.0 ns here, and the flow's own copy of the SRAM
+# views sets 0.3 ns on them in place of 0.04 ns.
 set_max_transition 1.0 [current_design]
 
 # ---------------------------------------------------------------------------
