@@ -11,18 +11,19 @@ import sys
 
 MACROS = ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_1kbyte_1rw1r_8x1024_8")
 PIN_LIMIT = "0.04"
+FLOW_PIN_LIMIT = "0.3"
 ANTENNA = "ANTENNAGATEAREA 0.06 ;"
 
 
-def strip_pin_limit(text, name):
-    # The limit sits on the address and mask buses (and any data bus that has one); the library default stays.
-    pattern = re.compile(r"^\s*max_transition\s*:\s*" + re.escape(PIN_LIMIT) + r"\s*;\s*\n", re.M)
-    cleaned, count = pattern.subn("", text)
+def ease_pin_limit(text, name):
+    # The limit sits on the address and mask buses; no cell meets it, so the flow aims at its own.
+    pattern = re.compile(r"^(\s*max_transition\s*:\s*)" + re.escape(PIN_LIMIT) + r"(\s*;\s*)$", re.M)
+    eased, count = pattern.subn(lambda m: m.group(1) + FLOW_PIN_LIMIT + m.group(2), text)
     if count == 0:
-        sys.exit(f"make_views: {name} has no {PIN_LIMIT} ns transition limit to remove")
-    if re.search(r"max_transition\s*:\s*0\.0[0-9]*\s*;", cleaned):
+        sys.exit(f"make_views: {name} has no {PIN_LIMIT} ns transition limit to ease")
+    if re.search(r"max_transition\s*:\s*0\.0[0-9]*\s*;", eased):
         sys.exit(f"make_views: {name} still has a transition limit under 0.1 ns")
-    return cleaned, count
+    return eased, count
 
 
 def add_antenna(text, name):
@@ -53,13 +54,13 @@ def main():
         if len(libs) != 1 or not lef.is_file():
             sys.exit(f"make_views: expected one Liberty view and one LEF of {macro} in {kit}")
 
-        text, limits = strip_pin_limit(libs[0].read_text(), libs[0].name)
+        text, limits = ease_pin_limit(libs[0].read_text(), libs[0].name)
         (out / libs[0].name).write_text(text)
 
         text, pins = add_antenna(lef.read_text(), lef.name)
         (out / lef.name).write_text(text)
 
-        print(f"make_views: {macro}: {limits} pin limits removed, {pins} input pins given antenna area")
+        print(f"make_views: {macro}: {limits} pin limits set to {FLOW_PIN_LIMIT} ns, {pins} input pins given antenna area")
 
 
 if __name__ == "__main__":

@@ -20,16 +20,17 @@ sdc = ["constraints/valance_sched.shift.sdc"]
 # ===========================================================================
 # Macros
 # ===========================================================================
+# Timing views as the kit ships them; the LEF copies carry antenna gate area on the input pins.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-lib = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+lib = { typical = "build/kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-lib = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
+lib = { typical = "build/kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 # ===========================================================================
@@ -129,3 +130,8 @@ input_pct = [0.0, 50.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_pct = [0.0, 50.0]
+
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["*.u_ram/addr0*", "*.u_ram/addr1*", "*.u_ram/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns, the first point of their tables, which no cell of the kit meets into the pin's load; the constraints hold them to 1.0 ns and the flow repairs them to 0.3 ns"
