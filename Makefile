@@ -37,7 +37,7 @@ ci-flow: setup synth place flow-check floorplan-check flow-tests equivalence ear
 # ---------------------------------------------------------------------------
 # Whole layout and sign-off
 # ---------------------------------------------------------------------------
-layout: setup synth place picture clock-report gds
+layout: setup synth place picture clock-report gds final-timing path-report
 
 # Every result from a clean checkout to the GDS, then the sign-off command and
 # the project's own checks with their negative cases

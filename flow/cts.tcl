@@ -31,17 +31,18 @@ puts [format "cts: ideal clocks, P2 slack %.3f ns, P3 slack %.3f ns" $p2_ideal $
 # path of the block (the stage report gives them).
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_route_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+    -max_slew $clock_max_slew {*}$tree_options
 
-# The constraints are read again, so that the port budgets count from the mean arrival of the tree.
+# The constraints are read again once the tree has wires, so that the port budgets count from its mean
+# arrival as estimated, not from the tree without wires.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $func_sdc
 free_test_ports
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-estimate_parasitics -placement
 report_timing_summary [report_file 9_cts].tree
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -22,7 +22,7 @@ LAYOUT_LEFS  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 LAYOUT_GDS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
                 $(KIT_DIR)/gds/$(STORE_MACRO).gds $(KIT_DIR)/gds/$(MAP_MACRO).gds
 
-.PHONY: cts groute route final gds picture congestion-map clock-report route-tests
+.PHONY: cts groute route final gds picture congestion-map clock-report path-report route-tests
 
 # ---------------------------------------------------------------------------
 # Layout stages
@@ -47,6 +47,30 @@ cts: $(FLOW_BUILD)/9_cts.odb
 groute: $(FLOW_BUILD)/10_groute.odb
 route: $(FLOW_BUILD)/11_route.odb
 final: $(FINAL).odb
+
+# ---------------------------------------------------------------------------
+# Final timing
+# ---------------------------------------------------------------------------
+# One session for each mode and corner, on the final database and the SPEF of the corner
+TIMING_MODES   := func shift
+TIMING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+FINAL_TIMING   := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(FLOW_BUILD)/reports/12_final.$(mode).$(corner).rpt))
+
+.PHONY: final-timing timing-compare
+
+$(FLOW_STAMPS)/final_timing.sha256: FORCE $(FINAL).odb
+	$(call write_stamp,$@,flow/final_timing.tcl $(ROUTE_COMMON) $(FINAL).odb)
+
+$(FLOW_BUILD)/reports/12_final.%.rpt: $(FLOW_STAMPS)/final_timing.sha256
+	TIMING_MODE=$(word 1,$(subst ., ,$*)) TIMING_CORNER=$(word 2,$(subst ., ,$*)) $(ROUTE_RUN) flow/final_timing.tcl \
+	    > $(FLOW_BUILD)/logs/final_timing_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final_timing_$*.log; exit 1; }
+
+final-timing: $(FINAL_TIMING)
+	@$(PYTHON) scripts/compare_timing.py --flow $(FLOW_BUILD)/reports
+
+# The flow's final timing against the figures of the last sign-off run
+timing-compare: $(FINAL_TIMING)
+	$(PYTHON) scripts/compare_timing.py --flow $(FLOW_BUILD)/reports --signoff build/signoff/valance_sched/report.json
 
 # ---------------------------------------------------------------------------
 # GDS
@@ -89,6 +113,11 @@ clock-report: $(FINAL).odb
 	CLOCK_REPORT_STAGE=12_final $(ROUTE_RUN) scripts/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/clock_report.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/clock_12_final.rpt
+
+path-report: $(FINAL).odb
+	PATH_REPORT_STAGE=12_final $(ROUTE_RUN) scripts/path_report.tcl > $(FLOW_BUILD)/logs/path_report.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/path_report.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/paths_12_final.rpt
 
 # Each check is seen to fail on a bad input kept in tests/cases.
 route-tests: $(FLOW_BUILD)/9_cts.odb

@@ -29,8 +29,18 @@ proc read_corners {stage {corners {}} {sdc {}}} {
     read_db $build_dir/$stage.odb
     read_sdc $sdc
     source $platform_dir/setRC.tcl
+    set_cut_resistance
     set_dont_use $dont_use_cells
     if {[info commands router_views_hook] ne ""} { router_views_hook }
+}
+
+# Gives the vias their resistance, for estimates (in kilohms) and for extraction (in ohms).
+proc set_cut_resistance {} {
+    global cut_resistance
+    foreach {layer ohms} $cut_resistance {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
 }
 
 # Wire estimates for setup or hold repair, from the placement or the global routes. The router's hook file

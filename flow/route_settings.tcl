@@ -22,6 +22,16 @@ set corner_rc_rules [dict create \
     $fast_corner    $rc_rules_dir/rules.openrcx.sky130A.min.calibre \
     $typical_corner $rc_rules_dir/rules.openrcx.sky130A.nom.calibre]
 
+# Ohms a cut, as the kit's process figures give them. The technology LEF has none, so extraction took the
+# vias for shorts, and the fast corner's hold read 45 ps better than with them.
+set cut_resistance {
+    mcon  9.3
+    via   4.5
+    via2  3.41
+    via3  3.41
+    via4  0.38
+}
+
 # ---------------------------------------------------------------------------
 # Cells
 # ---------------------------------------------------------------------------
@@ -44,6 +54,9 @@ set min_clock_layer   met3
 # pins ended at 151 ps at the typical corner, over the 150 ps that sign-off allows, and with this one at
 # 113 ps.
 set clock_max_slew    0.18
+
+# Tree options that only the router in use knows, set by its hook file
+set tree_options      {}
 
 # ---------------------------------------------------------------------------
 # Timing repair

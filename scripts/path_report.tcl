@@ -1,0 +1,90 @@
+# ===========================================================================
+# path_report.tcl
+# Named paths of the block at the slow corner
+# ===========================================================================
+# PATH_REPORT_STAGE names the database (12_final unless set). Each line gives the worst setup path of a
+# group with its slack and its main stages: launch clock, cells and wires of 0.2 ns or more, and capture.
+
+source flow/route_common.tcl
+
+set stage  [expr {[info exists ::env(PATH_REPORT_STAGE)] ? $::env(PATH_REPORT_STAGE) : "12_final"}]
+set corner $slow_corner
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built 1
+read_corners $stage [list $corner]
+read_spef -corner $corner $build_dir/$stage.$corner.spef
+read_sdc $func_sdc
+
+# ---------------------------------------------------------------------------
+# Path groups
+# ---------------------------------------------------------------------------
+proc cells_matching {pattern} {
+    set found {}
+    foreach cell [get_cells *] {
+        if {[regexp $pattern [get_full_name $cell]]} { lappend found $cell }
+    }
+    if {![llength $found]} { error "path_report: no cell matches $pattern" }
+    return $found
+}
+
+proc clock_pins {cells} { return [get_pins -of_objects $cells -filter "is_register_clock == 1"] }
+proc data_pins {cells} { return [get_pins -of_objects $cells -filter "direction == input && is_register_clock == 0"] }
+
+set level2   [cells_matching {^u_selector\.g_tree\[(1[6-9]|2[0-9]|3[01])\]\.g_held}]
+set level4   [cells_matching {^u_selector\.g_tree\[[4-7]\]\.g_held}]
+set caught   [cells_matching {^u_queue_mgr\.w[01]_caught}]
+set banks    [get_cells -hier * -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"]
+set macros   [get_cells -hier * -filter "ref_name =~ sky130_sram_*"]
+set ingress  [get_ports {tm_valid tm_desc[*]}]
+set acm      [get_ports {acm_valid acm_update[*]}]
+set output_registers [cells_matching {^u_frame_out\.}]
+
+set groups [list \
+    "P0 head tags to level 2"      [list -to [data_pins $level2]] \
+    "P1 level 2 to level 4"        [list -from [clock_pins $level2] -to [data_pins $level4]] \
+    "P2 level 4 to winner, store"  [list -from [clock_pins $level4]] \
+    "P3 store read to catching"    [list -through [get_pins -of_objects $banks -filter "name =~ dout1*"]] \
+    "P4 catching to selection"     [list -from [clock_pins $caught]] \
+    "register to register"         [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
+    "fr_ready to output registers" [list -from [get_ports fr_ready]] \
+    "traffic manager inputs"       [list -from $ingress] \
+    "ACM inputs"                   [list -from $acm] \
+]
+foreach macro $macros {
+    foreach port {dout0 dout1} {
+        set pins [get_pins -of_objects $macro -filter "name =~ ${port}*"]
+        if {![llength [get_nets -quiet -of_objects $pins]]} continue
+        lappend groups "[get_full_name $macro] $port" [list -through $pins]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+proc stages {path} {
+    set lines {}
+    set previous 0.0
+    set points [get_property $path points]
+    foreach point $points {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set step [expr {$arrival - $previous}]
+        if {$step >= 0.2 || $point eq [lindex $points 0] || $point eq [lindex $points end]} {
+            lappend lines [format "    %7.3f %+7.3f  %s" $arrival $step [get_full_name $pin]]
+        }
+        set previous $arrival
+    }
+    return $lines
+}
+
+set lines [list "stage $stage, corner $corner, mode func, worst setup path of each group (ns)"]
+foreach {name options} $groups {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$options]
+    if {![llength $paths]} { error "path_report: no path in group '$name'" }
+    set path [lindex $paths 0]
+    lappend lines "" [format "%-34s slack %7.3f  %s -> %s" $name [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    lappend lines {*}[stages $path]
+}
+write_lines [report_file paths_$stage] $lines
+puts [join $lines \n]
