@@ -23,3 +23,7 @@ proc router_hold_views_hook {} {
     global corner_rc_rules fast_corner
     set_extraction_rules_file [dict get $corner_rc_rules $fast_corner]
 }
+
+# laypnr's tree builder spends skew on data paths unless told not to, and keeps back part of -max_skew for
+# that skew. The block asks for an even tree, so no skew is spent on purpose.
+set tree_options {-useful_skew 0 -may_skew 0}
