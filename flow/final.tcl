@@ -26,18 +26,10 @@ check_power_grid -net $ground_net
 # ---------------------------------------------------------------------------
 # Final views
 # ---------------------------------------------------------------------------
-# The database and the DEF are written before extraction, which drops the router's patches.
+# The SPEF of each corner is extracted from the DEF by extract.tcl.
 write_stage 12_final
 write_def $build_dir/12_final.def
 write_verilog $build_dir/12_final.v
-
-# ---------------------------------------------------------------------------
-# Parasitics
-# ---------------------------------------------------------------------------
-foreach corner [list $slow_corner $typical_corner $fast_corner] {
-    extract_parasitics -ext_model_file [dict get $corner_rc_rules $corner]
-    write_spef $build_dir/12_final.$corner.spef
-}
 
 # ---------------------------------------------------------------------------
 # Reports

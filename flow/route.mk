@@ -22,7 +22,7 @@ LAYOUT_LEFS  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 LAYOUT_GDS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
                 $(KIT_DIR)/gds/$(STORE_MACRO).gds $(KIT_DIR)/gds/$(MAP_MACRO).gds
 
-.PHONY: cts groute route final gds picture congestion-map clock-report path-report route-tests
+.PHONY: cts groute route final extract gds picture congestion-map clock-report path-report route-tests
 
 # ---------------------------------------------------------------------------
 # Layout stages
@@ -43,6 +43,18 @@ $(eval $(call route_stage,10_groute,$(FLOW_BUILD)/9_cts.odb,global_route,))
 $(eval $(call route_stage,11_route,$(FLOW_BUILD)/10_groute.odb,route,))
 $(eval $(call route_stage,12_final,$(FLOW_BUILD)/11_route.odb,final,flow/fill.tcl))
 
+# Extraction runs in OpenROAD, as sign-off's does, on the final DEF
+FINAL_SPEF := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FINAL).$(corner).spef)
+
+$(FLOW_STAMPS)/extract.sha256: FORCE $(FINAL).odb
+	$(call write_stamp,$@,flow/extract.tcl flow/settings.tcl flow/route_settings.tcl $(FINAL).def $(filter %.lef,$(FLOW_VIEWS)))
+
+$(FINAL_SPEF) &: $(FLOW_STAMPS)/extract.sha256
+	$(OPENROAD) -no_init -threads 8 -exit flow/extract.tcl > $(FLOW_BUILD)/logs/extract.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/extract.log; exit 1; }
+
+extract: $(FINAL_SPEF)
+
 cts: $(FLOW_BUILD)/9_cts.odb
 groute: $(FLOW_BUILD)/10_groute.odb
 route: $(FLOW_BUILD)/11_route.odb
@@ -58,8 +70,8 @@ FINAL_TIMING   := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNE
 
 .PHONY: final-timing timing-compare
 
-$(FLOW_STAMPS)/final_timing.sha256: FORCE $(FINAL).odb
-	$(call write_stamp,$@,flow/final_timing.tcl $(ROUTE_COMMON) $(FINAL).odb)
+$(FLOW_STAMPS)/final_timing.sha256: FORCE $(FINAL_SPEF)
+	$(call write_stamp,$@,flow/final_timing.tcl $(ROUTE_COMMON) $(FINAL).odb $(FINAL_SPEF))
 
 $(FLOW_BUILD)/reports/12_final.%.rpt: $(FLOW_STAMPS)/final_timing.sha256
 	TIMING_MODE=$(word 1,$(subst ., ,$*)) TIMING_CORNER=$(word 2,$(subst ., ,$*)) $(ROUTE_RUN) flow/final_timing.tcl \
@@ -109,15 +121,16 @@ congestion-map:
 # ---------------------------------------------------------------------------
 # Clock report and checks
 # ---------------------------------------------------------------------------
-clock-report: $(FINAL).odb
+clock-report: $(FINAL_SPEF)
 	CLOCK_REPORT_STAGE=12_final $(ROUTE_RUN) scripts/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/clock_report.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/clock_12_final.rpt
 
-path-report: $(FINAL).odb
-	PATH_REPORT_STAGE=12_final $(ROUTE_RUN) scripts/path_report.tcl > $(FLOW_BUILD)/logs/path_report.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/logs/path_report.log; exit 1; }
-	@cat $(FLOW_BUILD)/reports/paths_12_final.rpt
+path-report: $(FINAL_SPEF)
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    PATH_REPORT_STAGE=12_final PATH_REPORT_CORNER=$$corner $(ROUTE_RUN) scripts/path_report.tcl \
+	        > $(FLOW_BUILD)/logs/path_report_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/path_report_$$corner.log; exit 1; }; \
+	    cat $(FLOW_BUILD)/reports/paths_12_final.$$corner.rpt; done
 
 # Each check is seen to fail on a bad input kept in tests/cases.
 route-tests: $(FLOW_BUILD)/9_cts.odb
@@ -139,7 +152,7 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 .PHONY: handoff
 
-$(HANDOFF)/valance_sched_%.lib: $(FINAL).odb flow/views.tcl
+$(HANDOFF)/valance_sched_%.lib: $(FINAL_SPEF) flow/views.tcl
 	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
 	VIEW_CORNER=$* $(ROUTE_RUN) flow/views.tcl > $(FLOW_BUILD)/logs/views_$*.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }

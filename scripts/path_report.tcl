@@ -2,13 +2,14 @@
 # path_report.tcl
 # Named paths of the block at the slow corner
 # ===========================================================================
-# PATH_REPORT_STAGE names the database (12_final unless set). Each line gives the worst setup path of a
-# group with its slack and its main stages: launch clock, cells and wires of 0.2 ns or more, and capture.
+# PATH_REPORT_STAGE names the database (12_final unless set). At the slow corner each group gives its worst
+# setup path with its slack and its main stages: launch clock, cells and wires of 0.2 ns or more, and
+# capture. At the fast corner (PATH_REPORT_CORNER) each macro gives its worst input hold path.
 
 source flow/route_common.tcl
 
 set stage  [expr {[info exists ::env(PATH_REPORT_STAGE)] ? $::env(PATH_REPORT_STAGE) : "12_final"}]
-set corner $slow_corner
+set corner [expr {[info exists ::env(PATH_REPORT_CORNER)] ? $::env(PATH_REPORT_CORNER) : $slow_corner}]
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
 read_corners $stage [list $corner]
@@ -77,14 +78,39 @@ proc stages {path} {
     return $lines
 }
 
-set lines [list "stage $stage, corner $corner, mode func, worst setup path of each group (ns)"]
-foreach {name options} $groups {
-    set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$options]
-    if {![llength $paths]} { error "path_report: no path in group '$name'" }
-    set path [lindex $paths 0]
-    lappend lines "" [format "%-34s slack %7.3f  %s -> %s" $name [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    lappend lines {*}[stages $path]
+proc worst_path {delay options} {
+    return [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$options] 0]
 }
-write_lines [report_file paths_$stage] $lines
+
+if {$corner eq $fast_corner} {
+    # Hold into the macro inputs, with the constraints' early check factor and with the corner's own
+    set lines [list "stage $stage, corner $corner, mode func, worst hold path into the inputs of each macro (ns)"]
+    set macro_inputs {}
+    foreach macro $macros {
+        lappend macro_inputs $macro [get_pins -of_objects $macro -filter "direction == input && is_register_clock == 0"]
+    }
+    foreach {label factor} [list "early check factor of the constraints" {} "early check factor 0.553" 0.553] {
+        if {$factor ne ""} { set_timing_derate -cell_check -early $factor [get_lib_cells */sky130_sram_*] }
+        lappend lines "" $label
+        foreach {macro pins} $macro_inputs {
+            set path [worst_path min [list -to $pins]]
+            if {$path eq ""} { error "path_report: no hold path into [get_full_name $macro]" }
+            lappend lines [format "  %-40s slack %7.3f  %s -> %s" [get_full_name $macro] [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+} else {
+    set lines [list "stage $stage, corner $corner, mode func, worst setup path of each group (ns)"]
+    foreach {name options} $groups {
+        set path [worst_path max $options]
+        if {$path eq ""} {
+            if {[string match "*.u_ram *" $name]} { lappend lines "" [format "%-34s no path: the port is not read" $name]; continue }
+            error "path_report: no path in group '$name'"
+        }
+        lappend lines "" [format "%-34s slack %7.3f  %s -> %s" $name [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        lappend lines {*}[stages $path]
+    }
+}
+write_lines [report_file paths_$stage.$corner] $lines
 puts [join $lines \n]
