@@ -6,7 +6,7 @@
 source flow/route_common.tcl
 
 set ::clock_tree_built 1
-read_corners 11_route
+read_corners 11_eco
 
 source flow/fill.tcl
 

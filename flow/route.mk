@@ -22,7 +22,7 @@ LAYOUT_LEFS  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 LAYOUT_GDS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
                 $(KIT_DIR)/gds/$(STORE_MACRO).gds $(KIT_DIR)/gds/$(MAP_MACRO).gds
 
-.PHONY: cts groute route final extract gds picture congestion-map clock-report path-report route-tests
+.PHONY: cts groute route eco final extract gds picture congestion-map clock-report path-report route-tests
 
 # ---------------------------------------------------------------------------
 # Layout stages
@@ -30,7 +30,7 @@ LAYOUT_GDS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd
 # As the stages before them, each reads the database of the stage before it and writes its own. Arguments:
 # stage, database read, script, further inputs.
 define route_stage
-$(FLOW_STAMPS)/$(1).sha256: FORCE $(2)
+$(FLOW_STAMPS)/$(1).sha256: FORCE $(2) $(4)
 	$$(call write_stamp,$$@,flow/$(3).tcl $(4) $(ROUTE_COMMON) $(2))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_STAMPS)/$(1).sha256
@@ -38,26 +38,35 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_STAMPS)/$(1).sha256
 	$$(ROUTE_RUN) flow/$(3).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
+# Extraction runs in OpenROAD, as sign-off's does, on the DEF of the routed and of the final stage
+ROUTE_SPEF := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_BUILD)/11_route.$(corner).spef)
+FINAL_SPEF := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FINAL).$(corner).spef)
+
+define extract_stage
+$(FLOW_STAMPS)/extract_$(1).sha256: FORCE $(FLOW_BUILD)/$(1).odb
+	$$(call write_stamp,$$@,flow/extract.tcl flow/settings.tcl flow/route_settings.tcl $(FLOW_BUILD)/$(1).def $(filter %.lef,$(FLOW_VIEWS)))
+
+$(2) &: $(FLOW_STAMPS)/extract_$(1).sha256
+	EXTRACT_STAGE=$(1) $(OPENROAD) -no_init -threads 8 -exit flow/extract.tcl > $(FLOW_BUILD)/logs/extract_$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/extract_$(1).log; exit 1; }
+endef
+
+
 $(eval $(call route_stage,9_cts,$(PLACED).odb,cts,))
 $(eval $(call route_stage,10_groute,$(FLOW_BUILD)/9_cts.odb,global_route,))
 $(eval $(call route_stage,11_route,$(FLOW_BUILD)/10_groute.odb,route,))
-$(eval $(call route_stage,12_final,$(FLOW_BUILD)/11_route.odb,final,flow/fill.tcl))
+$(eval $(call route_stage,11_eco,$(FLOW_BUILD)/11_route.odb,eco,$(ROUTE_SPEF)))
+$(eval $(call route_stage,12_final,$(FLOW_BUILD)/11_eco.odb,final,flow/fill.tcl))
+$(eval $(call extract_stage,11_route,$(ROUTE_SPEF)))
+$(eval $(call extract_stage,12_final,$(FINAL_SPEF)))
 
-# Extraction runs in OpenROAD, as sign-off's does, on the final DEF
-FINAL_SPEF := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FINAL).$(corner).spef)
-
-$(FLOW_STAMPS)/extract.sha256: FORCE $(FINAL).odb
-	$(call write_stamp,$@,flow/extract.tcl flow/settings.tcl flow/route_settings.tcl $(FINAL).def $(filter %.lef,$(FLOW_VIEWS)))
-
-$(FINAL_SPEF) &: $(FLOW_STAMPS)/extract.sha256
-	$(OPENROAD) -no_init -threads 8 -exit flow/extract.tcl > $(FLOW_BUILD)/logs/extract.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/logs/extract.log; exit 1; }
 
 extract: $(FINAL_SPEF)
 
 cts: $(FLOW_BUILD)/9_cts.odb
 groute: $(FLOW_BUILD)/10_groute.odb
 route: $(FLOW_BUILD)/11_route.odb
+eco: $(FLOW_BUILD)/11_eco.odb
 final: $(FINAL).odb
 
 # ---------------------------------------------------------------------------

@@ -65,6 +65,9 @@ set tree_options      {}
 # corner once extracted with its own rules.
 set hold_margin       0.15
 
+# Hold margin of the repair on the routed layout, timed on the same extraction as sign-off's
+set eco_hold_margin   0.15
+
 # Shares of the slew and load limits, in percent, kept in hand before routing. Without them the read data
 # nets of the macros came out 0.01 pF over the 0.03 pF limit of their output pins.
 set slew_margin       20
