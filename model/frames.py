@@ -7,7 +7,7 @@ from collections import deque
 from dataclasses import dataclass, field
 
 from registers import MODCODS
-from timing import CYCLE_COUNT_MASK, OUTPUT_LATENCY
+from timing import CYCLE_COUNT_MASK, OUTPUT_BEATS, READ_TO_PORT, TAKE_DELAY
 
 REASON_FULL      = 0
 REASON_PADDED    = 1
@@ -18,6 +18,7 @@ REASON_COUNTERS  = ("CLOSED_FULL", "CLOSED_PADDED", "CLOSED_LATENCY", "CLOSED_LI
 
 BLOCKS             = 64
 HANDLES_PER_BLOCK  = 8
+WORDS_PER_BLOCK    = HANDLES_PER_BLOCK // 2
 ENTRIES_PER_MODCOD = 2
 
 
@@ -86,6 +87,7 @@ class Frame:
     lengths: list = field(default_factory=list)
     reason: int = None
     close_cycle: int = None
+    take_cycle: int = None
 
     @property
     def length(self):
@@ -118,8 +120,12 @@ class FrameBuilder:
         self.entries = [0] * MODCODS
         self.free_blocks = BLOCKS
         self.output = deque()
-        self.beats = []
-        self.beat_index = 0
+        self.walk = None
+        self.walk_beats = []
+        self.walk_word = 0
+        self.reading = deque()
+        self.port = None
+        self.block_returns = deque()
         self.closed = []
         self.sent = []
 
@@ -132,7 +138,11 @@ class FrameBuilder:
     def busy(self):
         return (any(frame is not None for frame in self.open)
                 or any(self.held)
-                or bool(self.output))
+                or bool(self.output)
+                or self.walk is not None
+                or bool(self.reading)
+                or self.port is not None
+                or bool(self.block_returns))
 
     # -----------------------------------------------------------------------
     # Closes
@@ -164,7 +174,7 @@ class FrameBuilder:
     def check_list_full(self, cycle, queue_waiting, pick_in_flight):
         if self.free_blocks or pick_in_flight or not queue_waiting:
             return
-        if self.output or any(self.held):
+        if self.output or self.walk is not None or any(self.held):
             return
         candidates = [frame for frame in self.open if frame is not None]
         if not candidates:
@@ -207,23 +217,46 @@ class FrameBuilder:
     # Output
     # -----------------------------------------------------------------------
     def output_step(self, cycle, ready):
-        if not self.output or not ready:
-            return None
-        frame = self.output[0]
-        if cycle < frame.close_cycle + OUTPUT_LATENCY:
-            return None
+        transferred = None
+        if self.port is not None and ready:
+            transferred = self.port
+            self.sent.append((cycle, transferred))
 
-        # The output takes the frame into its own registers with the header,
-        # so the entry is free again from then on
-        if self.beat_index == 0:
-            self.beats = frame.beats()
-            self.entries[frame.modcod] -= 1
-        beat = self.beats[self.beat_index]
-        self.sent.append((cycle, beat))
-        self.beat_index += 1
+        # Reads, from the state at the start of the cycle
+        room = len(self.reading) < OUTPUT_BEATS
+        if room and self.walk is None and self.output and cycle >= self.output[0].close_cycle + TAKE_DELAY:
+            self.take(cycle)
+        elif room and self.walk is not None:
+            self.read_word(cycle)
 
-        if self.beat_index == len(self.beats):
-            self.output.popleft()
-            self.beat_index = 0
-            self.free_blocks += frame.blocks
-        return beat
+        # Blocks whose last word was read in the cycle before
+        while self.block_returns and self.block_returns[0] <= cycle:
+            self.block_returns.popleft()
+            self.free_blocks += 1
+
+        # Skid to fr_data
+        if self.reading and self.reading[0][0] <= cycle and (self.port is None or ready):
+            self.port = self.reading.popleft()[1]
+        elif ready:
+            self.port = None
+        return transferred
+
+    # The take gives the entry back, whatever the framer does
+    def take(self, cycle):
+        frame = self.output.popleft()
+        frame.take_cycle = cycle
+        self.entries[frame.modcod] -= 1
+        self.walk = frame
+        self.walk_beats = frame.beats()
+        self.walk_word = 0
+        self.reading.append((cycle + READ_TO_PORT, self.walk_beats[0]))
+
+    def read_word(self, cycle):
+        self.walk_word += 1
+        self.reading.append((cycle + READ_TO_PORT, self.walk_beats[self.walk_word]))
+
+        last = self.walk_word == len(self.walk_beats) - 1
+        if last or self.walk_word % WORDS_PER_BLOCK == 0:
+            self.block_returns.append(cycle + 1)
+        if last:
+            self.walk = None

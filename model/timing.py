@@ -48,7 +48,15 @@ ACM_START_DELAY    = 1       # an update taken at an edge starts in the next cyc
 # ---------------------------------------------------------------------------
 # Framer port
 # ---------------------------------------------------------------------------
-# A frame closed in cycle c can transfer its header in cycle c + 2 at the
-# earliest. Beats follow one a cycle while the framer is ready. A frame gives
-# back its closed-frame entry with its header and its blocks after its last beat.
-OUTPUT_LATENCY     = 2
+# The output takes a closed frame two cycles after its close at the earliest,
+# and the take frees the frame's entry. It then reads one frame-list word a
+# cycle, and a block is free in the cycle after its last word is read. A beat
+# read in cycle t can transfer in cycle t + 5. Reads stop while five beats
+# are between the read and fr_data, so with the framer stalled the output
+# holds six beats, one of them on fr_data.
+#
+# The block appends a cycle later in the pick than the model and registers
+# each close, so its take follows a close at the append by two cycles too.
+TAKE_DELAY         = 2
+READ_TO_PORT       = 4
+OUTPUT_BEATS       = 5

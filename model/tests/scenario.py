@@ -7,6 +7,12 @@ from registers import ADDR_TERMINAL, DONE, terminal_entry
 from timing import CLEAR_CYCLES, FIRST_ACCEPT
 from valance_sched_model import Descriptor, Scheduler
 
+# With the framer stalled the output holds six beats, so it takes three
+# frames of one packet each and a MODCOD then fills its two entries. Five
+# such frames hold the MODCOD off.
+FRAMES_TAKEN_IN_STALL = 3
+HOLDING_FRAMES        = FRAMES_TAKEN_IN_STALL + 2
+
 
 def configured(terminals=(), classes=4, framer_ready=None, writes=()):
     """Scheduler past the terminal map clear, with terminals and registers set."""
@@ -24,6 +30,11 @@ def configured(terminals=(), classes=4, framer_ready=None, writes=()):
 def spaced(items, start=FIRST_ACCEPT, spacing=2):
     """(cycle, Descriptor) pairs for (handle, length, terminal) triples."""
     return [(start + spacing * index, Descriptor(*item)) for index, item in enumerate(items)]
+
+
+def output_fillers(terminal, payload, start=FIRST_ACCEPT):
+    """Full one-packet frames that leave a stalled output with no room."""
+    return spaced([(0xF000 + index, payload, terminal) for index in range(FRAMES_TAKEN_IN_STALL)], start)
 
 
 def ready_from(first_cycle):

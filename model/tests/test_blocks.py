@@ -55,7 +55,14 @@ def test_one_byte_packets_fill_every_block():
     assert listed.handles == list(range(369))
     assert summary(expired) == (15, REASON_LATENCY, 129, 129)
     assert summary(late) == (0, REASON_LATENCY, 1, 40)
-    assert late.pick_time > listed.close_cycle + 1 + 185
+
+    # Block 0 is free once its four words are read, a cycle after the take
+    # and the next four cycles, and the packet is picked from it long before
+    # the frame's 186 beats have left
+    last_beat = max(cycle for cycle, beat in sched.frames.sent if beat == listed.beats()[-1])
+    assert listed.take_cycle == listed.close_cycle + 2
+    assert late.pick_time == listed.take_cycle + 5 + 4
+    assert late.pick_time < last_beat - 150
     assert sched.registers.status["CLOSED_LIST"] == 1
     assert frames.free_blocks == BLOCKS
 

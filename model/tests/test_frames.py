@@ -5,7 +5,7 @@
 
 from frames import REASON_FULL, REASON_LATENCY, REASON_PADDED, parse_beats
 from registers import ADDR_BOUND, ADDR_PAYLOAD
-from scenario import configured, ready_from, spaced, summary
+from scenario import configured, output_fillers, ready_from, spaced, summary
 from valance_sched_model import Descriptor
 
 
@@ -67,29 +67,37 @@ def test_bound_zero_gives_one_packet_per_frame():
 
 
 def test_two_closes_from_one_pick():
-    # One entry holds a full frame for a stalled framer, 100 bytes are open,
-    # and a 374-byte pick closes the open frame padded and its own frame full
-    sched = configured({1: (0, 0)}, framer_ready=ready_from(2000))
-    sched.run(spaced([(0x01, 374, 1), (0x02, 100, 1), (0x03, 374, 1), (0x04, 50, 1)]))
+    # One entry holds a full frame behind a stalled output, 100 bytes are
+    # open, and a 374-byte pick closes the open frame padded and its own
+    # frame full
+    sched = configured({1: (0, 0), 2: (15, 0)}, framer_ready=ready_from(2000))
+    fillers = output_fillers(2, 1769)
+    sched.run(fillers + spaced([(0x01, 374, 1), (0x02, 100, 1), (0x03, 374, 1), (0x04, 50, 1)], start=1100))
 
-    full, padded, waited, last = sched.frames.closed
+    closed = [frame for frame in sched.frames.closed if frame.modcod == 0]
+    full, padded, waited, last = closed
     assert summary(full) == (0, REASON_FULL, 1, 374)
     assert summary(padded) == (0, REASON_PADDED, 1, 100)
     assert summary(waited) == (0, REASON_FULL, 1, 374)
     assert summary(last) == (0, REASON_LATENCY, 1, 50)
-    assert [frame.handles[0] for frame in sched.frames.closed] == [0x01, 0x02, 0x03, 0x04]
-    assert [frame["handles"] for frame in parse_beats(sched.beats())] == [[0x01], [0x02], [0x03], [0x04]]
+    assert [frame.handles[0] for frame in closed] == [0x01, 0x02, 0x03, 0x04]
+    frames = [frame for frame in parse_beats(sched.beats()) if frame["modcod"] == 0]
+    assert [frame["handles"] for frame in frames] == [[0x01], [0x02], [0x03], [0x04]]
 
     # The pick in flight takes the last entry, so the third pick waits a cycle
-    assert [pick.time for pick in sched.picks[:3]] == [1035, 1040, 1046]
+    picks = [pick for pick in sched.picks if pick.modcod == 0]
+    assert [pick.time for pick in picks[:3]] == [1110, 1115, 1121]
 
-    # The waiting full close takes the entry that the first header gives back
-    first_header = sched.frames.sent[0][0]
-    assert waited.close_cycle > first_header
-    assert sched.picks[3].time > waited.close_cycle
+    # The waiting full close takes the entry that the first take gives back,
+    # before that header leaves
+    first_header = next(cycle for cycle, beat in sched.frames.sent if beat == full.beats()[0])
+    assert full.take_cycle == 2001
+    assert waited.close_cycle == full.take_cycle + 1
+    assert first_header > waited.close_cycle
+    assert picks[3].time > waited.close_cycle
 
     status = sched.registers.status
-    assert (status["CLOSED_FULL"], status["CLOSED_PADDED"], status["CLOSED_LATENCY"]) == (2, 1, 1)
+    assert (status["CLOSED_FULL"], status["CLOSED_PADDED"], status["CLOSED_LATENCY"]) == (5, 1, 1)
 
 
 def test_reduced_payload_closes_padded_at_next_pick():
@@ -114,13 +122,14 @@ def test_drop_at_append():
 
 
 def test_expiry_is_kept_past_a_cycle_count_wrap():
-    # Both entries wait for a framer that is stalled for over 2^16 cycles,
-    # and the bound is raised long after the third frame expired
-    sched = configured({1: (0, 0)}, framer_ready=ready_from(70000), writes=[(ADDR_BOUND, 100)])
-    sched.run(spaced([(0x01, 374, 1), (0x02, 300, 1), (0x03, 300, 1)]),
+    # Both entries wait behind an output stalled for over 2^16 cycles, and
+    # the bound is raised long after the third frame expired
+    sched = configured({1: (0, 0), 2: (15, 0)}, framer_ready=ready_from(70000), writes=[(ADDR_BOUND, 100)])
+    fillers = output_fillers(2, 1769)
+    sched.run(fillers + spaced([(0x01, 374, 1), (0x02, 300, 1), (0x03, 300, 1)], start=1100),
               writes=[(60000, ADDR_BOUND, 65535)])
 
-    full, padded, late = sched.frames.closed
+    full, padded, late = [frame for frame in sched.frames.closed if frame.modcod == 0]
     assert summary(full) == (0, REASON_FULL, 1, 374)
     assert summary(padded) == (0, REASON_PADDED, 1, 300)
     assert summary(late) == (0, REASON_LATENCY, 1, 300)

@@ -6,7 +6,7 @@
 import pytest
 
 from registers import ADDR_PAYLOAD, ADDR_TERMINAL, terminal_entry
-from scenario import configured, ready_from, spaced
+from scenario import HOLDING_FRAMES, configured, ready_from, spaced
 from valance_sched_model import Descriptor, StimulusError
 
 
@@ -65,8 +65,8 @@ def test_class_limit_follows_classes(classes, service_class, dropped):
 
 def test_rows_reserved_at_acceptance():
     sched = configured({1: (0, 0)}, framer_ready=ready_from(1300))
-    sched.run(spaced([(0x01, 374, 1), (0x02, 374, 1), (0x03, 10, 1), (0x04, 10, 1), (0x05, 10, 1)]),
-              until=1100)
+    holding = [(index, 374, 1) for index in range(1, HOLDING_FRAMES + 1)]
+    sched.run(spaced(holding + [(0x11, 10, 1), (0x12, 10, 1), (0x13, 10, 1)]), until=1100)
     assert sched.registers.status["FREE_ROWS"] == 1021
 
     sched.run([(1200, Descriptor(0x06, 0, 1))], until=1201)
