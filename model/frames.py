@@ -119,6 +119,8 @@ class FrameBuilder:
         self.held = [deque() for _ in range(MODCODS)]
         self.entries = [0] * MODCODS
         self.free_blocks = BLOCKS
+        self.list_condition = False
+        self.claim = None
         self.output = deque()
         self.walk = None
         self.walk_beats = []
@@ -127,12 +129,20 @@ class FrameBuilder:
         self.port = None
         self.block_returns = deque()
         self.closed = []
+        self.offered = []
         self.sent = []
 
+    # The block counts a pick as taking an entry and a block up to its append,
+    # which comes a cycle after the model's, so the first mask after an
+    # append also counts what the append did not take
     def modcod_ready(self, modcod, in_flight_modcod):
         in_flight = in_flight_modcod is not None
         entries = self.entries[modcod] + (in_flight_modcod == modcod)
         blocks = self.free_blocks - in_flight
+        if self.claim is not None:
+            claim_modcod, entry, block = self.claim
+            entries += entry and claim_modcod == modcod
+            blocks -= block
         return not self.held[modcod] and entries < ENTRIES_PER_MODCOD and blocks >= 1
 
     def busy(self):
@@ -171,10 +181,13 @@ class FrameBuilder:
             if frame is not None and cycle - frame.pick_time >= self.registers.bound[modcod]:
                 self.close(frame, REASON_LATENCY, cycle)
 
+    # The condition must hold in two cycles running, because the block
+    # registers it before it takes the frame
     def check_list_full(self, cycle, queue_waiting, pick_in_flight):
-        if self.free_blocks or pick_in_flight or not queue_waiting:
-            return
-        if self.output or self.walk is not None or any(self.held):
+        condition = (not self.free_blocks and not pick_in_flight and queue_waiting
+                     and not self.output and self.walk is None and not any(self.held))
+        held, self.list_condition = self.list_condition, condition
+        if not (condition and held):
             return
         candidates = [frame for frame in self.open if frame is not None]
         if not candidates:
@@ -186,6 +199,13 @@ class FrameBuilder:
     # Append
     # -----------------------------------------------------------------------
     def append(self, cycle, modcod, handle, length, pick_time):
+        entries = self.entries[modcod] + len(self.held[modcod])
+        blocks = self.free_blocks
+        self.add_packet(cycle, modcod, handle, length, pick_time)
+        entry_taken = self.entries[modcod] + len(self.held[modcod]) > entries
+        self.claim = (modcod, not entry_taken, self.free_blocks == blocks)
+
+    def add_packet(self, cycle, modcod, handle, length, pick_time):
         payload = self.registers.payload[modcod]
 
         # A dropped packet leaves the open frame as it is
@@ -237,6 +257,7 @@ class FrameBuilder:
         # Skid to fr_data
         if self.reading and self.reading[0][0] <= cycle and (self.port is None or ready):
             self.port = self.reading.popleft()[1]
+            self.offered.append((cycle + 1, self.port))
         elif ready:
             self.port = None
         return transferred

@@ -174,6 +174,7 @@ class Scheduler:
         # Selection start (P0)
         mask = self.mask
         self.mask = self.modcod_mask()
+        self.frames.claim = None
         if self.in_flight is None and self.rows_queued:
             self.start_pick(cycle, mask)
         if self.in_flight is None:

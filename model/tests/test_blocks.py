@@ -34,6 +34,23 @@ def test_eligibility_counts_the_pick_in_flight():
     assert not builder.modcod_ready(0, None)
 
 
+def test_eligibility_counts_an_append_until_the_next_mask():
+    builder = FrameBuilder(Registers())
+    builder.entries[0] = ENTRIES_PER_MODCOD - 1
+    builder.free_blocks = 1
+
+    # An append that neither closed a frame nor took a block still holds one of each
+    builder.claim = (0, True, True)
+    assert not builder.modcod_ready(0, None)
+    assert not builder.modcod_ready(1, None)
+
+    # One that closed a frame and took the block holds them through its own counts
+    builder.claim = (0, False, False)
+    assert builder.modcod_ready(0, None)
+    builder.claim = (1, True, False)
+    assert builder.modcod_ready(0, None)
+
+
 def test_one_byte_packets_fill_every_block():
     sched = configured({1: (0, 0), 2: (15, 0)})
     packets = [(0x1000 + index, 1, 2) for index in range(129)] + [(index, 1, 1) for index in range(369)]
@@ -46,12 +63,14 @@ def test_one_byte_packets_fill_every_block():
     assert (frames.open[0].count, frames.open[0].blocks) == (369, 47)
     assert (frames.open[15].count, frames.open[15].blocks) == (129, 17)
 
-    # A 40-byte packet for MODCOD 0 would close its frame padded, but no block is free
+    # A 40-byte packet for MODCOD 0 would close its frame padded, but no block
+    # is free. It commits 7 cycles after acceptance, and the list-full
+    # condition has then held for two cycles one cycle later.
     sched.run([(LATE_PACKET, Descriptor(0x4040, 40, 1))])
 
     listed, expired, late = frames.closed
     assert summary(listed) == (0, REASON_LIST_FULL, 369, 369)
-    assert listed.close_cycle == LATE_PACKET + 7
+    assert listed.close_cycle == LATE_PACKET + 8
     assert listed.handles == list(range(369))
     assert summary(expired) == (15, REASON_LATENCY, 129, 129)
     assert summary(late) == (0, REASON_LATENCY, 1, 40)

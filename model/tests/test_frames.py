@@ -84,9 +84,10 @@ def test_two_closes_from_one_pick():
     frames = [frame for frame in parse_beats(sched.beats()) if frame["modcod"] == 0]
     assert [frame["handles"] for frame in frames] == [[0x01], [0x02], [0x03], [0x04]]
 
-    # The pick in flight takes the last entry, so the third pick waits a cycle
+    # The pick in flight holds the last entry until the cycle after its
+    # append, so the third pick waits two cycles
     picks = [pick for pick in sched.picks if pick.modcod == 0]
-    assert [pick.time for pick in picks[:3]] == [1110, 1115, 1121]
+    assert [pick.time for pick in picks[:3]] == [1110, 1115, 1122]
 
     # The waiting full close takes the entry that the first take gives back,
     # before that header leaves
