@@ -15,7 +15,7 @@ include scripts/own_checks.mk
 .PHONY: help bench signoff-function ci-flow signoff layout
 
 help:
-	@echo "targets: model-test model-negative bench signoff-function setup synth floorplan place flow-check"
+	@echo "targets: model-test model-table model-negative bench signoff-function setup synth floorplan place flow-check"
 	@echo "         floorplan-check flow-tests equivalence early ci-flow"
 	@echo "         cts groute route final gds picture clock-report route-tests equivalence-final"
 	@echo "         own-checks own-checks-negative layout handoff signoff"

@@ -9,19 +9,47 @@ MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider $(MODEL_DIR)/tests
 
-# The timing tests must fail on a model that frees entries and blocks only
-# once their beats have left
-MODEL_NEGATIVE := build/model_negative
+# ---------------------------------------------------------------------------
+# Testbench table
+# ---------------------------------------------------------------------------
+# The model run of the testbench compares the design with this table
+.PHONY: model-table
+model-table:
+	python3 $(MODEL_DIR)/bench_table.py --out tb/model_table.svh
 
-.PHONY: model-negative
-model-negative:
-	@rm -rf $(MODEL_NEGATIVE) && mkdir -p $(MODEL_NEGATIVE)
+# ---------------------------------------------------------------------------
+# Failing cases
+# ---------------------------------------------------------------------------
+# The timing tests and the table must fail on a model that frees entries and
+# blocks only once their beats have left, and so must the bench's model run
+# against a table from that model
+MODEL_NEGATIVE     := build/model_negative
+MODEL_RUN_NEGATIVE := build/model_run_negative
+
+.PHONY: model-negative model-tests-negative
+model-tests-negative:
+	@rm -rf $(MODEL_NEGATIVE) && mkdir -p $(MODEL_NEGATIVE)/tb
 	@cp -r $(MODEL_DIR) $(MODEL_NEGATIVE)/
+	@cp tb/model_table.svh $(MODEL_NEGATIVE)/tb/
 	@patch -s -d $(MODEL_NEGATIVE) -p1 < tests/cases/model_free_after_beats.patch
 	@if PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider -rf \
-	    $(MODEL_NEGATIVE)/model/tests/test_free_timing.py > $(MODEL_NEGATIVE)/pytest.log 2>&1; \
-	    then echo "model-negative: the timing tests passed late frees"; exit 1; fi
+	    $(MODEL_NEGATIVE)/model/tests/test_free_timing.py $(MODEL_NEGATIVE)/model/tests/test_bench_table.py \
+	    > $(MODEL_NEGATIVE)/pytest.log 2>&1; then echo "model-tests-negative: the tests passed late frees"; exit 1; fi
 	@grep '^FAILED' $(MODEL_NEGATIVE)/pytest.log
-	@test "$$(grep -c '^FAILED' $(MODEL_NEGATIVE)/pytest.log)" -eq 4 \
-	    || { echo "model-negative: not every timing test failed"; exit 1; }
-	@echo "model-negative: every timing test fails on late frees"
+	@test "$$(grep -c '^FAILED' $(MODEL_NEGATIVE)/pytest.log)" -eq 5 \
+	    || { echo "model-tests-negative: not every test failed"; exit 1; }
+	@echo "model-tests-negative: the timing tests and the table fail on late frees"
+
+model-negative: model-tests-negative
+	@rm -rf $(MODEL_RUN_NEGATIVE) && mkdir -p $(MODEL_RUN_NEGATIVE)
+	@cp -r tb $(MODEL_RUN_NEGATIVE)/tb
+	@ln -s $(abspath rtl) $(MODEL_RUN_NEGATIVE)/rtl
+	@python3 $(MODEL_NEGATIVE)/model/bench_table.py --out $(MODEL_RUN_NEGATIVE)/tb/model_table.svh
+	@if $(MODEL_RUN_NEGATIVE)/tb/run.sh model > $(MODEL_RUN_NEGATIVE)/run.log 2>&1; \
+	    then echo "model-negative: the model run passed a table of late frees"; exit 1; fi
+	@grep -q '^model .*FAIL' $(MODEL_RUN_NEGATIVE)/run.log \
+	    || { echo "model-negative: the bench did not build or run"; cat $(MODEL_RUN_NEGATIVE)/run.log; exit 1; }
+	@grep 'BENCH ERROR' $(MODEL_RUN_NEGATIVE)/build/tb/logs/model.log | head -4
+	@grep -q 'entries\] .*PICKS while the framer is held is 5, expected 2' $(MODEL_RUN_NEGATIVE)/build/tb/logs/model.log
+	@grep -q 'blocks\] .*PICKS while the framer is held is 499, expected 498' $(MODEL_RUN_NEGATIVE)/build/tb/logs/model.log
+	@echo "model-negative: the model run fails against a table of late frees"

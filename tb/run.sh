@@ -7,7 +7,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-TESTS_ALL="workload resets hazards review store_full stalls closes ring drops"
+TESTS_ALL="workload resets hazards review store_full stalls closes ring drops model"
 PERIOD_NS=12.8
 JOBS=4
 WORK=build/tb

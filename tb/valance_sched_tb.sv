@@ -452,6 +452,7 @@ module valance_sched_tb;
     endtask
 
     `include "tb/bench_tests.svh"
+    `include "tb/model_run.svh"
 
     // =======================================================================
     // Dispatch
@@ -503,6 +504,7 @@ module valance_sched_tb;
             "closes":      run_closes();
             "ring":        run_ring();
             "drops":       run_drops();
+            "model":       run_model();
             default:       fail($sformatf("unknown test %s", test));
         endcase
         finish_run();
