@@ -194,11 +194,20 @@ are not checked by the bench, because they are tied low in the RTL and driven
 by the chains in a netlist. The scan shift simulation of the project's own
 checks covers them.
 
-The reference model frees a closed-frame entry when the header transfers and
-returns a frame's blocks after its last beat. The design does both earlier,
-when the output takes the header and reads each block. The bench depends on
-neither time. It checks the contents and order of frames, and that a packet
-waiting on a list-full close is picked after that frame's header.
+The reference model frees a closed-frame entry when the output takes the
+header, and each block once the output has read its handles, as section 5.3 of
+the interface states and the design does. A stalled framer leaves six beats in
+the output, so it takes three frames of one packet each. The model run
+(``+test=model``) compares the design with results that the model writes to
+tb/model_table.svh for three cases: a MODCOD of full frames and a list-full
+close, each behind a held framer, and three MODCODs under a framer that is
+ready in a pattern. It checks ``PICKS`` and ``FREE_ROWS`` read while the
+framer is held and every frame with its packets, pick time and the cycle in
+which its header is first offered. At commit 0cc38dd the design and the model
+agreed on both readings of both held cases (5 picks and 1,021 free rows, 499
+picks and 1,024) and on all 36 frames. Against a table from the model patched
+to free only after the beats (``make model-negative``) the run fails, reading
+5 picks where that model has 2 and 499 where it has 498.
 
 7. Mutants
 ==========
