@@ -7,7 +7,7 @@ from collections import deque
 from dataclasses import dataclass, field
 
 from registers import MODCODS
-from timing import CYCLE_COUNT_MASK, OUTPUT_LATENCY
+from timing import CYCLE_COUNT_MASK, OUTPUT_BEATS, READ_TO_PORT, TAKE_DELAY
 
 REASON_FULL      = 0
 REASON_PADDED    = 1
@@ -18,6 +18,7 @@ REASON_COUNTERS  = ("CLOSED_FULL", "CLOSED_PADDED", "CLOSED_LATENCY", "CLOSED_LI
 
 BLOCKS             = 64
 HANDLES_PER_BLOCK  = 8
+WORDS_PER_BLOCK    = HANDLES_PER_BLOCK // 2
 ENTRIES_PER_MODCOD = 2
 
 
@@ -86,6 +87,7 @@ class Frame:
     lengths: list = field(default_factory=list)
     reason: int = None
     close_cycle: int = None
+    take_cycle: int = None
 
     @property
     def length(self):
@@ -117,22 +119,40 @@ class FrameBuilder:
         self.held = [deque() for _ in range(MODCODS)]
         self.entries = [0] * MODCODS
         self.free_blocks = BLOCKS
+        self.list_condition = False
+        self.claim = None
         self.output = deque()
-        self.beats = []
-        self.beat_index = 0
+        self.walk = None
+        self.walk_beats = []
+        self.walk_word = 0
+        self.reading = deque()
+        self.port = None
+        self.block_returns = deque()
         self.closed = []
+        self.offered = []
         self.sent = []
 
+    # The block counts a pick as taking an entry and a block up to its append,
+    # which comes a cycle after the model's, so the first mask after an
+    # append also counts what the append did not take
     def modcod_ready(self, modcod, in_flight_modcod):
         in_flight = in_flight_modcod is not None
         entries = self.entries[modcod] + (in_flight_modcod == modcod)
         blocks = self.free_blocks - in_flight
+        if self.claim is not None:
+            claim_modcod, entry, block = self.claim
+            entries += entry and claim_modcod == modcod
+            blocks -= block
         return not self.held[modcod] and entries < ENTRIES_PER_MODCOD and blocks >= 1
 
     def busy(self):
         return (any(frame is not None for frame in self.open)
                 or any(self.held)
-                or bool(self.output))
+                or bool(self.output)
+                or self.walk is not None
+                or bool(self.reading)
+                or self.port is not None
+                or bool(self.block_returns))
 
     # -----------------------------------------------------------------------
     # Closes
@@ -161,10 +181,13 @@ class FrameBuilder:
             if frame is not None and cycle - frame.pick_time >= self.registers.bound[modcod]:
                 self.close(frame, REASON_LATENCY, cycle)
 
+    # The condition must hold in two cycles running, because the block
+    # registers it before it takes the frame
     def check_list_full(self, cycle, queue_waiting, pick_in_flight):
-        if self.free_blocks or pick_in_flight or not queue_waiting:
-            return
-        if self.output or any(self.held):
+        condition = (not self.free_blocks and not pick_in_flight and queue_waiting
+                     and not self.output and self.walk is None and not any(self.held))
+        held, self.list_condition = self.list_condition, condition
+        if not (condition and held):
             return
         candidates = [frame for frame in self.open if frame is not None]
         if not candidates:
@@ -176,6 +199,13 @@ class FrameBuilder:
     # Append
     # -----------------------------------------------------------------------
     def append(self, cycle, modcod, handle, length, pick_time):
+        entries = self.entries[modcod] + len(self.held[modcod])
+        blocks = self.free_blocks
+        self.add_packet(cycle, modcod, handle, length, pick_time)
+        entry_taken = self.entries[modcod] + len(self.held[modcod]) > entries
+        self.claim = (modcod, not entry_taken, self.free_blocks == blocks)
+
+    def add_packet(self, cycle, modcod, handle, length, pick_time):
         payload = self.registers.payload[modcod]
 
         # A dropped packet leaves the open frame as it is
@@ -207,23 +237,47 @@ class FrameBuilder:
     # Output
     # -----------------------------------------------------------------------
     def output_step(self, cycle, ready):
-        if not self.output or not ready:
-            return None
-        frame = self.output[0]
-        if cycle < frame.close_cycle + OUTPUT_LATENCY:
-            return None
+        transferred = None
+        if self.port is not None and ready:
+            transferred = self.port
+            self.sent.append((cycle, transferred))
 
-        # The output takes the frame into its own registers with the header,
-        # so the entry is free again from then on
-        if self.beat_index == 0:
-            self.beats = frame.beats()
-            self.entries[frame.modcod] -= 1
-        beat = self.beats[self.beat_index]
-        self.sent.append((cycle, beat))
-        self.beat_index += 1
+        # Reads, from the state at the start of the cycle
+        room = len(self.reading) < OUTPUT_BEATS
+        if room and self.walk is None and self.output and cycle >= self.output[0].close_cycle + TAKE_DELAY:
+            self.take(cycle)
+        elif room and self.walk is not None:
+            self.read_word(cycle)
 
-        if self.beat_index == len(self.beats):
-            self.output.popleft()
-            self.beat_index = 0
-            self.free_blocks += frame.blocks
-        return beat
+        # Blocks whose last word was read in the cycle before
+        while self.block_returns and self.block_returns[0] <= cycle:
+            self.block_returns.popleft()
+            self.free_blocks += 1
+
+        # Skid to fr_data
+        if self.reading and self.reading[0][0] <= cycle and (self.port is None or ready):
+            self.port = self.reading.popleft()[1]
+            self.offered.append((cycle + 1, self.port))
+        elif ready:
+            self.port = None
+        return transferred
+
+    # The take gives the entry back, whatever the framer does
+    def take(self, cycle):
+        frame = self.output.popleft()
+        frame.take_cycle = cycle
+        self.entries[frame.modcod] -= 1
+        self.walk = frame
+        self.walk_beats = frame.beats()
+        self.walk_word = 0
+        self.reading.append((cycle + READ_TO_PORT, self.walk_beats[0]))
+
+    def read_word(self, cycle):
+        self.walk_word += 1
+        self.reading.append((cycle + READ_TO_PORT, self.walk_beats[self.walk_word]))
+
+        last = self.walk_word == len(self.walk_beats) - 1
+        if last or self.walk_word % WORDS_PER_BLOCK == 0:
+            self.block_returns.append(cycle + 1)
+        if last:
+            self.walk = None
