@@ -388,15 +388,64 @@ macros, four banks deep by two words wide, and the select at P4 grows to
 the original plan stand.
 
 The set-up script, which is handed over, copies the SRAM views of the
-installed kit to build/ without the 512x32 and changes nothing else. The flow
-makes its own run-time copies from that output: a Liberty view without the
-0.04 ns transition limit on the address and mask pins, which no cell meets,
-and a LEF with antenna gate area on the input pins. Those pins are listed as
-macro pins in the sign-off configuration. No 512x32 may appear in any
-netlist, LEF or GDS of the block.
+installed kit to build/ without the 512x32 and changes nothing else.
+Sign-off reads those Liberty views as shipped. The flow makes its own
+run-time copies from them: a Liberty view in which the 0.04 ns transition
+limit on the address and mask pins becomes 0.3 ns, and a LEF with antenna
+gate area on the input pins. No 512x32 may appear in any netlist, LEF or GDS
+of the block.
 
-The macros have typical Liberty views only (tt, 1.8 V, 25 C). Figures that
-rest on them are estimates and carry a 10% derate.
+The 0.04 ns limit is the first point of the views' slew tables, and no cell
+of the kit meets it into the pin's load and wire. These 201 pins are listed
+as macro pins in the sign-off configuration, which holds them to the
+constraints' design-wide 1.0 ns, because the timer takes no slew limit on a
+pin. The flow holds them to 0.3 ns, about eight times the table's end,
+through its copy of the view, so repair places a driver near each pin.
+Run signoff-first had read 0.75 ns at ``u_queue_mgr.u_bank2_w1.u_ram/addr0[0]``.
+
+7.4 SRAM timing at the corners
+------------------------------
+
+The macros have typical Liberty views only (tt, 1.8 V, 25 C). Their delay
+and check arcs are scaled to each corner by derates taken from the kit's
+standard cells. For six cells the ratio of the ss_100C_1v60 and of the
+ff_n40C_1v95 delay to the tt_025C_1v80 delay was read at the middle point of
+the typical table (input slew 0.1225 ns, and the middle load of each table),
+interpolated in the other corners' tables (``scripts/sram_derates.py``).
+The ratios are listed below.
+
+=========================  ======  ==========  ==========
+Cell                       Arc     ss/tt       ff/tt
+=========================  ======  ==========  ==========
+``inv_2``                  A to Y  1.32, 1.58  0.82, 0.58
+``nand2_1``                A to Y  1.39, 1.86  0.82, 0.62
+``nor2_1``                 A to Y  1.55, 1.57  0.75, 0.62
+``buf_4``                  A to X  1.65, 1.60  0.68, 0.74
+``mux2_1``                 A0 to X 1.73, 2.10  0.67, 0.59
+``dfxtp_1``                CLK to Q 1.94, 1.86  0.65, 0.66
+=========================  ======  ==========  ==========
+
+Each pair is rise, fall. The late derate is the largest ss/tt ratio with
+the cells' 5% on top, and the early derate the smallest ff/tt ratio less
+5%. Neither is allowed under the 10% that a typical-only view needs. The
+derates in force at each corner are listed below.
+
+==============  ==========  ==========  ===========  ===========
+Corner          Delay early Delay late  Check early  Check late
+==============  ==========  ==========  ===========  ===========
+ss_100C_1v60    0.90        2.20        1.10         2.20
+tt_025C_1v80    0.90        1.10        1.10         1.10
+ff_n40C_1v95    0.553       1.10        1.10         1.10
+==============  ==========  ==========  ===========  ===========
+
+The constraints pick the row from the corner that the session names, and a
+session with several corners takes 0.553 and 2.20. The early check factor
+stays at 1.10. The SRAMs' hold times are negative (-0.056 ns), and with 1.10
+the timer asks -0.050 ns. The fast corner's ratio would ask -0.031 ns, but
+sign-off reads an early check factor under one as easing. The path report
+of each run therefore gives the hold slack into every macro input at
+ff_n40C_1v95 with 0.553 as well. The SRAMs still have no view at another
+voltage or temperature, so these figures remain estimates.
 
 8. Hazards
 ==========

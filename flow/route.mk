@@ -77,7 +77,7 @@ TIMING_MODES   := func shift
 TIMING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 FINAL_TIMING   := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(FLOW_BUILD)/reports/12_final.$(mode).$(corner).rpt))
 
-.PHONY: final-timing timing-compare
+.PHONY: final-timing timing-compare timing-compare-negative
 
 $(FLOW_STAMPS)/final_timing.sha256: FORCE $(FINAL_SPEF)
 	$(call write_stamp,$@,flow/final_timing.tcl $(ROUTE_COMMON) $(FINAL).odb $(FINAL_SPEF))
@@ -92,6 +92,15 @@ final-timing: $(FINAL_TIMING)
 # The flow's final timing against the figures of the last sign-off run
 timing-compare: $(FINAL_TIMING)
 	$(PYTHON) scripts/compare_timing.py --flow $(FLOW_BUILD)/reports --signoff build/signoff/valance_sched/report.json
+
+# The case sets the sign-off hold of func at ff_n40C_1v95 30 ps under the flow's.
+timing-compare-negative:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@if $(PYTHON) scripts/compare_timing.py --flow tests/cases/timing_compare --signoff tests/cases/timing_compare/report.json \
+	    > $(FLOW_BUILD)/logs/timing_compare_negative.log 2>&1; then echo "timing-compare-negative: compare_timing passed a 30 ps gap"; exit 1; fi
+	@grep -q "^func   ff_n40C_1v95 .* +0.030  over tolerance" $(FLOW_BUILD)/logs/timing_compare_negative.log
+	@grep -q "^1 of 6 sessions differ" $(FLOW_BUILD)/logs/timing_compare_negative.log
+	@echo "timing-compare-negative: compare_timing fails a session 30 ps from sign-off"
 
 # ---------------------------------------------------------------------------
 # GDS
@@ -142,7 +151,7 @@ path-report: $(FINAL_SPEF)
 	    cat $(FLOW_BUILD)/reports/paths_12_final.$$corner.rpt; done
 
 # Each check is seen to fail on a bad input kept in tests/cases.
-route-tests: $(FLOW_BUILD)/9_cts.odb
+route-tests: $(FLOW_BUILD)/9_cts.odb timing-compare-negative
 	@if ROUTE_CONGESTION_REPORT=tests/cases/congestion_overflow.rpt $(ROUTE_RUN) flow/route.tcl \
 	    > $(FLOW_BUILD)/logs/route_negative.log 2>&1; then echo "route-tests: route passed an overflowing global route"; exit 1; fi
 	@grep -q "the global route is over capacity by 3 tracks" $(FLOW_BUILD)/logs/route_negative.log

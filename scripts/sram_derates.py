@@ -88,7 +88,7 @@ def main():
         with open(path) as handle:
             texts[corner] = handle.read()
 
-    print(f"{'cell':28s} {'arc':8s} {'edge':5s} {'tt_ns':>8s} {'ss/tt':>7s} {'ff/tt':>7s}")
+    print(f"{'cell':28s} {'arc':8s} {'edge':5s} {'slew_ns':>8s} {'load_pf':>8s} {'tt_ns':>8s} {'ss/tt':>7s} {'ff/tt':>7s}")
     slow_ratios, fast_ratios = [], []
     for cell, related, output in CELLS:
         tables = {corner: arc_tables(cell_block(texts[corner], cell), related, output) for corner in CORNERS}
@@ -102,13 +102,10 @@ def main():
             slow_ratios.append(slow)
             fast_ratios.append(fast)
             edge = "rise" if kind == "cell_rise" else "fall"
-            print(f"{cell:28s} {related + '-' + output:8s} {edge:5s} {values['tt_025C_1v80']:8.4f} {slow:7.3f} {fast:7.3f}")
+            print(f"{cell:28s} {related + '-' + output:8s} {edge:5s} {slew:8.4f} {load:8.4f} {values['tt_025C_1v80']:8.4f} {slow:7.3f} {fast:7.3f}")
 
-    index_slew = float(tables["tt_025C_1v80"]["cell_rise"][0].split(",")[POINT[0]])
-    index_load = float(tables["tt_025C_1v80"]["cell_rise"][1].split(",")[POINT[1]])
     late = max(slow_ratios) * (1 + OCV)
     early = min(fast_ratios) * (1 - OCV)
-    print(f"point: input slew {index_slew:.4f} ns, load {index_load:.4f} pF")
     print(f"ss/tt ratio {min(slow_ratios):.3f} to {max(slow_ratios):.3f}, ff/tt ratio {min(fast_ratios):.3f} to {max(fast_ratios):.3f}")
     print(f"sram_late_ss   {late:.3f}")
     print(f"sram_early_ff  {early:.3f}")
