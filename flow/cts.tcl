@@ -37,7 +37,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 # arrival as estimated, not from the tree without wires.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $func_sdc
+read_constraints $func_sdc
 free_test_ports
 
 # ---------------------------------------------------------------------------

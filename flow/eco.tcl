@@ -12,7 +12,10 @@ read_corners 11_route
 foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $build_dir/11_route.$corner.spef
 }
-read_sdc $func_sdc
+read_constraints $func_sdc
+foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $build_dir/11_route.$corner.spef
+}
 free_test_ports
 set_placement_padding -masters $npc_padded_cells -left $place_padding -right $place_padding
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_route_layer

@@ -25,7 +25,7 @@ file delete -force $congestion_file $build_dir/10_groute.overflow.def
 global_route -congestion_report_file $congestion_file -congestion_iterations 100 -allow_congestion -verbose
 
 estimate_parasitics -global_routing
-read_sdc $func_sdc
+read_constraints $func_sdc
 free_test_ports
 report_timing_summary [report_file 10_groute].routes
 

@@ -80,10 +80,10 @@ FINAL_TIMING   := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNE
 .PHONY: final-timing timing-compare timing-compare-negative
 
 $(FLOW_STAMPS)/final_timing.sha256: FORCE $(FINAL_SPEF)
-	$(call write_stamp,$@,flow/final_timing.tcl $(ROUTE_COMMON) $(FINAL).odb $(FINAL_SPEF))
+	$(call write_stamp,$@,flow/final_timing.tcl $(ROUTE_COMMON) $(FINAL).def $(FINAL_SPEF))
 
 $(FLOW_BUILD)/reports/12_final.%.rpt: $(FLOW_STAMPS)/final_timing.sha256
-	TIMING_MODE=$(word 1,$(subst ., ,$*)) TIMING_CORNER=$(word 2,$(subst ., ,$*)) $(ROUTE_RUN) flow/final_timing.tcl \
+	TIMING_MODE=$(word 1,$(subst ., ,$*)) TIMING_CORNER=$(word 2,$(subst ., ,$*)) $(OPENROAD) -no_init -threads 8 -exit flow/final_timing.tcl \
 	    > $(FLOW_BUILD)/logs/final_timing_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final_timing_$*.log; exit 1; }
 
 final-timing: $(FINAL_TIMING)

@@ -43,6 +43,33 @@ proc set_cut_resistance {} {
     }
 }
 
+# Reads a routed stage from its DEF at one corner, with its SPEF, for timing in OpenROAD as sign-off
+# times it: the constraints follow the SPEF, and the SPEF is read again after them, because a load set
+# after the SPEF is left out of the delay of its net until then.
+proc read_routed {stage corner sdc} {
+    global build_dir tech_lef cell_lef sram_lefs sram_libs corner_libs
+    set ::env(SIGNOFF_CORNER) $corner
+    set ::clock_tree_built 1
+    define_corners $corner
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach view $sram_lefs { read_lef $view }
+    read_liberty -corner $corner [dict get $corner_libs $corner]
+    foreach view $sram_libs { read_liberty -corner $corner $view }
+    read_def $build_dir/$stage.def
+    read_spef -corner $corner $build_dir/$stage.$corner.spef
+    read_sdc $sdc
+    read_spef -corner $corner $build_dir/$stage.$corner.spef
+}
+
+# Reads the constraints again on new wires. A port budget given again with another reference pin is
+# added to the one before, and the worse of the two binds, so the budgets are removed first.
+proc read_constraints {sdc} {
+    unset_input_delay [all_inputs]
+    unset_output_delay [all_outputs]
+    read_sdc $sdc
+}
+
 # Wire estimates for setup or hold repair, from the placement or the global routes. The router's hook file
 # can give each check the rules of its own corner.
 proc estimate_for {check source} {
@@ -104,8 +131,12 @@ proc pick_path_slacks {corner} {
 # Slew, load and fanout limits broken at any corner, counted from the timer's list of violators. The
 # list goes to the file when one is named.
 proc limit_violations {{file ""}} {
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    if {$file ne ""} { write_lines $file [list $text] }
+    global build_dir
+    if {$file eq ""} { set file $build_dir/reports/limits.[pid].txt }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
     return [regexp -all {\(VIOLATED\)} $text]
 }
 
