@@ -77,13 +77,50 @@ foreach clock [all_clocks] {
     }
 }
 set port_pins [port_register_pins]
+
+# Registers within this distance of the west or east core edge form the far ends of the band, in microns.
+set end_width 300.0
 set lines [list "stage $stage, parasitics $parasitics, latencies in ns midway between early and late" ""]
 lappend lines [format "%-9s %-13s %-9s %6s %8s %8s %8s %8s %9s" clock corner sinks count min mean max skew slew_max]
+# Whether a clock net is driven, through buffers, by a clock gate
+proc behind_gate {net} {
+    global gate_of_net
+    set name [$net getName]
+    if {[info exists gate_of_net($name)]} { return $gate_of_net($name) }
+    set found 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_fd_sc_hd__sdlclkp* $master]} {
+            set found 1
+        } elseif {[string match sky130_fd_sc_hd__clk* $master] || [string match sky130_fd_sc_hd__buf* $master]} {
+            set input [$inst findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} { set found [behind_gate [$input getNet]] }
+        }
+    }
+    set gate_of_net($name) $found
+    return $found
+}
+
+set core [[block] getCoreArea]
+set west_end [expr {[microns [$core xMin]] + $end_width}]
+set east_end [expr {[microns [$core xMax]] - $end_width}]
+
 foreach clock [lmap object [all_clocks] { get_name $object }] {
-    set groups [dict create registers {} macros {}]
+    set groups [dict create registers {} macros {} gated {} ungated {} west_end {} east_end {}]
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set group [expr {[get_property [$pin instance] ref_name] in $sram_masters ? "macros" : "registers"}]
-        dict lappend groups $group $pin
+        if {[get_property [$pin instance] ref_name] in $sram_masters} {
+            dict lappend groups macros $pin
+            continue
+        }
+        dict lappend groups registers $pin
+        set inst [[block] findInst [get_full_name [$pin instance]]]
+        set net [[$inst findITerm [get_name $pin]] getNet]
+        dict lappend groups [expr {[behind_gate $net] ? "gated" : "ungated"}] $pin
+        set x [microns [lindex [$inst getLocation] 0]]
+        if {$x < $west_end} { dict lappend groups west_end $pin }
+        if {$x > $east_end} { dict lappend groups east_end $pin }
     }
     if {![llength [dict get $groups registers]]} { error "clock_report: $clock reaches no register" }
 
