@@ -18,7 +18,8 @@ help:
 	@echo "targets: model-test bench signoff-function setup synth floorplan place flow-check"
 	@echo "         floorplan-check flow-tests equivalence early ci-flow"
 	@echo "         cts groute route final gds picture clock-report route-tests equivalence-final"
-	@echo "         own-checks own-checks-negative layout handoff signoff"
+	@echo "         own-checks own-checks-negative layout handoff handoff-update handoff-repeat"
+	@echo "         signoff"
 
 # ---------------------------------------------------------------------------
 # Testbench and function checks
@@ -40,6 +41,8 @@ ci-flow: setup synth place flow-check floorplan-check flow-tests equivalence ear
 layout: setup synth place picture clock-report gds
 
 # Every result from a clean checkout to the GDS, then the sign-off command and
-# the project's own checks with their negative cases
+# the project's own checks with their negative cases. The hand-off views are
+# written from the finished layout, for the sign-off command to compare.
 signoff: layout equivalence-final route-tests own-checks own-checks-negative
+	$(MAKE) --no-print-directory handoff
 	signoff run $(CONFIG)

@@ -104,21 +104,65 @@ route-tests: $(FLOW_BUILD)/9_cts.odb
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# One session a corner, each from the final database and its own SPEF
-HANDOFF     := $(FLOW_BUILD)/handoff
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# One session a corner and mode for each timing view, from the final database and its own SPEF. The
+# sessions write to HANDOFF_RAW, and flow/handoff.py turns what they wrote into the files of HANDOFF.
+# The target reads the final stage's files and never builds them: run it after the layout.
+HANDOFF       ?= $(FLOW_BUILD)/handoff
+HANDOFF_RAW   := $(HANDOFF)_raw
+HANDOFF_GDS   ?= $(FINAL).gds
+HANDOFF_DIR   := handoff
+VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES    := func shift
+VIEW_THREADS  ?= 4
+VIEW_RUN       = VIEW_RAW=$(HANDOFF_RAW) VIEW_THREADS=$(VIEW_THREADS) $(ROUTE_RUN)
+VIEW_SOURCES  := $(FINAL).odb $(FINAL).v $(foreach corner,$(VIEW_CORNERS),$(FINAL).$(corner).spef) \
+                 $(FLOW_BUILD)/reports/7_scan_stitch.rpt $(ROUTE_COMMON) flow/views_common.tcl
+VIEW_STAMP    := $(HANDOFF_RAW)/sources.sha256
+VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_RAW)/valance_sched.$(mode).$(corner).lib))
+VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(HANDOFF_RAW)/valance_sched.$(mode).sdc)
+VIEW_ABSTRACT := $(addprefix $(HANDOFF_RAW)/valance_sched.,lef pg.v scan_chains.txt)
 
-.PHONY: handoff
+.PHONY: handoff handoff-update handoff-repeat
 
-$(HANDOFF)/valance_sched_%.lib: $(FINAL).odb flow/views.tcl
-	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
-	VIEW_CORNER=$* $(ROUTE_RUN) flow/views.tcl > $(FLOW_BUILD)/logs/views_$*.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }
+view_mode   = $(word 1,$(subst ., ,$(1)))
+view_corner = $(word 2,$(subst ., ,$(1)))
 
-handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/valance_sched_$(corner).lib) $(FINAL).gds
-	cp $(FINAL).gds $(FINAL).v $(HANDOFF)/
-	cp $(FLOW_BUILD)/12_final.*.spef $(HANDOFF)/
-	cp constraints/valance_sched.common.sdc constraints/valance_sched.func.sdc constraints/valance_sched.shift.sdc \
-	    constraints/valance_sched.scan.sdc $(HANDOFF)/
-	@test -s $(HANDOFF)/valance_sched.lef || { echo "handoff: no LEF was written"; exit 1; }
-	@ls $(HANDOFF)
+$(VIEW_STAMP): FORCE
+	@for file in $(VIEW_SOURCES) $(HANDOFF_GDS); do test -f $$file || { echo "handoff: no $$file, run the layout first"; exit 1; }; done
+	$(call write_stamp,$@,$(VIEW_SOURCES))
+
+$(HANDOFF_RAW)/valance_sched.%.lib: $(VIEW_STAMP) flow/views.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) $(VIEW_RUN) flow/views.tcl \
+	    > $(FLOW_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }
+
+$(HANDOFF_RAW)/valance_sched.%.sdc: $(VIEW_STAMP) flow/views_sdc.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	VIEW_MODE=$* $(VIEW_RUN) flow/views_sdc.tcl > $(FLOW_BUILD)/logs/views_$*_sdc.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/views_$*_sdc.log; exit 1; }
+
+$(VIEW_ABSTRACT) &: $(VIEW_STAMP) flow/abstract.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(VIEW_RUN) flow/abstract.tcl > $(FLOW_BUILD)/logs/views_abstract.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/views_abstract.log; exit 1; }
+	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_RAW)/valance_sched.lef --netlist $(FINAL).v
+
+handoff: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_ABSTRACT)
+	$(PYTHON) flow/handoff.py --raw $(HANDOFF_RAW) --flow $(FLOW_BUILD) --gds $(HANDOFF_GDS) --out $(HANDOFF)
+
+# The folder of the repository, for a commit
+handoff-update: handoff
+	rm -rf $(HANDOFF_DIR) && cp -r $(HANDOFF) $(HANDOFF_DIR)
+	@ls $(HANDOFF_DIR)
+
+# Every view written, and the GDS merged, once more into a second folder, which must equal the first
+HANDOFF_AGAIN := $(FLOW_BUILD)/handoff_again
+
+handoff-repeat: handoff
+	rm -rf $(HANDOFF_AGAIN) $(HANDOFF_AGAIN)_raw && mkdir -p $(HANDOFF_AGAIN)_raw
+	$(PYTHON) flow/gds.py --def $(FINAL).def --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    $(addprefix --gds ,$(LAYOUT_GDS)) --top valance_sched --out $(HANDOFF_AGAIN)_raw/12_final.gds \
+	    > $(FLOW_BUILD)/logs/gds_again.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds_again.log; exit 1; }
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_AGAIN) HANDOFF_GDS=$(HANDOFF_AGAIN)_raw/12_final.gds
+	diff -r $(HANDOFF) $(HANDOFF_AGAIN)
+	@echo "handoff-repeat: $$(ls $(HANDOFF) | wc -l) files written twice, byte for byte equal"

@@ -1,23 +1,20 @@
 # ===========================================================================
 # views.tcl
-# Hand-off abstract and timing views of the block
+# Hand-off timing view of one corner and mode
 # ===========================================================================
 # VIEW_CORNER names the one corner of this session. With several corners
 # loaded, the fast view would take the slow corner's clock-to-output.
 
 source flow/route_common.tcl
+source flow/views_common.tcl
 
 set corner $::env(VIEW_CORNER)
-set view_dir $build_dir/handoff
-file mkdir $view_dir
+set mode   $::env(VIEW_MODE)
 
 set ::clock_tree_built 1
 set ::views_without_driver 1
-read_corners 12_final [list $corner]
+read_corners 12_final [list $corner] [mode_sdc $mode]
 read_spef -corner $corner $build_dir/12_final.$corner.spef
 
-write_timing_model -corner $corner $view_dir/valance_sched_$corner.lib
-
-if {$corner eq $typical_corner} {
-    write_abstract_lef $view_dir/valance_sched.lef
-}
+write_timing_model -corner $corner -library_name valance_sched_${mode}_$corner \
+    $view_raw_dir/valance_sched.$mode.$corner.lib
