@@ -74,6 +74,38 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # ===========================================================================
+# Hand-off views
+# ===========================================================================
+# make handoff writes each view of handoff/ again into build/flow/handoff, from the layout of this run
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.gz"
+built = "build/flow/handoff/*.gz"
+
+[[rebuilt]]
+committed = "handoff/*.txt"
+built = "build/flow/handoff/*.txt"
+
+[[rebuilt]]
+committed = "handoff/*.sha256"
+built = "build/flow/handoff/*.sha256"
+
+[[rebuilt]]
+committed = "handoff/*.sh"
+built = "build/flow/handoff/*.sh"
+
+[[rebuilt]]
+committed = "handoff/README.rst"
+built = "build/flow/handoff/README.rst"
+
+# ===========================================================================
 # Faults of this design
 # ===========================================================================
 # Each undoes a rule that a review case depends on, and a bench run must fail
