@@ -19,7 +19,7 @@ help:
 	@echo "         floorplan-check flow-tests equivalence early ci-flow"
 	@echo "         cts groute route final gds picture clock-report route-tests equivalence-final"
 	@echo "         own-checks own-checks-negative layout handoff handoff-update handoff-repeat"
-	@echo "         signoff"
+	@echo "         views-check handoff-tests signoff"
 
 # ---------------------------------------------------------------------------
 # Testbench and function checks
@@ -44,5 +44,5 @@ layout: setup synth place picture clock-report gds
 # the project's own checks with their negative cases. The hand-off views are
 # written from the finished layout, for the sign-off command to compare.
 signoff: layout equivalence-final route-tests own-checks own-checks-negative
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff views-check handoff-tests
 	signoff run $(CONFIG)

@@ -166,3 +166,42 @@ handoff-repeat: handoff
 	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_AGAIN) HANDOFF_GDS=$(HANDOFF_AGAIN)_raw/12_final.gds
 	diff -r $(HANDOFF) $(HANDOFF_AGAIN)
 	@echo "handoff-repeat: $$(ls $(HANDOFF) | wc -l) files written twice, byte for byte equal"
+
+# ---------------------------------------------------------------------------
+# Checks of the hand-off views
+# ---------------------------------------------------------------------------
+# The timing views in a top against flat timing of the routed block, at every corner and in both modes.
+# Like the own checks, these read what the targets above built and never build it.
+VIEWS_CHECK    := build/views_check
+VIEWS_NEGATIVE := $(VIEWS_CHECK)/negative
+CHECK_VIEWS    := $(PYTHON) scripts/check_views.py --views $(HANDOFF) --flow $(FLOW_BUILD) --work $(VIEWS_CHECK)
+
+.PHONY: views-check handoff-tests
+
+views-check:
+	$(CHECK_VIEWS)
+
+# Each check is seen to fail on a bad input kept in tests/cases. The second timing case gives the fast
+# corner the slow view, as a session with both corners loaded would write it.
+handoff-tests:
+	@mkdir -p $(VIEWS_NEGATIVE)
+	@sed -f tests/cases/view_wrong_edge.sed $(HANDOFF)/valance_sched.func.tt_025C_1v80.lib > $(VIEWS_NEGATIVE)/wrong_edge.lib
+	@test "$$(diff $(HANDOFF)/valance_sched.func.tt_025C_1v80.lib $(VIEWS_NEGATIVE)/wrong_edge.lib | grep -c '^>')" -eq 2 \
+	    || { echo "handoff-tests: the spoil did not change exactly the two checks of fr_ready"; exit 1; }
+	@if $(CHECK_VIEWS) --modes func --corners tt_025C_1v80 --drives ideal --label wrong_edge \
+	    --view func:tt_025C_1v80=$(VIEWS_NEGATIVE)/wrong_edge.lib > $(VIEWS_NEGATIVE)/wrong_edge.log 2>&1; \
+	    then echo "handoff-tests: check_views passed a view that times fr_ready on the falling edge"; exit 1; fi
+	@grep -q "FAIL fr_ready input_setup" $(VIEWS_NEGATIVE)/wrong_edge.log
+	@grep -q "FAIL fr_ready input_hold" $(VIEWS_NEGATIVE)/wrong_edge.log
+	@echo "handoff-tests: check_views fails a view that times fr_ready on the falling edge"
+	@if $(CHECK_VIEWS) --modes func --corners ff_n40C_1v95 --drives ideal --label slow_view \
+	    --view func:ff_n40C_1v95=$(HANDOFF)/valance_sched.func.ss_100C_1v60.lib > $(VIEWS_NEGATIVE)/slow_view.log 2>&1; \
+	    then echo "handoff-tests: check_views passed the slow view at the fast corner"; exit 1; fi
+	@grep -q "FAIL tm_ready output_hold" $(VIEWS_NEGATIVE)/slow_view.log
+	@echo "handoff-tests: check_views fails the slow view at the fast corner"
+	@sed -f tests/cases/abstract_spoilt.sed $(HANDOFF_RAW)/valance_sched.lef > $(VIEWS_NEGATIVE)/abstract.lef
+	@if $(PYTHON) scripts/check_abstract.py --lef $(VIEWS_NEGATIVE)/abstract.lef --netlist $(FINAL).v \
+	    > $(VIEWS_NEGATIVE)/abstract.log 2>&1; then echo "handoff-tests: check_abstract passed a spoilt abstract"; exit 1; fi
+	@grep -q "FAIL input fr_ready has no ANTENNAGATEAREA" $(VIEWS_NEGATIVE)/abstract.log
+	@grep -q "FAIL supply pin VDD lies on met4, not on met5 alone" $(VIEWS_NEGATIVE)/abstract.log
+	@echo "handoff-tests: check_abstract fails an abstract without an antenna figure and with VDD on met4"
