@@ -7,3 +7,4 @@ place-final,1668ab9,detailed placement,0.912,0,0.275,n/a,n/a,461202,40739 placed
 route-final,acd75b2,final (routed and filled),0.518,0,0.130,0,0 router violations,477588,40766 placed
 signoff-first,b2efa55,sign-off (SIGNOFF PASS),0.518,0,0.079,0,0 (DRC deck and router),477768,40766 placed
 signoff-second,36fd92e,sign-off (SIGNOFF PASS),0.518,0,0.079,0,0 (DRC deck and router),477768,40766 placed
+views-check,6994505,hand-off views and their timing check (PASS),n/a,n/a,n/a,n/a,n/a,n/a,n/a
