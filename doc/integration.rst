@@ -1,0 +1,485 @@
+=================================
+Valance-SCHED integration notes
+=================================
+
+1. Design
+=========
+
+Valance-SCHED (``valance_sched``) is the forward-link packet scheduler of the
+gateway chip. It is hardened flat as one block in sky130hd, with ten SRAM
+macros, and runs on the core clock ``clk`` at 78.125 MHz (12.8 ns) and the
+ring clock ``ring_clk`` at 10 MHz (100 ns) from one supply pair, ``VDD`` and
+``VSS``. What is seen at its ports and in its registers is specified in
+doc/interface.rst, and its structure, floorplan and clocking in doc/plan.rst.
+
+The layout is that of run route-final. The sign-off command passed on it in
+both modes and at all three corners in run signoff-first and again in run
+signoff-second, with the same figures for the layout. Figures below that come
+from the sign-off reports name signoff-second, whose reports they were read
+from.
+
+``make handoff`` writes the views below from the final database to
+``build/flow/handoff``.
+
+===========  ======================================  ===================================================
+View         Files                                   Content
+===========  ======================================  ===================================================
+Layout       ``12_final.gds``                        Merged GDS with the SRAM macros, no metal fill
+Abstract     ``valance_sched.lef``                   Outline, pins with antenna data, obstructions
+Timing       ``valance_sched_ss_100C_1v60.lib``,     Mode ``func``, one view for each corner, each
+             ``valance_sched_tt_025C_1v80.lib``,     written in a session of its own from the extracted
+             ``valance_sched_ff_n40C_1v95.lib``      parasitics, without the driving cell of the
+                                                     constraints
+Netlist      ``12_final.v``                          Final netlist with clock trees and scan chains
+Parasitics   ``12_final.<corner>.spef``              Extracted at each of the three corners
+Constraints  ``valance_sched.func.sdc``,             The block's constraints for the modes ``func`` and
+             ``valance_sched.shift.sdc``,            ``shift``
+             ``valance_sched.common.sdc``,
+             ``valance_sched.scan.sdc``
+===========  ======================================  ===================================================
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline and the layers that the block uses are listed below. The sizes
+and the length of met5 wire are from run signoff-second.
+
+=======================  ==================================================
+Item                     Value
+=======================  ==================================================
+Die                      2,258.60 x 1,515.04 um (3.422 mm2)
+Core                     2,238.36 x 1,493.28 um, lower left corner at
+                         (10.12, 10.88) um
+Signal routing           met1 to met4, with 280 um of met5 wire, a layer
+                         that only the clock may use
+Power grid               met1 rails, met4 and met5 straps
+Signal pins              met3 on the west and east edges, met2 on the
+                         north and south edges
+Supply pins              met5
+=======================  ==================================================
+
+The abstract carries the block's routing as obstructions on met1 to met4 and
+obstructs met5 over the whole core (x from 10.12 to 2,248.48 um, y from 23.68
+to 1,494.08 um). The chip must route no wire across the block.
+
+2.2 Pin map
+-----------
+
+The 177 signal pins are placed on the die edge inside regions that follow
+the data flow. West and east pins lie in the band between the macro rows
+(y from 463.10 to 1,052.30 um), north and south pins in the gap between the
+banks (x from 1,090.20 to 1,168.40 um), and ``clk`` and ``rst_n`` within
+10 um of the middle of the north edge. The pin placer orders the pins inside
+each region, so the bits of a bus are not in order, and a later layout may
+move a pin within its region. The hand-off LEF gives every position.
+
+The pins are listed below by edge, with the span of their centres in run
+route-final. The x positions are measured from the west edge and the y
+positions from the south edge of the die.
+
+=====  =====  ============================================================  =====  ========================
+Edge   Layer  Pins                                                          Count  Span of centres (um)
+=====  =====  ============================================================  =====  ========================
+West   met3   ``tm_valid``, ``tm_desc[63:0]``, ``tm_ready``,                83     y 464.78 to 1,052.30
+              ``acm_valid``, ``acm_update[15:0]``
+East   met3   ``fr_valid``, ``fr_data[47:0]``, ``fr_ready``                 50     y 872.78 to 1,050.26
+North  met2   ``clk`` (x 1,129.99), ``rst_n`` (x 1,127.69)                  2      x 1,127.69 to 1,129.99
+North  met2   ``ring_clk`` (x 1,132.29), ``ring_rst_n``,                    20     x 1,090.89 to 1,166.79
+              ``ring_in_valid``, ``ring_in_data[7:0]``,
+              ``ring_out_valid``, ``ring_out_data[7:0]``
+South  met2   ``test_mode``, ``scan_en``, ``scan_in[9:0]``,                 22     x 1,090.89 to 1,166.79
+              ``scan_out[9:0]``
+=====  =====  ============================================================  =====  ========================
+
+A met3 pin is 0.80 x 0.30 um and the met3 pins stand 2.04 um apart. A met2
+pin is 0.14 x 0.48 um and the met2 pins stand 2.30 um apart. Descriptor bits
+``tm_desc[63:42]`` and ACM bits ``acm_update[15:14]`` drive nothing inside the
+block and may be tied. Every other input and output meets a port buffer
+before any logic (signoff-second, electrical check).
+
+3. Supplies
+===========
+
+3.1 Pins and grid
+-----------------
+
+``VDD`` is 1.8 V nominal (1.60 V at ss_100C_1v60 and 1.95 V at
+ff_n40C_1v95), and ``VSS`` is its return. The supplies of the SRAM macros are
+joined to them inside the block, and there is no other supply or domain. The
+grid is made of met1 rails 0.48 um wide along the rows, vertical met4 straps
+1.6 um wide at a pitch of 27.14 um and horizontal met5 straps 1.6 um wide at
+a pitch of 27.2 um. Only met5 runs over the macros, where it lands on the
+met4 ring of each macro. The met5 straps are the supply pins.
+
+The supply pins are listed below, from the final DEF of run route-final.
+
+=======  =====  ======  ==========  ==================  ====================  ==========
+Net      Layer  Shapes  Width (um)  x (um)              Centres in y (um)     Pitch (um)
+=======  =====  ======  ==========  ==================  ====================  ==========
+``VDD``  met5   54      1.6         10.12 to 2,248.48   38.08 to 1,479.68     27.2
+``VSS``  met5   55      1.6         10.12 to 2,248.48   24.48 to 1,493.28     27.2
+=======  =====  ======  ==========  ==================  ====================  ==========
+
+``VDD`` and ``VSS`` straps alternate, 13.6 um apart.
+
+3.2 Joining the chip's grid
+---------------------------
+
+Met5 is the top metal of the PDK, and the abstract obstructs it over the
+core, so the chip's grid can meet the block's straps only in met5 at their
+west and east ends. The ends stop 10.12 um inside the die edge. Chip straps
+of met5 on the same rows join them by abutment. The block has no supply pin
+on any other layer. How the drop was analysed at these pins is given in
+section 9.2.
+
+4. Clocks
+=========
+
+4.1 Insertion delay and skew
+----------------------------
+
+``clk`` enters at the middle of the north edge and drives one tree to 8,859
+registers and the 20 clock pins of the ten macros, which are balanced with
+the registers. ``ring_clk`` drives a small tree of 187 registers in the ring
+node. The project's clock report takes the arrival at each clock pin midway
+between its early and late derated values.
+
+The insertion delays from each clock pin to the register clock pins are
+listed below, from the project's clock report of run route-final with
+extracted parasitics.
+
+============  ============  =========  ========  =========  ========  =========  ==============
+Clock         Corner        Registers  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)  Worst slew (ns)
+============  ============  =========  ========  =========  ========  =========  ==============
+``clk``       ss_100C_1v60  8,859      3.245     3.392      3.642     0.397      0.180
+``clk``       tt_025C_1v80  8,859      1.778     1.855      1.990     0.212      0.108
+``clk``       ff_n40C_1v95  8,859      1.179     1.231      1.316     0.137      0.079
+``ring_clk``  ss_100C_1v60  187        1.188     1.193      1.198     0.010      0.132
+``ring_clk``  tt_025C_1v80  187        0.661     0.665      0.667     0.007      0.082
+``ring_clk``  ff_n40C_1v95  187        0.445     0.448      0.449     0.005      0.060
+============  ============  =========  ========  =========  ========  =========  ==============
+
+In the same report the mean arrival at the macro clock pins is 0.039 ns
+(ss_100C_1v60), 0.022 ns (tt_025C_1v80) and 0.011 ns (ff_n40C_1v95) later
+than that of the registers.
+
+The sign-off times the same trees with its own arrivals, and its mean
+arrival at the registers is the reference of the port budgets (section 4.2).
+Its figures are listed below, from run signoff-second. The port registers are
+the 133 registers of ``clk`` and the 20 of ``ring_clk`` on paths to or from
+the data ports, and the sign-off allows them 0.5 ns from the mean in mode
+``func``.
+
+============  ============  =========  ===============  ===========================
+Clock         Corner        Mean (ns)  Skew over all    Port registers, most from
+                                       registers (ns)   the mean (ns)
+============  ============  =========  ===============  ===========================
+``clk``       ss_100C_1v60  3.475      0.557            0.357
+``clk``       tt_025C_1v80  1.923      0.325            0.205
+``clk``       ff_n40C_1v95  1.278      0.206            0.125
+``ring_clk``  ss_100C_1v60  1.232      0.011            0.004
+``ring_clk``  tt_025C_1v80  0.690      0.008            0.002
+``ring_clk``  ff_n40C_1v95  0.465      0.005            0.001
+============  ============  =========  ===============  ===========================
+
+The worst slew at a register clock pin is 126.3 ps at tt_025C_1v80, against
+the 150 ps that the sign-off allows (signoff-second). The chip's tree must
+treat each clock pin as a sink with the insertion delays above, and the flops
+that exchange data with the block must see the edge when the block's
+registers see it on average. The timing views carry each tree as the minimum
+and maximum clock-tree path of its clock pin.
+
+4.2 Port budgets
+----------------
+
+The port delays of the block implementation specification (section Clocks,
+modes and interfaces) are applied against the mean clock arrival at the
+block's registers. Each delay names a register clock pin at that arrival as
+its reference pin, so a budget counts from the edge at the registers and not
+at the clock pin. At ss_100C_1v60, for instance, a traffic manager input
+must arrive within 5.8 + 3.475 = 9.275 ns of the edge at the ``clk`` pin.
+The reference pin is found by a procedure (``at_mean_arrival``) that the
+constraints source from the sign-off installation, and a chip flow that
+reads the block's SDC without that installation must give the same
+reference itself.
+
+The budgets and the worst slack of the paths between each interface and its
+registers are listed below, in mode ``func`` from run signoff-second. Setup
+is at ss_100C_1v60 and hold at ff_n40C_1v95, where each is worst. The ring
+budget is 50% of the ring period each way, and the slacks are in ns.
+
+===============  =====  =======  ========  ==========  ==========  ==========  ==========
+Interface        Edge   In (ns)  Out (ns)  Setup in    Setup out   Hold in     Hold out
+===============  =====  =======  ========  ==========  ==========  ==========  ==========
+Traffic manager  West   5.8      5.1       2.919       5.463       0.081       0.491
+ACM update       West   5.1                5.409                   0.095
+Framer           East   4.5      3.8       2.925       6.204       0.203       0.305
+Register ring    North  50.0     50.0      48.023      48.074      0.161       0.305
+Scan             South  10.0     10.0      0.518       0.803       0.079       0.291
+===============  =====  =======  ========  ==========  ==========  ==========  ==========
+
+Every budget has a minimum delay of 0 ns, and the hold slacks above are the
+margins at that minimum. They are thin for the traffic manager, ACM and scan
+inputs at the fast corner, so an input from the chip must not change before
+the edge reaches the block's registers. In mode ``shift`` the scan paths have
+37.603 ns (in) and 38.003 ns (out) of setup slack at ss_100C_1v60. The
+resets are bounded at one period of their own clock from the pin and have no
+hold check. ``test_mode`` and ``scan_en`` are constant in each mode and are
+not timed.
+
+The block was closed to these budgets. The timing views carry the block's
+own arcs from its clock pins (setup and hold of each input, clock to output
+of each output, and the clock-tree paths), and the chip times its side of
+each interface against them. Every port is registered near its pin, so no
+arc of the views passes through a macro.
+
+5. Resets
+=========
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is asserted
+asynchronously and released through two flip-flops of its own clock, so its
+clock must run for the release to take effect. Either may be released first.
+``test_mode`` bypasses both synchronizers and must be low in operation.
+
+When ``rst_n`` falls, ``tm_ready`` and ``fr_valid`` fall at once, and a frame
+that was partly sent stays unfinished at the framer. After the release the
+core clears the terminal map. The events below are counted in cycles of the
+cycle count, which is 0 in the first cycle after the synchronizer releases
+the core (doc/interface.rst, section 8.1).
+
+=============================================================  ===================
+Event                                                          Cycle count
+=============================================================  ===================
+Terminal map cleared, one row a cycle                          0 to 1,023
+Ring accesses answered not ready (status 1), with no effect    From the reset to
+                                                               the end of the
+                                                               clear
+ACM updates ignored and not counted                            up to 1,023
+First ACM update taken                                         1,024
+``tm_ready`` first high, and a descriptor accepted             1,025
+=============================================================  ===================
+
+The clear takes about 13.1 us at 12.8 ns. ``fr_valid`` stays low until it
+ends. The cleared map leaves every terminal disabled, and a descriptor of a
+disabled terminal is dropped and counted in ``DROP_DISABLED``, so the
+terminal entries must be written before traffic starts. A ring write sent
+during the clear is answered not ready and has no effect. The ring master
+should therefore read a register until the response is done and only then
+write the configuration. The configuration and status registers return to
+their reset values (doc/interface.rst, section 7) at every core reset.
+
+A ring reset alone leaves scheduling running. While ``ring_rst_n`` is low,
+``ring_out_valid`` is low and ring input is ignored. The first frame may
+start at the third rising edge of ``ring_clk`` after the release, and the
+first response may come up to 12 ring cycles later than usual. An access cut
+by either reset may or may not have taken effect.
+
+6. Framer port
+==============
+
+``fr_ready`` comes from logic in the framer and arrives 4.5 ns after the
+edge. Inside the block it passes its port buffer and reaches only the output
+stage at the east edge. The 57 flops that it reaches are the enables of the
+48 ``fr_data`` flops, ``fr_valid``, and the three skid count and five skid
+read select flops (signoff-second). Its worst setup slack and hold slack are
+given in section 4.2, and the load of the pin is in the timing views.
+``fr_valid`` and ``fr_data`` come from flops with an output budget of
+3.8 ns, so the framer's side of the port takes 4.5 + 3.8 = 8.3 ns, 65% of the
+period.
+
+Bit 47 of ``fr_data`` marks a header beat. A header always starts a new
+frame, and the framer must discard any frame that it has not received whole
+when a header arrives. This keeps the framer in step after a core reset, after
+which the first beat is always a header. Once ``fr_valid`` is high it stays
+high with ``fr_data`` unchanged until the beat transfers, and ``fr_ready``
+may stay low for any time. The beat layout is given in doc/interface.rst,
+section 5.1.
+
+7. Register ring
+================
+
+The ring ports run on ``ring_clk``, which needs no phase relation to
+``clk`` at the chip level. Frames are seven bytes. A request
+whose hop count is zero on arrival is taken by this block, and others are
+passed on with the count less one, starting in the third ring cycle after
+their last byte. The response to a request follows within 12 ring cycles of
+its last byte. The ring master keeps one request outstanding
+(doc/interface.rst, section 6).
+
+Inside the block the ring node reaches the registers and the terminal map
+over a four-phase request and acknowledge handshake. The request, the
+acknowledge and the core's ready level each cross through two flip-flops of
+the receiving clock, and the address, data and status buses are held stable
+while they are sampled. Paths between the two clocks are bounded at 12.8 ns
+without clock latency and have no hold check. The sign-off found 90
+crossings, each of a listed scheme (4 of the core reset, 3 synchronizers and
+83 bits of held buses qualified by the handshake), in run signoff-second.
+The chip needs no constraint for them. The timing of the ring was simulated
+only at the specified clocks (12.8 ns and 100 ns).
+
+8. Scan
+=======
+
+Every flop is a scan flop. ``scan_en`` is the shift enable of every flop and
+the test enable of every clock gate, and it is buffered as a tree.
+``test_mode`` bypasses both reset synchronizers. The modes are listed below.
+
+=========  =============  ===========  ===============  ===============  ======================
+Mode       ``test_mode``  ``scan_en``  ``clk`` period   ``ring_clk``     Use
+                                                        period
+=========  =============  ===========  ===============  ===============  ======================
+``func``   0              0            12.8 ns          100 ns           Operation and capture
+``shift``  1              1            50 ns            50 ns            Shift
+=========  =============  ===========  ===============  ===============  ======================
+
+The chains are stitched by placement, and no chain crosses between the
+clocks, so both clocks can shift together. Synchronizer first stages are
+kept off the chain ends, and each chain starts and ends at a port buffer.
+Each capture pulses one clock only, because the paths between the two
+clocks are not timed in any mode. The scan port budgets (section 4.2) are a
+fifth of the shift period and count from the mean arrival of the chain's own
+clock.
+
+The chains are listed below, from the stitch report of run route-final.
+
+=======  ============  ===============================  ================================
+Chain    Clock         Flops                            Ports
+=======  ============  ===============================  ================================
+0 to 8   ``clk``       984 or 985 each, 8,859 in all    ``scan_in[8:0]``, ``scan_out[8:0]``
+9        ``ring_clk``  187                              ``scan_in[9]``, ``scan_out[9]``
+=======  ============  ===============================  ================================
+
+One load of the core chains takes 985 cycles, 49.3 us at 20 MHz. In run
+signoff-first the project's scan shift simulation (``make own-checks``)
+delivered the sequence of every chain through the final netlist, with a
+delay equal to its flop count. The RTL ties ``scan_out`` low, and only a
+netlist drives it.
+
+9. Power and IR drop
+====================
+
+9.1 Power on the workload
+-------------------------
+
+Power is taken from the testbench's sustained workload (run ``workload``,
+513.6 us of simulated time) in mode ``func`` at tt_025C_1v80. The groups are
+listed below, from run signoff-second.
+
+=====================  ==========
+Group                  Power (mW)
+=====================  ==========
+SRAM macros            80.3
+Sequential             9.9
+Clock tree             8.8
+Combinational          8.4
+Total                  107.4
+=====================  ==========
+
+The macros' share holds 50.0 mW that the sign-off configuration adds, 5 mW
+for each of the ten macros, all of which are accessed in normal operation.
+The remaining 30.3 mW comes from their typical Liberty views. Leakage is
+0.095 mW of the total. At 1.8 V the total is a mean current of 59.7 mA. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+9.2 Static IR drop
+------------------
+
+The static drop was analysed at 1.8 V with the power above and with every
+one of the 54 ``VDD`` and 55 ``VSS`` pin shapes held at the ideal supply over
+its whole length. The worst drop on each rail is listed below, from run
+signoff-second.
+
+=======  ==========  ==============  ================================================
+Rail     Drop (mV)   Drop (% of      Place
+                     1.8 V)
+=======  ==========  ==============  ================================================
+``VDD``  0.714       0.040           Frame list macro, at (1,958.45, 761.15) um
+``VSS``  0.626       0.035           Descriptor bank 2, word 1 macro, at
+                                     (850.31, 264.35) um
+=======  ==========  ==============  ================================================
+
+The specification allows 3% on each rail (block implementation
+specification, section Targets), and the block, as one level, was held to
+the whole of it (doc/plan.rst, section 10.3). The chip's own drop up to the pin shapes adds to the
+figures above. That includes the drop along the straps where the chip feeds
+them only at their ends, which no run has analysed. No dynamic drop was
+analysed, and the block contains no decap cells, since its rows are filled
+with filler cells only.
+
+10. Metal fill and density
+==========================
+
+The block's GDS holds no metal fill, and the sign-off DRC deck ran without
+density rules, so the block's density was not checked (signoff-second). Fill
+and the density check are left to the chip and must cover the block's area.
+Fill inside the block adds coupling to its nets that neither its SPEF nor
+its timing views include, and no run has timed the block with fill.
+
+11. SRAM views and derates
+==========================
+
+The kit gives the macros typical Liberty views only (tt, 1.8 V, 25 C). Every
+timing run of the block, the sign-off and the hand-off views included, reads
+that view at every corner and derates it more than the standard cells. The
+derates of the constraints are listed below.
+
+=======================  =====  =====
+Cells                    Early  Late
+=======================  =====  =====
+Standard cells and nets  0.95   1.05
+SRAM macros              0.90   1.10
+=======================  =====  =====
+
+This spread is much narrower than the kit's standard cells show, which take
+about three times as long at ss_100C_1v60 as at ff_n40C_1v95 (signoff-second,
+corners check). Because the one view is read at every corner, the minimum
+period at the macro clock pins reads 1.881 ns at all three (signoff-second). The pick loop's two steps
+at the macros have 1.027 ns (P2, pick address to the macro) and 2.964 ns
+(P3, macro read to the catching register) of setup slack at ss_100C_1v60 in
+run route-final, and both rest on the typical view.
+
+The kit's views characterize input transitions only up to 0.04 ns and also
+set that as the limit on the address and mask pins, which no cell meets. The
+flow's copies of the views drop that limit, and the constraints set 1.0 ns
+on the whole design instead. The worst transition at a macro input is
+0.750 ns at ss_100C_1v60 (``u_queue_mgr.u_bank2_w1.u_ram/addr0[0]``, run
+signoff-second), so setup and hold at the macro inputs are extrapolated far
+beyond the tables. The worst macro output load is 19.93 fF
+(``u_queue_mgr.u_bank0_w0.u_ram/dout1[19]``), inside the 27.56 fF of the
+tables. Timing through the macros, the macros' power and the IR drop are
+therefore estimates.
+
+12. Limits of the sign-off
+==========================
+
+The sign-off and the runs before it leave out or estimate the items below.
+Each is a limit of the work done so far and not a failure.
+
+* Paths through the macros, their power and the drop rest on the typical
+  views (section 11).
+* The drop is static and stops at the block's pins (section 9.2).
+* There is no metal fill and no density check (section 10).
+* The DRC takes the SRAM macros as black boxes from the kit. The router's
+  own checker skips some LEF58_ENCLOSURE rules and holds nets with a
+  non-default rule to the LEF's spacing. The KLayout deck ran on the whole
+  GDS and found nothing.
+* Hold margin at ff_n40C_1v95 is thin on the scan and traffic manager inputs
+  (section 4.2). The flow's own final report of run route-final reads
+  0.130 ns of hold slack at that corner, more than the sign-off, and the
+  cause of the difference was not traced.
+* The register skew of ``clk`` (section 4.1) is above the 0.2 ns that the
+  flow gives the tree builder. The port registers stay within the limit of
+  the sign-off.
+* The crossing check is structural, and mode ``shift`` was not searched for
+  crossings.
+* Equivalence holds with ``scan_en`` at 0 and leaves the scan outputs out.
+  The scan shift simulation covers the chains. Capture with ``test_mode``
+  high is not a sign-off mode, the changes of ``scan_en`` and ``test_mode``
+  are not timed, and no test patterns or fault coverage were made.
+* The testbench runs ``clk`` at 12.8 ns and ``ring_clk`` at 100 ns only.
+* Six mutants survive the mutant check, with the reason for each in
+  doc/test_plan.rst, section 7.
