@@ -101,6 +101,17 @@ if {$corner eq $fast_corner} {
     }
 } else {
     set lines [list "stage $stage, corner $corner, mode func, worst setup path of each group (ns)"]
+
+    # Slew at the macro pins that the kit limits to 0.04 ns
+    set worst_slew 0.0
+    set limited [get_pins -of_objects $macros -filter "name =~ addr0* || name =~ addr1* || name =~ wmask0*"]
+    foreach pin $limited {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin [get_full_name $pin] }
+    }
+    if {![info exists worst_pin]} { error "path_report: no slew at the macro address and mask pins" }
+    lappend lines "" [format "%-34s %7.3f  at %s, %d pins" "macro address and mask slew" $worst_slew $worst_pin [llength $limited]]
+
     foreach {name options} $groups {
         set path [worst_path max $options]
         if {$path eq ""} {
