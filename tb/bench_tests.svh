@@ -1183,6 +1183,102 @@
     // =======================================================================
     // Frame rules
     // =======================================================================
+    // Sixteen packets fill one frame exactly, and its nine beats are more
+    // than the output holds, so no header is taken while fr_ready is low
+    task automatic block_output(int modcod);
+        u_framer.ready_mode = u_framer.READY_LOW;
+        for (int i = 0; i < 16; i++) begin
+            void'(u_tm.send(payload[modcod] / 16, terminal_of(modcod, 0, 0)));
+        end
+        wait_accepted();
+        cycles(100);
+    endtask
+
+    // Padded and then full from one pick (hazard 11), with the next packet
+    // of the MODCOD right behind. Its pick is selected in the cycle of that
+    // append and finds the full frame still waiting in the open frame.
+    task automatic waiting_full_then_pick(int modcod);
+        int log_start;
+        frame found [$];
+        log_start = frame_log.size();
+        block_output(modcod == 4 ? 8 : 4);
+        void'(u_tm.send(100, terminal_of(modcod, 0, 0)));
+        void'(u_tm.send(payload[modcod], terminal_of(modcod, 0, 0)));
+        void'(u_tm.send(200, terminal_of(modcod, 0, 0)));
+        wait_accepted();
+        cycles(60);
+        u_framer.ready_mode = u_framer.READY_HIGH;
+        flush_open_frames(modcod, modcod);
+        drain();
+        frames_of(modcod, log_start, found);
+        if (found.size() != 3) begin
+            fail($sformatf("MODCOD %0d: %0d frames, expected 3:%s", modcod, found.size(), frames_text(found)));
+        end else begin
+            expect_frame("frame closed padded by the full packet", found[0], REASON_PADDED, 1, 100);
+            expect_frame("full frame closed by the next append", found[1], REASON_FULL, 1, payload[modcod]);
+            expect_frame("frame of the next packet", found[2], REASON_LATENCY, 1, 200);
+        end
+    endtask
+
+    localparam int LATE_BOUND = 40;
+
+    // A frame turns late around the selection of a pick of its MODCOD, with
+    // one closed-frame entry of the MODCOD taken behind a stalled output. The
+    // pick's packet fills a frame alone. When the late frame closes at that
+    // append, the full frame must wait for an entry, and the packet behind
+    // it must not be picked before the stall ends.
+    task automatic late_frame_trial(input int modcod, input int offset, output bit held);
+        int log_start;
+        longint start;
+        longint stall_end;
+        frame found [$];
+        log_start = frame_log.size();
+        block_output(modcod == 4 ? 8 : 4);
+        void'(u_tm.send(payload[modcod], terminal_of(modcod, 0, 0)));
+        wait_accepted();
+        cycles(20);
+        start = core_cycle + 2;
+        void'(u_tm.send(100, terminal_of(modcod, 0, 0), start));
+        void'(u_tm.send(payload[modcod], terminal_of(modcod, 1, 0), start + LATE_BOUND + offset));
+        void'(u_tm.send(50, terminal_of(modcod, 1, 0), start + LATE_BOUND + offset + 2));
+        wait_accepted();
+        cycles(60);
+        stall_end = core_cycle;
+        u_framer.ready_mode = u_framer.READY_HIGH;
+        drain();
+        held = 1'b0;
+        frames_of(modcod, log_start, found);
+        if (found.size() != 4) begin
+            fail($sformatf("MODCOD %0d offset %0d: %0d frames, expected 4:%s", modcod, offset, found.size(),
+                           frames_text(found)));
+            return;
+        end
+        expect_frame("frame that took the entry", found[0], REASON_FULL, 1, payload[modcod]);
+        expect_frame("late frame", found[1], REASON_LATENCY, 1, 100);
+        expect_frame("full frame of the pick", found[2], REASON_FULL, 1, payload[modcod]);
+        expect_frame("frame of the packet behind", found[3], REASON_LATENCY, 1, 50);
+        held = found[2].pick_time < stall_end;
+        if (found[3].pick_time < stall_end) begin
+            fail($sformatf("MODCOD %0d offset %0d: packet picked at %0d, while the full frame of the pick at %0d waited for an entry behind the stall that ended at %0d",
+                           modcod, offset, found[3].pick_time, found[2].pick_time, stall_end));
+        end
+    endtask
+
+    task automatic late_frames(int modcod);
+        bit held;
+        int reached;
+        reached = 0;
+        set_bounds(modcod, modcod, LATE_BOUND);
+        for (int offset = 0; offset <= 4; offset++) begin
+            late_frame_trial(modcod, offset, held);
+            reached += held;
+        end
+        set_bounds(modcod, modcod, DEFAULT_BOUND);
+        if (reached == 0) begin
+            fail($sformatf("MODCOD %0d: no trial picked the full packet during the stall", modcod));
+        end
+    endtask
+
     task automatic run_closes();
         int log_start;
         int handle;
@@ -1291,6 +1387,15 @@
         end
         if (value != 1) begin
             fail($sformatf("%0d frames closed for a full list, expected 1", value));
+        end
+
+        step_name = "full frame waiting at the next append";
+        waiting_full_then_pick(2);
+        waiting_full_then_pick(13);
+
+        step_name = "late frame at a pick";
+        for (int m = 0; m < MODCODS; m++) begin
+            late_frames(m);
         end
 
         // Tag wrap with costs near 2^20

@@ -486,6 +486,7 @@ module valance_sched_tb;
             "review":      watchdog_us = 1200.0;
             "ring":        watchdog_us = 2000.0;
             "drops":       watchdog_us = 1200.0;
+            "closes":      watchdog_us = 1500.0;
             default:       watchdog_us = 900.0;
         endcase
         fork
