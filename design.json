@@ -40,7 +40,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=resets", "+test=hazards", "+test=review", "+test=store_full",
-                 "+test=stalls", "+test=closes", "+test=ring", "+test=drops"]
+                 "+test=stalls", "+test=closes", "+test=ring", "+test=drops",
+                 "+test=ring_near", "+test=ring_fast", "+test=ring_slow"]
   },
   "spec": "doc/interface.rst",
   "model": "model/valance_sched_model.py",

@@ -1448,16 +1448,18 @@
         return data;
     endfunction
 
-    // Widest gap tried between a request and a frame behind it
-    localparam int FOLLOWER_GAP_LIMIT = 16;
+    // Widest gap tried between a request and a frame behind it, past the
+    // longest response allowed
+    function automatic int follower_gap_limit();
+        return u_ring.response_limit() + 4;
+    endfunction
 
     // Request with a whole frame some idle cycles behind it: a write of
     // another register (follower 0), a request for another node (1), a
     // response (2) or a frame of kind 0 (3). The margin returned is the ring
     // cycle in which the frame arrives less that of the response's last byte.
     task automatic frame_behind_access(input int address, input int other, input int gap, input int follower,
-                                       output longint margin);
-        int kind;
+                                       input int kind, output longint margin);
         int data;
         int expected;
         int status;
@@ -1470,7 +1472,6 @@
         longint response_end;
         string request;
 
-        kind = (follower + gap) % 2 == 0 ? RING_WRITE : RING_READ;
         data = kind == RING_WRITE ? fresh_data(address) : 0;
         expected = kind == RING_WRITE ? data : register_value(address);
         follower_data = fresh_data(other);
@@ -1497,7 +1498,7 @@
         // sweep of gaps
         if (!answered) begin
             fail($sformatf("no response to %s", request));
-            margin = FOLLOWER_GAP_LIMIT;
+            margin = follower_gap_limit();
             ring_cycles(20);
             return;
         end else if (status != STATUS_DONE || value != expected) begin
@@ -1538,8 +1539,9 @@
         int first_handled = 0;
         longint discarded_margin = 0;
         longint handled_margin = 0;
-        for (int gap = 1; gap <= FOLLOWER_GAP_LIMIT; gap++) begin
-            frame_behind_access(address, other, gap, follower, margin);
+        for (int gap = 1; gap <= follower_gap_limit(); gap++) begin
+            frame_behind_access(address, other, gap, follower, (follower + gap) % 2 == 0 ? RING_WRITE : RING_READ,
+                                margin);
             if (margin < 0) begin
                 last_discarded = gap;
                 discarded_margin = margin;
@@ -1553,7 +1555,7 @@
         end
         if (first_handled == 0) begin
             fail($sformatf("frame %0d behind a request to %04h still arrived before the response ended at gap %0d",
-                           follower, address, FOLLOWER_GAP_LIMIT));
+                           follower, address, follower_gap_limit()));
         end
         info($sformatf("frame %0d behind %04h: arrives before the response ends up to gap %0d (margin %0d), not from gap %0d (margin %0d)",
                        follower, address, last_discarded, discarded_margin, first_handled, handled_margin));
@@ -1746,6 +1748,74 @@
             wait_until_cycle(FIRST_ACCEPT + 4);
             reg_expect(addresses[i], reset_value);
         end
+        check_status();
+    endtask
+
+    // =======================================================================
+    // Ring at other clock ratios
+    // =======================================================================
+    // The crossing is asynchronous, so the handshake must hold whatever the
+    // ratio of the clocks. A slow ring clock gets the shortest form of each
+    // step.
+    task automatic run_ring_ratio();
+        bit slow;
+        int rounds;
+        int terminal;
+        longint margin;
+        slow = ring_period_ns > 50.0;
+        rounds = slow ? 1 : 4;
+        info($sformatf("ring_clk period %0.2f ns, %0.3f core clock periods, responses within %0d ring cycles",
+                       ring_period_ns, ring_period_ns / clk_period_ns, u_ring.response_limit()));
+
+        step_name = "read back";
+        for (int m = 0; m < MODCODS; m += slow ? 15 : 5) begin
+            reg_expect(ADDR_BOUND + m, DEFAULT_BOUND);
+            reg_write(ADDR_BOUND + m, fresh_data(ADDR_BOUND + m));
+            reg_expect(ADDR_BOUND + m, bound[m]);
+            reg_write(ADDR_BOUND + m, DEFAULT_BOUND);
+            reg_write(ADDR_WEIGHT + 8 * m + 1, fresh_data(ADDR_WEIGHT + 8 * m + 1));
+            reg_expect(ADDR_WEIGHT + 8 * m + 1, weight[m][1]);
+        end
+        for (int i = 0; i < (slow ? 2 : 6); i++) begin
+            terminal = random_range(0, TERMINALS - 1);
+            reg_write(ADDR_TERMINAL + terminal, fresh_data(ADDR_TERMINAL + terminal));
+            reg_expect(ADDR_TERMINAL + terminal, int'(term_entry[terminal]));
+        end
+        u_ring.expect_access(RING_READ, 'h0800, 0, STATUS_NOT_DECODED, 0);
+        u_ring.expect_access(RING_WRITE, ADDR_STATUS, 'h55, STATUS_NOT_DECODED, 0);
+
+        // The bytes of a frame close behind a write shift into the node
+        // while the core samples the held request, address and data
+        step_name = "held write";
+        for (int round = 0; round < rounds; round++) begin
+            for (int gap = 1; gap <= (slow ? 1 : 3); gap++) begin
+                frame_behind_access(ADDR_BOUND + 9, ADDR_BOUND + 10, gap, 3, RING_WRITE, margin);
+                frame_behind_access(ADDR_TERMINAL + 44, ADDR_TERMINAL + 45, gap, 1, RING_WRITE, margin);
+            end
+        end
+
+        // A request that arrives as the response ends can be taken while the
+        // core still acknowledges the access before it
+        step_name = "frames during an access";
+        for (int round = 0; round < rounds; round++) begin
+            for (int follower = 0; follower < (round == 0 && !slow ? 4 : 1); follower++) begin
+                if (!slow) begin
+                    frames_behind_access(ADDR_BOUND + 12, ADDR_BOUND + 13, follower);
+                end
+                frames_behind_access(ADDR_TERMINAL + 42, ADDR_TERMINAL + 43, follower);
+            end
+        end
+
+        step_name = "ring reset";
+        ring_reset_in_access(900, 'h8A, 2);
+
+        step_name = "traffic";
+        setup_queues(0, slow ? 0 : 3);
+        clear_status();
+        for (int i = 0; i < 200; i++) begin
+            void'(send_random(0, slow ? 0 : 3, 1, 370));
+        end
+        drain();
         check_status();
     endtask
 

@@ -20,7 +20,11 @@ module ring_master (
     localparam int SEND_REQUEST  = 2;
     localparam int SEND_FOLLOWER = 3;
 
-    localparam int RESPONSE_LIMIT = 12;
+    // The 12 ring cycles hold at the 100 ns ring clock. At other ring clocks
+    // the core's share of an access, taken as 16 core cycles, is added.
+    localparam int  RESPONSE_LIMIT     = 12;
+    localparam real SPECIFIED_RING_NS  = 100.0;
+    localparam int  CORE_ACCESS_CYCLES = 16;
 
     // A passed frame starts three ring cycles after its last byte is driven.
     // The block sees that byte a cycle later behind its input register, sees
@@ -105,6 +109,13 @@ module ring_master (
             bytes.push_back(value[55 - 8 * i -: 8]);
         end
         queue_run(bytes, action, expected, idle);
+    endfunction
+
+    function automatic int response_limit();
+        if (ring_period_ns > 0.99 * SPECIFIED_RING_NS && ring_period_ns < 1.01 * SPECIFIED_RING_NS) begin
+            return RESPONSE_LIMIT;
+        end
+        return RESPONSE_LIMIT + int'($ceil(real'(CORE_ACCESS_CYCLES) * clk_period_ns / ring_period_ns));
     endfunction
 
     // =======================================================================
@@ -253,7 +264,7 @@ module ring_master (
         int epoch;
         int previous;
         if (limit == 0) begin
-            limit = after_reset ? 2 * RESPONSE_LIMIT : RESPONSE_LIMIT;
+            limit = after_reset ? 2 * response_limit() : response_limit();
         end
         wait_sent();
         first_cycle = sent ? follower_core_cycle : core_cycle;
@@ -407,7 +418,7 @@ module ring_master (
     // can take a response time and a frame to appear.
     task automatic follower_discarded();
         follower_discard = 1'b1;
-        repeat (RESPONSE_LIMIT + 8) @(posedge ring_clk);
+        repeat (response_limit() + 8) @(posedge ring_clk);
         follower_discard = 1'b0;
     endtask
 

@@ -7,7 +7,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-TESTS_ALL="workload resets hazards review store_full stalls closes ring drops"
+TESTS_ALL="workload resets hazards review store_full stalls closes ring drops ring_near ring_fast ring_slow"
 PERIOD_NS=12.8
 JOBS=4
 WORK=build/tb
@@ -43,7 +43,7 @@ build() {
     local dir="$1"
     shift
     mkdir -p "$dir"
-    if ! verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
+    if ! verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
             --top-module valance_sched_tb -Mdir "$dir/obj" -o bench \
             "$@" tb/models/*.sv $BENCH_FILES > "$dir/build.log" 2>&1; then
         grep -E "%Error|error:" "$dir/build.log" | head -20

@@ -459,9 +459,16 @@ module valance_sched_tb;
     initial begin
         if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
         end
-        if ($value$plusargs("ring_ns=%f", ring_period_ns)) begin
-        end
         if ($value$plusargs("test=%s", test)) begin
+        end
+        // Ring clock of the ratio runs
+        case (test)
+            "ring_near": ring_period_ns = 14.3;
+            "ring_fast": ring_period_ns = 4.7;
+            "ring_slow": ring_period_ns = 500.0;
+            default:     ;
+        endcase
+        if ($value$plusargs("ring_ns=%f", ring_period_ns)) begin
         end
         if ($value$plusargs("seed=%d", seed)) begin
         end
@@ -487,6 +494,7 @@ module valance_sched_tb;
             "ring":        watchdog_us = 2000.0;
             "drops":       watchdog_us = 1200.0;
             "closes":      watchdog_us = 1500.0;
+            "ring_slow":   watchdog_us = 3000.0;
             default:       watchdog_us = 900.0;
         endcase
         fork
@@ -504,6 +512,9 @@ module valance_sched_tb;
             "closes":      run_closes();
             "ring":        run_ring();
             "drops":       run_drops();
+            "ring_near":   run_ring_ratio();
+            "ring_fast":   run_ring_ratio();
+            "ring_slow":   run_ring_ratio();
             default:       fail($sformatf("unknown test %s", test));
         endcase
         finish_run();
