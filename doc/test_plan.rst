@@ -37,12 +37,14 @@ tb/models/                 Cycle models of the SRAM macros and of the clock-gate
 2. Runs
 =======
 
-Each run is one plusargs entry. The clock period comes from ``+period_ns``,
-and ``ring_clk`` runs at 100 ns in every run. The runs are listed below with
-the specification sections, hazards (doc/interface.rst section 9) and review
-findings (doc/design_review.rst, where S1 to S6 are the second-review cases 1
-to 6) that each covers. Times are wall-clock times of the RTL runs on the
-project machine, built with the options of tb/run.sh.
+Each run is one plusargs entry. The clock period comes from ``+period_ns``.
+``ring_clk`` runs at 100 ns in every run except ring_near, ring_fast and
+ring_slow, which set 14.3 ns, 4.7 ns and 500 ns, and ``+ring_ns`` overrides
+the ring period of any run. The runs are listed below with the specification
+sections, hazards (doc/interface.rst section 9) and review findings
+(doc/design_review.rst, where S1 to S6 are the second-review cases 1 to 6)
+that each covers. Times are wall-clock times of the RTL runs on the project
+machine, measured by tb/run.sh at commit 3b4dd2b.
 
 ============  ===========================================================  =========================  ===========================  =======
 Run           Provokes and checks                                          Specification              Hazards and findings         Time
@@ -51,48 +53,64 @@ workload      Backlog over all MODCODs, backlog on MODCOD 15, then every   3.4, 
               bound at zero with isolated descriptors and random backlog.
               Prints the three figures and compares them with
               ``MAX_PICK`` and ``MAX_ENQUEUE``.
-resets        Core reset with a frame part sent, the ring running and a    8.1, 8.2, 9                hazards 3, 8 and 10, R15,    1.2 s
+resets        Core reset with a frame part sent, the ring running and a    8.1, 8.2, 9                hazards 3, 8 and 10, R15,    1.3 s
               write in flight. Descriptor accepted at cycle count 1025,                               R17, S4, S6
               ACM updates at 1023 (ignored) and 1024 (taken), terminal
               write during the clear. Ring reset during a write with
               scheduling running at bound zero, input during the ring
               reset, a request cut by it, and the first request at the
               third rising edge after the release.
-hazards       Enqueue behind the pick of a queue's only packet at every    3.4, 3.5, 4, 5.3, 9        hazards 1 to 7               0.4 s
+hazards       Enqueue behind the pick of a queue's only packet at every    3.4, 3.5, 4, 5.3, 9        hazards 1 to 7               0.7 s
               offset, back-to-back enqueues, dense traffic with the free
               list in use, lookups swept against an ACM write and against
               a ring write, two ACM updates of one terminal, a burst
               behind a stalled framer, stale heads raised to V that tie.
-review        R1, R3, R5, R6 and R7 and the second-review cases by name,   3.2, 3.3, 5.3, 6.3, 9      R1, R3, R5, R6, R7,          1.7 s
+review        R1, R3, R5, R6 and R7 and the second-review cases by name,   3.2, 3.3, 5.3, 6.3, 9      R1, R3, R5, R6, R7,          1.5 s
               each as the review describes it. S2 is swept over every                                 hazards 1, 9, 11, S1 to S3,
               offset of the pick loop with one block free.
                                                                                                       S5
-store_full    All 1,024 rows filled at the full rate with the framer held  3.2, 7.2                   R5, R18                      1.8 s
+store_full    All 1,024 rows filled at the full rate with the framer held  3.2, 7.2                   R5, R18                      1.3 s
               off, ``FREE_ROWS`` read as 0, then a fill with drops mixed
               in. Every packet comes out once and ``FREE_ROWS`` returns
               to 1,024.
-stalls        ``fr_ready`` low for 70,000 cycles with a frame held open    5.2, 5.3                   R14, R20, hazard 11, S1      3.3 s
+stalls        ``fr_ready`` low for 70,000 cycles with a frame held open    5.2, 5.3                   R14, R20, hazard 11, S1      2.8 s
               behind two closed frames and a later frame of another
               MODCOD that must leave first, a full close waiting for an
               entry beside an open frame of another MODCOD, then random
               stalls on eight MODCODs.
-closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 5.3, 7.1              hazard 7, R13, R19           0.6 s
+closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 5.3, 7.1              hazards 7 and 11, R13, R19   2.0 s
               open frame, ``PAYLOAD`` lowered under queued packets and an
-              open frame, a list-full close over eight MODCODs, and tag
-              wrap at bound zero with costs near 2^20.
+              open frame, a list-full close over eight MODCODs, a MODCOD
+              picked again in the cycle in which its pick closes padded
+              and then full, a frame turning late around a pick that
+              fills a frame alone while one entry is taken (every MODCOD,
+              five offsets, output stalled), and tag wrap at bound zero
+              with costs near 2^20.
 ring          Reset values, read-back with unused bits, not-decoded        6, 7, 8.1                  hazard 8, S4                 3.4 s
               addresses, writes of status registers, counters read first
               after a ``CONTROL`` clear, registers read first after a
               core reset, hop counts, passed frames, runs of other
               lengths, and frames of each kind behind a held access at
               growing gaps, on both sides of the discard boundary.
-drops         Each drop reason and the first that applies, lengths of      3.3, 4.1, 5.3, 7.2         R23, S5                      1.4 s
+drops         Each drop reason and the first that applies, lengths of      3.3, 4.1, 5.3, 7.2         R23, S5                      1.9 s
               2,048 and more, ACM bursts of 5 to 8 and the sustained
               rate, and over 2,048 drops at the append in three rounds
               of ``PAYLOAD`` lowered under queued packets.
+ring_near     ``ring_clk`` at 14.3 ns (0.9 times the core clock).          6, 8.2                     hazard 8                     1.1 s
+              Read-back, writes with a frame one to three idle cycles
+              behind, frames of each kind behind a held access at growing
+              gaps, a write cut by a ring reset, then traffic and a
+              status check.
+ring_fast     As ring_near, with ``ring_clk`` at 4.7 ns (2.7 times the     6, 8.2                     hazard 8                     3.1 s
+              core clock). A request that arrives as the response ends is
+              taken while the core still acknowledges the access before
+              it.
+ring_slow     As ring_near in its shortest form, with ``ring_clk`` at      6, 8.2                     hazard 8                     1.9 s
+              500 ns: one gap behind a write and one kind of frame behind
+              an access.
 ============  ===========================================================  =========================  ===========================  =======
 
-All nine runs take about 16 s together. A run that fails stops after 20
+All twelve runs take about 22 s together. A run that fails stops after 20
 error messages, except the workload run, which always goes on to print its
 figures.
 
@@ -114,8 +132,11 @@ an output:
 * ``ring_out_valid`` is low during a ring reset, every output run is seven
   bytes, a passed frame starts three ring cycles after its last input byte
   with its hop count less one, and a response starts within 12 ring cycles
-  of the request (24 for the first after a ring reset). A response with a
-  status other than done carries data 0.
+  of the request (24 for the first after a ring reset). At a ring period
+  other than 100 ns the limit is 12 ring cycles plus 16 core cycles, rounded
+  up to whole ring cycles, and twice that after a ring reset, because the
+  core's part of an access does not scale with ``ring_clk``. A response with
+  a status other than done carries data 0.
 
 The scoreboard holds every accepted descriptor with the queue, or the drop
 counter, that the register model gives for it. A descriptor accepted while
@@ -213,45 +234,82 @@ ring run, which reads a counter as the first access after the clear, and
 bit 11 of ``DROP_APPEND`` (``cfg_regs.sv:435``), now seen by the drops run,
 which makes over 2,048 drops at the append.
 
-The survivors below stay open. For each, the reason why no run catches it
-was worked out from the RTL and the clocks of the specification, and was not
-proved. A test of the ports that the specification allows cannot see any of
-them, by that reasoning.
+Signoff-second left six survivors, each with a reason that had been worked
+out from the RTL and not run. The check run on commit 3b4dd2b
+(``--only lock,design,bench,coverage,mutants``) draws the same mutants,
+because the RTL has not changed, and caught 29 of 30 and 19 of 20. Its
+coverage reached 809 of 809 lines and 317 of 320 branches. The survivors of
+signoff-second are listed below with the run that now fails on each, or the
+reason it stays open.
 
 ==========================================================  ====================================================
-Survivor                                                    Why no run catches it
+Survivor                                                    Run that fails on it, or why it stays open
 ==========================================================  ====================================================
-ring_node.sv:136, ``take`` stuck at 1 for the held write    The core samples the write flag within about 40 ns
-flag                                                        of the request, and the next byte of a later frame
-                                                            arrives 200 ns after it at the earliest. The
-                                                            frames sent behind a held access in the ring run
-                                                            do not catch it.
-frame_out.sv:176, ``memory_valid`` never reset              The core reset is released through two flip-flops,
-                                                            so at least two clock edges pass in reset, at which
-                                                            the stage loads the reset request stage and is
-                                                            clear when the reset ends
-frame_builder.sv:224, reason of a waiting full close at     A MODCOD with a waiting full frame is eligible only
-the append                                                  with both entries free, and the waiting frame closes
-                                                            as soon as the first entry frees, before a pick can
-                                                            reach the append. Coverage shows this branch is
-                                                            never taken.
-selector.sv:216, bit 4 of ``held_candidates``               The candidate mask only holds back a latency close
-                                                            of a MODCOD with one free entry while its pick may
-                                                            follow. Inverted, the close is made up to 2 cycles
-                                                            earlier or later, and the packet then opens the
-                                                            next frame, as section 5.3 of the interface allows.
-                                                            Frame contents and order do not change.
-cfg_regs.sv:181, map access state inverted                  The acknowledge of a terminal-map access rises one
-                                                            core cycle later, so its response leaves at most
-                                                            one ring cycle later, within the 12 ring cycles
-                                                            that the interface allows.
-ring_node.sv:157, acknowledge stuck low in the wait state   The wait state is entered only when a request is
-                                                            taken while the core still acknowledges an older
-                                                            one. The core drops its acknowledge about 50 ns
-                                                            after the request falls, and the next request is
-                                                            taken at least seven ring cycles later, so the
-                                                            state is never entered at the specified clocks.
+ring_node.sv:136, ``take`` stuck at 1 for the held write    Caught by ring_near and ring_fast (step held
+flag                                                        write). The flag then follows the bytes that enter
+                                                            the node. The core samples it 2 to 3 core cycles
+                                                            after the request rises, and the first byte of a
+                                                            frame one idle cycle behind the request enters two
+                                                            ring cycles after that rise, so below a ring period
+                                                            of about 19 ns a write can be done as a read.
+frame_builder.sv:224, reason of a waiting full close at     Caught by closes (step full frame waiting at the
+the append                                                  next append). The next pick of the MODCOD can be
+                                                            selected in the cycle of the append that leaves the
+                                                            full frame waiting, before that append masks the
+                                                            MODCOD. While the padded frame holds its entry
+                                                            behind a stalled output, the waiting close is held
+                                                            back until that pick is in flight, and the pick's
+                                                            append closes the full frame. The mutant gives it
+                                                            the reason padded.
+selector.sv:216, bit 4 of ``held_candidates``               Caught by closes (step late frame at a pick,
+                                                            MODCOD 4). In the cycle after a selection the
+                                                            inverted bit lets a late frame of a candidate
+                                                            MODCOD with one entry taken close two cycles
+                                                            before the pick's append. Section 5.3 of the
+                                                            interface allows either close time. When the
+                                                            picked packet fills a frame alone, however, that
+                                                            frame closes at once into a third entry and the
+                                                            MODCOD stays eligible, so the packet behind it is
+                                                            picked during the stall. The step checks the entry
+                                                            rule, not the close cycle.
+ring_node.sv:157, acknowledge stuck low in the wait state   Caught by ring_fast (step frames during an
+                                                            access). The node takes a new request 8 ring
+                                                            cycles after the previous request falls at the
+                                                            earliest and sees the acknowledge two ring cycles
+                                                            late. The core drops its acknowledge 2 to 3 core
+                                                            cycles after that fall, so the wait state is
+                                                            reached only below a ring period of about 6.4 ns.
+                                                            With the mutant the node leaves the wait state at
+                                                            once and answers with the data of the access
+                                                            before.
+frame_out.sv:176, ``memory_valid`` never reset              Open. With ``test_mode`` low the core reset ends
+                                                            two rising ``clk`` edges after ``rst_n`` rises.
+                                                            At the first of them the stage loads
+                                                            ``request_valid``, which the same reset holds at 0.
+                                                            Only a reset with no clock edge in it can show the
+                                                            mutant, which needs ``test_mode`` high, outside
+                                                            functional operation (interface section 2). The
+                                                            gated configuration registers also need a clock
+                                                            edge in reset, so the reset rules of section 8 do
+                                                            not hold for such a reset either.
+cfg_regs.sv:181, map access state inverted                  Open. The acknowledge of a terminal-map access
+                                                            rises one core cycle later. Section 6.3 of the
+                                                            interface bounds the response only from above, at
+                                                            12 cycles of the 100 ns ring clock, so both timings
+                                                            are allowed. With the mutant switched on, the ring
+                                                            run at commit 3b4dd2b still reports a longest
+                                                            response of 7 ring cycles, as without it. At ring
+                                                            clocks near or above the core clock the interface
+                                                            gives no response time, and ring_near reports a
+                                                            longest response of 13 ring cycles.
 ==========================================================  ====================================================
+
+The ring_slow run reaches neither the wait state nor the held write flag,
+which need ring periods under about 6.4 ns and 19 ns. At 500 ns the core
+samples a request and drops its acknowledge within one ring cycle. That run
+checks that every access is answered once with its data while the core is
+the much faster side, including a write cut by a ring reset and the
+not-ready answer during the terminal-map clear.
 
 The survivor that kept ``SYMBOLS`` of MODCOD 15 from being written was caught
 earlier: the ring run writes and reads back every MODCOD's registers, and it
