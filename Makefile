@@ -12,10 +12,10 @@ include model/model.mk
 include flow/flow.mk
 include scripts/own_checks.mk
 
-.PHONY: help bench signoff-function ci-flow signoff layout
+.PHONY: help bench signoff-function signoff-faults ci-flow signoff layout
 
 help:
-	@echo "targets: model-test bench signoff-function setup synth floorplan place flow-check"
+	@echo "targets: model-test bench signoff-function signoff-faults setup synth floorplan place flow-check"
 	@echo "         floorplan-check flow-tests equivalence early ci-flow"
 	@echo "         cts groute route final gds picture clock-report route-tests equivalence-final"
 	@echo "         own-checks own-checks-negative layout handoff signoff"
@@ -28,6 +28,10 @@ bench:
 
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+# Each fault of tests/faults, planted in a copy, must fail its named run
+signoff-faults:
+	signoff run $(CONFIG) --only faults
 
 # ---------------------------------------------------------------------------
 # Flow as run in continuous integration

@@ -87,6 +87,28 @@ name = "ring_ready_during_clear"
 patch = "tests/faults/ring_ready_during_clear.patch"
 fails = "bench:run/test=resets"
 
+# Each gives the behaviour of a mutant that once survived, and the run added
+# for that mutant must fail
+[[fault]]
+name = "ring_write_flag_unheld"
+patch = "tests/faults/ring_write_flag_unheld.patch"
+fails = "bench:run/test=ring_near"
+
+[[fault]]
+name = "wait_ignores_acknowledge"
+patch = "tests/faults/wait_ignores_acknowledge.patch"
+fails = "bench:run/test=ring_fast"
+
+[[fault]]
+name = "waiting_full_closed_padded"
+patch = "tests/faults/waiting_full_closed_padded.patch"
+fails = "bench:run/test=closes"
+
+[[fault]]
+name = "veto_lost_after_selection"
+patch = "tests/faults/veto_lost_after_selection.patch"
+fails = "bench:run/test=closes"
+
 # ===========================================================================
 # Port drivers, loads and test-mode budgets
 # ===========================================================================
