@@ -322,7 +322,10 @@ The sign-off configuration lists two faults that undo a rule of the review,
 each as a patch in tests/faults. The sign-off command plants each in a copy
 of the project and requires the named run to fail. Both were caught in a
 faults run on a clean clone of commit 55bec7b (2 of 2, 128 s) and in run
-signoff-second.
+signoff-second. Four more faults give the behaviour of the mutants that the
+runs of section 7 catch, so that every full sign-off run checks those runs
+again. All six were caught in a faults run at commit c98ab53 (6 of 6,
+747 s, ``make signoff-faults``). The faults are listed below.
 
 ================================  ==========================================  ======================
 Fault                             Change                                      Runs that fail
@@ -331,6 +334,14 @@ eligible_without_inflight_block   A MODCOD is eligible with one free block    re
                                   even while a pick is in flight
 ring_ready_during_clear           Ring accesses are taken during the          resets and every other
                                   terminal-map clear                          run
+ring_write_flag_unheld            The write flag follows every byte that      ring_near, ring_fast
+                                  enters the node
+wait_ignores_acknowledge          The node leaves the wait state without      ring_fast
+                                  the old acknowledge falling
+waiting_full_closed_padded        A full frame left waiting is closed by the  closes
+                                  next append with the reason padded
+veto_lost_after_selection         No close of a candidate is held back in     closes
+                                  the cycle after a selection
 ================================  ==========================================  ======================
 
 The first fault is reported by the frame builder's own assertion that a
@@ -342,3 +353,9 @@ new block, at every offset of the pick loop. Before that case was added
 (commit f71b4a6) the review run passed on this fault, because its case
 for S2 had no free block at all, which the changed rule still keeps
 ineligible.
+
+The fault veto_lost_after_selection is also first reported by an assertion,
+that every push finds a free entry. Built without assertions, the closes
+run fails on it at the ports for every MODCOD at offsets 2 and 3 of its late
+frame step, where the packet behind the full frame is picked during the
+stall.
