@@ -41,7 +41,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=resets", "+test=hazards", "+test=review", "+test=store_full",
                  "+test=stalls", "+test=closes", "+test=ring", "+test=drops",
-                 "+test=model"]
+                 "+test=model", "+test=ring_ratios"]
   },
   "spec": "doc/interface.rst",
   "model": "model/valance_sched_model.py",

@@ -86,6 +86,9 @@ package bench_pkg;
     real    clk_period_ns = 12.8;
     real    ring_period_ns = 100.0;
 
+    // Ring clock periods of the ratio run: near the core clock, faster and slower
+    localparam real RING_RATIO_NS [3] = '{14.3, 4.7, 500.0};
+
     // The cycle count of the current core cycle, unwrapped. It is -2 in the
     // cycle in which rst_n is released, so that it matches the block's own
     // count once the two-flop synchronizer has let go.

@@ -1183,6 +1183,102 @@
     // =======================================================================
     // Frame rules
     // =======================================================================
+    // Sixteen packets fill one frame exactly, and its nine beats are more
+    // than the output holds, so no header is taken while fr_ready is low
+    task automatic block_output(int modcod);
+        u_framer.ready_mode = u_framer.READY_LOW;
+        for (int i = 0; i < 16; i++) begin
+            void'(u_tm.send(payload[modcod] / 16, terminal_of(modcod, 0, 0)));
+        end
+        wait_accepted();
+        cycles(100);
+    endtask
+
+    // Padded and then full from one pick (hazard 11), with the next packet
+    // of the MODCOD right behind. Its pick is selected in the cycle of that
+    // append and finds the full frame still waiting in the open frame.
+    task automatic waiting_full_then_pick(int modcod);
+        int log_start;
+        frame found [$];
+        log_start = frame_log.size();
+        block_output(modcod == 4 ? 8 : 4);
+        void'(u_tm.send(100, terminal_of(modcod, 0, 0)));
+        void'(u_tm.send(payload[modcod], terminal_of(modcod, 0, 0)));
+        void'(u_tm.send(200, terminal_of(modcod, 0, 0)));
+        wait_accepted();
+        cycles(60);
+        u_framer.ready_mode = u_framer.READY_HIGH;
+        flush_open_frames(modcod, modcod);
+        drain();
+        frames_of(modcod, log_start, found);
+        if (found.size() != 3) begin
+            fail($sformatf("MODCOD %0d: %0d frames, expected 3:%s", modcod, found.size(), frames_text(found)));
+        end else begin
+            expect_frame("frame closed padded by the full packet", found[0], REASON_PADDED, 1, 100);
+            expect_frame("full frame closed by the next append", found[1], REASON_FULL, 1, payload[modcod]);
+            expect_frame("frame of the next packet", found[2], REASON_LATENCY, 1, 200);
+        end
+    endtask
+
+    localparam int LATE_BOUND = 40;
+
+    // A frame turns late around the selection of a pick of its MODCOD, with
+    // one closed-frame entry of the MODCOD taken behind a stalled output. The
+    // pick's packet fills a frame alone. When the late frame closes at that
+    // append, the full frame must wait for an entry, and the packet behind
+    // it must not be picked before the stall ends.
+    task automatic late_frame_trial(input int modcod, input int offset, output bit held);
+        int log_start;
+        longint start;
+        longint stall_end;
+        frame found [$];
+        log_start = frame_log.size();
+        block_output(modcod == 4 ? 8 : 4);
+        void'(u_tm.send(payload[modcod], terminal_of(modcod, 0, 0)));
+        wait_accepted();
+        cycles(20);
+        start = core_cycle + 2;
+        void'(u_tm.send(100, terminal_of(modcod, 0, 0), start));
+        void'(u_tm.send(payload[modcod], terminal_of(modcod, 1, 0), start + LATE_BOUND + offset));
+        void'(u_tm.send(50, terminal_of(modcod, 1, 0), start + LATE_BOUND + offset + 2));
+        wait_accepted();
+        cycles(60);
+        stall_end = core_cycle;
+        u_framer.ready_mode = u_framer.READY_HIGH;
+        drain();
+        held = 1'b0;
+        frames_of(modcod, log_start, found);
+        if (found.size() != 4) begin
+            fail($sformatf("MODCOD %0d offset %0d: %0d frames, expected 4:%s", modcod, offset, found.size(),
+                           frames_text(found)));
+            return;
+        end
+        expect_frame("frame that took the entry", found[0], REASON_FULL, 1, payload[modcod]);
+        expect_frame("late frame", found[1], REASON_LATENCY, 1, 100);
+        expect_frame("full frame of the pick", found[2], REASON_FULL, 1, payload[modcod]);
+        expect_frame("frame of the packet behind", found[3], REASON_LATENCY, 1, 50);
+        held = found[2].pick_time < stall_end;
+        if (found[3].pick_time < stall_end) begin
+            fail($sformatf("MODCOD %0d offset %0d: packet picked at %0d, while the full frame of the pick at %0d waited for an entry behind the stall that ended at %0d",
+                           modcod, offset, found[3].pick_time, found[2].pick_time, stall_end));
+        end
+    endtask
+
+    task automatic late_frames(int modcod);
+        bit held;
+        int reached;
+        reached = 0;
+        set_bounds(modcod, modcod, LATE_BOUND);
+        for (int offset = 0; offset <= 4; offset++) begin
+            late_frame_trial(modcod, offset, held);
+            reached += held;
+        end
+        set_bounds(modcod, modcod, DEFAULT_BOUND);
+        if (reached == 0) begin
+            fail($sformatf("MODCOD %0d: no trial picked the full packet during the stall", modcod));
+        end
+    endtask
+
     task automatic run_closes();
         int log_start;
         int handle;
@@ -1293,6 +1389,15 @@
             fail($sformatf("%0d frames closed for a full list, expected 1", value));
         end
 
+        step_name = "full frame waiting at the next append";
+        waiting_full_then_pick(2);
+        waiting_full_then_pick(13);
+
+        step_name = "late frame at a pick";
+        for (int m = 0; m < MODCODS; m++) begin
+            late_frames(m);
+        end
+
         // Tag wrap with costs near 2^20
         step_name = "tag wrap";
         set_bounds(0, 3, 0);
@@ -1343,16 +1448,18 @@
         return data;
     endfunction
 
-    // Widest gap tried between a request and a frame behind it
-    localparam int FOLLOWER_GAP_LIMIT = 16;
+    // Widest gap tried between a request and a frame behind it, past the
+    // longest response allowed
+    function automatic int follower_gap_limit();
+        return u_ring.response_limit() + 4;
+    endfunction
 
     // Request with a whole frame some idle cycles behind it: a write of
     // another register (follower 0), a request for another node (1), a
     // response (2) or a frame of kind 0 (3). The margin returned is the ring
     // cycle in which the frame arrives less that of the response's last byte.
     task automatic frame_behind_access(input int address, input int other, input int gap, input int follower,
-                                       output longint margin);
-        int kind;
+                                       input int kind, output longint margin);
         int data;
         int expected;
         int status;
@@ -1365,7 +1472,6 @@
         longint response_end;
         string request;
 
-        kind = (follower + gap) % 2 == 0 ? RING_WRITE : RING_READ;
         data = kind == RING_WRITE ? fresh_data(address) : 0;
         expected = kind == RING_WRITE ? data : register_value(address);
         follower_data = fresh_data(other);
@@ -1392,7 +1498,7 @@
         // sweep of gaps
         if (!answered) begin
             fail($sformatf("no response to %s", request));
-            margin = FOLLOWER_GAP_LIMIT;
+            margin = follower_gap_limit();
             ring_cycles(20);
             return;
         end else if (status != STATUS_DONE || value != expected) begin
@@ -1433,8 +1539,9 @@
         int first_handled = 0;
         longint discarded_margin = 0;
         longint handled_margin = 0;
-        for (int gap = 1; gap <= FOLLOWER_GAP_LIMIT; gap++) begin
-            frame_behind_access(address, other, gap, follower, margin);
+        for (int gap = 1; gap <= follower_gap_limit(); gap++) begin
+            frame_behind_access(address, other, gap, follower, (follower + gap) % 2 == 0 ? RING_WRITE : RING_READ,
+                                margin);
             if (margin < 0) begin
                 last_discarded = gap;
                 discarded_margin = margin;
@@ -1448,7 +1555,7 @@
         end
         if (first_handled == 0) begin
             fail($sformatf("frame %0d behind a request to %04h still arrived before the response ended at gap %0d",
-                           follower, address, FOLLOWER_GAP_LIMIT));
+                           follower, address, follower_gap_limit()));
         end
         info($sformatf("frame %0d behind %04h: arrives before the response ends up to gap %0d (margin %0d), not from gap %0d (margin %0d)",
                        follower, address, last_discarded, discarded_margin, first_handled, handled_margin));
@@ -1641,6 +1748,87 @@
             wait_until_cycle(FIRST_ACCEPT + 4);
             reg_expect(addresses[i], reset_value);
         end
+        check_status();
+    endtask
+
+    // =======================================================================
+    // Ring at other clock ratios
+    // =======================================================================
+    // The crossing is asynchronous, so the handshake must hold whatever the
+    // ratio of the clocks. A slow ring clock gets the shortest form of each
+    // step.
+    // One run steps the ring clock through the periods of RING_RATIO_NS, with
+    // the ring idle across each change of period.
+    task automatic run_ring_ratios();
+        foreach (RING_RATIO_NS[i]) begin
+            if (i > 0) begin
+                ring_cycles(4);
+                ring_period_ns = RING_RATIO_NS[i];
+                ring_cycles(4);
+            end
+            run_ring_ratio();
+        end
+    endtask
+
+    task automatic run_ring_ratio();
+        bit slow;
+        int rounds;
+        int terminal;
+        longint margin;
+        slow = ring_period_ns > 50.0;
+        rounds = slow ? 1 : 4;
+        info($sformatf("ring_clk period %0.2f ns, %0.3f core clock periods, responses within %0d ring cycles",
+                       ring_period_ns, ring_period_ns / clk_period_ns, u_ring.response_limit()));
+
+        step_name = "read back";
+        for (int m = 0; m < MODCODS; m += slow ? 15 : 5) begin
+            reg_expect(ADDR_BOUND + m, DEFAULT_BOUND);
+            reg_write(ADDR_BOUND + m, fresh_data(ADDR_BOUND + m));
+            reg_expect(ADDR_BOUND + m, bound[m]);
+            reg_write(ADDR_BOUND + m, DEFAULT_BOUND);
+            reg_write(ADDR_WEIGHT + 8 * m + 1, fresh_data(ADDR_WEIGHT + 8 * m + 1));
+            reg_expect(ADDR_WEIGHT + 8 * m + 1, weight[m][1]);
+        end
+        for (int i = 0; i < (slow ? 2 : 6); i++) begin
+            terminal = random_range(0, TERMINALS - 1);
+            reg_write(ADDR_TERMINAL + terminal, fresh_data(ADDR_TERMINAL + terminal));
+            reg_expect(ADDR_TERMINAL + terminal, int'(term_entry[terminal]));
+        end
+        u_ring.expect_access(RING_READ, 'h0800, 0, STATUS_NOT_DECODED, 0);
+        u_ring.expect_access(RING_WRITE, ADDR_STATUS, 'h55, STATUS_NOT_DECODED, 0);
+
+        // The bytes of a frame close behind a write shift into the node
+        // while the core samples the held request, address and data
+        step_name = "held write";
+        for (int round = 0; round < rounds; round++) begin
+            for (int gap = 1; gap <= (slow ? 1 : 3); gap++) begin
+                frame_behind_access(ADDR_BOUND + 9, ADDR_BOUND + 10, gap, 3, RING_WRITE, margin);
+                frame_behind_access(ADDR_TERMINAL + 44, ADDR_TERMINAL + 45, gap, 1, RING_WRITE, margin);
+            end
+        end
+
+        // A request that arrives as the response ends can be taken while the
+        // core still acknowledges the access before it
+        step_name = "frames during an access";
+        for (int round = 0; round < rounds; round++) begin
+            for (int follower = 0; follower < (round == 0 && !slow ? 4 : 1); follower++) begin
+                if (!slow) begin
+                    frames_behind_access(ADDR_BOUND + 12, ADDR_BOUND + 13, follower);
+                end
+                frames_behind_access(ADDR_TERMINAL + 42, ADDR_TERMINAL + 43, follower);
+            end
+        end
+
+        step_name = "ring reset";
+        ring_reset_in_access(900, 'h8A, 2);
+
+        step_name = "traffic";
+        setup_queues(0, slow ? 0 : 3);
+        clear_status();
+        for (int i = 0; i < 200; i++) begin
+            void'(send_random(0, slow ? 0 : 3, 1, 370));
+        end
+        drain();
         check_status();
     endtask
 

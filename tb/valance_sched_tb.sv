@@ -460,9 +460,13 @@ module valance_sched_tb;
     initial begin
         if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
         end
-        if ($value$plusargs("ring_ns=%f", ring_period_ns)) begin
-        end
         if ($value$plusargs("test=%s", test)) begin
+        end
+        // The ratio run starts near the core clock
+        if (test == "ring_ratios") begin
+            ring_period_ns = RING_RATIO_NS[0];
+        end
+        if ($value$plusargs("ring_ns=%f", ring_period_ns)) begin
         end
         if ($value$plusargs("seed=%d", seed)) begin
         end
@@ -487,6 +491,8 @@ module valance_sched_tb;
             "review":      watchdog_us = 1200.0;
             "ring":        watchdog_us = 2000.0;
             "drops":       watchdog_us = 1200.0;
+            "closes":      watchdog_us = 1500.0;
+            "ring_ratios": watchdog_us = 4000.0;
             default:       watchdog_us = 900.0;
         endcase
         fork
@@ -505,6 +511,7 @@ module valance_sched_tb;
             "ring":        run_ring();
             "drops":       run_drops();
             "model":       run_model();
+            "ring_ratios": run_ring_ratios();
             default:       fail($sformatf("unknown test %s", test));
         endcase
         finish_run();
