@@ -660,7 +660,39 @@ margin from P3 (4.8 ns) to P2 (4.4 ns) and is used only if the placement run
 shows P2 short. Clock gates (``sky130_fd_sc_hd__sdlclkp``) sit behind
 ``clock_gate`` with ``scan_en`` as test enable. Port delays are counted from
 the mean clock arrival at the registers. Skew and insertion delay are
-measured by the project's own script.
+measured by the project's own script (``scripts/clock_report.tcl``), midway
+between the early and the late arrival.
+
+The tree of run signoff-closing is listed below, for the registers of
+``clk`` (ns).
+
+==============  =========  =======  ========  =========  ==============
+Corner          Insertion  Skew     Far ends  Gated      Port registers
+                (mean)              (mean)    registers  from the mean
+==============  =========  =======  ========  =========  ==============
+ss_100C_1v60    3.723      0.277    3.816     0.277      0.152
+tt_025C_1v80    2.058      0.196    2.130     0.172      0.116
+ff_n40C_1v95    1.370      0.146    1.421     0.117      0.088
+==============  =========  =======  ========  =========  ==============
+
+The far ends are the registers within 300 um of the west or east core edge
+(237 and 311 of them), given as the mean of both ends. ``ring_clk`` has
+0.017 ns of skew at ss_100C_1v60 around 1.292 ns. The tree misses the
+0.2 ns that it was asked for at the slow corner. The root buffer sits at
+the north pin, and its first stage runs 600 um to the middle of the band.
+Eight to ten levels of ``clkbuf_16`` and ``clkbuf_8`` then cover the
+2,238 um width. The registers at both ends of the band arrive about 0.1 ns
+after the mean and those at its middle up to 0.12 ns before it, so the skew
+follows from where a register lies and not from the gated groups, which
+spread like the rest. The tree builder left 0.319 ns of register skew in its
+own estimate after the tree, and gave the same tree at a skew bound of 0.2,
+0.05 and 0.012 ns. Three changes were tried on the tree and judged on the
+routed layout against the register skew at ss_100C_1v60 (0.277 ns) and are
+not used. The strongest clock gate in place of ``sdlclkp_1`` cut the mean
+insertion by 0.38 ns but left 0.41 ns of skew. Evening the tree out after
+it was built left 0.42 ns. A buffer in front of each early leaf net left
+0.67 ns, because the added delay followed each net's load and not the
+estimate.
 
 10.5 Scan
 ---------
