@@ -46,7 +46,10 @@ layout: setup synth place picture clock-report gds final-timing path-report
 
 # Every result from a clean checkout to the GDS, then the sign-off command and
 # the project's own checks with their negative cases. The hand-off views are
-# written from the finished layout, for the sign-off command to compare.
+# written from the finished layout, for the sign-off command to compare. The
+# check of the timing views runs after the sign-off command, whose verdict it
+# does not change, and its result is the target's last word.
 signoff: layout equivalence-final route-tests own-checks own-checks-negative
-	$(MAKE) --no-print-directory handoff views-check handoff-tests
+	$(MAKE) --no-print-directory handoff handoff-tests
 	signoff run $(CONFIG)
+	$(MAKE) --no-print-directory views-check
