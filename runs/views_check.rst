@@ -172,7 +172,34 @@ corner, as a session with both corners loaded would write it, gave:
 The abstract check failed on ``tests/cases/abstract_spoilt.sed``, which
 drops the gate area of ``fr_ready`` and moves VDD to met4.
 
-5. What stays open
+5. The closing layout
+=====================
+
+The views committed in ``handoff/`` were written from the layout of run
+signoff-closing (commit e7e0b2b), whose SPEF comes from the same extraction
+as sign-off's. ``make handoff-repeat`` again found 19 of 19 files equal
+byte for byte, and ``make handoff-tests`` saw each check fail on its bad
+input. ``make views-check`` failed on one port at two corners, in both modes,
+as listed below (top less flat, ns).
+
+=============  =============  ==========  =======  =======  ==========
+Mode           Corner         Slack       Flat     Top      Difference
+=============  =============  ==========  =======  =======  ==========
+func, shift    ss_100C_1v60   fr_ready    0.921    0.908    -0.013
+                              input hold
+func, shift    ff_n40C_1v95   fr_ready    0.203    0.192    -0.011
+                              input hold
+=============  =============  ==========  =======  =======  ==========
+
+Every other slack lies within 10 ps with ideal drivers (at most 2.9 ps at
+tt_025C_1v80, on ``fr_data`` output hold). The view is pessimistic here,
+giving the top 11 to 13 ps less hold than flat timing. Since run
+views-check, the repair after routing put a hold buffer on ``fr_ready``
+ahead of its 57 loads. This is a listed miss of the check, which stays at
+10 ps. A top that holds the view times ``fr_ready`` hold 13 ps short of the
+block's own timing, which costs margin and is never optimistic.
+
+6. What stays open
 ==================
 
 - With the driver of the constraints, the top reads up to 54 ps less setup
@@ -184,14 +211,16 @@ drops the gate area of ``fr_ready`` and moves VDD to met4.
   nearer their pins, a top should keep 15 ps of hold margin at the block's
   inputs. Of those inputs, the least hold slack in flat timing at
   ff_n40C_1v95 is 0.311 ns (``tm_desc[18]``).
-- The views and the handed-off SPEF come from the flow's extraction. The
-  sign-off command extracts afresh and read hold at ff_n40C_1v95 as 0.079 ns
-  on ``scan_in[0]`` (run signoff-first), where flat timing with the
-  handed-off SPEF gives 0.124 ns.
+- ``fr_ready`` input hold in the view is 11 to 13 ps under flat timing on
+  the closing layout, over the 10 ps bound (section 5).
+- On the layout of run views-check the views and the SPEF came from the
+  router's extraction, which read hold at ff_n40C_1v95 on ``scan_in[0]`` as
+  0.124 ns where sign-off found 0.079 ns. The committed views come from the
+  OpenROAD extraction, which equals sign-off's.
 - The view check leaves out the resets' own bound, as above, and the SRAMs
   inside the block keep their typical-only views.
 - ``valance_sched.v`` is a copy of the final stage's netlist, which was not
   written a second time, as that would rerun the layout.
-- No view is committed yet. Until ``make handoff-update`` fills
-  ``handoff/`` from the final layout, the rebuilt check of the sign-off
-  command has no committed view to compare.
+- The SRAM derates inside the views are the constraints' bounds over all
+  corners (0.553 early, 2.20 late), since the view sessions name no corner
+  to the constraints. No port path passes through a macro.

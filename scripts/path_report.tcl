@@ -40,13 +40,18 @@ set ingress  [get_ports {tm_valid tm_desc[*]}]
 set acm      [get_ports {acm_valid acm_update[*]}]
 set output_registers [cells_matching {^u_frame_out\.}]
 
+# Functional data pins of the registers, without the scan inputs
+set functional_pins [lmap pin [all_registers -data_pins] {
+    expr {[get_name $pin] in {SCD SCE} ? [continue] : $pin}
+}]
+
 set groups [list \
     "P0 head tags to level 2"      [list -to [data_pins $level2]] \
     "P1 level 2 to level 4"        [list -from [clock_pins $level2] -to [data_pins $level4]] \
     "P2 level 4 to winner, store"  [list -from [clock_pins $level4]] \
     "P3 store read to catching"    [list -through [get_pins -of_objects $banks -filter "name =~ dout1*"]] \
-    "P4 catching to selection"     [list -from [clock_pins $caught]] \
-    "register to register"         [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
+    "P4 catching to selection"     [list -from [clock_pins $caught] -to $functional_pins] \
+    "register to register"         [list -from [all_registers -clock_pins] -to $functional_pins] \
     "fr_ready to output registers" [list -from [get_ports fr_ready]] \
     "traffic manager inputs"       [list -from $ingress] \
     "ACM inputs"                   [list -from $acm] \
