@@ -12,31 +12,41 @@ ring clock ``ring_clk`` at 10 MHz (100 ns) from one supply pair, ``VDD`` and
 ``VSS``. What is seen at its ports and in its registers is specified in
 doc/interface.rst, and its structure, floorplan and clocking in doc/plan.rst.
 
-The layout is that of run route-final. The sign-off command passed on it in
-both modes and at all three corners in run signoff-first and again in run
-signoff-second, with the same figures for the layout. Figures below that come
-from the sign-off reports name signoff-second, whose reports they were read
-from.
+The layout is the closing one, that of run signoff-closing, in which the
+sign-off command passed in both modes and at all three corners. The figures
+below are from that run, read from the sign-off reports unless the flow's own
+reports are named.
 
-``make handoff`` writes the views below from the final database to
-``build/flow/handoff``.
+The views of this layout are committed under ``handoff/`` (commit e7e0b2b),
+where handoff/README.rst lists every file. ``make handoff`` writes them from
+the final database to ``build/flow/handoff``, and ``make handoff-update``
+copies them into ``handoff/``. In run signoff-closing the sign-off compared
+all 19 committed files with those written from the layout and found them
+equal. The views are listed below.
 
-===========  ======================================  ===================================================
-View         Files                                   Content
-===========  ======================================  ===================================================
-Layout       ``12_final.gds``                        Merged GDS with the SRAM macros, no metal fill
-Abstract     ``valance_sched.lef``                   Outline, pins with antenna data, obstructions
-Timing       ``valance_sched_ss_100C_1v60.lib``,     Mode ``func``, one view for each corner, each
-             ``valance_sched_tt_025C_1v80.lib``,     written in a session of its own from the extracted
-             ``valance_sched_ff_n40C_1v95.lib``      parasitics, without the driving cell of the
-                                                     constraints
-Netlist      ``12_final.v``                          Final netlist with clock trees and scan chains
-Parasitics   ``12_final.<corner>.spef``              Extracted at each of the three corners
-Constraints  ``valance_sched.func.sdc``,             The block's constraints for the modes ``func`` and
-             ``valance_sched.shift.sdc``,            ``shift``
-             ``valance_sched.common.sdc``,
-             ``valance_sched.scan.sdc``
-===========  ======================================  ===================================================
+===========  ==========================================  ===============================================
+View         Files                                       Content
+===========  ==========================================  ===============================================
+Layout       ``valance_sched.gds.gz``,                   Merged GDS with the SRAM macros, no metal fill,
+             ``valance_sched.gds.sha256``                and its checksum
+Abstract     ``valance_sched.lef.gz``                    Outline, pins with antenna data, obstructions
+Timing       ``valance_sched.<mode>.<corner>.lib``       One view for each mode and corner, each written
+                                                         in a session of its own from the extracted
+                                                         parasitics, without the driving cell of the
+                                                         constraints
+Netlist      ``valance_sched.v.gz``,                     Final netlist with clock trees and scan chains,
+             ``valance_sched.pg.v.gz``                   without and with supply pins
+Parasitics   ``valance_sched.<corner>.spef.gz``          Extracted in OpenROAD at each of the three
+                                                         corners, as the sign-off extracts them
+Constraints  ``valance_sched.func.sdc``,                 The block's constraints of each mode, as read
+             ``valance_sched.shift.sdc``                 with all three corners loaded
+Scan         ``valance_sched.scan_chains.txt``           Ports, clock, length and flop order of each
+                                                         chain
+Set-up       ``setup_kit.sh``                            Set-up script of the SRAM views
+===========  ==========================================  ===============================================
+
+Because the flow extracts the parasitics as the sign-off does, its final
+timing equals the sign-off's at every corner and in both modes.
 
 2. Outline and pins
 ===================
@@ -45,7 +55,7 @@ Constraints  ``valance_sched.func.sdc``,             The block's constraints for
 -----------
 
 The outline and the layers that the block uses are listed below. The sizes
-and the length of met5 wire are from run signoff-second.
+and the length of met5 wire are from run signoff-closing.
 
 =======================  ==================================================
 Item                     Value
@@ -53,7 +63,7 @@ Item                     Value
 Die                      2,258.60 x 1,515.04 um (3.422 mm2)
 Core                     2,238.36 x 1,493.28 um, lower left corner at
                          (10.12, 10.88) um
-Signal routing           met1 to met4, with 280 um of met5 wire, a layer
+Signal routing           met1 to met4, with 540 um of met5 wire, a layer
                          that only the clock may use
 Power grid               met1 rails, met4 and met5 straps
 Signal pins              met3 on the west and east edges, met2 on the
@@ -76,18 +86,18 @@ banks (x from 1,090.20 to 1,168.40 um), and ``clk`` and ``rst_n`` within
 each region, so the bits of a bus are not in order, and a later layout may
 move a pin within its region. The hand-off LEF gives every position.
 
-The pins are listed below by edge, with the span of their centres in run
-route-final. The x positions are measured from the west edge and the y
-positions from the south edge of the die.
+The pins are listed below by edge, with the span of their centres in the final
+DEF of run signoff-closing. The x positions are measured from the west edge
+and the y positions from the south edge of the die.
 
 =====  =====  ============================================================  =====  ========================
 Edge   Layer  Pins                                                          Count  Span of centres (um)
 =====  =====  ============================================================  =====  ========================
 West   met3   ``tm_valid``, ``tm_desc[63:0]``, ``tm_ready``,                83     y 464.78 to 1,052.30
               ``acm_valid``, ``acm_update[15:0]``
-East   met3   ``fr_valid``, ``fr_data[47:0]``, ``fr_ready``                 50     y 872.78 to 1,050.26
-North  met2   ``clk`` (x 1,129.99), ``rst_n`` (x 1,127.69)                  2      x 1,127.69 to 1,129.99
-North  met2   ``ring_clk`` (x 1,132.29), ``ring_rst_n``,                    20     x 1,090.89 to 1,166.79
+East   met3   ``fr_valid``, ``fr_data[47:0]``, ``fr_ready``                 50     y 911.54 to 1,050.26
+North  met2   ``clk`` (x 1,120.79), ``rst_n`` (x 1,123.09)                  2      x 1,120.79 to 1,123.09
+North  met2   ``ring_clk`` (x 1,118.49), ``ring_rst_n``,                    20     x 1,090.89 to 1,166.79
               ``ring_in_valid``, ``ring_in_data[7:0]``,
               ``ring_out_valid``, ``ring_out_data[7:0]``
 South  met2   ``test_mode``, ``scan_en``, ``scan_in[9:0]``,                 22     x 1,090.89 to 1,166.79
@@ -95,10 +105,10 @@ South  met2   ``test_mode``, ``scan_en``, ``scan_in[9:0]``,                 22  
 =====  =====  ============================================================  =====  ========================
 
 A met3 pin is 0.80 x 0.30 um and the met3 pins stand 2.04 um apart. A met2
-pin is 0.14 x 0.48 um and the met2 pins stand 2.30 um apart. Descriptor bits
+pin is 0.14 x 0.485 um and the met2 pins stand 2.30 um apart. Descriptor bits
 ``tm_desc[63:42]`` and ACM bits ``acm_update[15:14]`` drive nothing inside the
 block and may be tied. Every other input and output meets a port buffer
-before any logic (signoff-second, electrical check).
+before any logic (signoff-closing, electrical check).
 
 3. Supplies
 ===========
@@ -114,7 +124,7 @@ grid is made of met1 rails 0.48 um wide along the rows, vertical met4 straps
 a pitch of 27.2 um. Only met5 runs over the macros, where it lands on the
 met4 ring of each macro. The met5 straps are the supply pins.
 
-The supply pins are listed below, from the final DEF of run route-final.
+The supply pins are listed below, from the final DEF of run signoff-closing.
 
 =======  =====  ======  ==========  ==================  ====================  ==========
 Net      Layer  Shapes  Width (um)  x (um)              Centres in y (um)     Pitch (um)
@@ -147,50 +157,58 @@ the registers. ``ring_clk`` drives a small tree of 187 registers in the ring
 node. The project's clock report takes the arrival at each clock pin midway
 between its early and late derated values.
 
-The insertion delays from each clock pin to the register clock pins are
-listed below, from the project's clock report of run route-final with
-extracted parasitics.
+The insertion delays from each clock pin to its sinks are listed below, from
+the project's clock report of run signoff-closing with extracted parasitics.
 
-============  ============  =========  ========  =========  ========  =========  ==============
-Clock         Corner        Registers  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)  Worst slew (ns)
-============  ============  =========  ========  =========  ========  =========  ==============
-``clk``       ss_100C_1v60  8,859      3.245     3.392      3.642     0.397      0.180
-``clk``       tt_025C_1v80  8,859      1.778     1.855      1.990     0.212      0.108
-``clk``       ff_n40C_1v95  8,859      1.179     1.231      1.316     0.137      0.079
-``ring_clk``  ss_100C_1v60  187        1.188     1.193      1.198     0.010      0.132
-``ring_clk``  tt_025C_1v80  187        0.661     0.665      0.667     0.007      0.082
-``ring_clk``  ff_n40C_1v95  187        0.445     0.448      0.449     0.005      0.060
-============  ============  =========  ========  =========  ========  =========  ==============
+============  ============  ==========  =====  ========  =========  ========  =========  ===============
+Clock         Corner        Sinks       Count  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)  Worst slew (ns)
+============  ============  ==========  =====  ========  =========  ========  =========  ===============
+``clk``       ss_100C_1v60  Registers   8,859  3.601     3.723      3.878     0.277      0.191
+``clk``       ss_100C_1v60  Macros      20     3.659     3.741      3.859     0.200      0.117
+``clk``       tt_025C_1v80  Registers   8,859  1.978     2.058      2.175     0.196      0.121
+``clk``       tt_025C_1v80  Macros      20     2.033     2.078      2.159     0.126      0.069
+``clk``       ff_n40C_1v95  Registers   8,859  1.311     1.370      1.458     0.146      0.091
+``clk``       ff_n40C_1v95  Macros      20     1.354     1.383      1.442     0.089      0.050
+``ring_clk``  ss_100C_1v60  Registers   187    1.285     1.292      1.301     0.017      0.110
+``ring_clk``  tt_025C_1v80  Registers   187    0.711     0.716      0.722     0.011      0.071
+``ring_clk``  ff_n40C_1v95  Registers   187    0.470     0.474      0.478     0.008      0.053
+============  ============  ==========  =====  ========  =========  ========  =========  ===============
 
-In the same report the mean arrival at the macro clock pins is 0.039 ns
-(ss_100C_1v60), 0.022 ns (tt_025C_1v80) and 0.011 ns (ff_n40C_1v95) later
-than that of the registers.
+The mean arrival at the macro clock pins is 0.018 ns (ss_100C_1v60),
+0.020 ns (tt_025C_1v80) and 0.013 ns (ff_n40C_1v95) later than that of the
+registers. At ss_100C_1v60 the register skew of ``clk`` is 0.277 ns, so the
+tree misses the 0.2 ns that the tree builder was given. The skew follows
+from where a register lies along the 2,238 um band and not from the clock
+gates (doc/plan.rst, section 10.4).
 
-The sign-off times the same trees with its own arrivals, and its mean
+The chip's tree must treat each clock pin as a sink with the insertion
+delays above at each corner, and the flops that exchange data with the block
+must see the edge when the block's registers see it on average. The timing
+views carry each tree as the minimum and maximum clock-tree path of its
+clock pin.
+
+The sign-off times the same trees with parasitics extracted the same way,
+and its arrivals at the registers lie within 2 ps of the clock report. Its mean
 arrival at the registers is the reference of the port budgets (section 4.2).
-Its figures are listed below, from run signoff-second. The port registers are
-the 133 registers of ``clk`` and the 20 of ``ring_clk`` on paths to or from
-the data ports, and the sign-off allows them 0.5 ns from the mean in mode
-``func``.
+The port registers are the 133 registers of ``clk`` and the 20 of
+``ring_clk`` on paths to or from the data ports, and the sign-off allows
+them 0.5 ns from the mean in mode ``func``. The figures of the sign-off are
+listed below, from run signoff-closing.
 
-============  ============  =========  ===============  ===========================
-Clock         Corner        Mean (ns)  Skew over all    Port registers, most from
-                                       registers (ns)   the mean (ns)
-============  ============  =========  ===============  ===========================
-``clk``       ss_100C_1v60  3.475      0.557            0.357
-``clk``       tt_025C_1v80  1.923      0.325            0.205
-``clk``       ff_n40C_1v95  1.278      0.206            0.125
-``ring_clk``  ss_100C_1v60  1.232      0.011            0.004
-``ring_clk``  tt_025C_1v80  0.690      0.008            0.002
-``ring_clk``  ff_n40C_1v95  0.465      0.005            0.001
-============  ============  =========  ===============  ===========================
+============  ============  =========  ===========================
+Clock         Corner        Mean (ns)  Port registers, most from
+                                       the mean (ns)
+============  ============  =========  ===========================
+``clk``       ss_100C_1v60  3.722      0.153
+``clk``       tt_025C_1v80  2.058      0.117
+``clk``       ff_n40C_1v95  1.370      0.088
+``ring_clk``  ss_100C_1v60  1.291      0.009
+``ring_clk``  tt_025C_1v80  0.716      0.006
+``ring_clk``  ff_n40C_1v95  0.474      0.005
+============  ============  =========  ===========================
 
-The worst slew at a register clock pin is 126.3 ps at tt_025C_1v80, against
-the 150 ps that the sign-off allows (signoff-second). The chip's tree must
-treat each clock pin as a sink with the insertion delays above, and the flops
-that exchange data with the block must see the edge when the block's
-registers see it on average. The timing views carry each tree as the minimum
-and maximum clock-tree path of its clock pin.
+The worst slew at a register clock pin is 120.5 ps at tt_025C_1v80, against
+the 150 ps that the sign-off allows (signoff-closing).
 
 4.2 Port budgets
 ----------------
@@ -200,41 +218,47 @@ modes and interfaces) are applied against the mean clock arrival at the
 block's registers. Each delay names a register clock pin at that arrival as
 its reference pin, so a budget counts from the edge at the registers and not
 at the clock pin. At ss_100C_1v60, for instance, a traffic manager input
-must arrive within 5.8 + 3.475 = 9.275 ns of the edge at the ``clk`` pin.
-The reference pin is found by a procedure (``at_mean_arrival``) that the
-constraints source from the sign-off installation, and a chip flow that
-reads the block's SDC without that installation must give the same
-reference itself.
+must arrive within 5.8 + 3.722 = 9.522 ns of the edge at the ``clk`` pin.
+
+The block's constraints find the reference pin with a procedure
+(``at_mean_arrival``) that they source from the sign-off installation, at
+the corner of the session. The hand-off constraints were written with all
+three corners loaded and name the pins found there,
+``u_frame_builder.g_entry[1].record[38]$_DFF_P_/CLK`` for ``clk`` and
+``u_ring_node.frame_bytes[49]$_DFFE_PP_/CLK`` for ``ring_clk``. Their
+arrivals lie within 3 ps of the sign-off's own reference at each corner, and
+a chip flow can read the hand-off constraints without that installation.
 
 The budgets and the worst slack of the paths between each interface and its
-registers are listed below, in mode ``func`` from run signoff-second. Setup
+registers are listed below, in mode ``func`` from run signoff-closing. Setup
 is at ss_100C_1v60 and hold at ff_n40C_1v95, where each is worst. The ring
 budget is 50% of the ring period each way, and the slacks are in ns.
 
 ===============  =====  =======  ========  ==========  ==========  ==========  ==========
 Interface        Edge   In (ns)  Out (ns)  Setup in    Setup out   Hold in     Hold out
 ===============  =====  =======  ========  ==========  ==========  ==========  ==========
-Traffic manager  West   5.8      5.1       2.919       5.463       0.081       0.491
-ACM update       West   5.1                5.409                   0.095
-Framer           East   4.5      3.8       2.925       6.204       0.203       0.305
-Register ring    North  50.0     50.0      48.023      48.074      0.161       0.305
-Scan             South  10.0     10.0      0.518       0.803       0.079       0.291
+Traffic manager  West   5.8      5.1       3.099       5.032       0.226       0.591
+ACM update       West   5.1                4.522                   0.264
+Framer           East   4.5      3.8       2.940       6.606       0.278       0.300
+Register ring    North  50.0     50.0      47.867      48.115      0.205       0.299
+Scan             South  10.0     10.0      0.382       0.672       0.180       0.261
 ===============  =====  =======  ========  ==========  ==========  ==========  ==========
 
 Every budget has a minimum delay of 0 ns, and the hold slacks above are the
-margins at that minimum. They are thin for the traffic manager, ACM and scan
-inputs at the fast corner, so an input from the chip must not change before
-the edge reaches the block's registers. In mode ``shift`` the scan paths have
-37.603 ns (in) and 38.003 ns (out) of setup slack at ss_100C_1v60. The
-resets are bounded at one period of their own clock from the pin and have no
-hold check. ``test_mode`` and ``scan_en`` are constant in each mode and are
-not timed.
+margins at that minimum. An input from the chip may therefore change at most
+that much before the edge reaches the block's registers on average. The repair
+after routing added 2,485 hold buffers to a margin of 0.15 ns, and the block's
+least hold slack rose from 0.113 ns before it to 0.170 ns after it in the
+flow's reports. In mode ``shift`` the scan paths have 37.582 ns (in) and
+37.493 ns (out) of setup slack at ss_100C_1v60. The resets are bounded at one
+period of their own clock from the pin and have no hold check. ``test_mode``
+and ``scan_en`` are constant in each mode and are not timed.
 
 The block was closed to these budgets. The timing views carry the block's
 own arcs from its clock pins (setup and hold of each input, clock to output
 of each output, and the clock-tree paths), and the chip times its side of
-each interface against them. Every port is registered near its pin, so no
-arc of the views passes through a macro.
+each interface against them. Every port path starts or ends at a register
+with no macro on the way, so no arc of the views passes through a macro.
 
 5. Resets
 =========
@@ -280,13 +304,13 @@ by either reset may or may not have taken effect.
 6. Framer port
 ==============
 
-``fr_ready`` comes from logic in the framer and arrives 4.5 ns after the
-edge. Inside the block it passes its port buffer and reaches only the output
-stage at the east edge. The 57 flops that it reaches are the enables of the
-48 ``fr_data`` flops, ``fr_valid``, and the three skid count and five skid
-read select flops (signoff-second). Its worst setup slack and hold slack are
-given in section 4.2, and the load of the pin is in the timing views.
-``fr_valid`` and ``fr_data`` come from flops with an output budget of
+``fr_ready`` comes from logic in the framer and arrives 4.5 ns after the edge.
+Inside the block it passes a hold buffer and its port buffer and reaches only
+the output stage at the east edge. The 57 flops that it reaches are the
+enables of the 48 ``fr_data`` flops, ``fr_valid``, and the three skid count
+and five skid read select flops (signoff-closing). Its worst setup slack and
+hold slack are given in section 4.2, and the load of the pin is in the timing
+views. ``fr_valid`` and ``fr_data`` come from flops with an output budget of
 3.8 ns, so the framer's side of the port takes 4.5 + 3.8 = 8.3 ns, 65% of the
 period.
 
@@ -316,9 +340,10 @@ the receiving clock, and the address, data and status buses are held stable
 while they are sampled. Paths between the two clocks are bounded at 12.8 ns
 without clock latency and have no hold check. The sign-off found 90
 crossings, each of a listed scheme (4 of the core reset, 3 synchronizers and
-83 bits of held buses qualified by the handshake), in run signoff-second.
-The chip needs no constraint for them. The timing of the ring was simulated
-only at the specified clocks (12.8 ns and 100 ns).
+83 bits of held buses qualified by the handshake), in run signoff-closing.
+The chip needs no constraint for them. The testbench runs the ring at 100 ns
+and, in one run, at 14.3, 4.7 and 500 ns with the ring idle across each
+change (doc/test_plan.rst, section 2), always with ``clk`` at 12.8 ns.
 
 8. Scan
 =======
@@ -343,7 +368,7 @@ clocks are not timed in any mode. The scan port budgets (section 4.2) are a
 fifth of the shift period and count from the mean arrival of the chain's own
 clock.
 
-The chains are listed below, from the stitch report of run route-final.
+The chains are listed below, from the stitch report of run signoff-closing.
 
 =======  ============  ===============================  ================================
 Chain    Clock         Flops                            Ports
@@ -353,7 +378,7 @@ Chain    Clock         Flops                            Ports
 =======  ============  ===============================  ================================
 
 One load of the core chains takes 985 cycles, 49.3 us at 20 MHz. In run
-signoff-first the project's scan shift simulation (``make own-checks``)
+signoff-closing the project's scan shift simulation (``make own-checks``)
 delivered the sequence of every chain through the final netlist, with a
 delay equal to its flop count. The RTL ties ``scan_out`` low, and only a
 netlist drives it.
@@ -366,22 +391,22 @@ netlist drives it.
 
 Power is taken from the testbench's sustained workload (run ``workload``,
 513.6 us of simulated time) in mode ``func`` at tt_025C_1v80. The groups are
-listed below, from run signoff-second.
+listed below, from run signoff-closing.
 
 =====================  ==========
 Group                  Power (mW)
 =====================  ==========
 SRAM macros            80.3
 Sequential             9.9
-Clock tree             8.8
-Combinational          8.4
-Total                  107.4
+Clock tree             9.3
+Combinational          8.9
+Total                  108.4
 =====================  ==========
 
 The macros' share holds 50.0 mW that the sign-off configuration adds, 5 mW
 for each of the ten macros, all of which are accessed in normal operation.
 The remaining 30.3 mW comes from their typical Liberty views. Leakage is
-0.095 mW of the total. At 1.8 V the total is a mean current of 59.7 mA. The
+0.095 mW of the total. At 1.8 V the total is a mean current of 60.2 mA. The
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
@@ -391,22 +416,22 @@ left out.
 The static drop was analysed at 1.8 V with the power above and with every
 one of the 54 ``VDD`` and 55 ``VSS`` pin shapes held at the ideal supply over
 its whole length. The worst drop on each rail is listed below, from run
-signoff-second.
+signoff-closing.
 
 =======  ==========  ==============  ================================================
 Rail     Drop (mV)   Drop (% of      Place
                      1.8 V)
 =======  ==========  ==============  ================================================
 ``VDD``  0.714       0.040           Frame list macro, at (1,958.45, 761.15) um
-``VSS``  0.626       0.035           Descriptor bank 2, word 1 macro, at
-                                     (850.31, 264.35) um
+``VSS``  0.626       0.035           Descriptor bank 2, word 0 macro, at
+                                     (300.15, 264.35) um
 =======  ==========  ==============  ================================================
 
-The specification allows 3% on each rail (block implementation
-specification, section Targets), and the block, as one level, was held to
-the whole of it (doc/plan.rst, section 10.3). The chip's own drop up to the pin shapes adds to the
-figures above. That includes the drop along the straps where the chip feeds
-them only at their ends, which no run has analysed. No dynamic drop was
+The specification allows 3% on each rail (block implementation specification,
+section Targets), and the block, as one level, was held to the whole of it
+(doc/plan.rst, section 10.3). The chip's own drop up to the pin shapes adds to
+the figures above. That includes the drop along the straps where the chip
+feeds them only at their ends, which no run has analysed. No dynamic drop was
 analysed, and the block contains no decap cells, since its rows are filled
 with filler cells only.
 
@@ -414,7 +439,7 @@ with filler cells only.
 ==========================
 
 The block's GDS holds no metal fill, and the sign-off DRC deck ran without
-density rules, so the block's density was not checked (signoff-second). Fill
+density rules, so the block's density was not checked (signoff-closing). Fill
 and the density check are left to the chip and must cover the block's area.
 Fill inside the block adds coupling to its nets that neither its SPEF nor
 its timing views include, and no run has timed the block with fill.
@@ -424,32 +449,48 @@ its timing views include, and no run has timed the block with fill.
 
 The kit gives the macros typical Liberty views only (tt, 1.8 V, 25 C). Every
 timing run of the block, the sign-off and the hand-off views included, reads
-that view at every corner and derates it more than the standard cells. The
-derates of the constraints are listed below.
+that view at every corner and scales its delay and check arcs by derates
+taken from the kit's standard cells (doc/plan.rst, section 7.4). The
+standard cells and nets take 0.95 early and 1.05 late at every corner. The
+derates of the macros are listed below.
 
-=======================  =====  =====
-Cells                    Early  Late
-=======================  =====  =====
-Standard cells and nets  0.95   1.05
-SRAM macros              0.90   1.10
-=======================  =====  =====
+===============================  ===========  ==========  ===========  ==========
+Corner of the session            Delay early  Delay late  Check early  Check late
+===============================  ===========  ==========  ===========  ==========
+ss_100C_1v60                     0.90         2.20        1.10         2.20
+tt_025C_1v80                     0.90         1.10        1.10         1.10
+ff_n40C_1v95                     0.553        1.10        1.10         1.10
+Several corners, or none named   0.553        2.20        1.10         2.20
+===============================  ===========  ==========  ===========  ==========
 
-This spread is much narrower than the kit's standard cells show, which take
-about three times as long at ss_100C_1v60 as at ff_n40C_1v95 (signoff-second,
-corners check). Because the one view is read at every corner, the minimum
-period at the macro clock pins reads 1.881 ns at all three (signoff-second). The pick loop's two steps
-at the macros have 1.027 ns (P2, pick address to the macro) and 2.964 ns
-(P3, macro read to the catching register) of setup slack at ss_100C_1v60 in
-run route-final, and both rest on the typical view.
+The constraints take the corner from ``SIGNOFF_CORNER``, and a session that
+loads several corners or names none gets the bounds of the last row. The
+hand-off constraints and timing views were written that way, so a chip top
+that reads them times the macros with 0.553 and 2.20 at every corner. That
+is pessimistic inside the block and changes no port arc, since no port path
+passes through a macro. The early check factor stays at 1.10, because the
+sign-off reads a factor under one as easing. The path report therefore also
+gives the hold slack into every macro at ff_n40C_1v95 with a factor of
+0.553. The least is 0.237 ns (``u_frame_builder.u_frame_list.u_ram/csb0``),
+against 0.256 ns with 1.10 (signoff-closing).
 
-The kit's views characterize input transitions only up to 0.04 ns and also
-set that as the limit on the address and mask pins, which no cell meets. The
-flow's copies of the views drop that limit, and the constraints set 1.0 ns
-on the whole design instead. The worst transition at a macro input is
-0.750 ns at ss_100C_1v60 (``u_queue_mgr.u_bank2_w1.u_ram/addr0[0]``, run
-signoff-second), so setup and hold at the macro inputs are extrapolated far
-beyond the tables. The worst macro output load is 19.93 fF
-(``u_queue_mgr.u_bank0_w0.u_ram/dout1[19]``), inside the 27.56 fF of the
+The minimum period at the macro clock pins reads 1.881 ns at all three
+corners, because the one view is read at each and the derates do not scale
+it (signoff-closing). The pick loop's two steps at the macros have 1.098 ns
+(P2, pick address to the macro) and 2.834 ns (P3, macro read to the catching
+register) of setup slack at ss_100C_1v60 with the derates of that corner,
+and both rest on the typical view.
+
+The kit's views characterize input transitions only up to 0.04 ns and also set
+that as the limit on the 201 address and mask pins, which no cell meets. The
+sign-off configuration lists these pins as macro pins, which holds them to the
+constraints' design-wide 1.0 ns. The flow's copies of the views set 0.3 ns on
+them in place of 0.04 ns, so repair places a driver near each pin. The worst
+transition at these pins is 0.253 ns at ss_100C_1v60
+(``u_term_map.u_map.u_ram/addr0[0]``, signoff-closing), about six times the
+tables' end, so setup and hold at the macro inputs are still extrapolated
+beyond the tables. The worst macro output load is 22.38 fF at ss_100C_1v60
+(``u_queue_mgr.u_bank0_w0.u_ram/dout1[5]``), inside the 27.56 fF of the
 tables. Timing through the macros, the macros' power and the IR drop are
 therefore estimates.
 
@@ -457,29 +498,39 @@ therefore estimates.
 ==========================
 
 The sign-off and the runs before it leave out or estimate the items below.
-Each is a limit of the work done so far and not a failure.
+Each is a limit of the work done so far and not a failure, except the
+listed miss of the timing view check.
 
 * Paths through the macros, their power and the drop rest on the typical
-  views (section 11).
+  views, scaled to each corner by derates (section 11).
 * The drop is static and stops at the block's pins (section 9.2).
 * There is no metal fill and no density check (section 10).
 * The DRC takes the SRAM macros as black boxes from the kit. The router's
   own checker skips some LEF58_ENCLOSURE rules and holds nets with a
   non-default rule to the LEF's spacing. The KLayout deck ran on the whole
   GDS and found nothing.
-* Hold margin at ff_n40C_1v95 is thin on the scan and traffic manager inputs
-  (section 4.2). The flow's own final report of run route-final reads
-  0.130 ns of hold slack at that corner, more than the sign-off, and the
-  cause of the difference was not traced.
-* The register skew of ``clk`` (section 4.1) is above the 0.2 ns that the
-  flow gives the tree builder. The port registers stay within the limit of
-  the sign-off.
+* The register skew of ``clk`` at ss_100C_1v60 (0.277 ns) is above the
+  0.2 ns that the flow gives the tree builder (section 4.1). The port
+  registers stay within the limit of the sign-off.
+* The check of the timing views misses its 10 ps bound on ``fr_ready``
+  input hold at ss_100C_1v60 and ff_n40C_1v95, in both modes. The view gives
+  the top 11 to 13 ps less hold slack there than flat timing of the block,
+  so it costs margin and is never optimistic. This is a listed miss of the
+  check (runs/views_check.rst, section 5).
+* The port buffers of long inputs stand far from their pins, and the net of
+  ``tm_valid`` runs about 405 um from its pin to its first cell
+  (signoff-closing, final DEF). A view gives each input one capacitance, so
+  a chip's driver sees the whole wire without its resistance. A top should
+  keep 15 ps of hold margin at the block's inputs until the flow places
+  these buffers nearer their pins (runs/views_check.rst, section 6).
 * The crossing check is structural, and mode ``shift`` was not searched for
   crossings.
 * Equivalence holds with ``scan_en`` at 0 and leaves the scan outputs out.
   The scan shift simulation covers the chains. Capture with ``test_mode``
   high is not a sign-off mode, the changes of ``scan_en`` and ``test_mode``
   are not timed, and no test patterns or fault coverage were made.
-* The testbench runs ``clk`` at 12.8 ns and ``ring_clk`` at 100 ns only.
-* Six mutants survive the mutant check, with the reason for each in
+* The testbench runs ``clk`` at 12.8 ns only, and ``ring_clk`` at 100 ns
+  except in one run (section 7).
+* Two mutants survive the mutant check (29 of 30 caught over all modules
+  and 19 of 20 in control logic), with the reason for each in
   doc/test_plan.rst, section 7.
