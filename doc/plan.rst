@@ -395,7 +395,7 @@ limit on the address and mask pins becomes 0.3 ns, and a LEF with antenna
 gate area on the input pins. No 512x32 may appear in any netlist, LEF or GDS
 of the block.
 
-The 0.04 ns limit is the first point of the views' slew tables, and no cell
+The 0.04 ns limit is the last point of the views' slew tables, and no cell
 of the kit meets it into the pin's load and wire. These 201 pins are listed
 as macro pins in the sign-off configuration, which holds them to the
 constraints' design-wide 1.0 ns, because the timer takes no slew limit on a

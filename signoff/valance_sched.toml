@@ -188,4 +188,4 @@ output_pct = [0.0, 50.0]
 # SRAM address and mask pins
 [[timing.macro_pin]]
 name = ["*.u_ram/addr0*", "*.u_ram/addr1*", "*.u_ram/wmask0*"]
-reason = "the SRAM views limit these pins to 0.04 ns, the first point of their tables, which no cell of the kit meets into the pin's load; the constraints hold them to 1.0 ns and the flow repairs them to 0.3 ns"
+reason = "the SRAM views limit these pins to 0.04 ns, the end of their slew tables, which no cell of the kit meets into the pin's load; the constraints hold them to 1.0 ns and the flow repairs them to 0.3 ns"
