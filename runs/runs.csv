@@ -8,3 +8,7 @@ route-final,acd75b2,final (routed and filled),0.518,0,0.130,0,0 router violation
 signoff-first,b2efa55,sign-off (SIGNOFF PASS),0.518,0,0.079,0,0 (DRC deck and router),477768,40766 placed
 signoff-second,36fd92e,sign-off (SIGNOFF PASS),0.518,0,0.079,0,0 (DRC deck and router),477768,40766 placed
 views-check,6994505,hand-off views and their timing check (PASS),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+route-derates,7d12d5f,final (routed and filled),0.376,0,0.114,0,0 router violations,n/a,n/a
+route-extract,02ea9b6,final (routed and filled),0.384,0,0.113,0,0 router violations,n/a,n/a
+route-eco,43881a6,final (routed and filled),0.382,0,0.170,0,0 router violations,n/a,n/a
+signoff-closing,e7e0b2b,sign-off (SIGNOFF PASS),0.382,0,0.170,0,0 (DRC deck and router),486958,43113 placed
