@@ -520,9 +520,12 @@ listed miss of the timing view check.
 * The port buffers of long inputs stand far from their pins, and the net of
   ``tm_valid`` runs about 405 um from its pin to its first cell
   (signoff-closing, final DEF). A view gives each input one capacitance, so
-  a chip's driver sees the whole wire without its resistance. A top should
-  keep 15 ps of hold margin at the block's inputs until the flow places
-  these buffers nearer their pins (runs/views_check.rst, section 6).
+  a chip's driver sees the whole wire without its resistance. With the
+  specification's ``buf_4`` driver, a top reads up to 37 ps more hold slack
+  at ff_n40C_1v95 than flat timing of the block (``tm_desc[22]``), where the
+  least hold slack of a traffic manager input is 0.226 ns. A top should keep
+  40 ps of hold margin at the block's inputs until the flow places these
+  buffers nearer their pins (runs/views_check.rst, section 6).
 * The crossing check is structural, and mode ``shift`` was not searched for
   crossings.
 * Equivalence holds with ``scan_en`` at 0 and leaves the scan outputs out.

@@ -205,12 +205,16 @@ block's own timing, which costs margin and is never optimistic.
 - With the driver of the constraints, the top reads up to 54 ps less setup
   slack and up to 65 ps more hold slack than flat timing at ss_100C_1v60 (12
   inputs over 10 ps), and up to 12 ps more hold slack at ff_n40C_1v95 (3
-  inputs), on inputs with long nets from pin to port buffer. The view gives each input one capacitance, so the top's
-  driver sees the whole wire without its resistance. The buffer of
-  ``tm_valid`` stands 548 um from its pin. Until the flow places port buffers
-  nearer their pins, a top should keep 15 ps of hold margin at the block's
-  inputs. Of those inputs, the least hold slack in flat timing at
-  ff_n40C_1v95 is 0.311 ns (``tm_desc[18]``).
+  inputs), on inputs with long nets from pin to port buffer. The view gives
+  each input one capacitance, so the top's driver sees the whole wire
+  without its resistance. The buffer of ``tm_valid`` stands 548 um from its
+  pin. On the closing layout the same comparison (reported only) gives up
+  to 129 ps less setup and 94 ps more hold slack at ss_100C_1v60, and up to
+  41 ps less setup and 37 ps more hold slack at ff_n40C_1v95, all worst on
+  ``tm_desc[22]``. The least hold slack of a traffic manager input in flat
+  timing at ff_n40C_1v95 is 0.226 ns (``tm_desc[25]``, run
+  signoff-closing). Until the flow places port buffers nearer their pins, a
+  top should keep 40 ps of hold margin at the block's inputs.
 - ``fr_ready`` input hold in the view is 11 to 13 ps under flat timing on
   the closing layout, over the 10 ps bound (section 5).
 - On the layout of run views-check the views and the SPEF came from the
