@@ -834,6 +834,14 @@ The RTL, the testbench and the flow from synthesis to a routed GDS exist.
 The figures above are planned ones unless a run is named, and the measured
 figures are in runs/ and in the README.
 
+The closing layout passed sign-off in run signoff-closing and again with
+the release bars in run release-1.0. With the SRAM derates of section 7.4
+and the macro pins of section 7.3 (0.254 ns at worst, under the flow's
+0.3 ns), sign-off found +0.382 ns of setup at ss_100C_1v60 and +0.170 ns of
+hold at ff_n40C_1v95, the least of both modes. The pick steps P0 to P4 had
++0.963, +1.230, +1.096, +2.836 and +4.941 ns at ss_100C_1v60
+(runs/signoff_closing.rst).
+
 The RTL is frozen at commit 478bba6. At the first placement of the frozen RTL
 the standard cells covered 411,756 um2 (354,666 um2 synthesized and 57,090
 um2 added by the scan flops), and the 46% rule gave a core of 2,238.4 x

@@ -12,3 +12,4 @@ route-derates,7d12d5f,final (routed and filled),0.376,0,0.114,0,0 router violati
 route-extract,02ea9b6,final (routed and filled),0.384,0,0.113,0,0 router violations,n/a,n/a
 route-eco,43881a6,final (routed and filled),0.382,0,0.170,0,0 router violations,n/a,n/a
 signoff-closing,e7e0b2b,sign-off (SIGNOFF PASS),0.382,0,0.170,0,0 (DRC deck and router),486958,43113 placed
+release-1.0,0cad6d9,release sign-off (SIGNOFF PASS),0.382,0,0.170,0,0 (DRC deck and router),486958,43113 placed
