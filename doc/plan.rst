@@ -414,29 +414,29 @@ the typical table (input slew 0.1225 ns, and the middle load of each table),
 interpolated in the other corners' tables (``scripts/sram_derates.py``).
 The ratios are listed below.
 
-=========================  ======  ==========  ==========
-Cell                       Arc     ss/tt       ff/tt
-=========================  ======  ==========  ==========
-``inv_2``                  A to Y  1.32, 1.58  0.82, 0.58
-``nand2_1``                A to Y  1.39, 1.86  0.82, 0.62
-``nor2_1``                 A to Y  1.55, 1.57  0.75, 0.62
-``buf_4``                  A to X  1.65, 1.60  0.68, 0.74
-``mux2_1``                 A0 to X 1.73, 2.10  0.67, 0.59
-``dfxtp_1``                CLK to Q 1.94, 1.86  0.65, 0.66
-=========================  ======  ==========  ==========
+=============  ========  ==========  ==========
+Cell           Arc       ss/tt       ff/tt
+=============  ========  ==========  ==========
+``inv_2``      A to Y    1.32, 1.58  0.82, 0.58
+``nand2_1``    A to Y    1.39, 1.86  0.82, 0.62
+``nor2_1``     A to Y    1.55, 1.57  0.75, 0.62
+``buf_4``      A to X    1.65, 1.60  0.68, 0.74
+``mux2_1``     A0 to X   1.73, 2.10  0.67, 0.59
+``dfxtp_1``    CLK to Q  1.94, 1.86  0.65, 0.66
+=============  ========  ==========  ==========
 
 Each pair is rise, fall. The late derate is the largest ss/tt ratio with
 the cells' 5% on top, and the early derate the smallest ff/tt ratio less
 5%. Neither is allowed under the 10% that a typical-only view needs. The
 derates in force at each corner are listed below.
 
-==============  ==========  ==========  ===========  ===========
-Corner          Delay early Delay late  Check early  Check late
-==============  ==========  ==========  ===========  ===========
-ss_100C_1v60    0.90        2.20        1.10         2.20
-tt_025C_1v80    0.90        1.10        1.10         1.10
-ff_n40C_1v95    0.553       1.10        1.10         1.10
-==============  ==========  ==========  ===========  ===========
+==============  ===========  ==========  ===========  ==========
+Corner          Delay early  Delay late  Check early  Check late
+==============  ===========  ==========  ===========  ==========
+ss_100C_1v60    0.90         2.20        1.10         2.20
+tt_025C_1v80    0.90         1.10        1.10         1.10
+ff_n40C_1v95    0.553        1.10        1.10         1.10
+==============  ===========  ==========  ===========  ==========
 
 The constraints pick the row from the corner that the session names, and a
 session with several corners takes 0.553 and 2.20. The early check factor
