@@ -251,9 +251,11 @@ Signoff-second left six survivors, each with a reason that had been worked
 out from the RTL and not run. The check run on commit 3b4dd2b
 (``--only lock,design,bench,coverage,mutants``) draws the same mutants,
 because the RTL has not changed, and caught 29 of 30 and 19 of 20. Its
-coverage reached 809 of 809 lines and 317 of 320 branches. The survivors of
-signoff-second are listed below with the run that now fails on each, or the
-reason it stays open.
+coverage reached 809 of 809 lines and 317 of 320 branches. Run
+signoff-closing, with the three ring runs joined into ring_ratios, gave the
+same counts, 29 of 30 and 19 of 20, with the same two survivors. The
+survivors of signoff-second are listed below with the run that now fails on
+each, or the reason it stays open.
 
 ==========================================================  ====================================================
 Survivor                                                    Run that fails on it, or why it stays open
