@@ -101,4 +101,8 @@ From a clean checkout, with the tools of ``tools/README.rst`` and the
 sign-off command installed, ``make signoff`` runs synthesis, the layout,
 the final equivalence, the project's own checks and their failing cases,
 the hand-off views and their checks, the sign-off command in full, and the
-check of the timing views, into an empty ``build/``.
+check of the timing views, into an empty ``build/``. On a clean clone of
+commit dce9c28 it took 44 minutes 21 seconds at eight threads, rebuilt the
+same GDS and views, and gave ``SIGNOFF PASS``. It then ended with an error
+from the check of the timing views, on its listed miss at ``fr_ready``
+input hold (section 3).
