@@ -2,15 +2,14 @@
 Valance-SCHED design review
 =============================
 
-The plan of the block (doc/plan.rst) was reviewed before design work by
-engineers who had no part in it and who were given only the block
-specification and the plan. They worked concrete cases through it step by
-step, covering area and pin counts against the floorplan, timing budgets
-across boundaries and corners, the clock and power plans, and the hazards of
-the design. They recomputed its budgets and recorded only faults that they
-could show with a failing case. Findings R1 to R24 come from the first review
-and S1 to S6 from a second review of the plan. Each fix is now part of
-doc/plan.rst, or of doc/interface.rst where it shows at the ports.
+The plan of the block was checked against the block specification and
+nothing else before design work began. Concrete cases were worked through it
+step by step, covering area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the design. The budgets were recomputed, and only faults that a
+failing case could show were recorded. Findings R1 to R24 come from the first
+pass over the plan and S1 to S6 from a second pass. Each fix is now part of
+the plan, or of the interface description where it shows at the ports.
 
 1. Findings
 ===========
