@@ -1,6 +1,6 @@
 # ===========================================================================
 # own_checks.mk
-# Scan shift, reset, 512x32 and utilization checks
+# Scan shift, reset, 512x32, utilization and port wire checks
 # ===========================================================================
 # The checks read what the flow has built and never build it, so they judge the latest stage there is.
 # Each *-negative target requires its check to fail on a bad input from tests/cases.
@@ -14,12 +14,13 @@ OWN_NEGATIVE   := $(OWN_DIR)/negative
 
 include tools/own_checks.mk
 
-.PHONY: own-checks own-checks-negative scan-shift reset-x no-512x32 utilization-check \
-        scan-shift-negative reset-x-negative no-512x32-negative utilization-negative
+.PHONY: own-checks own-checks-negative scan-shift reset-x no-512x32 utilization-check port-wires \
+        scan-shift-negative reset-x-negative no-512x32-negative utilization-negative port-wires-negative
 
-own-checks: scan-shift reset-x no-512x32 utilization-check
+own-checks: scan-shift reset-x no-512x32 utilization-check port-wires
 
-own-checks-negative: scan-shift-negative reset-x-negative no-512x32-negative utilization-negative
+own-checks-negative: scan-shift-negative reset-x-negative no-512x32-negative utilization-negative \
+                     port-wires-negative
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -101,3 +102,38 @@ utilization-negative:
 	    then echo "utilization-negative: utilization passed a core at 60%"; exit 1; fi
 	@grep -q "FAIL starting utilization 0.6034 is not within" $(OWN_NEGATIVE)/utilization.log
 	@echo "utilization-negative: utilization fails a core at 60%"
+
+# ---------------------------------------------------------------------------
+# Port wires
+# ---------------------------------------------------------------------------
+# Every signal port reaches exactly one cell within PORT_WIRES_BOUND um, in distance and in routed wire.
+# Unlike the checks above it reads the final DEF, so it fails until the layout has been routed.
+# PORT_WIRES_OPTIONS takes --exempt NAME=REASON, or --placed with PORT_WIRES_DEF set to a placed DEF.
+FLOW_HOME          ?= /opt/orfs/flow
+PORT_WIRES_BOUND   := 50
+PORT_WIRES_DEF     ?= $(OWN_FLOW)/12_final.def
+PORT_WIRES_OPTIONS ?=
+PORT_WIRES_LEFS    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+PORT_WIRES         := $(PYTHON) scripts/port_wires.py --bound $(PORT_WIRES_BOUND)
+
+port-wires:
+	$(PORT_WIRES) $(PORT_WIRES_DEF) --lef $(PORT_WIRES_LEFS) $(OWN_FLOW)/views/*.lef $(PORT_WIRES_OPTIONS)
+
+port-wires-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@$(PORT_WIRES) tests/cases/port_wires_near.def --lef $(PORT_WIRES_LEFS) > $(OWN_NEGATIVE)/port_wires_near.log 2>&1 \
+	    || { tail -5 $(OWN_NEGATIVE)/port_wires_near.log; echo "port-wires-negative: port_wires failed the near case"; exit 1; }
+	@if $(PORT_WIRES) tests/cases/port_wires_far.def --lef $(PORT_WIRES_LEFS) > $(OWN_NEGATIVE)/port_wires_far.log 2>&1; \
+	    then echo "port-wires-negative: port_wires passed the far case"; exit 1; fi
+	@grep -q "FAIL port a_in cell u_a_in is 130.1 um from the pin; net is routed over 130.1 um" $(OWN_NEGATIVE)/port_wires_far.log
+	@grep -q "FAIL port b_in has no cell on its net" $(OWN_NEGATIVE)/port_wires_far.log
+	@grep -q "FAIL port c_in has no net" $(OWN_NEGATIVE)/port_wires_far.log
+	@grep -q "FAIL port z_out has 2 cells on its net (u_z_out, u_spy)" $(OWN_NEGATIVE)/port_wires_far.log
+	@sed -f tests/cases/port_wires_unparsed.sed tests/cases/port_wires_near.def > $(OWN_NEGATIVE)/port_wires_unparsed.def
+	@test "$$(diff tests/cases/port_wires_near.def $(OWN_NEGATIVE)/port_wires_unparsed.def | grep -c '^>')" -eq 1 \
+	    || { echo "port-wires-negative: the sed script did not change exactly one line"; exit 1; }
+	@if $(PORT_WIRES) $(OWN_NEGATIVE)/port_wires_unparsed.def --lef $(PORT_WIRES_LEFS) \
+	    > $(OWN_NEGATIVE)/port_wires_unparsed.log 2>&1; then echo "port-wires-negative: port_wires passed an unparsed line"; exit 1; fi
+	@grep -q "FAIL $(OWN_NEGATIVE)/port_wires_unparsed.def:14: cannot parse component line" $(OWN_NEGATIVE)/port_wires_unparsed.log
+	@echo "port-wires-negative: port_wires passes the near case and fails a far buffer, a shared output, ports without" \
+	    "a cell or a net, and a line that it cannot parse"
