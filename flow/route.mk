@@ -162,6 +162,49 @@ route-tests: $(FLOW_BUILD)/9_cts.odb timing-compare-negative
 	@echo "route-tests: clock_report fails on ideal clocks"
 
 # ---------------------------------------------------------------------------
+# Hold estimates against the routed layout
+# ---------------------------------------------------------------------------
+# Each endpoint's hold slack at the fast corner as estimated at the tree and global route stages, against
+# the routed layout as the repair after routing times it and as sign-off does. Like the views check, it
+# reads the stages that the flow has built and never builds them.
+HOLD_DIR      ?= build/hold_estimate
+HOLD_THREADS  ?= 4
+HOLD_NEGATIVE := $(HOLD_DIR)/negative
+HOLD_COMPARE  := $(PYTHON) scripts/hold_estimate.py
+HOLD_CASES    := tests/cases/hold_estimate
+
+.PHONY: hold-estimate hold-estimate-negative
+
+hold-estimate:
+	@mkdir -p $(HOLD_DIR)
+	@for stage in 9_cts 10_groute 11_route; do \
+	    HOLD_STAGE=$$stage HOLD_LIST=$(HOLD_DIR)/$$stage.flow.txt HOLD_THREADS=$(HOLD_THREADS) $(ROUTE_RUN) scripts/hold_estimate.tcl \
+	        > $(HOLD_DIR)/$$stage.flow.log 2>&1 || { tail -20 $(HOLD_DIR)/$$stage.flow.log; exit 1; }; \
+	    tail -1 $(HOLD_DIR)/$$stage.flow.log; done
+	@HOLD_STAGE=11_route HOLD_VIEW=signoff HOLD_LIST=$(HOLD_DIR)/11_route.signoff.txt HOLD_THREADS=$(HOLD_THREADS) \
+	    $(OPENROAD) -no_init -threads $(HOLD_THREADS) -exit scripts/hold_estimate.tcl \
+	    > $(HOLD_DIR)/11_route.signoff.log 2>&1 || { tail -20 $(HOLD_DIR)/11_route.signoff.log; exit 1; }
+	@tail -1 $(HOLD_DIR)/11_route.signoff.log
+	@for pair in 10_groute:11_route.flow 9_cts:11_route.flow 10_groute:11_route.signoff; do \
+	    estimate=$${pair%%:*}; routed=$${pair##*:}; \
+	    $(HOLD_COMPARE) --estimate $(HOLD_DIR)/$$estimate.flow.txt --routed $(HOLD_DIR)/$$routed.txt \
+	        > $(HOLD_DIR)/$$estimate.$$routed.rpt || exit 1; \
+	    echo; cat $(HOLD_DIR)/$$estimate.$$routed.rpt; done
+
+# The comparison must stop on a list without endpoints and on one with an unreadable slack, and pass the
+# good list against itself.
+hold-estimate-negative:
+	@mkdir -p $(HOLD_NEGATIVE)
+	@$(HOLD_COMPARE) --estimate $(HOLD_CASES)/routed.txt --routed $(HOLD_CASES)/routed.txt > $(HOLD_NEGATIVE)/good.log 2>&1 \
+	    || { cat $(HOLD_NEGATIVE)/good.log; echo "hold-estimate-negative: the good list failed"; exit 1; }
+	@for case in empty garbled; do \
+	    if $(HOLD_COMPARE) --estimate $(HOLD_CASES)/$$case.txt --routed $(HOLD_CASES)/routed.txt > $(HOLD_NEGATIVE)/$$case.log 2>&1; \
+	    then echo "hold-estimate-negative: hold_estimate passed the $$case list"; exit 1; fi; done
+	@grep -q "empty.txt lists no endpoint" $(HOLD_NEGATIVE)/empty.log
+	@grep -q "garbled.txt:3: cannot read" $(HOLD_NEGATIVE)/garbled.log
+	@echo "hold-estimate-negative: hold_estimate fails an empty list and an unreadable slack"
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # One session a corner and mode for each timing view, from the final database and its own SPEF. The
