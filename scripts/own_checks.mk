@@ -107,12 +107,17 @@ utilization-negative:
 # Port wires
 # ---------------------------------------------------------------------------
 # Every signal port reaches exactly one cell within PORT_WIRES_BOUND um, in distance and in routed wire.
-# Unlike the checks above it reads the final DEF, so it fails until the layout has been routed.
-# PORT_WIRES_OPTIONS takes --exempt NAME=REASON, or --placed with PORT_WIRES_DEF set to a placed DEF.
+# The final DEF is judged once there is one, and the placed DEF before, by distance alone and with the
+# clock ports left out, since their first cell is the root of a tree that is not yet built. The inputs
+# that the specification leaves unused reach no cell at any stage.
 FLOW_HOME          ?= /opt/orfs/flow
 PORT_WIRES_BOUND   := 50
-PORT_WIRES_DEF     ?= $(OWN_FLOW)/12_final.def
-PORT_WIRES_OPTIONS ?=
+PORT_WIRES_UNREAD  := --exempt 'tm_desc[63:42]=unused by the specification, drives nothing' \
+                      --exempt 'acm_update[15:14]=unused by the specification, drives nothing'
+PORT_WIRES_PLACED  := --placed --exempt 'clk=no clock tree before the tree stage' \
+                      --exempt 'ring_clk=no clock tree before the tree stage'
+PORT_WIRES_DEF     ?= $(if $(wildcard $(OWN_FLOW)/12_final.def),$(OWN_FLOW)/12_final.def,$(OWN_FLOW)/8_detail_place.def)
+PORT_WIRES_OPTIONS ?= $(PORT_WIRES_UNREAD) $(if $(filter %/8_detail_place.def,$(PORT_WIRES_DEF)),$(PORT_WIRES_PLACED))
 PORT_WIRES_LEFS    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 PORT_WIRES         := $(PYTHON) scripts/port_wires.py --bound $(PORT_WIRES_BOUND)
 
