@@ -4,6 +4,7 @@
 # ===========================================================================
 
 source flow/route_common.tcl
+source flow/fixed_cells.tcl
 
 read_corners 8_detail_place
 free_test_ports
@@ -32,6 +33,12 @@ puts [format "cts: ideal clocks, P2 slack %.3f ns, P3 slack %.3f ns" $p2_ideal $
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_route_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -max_slew $clock_max_slew {*}$tree_options
+
+# Each clock port's first cell stands at its pin, as every other port's does.
+site_map_init
+foreach port {clk ring_clk} {
+    puts [format "cts: root of %s moved %.1f um to its pin" $port [root_at_pin $port]]
+}
 
 # The constraints are read again once the tree has wires, so that the port budgets count from its mean
 # arrival as estimated, not from the tree without wires.

@@ -11,6 +11,17 @@ read_stage 7_scan_stitch
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+# The port registers were held near their pins through global placement. From here they may be sized and
+# legalized like any register, and only the port cells and spares stay fixed.
+set released 0
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+puts "detail_place: $released port registers released"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
 detailed_placement
 

@@ -18,7 +18,7 @@ FLOW_VIEWS   := $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                 $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
                 $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 FLOW_SDC     := $(wildcard constraints/*.sdc)
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/scan_cells.tcl $(FLOW_SDC) $(FLOW_VIEWS)
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/scan_cells.tcl flow/fixed_cells.tcl $(FLOW_SDC) $(FLOW_VIEWS)
 SYNTH_NET    := $(FLOW_BUILD)/synth/valance_sched.v
 PLACED       := $(FLOW_BUILD)/8_detail_place
 

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 source flow/common.tcl
+source flow/fixed_cells.tcl
 
 read_stage 5_scan_swap
 
@@ -59,9 +60,68 @@ foreach role {term_map frame_list} {
 }
 
 # ---------------------------------------------------------------------------
+# Port cells
+# ---------------------------------------------------------------------------
+# Each input's buffer and each output's driving buffer is fixed at its pin before global placement, so
+# that the block's timing views see one cell and a short wire at every port. Repairs leave these cells.
+# The registers just behind them are fixed nearby until the clock tree is built.
+buffer_ports
+site_map_init
+set clock_ports {clk ring_clk}
+set port_lines {}
+set port_registers {}
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[block] getBTerms]] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    if {![llength [$net getITerms]]} {
+        lappend port_lines [format "%-18s unread" [$bterm getName]]
+        continue
+    }
+    set cell [port_cell $bterm]
+    if {$cell eq ""} { error "place: port [$bterm getName] has no single port cell" }
+    if {[[$cell getMaster] getName] eq $tie_cell} {
+        lappend port_lines [format "%-18s tied until scan stitching" [$bterm getName]]
+        continue
+    }
+    lassign [inside_pin $bterm 1.0] x y
+    set distance [place_near $cell $x $y]
+    $cell setDoNotTouch 1
+    if {$distance > $port_cell_bound} { error "place: port cell of [$bterm getName] stands $distance um from its pin" }
+    lappend port_lines [format "%-18s %-22s %6.1f um" [$bterm getName] [[$cell getMaster] getName] $distance]
+    foreach register [port_registers $bterm $cell] { dict set port_registers $register [list $bterm $cell] }
+}
+dict for {register where} $port_registers {
+    lassign $where bterm cell
+    lassign [inside_pin $bterm $port_register_depth] x y
+    place_near $register $x $y
+}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The spares are fixed and left alone by every repair. Their inputs sit at the group's tie cell.
+set spare_count 0
+set group 0
+foreach point [spare_points $spare_groups $spare_pitch] {
+    lassign $point x y
+    foreach inst [spare_group $group $x $y $spare_kinds] {
+        $inst setDoNotTouch 1
+        incr spare_count
+    }
+    incr group
+}
+
+set report [open [report_file 6_place].ports w]
+foreach line $port_lines { puts $report $line }
+puts $report "port_registers   [dict size $port_registers]"
+puts $report "spare_groups     $group"
+puts $report "spare_cells      $spare_count"
+close $report
+puts "place: [dict size $port_registers] port registers, $spare_count spare cells in $group groups"
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
-buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ---------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 source flow/common.tcl
+source flow/fixed_cells.tcl
 
 read_stage 6_place
 
@@ -160,14 +161,17 @@ proc output_net {inst} {
     return $net
 }
 
-proc port_buffer {name from to near} {
-    global buffer_master
+# Scan port buffers are fixed at their pins, as the other port cells are.
+proc port_buffer {name from to port} {
+    global buffer_master port_cell_bound
     set buffer [odb::dbInst_create [block] $buffer_master $name]
     [$buffer findITerm A] connect $from
     [$buffer findITerm X] connect $to
-    lassign [centre $near] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set bterm [[block] findBTerm $port]
+    lassign [inside_pin $bterm 1.0] x y
+    set distance [place_near $buffer $x $y]
+    if {$distance > $port_cell_bound} { error "scan_stitch: $name stands $distance um from its pin" }
+    $buffer setDoNotTouch 1
     return $buffer
 }
 
@@ -184,13 +188,14 @@ proc free_output {port} {
     return $net
 }
 
+site_map_init
 set report [open [report_file 7_scan_stitch] w]
 set index 0
 foreach chain $chains {
     set in_net [[[block] findBTerm scan_in\[$index\]] getNet]
     if {[llength [$in_net getITerms]]} { error "scan_stitch: scan_in\[$index\] already has loads" }
     set head [odb::dbNet_create [block] scan_in_${index}_buffered]
-    port_buffer scan_in_${index}_buffer $in_net $head [lindex $chain 0]
+    port_buffer scan_in_${index}_buffer $in_net $head scan_in\[$index\]
 
     set previous $head
     foreach inst $chain {
@@ -199,7 +204,7 @@ foreach chain $chains {
     }
 
     set out_net [free_output scan_out\[$index\]]
-    port_buffer scan_out_${index}_buffer $previous $out_net [lindex $chain end]
+    port_buffer scan_out_${index}_buffer $previous $out_net scan_out\[$index\]
 
     set clocks [lsort -unique [lmap inst $chain { lindex [dict get $domain $inst] 0 }]]
     puts $report [format "chain %-2d %-9s %5d flops  first %s  last %s" $index $clocks [llength $chain] \

@@ -101,3 +101,20 @@ set max_route_layer   met5
 set place_density     0.60
 set place_padding     1
 set setup_margin      0.1
+
+# Port cells stand within this distance of their pins, and port registers just behind them.
+set port_cell_bound   50.0
+set port_register_depth 8.0
+
+# Spare cells for metal-only changes: groups spread over the rows, each with a tie cell and these kinds
+set spare_groups      33
+set spare_pitch       40.0
+set spare_kinds {
+    nand2_1  2
+    nor2_1   2
+    inv_2    2
+    buf_2    2
+    mux2_1   1
+    a21o_1   1
+    dfrtp_1  2
+}
