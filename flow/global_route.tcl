@@ -41,8 +41,8 @@ set setup_miss [expr {[worst_slack -max] < 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {$setup_miss} { repair_timing -setup -setup_margin $setup_margin {*}$route_repair_options }
 estimate_for hold global_routing
-set hold_short [expr {[worst_slack -min] < $hold_margin}]
-if {$hold_short} { repair_timing -hold -hold_margin $hold_margin }
+set hold_short [expr {[worst_slack -min] < $route_hold_margin}]
+if {$hold_short} { repair_timing -hold -hold_margin $route_hold_margin }
 puts "global_route: ports buffered again after repair: [buffer_bare_ports]"
 detailed_placement
 

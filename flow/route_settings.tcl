@@ -61,12 +61,16 @@ set tree_options      {}
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-# Hold is repaired to 0.15 ns before routing, because a margin of 0.10 ns came out 0.04 ns at the fast
-# corner once extracted with its own rules.
-set hold_margin       0.15
-
-# Hold margin of the repair on the routed layout, timed on the same extraction as sign-off's
-set eco_hold_margin   0.15
+# Hold margins by stage, in ns, on top of the constraints' 50 ps. After routing the flow times hold as
+# sign-off does, so the margin there covers only what sign-off does not see: the SRAMs' early check factor
+# (19 ps at ff_n40C_1v95) and the difference allowed between the timing views and flat timing (10 ps). The
+# chip's tree is common to both ends of every path inside the block and adds nothing there. Before routing,
+# the estimate's miss against the routed layout is added, at its 99th percentile for endpoints within
+# 0.2 ns of failing (64 ps from the placement, 39 ps from the global routes, release 1.0), so that about
+# one endpoint in a hundred is left to the repair after routing.
+set eco_hold_margin   0.030
+set hold_margin       0.095
+set route_hold_margin 0.070
 
 # Shares of the slew and load limits, in percent, kept in hand before routing. Without them the read data
 # nets of the macros came out 0.01 pF over the 0.03 pF limit of their output pins.
