@@ -19,7 +19,7 @@ help:
 	@echo "         floorplan-check flow-tests equivalence early ci-flow"
 	@echo "         cts groute route final gds picture clock-report route-tests equivalence-final"
 	@echo "         own-checks own-checks-negative layout handoff handoff-update handoff-repeat"
-	@echo "         views-check handoff-tests signoff"
+	@echo "         views-check handoff-tests signoff area-power area-power-negative"
 
 # ---------------------------------------------------------------------------
 # Testbench and function checks

@@ -1,6 +1,6 @@
 # ===========================================================================
 # own_checks.mk
-# Scan shift, reset, 512x32 and utilization checks
+# Scan shift, reset, 512x32, utilization and area-power checks
 # ===========================================================================
 # The checks read what the flow has built and never build it, so they judge the latest stage there is.
 # Each *-negative target requires its check to fail on a bad input from tests/cases.
@@ -14,8 +14,8 @@ OWN_NEGATIVE   := $(OWN_DIR)/negative
 
 include tools/own_checks.mk
 
-.PHONY: own-checks own-checks-negative scan-shift reset-x no-512x32 utilization-check \
-        scan-shift-negative reset-x-negative no-512x32-negative utilization-negative
+.PHONY: own-checks own-checks-negative scan-shift reset-x no-512x32 utilization-check area-power \
+        scan-shift-negative reset-x-negative no-512x32-negative utilization-negative area-power-negative
 
 own-checks: scan-shift reset-x no-512x32 utilization-check
 
@@ -101,3 +101,27 @@ utilization-negative:
 	    then echo "utilization-negative: utilization passed a core at 60%"; exit 1; fi
 	@grep -q "FAIL starting utilization 0.6034 is not within" $(OWN_NEGATIVE)/utilization.log
 	@echo "utilization-negative: utilization fails a core at 60%"
+
+# ---------------------------------------------------------------------------
+# Area and power by kind
+# ---------------------------------------------------------------------------
+# Both targets read the power table of the sign-off command, so they run after it and stay out of
+# own-checks. AREA_LEFS names other cell and macro LEFs than the flow settings' ones.
+AREA_POWER_TABLE ?= build/signoff/valance_sched/power/instances.tsv
+AREA_LEFS        ?=
+AREA_POWER       := $(PYTHON) scripts/area_power.py --flow $(OWN_FLOW) $(if $(AREA_LEFS),--lef $(AREA_LEFS))
+
+area-power:
+	@mkdir -p $(OWN_DIR)
+	@$(AREA_POWER) --power $(AREA_POWER_TABLE) > $(OWN_DIR)/area_power.txt || { cat $(OWN_DIR)/area_power.txt; exit 1; }
+	@cat $(OWN_DIR)/area_power.txt
+
+area-power-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@sed -f tests/cases/power_row_missing.sed $(AREA_POWER_TABLE) > $(OWN_NEGATIVE)/power_row_missing.tsv
+	@test "$$(diff $(AREA_POWER_TABLE) $(OWN_NEGATIVE)/power_row_missing.tsv | grep -c '^<')" -eq 1 \
+	    || { echo "area-power-negative: the case did not drop exactly one power row"; exit 1; }
+	@if $(AREA_POWER) --power $(OWN_NEGATIVE)/power_row_missing.tsv \
+	    > $(OWN_NEGATIVE)/area_power.log 2>&1; then echo "area-power-negative: area_power passed a table without a row"; exit 1; fi
+	@grep -q 'FAIL instances without a power row: 1, such as u_ring_node.ring_out_data\[0\]\$$_DFF_P_' $(OWN_NEGATIVE)/area_power.log
+	@echo "area-power-negative: area_power fails a power table that lacks the row of one flop"
