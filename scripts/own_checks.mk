@@ -144,6 +144,7 @@ port-wires-negative:
 	@echo "port-wires-negative: port_wires passes the near case and fails a far buffer, a shared output, ports without" \
 	    "a cell or a net, and a line that it cannot parse"
 
+# ---------------------------------------------------------------------------
 # Area and power by kind
 # ---------------------------------------------------------------------------
 # Both targets read the power table of the sign-off command, so they run after it and stay out of
