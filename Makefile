@@ -17,7 +17,7 @@ include scripts/own_checks.mk
 help:
 	@echo "targets: model-test model-table model-negative bench signoff-function signoff-faults setup synth floorplan place flow-check"
 	@echo "         floorplan-check flow-tests equivalence early ci-flow"
-	@echo "         cts groute route final gds picture clock-report route-tests equivalence-final"
+	@echo "         cts groute route final gds picture clock-report exception-report route-tests equivalence-final"
 	@echo "         own-checks own-checks-negative layout handoff handoff-update handoff-repeat"
 	@echo "         views-check handoff-tests signoff"
 

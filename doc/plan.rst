@@ -571,6 +571,106 @@ destination cycles later. All paths between the two clocks are bounded at
 one core period (12.8 ns) without clock latency, which keeps that margin,
 and have no hold check.
 
+9.4 Timing exceptions
+---------------------
+
+Both modes share eight path exceptions, and each mode sets two constants.
+The path exceptions bound the crossings of section 9.3 and the two raw
+resets without clock latency, at one period of the capturing clock, and
+remove their hold and removal checks. No multicycle path, minimum delay,
+clock group or disabled arc is used. The path exceptions are listed below
+with the endpoints that each reaches on the layout of run signoff-closing
+(the 1.0 closing layout, ``make exception-report`` at ss_100C_1v60). An
+endpoint is counted for the check that the exception changes, setup for a
+delay limit and hold for a false path.
+
+==================================================  =====  ==================================  ==================================
+Exception                                           Check  ``func``                            ``shift``
+==================================================  =====  ==================================  ==================================
+``set_max_delay -from clk -to ring_clk``            setup  36 register data                    36 register data
+``set_false_path -hold -from clk -to ring_clk``     hold   36 register data                    36 register data
+``set_max_delay -from ring_clk -to clk``            setup  50 register data                    50 register data
+``set_false_path -hold -from ring_clk -to clk``     hold   50 register data                    50 register data
+``set_max_delay -from rst_n``                       setup  2 asynchronous reset,               1,825 asynchronous reset or set,
+                                                           1 bypass mux input                  110 clock-gate enable
+``set_false_path -hold -from rst_n``                hold   2 asynchronous reset                1,825 asynchronous reset or set,
+                                                                                               110 clock-gate enable
+``set_max_delay -from ring_rst_n``                  setup  2 asynchronous reset,               18 asynchronous reset
+                                                           1 bypass mux input
+``set_false_path -hold -from ring_rst_n``           hold   2 asynchronous reset                18 asynchronous reset
+Sum                                                        182                                 4,078
+==================================================  =====  ==================================  ==================================
+
+No path exception reaches a scan pin, a macro pin or an output port. The
+delay limits are 12.8 ns in ``func`` and 50 ns in ``shift``, except the
+ring reset's, which is 100 ns in ``func``. From ``clk`` the crossings end at
+34 flops of the ring node that load the held read data and status, and at
+the first stages of its acknowledge and ready synchronizers. From
+``ring_clk`` they end at the 49 core flops that take the held address, data
+and write flag, and at the first stage of the request synchronizer. With ``test_mode`` low a bypass mux
+blocks each raw reset, and the timer ends the delay limit's path at the mux
+input. The reason for each group and where it is proven or checked are given
+below.
+
+===========  ==================================================  ==================================================
+Group        Reason                                              Proof or bench check
+===========  ==================================================  ==================================================
+Crossings    The request, acknowledge and ready level pass       The paths run between two clocks. The sign-off
+             two-flop synchronizers, and the held buses settle   crossing check found 90 crossings in run
+             before the synchronized request or acknowledge      signoff-closing, each of a scheme listed in the
+             samples them at least two destination cycles        sign-off configuration. The ring_ratios run of the
+             later (section 9.3).                                testbench test plan (section 2) steps ``ring_clk``
+                                                                 through 14.3, 4.7 and 500 ns.
+Core reset   ``rst_n`` is asserted asynchronously. In ``func``   Inside ``clk``. No proof is written and no bench
+             it reaches only the two flops of its synchronizer,  assertion covers the removal of ``rst_n``. In
+             and in ``shift`` ``test_mode`` bypasses the         ``func`` the sign-off crossing check requires the
+             synchronizer, so it reaches every reset pin of the  synchronizer (scheme reset). The testbench checks
+             core and the clock gates that the reset opens       the outputs 1 ps after ``rst_n`` falls and the
+             (section 9.2).                                      first ``tm_ready`` at cycle count 1025 (testbench
+                                                                 test plan, section 3). In ``shift`` no document
+                                                                 or check requires ``rst_n`` to be held, and only
+                                                                 the project's scan shift simulation ties it high.
+Ring reset   ``ring_rst_n`` likewise reaches the two flops of    Inside ``ring_clk``. No proof is written and no
+             its synchronizer in ``func`` and the 18 reset pins  bench assertion covers the removal of
+             of the ring node in ``shift``.                      ``ring_rst_n``. In ``func`` the sign-off crossing
+                                                                 check requires the synchronizer. The testbench
+                                                                 checks ``ring_out_valid`` low during a ring reset
+                                                                 (testbench test plan, section 3), and the resets
+                                                                 run sends the first request at the third rising
+                                                                 edge after the release (section 2). In ``shift``
+                                                                 only the scan shift simulation ties it high.
+===========  ==================================================  ==================================================
+
+The constants that set the modes are listed below with the checked pins in
+the fanout of each port. ``test_mode`` only chooses which source the reset
+pins are timed from. ``scan_en`` holds every scan enable and clock-gate test
+enable constant in both modes, so its own paths are timed in neither, and
+the interface gives both ports as static.
+
+==================================  =========  ==========================================  ==========================
+Constant                            Mode       Checked pins in the fanout                  Effect on them
+==================================  =========  ==========================================  ==========================
+``set_case_analysis 0 test_mode``   ``func``   1,839 asynchronous reset or set,            Timed from the
+                                               110 clock-gate enable                       synchronizers
+``set_case_analysis 0 scan_en``     ``func``   9,046 scan enable, 310 clock-gate enable    Held at 0
+``set_case_analysis 1 test_mode``   ``shift``  1,839 asynchronous reset or set,            Timed from the reset ports
+                                               110 clock-gate enable
+``set_case_analysis 1 scan_en``     ``shift``  9,046 scan enable, 310 clock-gate enable    Held at 1
+==================================  =========  ==========================================  ==========================
+
+The sign-off record of run signoff-closing gives 4,262 excepted endpoints of
+43,506 timed ones. Sign-off counts, for each path exception in each mode,
+the endpoints of the setup and the hold paths that it selects, and adds the
+modes (184 in ``func`` and 4,078 in ``shift``). This counts the two bypass
+mux inputs under the false paths of the resets as well, which the table
+above leaves out, so the table sums to 4,260. Every endpoint is counted
+once for its delay limit and once for its false path, and the crossings are
+counted in both modes, so 92 distinct endpoints are excepted in ``func``
+and 2,039 in ``shift``. The 43,506 timed endpoints are likewise the sum of
+both modes (21,754 and 21,752). ``make exception-report`` fails unless both
+sums equal the sign-off figures, and it fails on an exception that matches
+no endpoint.
+
 10. Floorplan and clocking
 ==========================
 

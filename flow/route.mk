@@ -103,6 +103,45 @@ timing-compare-negative:
 	@echo "timing-compare-negative: compare_timing fails a session 30 ps from sign-off"
 
 # ---------------------------------------------------------------------------
+# Timing exceptions
+# ---------------------------------------------------------------------------
+# Endpoints of each exception in both modes, from the final stage's files, which the target never builds.
+# Sign-off counts the endpoints of setup and hold for every path exception and adds up the modes, so both
+# sums must equal the figures of the last sign-off run.
+EXCEPTION_DIR     := build/exceptions
+EXCEPTION_SIGNOFF ?= build/signoff/valance_sched/report.json
+EXCEPTION_RUN      = $(OPENROAD) -no_init -threads 8 -exit scripts/exception_endpoints.tcl
+EXCEPTION_REPORTS := $(foreach mode,$(TIMING_MODES),$(EXCEPTION_DIR)/exceptions.$(mode).rpt)
+
+.PHONY: exception-report exception-report-negative
+
+exception-report:
+	@for file in $(FINAL).def $(FINAL).ss_100C_1v60.spef $(EXCEPTION_SIGNOFF); do \
+	    test -f $$file || { echo "exception-report: no $$file"; exit 1; }; done
+	@mkdir -p $(EXCEPTION_DIR)
+	@for mode in $(TIMING_MODES); do \
+	    rm -f $(EXCEPTION_DIR)/exceptions.$$mode.rpt; \
+	    EXCEPTION_MODE=$$mode $(EXCEPTION_RUN) > $(EXCEPTION_DIR)/exceptions.$$mode.log 2>&1 \
+	        || { tail -20 $(EXCEPTION_DIR)/exceptions.$$mode.log; exit 1; }; \
+	    cat $(EXCEPTION_DIR)/exceptions.$$mode.rpt; echo; done
+	@counted=$$(awk '/^excepted endpoints, setup and hold / { sum += $$NF; found++ } END { print (found == $(words $(TIMING_MODES)) ? sum : "none") }' $(EXCEPTION_REPORTS)); \
+	    timed=$$(awk '/^timed endpoints / { sum += $$NF; found++ } END { print (found == $(words $(TIMING_MODES)) ? sum : "none") }' $(EXCEPTION_REPORTS)); \
+	    recorded=$$($(PYTHON) -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; print(f["excepted_endpoints"], f["timed_endpoints"])' $(EXCEPTION_SIGNOFF)); \
+	    test "$$counted $$timed" = "$$recorded" \
+	        || { echo "exception-report: $$counted excepted of $$timed timed endpoints, against $$recorded in $(EXCEPTION_SIGNOFF)"; exit 1; }; \
+	    echo "exception-report: $$counted excepted of $$timed timed endpoints in both modes, as sign-off recorded"
+
+# The case adds a multicycle path that no path takes to the functional constraints.
+exception-report-negative:
+	@mkdir -p $(EXCEPTION_DIR)/negative
+	@if EXCEPTION_MODE=func EXCEPTION_SDC=tests/cases/exceptions_unmatched.sdc EXCEPTION_REPORT=$(EXCEPTION_DIR)/negative/exceptions.rpt \
+	    $(EXCEPTION_RUN) > $(EXCEPTION_DIR)/negative/exceptions.log 2>&1; \
+	    then echo "exception-report-negative: exception_endpoints passed an exception that matches nothing"; exit 1; fi
+	@grep -q "^FAIL tests/cases/exceptions_unmatched.sdc:9 set_multicycle_path matches no endpoint" $(EXCEPTION_DIR)/negative/exceptions.rpt
+	@grep -q "exceptions match no endpoint" $(EXCEPTION_DIR)/negative/exceptions.log
+	@echo "exception-report-negative: exception_endpoints fails a multicycle path that matches nothing"
+
+# ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
 gds: $(FINAL).gds
@@ -151,7 +190,7 @@ path-report: $(FINAL_SPEF)
 	    cat $(FLOW_BUILD)/reports/paths_12_final.$$corner.rpt; done
 
 # Each check is seen to fail on a bad input kept in tests/cases.
-route-tests: $(FLOW_BUILD)/9_cts.odb timing-compare-negative
+route-tests: $(FLOW_BUILD)/9_cts.odb timing-compare-negative exception-report-negative
 	@if ROUTE_CONGESTION_REPORT=tests/cases/congestion_overflow.rpt $(ROUTE_RUN) flow/route.tcl \
 	    > $(FLOW_BUILD)/logs/route_negative.log 2>&1; then echo "route-tests: route passed an overflowing global route"; exit 1; fi
 	@grep -q "the global route is over capacity by 3 tracks" $(FLOW_BUILD)/logs/route_negative.log
