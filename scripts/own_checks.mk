@@ -1,6 +1,6 @@
 # ===========================================================================
 # own_checks.mk
-# Scan shift, reset, 512x32, utilization, port wire, area and power checks
+# Scan shift, reset, 512x32, utilization, port wire, spare, area and power checks
 # ===========================================================================
 # The checks read what the flow has built and never build it, so they judge the latest stage there is.
 # Each *-negative target requires its check to fail on a bad input from tests/cases.
@@ -15,13 +15,13 @@ OWN_NEGATIVE   := $(OWN_DIR)/negative
 include tools/own_checks.mk
 
 .PHONY: own-checks own-checks-negative scan-shift reset-x no-512x32 utilization-check port-wires area-power \
-        scan-shift-negative reset-x-negative no-512x32-negative utilization-negative port-wires-negative \
+        spare-cells spare-cells-negative scan-shift-negative reset-x-negative no-512x32-negative utilization-negative port-wires-negative \
         area-power-negative
 
-own-checks: scan-shift reset-x no-512x32 utilization-check port-wires
+own-checks: scan-shift reset-x no-512x32 utilization-check port-wires spare-cells
 
 own-checks-negative: scan-shift-negative reset-x-negative no-512x32-negative utilization-negative \
-                     port-wires-negative
+                     port-wires-negative spare-cells-negative
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -143,6 +143,29 @@ port-wires-negative:
 	@grep -q "FAIL $(OWN_NEGATIVE)/port_wires_unparsed.def:14: cannot parse component line" $(OWN_NEGATIVE)/port_wires_unparsed.log
 	@echo "port-wires-negative: port_wires passes the near case and fails a far buffer, a shared output, ports without" \
 	    "a cell or a net, and a line that it cannot parse"
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Every group holds the same kinds, each cell fixed, on the latest placed or routed DEF.
+SPARE_GROUPS := 33
+SPARE_CELLS  := 13
+SPARE_DEF    ?= $(PORT_WIRES_DEF)
+SPARE_CHECK  := $(PYTHON) scripts/spare_cells.py --groups $(SPARE_GROUPS) --cells $(SPARE_CELLS)
+
+spare-cells:
+	$(SPARE_CHECK) $(SPARE_DEF)
+
+spare-cells-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@sed -f tests/cases/spare_moved.sed $(SPARE_DEF) > $(OWN_NEGATIVE)/spare_moved.def
+	@test "$$(diff $(SPARE_DEF) $(OWN_NEGATIVE)/spare_moved.def | grep -c '^>')" -eq 2 \
+	    || { echo "spare-cells-negative: the case did not change exactly two spare cells"; exit 1; }
+	@if $(SPARE_CHECK) $(OWN_NEGATIVE)/spare_moved.def > $(OWN_NEGATIVE)/spare_cells.log 2>&1; \
+	    then echo "spare-cells-negative: spare_cells passed a moved and a changed spare"; exit 1; fi
+	@grep -q "FAIL spare_05_nand2_0 is PLACED, not fixed" $(OWN_NEGATIVE)/spare_cells.log
+	@grep -q "FAIL group 07 holds .*mux2i_1" $(OWN_NEGATIVE)/spare_cells.log
+	@echo "spare-cells-negative: spare_cells fails a spare that is no longer fixed and a group with another kind"
 
 # ---------------------------------------------------------------------------
 # Area and power by kind
