@@ -737,6 +737,18 @@ the east edge, the clocks, resets and ring ports in the centre of the north
 edge and the test ports on the south edge. Each input and output is
 registered within a short run of its pin.
 
+Each input enters through one buffer, and each output leaves through one
+buffer, placed within a few microns of its pin and fixed before global
+placement. The scan port buffers are placed the same way when the chains
+are stitched, and the root buffer of each clock is moved to its pin once its
+tree is built. The repairs neither size nor move these cells, so a hold
+delay on an input goes behind its buffer. The timing views of the block then
+see one cell and a short wire at each port, which they model exactly. The
+registers behind the port buffers are fixed beside them through global
+placement and released for detailed placement, where they move only a few
+microns. The project's check (``make port-wires``) requires every port's
+cell within 50 um of its pin, both in distance and in routed wire.
+
 10.3 Power grid
 ---------------
 
@@ -797,11 +809,47 @@ estimate.
 10.5 Scan
 ---------
 
-Every flop is a scan flop. The core flops form nine chains of about 1,070
+Every flop of the logic is a scan flop. The core flops form nine chains of about 1,070
 flops on ``scan_in[8:0]``, and the ring node has chain 9 of about 130 flops,
 so no chain crosses clocks. Chains are stitched by location after the first
 global placement, and ``scan_en`` is buffered as a tree. At 20 MHz a core
 chain shifts in about 54 us.
+
+10.6 Spare cells
+----------------
+
+Spare cells are placed for changes in metal alone. They stand in 33 groups
+of 13 cells, 429 cells in all or about 1% of the placed cells. The groups are
+spread evenly over the rows of the core, across the band, the channels
+beside the macros and the edge channels. Each group is placed around a
+point of a 40 um grid on the rows, and the points are taken one by one,
+each the farthest from those already taken. Every group holds the cells
+listed below.
+
+===================================  =====  ==========================================
+Cell                                 Count  Use
+===================================  =====  ==========================================
+``sky130_fd_sc_hd__nand2_1``         2      Two-input NAND
+``sky130_fd_sc_hd__nor2_1``          2      Two-input NOR
+``sky130_fd_sc_hd__inv_2``           2      Inverter
+``sky130_fd_sc_hd__buf_2``           2      Buffer
+``sky130_fd_sc_hd__mux2_1``          1      2:1 multiplexer
+``sky130_fd_sc_hd__a21o_1``          1      AND-OR, (A1 and A2) or B1
+``sky130_fd_sc_hd__dfrtp_1``         2      Flop with asynchronous reset
+``sky130_fd_sc_hd__conb_1``          1      Tie cell whose low output holds every input
+===================================  =====  ==========================================
+
+The cells are named ``spare_<group>_<kind>_<n>`` and the tie cell
+``spare_<group>_tie`` (for example ``spare_07_mux2_0``). They are placed and
+fixed before global placement and marked so that no repair sizes, moves or
+removes them. Every input, the flops' clock and reset included, is held low
+by the group's tie cell, and every output is left open. The spare flops are
+not on the scan chains. A flop on a chain must be clocked and shifts with
+its chain, so wiring it into new logic would change the chains and the test
+patterns in the same metal change. A spare flop that a change uses is joined
+to the nearest leaf net of the clock tree and stays off the chains. Where
+each group lies is given in the integration notes, and ``make spare-cells``
+requires every group complete and fixed on the latest layout.
 
 11. Sizes and margins
 =====================
@@ -905,7 +953,37 @@ logic and has 7.1 ns left to reach the 50 enables of the skid register. No
 other logic sees it before it is registered. The burst that
 the ACM buffer absorbs is given in doc/interface.rst, section 4.1.
 
-11.5 Throughput and latency
+11.5 Hold margins
+-----------------
+
+Hold is repaired three times, on top of the 50 ps of hold uncertainty in the
+constraints. The tree stage and the global route stage repair on estimated
+wires, and the stage after detailed routing repairs on the extracted layout,
+timed as sign-off times it. Each stage's margin is the sum of the parts
+listed below at ff_n40C_1v95. The estimates' misses were measured on the
+layout of release 1.0 (``make hold-estimate``), as the estimate's hold slack
+less the routed slack at each endpoint within 0.2 ns of failing.
+
+==========================================  ==========  ============  ============
+Part                                        Tree stage  Global route  After route
+==========================================  ==========  ============  ============
+SRAMs' early check factor (section 7.4)     19 ps       19 ps         19 ps
+Timing views against flat timing            10 ps       10 ps         10 ps
+Chip's clock tree                           0           0             0
+Estimate against the routed layout (p99)    64 ps       39 ps         0
+Sum, rounded up                             95 ps       70 ps         30 ps
+==========================================  ==========  ============  ============
+
+Sign-off times the SRAMs' hold checks with an early factor of 1.10, where
+the derate of section 7.4 gives 0.553, and the difference is 19 ps at the
+fast corner. The hand-off views may differ from flat timing by up to 10 ps
+at a port. The chip's tree is common to both ends of every path inside the
+block and adds nothing to them. Its effect at the ports falls within the
+port budgets. The estimate's miss is taken at its 99th percentile, so that
+about one endpoint in a hundred is left to the repair after routing. Release
+1.0 repaired to 150 ps at every stage.
+
+11.6 Throughput and latency
 ---------------------------
 
 The rates and latencies of the plan are listed below against the targets.
