@@ -842,12 +842,12 @@ Cell                                 Count  Use
 The cells are named ``spare_<group>_<kind>_<n>`` and the tie cell
 ``spare_<group>_tie`` (for example ``spare_07_mux2_0``). They are placed and
 fixed before global placement and marked so that no repair sizes, moves or
-removes them. Every input, the flops' clock and reset included, is held low
-by the group's tie cell, and every output is left open. The spare flops are
-not on the scan chains. A flop on a chain must be clocked and shifts with
-its chain, so wiring it into new logic would change the chains and the test
-patterns in the same metal change. A spare flop that a change uses is joined
-to the nearest leaf net of the clock tree and stays off the chains. Where
+removes them. Every input is held low by the group's tie cell, the flops'
+reset included, and every output is left open. The spare flops take the core
+clock and hang on the leaf nets of its tree like any register, so that a
+change needs no new clock wire. They are not on the scan chains. A flop on a
+chain shifts with it, so wiring it into new logic would change the chains
+and the test patterns in the same metal change. Where
 each group lies is given in the integration notes, and ``make spare-cells``
 requires every group complete and fixed on the latest layout.
 

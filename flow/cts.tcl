@@ -39,6 +39,9 @@ site_map_init
 foreach port {clk ring_clk} {
     puts [format "cts: root of %s moved %.1f um to its pin" $port [root_at_pin $port]]
 }
+foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # The constraints are read again once the tree has wires, so that the port budgets count from its mean
 # arrival as estimated, not from the tree without wires.

@@ -15,7 +15,8 @@ unset_case_analysis [get_ports test_mode]
 # legalized like any register, and only the port cells and spares stay fixed.
 set released 0
 foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]
+        && ![string match spare_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
         incr released
     }

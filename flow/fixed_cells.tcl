@@ -198,9 +198,9 @@ proc spare_points {count pitch} {
 }
 
 # One group of spare cells near a point: a tie cell, whose low output holds every input, and the cells of
-# the kit named in the list, none with an output connected. The flops keep their clock at the tie too, so
-# they stand on no clock tree and on no scan chain.
-proc spare_group {index x y kinds} {
+# the kit named in the list, none with an output connected. The flops take the core clock, so that they
+# stand on the tree as sinks, and are held in reset.
+proc spare_group {index x y kinds clock} {
     global tie_cell
     set db [ord::get_db]
     set prefix [format "spare_%02d" $index]
@@ -216,8 +216,9 @@ proc spare_group {index x y kinds} {
         for {set copy 0} {$copy < $copies} {incr copy} {
             set inst [odb::dbInst_create [block] $master ${prefix}_[lindex [split $kind _] 0]_$copy]
             foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
-                [$inst findITerm [$mterm getName]] connect $low
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+                set pin [$mterm getName]
+                [$inst findITerm $pin] connect [expr {$pin eq "CLK" ? $clock : $low}]
             }
             place_near $inst $x $y
             lappend cells $inst

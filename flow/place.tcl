@@ -99,13 +99,16 @@ dict for {register where} $port_registers {
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
-# The spares are fixed and left alone by every repair. Their inputs sit at the group's tie cell.
+# The spares are fixed and left alone by every repair. Their inputs sit at the group's tie cell. The tree
+# builder cannot join a register that no repair may touch to its tree, so the spare flops are marked only
+# once the tree is built.
+set core_clock [[[block] findBTerm clk] getNet]
 set spare_count 0
 set group 0
 foreach point [spare_points $spare_groups $spare_pitch] {
     lassign $point x y
-    foreach inst [spare_group $group $x $y $spare_kinds] {
-        $inst setDoNotTouch 1
+    foreach inst [spare_group $group $x $y $spare_kinds $core_clock] {
+        if {![is_register $inst]} { $inst setDoNotTouch 1 }
         incr spare_count
     }
     incr group

@@ -23,7 +23,7 @@ proc flops_of {clock edge} {
     set found {}
     foreach cell [all_registers -edge_triggered -${edge}_clock $clock -cells] {
         set inst [[block] findInst [get_full_name $cell]]
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
         if {[$inst findITerm SCD] eq "NULL"} { error "scan_stitch: [$inst getName] is not a scan flop" }
         lappend found $inst
     }

@@ -41,11 +41,6 @@ what = "unread_input"
 names = ["tm_desc[42]", "tm_desc[43]", "tm_desc[44]", "tm_desc[45]", "tm_desc[46]", "tm_desc[47]", "tm_desc[48]", "tm_desc[49]", "tm_desc[50]", "tm_desc[51]", "tm_desc[52]", "tm_desc[53]", "tm_desc[54]", "tm_desc[55]", "tm_desc[56]", "tm_desc[57]", "tm_desc[58]", "tm_desc[59]", "tm_desc[60]", "tm_desc[61]", "tm_desc[62]", "tm_desc[63]", "acm_update[14]", "acm_update[15]"]
 reason = "the specification leaves descriptor bits 63 to 42 and ACM update bits 15 and 14 unused, and they are ignored"
 
-[[allow]]
-what = "undriven"
-names = ["spare_*"]
-reason = "spare cells for metal-only changes: every input, the spare flops' clocks included, is held at the tie cell of its group and every output is left open, so the spare flops stand on no clock tree and no scan chain until a change wires them in"
-
 # ===========================================================================
 # Crossings
 # ===========================================================================
