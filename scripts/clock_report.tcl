@@ -103,26 +103,53 @@ proc behind_gate {net} {
     return $found
 }
 
+# The tap of the trunk that a clock net hangs from, through buffers and clock gates: tap_<n>, or "" where
+# the tree has no taps.
+proc tap_of {net} {
+    global tap_of_net
+    set name [$net getName]
+    if {[info exists tap_of_net($name)]} { return $tap_of_net($name) }
+    set found ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^clock_(?:gate_)?tap_([0-9]+)$} [$inst getName] -> index]} {
+            set found [format "tap_%02d" $index]
+        } else {
+            foreach input {A CLK} {
+                set pin [$inst findITerm $input]
+                if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set found [tap_of [$pin getNet]] }
+            }
+        }
+    }
+    set tap_of_net($name) $found
+    return $found
+}
+
 set core [[block] getCoreArea]
 set west_end [expr {[microns [$core xMin]] + $end_width}]
 set east_end [expr {[microns [$core xMax]] - $end_width}]
 
 foreach clock [lmap object [all_clocks] { get_name $object }] {
     set groups [dict create registers {} macros {} gated {} ungated {} west_end {} east_end {}]
+    set tap_groups [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [[block] findInst [get_full_name [$pin instance]]]
+        set net [[$inst findITerm [get_name $pin]] getNet]
+        set tap [tap_of $net]
+        if {$tap ne ""} { dict lappend tap_groups $tap $pin }
         if {[get_property [$pin instance] ref_name] in $sram_masters} {
             dict lappend groups macros $pin
             continue
         }
         dict lappend groups registers $pin
-        set inst [[block] findInst [get_full_name [$pin instance]]]
-        set net [[$inst findITerm [get_name $pin]] getNet]
         dict lappend groups [expr {[behind_gate $net] ? "gated" : "ungated"}] $pin
         set x [microns [lindex [$inst getLocation] 0]]
         if {$x < $west_end} { dict lappend groups west_end $pin }
         if {$x > $east_end} { dict lappend groups east_end $pin }
     }
     if {![llength [dict get $groups registers]]} { error "clock_report: $clock reaches no register" }
+    foreach tap [lsort [dict keys $tap_groups]] { dict set groups $tap [dict get $tap_groups $tap] }
 
     foreach corner $corners {
         set means {}
