@@ -30,8 +30,16 @@ puts [format "cts: ideal clocks, P2 slack %.3f ns, P3 slack %.3f ns" $p2_ideal $
 # which has about 0.2 ns at the fast corner, and after repair both paths have more slack than the worst
 # path of the block (the stage report gives them).
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_route_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew {*}$tree_options
+source flow/clock_trunk.tcl
+check_placement -verbose
+
+# The builder makes the trees below the taps and behind the clock gates only. Given the clock ports
+# instead, it would buffer the trunk again.
+set tree_nets [concat [lmap net $tap_nets { $net getName }] $gated_nets [get_name [get_nets -of_objects [get_ports ring_clk]]]]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
+set_dont_touch [concat [get_cells {clock_root clock_spine_* clock_tap_* clock_gate_tap_*}] \
+    [get_nets [concat $trunk_nets [lmap net $gate_tap_nets { $net getName }]]]]
 
 # The constraints are read again once the tree has wires, so that the port budgets count from its mean
 # arrival as estimated, not from the tree without wires.

@@ -58,6 +58,20 @@ set clock_max_slew    0.18
 # Tree options that only the router in use knows, set by its hook file
 set tree_options      {}
 
+# Trunk from the port to the middle of the band, a spine buffer for each half, and taps over the band
+set clock_trunk_buffer  sky130_fd_sc_hd__clkbuf_16
+set clock_gate_pattern  sky130_fd_sc_hd__sdlclkp_*
+set clock_root_inset    20.0
+set clock_spine_count   4
+set clock_spine_pitch   12.0
+set clock_tap_columns   8
+set clock_tap_registers 100
+set clock_tap_gates     10
+set clock_tap_rows      2
+set clock_trunk_layers  met4-met5
+set clock_trunk_width   {met4:met5 *2}
+set clock_trunk_spacing {met4:met5 *2}
+
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------

@@ -1,0 +1,204 @@
+# ===========================================================================
+# clock_trunk.tcl
+# Trunk, spine and taps of the core clock tree
+# ===========================================================================
+# Sourced by flow/cts.tcl on the placed design, before the tree builder runs below the taps.
+
+# ---------------------------------------------------------------------------
+# Places
+# ---------------------------------------------------------------------------
+# Puts a clock buffer on the site nearest to a point, in the row segment under it that lies closest,
+# flipped as its row is.
+proc place_clock_buffer {name x y} {
+    global clock_trunk_buffer
+    set width [[[ord::get_db] findMaster $clock_trunk_buffer] getWidth]
+    set point_x [dbu $x]
+    set point_y [dbu $y]
+    set found ""
+    set best inf
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] > $point_y || [$box yMax] <= $point_y} continue
+        set left [expr {min(max($point_x, [$box xMin]), [$box xMax] - $width)}]
+        if {abs($left - $point_x) < $best} {
+            set best [expr {abs($left - $point_x)}]
+            set found $row
+        }
+    }
+    if {$found eq ""} { error "clock_trunk: no row under $name at ($x, $y)" }
+    set box [$found getBBox]
+    set pitch [[$found getSite] getWidth]
+    set left [expr {min(max($point_x, [$box xMin]), [$box xMax] - $width)}]
+    set left [expr {[$box xMin] + int(($left - [$box xMin]) / $pitch) * $pitch}]
+    place_inst -name $name -cell $clock_trunk_buffer -origin [list [microns $left] [microns [$box yMin]]] \
+        -orientation [$found getOrient]
+    return [[block] findInst $name]
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc join_buffer {inst input output} {
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+}
+
+set plan [stack_plan]
+set core [[block] getCoreArea]
+set core_west [microns [$core xMin]]
+set core_east [microns [$core xMax]]
+set centre_x  [expr {($core_west + $core_east) / 2.0}]
+lassign [dict get $plan band] band_south band_north
+set band_mid  [expr {($band_south + $band_north) / 2.0}]
+lassign [dict get $plan term_map] map_x - - map_width
+set grid_west [expr {$map_x + $map_width}]
+set grid_east [lindex [dict get $plan frame_list] 0]
+
+# Tap points: a grid over the band between the terminal map and the frame list, and one tap in each edge
+# channel beside them.
+set taps {}
+set column_width [expr {($grid_east - $grid_west) / $clock_tap_columns}]
+set row_height   [expr {($band_north - $band_south) / $clock_tap_rows}]
+for {set column 0} {$column < $clock_tap_columns} {incr column} {
+    for {set row 0} {$row < $clock_tap_rows} {incr row} {
+        lappend taps [list [expr {$grid_west + ($column + 0.5) * $column_width}] [expr {$band_south + ($row + 0.5) * $row_height}]]
+    }
+}
+lappend taps [list [expr {$core_west + $edge_channel / 2.0}] $band_mid] [list [expr {$core_east - $edge_channel / 2.0}] $band_mid]
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+# Each gate goes to the centre of its registers, where its own tree starts. The legalizer places it later.
+set gated_nets {}
+foreach inst [[block] getInsts] {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    lappend gated_nets [$output getName]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {!$count} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $count - [$master getWidth] / 2.0)}] [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+}
+
+# ---------------------------------------------------------------------------
+# Trunk and spines
+# ---------------------------------------------------------------------------
+set port_net [[[block] findBTerm clk] getNet]
+set sinks [$port_net getITerms]
+
+set root [place_clock_buffer clock_root $centre_x [expr {[microns [$core yMax]] - $clock_root_inset}]]
+set trunk [clock_net clock_trunk]
+join_buffer $root $port_net $trunk
+
+# Spine buffers at the end of the trunk, each feeding the taps of a share of the band
+set spine_nets {}
+for {set spine 0} {$spine < $clock_spine_count} {incr spine} {
+    set x [expr {$centre_x + ($spine - ($clock_spine_count - 1) / 2.0) * $clock_spine_pitch}]
+    set inst [place_clock_buffer clock_spine_$spine $x $band_mid]
+    set net [clock_net clock_spine_$spine]
+    join_buffer $inst $trunk $net
+    lappend spine_nets $net
+}
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+# Every register, gate and macro clock pin goes to the nearest tap point.
+set members [dict create]
+foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    set x [microns $x]
+    set y [microns $y]
+    set best 0
+    set best_distance inf
+    set tap 0
+    foreach point $taps {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $tap
+        }
+        incr tap
+    }
+    set kind [expr {$clock_tap_gates && [string match $clock_gate_pattern [[[$iterm getInst] getMaster] getName]] ? "gate" : "register"}]
+    dict lappend members "$best $kind" [list $iterm $x $y]
+}
+
+# A tap point splits its registers and macro pins, and apart from them its clock gates, into bands from
+# south to north, each with a buffer at its centre. The gates hang a level above the registers, so that a
+# gate and the tree behind it take about as long as the builder's tree below a register buffer.
+set tap_nets {}
+set gate_tap_nets {}
+set tap_buffers {}
+foreach tap [lsearch -all $taps *] {
+    foreach kind {register gate} limit [list $clock_tap_registers $clock_tap_gates] prefix {clock_tap clock_gate_tap} {
+        if {![dict exists $members "$tap $kind"]} continue
+        set items [lsort -real -index 2 [dict get $members "$tap $kind"]]
+        set parts [expr {int(ceil([llength $items] / double($limit)))}]
+        for {set part 0} {$part < $parts} {incr part} {
+            set first [expr {$part * [llength $items] / $parts}]
+            set last  [expr {($part + 1) * [llength $items] / $parts - 1}]
+            set group [lrange $items $first $last]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach item $group {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            }
+            set name ${prefix}_${tap}_$part
+            set inst [place_clock_buffer $name [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+            set net [clock_net $name]
+            [$inst findITerm X] connect $net
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $net
+            }
+            lappend [expr {$kind eq "gate" ? "gate_tap_nets" : "tap_nets"}] $net
+            lappend tap_buffers [list $inst [lindex $taps $tap 0]]
+            puts [format "clock_trunk: %-18s of tap point (%7.1f, %7.1f) drives %4d %s pins" $name {*}[lindex $taps $tap] \
+                [llength $group] $kind]
+        }
+    }
+}
+
+# The tap buffers are shared among the spines from west to east.
+set tap_buffers [lsort -real -index 1 $tap_buffers]
+set share [expr {[llength $tap_buffers] / double($clock_spine_count)}]
+foreach buffer $tap_buffers index [lsearch -all $tap_buffers *] {
+    [[lindex $buffer 0] findITerm A] connect [lindex $spine_nets [expr {int($index / $share)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Wires
+# ---------------------------------------------------------------------------
+create_ndr -name clock_trunk_rule -width $clock_trunk_width -spacing $clock_trunk_spacing
+set trunk_nets [lmap net [concat [list $trunk] $spine_nets] { $net getName }]
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk_rule -net $name
+}
+set_net_routing -layers $clock_trunk_layers [get_nets $trunk_nets]
+
+# ---------------------------------------------------------------------------
+# Legalize
+# ---------------------------------------------------------------------------
+# The legalizer moves the trunk buffers off the tap cells, together with the gates, and then they stay.
+detailed_placement
+foreach inst [[block] getInsts] {
+    if {[string match clock_* [$inst getName]] && [[$inst getMaster] getName] eq $clock_trunk_buffer} {
+        $inst setPlacementStatus FIRM
+    }
+}
