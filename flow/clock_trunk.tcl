@@ -134,18 +134,26 @@ foreach iterm $sinks {
         }
         incr tap
     }
-    set kind [expr {$clock_tap_gates && [string match $clock_gate_pattern [[[$iterm getInst] getMaster] getName]] ? "gate" : "register"}]
+    set inst [$iterm getInst]
+    set kind register
+    if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+        set fanout [llength [lmap load [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$load isInputSignal] ? 1 : [continue]} }]]
+        set kind [expr {$fanout > $clock_narrow_gate_fanout ? "wide_gate" : "gate"}]
+    }
     dict lappend members "$best $kind" [list $iterm $x $y]
 }
 
-# A tap point splits its registers and macro pins, and apart from them its clock gates, into bands from
-# south to north, each with a buffer at its centre. The gates hang a level above the registers, so that a
-# gate and the tree behind it take about as long as the builder's tree below a register buffer.
+# A tap point splits its registers and macro pins, its narrow clock gates and its wide ones into bands
+# from south to north, each with a buffer at its centre. The gates hang a level above the registers, so
+# that a gate and the tree behind it take about as long as the builder's tree below a register buffer.
+# The builder puts two levels behind a wide gate and one behind a narrow one, so the two kinds are kept
+# apart and trimmed apart.
 set tap_nets {}
 set gate_tap_nets {}
 set tap_buffers {}
 foreach tap [lsearch -all $taps *] {
-    foreach kind {register gate} limit [list $clock_tap_registers $clock_tap_gates] prefix {clock_tap clock_gate_tap} {
+    foreach kind {register gate wide_gate} limit [list $clock_tap_registers $clock_tap_gates $clock_tap_gates] \
+            prefix {clock_tap clock_gate_tap clock_wide_gate_tap} {
         if {![dict exists $members "$tap $kind"]} continue
         set items [lsort -real -index 2 [dict get $members "$tap $kind"]]
         set parts [expr {int(ceil([llength $items] / double($limit)))}]
@@ -167,9 +175,9 @@ foreach tap [lsearch -all $taps *] {
                 [lindex $item 0] disconnect
                 [lindex $item 0] connect $net
             }
-            lappend [expr {$kind eq "gate" ? "gate_tap_nets" : "tap_nets"}] $net
+            lappend [expr {$kind eq "register" ? "tap_nets" : "gate_tap_nets"}] $net
             lappend tap_buffers [list $inst [lindex $taps $tap 0]]
-            puts [format "clock_trunk: %-18s of tap point (%7.1f, %7.1f) drives %4d %s pins" $name {*}[lindex $taps $tap] \
+            puts [format "clock_trunk: %-24s of tap point (%7.1f, %7.1f) drives %4d %s pins" $name {*}[lindex $taps $tap] \
                 [llength $group] $kind]
         }
     }
@@ -200,5 +208,148 @@ detailed_placement
 foreach inst [[block] getInsts] {
     if {[string match clock_* [$inst getName]] && [[$inst getMaster] getName] eq $clock_trunk_buffer} {
         $inst setPlacementStatus FIRM
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Trim
+# ---------------------------------------------------------------------------
+# Clock pins below a buffer's or a gate's output, through the builder's buffers and the clock gates
+proc clock_sinks {output} {
+    global clock_gate_pattern
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match $clock_gate_pattern $master]} {
+            lappend sinks {*}[clock_sinks [$load findITerm GCLK]]
+        } elseif {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
+            lappend sinks {*}[clock_sinks [$load findITerm X]]
+        } else {
+            lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc slow_arrival {pin} {
+    global slow_corner
+    with_output_to_variable text [list report_arrival -scene $slow_corner -digits 4 [get_pins $pin]]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock_trunk: no rising arrival of clk at $pin"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival at the slow corner of up to a dozen clock pins spread over those below a tap buffer
+proc tap_arrival {inst} {
+    set sinks [lsort [clock_sinks [$inst findITerm X]]]
+    set step [expr {max(1, [llength $sinks] / 12)}]
+    set arrivals {}
+    for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+        lappend arrivals [slow_arrival [lindex $sinks $index]]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Levels of clock buffers from a gate's output to its first register
+proc gate_levels {gate} {
+    global clock_gate_pattern
+    set levels 0
+    set output [$gate findITerm GCLK]
+    while 1 {
+        set next ""
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+                set next [[$iterm getInst] findITerm X]
+                break
+            }
+        }
+        if {$next eq ""} { return $levels }
+        incr levels
+        set output $next
+    }
+}
+
+# The builder put two levels behind a few narrow gates and one behind a few wide ones. Each such gate
+# moves to the nearest gate tap of the other kind.
+proc regroup_gates {} {
+    global clock_gate_pattern
+    set taps {}
+    foreach inst [[block] getInsts] {
+        if {[regexp {^clock_(wide_)?gate_tap_[0-9]+_[0-9]+$} [$inst getName] -> wide]} {
+            lassign [$inst getLocation] x y
+            lappend taps [list [expr {$wide ne "" ? 2 : 1}] [[$inst findITerm X] getNet] $x $y]
+        }
+    }
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm CLK]
+        set driver [[$clock getNet] getName]
+        if {![regexp {^clock_(wide_)?gate_tap_} $driver -> wide]} continue
+        set levels [gate_levels $inst]
+        if {$levels == ($wide ne "" ? 2 : 1)} continue
+        lassign [$inst getLocation] gate_x gate_y
+        set best ""
+        set best_distance inf
+        foreach tap $taps {
+            lassign $tap tap_levels net x y
+            if {$tap_levels != $levels} continue
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $net
+            }
+        }
+        if {$best eq ""} continue
+        $clock disconnect
+        $clock connect $best
+        incr moved
+    }
+    puts "clock_trunk: $moved gates moved to a gate tap of the other kind"
+}
+
+# Delays the taps whose registers are clocked early by a cell in front of the tap buffer, from the trim
+# table, with the delay nearest to what the tap lacks against the latest tap of the first round. Each cell
+# changes the estimates of the others, so later rounds measure again and change the cell of a tap for the
+# one nearest to its delay and what it lacks or has too much.
+proc trim_taps {buffers} {
+    global clock_trim_cells clock_trim_rounds
+    set least [tcl::mathfunc::min {*}[dict values $clock_trim_cells]]
+    for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+        estimate_for setup placement
+        set arrivals [dict create]
+        foreach inst $buffers { dict set arrivals $inst [tap_arrival $inst] }
+        if {$round == 1} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
+        set changed 0
+        dict for {inst arrival} $arrivals {
+            set name [$inst getName]
+            set trim [[block] findInst ${name}_trim]
+            set delay 0.0
+            if {$trim ne "NULL"} { set delay [expr {[slow_arrival ${name}_trim/X] - [slow_arrival ${name}_trim/A]}] }
+            set want [expr {$delay + $target - $arrival}]
+            if {abs($target - $arrival) < $least / 2.0 || $want < $least / 2.0} continue
+            set best ""
+            set best_error inf
+            dict for {cell cell_delay} $clock_trim_cells {
+                if {abs($cell_delay - $want) < $best_error} {
+                    set best_error [expr {abs($cell_delay - $want)}]
+                    set best $cell
+                }
+            }
+            if {$trim eq "NULL"} {
+                insert_buffer -buffer_cell $best -load_pins [get_pins $name/A] -buffer_name ${name}_trim -net_name ${name}_trim
+            } elseif {[[$trim getMaster] getName] ne $best} {
+                replace_cell [get_cells ${name}_trim] $best
+            } else {
+                continue
+            }
+            incr changed
+        }
+        puts [format "clock_trunk: trim round %d, taps %.3f to %.3f ns, %d changed" $round \
+            [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $changed]
+        if {!$changed} break
     }
 }

@@ -38,8 +38,9 @@ check_placement -verbose
 set tree_nets [concat [lmap net $tap_nets { $net getName }] $gated_nets [get_name [get_nets -of_objects [get_ports ring_clk]]]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
-set_dont_touch [concat [get_cells {clock_root clock_spine_* clock_tap_* clock_gate_tap_*}] \
-    [get_nets [concat $trunk_nets [lmap net $gate_tap_nets { $net getName }]]]]
+regroup_gates
+trim_taps [lmap buffer $tap_buffers { lindex $buffer 0 }]
+set_dont_touch [concat [get_cells clock_*] [get_nets [concat $trunk_nets [lmap net $gate_tap_nets { $net getName }]]]]
 
 # The constraints are read again once the tree has wires, so that the port budgets count from its mean
 # arrival as estimated, not from the tree without wires.

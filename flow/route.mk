@@ -52,7 +52,7 @@ $(2) &: $(FLOW_STAMPS)/extract_$(1).sha256
 endef
 
 
-$(eval $(call route_stage,9_cts,$(PLACED).odb,cts,))
+$(eval $(call route_stage,9_cts,$(PLACED).odb,cts,flow/clock_trunk.tcl))
 $(eval $(call route_stage,10_groute,$(FLOW_BUILD)/9_cts.odb,global_route,))
 $(eval $(call route_stage,11_route,$(FLOW_BUILD)/10_groute.odb,route,))
 $(eval $(call route_stage,11_eco,$(FLOW_BUILD)/11_route.odb,eco,$(ROUTE_SPEF)))

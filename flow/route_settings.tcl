@@ -67,6 +67,19 @@ set clock_spine_pitch   12.0
 set clock_tap_columns   8
 set clock_tap_registers 100
 set clock_tap_gates     10
+set clock_narrow_gate_fanout 16
+
+# Cells that delay an early tap, with their delay in ns at the slow corner in front of a tap buffer, as
+# estimated from the placement
+set clock_trim_rounds   4
+set clock_trim_cells {
+    sky130_fd_sc_hd__clkbuf_2        0.20
+    sky130_fd_sc_hd__clkbuf_4        0.25
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.35
+    sky130_fd_sc_hd__clkdlybuf4s18_1 0.40
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.53
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.87
+}
 set clock_tap_rows      2
 set clock_trunk_layers  met4-met5
 set clock_trunk_width   {met4:met5 *2}

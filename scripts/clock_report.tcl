@@ -113,7 +113,7 @@ proc tap_of {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^clock_(?:gate_)?tap_([0-9]+)$} [$inst getName] -> index]} {
+        if {[regexp {^clock_(?:[a-z]+_)*tap_([0-9]+)_} [$inst getName] -> index]} {
             set found [format "tap_%02d" $index]
         } else {
             foreach input {A CLK} {
