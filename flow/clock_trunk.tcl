@@ -35,6 +35,8 @@ proc place_clock_buffer {name x y} {
     return [[block] findInst $name]
 }
 
+# Nets never take the name of a cell: extraction names both alike, and the timer then drops the net's
+# parasitics as pins it cannot find.
 proc clock_net {name} {
     set net [odb::dbNet_create [block] $name]
     $net setSigType CLOCK
@@ -109,7 +111,7 @@ set spine_nets {}
 for {set spine 0} {$spine < $clock_spine_count} {incr spine} {
     set x [expr {$centre_x + ($spine - ($clock_spine_count - 1) / 2.0) * $clock_spine_pitch}]
     set inst [place_clock_buffer clock_spine_$spine $x $band_mid]
-    set net [clock_net clock_spine_$spine]
+    set net [clock_net clock_spine_${spine}_net]
     join_buffer $inst $trunk $net
     lappend spine_nets $net
 }
@@ -169,7 +171,7 @@ foreach tap [lsearch -all $taps *] {
             }
             set name ${prefix}_${tap}_$part
             set inst [place_clock_buffer $name [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-            set net [clock_net $name]
+            set net [clock_net ${name}_net]
             [$inst findITerm X] connect $net
             foreach item $group {
                 [lindex $item 0] disconnect
@@ -311,45 +313,131 @@ proc regroup_gates {} {
     puts "clock_trunk: $moved gates moved to a gate tap of the other kind"
 }
 
-# Delays the taps whose registers are clocked early by a cell in front of the tap buffer, from the trim
-# table, with the delay nearest to what the tap lacks against the latest tap of the first round. Each cell
-# changes the estimates of the others, so later rounds measure again and change the cell of a tap for the
-# one nearest to its delay and what it lacks or has too much.
+# Trim cells in front of a tap buffer, the nearest first
+proc tap_trims {inst} {
+    set trims {}
+    set current $inst
+    while 1 {
+        set driver ""
+        foreach iterm [[[$current findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match [$inst getName]_trim* [$driver getName]]} { return $trims }
+        lappend trims $driver
+        set current $driver
+    }
+}
+
+# Puts a chain of trim cells, the first nearest, in front of a tap buffer in place of the one there.
+proc set_trims {inst cells} {
+    set trims [tap_trims $inst]
+    if {[llength $trims]} {
+        set input [[[lindex $trims end] findITerm A] getNet]
+        [$inst findITerm A] disconnect
+        foreach trim $trims {
+            set net [[$trim findITerm X] getNet]
+            odb::dbInst_destroy $trim
+            odb::dbNet_destroy $net
+        }
+        [$inst findITerm A] connect $input
+    }
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set load $name/A
+    foreach cell $cells {
+        set trim [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location [list [microns $x] [microns $y]] \
+            -buffer_name ${name}_trim -net_name ${name}_trim_net]
+        set load [get_full_name $trim]/A
+    }
+}
+
+# Delays the taps whose registers are clocked early by trim cells beside the tap buffer: one or two cells
+# of the trim table, whose delays add up nearest to what the tap lacks against the latest tap without
+# trim. Each cell changes the estimates of the others, so the rounds repeat until no tap changes.
 proc trim_taps {buffers} {
     global clock_trim_cells clock_trim_rounds
-    set least [tcl::mathfunc::min {*}[dict values $clock_trim_cells]]
+    set choices [list {} 0.0]
+    dict for {cell delay} $clock_trim_cells {
+        lappend choices [list $cell] $delay
+        dict for {second second_delay} $clock_trim_cells {
+            if {$second_delay >= $delay} { lappend choices [list $cell $second] [expr {$delay + $second_delay}] }
+        }
+    }
     for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
         estimate_for setup placement
-        set arrivals [dict create]
-        foreach inst $buffers { dict set arrivals $inst [tap_arrival $inst] }
-        if {$round == 1} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
-        set changed 0
-        dict for {inst arrival} $arrivals {
-            set name [$inst getName]
-            set trim [[block] findInst ${name}_trim]
+        set natural [dict create]
+        foreach inst $buffers {
             set delay 0.0
-            if {$trim ne "NULL"} { set delay [expr {[slow_arrival ${name}_trim/X] - [slow_arrival ${name}_trim/A]}] }
-            set want [expr {$delay + $target - $arrival}]
-            if {abs($target - $arrival) < $least / 2.0 || $want < $least / 2.0} continue
-            set best ""
+            foreach trim [tap_trims $inst] { set delay [expr {$delay + [dict get $clock_trim_cells [[$trim getMaster] getName]]}] }
+            dict set natural $inst [expr {[tap_arrival $inst] - $delay}]
+        }
+        set target [tcl::mathfunc::max {*}[dict values $natural]]
+        set changed 0
+        dict for {inst arrival} $natural {
+            set best {}
             set best_error inf
-            dict for {cell cell_delay} $clock_trim_cells {
-                if {abs($cell_delay - $want) < $best_error} {
-                    set best_error [expr {abs($cell_delay - $want)}]
-                    set best $cell
+            foreach {cells delay} $choices {
+                if {abs($arrival + $delay - $target) < $best_error} {
+                    set best_error [expr {abs($arrival + $delay - $target)}]
+                    set best $cells
                 }
             }
-            if {$trim eq "NULL"} {
-                insert_buffer -buffer_cell $best -load_pins [get_pins $name/A] -buffer_name ${name}_trim -net_name ${name}_trim
-            } elseif {[[$trim getMaster] getName] ne $best} {
-                replace_cell [get_cells ${name}_trim] $best
-            } else {
-                continue
-            }
+            set current [lreverse [lmap trim [tap_trims $inst] { [$trim getMaster] getName }]]
+            if {$best eq $current} continue
+            set_trims $inst [lreverse $best]
             incr changed
         }
-        puts [format "clock_trunk: trim round %d, taps %.3f to %.3f ns, %d changed" $round \
-            [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $changed]
+        puts [format "clock_trunk: trim round %d, taps %.3f to %.3f ns before trim, %d changed" $round \
+            [tcl::mathfunc::min {*}[dict values $natural]] $target $changed]
+        if {!$changed} break
+    }
+    return $target
+}
+
+# Steps below the trim table: a tap still early takes a smaller tap buffer, and a gate whose registers are
+# late takes a stronger gate, one size a round, kept only where it comes nearer to the aim.
+proc tune_taps {buffers target} {
+    global clock_tap_sizes clock_gate_sizes clock_tune_rounds clock_tune_margin clock_gate_pattern
+    set gates {}
+    foreach inst $buffers {
+        if {![string match clock_*gate_tap_* [$inst getName]]} continue
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match $clock_gate_pattern [[[$iterm getInst] getMaster] getName]]} {
+                lappend gates [$iterm getInst]
+            }
+        }
+    }
+    set cells [dict create]
+    foreach inst [concat $buffers $gates] { dict set cells $inst [list [[$inst getMaster] getName] inf] }
+    for {set round 1} {$round <= $clock_tune_rounds} {incr round} {
+        estimate_for setup placement
+        set changed 0
+        dict for {inst state} $cells {
+            lassign $state cell last_error
+            set sinks [lsort [clock_sinks [$inst findITerm [expr {[string match $clock_gate_pattern $cell] ? "GCLK" : "X"}]]]]
+            set arrivals [lmap pin [lrange $sinks 0 2] { slow_arrival $pin }]
+            set error [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
+            if {abs($error) > abs($last_error)} {
+                set sizes [expr {[string match $clock_gate_pattern $cell] ? $clock_gate_sizes : $clock_tap_sizes}]
+                set cell [lindex $sizes [expr {[lsearch $sizes $cell] - 1}]]
+                replace_cell [get_cells [$inst getName]] $cell
+                dict set cells $inst [list $cell -1]
+                continue
+            }
+            if {$last_error == -1} continue
+            set sizes [expr {[string match $clock_gate_pattern $cell] ? $clock_gate_sizes : $clock_tap_sizes}]
+            set step [lsearch $sizes $cell]
+            if {[string match $clock_gate_pattern $cell]} {
+                if {$error < $clock_tune_margin || $step < 0 || $step + 1 >= [llength $sizes]} continue
+            } else {
+                if {$error > -$clock_tune_margin || $step < 0 || $step + 1 >= [llength $sizes]} continue
+            }
+            set cell [lindex $sizes [expr {$step + 1}]]
+            replace_cell [get_cells [$inst getName]] $cell
+            dict set cells $inst [list $cell $error]
+            incr changed
+        }
+        puts "clock_trunk: tune round $round, $changed cells changed"
         if {!$changed} break
     }
 }

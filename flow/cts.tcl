@@ -39,7 +39,8 @@ set tree_nets [concat [lmap net $tap_nets { $net getName }] $gated_nets [get_nam
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
 regroup_gates
-trim_taps [lmap buffer $tap_buffers { lindex $buffer 0 }]
+set tap_insts [lmap buffer $tap_buffers { lindex $buffer 0 }]
+tune_taps $tap_insts [trim_taps $tap_insts]
 set_dont_touch [concat [get_cells clock_*] [get_nets [concat $trunk_nets [lmap net $gate_tap_nets { $net getName }]]]]
 
 # The constraints are read again once the tree has wires, so that the port budgets count from its mean

@@ -69,9 +69,30 @@ set clock_tap_registers 100
 set clock_tap_gates     10
 set clock_narrow_gate_fanout 16
 
-# Cells that delay an early tap, with their delay in ns at the slow corner in front of a tap buffer, as
-# estimated from the placement
-set clock_trim_rounds   4
+# Cells that delay an early tap, with the delay in ns that each adds at the slow corner in front of a tap
+# buffer, as estimated from the placement
+set clock_trim_rounds   6
+set clock_trim_cells {
+    sky130_fd_sc_hd__clkbuf_2        0.19
+    sky130_fd_sc_hd__dlymetal6s2s_1  0.23
+    sky130_fd_sc_hd__clkbuf_4        0.25
+    sky130_fd_sc_hd__clkdlybuf4s18_2 0.32
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.35
+    sky130_fd_sc_hd__dlymetal6s4s_1  0.37
+    sky130_fd_sc_hd__dlygate4sd1_1   0.40
+    sky130_fd_sc_hd__dlygate4sd2_1   0.44
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.48
+    sky130_fd_sc_hd__dlymetal6s6s_1  0.50
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.54
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.87
+}
+
+# Smaller steps for taps and gates that the trim cells leave more than the margin, in ns, from the aim:
+# tap buffers from the strongest down, clock gates from the weakest up
+set clock_tune_rounds   4
+set clock_tune_margin   0.04
+set clock_tap_sizes     {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_gate_sizes    {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set clock_trim_cells {
     sky130_fd_sc_hd__clkbuf_2        0.20
     sky130_fd_sc_hd__clkbuf_4        0.25
