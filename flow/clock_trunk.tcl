@@ -97,7 +97,7 @@ foreach inst [[block] getInsts] {
 }
 
 # ---------------------------------------------------------------------------
-# Trunk and spines
+# Trunk and branches
 # ---------------------------------------------------------------------------
 set port_net [[[block] findBTerm clk] getNet]
 set sinks [$port_net getITerms]
@@ -106,14 +106,13 @@ set root [place_clock_buffer clock_root $centre_x [expr {[microns [$core yMax]] 
 set trunk [clock_net clock_trunk]
 join_buffer $root $port_net $trunk
 
-# Spine buffers at the end of the trunk, each feeding the taps of a share of the band
-set spine_nets {}
-for {set spine 0} {$spine < $clock_spine_count} {incr spine} {
-    set x [expr {$centre_x + ($spine - ($clock_spine_count - 1) / 2.0) * $clock_spine_pitch}]
-    set inst [place_clock_buffer clock_spine_$spine $x $band_mid]
-    set net [clock_net clock_spine_${spine}_net]
+# A branch buffer at the end of the trunk for each half of the band
+set branch_nets [dict create]
+foreach side {west east} offset {-1 1} {
+    set inst [place_clock_buffer clock_branch_$side [expr {$centre_x + $offset * $clock_spine_pitch}] $band_mid]
+    set net [clock_net clock_branch_${side}_net]
     join_buffer $inst $trunk $net
-    lappend spine_nets $net
+    dict set branch_nets $side $net
 }
 
 # ---------------------------------------------------------------------------
@@ -185,18 +184,26 @@ foreach tap [lsearch -all $taps *] {
     }
 }
 
-# The tap buffers are shared among the spines from west to east.
+# The tap buffers are shared among the spines from west to east. Each spine buffer stands amid its taps
+# and hangs on the branch of its half, so that no buffer drives wire across more than half the band.
 set tap_buffers [lsort -real -index 1 $tap_buffers]
-set share [expr {[llength $tap_buffers] / double($clock_spine_count)}]
-foreach buffer $tap_buffers index [lsearch -all $tap_buffers *] {
-    [[lindex $buffer 0] findITerm A] connect [lindex $spine_nets [expr {int($index / $share)}]]
+set spine_nets {}
+for {set spine 0} {$spine < $clock_spine_count} {incr spine} {
+    set group [lrange $tap_buffers [expr {$spine * [llength $tap_buffers] / $clock_spine_count}] \
+        [expr {($spine + 1) * [llength $tap_buffers] / $clock_spine_count - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap buffer $group { lindex $buffer 1 }]] / [llength $group]}]
+    set inst [place_clock_buffer clock_spine_$spine $x $band_mid]
+    set net [clock_net clock_spine_${spine}_net]
+    join_buffer $inst [dict get $branch_nets [expr {$x < $centre_x ? "west" : "east"}]] $net
+    foreach buffer $group { [[lindex $buffer 0] findITerm A] connect $net }
+    lappend spine_nets $net
 }
 
 # ---------------------------------------------------------------------------
 # Wires
 # ---------------------------------------------------------------------------
 create_ndr -name clock_trunk_rule -width $clock_trunk_width -spacing $clock_trunk_spacing
-set trunk_nets [lmap net [concat [list $trunk] $spine_nets] { $net getName }]
+set trunk_nets [lmap net [concat [list $trunk] [dict values $branch_nets] $spine_nets] { $net getName }]
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk_rule -net $name
 }
@@ -353,9 +360,10 @@ proc set_trims {inst cells} {
 
 # Delays the taps whose registers are clocked early by trim cells beside the tap buffer: one or two cells
 # of the trim table, whose delays add up nearest to what the tap lacks against the latest tap without
-# trim. Each cell changes the estimates of the others, so the rounds repeat until no tap changes.
+# trim. Each cell changes the estimates of the others, so the rounds repeat until no tap changes, and a
+# tap changes only where it comes nearer to the aim by more than a set gain.
 proc trim_taps {buffers} {
-    global clock_trim_cells clock_trim_rounds
+    global clock_trim_cells clock_trim_rounds clock_trim_gain
     set choices [list {} 0.0]
     dict for {cell delay} $clock_trim_cells {
         lappend choices [list $cell] $delay
@@ -383,7 +391,8 @@ proc trim_taps {buffers} {
                 }
             }
             set current [lreverse [lmap trim [tap_trims $inst] { [$trim getMaster] getName }]]
-            if {$best eq $current} continue
+            set current_delay [tcl::mathop::+ 0.0 {*}[lmap cell $current { dict get $clock_trim_cells $cell }]]
+            if {$best eq $current || abs($arrival + $current_delay - $target) - $best_error < $clock_trim_gain} continue
             set_trims $inst [lreverse $best]
             incr changed
         }

@@ -58,11 +58,11 @@ set clock_max_slew    0.18
 # Tree options that only the router in use knows, set by its hook file
 set tree_options      {}
 
-# Trunk from the port to the middle of the band, a spine buffer for each half, and taps over the band
+# Trunk from the port to the middle of the band, a branch for each half, spines along the band, and taps
 set clock_trunk_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_gate_pattern  sky130_fd_sc_hd__sdlclkp_*
 set clock_root_inset    20.0
-set clock_spine_count   4
+set clock_spine_count   8
 set clock_spine_pitch   12.0
 set clock_tap_columns   8
 set clock_tap_registers 100
@@ -72,6 +72,7 @@ set clock_narrow_gate_fanout 16
 # Cells that delay an early tap, with the delay in ns that each adds at the slow corner in front of a tap
 # buffer, as estimated from the placement
 set clock_trim_rounds   6
+set clock_trim_gain     0.02
 set clock_trim_cells {
     sky130_fd_sc_hd__clkbuf_2        0.19
     sky130_fd_sc_hd__dlymetal6s2s_1  0.23
