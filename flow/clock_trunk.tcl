@@ -184,19 +184,31 @@ foreach tap [lsearch -all $taps *] {
     }
 }
 
-# The tap buffers are shared among the spines from west to east. Each spine buffer stands amid its taps
-# and hangs on the branch of its half, so that no buffer drives wire across more than half the band.
+# The tap buffers of the band are shared among the spines from west to east, and those of each edge
+# channel have a spine of their own there. Each spine buffer stands amid its taps and hangs on the branch
+# of its half, so that the long wires across the terminal map and the frame list are the branches', not
+# those of a loaded spine.
 set tap_buffers [lsort -real -index 1 $tap_buffers]
-set spine_nets {}
+set edge_west [lmap buffer $tap_buffers { expr {[lindex $buffer 1] < $grid_west ? $buffer : [continue]} }]
+set edge_east [lmap buffer $tap_buffers { expr {[lindex $buffer 1] > $grid_east ? $buffer : [continue]} }]
+set band_buffers [lrange $tap_buffers [llength $edge_west] end-[llength $edge_east]]
+set groups [list $edge_west]
 for {set spine 0} {$spine < $clock_spine_count} {incr spine} {
-    set group [lrange $tap_buffers [expr {$spine * [llength $tap_buffers] / $clock_spine_count}] \
-        [expr {($spine + 1) * [llength $tap_buffers] / $clock_spine_count - 1}]]
+    lappend groups [lrange $band_buffers [expr {$spine * [llength $band_buffers] / $clock_spine_count}] \
+        [expr {($spine + 1) * [llength $band_buffers] / $clock_spine_count - 1}]]
+}
+lappend groups $edge_east
+set spine_nets {}
+set spine 0
+foreach group $groups {
+    if {![llength $group]} continue
     set x [expr {[tcl::mathop::+ {*}[lmap buffer $group { lindex $buffer 1 }]] / [llength $group]}]
     set inst [place_clock_buffer clock_spine_$spine $x $band_mid]
     set net [clock_net clock_spine_${spine}_net]
     join_buffer $inst [dict get $branch_nets [expr {$x < $centre_x ? "west" : "east"}]] $net
     foreach buffer $group { [[lindex $buffer 0] findITerm A] connect $net }
     lappend spine_nets $net
+    incr spine
 }
 
 # ---------------------------------------------------------------------------
