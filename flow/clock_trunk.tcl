@@ -106,15 +106,6 @@ set root [place_clock_buffer clock_root $centre_x [expr {[microns [$core yMax]] 
 set trunk [clock_net clock_trunk]
 join_buffer $root $port_net $trunk
 
-# A branch buffer at the end of the trunk for each half of the band
-set branch_nets [dict create]
-foreach side {west east} offset {-1 1} {
-    set inst [place_clock_buffer clock_branch_$side [expr {$centre_x + $offset * $clock_spine_pitch}] $band_mid]
-    set net [clock_net clock_branch_${side}_net]
-    join_buffer $inst $trunk $net
-    dict set branch_nets $side $net
-}
-
 # ---------------------------------------------------------------------------
 # Taps
 # ---------------------------------------------------------------------------
@@ -185,9 +176,9 @@ foreach tap [lsearch -all $taps *] {
 }
 
 # The tap buffers of the band are shared among the spines from west to east, and those of each edge
-# channel have a spine of their own there. Each spine buffer stands amid its taps and hangs on the branch
-# of its half, so that the long wires across the terminal map and the frame list are the branches', not
-# those of a loaded spine.
+# channel have a spine of their own there. Each spine buffer stands amid its taps and is fed by a branch
+# buffer of its own at the end of the trunk, over one wire. A branch that fed several spines across half
+# the band had edges of up to 0.8 ns once routed, which the estimates put at 0.37 ns.
 set tap_buffers [lsort -real -index 1 $tap_buffers]
 set edge_west [lmap buffer $tap_buffers { expr {[lindex $buffer 1] < $grid_west ? $buffer : [continue]} }]
 set edge_east [lmap buffer $tap_buffers { expr {[lindex $buffer 1] > $grid_east ? $buffer : [continue]} }]
@@ -198,24 +189,28 @@ for {set spine 0} {$spine < $clock_spine_count} {incr spine} {
         [expr {($spine + 1) * [llength $band_buffers] / $clock_spine_count - 1}]]
 }
 lappend groups $edge_east
+set groups [lmap group $groups { if {![llength $group]} continue; set group }]
 set spine_nets {}
-set spine 0
-foreach group $groups {
-    if {![llength $group]} continue
+set branch_nets {}
+foreach group $groups spine [lsearch -all $groups *] {
     set x [expr {[tcl::mathop::+ {*}[lmap buffer $group { lindex $buffer 1 }]] / [llength $group]}]
+    set branch_x [expr {$centre_x + ($spine - ([llength $groups] - 1) / 2.0) * $clock_spine_pitch}]
+    set inst [place_clock_buffer clock_branch_$spine $branch_x $band_mid]
+    set branch_net [clock_net clock_branch_${spine}_net]
+    join_buffer $inst $trunk $branch_net
     set inst [place_clock_buffer clock_spine_$spine $x $band_mid]
     set net [clock_net clock_spine_${spine}_net]
-    join_buffer $inst [dict get $branch_nets [expr {$x < $centre_x ? "west" : "east"}]] $net
+    join_buffer $inst $branch_net $net
     foreach buffer $group { [[lindex $buffer 0] findITerm A] connect $net }
+    lappend branch_nets $branch_net
     lappend spine_nets $net
-    incr spine
 }
 
 # ---------------------------------------------------------------------------
 # Wires
 # ---------------------------------------------------------------------------
 create_ndr -name clock_trunk_rule -width $clock_trunk_width -spacing $clock_trunk_spacing
-set trunk_nets [lmap net [concat [list $trunk] [dict values $branch_nets] $spine_nets] { $net getName }]
+set trunk_nets [lmap net [concat [list $trunk] $branch_nets $spine_nets] { $net getName }]
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk_rule -net $name
 }

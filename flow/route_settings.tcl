@@ -58,7 +58,7 @@ set clock_max_slew    0.18
 # Tree options that only the router in use knows, set by its hook file
 set tree_options      {}
 
-# Trunk from the port to the middle of the band, a branch for each half, spines along the band, and taps
+# Trunk from the port to the middle of the band, a branch from there to each spine, and taps
 set clock_trunk_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_gate_pattern  sky130_fd_sc_hd__sdlclkp_*
 set clock_root_inset    20.0
