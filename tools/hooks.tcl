@@ -14,6 +14,16 @@ set route_repair_options {-few_cells}
 proc router_views_hook {} {
     global corner_rc_rules slow_corner
     set_extraction_rules_file [dict get $corner_rc_rules $slow_corner]
+    router_trunk_layers_hook
+}
+
+# laypnr keeps the layers of set_net_routing for the session alone, so every stage that reads a database
+# gives the clock trunk, branch and spine nets their upper layers again. Without them the router took a
+# branch round the terminal map on met1 to met3.
+proc router_trunk_layers_hook {} {
+    global clock_trunk_layers
+    set nets [get_nets -quiet {clock_trunk clock_branch_*_net clock_spine_*_net}]
+    if {[llength $nets]} { set_net_routing -layers $clock_trunk_layers $nets }
 }
 
 # laypnr estimates every corner from one set of rules, so hold repair foretells the fast corner's rules
