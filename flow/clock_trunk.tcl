@@ -214,7 +214,7 @@ set trunk_nets [lmap net [concat [list $trunk] $branch_nets $spine_nets] { $net 
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk_rule -net $name
 }
-set_net_routing -layers $clock_trunk_layers [get_nets $trunk_nets]
+if {[info commands router_trunk_layers_hook] ne ""} { router_trunk_layers_hook }
 
 # ---------------------------------------------------------------------------
 # Legalize
@@ -267,6 +267,13 @@ proc tap_arrival {inst} {
         lappend arrivals [slow_arrival [lindex $sinks $index]]
     }
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Estimates for the trims, from global routes of the whole design. Estimated from the placement, the long
+# branch and spine wires had edges half as slow as once routed, and the outer taps came 0.2 ns late.
+proc clock_estimates {} {
+    global_route -allow_congestion
+    estimate_for setup global_routing
 }
 
 # Levels of clock buffers from a gate's output to its first register
@@ -379,7 +386,7 @@ proc trim_taps {buffers} {
         }
     }
     for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
-        estimate_for setup placement
+        clock_estimates
         set natural [dict create]
         foreach inst $buffers {
             set delay 0.0
@@ -426,7 +433,7 @@ proc tune_taps {buffers target} {
     set cells [dict create]
     foreach inst [concat $buffers $gates] { dict set cells $inst [list [[$inst getMaster] getName] inf] }
     for {set round 1} {$round <= $clock_tune_rounds} {incr round} {
-        estimate_for setup placement
+        clock_estimates
         set changed 0
         dict for {inst state} $cells {
             lassign $state cell last_error

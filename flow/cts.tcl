@@ -38,6 +38,9 @@ check_placement -verbose
 set tree_nets [concat [lmap net $tap_nets { $net getName }] $gated_nets [get_name [get_nets -of_objects [get_ports ring_clk]]]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 regroup_gates
 set tap_insts [lmap buffer $tap_buffers { lindex $buffer 0 }]
 tune_taps $tap_insts [trim_taps $tap_insts]

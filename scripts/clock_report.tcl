@@ -16,11 +16,15 @@ read_corners $stage $corners $sdc
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# The final stage leaves a SPEF for each corner. Earlier stages are estimated from the placement.
+# The final stage leaves a SPEF for each corner. The global route stage is estimated from its routes, and
+# earlier stages from the placement.
 set spef_files [lmap corner $corners { file join $build_dir $stage.$corner.spef }]
 if {[llength [lmap file $spef_files { expr {[file exists $file] ? $file : [continue]} }]] == [llength $corners]} {
     foreach corner $corners file $spef_files { read_spef -corner $corner $file }
     set parasitics extracted
+} elseif {$stage eq "10_groute"} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from the global routes"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from the placement"
