@@ -258,9 +258,25 @@ proc slow_arrival {pin} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# Input and output pins of a unit that is trimmed: a tap buffer or a clock gate
+proc unit_pins {inst} {
+    global clock_gate_pattern
+    return [expr {[string match $clock_gate_pattern [[$inst getMaster] getName]] ? {CLK GCLK} : {A X}}]
+}
+
+# Name of a unit's trim cells, and the timer's name of one of its pins
+proc trim_name {inst} {
+    set name [$inst getName]
+    return [expr {[string match clock_* $name] ? $name : "clock_[regsub -all {[^A-Za-z0-9_]} $name _]"}]_trim
+}
+
+proc unit_pin {inst pin} {
+    return [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/$pin"]
+}
+
 # Mean arrival at the slow corner of up to a dozen clock pins spread over those below a tap buffer
 proc tap_arrival {inst} {
-    set sinks [lsort [clock_sinks [$inst findITerm X]]]
+    set sinks [lsort [clock_sinks [$inst findITerm [lindex [unit_pins $inst] 1]]]]
     set step [expr {max(1, [llength $sinks] / 12)}]
     set arrivals {}
     for {set index 0} {$index < [llength $sinks]} {incr index $step} {
@@ -334,41 +350,42 @@ proc regroup_gates {} {
     puts "clock_trunk: $moved gates moved to a gate tap of the other kind"
 }
 
-# Trim cells in front of a tap buffer, the nearest first
+# Trim cells in front of a unit, the nearest first
 proc tap_trims {inst} {
     set trims {}
-    set current $inst
+    set input [$inst findITerm [lindex [unit_pins $inst] 0]]
     while 1 {
         set driver ""
-        foreach iterm [[[$current findITerm A] getNet] getITerms] {
+        foreach iterm [[$input getNet] getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![string match [$inst getName]_trim* [$driver getName]]} { return $trims }
+        if {$driver eq "" || ![string match [trim_name $inst]* [$driver getName]]} { return $trims }
         lappend trims $driver
-        set current $driver
+        set input [$driver findITerm A]
     }
 }
 
-# Puts a chain of trim cells, the first nearest, in front of a tap buffer in place of the one there.
+# Puts a chain of trim cells, the first nearest, in front of a unit in place of the one there.
 proc set_trims {inst cells} {
+    set input [$inst findITerm [lindex [unit_pins $inst] 0]]
     set trims [tap_trims $inst]
     if {[llength $trims]} {
-        set input [[[lindex $trims end] findITerm A] getNet]
-        [$inst findITerm A] disconnect
+        set source [[[lindex $trims end] findITerm A] getNet]
+        $input disconnect
         foreach trim $trims {
             set net [[$trim findITerm X] getNet]
             odb::dbInst_destroy $trim
             odb::dbNet_destroy $net
         }
-        [$inst findITerm A] connect $input
+        $input connect $source
     }
-    set name [$inst getName]
+    set name [trim_name $inst]
     lassign [$inst getLocation] x y
-    set load $name/A
+    set load [unit_pin $inst [lindex [unit_pins $inst] 0]]
     foreach cell $cells {
-        set trim [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location [list [microns $x] [microns $y]] \
-            -buffer_name ${name}_trim -net_name ${name}_trim_net]
-        set load [get_full_name $trim]/A
+        set trim [insert_buffer -buffer_cell $cell -load_pins $load -location [list [microns $x] [microns $y]] \
+            -buffer_name $name -net_name ${name}_net]
+        set load [get_pins [get_full_name $trim]/A]
     }
 }
 
@@ -443,7 +460,7 @@ proc tune_taps {buffers target} {
             if {abs($error) > abs($last_error)} {
                 set sizes [expr {[string match $clock_gate_pattern $cell] ? $clock_gate_sizes : $clock_tap_sizes}]
                 set cell [lindex $sizes [expr {[lsearch $sizes $cell] - 1}]]
-                replace_cell [get_cells [$inst getName]] $cell
+                replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $cell
                 dict set cells $inst [list $cell -1]
                 continue
             }
@@ -456,7 +473,7 @@ proc tune_taps {buffers target} {
                 if {$error > -$clock_tune_margin || $step < 0 || $step + 1 >= [llength $sizes]} continue
             }
             set cell [lindex $sizes [expr {$step + 1}]]
-            replace_cell [get_cells [$inst getName]] $cell
+            replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $cell
             dict set cells $inst [list $cell $error]
             incr changed
         }

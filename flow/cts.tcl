@@ -42,8 +42,14 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 regroup_gates
-set tap_insts [lmap buffer $tap_buffers { lindex $buffer 0 }]
-tune_taps $tap_insts [trim_taps $tap_insts]
+# Registers are trimmed by their tap buffer, gated registers by their gate.
+set trim_units [lmap buffer $tap_buffers { expr {[string match clock_tap_* [[lindex $buffer 0] getName]] ? [lindex $buffer 0] : [continue]} }]
+foreach net $gate_tap_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend trim_units [$iterm getInst] }
+    }
+}
+tune_taps $trim_units [trim_taps $trim_units]
 set_dont_touch [concat [get_cells clock_*] [get_nets [concat $trunk_nets [lmap net $gate_tap_nets { $net getName }]]]]
 
 # The constraints are read again once the tree has wires, so that the port budgets count from its mean
