@@ -43,13 +43,12 @@ proc draw_pictures {} {
         save_image -resolution [expr {$height / 400.0}] $image_dir/valance_sched_small.png
     }
 
-    # Clock trunk, spines and tap buffers over the clock nets
-    set trunk_nets [lmap net [[ord::get_db_block] getNets] { expr {[regexp {^clock_(trunk|spine_)} [$net getName]] ? [$net getName] : [continue]} }]
+    # Clock trunk, branches and spines, with the tap and trim buffers
+    set trunk_nets [lmap net [[ord::get_db_block] getNets] { expr {[regexp {^clock_(trunk|branch_|spine_)} [$net getName]] ? [$net getName] : [continue]} }]
     if {[llength $trunk_nets]} {
         gui::set_display_controls "Shape Types/Routing/*" visible true
         gui::set_display_controls "Instances/StdCells/*" visible false
         gui::set_display_controls "Nets/*" visible false
-        gui::set_display_controls "Nets/Clock" visible true
         foreach net $trunk_nets { select -type Net -name $net -highlight 0 }
         foreach inst [[ord::get_db_block] getInsts] {
             if {[string match clock_* [$inst getName]]} { select -type Inst -name [$inst getName] -highlight 1 }
