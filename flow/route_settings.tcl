@@ -65,12 +65,19 @@ set clock_root_inset    20.0
 set clock_spine_count   8
 set clock_spine_pitch   12.0
 set clock_tap_columns   8
+set clock_tap_rows      2
 set clock_tap_registers 100
 set clock_tap_gates     10
+set clock_trunk_layers  met4-met5
+set clock_trunk_width   {met4:met5 *2}
+set clock_trunk_spacing {met4:met5 *2}
+
+# The builder puts two levels of buffers behind a clock gate with more registers than this, and one level
+# behind the others.
 set clock_narrow_gate_fanout 16
 
-# Cells that delay an early tap, with the delay in ns that each adds at the slow corner in front of a tap
-# buffer, as estimated from the placement
+# Cells that delay an early tap or gate, with the delay in ns that each adds at the slow corner in front
+# of a tap buffer, as estimated from the placement
 set clock_trim_rounds   6
 set clock_trim_gain     0.02
 set clock_trim_cells {
@@ -94,18 +101,6 @@ set clock_tune_rounds   4
 set clock_tune_margin   0.04
 set clock_tap_sizes     {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set clock_gate_sizes    {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
-set clock_trim_cells {
-    sky130_fd_sc_hd__clkbuf_2        0.20
-    sky130_fd_sc_hd__clkbuf_4        0.25
-    sky130_fd_sc_hd__clkdlybuf4s15_2 0.35
-    sky130_fd_sc_hd__clkdlybuf4s18_1 0.40
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.53
-    sky130_fd_sc_hd__clkdlybuf4s50_1 0.87
-}
-set clock_tap_rows      2
-set clock_trunk_layers  met4-met5
-set clock_trunk_width   {met4:met5 *2}
-set clock_trunk_spacing {met4:met5 *2}
 
 # ---------------------------------------------------------------------------
 # Timing repair
