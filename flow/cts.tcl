@@ -31,31 +31,40 @@ puts [format "cts: ideal clocks, P2 slack %.3f ns, P3 slack %.3f ns" $p2_ideal $
 # which has about 0.2 ns at the fast corner, and after repair both paths have more slack than the worst
 # path of the block (the stage report gives them).
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_route_layer
-source flow/clock_trunk.tcl
-check_placement -verbose
+if {$clock_top eq "designed"} {
+    source flow/clock_trunk.tcl
+    check_placement -verbose
 
-# The builder makes the trees below the taps and behind the clock gates only. Given the clock ports
-# instead, it would buffer the trunk again.
-set tree_nets [concat [lmap net $tap_nets { $net getName }] $gated_nets [get_name [get_nets -of_objects [get_ports ring_clk]]]]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-regroup_gates
-# Registers are trimmed by their tap buffer, gated registers by their gate.
-set trim_units [lmap buffer $tap_buffers { expr {[string match clock_tap_* [[lindex $buffer 0] getName]] ? [lindex $buffer 0] : [continue]} }]
-foreach net $gate_tap_nets {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend trim_units [$iterm getInst] }
+    # The builder makes the trees below the taps and behind the clock gates only. Given the clock ports
+    # instead, it would buffer the trunk again.
+    set tree_nets [concat [lmap net $tap_nets { $net getName }] $gated_nets [get_name [get_nets -of_objects [get_ports ring_clk]]]]
+    clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
     }
-}
-tune_taps $trim_units [trim_taps $trim_units]
-set_dont_touch [concat [get_cells clock_*] [get_nets [concat $trunk_nets [lmap net $gate_tap_nets { $net getName }]]]]
+    regroup_gates
 
-# Each clock port's first cell stands at its pin, as every other port's does.
+    # Registers are trimmed by their tap buffer, gated registers by their gate.
+    set trim_units [lmap buffer $tap_buffers { expr {[string match clock_tap_* [[lindex $buffer 0] getName]] ? [lindex $buffer 0] : [continue]} }]
+    foreach net $gate_tap_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend trim_units [$iterm getInst] }
+        }
+    }
+    tune_taps $trim_units [trim_taps $trim_units]
+    set_dont_touch [concat [get_cells clock_*] [get_nets [concat $trunk_nets [lmap net $gate_tap_nets { $net getName }]]]]
+    set moved_roots {ring_clk}
+} else {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+        -max_slew $clock_max_slew {*}$tree_options
+    set moved_roots {clk ring_clk}
+}
+
+# Each clock port's first cell stands at its pin, as every other port's does. The designed trunk of clk
+# starts there already.
 site_map_init
-foreach port {clk ring_clk} {
+foreach port $moved_roots {
     puts [format "cts: root of %s moved %.1f um to its pin" $port [root_at_pin $port]]
 }
 foreach inst [[block] getInsts] {

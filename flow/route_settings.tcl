@@ -58,6 +58,13 @@ set clock_max_slew    0.18
 # Tree options that only the router in use knows, set by its hook file
 set tree_options      {}
 
+# Top of the clk tree: the tree builder alone (builder), or the trunk, spines and taps of
+# flow/clock_trunk.tcl with the builder below the taps (designed). On the routed layout the designed top
+# cut the mean insertion at ss_100C_1v60 from 3.72 to 3.20 ns but raised the register skew from 0.28 to
+# 0.39 ns and the tree's cells from 948 to 1,880 (run clock-top), so the builder alone is used.
+set clock_top         [expr {[info exists ::env(CLOCK_TOP)] ? $::env(CLOCK_TOP) : "builder"}]
+if {$clock_top ni {builder designed}} { error "route_settings: CLOCK_TOP is builder or designed, not $clock_top" }
+
 # Trunk from the port to the middle of the band, a branch from there to each spine, and taps
 set clock_trunk_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_gate_pattern  sky130_fd_sc_hd__sdlclkp_*
