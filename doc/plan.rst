@@ -766,7 +766,8 @@ whole 3%.
 ---------------
 
 One tree serves ``clk`` from the north pin, and a small tree serves
-``ring_clk`` inside the ring node. The SRAM clock pins join the register
+``ring_clk`` inside the ring node. The root buffer of each stands at its
+pin. The SRAM clock pins join the register
 tree and are balanced with the registers. A later SRAM clock would move
 margin from P3 (4.8 ns) to P2 (4.4 ns) and is used only if the placement run
 shows P2 short. Clock gates (``sky130_fd_sc_hd__sdlclkp``) sit behind
@@ -775,36 +776,46 @@ the mean clock arrival at the registers. Skew and insertion delay are
 measured by the project's own script (``scripts/clock_report.tcl``), midway
 between the early and the late arrival.
 
-The tree of run signoff-closing is listed below, for the registers of
-``clk`` (ns).
+The tree of run signoff-1.1 is listed below, for the registers of ``clk``
+(ns), with that of run signoff-closing (release 1.0) beside it.
 
-==============  =========  =======  ========  =========  ==============
-Corner          Insertion  Skew     Far ends  Gated      Port registers
-                (mean)              (mean)    registers  from the mean
-==============  =========  =======  ========  =========  ==============
-ss_100C_1v60    3.723      0.277    3.816     0.277      0.152
-tt_025C_1v80    2.058      0.196    2.130     0.172      0.116
-ff_n40C_1v95    1.370      0.146    1.421     0.117      0.088
-==============  =========  =======  ========  =========  ==============
+==============  ===============  ===============  =========  =========  ==============
+Corner          Insertion        Skew             Far ends   Gated      Port registers
+                (mean), 1.1/1.0  1.1/1.0          (mean)     registers  from the mean
+==============  ===============  ===============  =========  =========  ==============
+ss_100C_1v60    3.534 / 3.723    0.339 / 0.277    3.576      0.278      0.196
+tt_025C_1v80    1.956 / 2.058    0.220 / 0.196    1.980      0.165      0.136
+ff_n40C_1v95    1.304 / 1.370    0.159 / 0.146    1.324      0.112      0.099
+==============  ===============  ===============  =========  =========  ==============
 
 The far ends are the registers within 300 um of the west or east core edge
-(237 and 311 of them), given as the mean of both ends. ``ring_clk`` has
-0.017 ns of skew at ss_100C_1v60 around 1.292 ns. The tree misses the
-0.2 ns that it was asked for at the slow corner. The root buffer sits at
-the north pin, and its first stage runs 600 um to the middle of the band.
-Eight to ten levels of ``clkbuf_16`` and ``clkbuf_8`` then cover the
-2,238 um width. The registers at both ends of the band arrive about 0.1 ns
-after the mean and those at its middle up to 0.12 ns before it, so the skew
-follows from where a register lies and not from the gated groups, which
-spread like the rest. The tree builder left 0.319 ns of register skew in its
-own estimate after the tree, and gave the same tree at a skew bound of 0.2,
-0.05 and 0.012 ns. Three changes were tried on the tree and judged on the
-routed layout against the register skew at ss_100C_1v60 (0.277 ns) and are
-not used. The strongest clock gate in place of ``sdlclkp_1`` cut the mean
-insertion by 0.38 ns but left 0.41 ns of skew. Evening the tree out after
-it was built left 0.42 ns. A buffer in front of each early leaf net left
-0.67 ns, because the added delay followed each net's load and not the
-estimate.
+(264 and 322 of them), given as the mean of both ends. The registers count
+the 66 spare flops. ``ring_clk`` has 0.081 ns of skew at ss_100C_1v60 around
+1.080 ns, and its root buffer now stands at its pin.
+
+The tree misses the 0.2 ns skew and the 3.0 ns insertion that were aimed at
+for release 1.1. The tree builder alone builds it, from a root that is moved
+to the north pin once the tree is built. The port registers now stand at the
+west and east edges beside their pins, where the band's far ends arrive
+late, and they raised the skew from 0.277 to 0.347 ns at ss_100C_1v60 on the
+first layout with port cells (run route-ports). With the spare flops and the
+hold margins of section 11.5 it came out at 0.339 ns. The ungated registers
+spread 0.339 ns and the gated ones 0.278 ns, and the latest arrivals are at
+the east end.
+
+A designed top of the tree was built and measured on the routed layout (run
+clock-top, runs/clock_top.rst). A trunk on met4 and met5 under a wide rule
+runs from the north pin to the middle of the band, branches there feed a
+spine buffer in each of ten columns, and each spine feeds tap buffers over
+the band and the edge channels. The builder then makes only the local trees
+below the taps, and delay cells trim the early taps. It cut the mean
+insertion at ss_100C_1v60 to 3.200 ns but left 0.386 ns of skew, with twice
+the tree's cells and 40% more clock power. The wires to the edge-channel
+spines detour round the terminal map and the frame list and came about
+0.15 ns late, the builder's trees below a tap spread 0.1 to 0.2 ns, and
+estimates from the placement and from the global routes missed the slow
+edges of the long trunk wires by 0.15 to 0.3 ns of skew. The designed top is
+kept as the setting ``clock_top``, and the builder alone is used.
 
 10.5 Scan
 ---------
