@@ -27,7 +27,7 @@ FILL_FAMILY = re.compile(r"(fill|decap|tapvpwrvgnd)")
 FLOP_FAMILY = re.compile(r"(e?)(df[a-z]+)")
 
 # The resizer swaps these families for one another under the same instance name.
-SAME_FUNCTION = {"clkinv": "inv", "clkbuf": "buf"}
+SAME_FUNCTION = {"clkinv": "inv", "clkinvlp": "inv", "bufinv": "inv", "clkbuf": "buf"}
 
 # The router names the hold buffers that it adds holdN, in every stage that repairs hold. Nothing in
 # the netlist tells a hold buffer from a setup or slew buffer, so the name decides.
