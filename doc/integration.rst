@@ -12,17 +12,19 @@ ring clock ``ring_clk`` at 10 MHz (100 ns) from one supply pair, ``VDD`` and
 ``VSS``. What is seen at its ports and in its registers is specified in
 doc/interface.rst, and its structure, floorplan and clocking in doc/plan.rst.
 
-The layout is the closing one, that of run signoff-closing, in which the
-sign-off command passed in both modes and at all three corners. The figures
-below are from that run, read from the sign-off reports unless the flow's own
-reports are named.
+The layout is that of release 1.1 (run signoff-1.1), rebuilt from an empty
+build folder at commit ebe0aef, in which the sign-off command passed in both
+modes and at all three corners. The figures below are from that run, read
+from the sign-off reports unless the flow's own reports are named. Where a
+figure of release 1.0 (run signoff-closing) is given for comparison, it is
+named so.
 
-The views of this layout are committed under ``handoff/`` (commit e7e0b2b),
+The views of this layout are committed under ``handoff/`` (commit 8967efe),
 where handoff/README.rst lists every file. ``make handoff`` writes them from
 the final database to ``build/flow/handoff``, and ``make handoff-update``
-copies them into ``handoff/``. In run signoff-closing the sign-off compared
-all 19 committed files with those written from the layout and found them
-equal. The views are listed below.
+copies them into ``handoff/``. In run signoff-1.1 the sign-off compared all
+19 committed files with those written from the layout (its ``rebuilt``
+check) and found them equal, 19 of 19. The views are listed below.
 
 ===========  ==========================================  ===============================================
 View         Files                                       Content
@@ -55,7 +57,7 @@ timing equals the sign-off's at every corner and in both modes.
 -----------
 
 The outline and the layers that the block uses are listed below. The sizes
-and the length of met5 wire are from run signoff-closing.
+and the length of met5 wire are from run signoff-1.1.
 
 =======================  ==================================================
 Item                     Value
@@ -63,8 +65,8 @@ Item                     Value
 Die                      2,258.60 x 1,515.04 um (3.422 mm2)
 Core                     2,238.36 x 1,493.28 um, lower left corner at
                          (10.12, 10.88) um
-Signal routing           met1 to met4, with 540 um of met5 wire, a layer
-                         that only the clock may use
+Signal routing           met1 to met4, with 2,862 um of met5 wire, a
+                         layer that only the clock may use
 Power grid               met1 rails, met4 and met5 straps
 Signal pins              met3 on the west and east edges, met2 on the
                          north and south edges
@@ -87,8 +89,10 @@ each region, so the bits of a bus are not in order, and a later layout may
 move a pin within its region. The hand-off LEF gives every position.
 
 The pins are listed below by edge, with the span of their centres in the final
-DEF of run signoff-closing. The x positions are measured from the west edge
-and the y positions from the south edge of the die.
+DEF of run signoff-1.1. The x positions are measured from the west edge and
+the y positions from the south edge of the die. No pin moved from release 1.0
+(run signoff-closing), and every one of the 177 centres is the same in both
+final DEFs.
 
 =====  =====  ============================================================  =====  ========================
 Edge   Layer  Pins                                                          Count  Span of centres (um)
@@ -108,7 +112,17 @@ A met3 pin is 0.80 x 0.30 um and the met3 pins stand 2.04 um apart. A met2
 pin is 0.14 x 0.485 um and the met2 pins stand 2.30 um apart. Descriptor bits
 ``tm_desc[63:42]`` and ACM bits ``acm_update[15:14]`` drive nothing inside the
 block and may be tied. Every other input and output meets a port buffer
-before any logic (signoff-closing, electrical check).
+before any logic (signoff-1.1, electrical check).
+
+Each data, reset and mode port has one ``sky130_fd_sc_hd__buf_1`` as its
+port buffer, and each scan port one ``sky130_fd_sc_hd__buf_2``. These cells
+are placed at their pins and fixed, and no repair sizes or moves them, so a
+hold delay on an input stands behind its buffer. In run signoff-1.1 every
+input's first cell and every output's driving cell stands within 50 um of
+its pin, both in distance and in routed wire (``make port-wires``). The
+worst distance is 21.9 um, that of the root buffer of ``ring_clk``, and the
+root buffer of ``clk`` stands 18.5 um from its pin. The worst port buffer
+stands 15.3 um from its pin (``scan_in[5]``).
 
 3. Supplies
 ===========
@@ -124,7 +138,8 @@ grid is made of met1 rails 0.48 um wide along the rows, vertical met4 straps
 a pitch of 27.2 um. Only met5 runs over the macros, where it lands on the
 met4 ring of each macro. The met5 straps are the supply pins.
 
-The supply pins are listed below, from the final DEF of run signoff-closing.
+The supply pins are listed below, from the final DEF of run signoff-1.1. They
+are the same as in release 1.0 (run signoff-closing).
 
 =======  =====  ======  ==========  ==================  ====================  ==========
 Net      Layer  Shapes  Width (um)  x (um)              Centres in y (um)     Pitch (um)
@@ -151,35 +166,38 @@ section 9.2.
 4.1 Insertion delay and skew
 ----------------------------
 
-``clk`` enters at the middle of the north edge and drives one tree to 8,859
-registers and the 20 clock pins of the ten macros, which are balanced with
-the registers. ``ring_clk`` drives a small tree of 187 registers in the ring
-node. The project's clock report takes the arrival at each clock pin midway
-between its early and late derated values.
+``clk`` enters at the middle of the north edge and drives one tree to 8,925
+registers, the 66 spare flops among them (section 12), and the 20 clock pins
+of the ten macros, which are balanced with the registers. ``ring_clk`` drives
+a small tree of 187 registers in the ring node. The root buffer of each tree
+stands at its pin. The project's clock report takes the arrival at each
+clock pin midway between its early and late derated values.
 
 The insertion delays from each clock pin to its sinks are listed below, from
-the project's clock report of run signoff-closing with extracted parasitics.
+the project's clock report of run signoff-1.1 with extracted parasitics.
 
 ============  ============  ==========  =====  ========  =========  ========  =========  ===============
 Clock         Corner        Sinks       Count  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)  Worst slew (ns)
 ============  ============  ==========  =====  ========  =========  ========  =========  ===============
-``clk``       ss_100C_1v60  Registers   8,859  3.601     3.723      3.878     0.277      0.191
-``clk``       ss_100C_1v60  Macros      20     3.659     3.741      3.859     0.200      0.117
-``clk``       tt_025C_1v80  Registers   8,859  1.978     2.058      2.175     0.196      0.121
-``clk``       tt_025C_1v80  Macros      20     2.033     2.078      2.159     0.126      0.069
-``clk``       ff_n40C_1v95  Registers   8,859  1.311     1.370      1.458     0.146      0.091
-``clk``       ff_n40C_1v95  Macros      20     1.354     1.383      1.442     0.089      0.050
-``ring_clk``  ss_100C_1v60  Registers   187    1.285     1.292      1.301     0.017      0.110
-``ring_clk``  tt_025C_1v80  Registers   187    0.711     0.716      0.722     0.011      0.071
-``ring_clk``  ff_n40C_1v95  Registers   187    0.470     0.474      0.478     0.008      0.053
+``clk``       ss_100C_1v60  Registers   8,925  3.390     3.534      3.730     0.339      0.176
+``clk``       ss_100C_1v60  Macros      20     3.488     3.570      3.715     0.226      0.146
+``clk``       tt_025C_1v80  Registers   8,925  1.872     1.956      2.092     0.220      0.113
+``clk``       tt_025C_1v80  Macros      20     1.934     1.981      2.081     0.146      0.086
+``clk``       ff_n40C_1v95  Registers   8,925  1.245     1.304      1.404     0.159      0.081
+``clk``       ff_n40C_1v95  Macros      20     1.282     1.321      1.393     0.111      0.061
+``ring_clk``  ss_100C_1v60  Registers   187    1.060     1.080      1.141     0.081      0.156
+``ring_clk``  tt_025C_1v80  Registers   187    0.593     0.606      0.646     0.053      0.098
+``ring_clk``  ff_n40C_1v95  Registers   187    0.400     0.409      0.438     0.039      0.074
 ============  ============  ==========  =====  ========  =========  ========  =========  ===============
 
-The mean arrival at the macro clock pins is 0.018 ns (ss_100C_1v60),
-0.020 ns (tt_025C_1v80) and 0.013 ns (ff_n40C_1v95) later than that of the
-registers. At ss_100C_1v60 the register skew of ``clk`` is 0.277 ns, so the
-tree misses the 0.2 ns that the tree builder was given. The skew follows
-from where a register lies along the 2,238 um band and not from the clock
-gates (doc/plan.rst, section 10.4).
+The mean arrival at the macro clock pins is 0.036 ns (ss_100C_1v60),
+0.025 ns (tt_025C_1v80) and 0.017 ns (ff_n40C_1v95) later than that of the
+registers. At ss_100C_1v60 the register skew of ``clk`` is 0.339 ns, so the
+tree misses the 0.2 ns that was aimed at, by more than in release 1.0 (run
+signoff-closing, 0.277 ns). The port registers now stand at the west and
+east edges beside their pins, where the far ends of the band arrive late,
+and the latest arrivals are at the east end. The cause and the designed top
+that was measured and set aside are given in doc/plan.rst, section 10.4.
 
 The chip's tree must treat each clock pin as a sink with the insertion
 delays above at each corner, and the flops that exchange data with the block
@@ -188,27 +206,30 @@ views carry each tree as the minimum and maximum clock-tree path of its
 clock pin.
 
 The sign-off times the same trees with parasitics extracted the same way,
-and its arrivals at the registers lie within 2 ps of the clock report. Its mean
-arrival at the registers is the reference of the port budgets (section 4.2).
-The port registers are the 133 registers of ``clk`` and the 20 of
-``ring_clk`` on paths to or from the data ports, and the sign-off allows
-them 0.5 ns from the mean in mode ``func``. The figures of the sign-off are
-listed below, from run signoff-closing.
+and its mean arrivals at the registers lie within 1 ps of the clock report.
+Its mean arrival at the registers is the reference of the port budgets
+(section 4.2). The port registers are the 134 registers of ``clk`` and the
+20 of ``ring_clk`` on paths to or from the data ports, and the sign-off
+allows them 0.5 ns from the mean in mode ``func``. The figures of the
+sign-off are listed below, from run signoff-1.1.
 
 ============  ============  =========  ===========================
 Clock         Corner        Mean (ns)  Port registers, most from
                                        the mean (ns)
 ============  ============  =========  ===========================
-``clk``       ss_100C_1v60  3.722      0.153
-``clk``       tt_025C_1v80  2.058      0.117
-``clk``       ff_n40C_1v95  1.370      0.088
-``ring_clk``  ss_100C_1v60  1.291      0.009
-``ring_clk``  tt_025C_1v80  0.716      0.006
-``ring_clk``  ff_n40C_1v95  0.474      0.005
+``clk``       ss_100C_1v60  3.533      0.196
+``clk``       tt_025C_1v80  1.955      0.136
+``clk``       ff_n40C_1v95  1.304      0.100
+``ring_clk``  ss_100C_1v60  1.080      0.061
+``ring_clk``  tt_025C_1v80  0.606      0.040
+``ring_clk``  ff_n40C_1v95  0.409      0.029
 ============  ============  =========  ===========================
 
-The worst slew at a register clock pin is 120.5 ps at tt_025C_1v80, against
-the 150 ps that the sign-off allows (signoff-closing).
+The port register furthest from the mean of ``clk`` is
+``u_frame_builder.next_block[34][4]$_DFFE_PP_`` at every corner, and that of
+``ring_clk`` is ``u_ring_node.ring_out_valid$_DFF_PP0_``. The worst slew at a
+register clock pin is 112.0 ps at tt_025C_1v80, against the 150 ps that the
+sign-off allows (signoff-1.1).
 
 4.2 Port budgets
 ----------------
@@ -218,39 +239,55 @@ modes and interfaces) are applied against the mean clock arrival at the
 block's registers. Each delay names a register clock pin at that arrival as
 its reference pin, so a budget counts from the edge at the registers and not
 at the clock pin. At ss_100C_1v60, for instance, a traffic manager input
-must arrive within 5.8 + 3.722 = 9.522 ns of the edge at the ``clk`` pin.
+must arrive within 5.8 + 3.533 = 9.333 ns of the edge at the ``clk`` pin
+(signoff-1.1).
 
 The block's constraints find the reference pin with a procedure
 (``at_mean_arrival``) that they source from the sign-off installation, at
 the corner of the session. The hand-off constraints were written with all
 three corners loaded and name the pins found there,
-``u_frame_builder.g_entry[1].record[38]$_DFF_P_/CLK`` for ``clk`` and
-``u_ring_node.frame_bytes[49]$_DFFE_PP_/CLK`` for ``ring_clk``. Their
-arrivals lie within 3 ps of the sign-off's own reference at each corner, and
+``u_frame_builder.g_entry[14].record[6]$_DFF_P_/CLK`` for ``clk`` and
+``u_ring_node.ring_write_data[11]$_DFFE_PP_/CLK`` for ``ring_clk``. In run
+signoff-1.1 their arrivals lie within 1 ps of the sign-off's own reference
+at each corner, and
 a chip flow can read the hand-off constraints without that installation.
 
 The budgets and the worst slack of the paths between each interface and its
-registers are listed below, in mode ``func`` from run signoff-closing. Setup
+registers are listed below, in mode ``func`` from run signoff-1.1. Setup
 is at ss_100C_1v60 and hold at ff_n40C_1v95, where each is worst. The ring
 budget is 50% of the ring period each way, and the slacks are in ns.
 
 ===============  =====  =======  ========  ==========  ==========  ==========  ==========
 Interface        Edge   In (ns)  Out (ns)  Setup in    Setup out   Hold in     Hold out
 ===============  =====  =======  ========  ==========  ==========  ==========  ==========
-Traffic manager  West   5.8      5.1       3.099       5.032       0.226       0.591
-ACM update       West   5.1                4.522                   0.264
-Framer           East   4.5      3.8       2.940       6.606       0.278       0.300
-Register ring    North  50.0     50.0      47.867      48.115      0.205       0.299
-Scan             South  10.0     10.0      0.382       0.672       0.180       0.261
+Traffic manager  West   5.8      5.1       1.686       6.203       0.189       0.284
+ACM update       West   5.1                5.161                   0.175
+Framer           East   4.5      3.8       2.837       6.836       0.432       0.257
+Register ring    North  50.0     50.0      48.221      48.314      0.092       0.249
+Scan             South  10.0     10.0      0.533       0.365       0.114       0.341
 ===============  =====  =======  ========  ==========  ==========  ==========  ==========
 
 Every budget has a minimum delay of 0 ns, and the hold slacks above are the
 margins at that minimum. An input from the chip may therefore change at most
-that much before the edge reaches the block's registers on average. The repair
-after routing added 2,485 hold buffers to a margin of 0.15 ns, and the block's
-least hold slack rose from 0.113 ns before it to 0.170 ns after it in the
-flow's reports. In mode ``shift`` the scan paths have 37.582 ns (in) and
-37.493 ns (out) of setup slack at ss_100C_1v60. The resets are bounded at one
+that much before the edge reaches the block's registers on average.
+
+The traffic manager inputs are limited by ``tm_valid``, which reaches
+``u_ingress.tm_ready`` through gates of the ingress logic. The scan inputs
+and outputs in mode ``func`` are limited by wire. Each scan port buffer
+stands at its pin on the south edge, and the run from ``scan_in[0]``'s
+buffer to the chain's first flop (``u_ingress.s1_handle[5]``) takes two
+repair inverters, and the run from the last flop of chain 8
+(``u_frame_out.skid_write_select[0]``) takes three repair drivers to the
+buffer of ``scan_out[8]`` (final timing report, func, ss_100C_1v60).
+
+In release 1.1 each stage repairs hold to a margin made of parts (doc/plan.rst,
+section 11.5), 30 ps after routing. The repair after routing found a least
+hold slack of 0.068 ns and added no cell (flow report of the repair, run
+signoff-1.1). The least hold slack of the block is 0.068 ns at ff_n40C_1v95
+in both modes, between two frame builder registers, against 0.170 ns in
+release 1.0 (run signoff-closing), which repaired to 0.15 ns. In mode
+``shift`` the scan paths have 37.123 ns (in) and 36.492 ns (out) of setup
+slack at ss_100C_1v60 (signoff-1.1). The resets are bounded at one
 period of their own clock from the pin and have no hold check. ``test_mode``
 and ``scan_en`` are constant in each mode and are not timed.
 
@@ -305,10 +342,13 @@ by either reset may or may not have taken effect.
 ==============
 
 ``fr_ready`` comes from logic in the framer and arrives 4.5 ns after the edge.
-Inside the block it passes a hold buffer and its port buffer and reaches only
-the output stage at the east edge. The 57 flops that it reaches are the
-enables of the 48 ``fr_data`` flops, ``fr_valid``, and the three skid count
-and five skid read select flops (signoff-closing). Its worst setup slack and
+Inside the block it meets its port buffer first, fixed 11.8 um from its pin,
+and from there 24 gates, buffers and inverters carry it to the output stage
+at the east edge, where the hold delays stand too. The 57 flops that it
+reaches are the enables of the 48 ``fr_data`` flops, ``fr_valid``, and the
+three skid count and five skid read select flops (the same as in release
+1.0). They were counted by a trace of the final netlist of run signoff-1.1
+from the pin through every combinational cell to the flops. Its worst setup slack and
 hold slack are given in section 4.2, and the load of the pin is in the timing
 views. ``fr_valid`` and ``fr_data`` come from flops with an output budget of
 3.8 ns, so the framer's side of the port takes 4.5 + 3.8 = 8.3 ns, 65% of the
@@ -340,7 +380,8 @@ the receiving clock, and the address, data and status buses are held stable
 while they are sampled. Paths between the two clocks are bounded at 12.8 ns
 without clock latency and have no hold check. The sign-off found 90
 crossings, each of a listed scheme (4 of the core reset, 3 synchronizers and
-83 bits of held buses qualified by the handshake), in run signoff-closing.
+83 bits of held buses qualified by the handshake), in run signoff-1.1 as in
+release 1.0 (run signoff-closing).
 The chip needs no constraint for them. The testbench runs the ring at 100 ns
 and, in one run, at 14.3, 4.7 and 500 ns with the ring idle across each
 change (doc/test_plan.rst, section 2), always with ``clk`` at 12.8 ns.
@@ -348,8 +389,11 @@ change (doc/test_plan.rst, section 2), always with ``clk`` at 12.8 ns.
 8. Scan
 =======
 
-Every flop is a scan flop. ``scan_en`` is the shift enable of every flop and
-the test enable of every clock gate, and it is buffered as a tree.
+Every flop of the logic is a scan flop. The 66 spare flops (section 12) are
+not, because a flop on a chain shifts with it, so wiring a spare flop into
+new logic would change the chains and the test patterns in the same metal
+change. ``scan_en`` is the shift enable of every scan flop and the test
+enable of every clock gate, and it is buffered as a tree.
 ``test_mode`` bypasses both reset synchronizers. The modes are listed below.
 
 =========  =============  ===========  ===============  ===============  ======================
@@ -362,13 +406,16 @@ Mode       ``test_mode``  ``scan_en``  ``clk`` period   ``ring_clk``     Use
 
 The chains are stitched by placement, and no chain crosses between the
 clocks, so both clocks can shift together. Synchronizer first stages are
-kept off the chain ends, and each chain starts and ends at a port buffer.
+kept off the chain ends.
 Each capture pulses one clock only, because the paths between the two
-clocks are not timed in any mode. The scan port budgets (section 4.2) are a
+clocks are not timed in any mode. Each chain starts at the buffer of its
+``scan_in`` port and ends at the buffer of its ``scan_out`` port, both fixed
+at their pins on the south edge. The scan port budgets (section 4.2) are a
 fifth of the shift period and count from the mean arrival of the chain's own
 clock.
 
-The chains are listed below, from the stitch report of run signoff-closing.
+The chains are listed below, from the stitch report of run signoff-1.1. They
+are the same lengths as in release 1.0 (run signoff-closing).
 
 =======  ============  ===============================  ================================
 Chain    Clock         Flops                            Ports
@@ -377,11 +424,11 @@ Chain    Clock         Flops                            Ports
 9        ``ring_clk``  187                              ``scan_in[9]``, ``scan_out[9]``
 =======  ============  ===============================  ================================
 
-One load of the core chains takes 985 cycles, 49.3 us at 20 MHz. In run
-signoff-closing the project's scan shift simulation (``make own-checks``)
-delivered the sequence of every chain through the final netlist, with a
-delay equal to its flop count. The RTL ties ``scan_out`` low, and only a
-netlist drives it.
+One load of the core chains takes 985 cycles, 49.3 us at 20 MHz. On the
+final netlist of release 1.1, rebuilt for run signoff-1.1, the project's
+scan shift simulation (``make own-checks``) delivered the sequence of every
+chain with a delay equal to its flop count. The RTL ties ``scan_out`` low,
+and only a netlist drives it.
 
 9. Power and IR drop
 ====================
@@ -391,24 +438,26 @@ netlist drives it.
 
 Power is taken from the testbench's sustained workload (run ``workload``,
 513.6 us of simulated time) in mode ``func`` at tt_025C_1v80. The groups are
-listed below, from run signoff-closing.
+listed below, from run signoff-1.1, with those of release 1.0 (run
+signoff-closing) beside them.
 
-=====================  ==========
-Group                  Power (mW)
-=====================  ==========
-SRAM macros            80.3
-Sequential             9.9
-Clock tree             9.3
-Combinational          8.9
-Total                  108.4
-=====================  ==========
+=====================  ===============  ===============
+Group                  signoff-1.1      signoff-closing
+                       (mW)             (mW)
+=====================  ===============  ===============
+SRAM macros            80.3             80.3
+Clock tree             10.5             9.3
+Sequential             10.1             9.9
+Combinational          8.6              8.9
+Total                  109.5            108.4
+=====================  ===============  ===============
 
 The macros' share holds 50.0 mW that the sign-off configuration adds, 5 mW
 for each of the ten macros, all of which are accessed in normal operation.
 The remaining 30.3 mW comes from their typical Liberty views. Leakage is
-0.095 mW of the total. At 1.8 V the total is a mean current of 60.2 mA. The
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+0.095 mW of the total. At 1.8 V the total of run signoff-1.1 is a mean
+current of 60.8 mA. The clock tree takes 1.2 mW more than in release 1.0.
+The activity comes from a simulation without cell delays, so glitch power is left out.
 
 9.2 Static IR drop
 ------------------
@@ -416,16 +465,20 @@ left out.
 The static drop was analysed at 1.8 V with the power above and with every
 one of the 54 ``VDD`` and 55 ``VSS`` pin shapes held at the ideal supply over
 its whole length. The worst drop on each rail is listed below, from run
-signoff-closing.
+signoff-1.1.
 
 =======  ==========  ==============  ================================================
 Rail     Drop (mV)   Drop (% of      Place
                      1.8 V)
 =======  ==========  ==============  ================================================
-``VDD``  0.714       0.040           Frame list macro, at (1,958.45, 761.15) um
-``VSS``  0.626       0.035           Descriptor bank 2, word 0 macro, at
-                                     (300.15, 264.35) um
+``VDD``  0.715       0.040           Frame list macro, at (1,958.45, 761.15) um
+``VSS``  0.627       0.035           Descriptor bank 2, word 1 macro, at
+                                     (850.31, 264.35) um
 =======  ==========  ==============  ================================================
+
+In release 1.0 (run signoff-closing) the worst drops were 0.714 mV on
+``VDD``, at the same place, and 0.626 mV on ``VSS``, at the bank 2 word 0
+macro.
 
 The specification allows 3% on each rail (block implementation specification,
 section Targets), and the block, as one level, was held to the whole of it
@@ -439,7 +492,7 @@ with filler cells only.
 ==========================
 
 The block's GDS holds no metal fill, and the sign-off DRC deck ran without
-density rules, so the block's density was not checked (signoff-closing). Fill
+density rules, so the block's density was not checked (signoff-1.1). Fill
 and the density check are left to the chip and must cover the block's area.
 Fill inside the block adds coupling to its nets that neither its SPEF nor
 its timing views include, and no run has timed the block with fill.
@@ -471,35 +524,114 @@ is pessimistic inside the block and changes no port arc, since no port path
 passes through a macro. The early check factor stays at 1.10, because the
 sign-off reads a factor under one as easing. The path report therefore also
 gives the hold slack into every macro at ff_n40C_1v95 with a factor of
-0.553. The least is 0.237 ns (``u_frame_builder.u_frame_list.u_ram/csb0``),
-against 0.256 ns with 1.10 (signoff-closing).
+0.553. The least is 0.212 ns (``u_frame_builder.u_frame_list.u_ram/csb0``),
+against 0.232 ns with 1.10 (path report of run signoff-1.1).
 
 The minimum period at the macro clock pins reads 1.881 ns at all three
 corners, because the one view is read at each and the derates do not scale
-it (signoff-closing). The pick loop's two steps at the macros have 1.098 ns
-(P2, pick address to the macro) and 2.834 ns (P3, macro read to the catching
-register) of setup slack at ss_100C_1v60 with the derates of that corner,
-and both rest on the typical view.
+it (signoff-1.1). The pick loop's two steps at the macros have 1.499 ns
+(P2, pick address to the macro) and 3.076 ns (P3, macro read to the catching
+register) of setup slack at ss_100C_1v60 with the derates of that corner
+(final timing report of run signoff-1.1), and both rest on the typical view.
 
 The kit's views characterize input transitions only up to 0.04 ns and also set
 that as the limit on the 201 address and mask pins, which no cell meets. The
 sign-off configuration lists these pins as macro pins, which holds them to the
 constraints' design-wide 1.0 ns. The flow's copies of the views set 0.3 ns on
 them in place of 0.04 ns, so repair places a driver near each pin. The worst
-transition at these pins is 0.253 ns at ss_100C_1v60
-(``u_term_map.u_map.u_ram/addr0[0]``, signoff-closing), about six times the
-tables' end, so setup and hold at the macro inputs are still extrapolated
-beyond the tables. The worst macro output load is 22.38 fF at ss_100C_1v60
-(``u_queue_mgr.u_bank0_w0.u_ram/dout1[5]``), inside the 27.56 fF of the
-tables. Timing through the macros, the macros' power and the IR drop are
+transition at these pins is 0.239 ns at ss_100C_1v60
+(``u_queue_mgr.u_bank2_w1.u_ram/addr1[1]``, path report of run
+signoff-1.1), about six times the tables' end, so setup and hold at the
+macro inputs are still extrapolated beyond the tables. The worst macro
+output load is 21.54 fF at ss_100C_1v60
+(``u_frame_builder.u_frame_list.u_ram/dout1[22]``, signoff-1.1), inside the
+27.56 fF of the tables. Timing through the macros, the macros' power and the IR drop are
 therefore estimates.
 
-12. Limits of the sign-off
+12. Spare cells
+===============
+
+The block holds 429 spare cells for changes in metal alone, in 33 groups of
+13, placed before global placement and fixed. No repair sizes, moves or
+removes them. Every group holds the cells listed below.
+
+===================================  =====  ==========================================
+Cell                                 Count  Use
+===================================  =====  ==========================================
+``sky130_fd_sc_hd__nand2_1``         2      Two-input NAND
+``sky130_fd_sc_hd__nor2_1``          2      Two-input NOR
+``sky130_fd_sc_hd__inv_2``           2      Inverter
+``sky130_fd_sc_hd__buf_2``           2      Buffer
+``sky130_fd_sc_hd__mux2_1``          1      2:1 multiplexer
+``sky130_fd_sc_hd__a21o_1``          1      AND-OR, (A1 and A2) or B1
+``sky130_fd_sc_hd__dfrtp_1``         2      Flop with asynchronous reset
+``sky130_fd_sc_hd__conb_1``          1      Tie cell
+===================================  =====  ==========================================
+
+The cells are named ``spare_<group>_<kind>_<n>`` (for example
+``spare_07_mux2_0``), and the tie cell of each group ``spare_<group>_tie``.
+The tie cell's low output drives the net ``spare_<group>_low``, which holds
+every input of the group low, the flops' reset included, and every output is
+left open. The 66 spare flops take ``clk`` from leaf nets of its tree like
+any register and are counted among its sinks (section 4.1), so a change
+needs no new clock wire. They are not scan flops and stand on no scan chain
+(section 8).
+
+The groups are spread over the rows of the core, across the band, the
+channels beside the macros and the edge channels. The place of each group in
+run signoff-1.1 is listed below. The table is generated by
+``scripts/spare_cells.py`` from the final DEF, and gives for each group the
+mean of its cells' placement origins and the larger of the spans of those
+origins in x and y.
+
+=========  ========  ========  =========  =====
+Group      x (um)    y (um)    Span (um)  Cells
+=========  ========  ========  =========  =====
+spare_00     2228.8      13.0        9.2     13
+spare_01       28.1      12.8       15.6     13
+spare_02     2229.1    1490.6       16.3     13
+spare_03       28.5    1489.7       13.6     13
+spare_04      828.7      13.0       15.6     13
+spare_05     1428.5    1490.6       16.3     13
+spare_06     1547.9      12.8       15.6     13
+spare_07      708.6    1489.7       13.6     13
+spare_08     1828.8    1011.2       13.6     13
+spare_09      562.1     570.4       13.6     13
+spare_10     2082.6     528.5       10.6     13
+spare_11      268.6    1012.3       17.0     13
+spare_12     1562.4     530.4       16.3     13
+spare_13      748.2    1011.6       13.6     13
+spare_14      429.4      12.8        9.7     13
+spare_15     2224.2    1009.7       21.6     13
+spare_16     1829.3    1490.4       10.9     13
+spare_17     1427.5    1012.0       16.6     13
+spare_18     1188.2      12.8       15.6     13
+spare_19     1068.9    1490.6       10.9     13
+spare_20      882.3     529.6       13.6     13
+spare_21     1868.6      13.0        9.2     13
+spare_22      349.1    1490.6       10.9     13
+spare_23     1642.9     810.4       10.9     13
+spare_24     1028.0    1011.2       13.6     13
+spare_25     1282.3     529.6       13.6     13
+spare_26      802.3     769.8       10.9     13
+spare_27      562.5     851.4       10.9     13
+spare_28     1401.9     769.8       12.4     13
+spare_29     1841.7     528.5       15.6     13
+spare_30       28.4    1010.6       13.6     13
+spare_31     1242.2     929.4       13.6     13
+spare_32      228.7      12.3       15.2     13
+=========  ========  ========  =========  =====
+
+On the final DEF of run signoff-1.1 the script found 33 complete groups of
+the same 13 fixed cells, which ``make spare-cells`` requires of the latest
+layout.
+
+13. Limits of the sign-off
 ==========================
 
 The sign-off and the runs before it leave out or estimate the items below.
 Each is a limit of the work done so far and not a failure, except the
-listed miss of the timing view check.
+misses of the timing view check.
 
 * Paths through the macros, their power and the drop rest on the typical
   views, scaled to each corner by derates (section 11).
@@ -509,23 +641,25 @@ listed miss of the timing view check.
   own checker skips some LEF58_ENCLOSURE rules and holds nets with a
   non-default rule to the LEF's spacing. The KLayout deck ran on the whole
   GDS and found nothing.
-* The register skew of ``clk`` at ss_100C_1v60 (0.277 ns) is above the
-  0.2 ns that the flow gives the tree builder (section 4.1). The port
-  registers stay within the limit of the sign-off.
+* The register skew of ``clk`` at ss_100C_1v60 is 0.339 ns in release 1.1
+  (run signoff-1.1), above the 0.2 ns that was aimed at (section 4.1). The
+  port registers stay within the limit of the sign-off, at most 0.196 ns
+  from the mean.
 * The check of the timing views misses its 10 ps bound on ``fr_ready``
-  input hold at ss_100C_1v60 and ff_n40C_1v95, in both modes. The view gives
-  the top 11 to 13 ps less hold slack there than flat timing of the block,
-  so it costs margin and is never optimistic. This is a listed miss of the
-  check (runs/views_check.rst, section 5).
-* The port buffers of long inputs stand far from their pins, and the net of
-  ``tm_valid`` runs about 405 um from its pin to its first cell
-  (signoff-closing, final DEF). A view gives each input one capacitance, so
-  a chip's driver sees the whole wire without its resistance. With the
-  specification's ``buf_4`` driver, a top reads up to 37 ps more hold slack
-  at ff_n40C_1v95 than flat timing of the block (``tm_desc[22]``), where the
-  least hold slack of a traffic manager input is 0.226 ns. A top should keep
-  40 ps of hold margin at the block's inputs until the flow places these
-  buffers nearer their pins (runs/views_check.rst, section 6).
+  input hold at all three corners, in both modes. In release 1.1 the view
+  gives a top 78.7 ps (ss_100C_1v60), 56.4 ps (tt_025C_1v80) and 33.3 ps
+  (ff_n40C_1v95) less hold slack there than flat timing of the block, where
+  run route-ports found 17 to 20 ps at tt_025C_1v80 and ff_n40C_1v95. The
+  view costs margin there and is never optimistic. The view's hold
+  constraint for a rising ``fr_ready`` is above the worst that flat timing
+  finds for a rising ``fr_ready``, while its constraint for a falling one
+  equals flat timing. The paths of ``fr_ready`` pass inverting gates before
+  its registers, and the view writer has no option that changes this. This
+  is a listed miss of the check (runs/views_check.rst, section 5).
+* The same check of release 1.1 also misses the bound by 0.2 ps on output
+  setup of ``fr_data[30]`` at ss_100C_1v60, in both modes, where the view
+  gives 10.2 ps less slack than flat timing. Every other slack of the
+  check lies within 10 ps at every corner.
 * The crossing check is structural, and mode ``shift`` was not searched for
   crossings.
 * Equivalence holds with ``scan_en`` at 0 and leaves the scan outputs out.
