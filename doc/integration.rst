@@ -341,18 +341,18 @@ by either reset may or may not have taken effect.
 6. Framer port
 ==============
 
-``fr_ready`` comes from logic in the framer and arrives 4.5 ns after the edge.
-Inside the block it meets its port buffer first, fixed 11.8 um from its pin,
-and from there 24 gates, buffers and inverters carry it to the output stage
-at the east edge, where the hold delays stand too. The 57 flops that it
-reaches are the enables of the 48 ``fr_data`` flops, ``fr_valid``, and the
-three skid count and five skid read select flops (the same as in release
-1.0). They were counted by a trace of the final netlist of run signoff-1.1
-from the pin through every combinational cell to the flops. Its worst setup slack and
-hold slack are given in section 4.2, and the load of the pin is in the timing
-views. ``fr_valid`` and ``fr_data`` come from flops with an output budget of
-3.8 ns, so the framer's side of the port takes 4.5 + 3.8 = 8.3 ns, 65% of the
-period.
+``fr_ready`` comes from logic in the framer and arrives 4.5 ns after the
+edge. Inside the block it meets its port buffer first, fixed 11.8 um from
+its pin, and from there 24 gates, buffers and inverters carry it to the
+output stage at the east edge, where the hold delays stand too. The 57 flops
+that it reaches are the enables of the 48 ``fr_data`` flops, ``fr_valid``,
+and the three skid count and five skid read select flops (the same as in
+release 1.0). They were counted by a trace of the final netlist of run
+signoff-1.1 from the pin through every combinational cell to the flops. Its
+worst setup slack and hold slack are given in section 4.2, and the load of
+the pin is in the timing views. ``fr_valid`` and ``fr_data`` come from flops
+with an output budget of 3.8 ns, so the framer's side of the port takes 4.5
++ 3.8 = 8.3 ns, 65% of the period.
 
 Bit 47 of ``fr_data`` marks a header beat. A header always starts a new
 frame, and the framer must discard any frame that it has not received whole
