@@ -190,3 +190,44 @@ S6    ``rst_n`` falls after the header and three  Serious   Bit 47 marks a heade
       frame and takes the next header as a
       handle beat.
 ====  ==========================================  ========  ==========================================  ====================
+
+2. Findings of release 1.1
+==========================
+
+The faults below were found in the hand-off of release 1.0, in its layout,
+its margins and its records. Each is listed with the run or check that
+shows it closed, or with what stays open.
+
+====  ==========================================  ========  ==========================================  ====================
+ID    Failing case                                Severity  Fix, or reason for none                     Shown by
+====  ==========================================  ========  ==========================================  ====================
+T1    The input buffer of ``tm_valid`` stands     Serious   Port buffers fixed at their pins before     port-wires,
+      399 um from its pin. A view gives each                global placement and kept by the repairs,   signoff-1.1
+      input one capacitance, so a top read up               port registers beside them, clock roots
+      to 37 ps more hold than flat timing.                  moved to the pins. Worst 21.9 um.
+
+T2    The ``clk`` tree has 3.72 ns of mean        Minor     A designed top (trunk, spines, taps) was    clock-top,
+      insertion and 0.277 ns of register skew               measured and set aside: 3.20 ns but         signoff-1.1
+      at ss_100C_1v60, over its 0.2 ns aim.                 0.386 ns of skew. Open: the builder's
+                                                            tree has 3.53 ns and 0.339 ns.
+
+T3    Hold is repaired to 0.15 ns at every        Minor     Margins from their parts: 95, 70 and        hold-estimate,
+      stage, set while the flow read hold 40                30 ps. Hold buffers fell from 2,854 to 81.  signoff-1.1
+      to 170 ps away from sign-off. The repair
+      after routing alone adds 2,485 buffers.
+
+T4    A fix after tape-out changes every layer,   Serious   33 groups of 13 spare cells, fixed and      spare-cells,
+      because the block has no spare cells.                 kept from the repairs, flops on the tree    signoff-1.1
+                                                            and off the chains.
+
+T5    No document says which of the 4,262         Minor     Each exception listed with the number and   exception-report
+      excepted endpoints each exception                     kind of its endpoints and its reason. The
+      reaches.                                              resets' false paths inside one clock have
+                                                            no proof, which stays open.
+
+T6    ``make signoff`` ends with an error: the    Minor     Open. The view of ``fr_ready`` pairs the    views-check,
+      view check misses its 10 ps bound on                  transitions of its inverting paths          signoff-1.1
+      ``fr_ready`` input hold.                              pessimistically (33 to 79 ps), and
+                                                            ``fr_data[30]`` output setup is 10.2 ps
+                                                            off at ss_100C_1v60.
+====  ==========================================  ========  ==========================================  ====================
