@@ -2,8 +2,112 @@
 Valance-SCHED release notes
 =================================
 
-1. Release 1.0
+1. Release 1.1
 ==============
+
+Release 1.1 is the block ``valance_sched`` with the same frozen RTL (commit
+478bba6), outline, pin edges and targets as release 1.0, and a layout that
+carries more of its own cost. The layout was rebuilt from an empty build
+folder at commit ebe0aef, and its hand-off views are under ``handoff/``
+(commit 8967efe), with the files that handoff/README.rst lists. The
+integration notes are doc/integration.rst.
+
+The layout passed the whole sign-off command in run signoff-1.1
+(runs/signoff_1_1.rst), ``SIGNOFF PASS`` with 31 checks passed and its
+hand-off views equal to those committed. The release run of the command on
+the same layout is recorded in runs/release.rst, section 2.
+
+2. Changes from release 1.0
+===========================
+
+The changes are listed below with what each gave in run signoff-1.1.
+
+- Port cells at their pins. Every input buffer and output driver, the scan
+  port buffers and the clock roots are fixed within 22 um of their pins, and
+  the port registers stand beside them. The timing views now match flat
+  timing within 10 ps at every port but two (section 4), and the advice of
+  40 ps of hold margin at the inputs is withdrawn.
+- Spare cells. 33 groups of 13 cells (two-input NAND and NOR, inverters,
+  buffers, a 2:1 mux, an AND-OR and flops with reset), 429 cells and
+  3,468 um2, are fixed over the rows and kept from the repairs. The spare
+  flops hang on the clock tree and stay off the scan chains. Their places
+  are in the integration notes, section 12.
+- Hold margins from their parts. The repairs aim at 95, 70 and 30 ps at the
+  tree stage, global route and after routing (doc/plan.rst, section 11.5).
+  The hold buffers fell from 2,854 to 81, and hold at ff_n40C_1v95 from
+  +0.170 to +0.068 ns.
+- Clock tree. The roots stand at the pins. A designed top of the ``clk``
+  tree was measured and set aside (run clock-top), so the tree builder still
+  builds the tree.
+- Records. The plan lists every timing exception with its endpoints
+  (doc/plan.rst, section 9.4), and the project's checks of the port wires, the spare
+  cells, the exceptions, the hold estimates and the area and power by kind
+  each run with a failing case.
+
+3. Figures of both releases
+===========================
+
+The figures of both releases are listed below, each from its sign-off run.
+
+=============================================  ==================  =================  =================
+Figure                                         Specification       1.0, run           1.1, run
+                                                                   signoff-closing    signoff-1.1
+=============================================  ==================  =================  =================
+Setup after routing, ss_100C_1v60              not negative        +0.382 ns          +0.365 ns
+Hold after routing, ff_n40C_1v95               not negative        +0.170 ns          +0.068 ns
+Throughput                                     at least 15.6 M/s   15.625 M/s         15.625 M/s
+Pick to next pick                              at most 5 cycles    5                  5
+Descriptor to eligible head tag                at most 9 cycles    7                  7
+Die area                                       3,355,000 to        3,421,869 um2      3,421,869 um2
+                                               3,430,000 um2
+Placed cells                                   about 38,000        43,113             41,492
+Standard-cell area                                                 486,958 um2        485,190 um2
+Hold buffers                                                       2,854              81
+Power on the workload, tt_025C_1v80            (no bound)          108.4 mW           109.5 mW
+Clock tree power, tt_025C_1v80                                     9.28 mW            10.46 mW
+``clk`` insertion, mean, ss_100C_1v60                              3.722 ns           3.533 ns
+``clk`` register skew, ss_100C_1v60            0.2 ns aim          0.277 ns           0.339 ns
+Worst port cell from its pin                                       1,347 um           21.9 um
+Static IR drop                                 within 3% per rail  0.040%             0.040%
+DRC and LVS of the merged GDS                  clean               clean              clean
+Mutants caught (sign-off bar)                  85% all,            29 of 30,          29 of 30,
+                                               70% control         19 of 20           19 of 20
+=============================================  ==================  =================  =================
+
+4. What stays open
+==================
+
+The items below stay open in release 1.1, each with its reason.
+
+- The ``clk`` tree has 0.339 ns of register skew and 3.533 ns of mean
+  insertion at ss_100C_1v60, against aims of 0.2 ns and 3.0 ns. The port
+  registers at the edges arrive late, and the designed top gave less
+  insertion but more skew and twice the tree (doc/plan.rst, section 10.4).
+- The clock tree's power rose by 1.19 mW instead of falling by a tenth. The
+  66 clocked spare flops, spread to the die's corners, cost about 0.78 mW of
+  it (runs/signoff_1_1.rst, section 6).
+- The check of the timing views misses its 10 ps bound at ``fr_ready``
+  input hold (33 to 79 ps pessimistic) and at ``fr_data[30]`` output setup
+  (10.2 ps at ss_100C_1v60), so ``make signoff`` ends with an error after
+  the sign-off command has passed (runs/signoff_1_1.rst, section 3).
+- The reset false paths inside one clock have no proof or bench assertion
+  (doc/plan.rst, section 9.4).
+- Two mutants survive, the SRAMs have typical-only views, and the block has
+  no metal fill, no density check and a static drop fed at its pins, as in
+  release 1.0.
+
+5. Rebuilding
+=============
+
+From a clean checkout of the release 1.1 commit, with the tools of
+``tools/README.rst`` and the sign-off command installed, ``make signoff``
+rebuilds every result into an empty ``build/`` and runs the sign-off command
+in full, then the check of the timing views. Release 1.0 is rebuilt the same
+way from its own commit, 8a39d72, in a checkout of its own.
+
+6. Release 1.0
+==============
+
 
 Release 1.0 is the block ``valance_sched`` as handed to the chip: the
 frozen RTL of commit 478bba6, the routed layout rebuilt from an empty build
@@ -19,11 +123,11 @@ The layout passed the whole sign-off command in run signoff-closing
 layout, ``signoff run signoff/valance_sched.toml --release`` at commit
 0cad6d9, gave ``SIGNOFF PASS`` with 32 checks passed and nothing open, its
 record check equal to the figures of run signoff-closing (runs/release.rst).
-``make signoff`` rebuilds every result from a clean checkout, as section 4
+``make signoff`` rebuilds every result from a clean checkout, as section 6.3
 describes.
 
-2. Figures against the specification
-====================================
+6.1 Figures against the specification
+-------------------------------------
 
 The targets of the specification and the results of the release layout are
 listed below, each with the run that gave it.
@@ -50,8 +154,8 @@ Coverage of lines and branches (sign-off bar)    90% each               100%, 99
 No 512x32 in any netlist, LEF or GDS             none                   none found          signoff-closing
 ===============================================  =====================  ==================  ===============
 
-3. What is closed and what stays open
-=====================================
+6.2 What is closed and what stays open
+--------------------------------------
 
 Closed since the first sign-off pass are the following.
 
@@ -94,8 +198,8 @@ The items that stay open are listed below, each with its reason.
   0.226 ns of hold there, so it should keep 40 ps of hold margin at the
   block's inputs (runs/views_check.rst, section 6).
 
-4. Rebuilding
-=============
+6.3 Rebuilding
+--------------
 
 From a clean checkout, with the tools of ``tools/README.rst`` and the
 sign-off command installed, ``make signoff`` runs synthesis, the layout,
