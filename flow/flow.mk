@@ -107,6 +107,11 @@ flow-tests: $(PLACED).odb
 	@grep -q "FAIL macro u_queue_mgr.u_bank2_w0.u_ram has pins" $(FLOW_BUILD)/logs/floorplan_negative.log
 	@grep -q "FAIL pin fr_ready is on the left edge, not the right" $(FLOW_BUILD)/logs/floorplan_negative.log
 	@echo "flow-tests: check_floorplan fails a misplaced floorplan"
+	@sed -f tests/cases/floorplan_plain_flop.sed $(PLACED).def > $(FLOW_BUILD)/logs/floorplan_plain_flop.def
+	@if $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/logs/floorplan_plain_flop.def --only scan \
+	    > $(FLOW_BUILD)/logs/floorplan_plain_flop.log 2>&1; then echo "flow-tests: check_floorplan passed a plain flop"; exit 1; fi
+	@grep -q "FAIL 1 flops are not scan flops, such as extra_05_dfrtp_0" $(FLOW_BUILD)/logs/floorplan_plain_flop.log
+	@echo "flow-tests: check_floorplan fails a plain flop that is not a spare"
 	@if FLOW_CHECK_MODE=func FLOW_CHECK_SDC=tests/cases/flow_check_unmatched.sdc $(ROUTER_RUN) flow/flow_check.tcl \
 	    > $(FLOW_BUILD)/logs/flow_check_negative.log 2>&1; then echo "flow-tests: flow_check passed an unmatched constraint"; exit 1; fi
 	@grep -q "constraint matches nothing: get_ports tm_descriptor_typo" $(FLOW_BUILD)/logs/flow_check_negative.log

@@ -269,8 +269,16 @@ class Checker:
         if unclocked:
             self.fault(f"{len(unclocked)} scan flops reach neither clk nor ring_clk, such as {name_of(unclocked[0])}")
 
-        # Plain flops left over
+        # Plain flops left over. The spare flops stay off the chains by design, held in reset with their
+        # data at their group's tie cell, and any other plain flop fails.
         plain = [i for i, c in components.items() if re.search(r"__e?df[a-z]+_\d+$", c["master"])]
+        spares = [i for i in plain if re.fullmatch(r"spare_\d+_dfrtp_\d+", name_of(i))
+                  and all(net.startswith("spare_") and net.endswith("_low")
+                          for pin, net in pin_nets[i].items() if pin in ("D", "RESET_B"))
+                  and {"D", "RESET_B"} <= set(pin_nets[i])]
+        plain = [i for i in plain if i not in spares]
+        if spares:
+            self.notes.append(f"{len(spares)} spare flops off the chains, held in reset")
         if plain:
             self.fault(f"{len(plain)} flops are not scan flops, such as {name_of(plain[0])}")
 
