@@ -15,7 +15,10 @@ integration notes are doc/integration.rst.
 The layout passed the whole sign-off command in run signoff-1.1
 (runs/signoff_1_1.rst), ``SIGNOFF PASS`` with 31 checks passed and its
 hand-off views equal to those committed. The release run of the command on
-the same layout is recorded in runs/release.rst, section 2.
+the same layout, ``signoff run signoff/valance_sched.toml --release`` at
+commit 2519c8c, gave ``SIGNOFF PASS`` with 32 checks passed and nothing
+open, its record check equal to the figures of run signoff-1.1 (run
+release-1.1, runs/release.rst, section 2).
 
 2. Changes from release 1.0
 ===========================

@@ -16,3 +16,4 @@ release-1.0,0cad6d9,release sign-off (SIGNOFF PASS),0.382,0,0.170,0,0 (DRC deck 
 clock-top,da100ab,final (routed and filled),0.528,0,0.153,0,0 router violations,n/a,n/a
 route-ports,fd194c8,final (routed and filled),0.251,0,0.075,0,0 router violations,n/a,n/a
 signoff-1.1,ebe0aef,sign-off (SIGNOFF PASS),0.365,0,0.068,0,0 (DRC deck and router),485190,41492 placed
+release-1.1,2519c8c,release sign-off (SIGNOFF PASS),0.365,0,0.068,0,0 (DRC deck and router),485190,41492 placed
