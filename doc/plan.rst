@@ -1023,13 +1023,19 @@ The RTL, the testbench and the flow from synthesis to a routed GDS exist.
 The figures above are planned ones unless a run is named, and the measured
 figures are in runs/ and in the README.
 
-The closing layout passed sign-off in run signoff-closing and again with
-the release bars in run release-1.0. With the SRAM derates of section 7.4
-and the macro pins of section 7.3 (0.254 ns at worst, under the flow's
-0.3 ns), sign-off found +0.382 ns of setup at ss_100C_1v60 and +0.170 ns of
-hold at ff_n40C_1v95, the least of both modes. The pick steps P0 to P4 had
-+0.963, +1.230, +1.096, +2.836 and +4.941 ns at ss_100C_1v60
-(runs/signoff_closing.rst).
+The closing layout of release 1.0 passed sign-off in run signoff-closing and
+again with the release bars in run release-1.0, with +0.382 ns of setup at
+ss_100C_1v60 and +0.170 ns of hold at ff_n40C_1v95 (runs/signoff_closing.rst).
+
+The layout of release 1.1, with the port cells, spare cells and hold margins
+of sections 10.2, 10.6 and 11.5, passed sign-off in run signoff-1.1 and with
+the release bars in run release-1.1. Sign-off found +0.365 ns of setup at
+ss_100C_1v60 and +0.068 ns of hold at ff_n40C_1v95, the least of both
+modes, with the macro pins at 0.239 ns at worst. The pick steps P1 to P4 had
++1.668, +1.364, +3.077 and +4.074 ns at ss_100C_1v60 in the flow's path
+report of that layout. The worst path into the registers of P0 is now the
+scan input of a head tag flop (+0.709 ns), whose port buffer stands at the
+pin (runs/signoff_1_1.rst).
 
 The RTL is frozen at commit 478bba6. At the first placement of the frozen RTL
 the standard cells covered 411,756 um2 (354,666 um2 synthesized and 57,090
