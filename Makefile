@@ -18,8 +18,9 @@ help:
 	@echo "targets: model-test model-table model-negative bench signoff-function signoff-faults setup synth floorplan place flow-check"
 	@echo "         floorplan-check flow-tests equivalence early ci-flow"
 	@echo "         cts groute route final gds picture clock-report exception-report route-tests equivalence-final"
-	@echo "         own-checks own-checks-negative layout handoff handoff-update handoff-repeat"
-	@echo "         views-check handoff-tests signoff area-power area-power-negative"
+	@echo "         own-checks own-checks-negative layout handoff handoff-update handoff-manifest handoff-repeat"
+	@echo "         handoff-manifest-check views-check handoff-tests signoff"
+	@echo "         area-power area-power-negative"
 
 # ---------------------------------------------------------------------------
 # Testbench and function checks
@@ -47,9 +48,10 @@ layout: setup synth place picture clock-report gds final-timing path-report
 # Every result from a clean checkout to the GDS, then the sign-off command and
 # the project's own checks with their negative cases. The hand-off views are
 # written from the finished layout, for the sign-off command to compare. The
-# check of the timing views runs after the sign-off command, whose verdict it
-# does not change, and its result is the target's last word.
+# manifest check and the check of the timing views run after the sign-off
+# command, whose verdict they do not change. The second runs even when the
+# first fails, and the target fails if either does.
 signoff: layout equivalence-final route-tests own-checks own-checks-negative
 	$(MAKE) --no-print-directory handoff handoff-tests
 	signoff run $(CONFIG)
-	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory --keep-going handoff-manifest-check views-check

@@ -263,8 +263,10 @@ VIEW_STAMP    := $(HANDOFF_RAW)/sources.sha256
 VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_RAW)/valance_sched.$(mode).$(corner).lib))
 VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(HANDOFF_RAW)/valance_sched.$(mode).sdc)
 VIEW_ABSTRACT := $(addprefix $(HANDOFF_RAW)/valance_sched.,lef pg.v scan_chains.txt)
+VIEW_MANIFEST := valance_sched.manifest
+MANIFEST_RUN  := $(PYTHON) flow/handoff_manifest.py
 
-.PHONY: handoff handoff-update handoff-repeat
+.PHONY: handoff handoff-update handoff-manifest handoff-repeat
 
 view_mode   = $(word 1,$(subst ., ,$(1)))
 view_corner = $(word 2,$(subst ., ,$(1)))
@@ -291,11 +293,17 @@ $(VIEW_ABSTRACT) &: $(VIEW_STAMP) flow/abstract.tcl
 
 handoff: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_ABSTRACT)
 	$(PYTHON) flow/handoff.py --raw $(HANDOFF_RAW) --flow $(FLOW_BUILD) --gds $(HANDOFF_GDS) --out $(HANDOFF)
+	$(MANIFEST_RUN) write --views $(HANDOFF) --out $(HANDOFF)/$(VIEW_MANIFEST)
 
-# The folder of the repository, for a commit
+# The folder of the repository, for a commit. The GDS, netlists and parasitics stay in the build folder, and
+# the manifest stands for them.
 handoff-update: handoff
-	rm -rf $(HANDOFF_DIR) && cp -r $(HANDOFF) $(HANDOFF_DIR)
+	files=$$($(MANIFEST_RUN) committed --views $(HANDOFF)) && rm -rf $(HANDOFF_DIR) && mkdir $(HANDOFF_DIR) \
+	    && cp $$files $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
+
+handoff-manifest: handoff
+	cp $(HANDOFF)/$(VIEW_MANIFEST) $(HANDOFF_DIR)/$(VIEW_MANIFEST)
 
 # Every view written, and the GDS merged, once more into a second folder, which must equal the first
 HANDOFF_AGAIN := $(FLOW_BUILD)/handoff_again
@@ -318,10 +326,14 @@ VIEWS_CHECK    := build/views_check
 VIEWS_NEGATIVE := $(VIEWS_CHECK)/negative
 CHECK_VIEWS    := $(PYTHON) scripts/check_views.py --views $(HANDOFF) --flow $(FLOW_BUILD) --work $(VIEWS_CHECK)
 
-.PHONY: views-check handoff-tests
+.PHONY: views-check handoff-tests handoff-manifest-check
 
 views-check:
 	$(CHECK_VIEWS)
+
+# The built views against the committed manifest
+handoff-manifest-check:
+	$(MANIFEST_RUN) check --views $(HANDOFF) --manifest $(HANDOFF_DIR)/$(VIEW_MANIFEST)
 
 # Each check is seen to fail on a bad input kept in tests/cases. The second timing case gives the fast
 # corner the slow view, as a session with both corners loaded would write it.

@@ -77,7 +77,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # ===========================================================================
 # Hand-off views
 # ===========================================================================
-# make handoff writes each view of handoff/ again into build/flow/handoff, from the layout of this run
+# make handoff writes each view of handoff/ again into build/flow/handoff, from the layout of this run. The
+# GDS, netlists and parasitics are not committed, and the manifest with their sizes and checksums stands
+# for them.
 [[rebuilt]]
 committed = "handoff/*.lib"
 built = "build/flow/handoff/*.lib"
@@ -87,20 +89,20 @@ committed = "handoff/*.sdc"
 built = "build/flow/handoff/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/*.gz"
-built = "build/flow/handoff/*.gz"
+committed = "handoff/valance_sched.lef.gz"
+built = "build/flow/handoff/valance_sched.lef.gz"
 
 [[rebuilt]]
 committed = "handoff/*.txt"
 built = "build/flow/handoff/*.txt"
 
 [[rebuilt]]
-committed = "handoff/*.sha256"
-built = "build/flow/handoff/*.sha256"
-
-[[rebuilt]]
 committed = "handoff/*.sh"
 built = "build/flow/handoff/*.sh"
+
+[[rebuilt]]
+committed = "handoff/valance_sched.manifest"
+built = "build/flow/handoff/valance_sched.manifest"
 
 [[rebuilt]]
 committed = "handoff/README.rst"
