@@ -19,7 +19,7 @@ help:
 	@echo "         floorplan-check flow-tests equivalence early ci-flow"
 	@echo "         cts groute route final gds picture clock-report exception-report route-tests equivalence-final"
 	@echo "         own-checks own-checks-negative layout handoff handoff-update handoff-manifest handoff-repeat"
-	@echo "         handoff-manifest-check views-check handoff-tests signoff"
+	@echo "         handoff-manifest-check handoff-manifest-negative views-check handoff-tests signoff"
 	@echo "         area-power area-power-negative"
 
 # ---------------------------------------------------------------------------

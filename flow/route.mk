@@ -326,7 +326,7 @@ VIEWS_CHECK    := build/views_check
 VIEWS_NEGATIVE := $(VIEWS_CHECK)/negative
 CHECK_VIEWS    := $(PYTHON) scripts/check_views.py --views $(HANDOFF) --flow $(FLOW_BUILD) --work $(VIEWS_CHECK)
 
-.PHONY: views-check handoff-tests handoff-manifest-check
+.PHONY: views-check handoff-tests handoff-manifest-check handoff-manifest-negative
 
 views-check:
 	$(CHECK_VIEWS)
@@ -335,9 +335,53 @@ views-check:
 handoff-manifest-check:
 	$(MANIFEST_RUN) check --views $(HANDOFF) --manifest $(HANDOFF_DIR)/$(VIEW_MANIFEST)
 
+# A copy of the built views must pass against their own manifest, then fail with one view changed, one
+# missing, one unlisted and with a manifest line spoilt. The copy is real, since a byte is appended to it.
+MANIFEST_NEGATIVE := build/handoff_manifest
+MANIFEST_COPY     := $(MANIFEST_NEGATIVE)/views
+MANIFEST_CHECK     = $(MANIFEST_RUN) check --views $(MANIFEST_COPY) --manifest $(HANDOFF)/$(VIEW_MANIFEST)
+
+handoff-manifest-negative:
+	@rm -rf $(MANIFEST_NEGATIVE) && mkdir -p $(MANIFEST_NEGATIVE) && cp -r $(HANDOFF) $(MANIFEST_COPY)
+	@$(MANIFEST_CHECK) > $(MANIFEST_NEGATIVE)/copy.log 2>&1 \
+	    || { cat $(MANIFEST_NEGATIVE)/copy.log; echo "handoff-manifest-negative: the copied views failed"; exit 1; }
+
+	@printf '\n' >> $(MANIFEST_COPY)/valance_sched.v.gz
+	@if $(MANIFEST_CHECK) > $(MANIFEST_NEGATIVE)/changed.log 2>&1; \
+	    then echo "handoff-manifest-negative: handoff_manifest passed a netlist with a byte appended"; exit 1; fi
+	@grep -q "^FAIL valance_sched.v.gz has [0-9]* bytes, the manifest [0-9]*$$" $(MANIFEST_NEGATIVE)/changed.log
+	@grep -q "^FAIL valance_sched.v.gz differs in SHA-256$$" $(MANIFEST_NEGATIVE)/changed.log
+	@grep -q "FAIL 1 of 7 views" $(MANIFEST_NEGATIVE)/changed.log
+	@cp $(HANDOFF)/valance_sched.v.gz $(MANIFEST_COPY)/
+	@echo "handoff-manifest-negative: handoff_manifest fails a netlist with a byte appended"
+
+	@rm $(MANIFEST_COPY)/valance_sched.tt_025C_1v80.spef.gz
+	@if $(MANIFEST_CHECK) > $(MANIFEST_NEGATIVE)/missing.log 2>&1; \
+	    then echo "handoff-manifest-negative: handoff_manifest passed without the typical SPEF"; exit 1; fi
+	@grep -q "^FAIL valance_sched.tt_025C_1v80.spef.gz is missing$$" $(MANIFEST_NEGATIVE)/missing.log
+	@cp $(HANDOFF)/valance_sched.tt_025C_1v80.spef.gz $(MANIFEST_COPY)/
+	@echo "handoff-manifest-negative: handoff_manifest fails a missing SPEF"
+
+	@cp $(MANIFEST_COPY)/valance_sched.v.gz $(MANIFEST_COPY)/valance_sched.final.v.gz
+	@if $(MANIFEST_CHECK) > $(MANIFEST_NEGATIVE)/unlisted.log 2>&1; \
+	    then echo "handoff-manifest-negative: handoff_manifest passed an unlisted view"; exit 1; fi
+	@grep -q "^FAIL valance_sched.final.v.gz is built but not in the manifest$$" $(MANIFEST_NEGATIVE)/unlisted.log
+	@rm $(MANIFEST_COPY)/valance_sched.final.v.gz
+	@echo "handoff-manifest-negative: handoff_manifest fails an unlisted view"
+
+	@sed -f tests/cases/manifest_unreadable.sed $(HANDOFF)/$(VIEW_MANIFEST) > $(MANIFEST_NEGATIVE)/unreadable.manifest
+	@test "$$(diff $(HANDOFF)/$(VIEW_MANIFEST) $(MANIFEST_NEGATIVE)/unreadable.manifest | grep -c '^>')" -eq 1 \
+	    || { echo "handoff-manifest-negative: the spoil did not change exactly the line of the netlist"; exit 1; }
+	@if $(MANIFEST_RUN) check --views $(MANIFEST_COPY) --manifest $(MANIFEST_NEGATIVE)/unreadable.manifest \
+	    > $(MANIFEST_NEGATIVE)/unreadable.log 2>&1; \
+	    then echo "handoff-manifest-negative: handoff_manifest passed an unreadable manifest line"; exit 1; fi
+	@grep -q "unreadable.manifest:[0-9]*: cannot read 'valance_sched.v.gz " $(MANIFEST_NEGATIVE)/unreadable.log
+	@echo "handoff-manifest-negative: handoff_manifest fails an unreadable manifest line"
+	@rm -rf $(MANIFEST_COPY)
+
 # Each check is seen to fail on a bad input kept in tests/cases. The second timing case gives the fast
 # corner the slow view, as a session with both corners loaded would write it.
-handoff-tests:
+handoff-tests: handoff-manifest-negative
 	@mkdir -p $(VIEWS_NEGATIVE)
 	@sed -f tests/cases/view_wrong_edge.sed $(HANDOFF)/valance_sched.func.tt_025C_1v80.lib > $(VIEWS_NEGATIVE)/wrong_edge.lib
 	@test "$$(diff $(HANDOFF)/valance_sched.func.tt_025C_1v80.lib $(VIEWS_NEGATIVE)/wrong_edge.lib | grep -c '^>')" -eq 2 \
