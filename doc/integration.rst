@@ -19,33 +19,56 @@ from the sign-off reports unless the flow's own reports are named. Where a
 figure of release 1.0 (run signoff-closing) is given for comparison, it is
 named so.
 
-The views of this layout are committed under ``handoff/`` (commit 8967efe),
-where handoff/README.rst lists every file. ``make handoff`` writes them from
-the final database to ``build/flow/handoff``, and ``make handoff-update``
-copies them into ``handoff/``. In run signoff-1.1 the sign-off compared all
-19 committed files with those written from the layout (its ``rebuilt``
-check) and found them equal, 19 of 19. The views are listed below.
+The views of this layout are written by ``make handoff`` from the final
+database to ``build/flow/handoff``, where handoff/README.rst lists every
+file. The timing views, the constraints, the abstract, the scan chains and
+the set-up script are committed under ``handoff/``, where
+``make handoff-update`` copies them. The GDS, the netlists and the
+parasitics are built and not committed, and the committed manifest
+``valance_sched.manifest`` gives the size in bytes and the SHA-256 checksum
+of each. Release 1.1 committed every view (commit 8967efe), and in run
+signoff-1.1 the sign-off compared all 19 files committed then with those
+written from the layout (its ``rebuilt`` check) and found them equal,
+19 of 19. The views are listed below.
 
-===========  ==========================================  ===============================================
-View         Files                                       Content
-===========  ==========================================  ===============================================
-Layout       ``valance_sched.gds.gz``,                   Merged GDS with the SRAM macros, no metal fill,
-             ``valance_sched.gds.sha256``                and its checksum
-Abstract     ``valance_sched.lef.gz``                    Outline, pins with antenna data, obstructions
-Timing       ``valance_sched.<mode>.<corner>.lib``       One view for each mode and corner, each written
-                                                         in a session of its own from the extracted
-                                                         parasitics, without the driving cell of the
-                                                         constraints
-Netlist      ``valance_sched.v.gz``,                     Final netlist with clock trees and scan chains,
-             ``valance_sched.pg.v.gz``                   without and with supply pins
-Parasitics   ``valance_sched.<corner>.spef.gz``          Extracted in OpenROAD at each of the three
-                                                         corners, as the sign-off extracts them
-Constraints  ``valance_sched.func.sdc``,                 The block's constraints of each mode, as read
-             ``valance_sched.shift.sdc``                 with all three corners loaded
-Scan         ``valance_sched.scan_chains.txt``           Ports, clock, length and flop order of each
-                                                         chain
-Set-up       ``setup_kit.sh``                            Set-up script of the SRAM views
-===========  ==========================================  ===============================================
+===========  ==========================================  =========  ===============================================
+View         Files                                       Kept       Content
+===========  ==========================================  =========  ===============================================
+Layout       ``valance_sched.gds.gz``,                   Built      Merged GDS with the SRAM macros, no metal fill,
+             ``valance_sched.gds.sha256``                           and its checksum
+Abstract     ``valance_sched.lef.gz``                    Committed  Outline, pins with antenna data, obstructions
+Timing       ``valance_sched.<mode>.<corner>.lib``       Committed  One view for each mode and corner, each written
+                                                                    in a session of its own from the extracted
+                                                                    parasitics, without the driving cell of the
+                                                                    constraints
+Netlist      ``valance_sched.v.gz``,                     Built      Final netlist with clock trees and scan chains,
+             ``valance_sched.pg.v.gz``                              without and with supply pins
+Parasitics   ``valance_sched.<corner>.spef.gz``          Built      Extracted in OpenROAD at each of the three
+                                                                    corners, as the sign-off extracts them
+Constraints  ``valance_sched.func.sdc``,                 Committed  The block's constraints of each mode, as read
+             ``valance_sched.shift.sdc``                            with all three corners loaded
+Scan         ``valance_sched.scan_chains.txt``           Committed  Ports, clock, length and flop order of each
+                                                                    chain
+Set-up       ``setup_kit.sh``                            Committed  Set-up script of the SRAM views
+Manifest     ``valance_sched.manifest``                  Committed  Name, size and SHA-256 checksum of each built
+                                                                    view
+===========  ==========================================  =========  ===============================================
+
+The views of a release are rebuilt from its commit in four steps:
+
+1. The commit is checked out with an empty ``build/``.
+2. ``make layout`` builds the routed layout and its GDS.
+3. ``make handoff`` writes every view and the manifest of the built views
+   into ``build/flow/handoff``.
+4. ``make handoff-manifest-check`` compares each built view with the
+   committed manifest in name, size and SHA-256. A view that differs, is
+   missing or is not listed fails the check.
+
+The sign-off command compares the committed views and the manifest with
+those just built. Note that the checksums are those of the compressed files,
+and a zlib of another version can compress the same view into other bytes.
+A release whose commit holds every view, as release 1.1 does, has no
+manifest, and its views are compared by the sign-off command alone.
 
 Because the flow extracts the parasitics as the sign-off does, its final
 timing equals the sign-off's at every corner and in both modes.
