@@ -16,11 +16,11 @@ include tools/own_checks.mk
 
 .PHONY: own-checks own-checks-negative scan-shift reset-x no-512x32 utilization-check port-wires area-power \
         spare-cells spare-cells-negative scan-shift-negative reset-x-negative no-512x32-negative utilization-negative port-wires-negative \
-        area-power-negative
+        area-power-negative reset-fanout reset-fanout-negative
 
-own-checks: scan-shift reset-x no-512x32 utilization-check port-wires spare-cells
+own-checks: scan-shift reset-x reset-fanout no-512x32 utilization-check port-wires spare-cells
 
-own-checks-negative: scan-shift-negative reset-x-negative no-512x32-negative utilization-negative \
+own-checks-negative: scan-shift-negative reset-x-negative reset-fanout-negative no-512x32-negative utilization-negative \
                      port-wires-negative spare-cells-negative
 
 # ---------------------------------------------------------------------------
@@ -66,6 +66,33 @@ reset-x-negative:
 	    then echo "reset-x-negative: reset_x passed fr_valid without a reset"; exit 1; fi
 	@grep -q "reset_x: fr_valid is X" $(OWN_NEGATIVE)/reset_x.log
 	@echo "reset-x-negative: reset_x fails an fr_valid flop without a reset"
+
+# ---------------------------------------------------------------------------
+# Raw reset fanout
+# ---------------------------------------------------------------------------
+# In func mode each raw reset may reach only the reset pins of its own synchronizer, and a gate that the
+# mode's constants close. The placed netlist is always judged, the final one once there is one.
+RESET_FANOUT_NETLISTS ?= $(OWN_FLOW)/8_detail_place.v $(wildcard $(OWN_FLOW)/12_final.v)
+RESET_FANOUT          := $(PYTHON) scripts/reset_fanout.py --reset rst_n=u_core_reset --reset ring_rst_n=u_ring_reset
+
+reset-fanout:
+	$(RESET_FANOUT) $(RESET_FANOUT_NETLISTS)
+
+reset-fanout-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@sed -f tests/cases/reset_fanout_reach.sed $(OWN_FLOW)/8_detail_place.v > $(OWN_NEGATIVE)/reset_fanout_reach.v
+	@test "$$(diff $(OWN_FLOW)/8_detail_place.v $(OWN_NEGATIVE)/reset_fanout_reach.v | grep -c '^>')" -eq 3 \
+	    || { echo "reset-fanout-negative: the case did not change exactly three connections"; exit 1; }
+	@if $(RESET_FANOUT) $(OWN_NEGATIVE)/reset_fanout_reach.v > $(OWN_NEGATIVE)/reset_fanout.log 2>&1; \
+	    then echo "reset-fanout-negative: reset_fanout passed raw resets on core logic"; exit 1; fi
+	@grep -qF 'FAIL rst_n reaches u_frame_out.fr_valid$$_DFF_PP0_ pin RESET_B (sky130_fd_sc_hd__sdfrtp_1), a register outside u_core_reset' \
+	    $(OWN_NEGATIVE)/reset_fanout.log
+	@grep -qF 'FAIL ring_rst_n reaches _28207_ pin B (sky130_fd_sc_hd__nand2b_1), a gate whose A_N comes from' \
+	    $(OWN_NEGATIVE)/reset_fanout.log
+	@grep -qF 'FAIL rst_n reaches _28202_ pin A1 (sky130_fd_sc_hd__mux2i_1), a gate that passes the reset to Y' \
+	    $(OWN_NEGATIVE)/reset_fanout.log
+	@echo "reset-fanout-negative: reset_fanout fails raw resets on a core flop, a core gate and a bypass mux" \
+	    "whose select is no longer test_mode"
 
 # ---------------------------------------------------------------------------
 # No 512x32
