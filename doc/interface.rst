@@ -402,6 +402,10 @@ queue.
 asserted asynchronously and released through two flip-flops of its own
 clock. With ``test_mode`` high both synchronizers are bypassed.
 
+While ``scan_en`` is high the tester must hold ``rst_n`` and ``ring_rst_n``
+high. With ``test_mode`` high both pins reach the flip-flops' resets directly,
+so a low level at a shift edge or between edges clears the chains.
+
 8.1 Core reset alone
 --------------------
 

@@ -16,12 +16,12 @@ include tools/own_checks.mk
 
 .PHONY: own-checks own-checks-negative scan-shift reset-x no-512x32 utilization-check port-wires area-power \
         spare-cells spare-cells-negative scan-shift-negative reset-x-negative no-512x32-negative utilization-negative port-wires-negative \
-        area-power-negative reset-fanout reset-fanout-negative
+        area-power-negative reset-fanout reset-fanout-negative scan-shift-reset-negative
 
 own-checks: scan-shift reset-x reset-fanout no-512x32 utilization-check port-wires spare-cells
 
-own-checks-negative: scan-shift-negative reset-x-negative reset-fanout-negative no-512x32-negative utilization-negative \
-                     port-wires-negative spare-cells-negative
+own-checks-negative: scan-shift-negative scan-shift-reset-negative reset-x-negative reset-fanout-negative \
+                     no-512x32-negative utilization-negative port-wires-negative spare-cells-negative
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -44,6 +44,21 @@ scan-shift-negative:
 	@grep -q "FAIL chain 2 never delivers" $(OWN_NEGATIVE)/scan_shift.log
 	@grep -q "FAIL chain 3 never delivers" $(OWN_NEGATIVE)/scan_shift.log
 	@echo "scan-shift-negative: scan_shift fails a netlist with the inputs of chains 2 and 3 swapped"
+
+# The harness requires both resets high while scan_en is high, as the tester must hold them.
+SCAN_RESET_PULSES := $(addprefix --plusarg ,$(shell grep -v '^\#' tests/cases/scan_shift_reset_pulses.txt))
+
+scan-shift-reset-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@test -n "$(SCAN_RESET_PULSES)" || { echo "scan-shift-reset-negative: no pulse in the case"; exit 1; }
+	@if $(SCAN_SHIFT) --work $(OWN_NEGATIVE)/scan_shift_reset $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST)) \
+	    $(SCAN_RESET_PULSES) > $(OWN_NEGATIVE)/scan_shift_reset.log 2>&1; \
+	    then echo "scan-shift-reset-negative: scan_shift passed a shift with reset pulses"; exit 1; fi
+	@grep -q "FAIL rst_n 0 and ring_rst_n 1 at the rising edge of clk at 14975.0 ns in shift" $(OWN_NEGATIVE)/scan_shift_reset.log
+	@grep -q "FAIL rst_n 1 and ring_rst_n 0 at the rising edge of ring_clk at 29975.0 ns in shift" $(OWN_NEGATIVE)/scan_shift_reset.log
+	@grep -q "FAIL rst_n 0 and ring_rst_n 1 fell at 14962.5 ns in shift" $(OWN_NEGATIVE)/scan_shift_reset.log
+	@echo "scan-shift-reset-negative: scan_shift fails a shift with rst_n low at rising edge 300 and ring_rst_n" \
+	    "low at rising edge 600"
 
 # ---------------------------------------------------------------------------
 # Reset

@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--work", default="build/own_checks/scan_shift")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
+    parser.add_argument("--plusarg", action="append", default=[], help="a plusarg of the harness, without the +")
     args = parser.parse_args()
 
     # -----------------------------------------------------------------------
@@ -91,6 +92,7 @@ def main():
     # -----------------------------------------------------------------------
     cycles = max(length for _, length in chains.values()) + EXTRA_CYCLES
     command = shlex.split(args.simulator) + ["-f", str(list_path), f"+cycles={cycles}"]
+    command += [f"+{plusarg}" for plusarg in args.plusarg]
     log_path = work / "simulation.log"
     start = time.monotonic()
     try:
@@ -102,7 +104,7 @@ def main():
         sys.exit(f"scan_shift: cannot run the simulator: {error}")
     seconds = time.monotonic() - start
     text = log_path.read_text(errors="replace")
-    if result.returncode != 0 or f"scan_shift: {cycles} cycles shifted" not in text:
+    if f"scan_shift: {cycles} cycles shifted" not in text:
         sys.exit(f"scan_shift: FAIL the simulation ended with status {result.returncode} before its "
                  f"results (see {log_path})")
 
@@ -110,7 +112,9 @@ def main():
     # Verdict
     # -----------------------------------------------------------------------
     measured = delays(text)
-    faults = []
+    faults = list(dict.fromkeys(re.findall(r"scan_shift: FAIL (.*\S)", text)))
+    if result.returncode != 0 and not faults:
+        faults.append(f"the simulation ended with status {result.returncode} (see {log_path})")
     print(f"scan_shift: {netlist}, {cycles} cycles at the shift period in {seconds:.0f} s")
     print(f"{'chain':>5}  {'clock':<9} {'flops':>5}  {'delay':>5}")
     for index, (clock, length) in sorted(chains.items()):
@@ -126,7 +130,8 @@ def main():
         print(f"scan_shift: FAIL {fault}")
     if faults:
         sys.exit(1)
-    print("scan_shift: PASS, every chain delivers its sequence after as many cycles as it has flops")
+    print("scan_shift: PASS, every chain delivers its sequence after as many cycles as it has flops, "
+          "with both resets held high")
 
 
 if __name__ == "__main__":

@@ -14,14 +14,17 @@ module scan_shift_tb;
     // =======================================================================
     // Design in shift mode
     // =======================================================================
-    logic       clk      = 1'b0;
-    logic       ring_clk = 1'b0;
-    logic [9:0] scan_in  = '0;
+    logic       clk        = 1'b0;
+    logic       ring_clk   = 1'b0;
+    logic       rst_n      = 1'b1;
+    logic       ring_rst_n = 1'b1;
+    logic       scan_en    = 1'b1;
+    logic [9:0] scan_in    = '0;
     wire  [9:0] scan_out;
 
     valance_sched dut (
         .clk            (clk),
-        .rst_n          (1'b1),
+        .rst_n          (rst_n),
         .tm_valid       (1'b0),
         .tm_desc        (64'd0),
         .tm_ready       (),
@@ -31,13 +34,13 @@ module scan_shift_tb;
         .fr_data        (),
         .fr_ready       (1'b0),
         .ring_clk       (ring_clk),
-        .ring_rst_n     (1'b1),
+        .ring_rst_n     (ring_rst_n),
         .ring_in_valid  (1'b0),
         .ring_in_data   (8'd0),
         .ring_out_valid (),
         .ring_out_data  (),
         .test_mode      (1'b1),
-        .scan_en        (1'b1),
+        .scan_en        (scan_en),
         .scan_in        (scan_in),
         .scan_out       (scan_out)
     );
@@ -45,6 +48,50 @@ module scan_shift_tb;
     // Both clocks in phase at the shift period
     always #(PERIOD_NS / 2.0) clk      = ~clk;
     always #(PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+
+    // =======================================================================
+    // Resets during shift
+    // =======================================================================
+    // The tester holds both resets high while scan_en is high. With test_mode high they reach the flops'
+    // reset pins directly, so a low level clears the chains, at an edge or between edges.
+    always @(posedge clk) begin
+        resets_high_at_clk: assert (scan_en !== 1'b1 || (rst_n === 1'b1 && ring_rst_n === 1'b1))
+            else $error("scan_shift: FAIL rst_n %b and ring_rst_n %b at the rising edge of clk at %0.1f ns in shift",
+                        rst_n, ring_rst_n, $realtime);
+    end
+
+    always @(posedge ring_clk) begin
+        resets_high_at_ring_clk: assert (scan_en !== 1'b1 || (rst_n === 1'b1 && ring_rst_n === 1'b1))
+            else $error("scan_shift: FAIL rst_n %b and ring_rst_n %b at the rising edge of ring_clk at %0.1f ns in shift",
+                        rst_n, ring_rst_n, $realtime);
+    end
+
+    always @(negedge rst_n or negedge ring_rst_n) begin
+        resets_held_in_shift: assert (scan_en !== 1'b1)
+            else $error("scan_shift: FAIL rst_n %b and ring_rst_n %b fell at %0.1f ns in shift",
+                        rst_n, ring_rst_n, $realtime);
+    end
+
+    // +reset_pulse=N and +ring_reset_pulse=N pull a reset low for half a period around the Nth rising edge
+    initial begin
+        int rising_edge;
+        if ($value$plusargs("reset_pulse=%d", rising_edge)) begin
+            #((rising_edge - 0.75) * PERIOD_NS);
+            rst_n = 1'b0;
+            #(PERIOD_NS / 2.0);
+            rst_n = 1'b1;
+        end
+    end
+
+    initial begin
+        int rising_edge;
+        if ($value$plusargs("ring_reset_pulse=%d", rising_edge)) begin
+            #((rising_edge - 0.75) * PERIOD_NS);
+            ring_rst_n = 1'b0;
+            #(PERIOD_NS / 2.0);
+            ring_rst_n = 1'b1;
+        end
+    end
 
     // =======================================================================
     // Shift
