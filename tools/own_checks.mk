@@ -12,3 +12,6 @@ SCAN_SIM        := $(OWN_SIM) --top scan_shift_tb
 
 # $(call reset_sim,FILES,LOG)
 reset_sim        = timeout 300 $(OWN_SIM) --top reset_x_tb $(1) > $(2) 2>&1
+
+# $(call reset_release_sim,FILES,LOG)
+reset_release_sim = timeout 120 $(OWN_SIM) --top reset_release_tb $(1) > $(2) 2>&1
