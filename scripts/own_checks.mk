@@ -16,12 +16,14 @@ include tools/own_checks.mk
 
 .PHONY: own-checks own-checks-negative scan-shift reset-x no-512x32 utilization-check port-wires area-power \
         spare-cells spare-cells-negative scan-shift-negative reset-x-negative no-512x32-negative utilization-negative port-wires-negative \
-        area-power-negative reset-fanout reset-fanout-negative scan-shift-reset-negative
+        area-power-negative reset-fanout reset-fanout-negative scan-shift-reset-negative reset-release \
+        reset-release-negative
 
-own-checks: scan-shift reset-x reset-fanout no-512x32 utilization-check port-wires spare-cells
+own-checks: scan-shift reset-x reset-release reset-fanout no-512x32 utilization-check port-wires spare-cells
 
-own-checks-negative: scan-shift-negative scan-shift-reset-negative reset-x-negative reset-fanout-negative \
-                     no-512x32-negative utilization-negative port-wires-negative spare-cells-negative
+own-checks-negative: scan-shift-negative scan-shift-reset-negative reset-x-negative reset-release-negative \
+                     reset-fanout-negative no-512x32-negative utilization-negative port-wires-negative \
+                     spare-cells-negative
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -81,6 +83,26 @@ reset-x-negative:
 	    then echo "reset-x-negative: reset_x passed fr_valid without a reset"; exit 1; fi
 	@grep -q "reset_x: fr_valid is X" $(OWN_NEGATIVE)/reset_x.log
 	@echo "reset-x-negative: reset_x fails an fr_valid flop without a reset"
+
+# The release check of reset_sync, which the testbench and reset_x also carry, on releases at offsets across
+# the cycle, and on a copy whose flops take the falling edge
+RELEASE_FILES := rtl/reset_sync.sv scripts/reset_release_tb.sv
+
+reset-release:
+	@mkdir -p $(OWN_DIR)
+	@$(call reset_release_sim,$(RELEASE_FILES),$(OWN_DIR)/reset_release.log) || { tail -20 $(OWN_DIR)/reset_release.log; exit 1; }
+	@grep 'reset_release:' $(OWN_DIR)/reset_release.log
+	@test "$$(grep -o 'reset_release: .*' $(OWN_DIR)/reset_release.log | tail -1)" = "reset_release: PASS"
+
+reset-release-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@sed -f tests/cases/reset_sync_falling_edge.sed rtl/reset_sync.sv > $(OWN_NEGATIVE)/reset_sync.sv
+	@test "$$(diff rtl/reset_sync.sv $(OWN_NEGATIVE)/reset_sync.sv | grep -c '^>')" -eq 1 \
+	    || { echo "reset-release-negative: the case did not change exactly one clock edge"; exit 1; }
+	@if $(call reset_release_sim,$(subst rtl/reset_sync.sv,$(OWN_NEGATIVE)/reset_sync.sv,$(RELEASE_FILES)),$(OWN_NEGATIVE)/reset_release.log); \
+	    then echo "reset-release-negative: the release check passed flops on the falling edge"; exit 1; fi
+	@grep -q "rst_n_out released at 25.600 ns, off the rising edge of clk" $(OWN_NEGATIVE)/reset_release.log
+	@echo "reset-release-negative: the release check fails a synchronizer that releases at the falling edge"
 
 # ---------------------------------------------------------------------------
 # Raw reset fanout
