@@ -220,10 +220,13 @@ T4    A fix after tape-out changes every layer,   Serious   33 groups of 13 spar
       because the block has no spare cells.                 kept from the repairs, flops on the tree    signoff-1.1
                                                             and off the chains.
 
-T5    No document says which of the 4,262         Minor     Each exception listed with the number and   exception-report
-      excepted endpoints each exception                     kind of its endpoints and its reason. The
-      reaches.                                              resets' false paths inside one clock have
-                                                            no proof, which stays open.
+T5    No document says which of the 4,262         Minor     Each exception listed with the number and   exception-report,
+      excepted endpoints each exception                     kind of its endpoints and its reason. The   reset-fanout,
+      reaches.                                              resets' false paths inside one clock are    reset-release,
+                                                            proven on the netlists in ``func``, the     scan-shift
+                                                            release is asserted at the clock edge, and
+                                                            resets held high in ``shift`` are required
+                                                            of the tester and asserted in scan shift.
 
 T6    ``make signoff`` ends with an error: the    Minor     Open. The view of ``fr_ready`` pairs the    views-check,
       view check misses its 10 ps bound on                  transitions of its inverting paths          signoff-1.1

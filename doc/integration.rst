@@ -394,7 +394,9 @@ not, because a flop on a chain shifts with it, so wiring a spare flop into
 new logic would change the chains and the test patterns in the same metal
 change. ``scan_en`` is the shift enable of every scan flop and the test
 enable of every clock gate, and it is buffered as a tree.
-``test_mode`` bypasses both reset synchronizers. The modes are listed below.
+``test_mode`` bypasses both reset synchronizers, so the tester must hold
+``rst_n`` and ``ring_rst_n`` high while ``scan_en`` is high. The modes are
+listed below.
 
 =========  =============  ===========  ===============  ===============  ======================
 Mode       ``test_mode``  ``scan_en``  ``clk`` period   ``ring_clk``     Use

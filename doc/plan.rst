@@ -621,24 +621,37 @@ Crossings    The request, acknowledge and ready level pass       The paths run b
              samples them at least two destination cycles        sign-off configuration. The ring_ratios run of the
              later (section 9.3).                                testbench test plan (section 2) steps ``ring_clk``
                                                                  through 14.3, 4.7 and 500 ns.
-Core reset   ``rst_n`` is asserted asynchronously. In ``func``   Inside ``clk``. No proof is written and no bench
-             it reaches only the two flops of its synchronizer,  assertion covers the removal of ``rst_n``. In
-             and in ``shift`` ``test_mode`` bypasses the         ``func`` the sign-off crossing check requires the
-             synchronizer, so it reaches every reset pin of the  synchronizer (scheme reset). The testbench checks
-             core and the clock gates that the reset opens       the outputs 1 ps after ``rst_n`` falls and the
-             (section 9.2).                                      first ``tm_ready`` at cycle count 1025 (testbench
-                                                                 test plan, section 3). In ``shift`` no document
-                                                                 or check requires ``rst_n`` to be held, and only
-                                                                 the project's scan shift simulation ties it high.
-Ring reset   ``ring_rst_n`` likewise reaches the two flops of    Inside ``ring_clk``. No proof is written and no
-             its synchronizer in ``func`` and the 18 reset pins  bench assertion covers the removal of
-             of the ring node in ``shift``.                      ``ring_rst_n``. In ``func`` the sign-off crossing
+Core reset   ``rst_n`` is asserted asynchronously. In ``func``   Inside ``clk``. In ``func`` the reset fanout proof
+             it reaches only the two flops of its synchronizer,  (``make reset-fanout``) follows ``rst_n`` through
+             and in ``shift`` ``test_mode`` bypasses the         buffers and inverters on the placed and final
+             synchronizer, so it reaches every reset pin of the  netlists to the two reset pins of ``u_core_reset``
+             core and the clock gates that the reset opens       and its bypass mux, which ``test_mode`` at 0
+             (section 9.2).                                      closes, and to nothing else. The release check in
+                                                                 ``reset_sync`` fails a synchronized reset that
+                                                                 rises other than at a rising edge of ``clk``. It
+                                                                 runs in every testbench run, in the four-state
+                                                                 reset check and in ``make reset-release``. The
+                                                                 sign-off crossing check requires the synchronizer
+                                                                 (scheme reset). The testbench checks the outputs 1
+                                                                 ps after ``rst_n`` falls and the first
+                                                                 ``tm_ready`` at cycle count 1025 (testbench test
+                                                                 plan, section 3). In ``shift`` the tester must
+                                                                 hold ``rst_n`` high while ``scan_en`` is high
+                                                                 (Valance-SCHED ports and registers, section 8).
+                                                                 The scan shift simulation fails a low level at a
+                                                                 rising shift edge and any fall in between.
+Ring reset   ``ring_rst_n`` likewise reaches the two flops of    Inside ``ring_clk``. The same proof finds only the
+             its synchronizer in ``func`` and the 18 reset pins  two reset pins of ``u_ring_reset`` and its bypass
+             of the ring node in ``shift``.                      mux, and the same release check covers the release
+                                                                 at ``ring_clk``. In ``func`` the sign-off crossing
                                                                  check requires the synchronizer. The testbench
                                                                  checks ``ring_out_valid`` low during a ring reset
                                                                  (testbench test plan, section 3), and the resets
                                                                  run sends the first request at the third rising
                                                                  edge after the release (section 2). In ``shift``
-                                                                 only the scan shift simulation ties it high.
+                                                                 the tester must hold ``ring_rst_n`` high as it
+                                                                 holds ``rst_n``, and the scan shift simulation
+                                                                 checks both.
 ===========  ==================================================  ==================================================
 
 The constants that set the modes are listed below with the checked pins in
@@ -1037,9 +1050,11 @@ report of that layout. The worst path into the registers of P0 is now the
 scan input of a head tag flop (+0.709 ns), whose port buffer stands at the
 pin (runs/signoff_1_1.rst).
 
-The RTL is frozen at commit 478bba6. At the first placement of the frozen RTL
-the standard cells covered 411,756 um2 (354,666 um2 synthesized and 57,090
-um2 added by the scan flops), and the 46% rule gave a core of 2,238.4 x
-1,493.3 um (3.342 mm2, 1.50:1) around 2,443,694 um2 of macros and halos
-(run place-final). A later change of the RTL needs a reason from a report, a
+The RTL is frozen at commit 478bba6. The release check added since to
+``reset_sync`` (section 9.4) is read by the simulator alone, and the
+synthesized netlist stayed byte for byte the same. At the first placement of
+the frozen RTL the standard cells covered 411,756 um2 (354,666 um2
+synthesized and 57,090 um2 added by the scan flops), and the 46% rule gave a
+core of 2,238.4 x 1,493.3 um (3.342 mm2, 1.50:1) around 2,443,694 um2 of
+macros and halos (run place-final). A later change of the RTL needs a reason from a report, a
 review or a failing test, and is recorded in runs/.
