@@ -16,12 +16,14 @@ include tools/own_checks.mk
 
 .PHONY: own-checks own-checks-negative scan-shift reset-x no-512x32 utilization-check port-wires area-power \
         spare-cells spare-cells-negative scan-shift-negative reset-x-negative no-512x32-negative utilization-negative port-wires-negative \
-        area-power-negative
+        area-power-negative reset-fanout reset-fanout-negative scan-shift-reset-negative reset-release \
+        reset-release-negative
 
-own-checks: scan-shift reset-x no-512x32 utilization-check port-wires spare-cells
+own-checks: scan-shift reset-x reset-release reset-fanout no-512x32 utilization-check port-wires spare-cells
 
-own-checks-negative: scan-shift-negative reset-x-negative no-512x32-negative utilization-negative \
-                     port-wires-negative spare-cells-negative
+own-checks-negative: scan-shift-negative scan-shift-reset-negative reset-x-negative reset-release-negative \
+                     reset-fanout-negative no-512x32-negative utilization-negative port-wires-negative \
+                     spare-cells-negative
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -45,6 +47,21 @@ scan-shift-negative:
 	@grep -q "FAIL chain 3 never delivers" $(OWN_NEGATIVE)/scan_shift.log
 	@echo "scan-shift-negative: scan_shift fails a netlist with the inputs of chains 2 and 3 swapped"
 
+# The harness requires both resets high while scan_en is high, as the tester must hold them.
+SCAN_RESET_PULSES := $(addprefix --plusarg ,$(shell grep -v '^\#' tests/cases/scan_shift_reset_pulses.txt))
+
+scan-shift-reset-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@test -n "$(SCAN_RESET_PULSES)" || { echo "scan-shift-reset-negative: no pulse in the case"; exit 1; }
+	@if $(SCAN_SHIFT) --work $(OWN_NEGATIVE)/scan_shift_reset $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST)) \
+	    $(SCAN_RESET_PULSES) > $(OWN_NEGATIVE)/scan_shift_reset.log 2>&1; \
+	    then echo "scan-shift-reset-negative: scan_shift passed a shift with reset pulses"; exit 1; fi
+	@grep -q "FAIL rst_n 0 and ring_rst_n 1 at the rising edge of clk at 14975.0 ns in shift" $(OWN_NEGATIVE)/scan_shift_reset.log
+	@grep -q "FAIL rst_n 1 and ring_rst_n 0 at the rising edge of ring_clk at 29975.0 ns in shift" $(OWN_NEGATIVE)/scan_shift_reset.log
+	@grep -q "FAIL rst_n 0 and ring_rst_n 1 fell at 14962.5 ns in shift" $(OWN_NEGATIVE)/scan_shift_reset.log
+	@echo "scan-shift-reset-negative: scan_shift fails a shift with rst_n low at rising edge 300 and ring_rst_n" \
+	    "low at rising edge 600"
+
 # ---------------------------------------------------------------------------
 # Reset
 # ---------------------------------------------------------------------------
@@ -66,6 +83,53 @@ reset-x-negative:
 	    then echo "reset-x-negative: reset_x passed fr_valid without a reset"; exit 1; fi
 	@grep -q "reset_x: fr_valid is X" $(OWN_NEGATIVE)/reset_x.log
 	@echo "reset-x-negative: reset_x fails an fr_valid flop without a reset"
+
+# The release check of reset_sync, which the testbench and reset_x also carry, on releases at offsets across
+# the cycle, and on a copy whose flops take the falling edge
+RELEASE_FILES := rtl/reset_sync.sv scripts/reset_release_tb.sv
+
+reset-release:
+	@mkdir -p $(OWN_DIR)
+	@$(call reset_release_sim,$(RELEASE_FILES),$(OWN_DIR)/reset_release.log) || { tail -20 $(OWN_DIR)/reset_release.log; exit 1; }
+	@grep 'reset_release:' $(OWN_DIR)/reset_release.log
+	@test "$$(grep -o 'reset_release: .*' $(OWN_DIR)/reset_release.log | tail -1)" = "reset_release: PASS"
+
+reset-release-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@sed -f tests/cases/reset_sync_falling_edge.sed rtl/reset_sync.sv > $(OWN_NEGATIVE)/reset_sync.sv
+	@test "$$(diff rtl/reset_sync.sv $(OWN_NEGATIVE)/reset_sync.sv | grep -c '^>')" -eq 1 \
+	    || { echo "reset-release-negative: the case did not change exactly one clock edge"; exit 1; }
+	@if $(call reset_release_sim,$(subst rtl/reset_sync.sv,$(OWN_NEGATIVE)/reset_sync.sv,$(RELEASE_FILES)),$(OWN_NEGATIVE)/reset_release.log); \
+	    then echo "reset-release-negative: the release check passed flops on the falling edge"; exit 1; fi
+	@grep -q "rst_n_out released at 25.600 ns, off the rising edge of clk" $(OWN_NEGATIVE)/reset_release.log
+	@echo "reset-release-negative: the release check fails a synchronizer that releases at the falling edge"
+
+# ---------------------------------------------------------------------------
+# Raw reset fanout
+# ---------------------------------------------------------------------------
+# In func mode each raw reset may reach only the reset pins of its own synchronizer, and a gate that the
+# mode's constants close. The placed netlist is always judged, the final one once there is one.
+RESET_FANOUT_NETLISTS ?= $(OWN_FLOW)/8_detail_place.v $(wildcard $(OWN_FLOW)/12_final.v)
+RESET_FANOUT          := $(PYTHON) scripts/reset_fanout.py --reset rst_n=u_core_reset --reset ring_rst_n=u_ring_reset
+
+reset-fanout:
+	$(RESET_FANOUT) $(RESET_FANOUT_NETLISTS)
+
+reset-fanout-negative:
+	@mkdir -p $(OWN_NEGATIVE)
+	@sed -f tests/cases/reset_fanout_reach.sed $(OWN_FLOW)/8_detail_place.v > $(OWN_NEGATIVE)/reset_fanout_reach.v
+	@test "$$(diff $(OWN_FLOW)/8_detail_place.v $(OWN_NEGATIVE)/reset_fanout_reach.v | grep -c '^>')" -eq 3 \
+	    || { echo "reset-fanout-negative: the case did not change exactly three connections"; exit 1; }
+	@if $(RESET_FANOUT) $(OWN_NEGATIVE)/reset_fanout_reach.v > $(OWN_NEGATIVE)/reset_fanout.log 2>&1; \
+	    then echo "reset-fanout-negative: reset_fanout passed raw resets on core logic"; exit 1; fi
+	@grep -qF 'FAIL rst_n reaches u_frame_out.fr_valid$$_DFF_PP0_ pin RESET_B (sky130_fd_sc_hd__sdfrtp_1), a register outside u_core_reset' \
+	    $(OWN_NEGATIVE)/reset_fanout.log
+	@grep -qF 'FAIL ring_rst_n reaches _28207_ pin B (sky130_fd_sc_hd__nand2b_1), a gate whose A_N comes from' \
+	    $(OWN_NEGATIVE)/reset_fanout.log
+	@grep -qF 'FAIL rst_n reaches _28202_ pin A1 (sky130_fd_sc_hd__mux2i_1), a gate that passes the reset to Y' \
+	    $(OWN_NEGATIVE)/reset_fanout.log
+	@echo "reset-fanout-negative: reset_fanout fails raw resets on a core flop, a core gate and a bypass mux" \
+	    "whose select is no longer test_mode"
 
 # ---------------------------------------------------------------------------
 # No 512x32
