@@ -331,11 +331,21 @@ module frame_builder (
         end
     end
 
-    // Chain links
-    always_ff @(posedge clk) begin
-        if (append && !drop && !opens && need_block) begin
-            next_block[sel_tail] <= free_first;
-        end
+    // Chain links, clocked only in a cycle that links a new block
+    logic link_write;
+    logic link_clock;
+
+    assign link_write = append && !drop && !opens && need_block;
+
+    clock_gate u_link_gate (
+        .clk         (clk),
+        .enable      (link_write),
+        .test_enable (scan_en),
+        .gated_clk   (link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
+        next_block[sel_tail] <= free_first;
     end
 
     assign stream_next_block = next_block[stream_block];

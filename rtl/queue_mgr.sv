@@ -254,14 +254,47 @@ module queue_mgr #(
     // -----------------------------------------------------------------------
     // Catching registers
     // -----------------------------------------------------------------------
-    // Caught at every edge, so a read is held only in the cycle after it
-    // returns, which is the one cycle that uses it
+    // A bank's read is caught at the edge after it, and used only in the
+    // cycle that follows. The catching registers are clocked at that edge
+    // alone, which saves the clock power of 228 registers.
     logic [26:0] w0_caught [4];
     logic [29:0] w1_caught [4];
+    logic [3:0]  w0_read_last;
+    logic [3:0]  w1_read_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w0_read_last <= 4'b0;
+            w1_read_last <= 4'b0;
+        end else begin
+            w0_read_last <= pick_read_enable;
+            w1_read_last <= w1_read_enable;
+        end
+    end
 
     for (genvar b = 0; b < 4; b++) begin : g_catch
-        always_ff @(posedge clk) begin
+        logic w0_catch_clock;
+        logic w1_catch_clock;
+
+        clock_gate u_w0_catch_gate (
+            .clk         (clk),
+            .enable      (w0_read_last[b]),
+            .test_enable (scan_en),
+            .gated_clk   (w0_catch_clock)
+        );
+
+        clock_gate u_w1_catch_gate (
+            .clk         (clk),
+            .enable      (w1_read_last[b]),
+            .test_enable (scan_en),
+            .gated_clk   (w1_catch_clock)
+        );
+
+        always_ff @(posedge w0_catch_clock) begin
             w0_caught[b] <= w0_read_data[b][26:0];
+        end
+
+        always_ff @(posedge w1_catch_clock) begin
             w1_caught[b] <= w1_read_data[b][29:0];
         end
     end

@@ -12,6 +12,7 @@ module selector #(
     /* verilator lint_off SYNCASYNCNET */
     input  logic                    rst_n,
     /* verilator lint_on SYNCASYNCNET */
+    input  logic                    scan_en,
 
     // Queue state
     input  logic [QUEUES*24-1:0]    head_tag,
@@ -99,6 +100,26 @@ module selector #(
     // queues P1 takes the seventh level, because it runs between registers
     // in the die centre while P0 gathers the head-tag array and P2 drives
     // the store addresses.
+    //
+    // Each held level is clocked only in the stage whose result the next
+    // stage uses, to save the clock power of about 560 registers.
+    logic level_low_clock;
+    logic level_two_clock;
+
+    clock_gate u_level_low_gate (
+        .clk         (clk),
+        .enable      (stage[0]),
+        .test_enable (scan_en),
+        .gated_clk   (level_low_clock)
+    );
+
+    clock_gate u_level_two_gate (
+        .clk         (clk),
+        .enable      (stage[1]),
+        .test_enable (scan_en),
+        .gated_clk   (level_two_clock)
+    );
+
     for (genvar n = 1; n < 2 * LEAVES; n++) begin : g_tree
         // Below a padding node at 48 and 80 queues nothing reads the node
         /* verilator lint_off UNUSEDSIGNAL */
@@ -126,12 +147,17 @@ module selector #(
                 logic [23:0]            held_tag;
                 logic [OFFSET_BITS-1:0] held_offset;
                 logic [9:0]             held_index;
+                logic                   held_clock;
 
                 assign next_node = earlier_node(g_tree[2*n].node, g_tree[2*n+1].node);
 
-                // No enable, because the pick stage decides which cycle's
-                // result is used
-                always_ff @(posedge clk) begin
+                if (n < 8) begin : g_level_two
+                    assign held_clock = level_two_clock;
+                end else begin : g_level_low
+                    assign held_clock = level_low_clock;
+                end
+
+                always_ff @(posedge held_clock) begin
                     held_valid  <= next_node.valid;
                     held_tag    <= next_node.tag;
                     held_offset <= next_node.number[OFFSET_BITS-1:0];

@@ -273,6 +273,7 @@ module valance_sched #(
     ) u_selector (
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .head_tag            (head_tag),
         .head_index          (head_index),
         .queue_nonempty      (queue_nonempty),
