@@ -24,6 +24,13 @@ lassign [pick_path_slacks $slow_corner] p2_ideal p3_ideal
 puts [format "cts: ideal clocks, P2 slack %.3f ns, P3 slack %.3f ns" $p2_ideal $p3_ideal]
 
 # ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+set spare_clock_lines [spare_flops_to_gated_clocks $clock_gate_pattern]
+write_lines [report_file 9_cts].spares $spare_clock_lines
+puts "cts: [llength $spare_clock_lines] spare flops moved to gated clocks"
+
+# ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 # The macro clock pins are sinks of the register tree and are balanced with the flops. A later macro clock

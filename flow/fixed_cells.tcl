@@ -1,6 +1,6 @@
 # ===========================================================================
 # fixed_cells.tcl
-# Port cells, port registers and spare cells placed by hand
+# Port cells, port and macro registers and spare cells placed by hand
 # ===========================================================================
 # Sourced by the placement and scan stitch stages on a loaded design.
 
@@ -159,6 +159,39 @@ proc port_registers {bterm cell} {
 }
 
 # ---------------------------------------------------------------------------
+# Macro output registers
+# ---------------------------------------------------------------------------
+# Registers whose data input a macro's output pin drives, each with that pin.
+proc macro_output_registers {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
+                if {[is_register [$load getInst]]} { dict set found [$load getInst] $iterm }
+            }
+        }
+    }
+    return $found
+}
+
+# A point the given distance out from a macro pin, past the macro's nearest edge.
+proc beside_macro_pin {iterm depth} {
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set edges [list \
+        [list [expr {$x - [microns [$macro xMin]]}] [expr {[microns [$macro xMin]] - $depth}] $y] \
+        [list [expr {[microns [$macro xMax]] - $x}] [expr {[microns [$macro xMax]] + $depth}] $y] \
+        [list [expr {$y - [microns [$macro yMin]]}] $x [expr {[microns [$macro yMin]] - $depth}]] \
+        [list [expr {[microns [$macro yMax]] - $y}] $x [expr {[microns [$macro yMax]] + $depth}]]]
+    return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+}
+
+# ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
 # Points of a fine grid that lie on rows, thinned to a given count by taking each time the point farthest
@@ -198,8 +231,8 @@ proc spare_points {count pitch} {
 }
 
 # One group of spare cells near a point: a tie cell, whose low output holds every input, and the cells of
-# the kit named in the list, none with an output connected. The flops take the core clock, so that they
-# stand on the tree as sinks, and are held in reset.
+# the kit named in the list, none with an output connected. The flops take the clock given, so that they
+# stand on a tree as sinks, and are held in reset.
 proc spare_group {index x y kinds clock} {
     global tie_cell
     set db [ord::get_db]
@@ -226,6 +259,43 @@ proc spare_group {index x y kinds clock} {
     }
     $low setDoNotTouch 1
     return $cells
+}
+
+# Moves each spare flop's clock to the gated clock with the nearest register, and returns the moves as
+# lines. A gated clock runs in a few cycles in a thousand on the workload, where the core clock runs in
+# every one, and the flops only have to stand on a tree. A metal-only change that uses a spare flop joins
+# its clock to the net that it needs.
+proc spare_flops_to_gated_clocks {gate_pattern} {
+    set sinks {}
+    foreach inst [[block] getInsts] {
+        if {![string match $gate_pattern [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            if {[$iterm getInst] eq $inst} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $net $x $y]
+        }
+    }
+    if {![llength $sinks]} { error "spare_flops_to_gated_clocks: no register behind a $gate_pattern gate" }
+    set lines {}
+    foreach inst [[block] getInsts] {
+        if {![string match spare_*_dfrtp_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach sink $sinks {
+            lassign $sink net sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+        }
+        lassign $best net distance
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect $net
+        lappend lines [format "%-20s %-40s %7.1f um" [$inst getName] [$net getName] [microns $distance]]
+    }
+    return $lines
 }
 
 # ---------------------------------------------------------------------------

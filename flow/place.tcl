@@ -97,6 +97,20 @@ dict for {register where} $port_registers {
 }
 
 # ---------------------------------------------------------------------------
+# Macro output registers
+# ---------------------------------------------------------------------------
+# The SRAM models drive their read data undefined from each rising edge, which the workload's two-state
+# simulation counts as a toggle of every output at every edge. Each register that catches a macro output
+# is held beside its pin through global placement, so that these nets stay short and unbuffered.
+set macro_lines {}
+dict for {register iterm} [macro_output_registers] {
+    lassign [beside_macro_pin $iterm $macro_register_depth] x y
+    set distance [place_near $register $x $y]
+    lappend macro_lines [format "%-44s %-36s %6.1f um" [$register getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $distance]
+}
+puts "place: [llength $macro_lines] macro output registers beside their pins"
+
+# ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
 # The spares are fixed and left alone by every repair. Their inputs sit at the group's tie cell. The tree
@@ -117,8 +131,12 @@ foreach point [spare_points $spare_groups $spare_pitch] {
 set report [open [report_file 6_place].ports w]
 foreach line $port_lines { puts $report $line }
 puts $report "port_registers   [dict size $port_registers]"
+puts $report "macro_registers  [llength $macro_lines]"
 puts $report "spare_groups     $group"
 puts $report "spare_cells      $spare_count"
+close $report
+set report [open [report_file 6_place].macro_registers w]
+foreach line $macro_lines { puts $report $line }
 close $report
 puts "place: [dict size $port_registers] port registers, $spare_count spare cells in $group groups"
 

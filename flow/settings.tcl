@@ -105,6 +105,8 @@ set setup_margin      0.1
 # Port cells stand within this distance of their pins, and port registers just behind them.
 set port_cell_bound   50.0
 set port_register_depth 8.0
+# Registers that catch a macro output stand this far out from its pin, just past the halo.
+set macro_register_depth 30.0
 
 # Spare cells for metal-only changes: groups spread over the rows, each with a tie cell and these kinds
 set spare_groups      33
