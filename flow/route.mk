@@ -244,6 +244,45 @@ hold-estimate-negative:
 	@echo "hold-estimate-negative: hold_estimate fails an empty list and an unreadable slack"
 
 # ---------------------------------------------------------------------------
+# Power estimate
+# ---------------------------------------------------------------------------
+# Standard-cell power of one stage on the workload at the typical corner, by kind of cell: the stage's
+# netlist runs the workload, and its net activities go to the power report with placement wires, or with
+# the stage's SPEF where it has one. The estimate judges a change at placement or after the tree.
+POWER_STAGE  ?= 9_cts
+POWER_CORNER := tt_025C_1v80
+POWER_DIR    := $(FLOW_BUILD)/power
+POWER_SPEF    = $(wildcard $(FLOW_BUILD)/$(POWER_STAGE).$(POWER_CORNER).spef)
+
+.PHONY: power-estimate power-estimate-negative
+
+power-estimate:
+	@test -f $(FLOW_BUILD)/$(POWER_STAGE).odb || { echo "power-estimate: no $(FLOW_BUILD)/$(POWER_STAGE).odb"; exit 1; }
+	@mkdir -p $(POWER_DIR) $(FLOW_BUILD)/logs
+	NETLIST_STAGE=$(POWER_STAGE) NETLIST_FILE=$(POWER_DIR)/$(POWER_STAGE).v $(ROUTE_RUN) scripts/stage_netlist.tcl \
+	    > $(FLOW_BUILD)/logs/power_netlist_$(POWER_STAGE).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/power_netlist_$(POWER_STAGE).log; exit 1; }
+	$(PYTHON) scripts/workload_activity.py --netlist $(POWER_DIR)/$(POWER_STAGE).v --saif $(POWER_DIR)/$(POWER_STAGE).saif \
+	    --simulator "$(call workload_sim,$(POWER_DIR)/$(POWER_STAGE).saif)" --out $(POWER_DIR)/$(POWER_STAGE).activity.tcl
+	POWER_STAGE=$(POWER_STAGE) POWER_NETS=$(POWER_DIR)/$(POWER_STAGE).activity.tcl POWER_SPEF=$(POWER_SPEF) \
+	    POWER_REPORT=$(FLOW_BUILD)/reports/power_$(POWER_STAGE).rpt $(ROUTE_RUN) scripts/power_estimate.tcl \
+	    > $(FLOW_BUILD)/logs/power_$(POWER_STAGE).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/power_$(POWER_STAGE).log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/power_$(POWER_STAGE).rpt
+
+# The activity table fails on a SAIF file with a net that lacks its toggle count and on one cut short.
+power-estimate-negative:
+	@test -f $(POWER_DIR)/$(POWER_STAGE).saif || { echo "power-estimate-negative: run make power-estimate first"; exit 1; }
+	@mkdir -p $(POWER_DIR)/negative
+	@sed '0,/(TC [0-9]*)/s///' $(POWER_DIR)/$(POWER_STAGE).saif > $(POWER_DIR)/negative/no_count.saif
+	@head -c 100000 $(POWER_DIR)/$(POWER_STAGE).saif > $(POWER_DIR)/negative/cut.saif
+	@for case in no_count cut; do \
+	    if $(PYTHON) scripts/workload_activity.py --convert-only --netlist none --simulator none \
+	        --saif $(POWER_DIR)/negative/$$case.saif --out $(POWER_DIR)/negative/$$case.tcl > $(POWER_DIR)/negative/$$case.log 2>&1; \
+	    then echo "power-estimate-negative: the $$case SAIF file passed"; exit 1; fi; done
+	@grep -q "lacks T0, T1 or TC" $(POWER_DIR)/negative/no_count.log
+	@grep -q "unbalanced parenthesis" $(POWER_DIR)/negative/cut.log
+	@echo "power-estimate-negative: the activity table fails a net without its toggle count and a file cut short"
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # One session a corner and mode for each timing view, from the final database and its own SPEF. The
