@@ -23,3 +23,14 @@ equivalence-final: $(FLOW_BUILD)/12_final.odb
 	$(PYTHON) tools/eqcheck_job.py --netlist $(FLOW_BUILD)/12_final.v --stages $(FLOW_BUILD)/synth/stages --folder $(EQ_FINAL_DIR) $(EQ_LIBS)
 	cd "$$(realpath $(EQ_FINAL_DIR))" && eqcheck --config job.yaml > ../logs/eqcheck_final.log 2>&1 || { tail -30 ../logs/eqcheck_final.log; exit 1; }
 	@tail -3 $(FLOW_BUILD)/logs/eqcheck_final.log
+
+# ---------------------------------------------------------------------------
+# Workload activity for the power estimate
+# ---------------------------------------------------------------------------
+# Poppy runs the testbench on a netlist in two states with a random start, as the sign-off power check
+# runs it, so that the SRAM models' undefined read data count as toggles there too.
+# $(call workload_sim,SAIF)
+WORKLOAD_THREADS := 8
+workload_sim      = poppy sim --threads $(WORKLOAD_THREADS) --build-threads $(WORKLOAD_THREADS) --timescale 1ns/1ps \
+                    --top valance_sched_tb --two-state=random:1 --two-state-module valance_sched \
+                    --activity $(1) --activity-scope valance_sched_tb.dut
