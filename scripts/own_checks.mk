@@ -115,19 +115,23 @@ RESET_FANOUT          := $(PYTHON) scripts/reset_fanout.py --reset rst_n=u_core_
 reset-fanout:
 	$(RESET_FANOUT) $(RESET_FANOUT_NETLISTS)
 
+# The case picks its register, gate and bypass mux from the placed netlist each time and prints the
+# lines that the check must give, since a new placement renames nets and cells.
+RESET_FANOUT_PLACED ?= $(OWN_FLOW)/8_detail_place.v
+RESET_FANOUT_REACH  := $(OWN_NEGATIVE)/reset_fanout_reach
+
 reset-fanout-negative:
 	@mkdir -p $(OWN_NEGATIVE)
-	@sed -f tests/cases/reset_fanout_reach.sed $(OWN_FLOW)/8_detail_place.v > $(OWN_NEGATIVE)/reset_fanout_reach.v
-	@test "$$(diff $(OWN_FLOW)/8_detail_place.v $(OWN_NEGATIVE)/reset_fanout_reach.v | grep -c '^>')" -eq 3 \
+	@$(PYTHON) tests/cases/reset_fanout_reach.py $(RESET_FANOUT_PLACED) $(RESET_FANOUT_REACH).v > $(RESET_FANOUT_REACH).txt
+	@test "$$(diff $(RESET_FANOUT_PLACED) $(RESET_FANOUT_REACH).v | grep -c '^>')" -eq 3 \
 	    || { echo "reset-fanout-negative: the case did not change exactly three connections"; exit 1; }
-	@if $(RESET_FANOUT) $(OWN_NEGATIVE)/reset_fanout_reach.v > $(OWN_NEGATIVE)/reset_fanout.log 2>&1; \
+	@test "$$(grep -c '^FAIL ' $(RESET_FANOUT_REACH).txt)" -eq 3 \
+	    || { echo "reset-fanout-negative: the case did not give three expected lines"; exit 1; }
+	@if $(RESET_FANOUT) $(RESET_FANOUT_REACH).v > $(OWN_NEGATIVE)/reset_fanout.log 2>&1; \
 	    then echo "reset-fanout-negative: reset_fanout passed raw resets on core logic"; exit 1; fi
-	@grep -qF 'FAIL rst_n reaches u_frame_out.fr_valid$$_DFF_PP0_ pin RESET_B (sky130_fd_sc_hd__sdfrtp_1), a register outside u_core_reset' \
-	    $(OWN_NEGATIVE)/reset_fanout.log
-	@grep -qF 'FAIL ring_rst_n reaches _28207_ pin B (sky130_fd_sc_hd__nand2b_1), a gate whose A_N comes from' \
-	    $(OWN_NEGATIVE)/reset_fanout.log
-	@grep -qF 'FAIL rst_n reaches _28202_ pin A1 (sky130_fd_sc_hd__mux2i_1), a gate that passes the reset to Y' \
-	    $(OWN_NEGATIVE)/reset_fanout.log
+	@while IFS= read -r line; do grep -qF "reset_fanout: $$line" $(OWN_NEGATIVE)/reset_fanout.log \
+	    || { echo "reset-fanout-negative: missing reset_fanout: $$line"; exit 1; }; done < $(RESET_FANOUT_REACH).txt
+	@sed 's/^/reset-fanout-negative: expected and found: /' $(RESET_FANOUT_REACH).txt
 	@echo "reset-fanout-negative: reset_fanout fails raw resets on a core flop, a core gate and a bypass mux" \
 	    "whose select is no longer test_mode"
 
