@@ -344,8 +344,21 @@ module frame_builder (
         .gated_clk   (link_clock)
     );
 
-    always_ff @(posedge link_clock) begin
-        next_block[sel_tail] <= free_first;
+    // Each link word has a gate of its own behind the link gate, so that its
+    // registers need no enable
+    for (genvar b = 0; b < 64; b++) begin : g_link
+        logic word_clock;
+
+        clock_gate u_word_gate (
+            .clk         (link_clock),
+            .enable      (sel_tail == 6'(b)),
+            .test_enable (scan_en),
+            .gated_clk   (word_clock)
+        );
+
+        always_ff @(posedge word_clock) begin
+            next_block[b] <= free_first;
+        end
     end
 
     assign stream_next_block = next_block[stream_block];
@@ -361,12 +374,19 @@ module frame_builder (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (append) begin
-            list_write_address <= {write_block, slot[2:1]};
-            list_write_mask    <= slot[0] ? 4'b1100 : 4'b0011;
-            list_write_handle  <= pick_handle;
-        end
+    logic list_clock;
+
+    clock_gate u_list_gate (
+        .clk         (clk),
+        .enable      (append),
+        .test_enable (scan_en),
+        .gated_clk   (list_clock)
+    );
+
+    always_ff @(posedge list_clock) begin
+        list_write_address <= {write_block, slot[2:1]};
+        list_write_mask    <= slot[0] ? 4'b1100 : 4'b0011;
+        list_write_handle  <= pick_handle;
     end
 
     // Port 0 only writes

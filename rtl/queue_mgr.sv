@@ -101,12 +101,19 @@ module queue_mgr #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if ((stage_p2 || stage_p3) && link_write) begin
-            held_link_target <= commit_tail;
-            held_link_row    <= commit_row;
-            held_link_cost   <= commit_cost;
-        end
+    logic held_link_clock;
+
+    clock_gate u_held_link_gate (
+        .clk         (clk),
+        .enable      ((stage_p2 || stage_p3) && link_write),
+        .test_enable (scan_en),
+        .gated_clk   (held_link_clock)
+    );
+
+    always_ff @(posedge held_link_clock) begin
+        held_link_target <= commit_tail;
+        held_link_row    <= commit_row;
+        held_link_cost   <= commit_cost;
     end
 
     assign held_link_hit = held_link_valid & (held_link_target == winner_index);
@@ -352,14 +359,21 @@ module queue_mgr #(
         end
     end
 
-    // Picked packet
-    always_ff @(posedge clk) begin
-        if (stage_p4) begin
-            pick_modcod <= inflight_modcod;
-            pick_handle <= w0_selected[15:0];
-            pick_length <= w0_selected[26:16];
-            pick_time   <= winner_time;
-        end
+    // Picked packet and the winner's row, loaded in P4
+    logic pick_clock;
+
+    clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (stage_p4),
+        .test_enable (scan_en),
+        .gated_clk   (pick_clock)
+    );
+
+    always_ff @(posedge pick_clock) begin
+        pick_modcod <= inflight_modcod;
+        pick_handle <= w0_selected[15:0];
+        pick_length <= w0_selected[26:16];
+        pick_time   <= winner_time;
     end
 
     // -----------------------------------------------------------------------
@@ -532,10 +546,11 @@ module queue_mgr #(
         end
     end
 
+    always_ff @(posedge pick_clock) begin
+        spare_row <= winner_index;
+    end
+
     always_ff @(posedge clk) begin
-        if (stage_p4) begin
-            spare_row <= winner_index;
-        end
         if (pop) begin
             pop_bank <= current_top[1:0];
         end

@@ -209,14 +209,21 @@ module selector #(
     end
 
     // Winner held through P3 and P4
-    always_ff @(posedge clk) begin
-        if (stage[2]) begin
-            winner_queue    <= winner.number;
-            winner_index    <= winner.index;
-            winner_tag      <= winner.tag;
-            winner_time     <= cycle_count;
-            inflight_modcod <= 4'(winner.number / QUEUE_BITS'(CLASSES));
-        end
+    logic winner_clock;
+
+    clock_gate u_winner_gate (
+        .clk         (clk),
+        .enable      (stage[2]),
+        .test_enable (scan_en),
+        .gated_clk   (winner_clock)
+    );
+
+    always_ff @(posedge winner_clock) begin
+        winner_queue    <= winner.number;
+        winner_index    <= winner.index;
+        winner_tag      <= winner.tag;
+        winner_time     <= cycle_count;
+        inflight_modcod <= 4'(winner.number / QUEUE_BITS'(CLASSES));
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -237,10 +244,8 @@ module selector #(
         assign modcod_candidate[m] = modcod_eligible[m] & (|queue_nonempty[m*CLASSES +: CLASSES]);
     end
 
-    always_ff @(posedge clk) begin
-        if (stage[0]) begin
-            held_candidates <= modcod_candidate;
-        end
+    always_ff @(posedge level_low_clock) begin
+        held_candidates <= modcod_candidate;
     end
 
     // Not registered in P0, where the mask is the one applied in that cycle
@@ -272,10 +277,8 @@ module selector #(
     end
 
     // winner_time still holds the previous pick's P2 time here
-    always_ff @(posedge clk) begin
-        if (stage[2]) begin
-            pick_interval <= cycle_count - winner_time;
-        end
+    always_ff @(posedge winner_clock) begin
+        pick_interval <= cycle_count - winner_time;
     end
 
     // -----------------------------------------------------------------------
