@@ -347,7 +347,8 @@ module frame_builder (
     // Each link word has a gate of its own behind the link gate, so that its
     // registers need no enable
     for (genvar b = 0; b < 64; b++) begin : g_link
-        logic word_clock;
+        logic       word_clock;
+        logic [5:0] link;
 
         clock_gate u_word_gate (
             .clk         (link_clock),
@@ -357,8 +358,10 @@ module frame_builder (
         );
 
         always_ff @(posedge word_clock) begin
-            next_block[b] <= free_first;
+            link <= free_first;
         end
+
+        assign next_block[b] = link;
     end
 
     assign stream_next_block = next_block[stream_block];

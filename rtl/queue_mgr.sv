@@ -280,8 +280,10 @@ module queue_mgr #(
     end
 
     for (genvar b = 0; b < 4; b++) begin : g_catch
-        logic w0_catch_clock;
-        logic w1_catch_clock;
+        logic        w0_catch_clock;
+        logic        w1_catch_clock;
+        logic [26:0] w0_data;
+        logic [29:0] w1_data;
 
         clock_gate u_w0_catch_gate (
             .clk         (clk),
@@ -298,12 +300,15 @@ module queue_mgr #(
         );
 
         always_ff @(posedge w0_catch_clock) begin
-            w0_caught[b] <= w0_read_data[b][26:0];
+            w0_data <= w0_read_data[b][26:0];
         end
 
         always_ff @(posedge w1_catch_clock) begin
-            w1_caught[b] <= w1_read_data[b][29:0];
+            w1_data <= w1_read_data[b][29:0];
         end
+
+        assign w0_caught[b] = w0_data;
+        assign w1_caught[b] = w1_data;
     end
 
     // -----------------------------------------------------------------------
