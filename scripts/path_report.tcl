@@ -33,7 +33,7 @@ proc data_pins {cells} { return [get_pins -of_objects $cells -filter "direction 
 
 set level2   [cells_matching {^u_selector\.g_tree\[(1[6-9]|2[0-9]|3[01])\]\.g_held}]
 set level4   [cells_matching {^u_selector\.g_tree\[[4-7]\]\.g_held}]
-set caught   [cells_matching {^u_queue_mgr\.w[01]_caught}]
+set caught   [cells_matching {^u_queue_mgr\.g_catch\[[0-3]\]\.w[01]_data}]
 set banks    [get_cells -hier * -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"]
 set macros   [get_cells -hier * -filter "ref_name =~ sky130_sram_*"]
 set ingress  [get_ports {tm_valid tm_desc[*]}]
