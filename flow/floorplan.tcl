@@ -41,7 +41,10 @@ foreach inst [[block] getInsts] {
 }
 if {$macro_count != 10} { error "floorplan: expected 10 macros, found $macro_count" }
 set placed_area [expr {$cell_area + $scan_area}]
-set core_area [expr {$macro_area + $placed_area / $utilization}]
+
+# The outline is derived from the placed area of the RTL of releases 1.0 and 1.1, so that a later netlist
+# with less area keeps the same outline, pins and macro places.
+set core_area [expr {$macro_area + $outline_placed_area / $utilization}]
 
 # ---------------------------------------------------------------------------
 # Macro stack
@@ -69,8 +72,8 @@ set core_width   [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height  [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set core_aspect  [expr {$core_width / $core_height}]
 
-set figures [format "cell area %.0f um2 (%.0f of it scan), macros and halos %.0f um2, core %.1f x %.1f um (%.3f mm2, %.2f:1), stack %.1f x %.1f um" \
-    $placed_area $scan_area $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] $core_aspect $stack_width $stack_height]
+set figures [format "cell area %.0f um2 (%.0f of it scan, outline from %.0f), macros and halos %.0f um2, core %.1f x %.1f um (%.3f mm2, %.2f:1), stack %.1f x %.1f um" \
+    $placed_area $scan_area $outline_placed_area $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] $core_aspect $stack_width $stack_height]
 puts "floorplan: $figures"
 if {$core_height < $stack_height || $core_aspect > $max_aspect_ratio} {
     error "floorplan: the outline at [expr {round($utilization * 100)}]% cannot hold the macro stack: $figures"
@@ -90,6 +93,7 @@ set report [open [report_file 1_floorplan] w]
 puts $report "cells            [llength [[block] getInsts]]"
 puts $report "cell_area_um2    [format %.1f $cell_area]"
 puts $report "scan_area_um2    [format %.1f $scan_area]"
+puts $report "outline_area_um2 [format %.1f $outline_placed_area]"
 puts $report "macro_halo_um2   [format %.1f $macro_area]"
 puts $report "core_um          [format {%.2f %.2f} $core_width $core_height]"
 puts $report "die_um           [format {%.2f %.2f} $die_width $die_height]"

@@ -44,6 +44,8 @@ set tie_cell          sky130_fd_sc_hd__conb_1
 # Floorplan
 # ---------------------------------------------------------------------------
 set utilization       0.46
+# Placed cell area of the frozen RTL of releases 1.0 and 1.1, from which the outline is derived
+set outline_placed_area 411856.3
 set aspect_ratio      1.5
 set core_margin       10.0
 set site              unithd
