@@ -156,12 +156,14 @@ no-512x32-negative:
 # ---------------------------------------------------------------------------
 # Utilization
 # ---------------------------------------------------------------------------
-# The specification's starting utilization, within half a point, on the DEF that enters placement
+# The specification's starting utilization, within half a point, on the DEF that enters placement. The
+# outline is judged by the placed area that it was derived from (flow/settings.tcl), since a later netlist
+# with less area keeps it.
 STARTING_UTILIZATION := 0.46
 UTILIZATION_POINTS   := 0.005
 
 utilization-check:
-	$(PYTHON) scripts/utilization.py $(OWN_FLOW)/5_scan_swap.def --final \
+	$(PYTHON) scripts/utilization.py $(OWN_FLOW)/5_scan_swap.def --final --outline \
 	    --target $(STARTING_UTILIZATION) --tolerance $(UTILIZATION_POINTS)
 
 utilization-negative:
@@ -170,7 +172,11 @@ utilization-negative:
 	    --tolerance $(UTILIZATION_POINTS) > $(OWN_NEGATIVE)/utilization.log 2>&1; \
 	    then echo "utilization-negative: utilization passed a core at 60%"; exit 1; fi
 	@grep -q "FAIL starting utilization 0.6034 is not within" $(OWN_NEGATIVE)/utilization.log
-	@echo "utilization-negative: utilization fails a core at 60%"
+	@if $(PYTHON) scripts/utilization.py tests/cases/utilization_scan_swapped.def --outline --target $(STARTING_UTILIZATION) \
+	    --tolerance $(UTILIZATION_POINTS) > $(OWN_NEGATIVE)/utilization_outline.log 2>&1; \
+	    then echo "utilization-negative: utilization passed the outline of a core at 60%"; exit 1; fi
+	@grep -q "FAIL starting utilization [0-9.]* is not within" $(OWN_NEGATIVE)/utilization_outline.log
+	@echo "utilization-negative: utilization fails a small core, by the netlist and by the outline area"
 
 # ---------------------------------------------------------------------------
 # Port wires

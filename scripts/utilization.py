@@ -199,10 +199,17 @@ def latest_stage(flow_dir, suffix):
     return max(stages)[1]
 
 
-def check(start_file, final_file, target, tolerance, masters, halo):
-    """Starting utilization against the target; the final one is reported only."""
-    start = utilization(read_def(start_file), masters, halo)["utilization"]
-    print(f"utilization: starting {start:.4f} in {start_file}, target {target:.3f} within {tolerance:.3f}")
+def check(start_file, final_file, target, tolerance, masters, halo, outline_area=None):
+    """Starting utilization against the target; the final one is reported only. With an outline area, the
+    outline is judged by that placed area, the one it was derived from, and the netlist's own is reported."""
+    figures = utilization(read_def(start_file), masters, halo)
+    start = figures["utilization"]
+    if outline_area is not None:
+        print(f"utilization: netlist  {start:.4f} in {start_file}")
+        start = outline_area / (figures["core_area_um2"] - figures["macro_halo_area_um2"])
+        print(f"utilization: outline  {start:.4f} from {outline_area:.1f} um2, target {target:.3f} within {tolerance:.3f}")
+    else:
+        print(f"utilization: starting {start:.4f} in {start_file}, target {target:.3f} within {tolerance:.3f}")
     if final_file:
         final = utilization(read_def(final_file), masters, halo)["utilization"]
         print(f"utilization: final    {final:.4f} in {final_file}")
@@ -220,6 +227,8 @@ def main():
     parser.add_argument("--json", action="store_true")
     parser.add_argument("--target", type=float, help="required starting utilization as a fraction")
     parser.add_argument("--tolerance", type=float, default=0.005, help="allowed distance from the target")
+    parser.add_argument("--outline", action="store_true", help="judge the outline by the placed area that the "
+                        "settings name (outline_placed_area), and report the netlist's own")
     parser.add_argument("--final", nargs="?", const="latest", help="DEF to report the final utilization of "
                         "(without a value, the latest stage in the DEF's folder)")
     args = parser.parse_args()
@@ -231,7 +240,8 @@ def main():
         halo = float(settings["macro_halo"])
         if args.target is not None:
             final = latest_stage(Path(args.def_file).parent, "def") if args.final == "latest" else args.final
-            sys.exit(0 if check(args.def_file, final, args.target, args.tolerance, masters, halo) else 1)
+            outline_area = float(settings["outline_placed_area"]) if args.outline else None
+            sys.exit(0 if check(args.def_file, final, args.target, args.tolerance, masters, halo, outline_area) else 1)
         figures = utilization(read_def(args.def_file), masters, halo)
     except (CheckError, OSError, KeyError, ValueError) as error:
         sys.exit(f"utilization: {error}")
