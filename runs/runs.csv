@@ -17,3 +17,17 @@ clock-top,da100ab,final (routed and filled),0.528,0,0.153,0,0 router violations,
 route-ports,fd194c8,final (routed and filled),0.251,0,0.075,0,0 router violations,n/a,n/a
 signoff-1.1,ebe0aef,sign-off (SIGNOFF PASS),0.365,0,0.068,0,0 (DRC deck and router),485190,41492 placed
 release-1.1,2519c8c,release sign-off (SIGNOFF PASS),0.365,0,0.068,0,0 (DRC deck and router),485190,41492 placed
+power-base,9cfe3df,tree (power estimate),0.166,0,0.093,n/a,n/a,484735,41396 at the tree
+power-keep0,9cfe3df,placement (power estimate),0.490,0,0.270,n/a,n/a,455511,38990 placed
+power-gating,09defae,tree,0.346,0,0.063,n/a,n/a,n/a,n/a
+power-macro-regs,c4da5a1,tree (power estimate),0.154,0,0.089,n/a,n/a,487838,42118 at the tree
+power-spend,c4da5a1,tree (power estimate),0.180,0,0.073,n/a,n/a,486500,41720 at the tree
+power-replan,c4da5a1,tree (power estimate),0.134,0,n/a,n/a,n/a,488612,42001 at the tree
+power-unbuffer,c4da5a1,tree (power estimate),0.136,0,n/a,n/a,n/a,488507,41359 at the tree
+power-area-price,c4da5a1,tree (power estimate),0.361,0,n/a,n/a,n/a,490110,41612 at the tree
+power-enables,cc615b4,tree (power estimate),0.268,0,0.062,n/a,n/a,480018,40788 at the tree
+power-small-clock,cc615b4,tree (power estimate),0.168,0,0.060,n/a,n/a,480684,41888 at the tree
+power-no-delay,cc615b4,tree (skew 2.2 ns; stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+signoff-1.2-memories,fdc51f2,sign-off (rtl check stopped; run stopped after LVS),0.193,0,0.089,0,n/a,n/a,n/a
+signoff-1.2-shrunk,8ad3ee1,sign-off (SIGNOFF PASS),0.333,0,0.038,0,0 (DRC deck and router),481498,41728 placed
+signoff-1.2,95425eb,sign-off (SIGNOFF PASS),0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed

@@ -2,16 +2,16 @@ name,figure,value
 valance_sched,bench_enqueue_latency_cycles,7
 valance_sched,bench_pick_interval_cycles,5
 valance_sched,bench_throughput_mpps,15.625
-valance_sched,cell_area_um2,485190
+valance_sched,cell_area_um2,476598
 valance_sched,core_area_um2,3.3425e+06
 valance_sched,die_area_um2,3.42187e+06
-valance_sched,excepted_endpoints,4262
+valance_sched,excepted_endpoints,4278
 valance_sched,exceptions,12
-valance_sched,hold_slack_ns,0.068
+valance_sched,hold_slack_ns,0.055957
 valance_sched,max_delays_ns,162.8
 valance_sched,period_ns,12.8
-valance_sched,power_mw,109.516
-valance_sched,setup_slack_ns,0.365056
-valance_sched,synth_cells,31953
-valance_sched,timed_endpoints,43506
-valance_sched,wire_length_um,2.4635e+06
+valance_sched,power_mw,98.047
+valance_sched,setup_slack_ns,0.370485
+valance_sched,synth_cells,32126
+valance_sched,timed_endpoints,42514
+valance_sched,wire_length_um,2.39072e+06
