@@ -234,3 +234,50 @@ T6    ``make signoff`` ends with an error: the    Minor     Open. The view of ``
                                                             ``fr_data[30]`` output setup is 10.2 ps
                                                             off at ss_100C_1v60.
 ====  ==========================================  ========  ==========================================  ====================
+
+3. Findings of release 1.2
+==========================
+
+The faults below were found in release 1.1, in its hand-off, its power and
+its records. Each is listed with the run or check that shows it closed, or
+with what stays open. The changes of the RTL that they brought are listed
+with them.
+
+====  ==========================================  ========  ==========================================  ====================
+ID    Failing case                                Severity  Fix, or reason for none                     Shown by
+====  ==========================================  ========  ==========================================  ====================
+U1    ``handoff/`` commits the GDS, both          Minor     The binary views leave the repository.      handoff-manifest-
+      netlists and three SPEF files, about                  ``make handoff`` builds them, and a         check, rebuilt
+      70 MB a release. The specification                    committed manifest gives each one's name,   (signoff-1.2)
+      leaves these out of scope.                            size and SHA-256.
+
+U2    The ``clk`` tree takes 1.19 mW more than    Minor     The spare flops hang on gated clocks, and   power-estimate,
+      in release 1.0 (10.46 against 9.28 mW),               clock gates stand before 1,773 registers    signoff-1.2
+      0.78 mW of it in the 66 spare flops on                (plan section 11.7). The tree takes
+      the core clock.                                       6.49 mW.
+
+U3    Repair cells take 7.23 mW and 45,953 um2.   Minor     The registers that catch SRAM outputs       power-estimate,
+      3.6 mW is in buffers on SRAM read data,               stand at the SRAM pins (plan section        signoff-1.2
+      which the SRAM models make toggle at                  10.2). Repair cells take 3.07 mW.
+      every edge in the two-state workload run.
+
+U4    The raw resets' hold false paths and        Minor     The fanout of both raw resets is proven     reset-fanout,
+      delay limits inside one clock have no                 on the placed and final netlists, the       reset-release,
+      proof or assertion.                                   release at the clock edge is asserted in    scan-shift
+                                                            the synchronizer, and resets held high in
+                                                            ``shift`` are required of the tester and
+                                                            asserted in the scan shift simulation.
+
+U5    2,591 registers take their clock at every   Minor     RTL change: clock gates for the held        bench, coverage,
+      edge, and 1,773 of them change their data             levels of the selector, the chain links,    mutants, equiv,
+      in under 5% of cycles (9.65 mW in                     the catching registers and the enable       rtl (signoff-1.2)
+      release 1.1).                                         registers of the pick loop and the frame
+                                                            list (commits 09defae, cc615b4, 8ad3ee1).
+                                                            Standard cells take 17.82 mW.
+
+U6    Standard-cell area is to fall by 20,000     Minor     Open. Eleven attempts are recorded in       signoff-1.2
+      um2 from 481,722 um2.                                 runs/power_1_2.rst. Area is 473,130 um2,
+                                                            8,592 um2 less. Repair and clock
+                                                            cells follow from the wire lengths of the
+                                                            fixed outline.
+====  ==========================================  ========  ==========================================  ====================

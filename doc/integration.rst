@@ -12,12 +12,14 @@ ring clock ``ring_clk`` at 10 MHz (100 ns) from one supply pair, ``VDD`` and
 ``VSS``. What is seen at its ports and in its registers is specified in
 doc/interface.rst, and its structure, floorplan and clocking in doc/plan.rst.
 
-The layout is that of release 1.1 (run signoff-1.1), rebuilt from an empty
-build folder at commit ebe0aef, in which the sign-off command passed in both
-modes and at all three corners. The figures below are from that run, read
-from the sign-off reports unless the flow's own reports are named. Where a
-figure of release 1.0 (run signoff-closing) is given for comparison, it is
-named so.
+The layout is that of release 1.2 (run signoff-1.2), rebuilt from an empty
+build folder at commit 95425eb, in which the sign-off command passed in both
+modes and at all three corners. Its outline, pins, grid and macro places are
+those of release 1.1. The clock, power, drop, hold and spare cell figures
+below are from run signoff-1.2, read from the sign-off reports unless the
+flow's own reports are named. Figures that were not measured again name run
+signoff-1.1, and where a figure of release 1.0 (run signoff-closing) is
+given for comparison, it is named so.
 
 The views of this layout are written by ``make handoff`` from the final
 database to ``build/flow/handoff``, where handoff/README.rst lists every
@@ -189,38 +191,38 @@ section 9.2.
 4.1 Insertion delay and skew
 ----------------------------
 
-``clk`` enters at the middle of the north edge and drives one tree to 8,925
+``clk`` enters at the middle of the north edge and drives one tree to 8,933
 registers, the 66 spare flops among them (section 12), and the 20 clock pins
-of the ten macros, which are balanced with the registers. ``ring_clk`` drives
-a small tree of 187 registers in the ring node. The root buffer of each tree
-stands at its pin. The project's clock report takes the arrival at each
-clock pin midway between its early and late derated values.
+of the ten macros, which are balanced with the registers. 7,724 of the
+registers stand behind clock gates. ``ring_clk`` drives a small tree of 187
+registers in the ring node. The root buffer of each tree stands at its pin.
+The project's clock report takes the arrival at each clock pin midway
+between its early and late derated values.
 
 The insertion delays from each clock pin to its sinks are listed below, from
-the project's clock report of run signoff-1.1 with extracted parasitics.
+the project's clock report of run signoff-1.2 with extracted parasitics.
 
 ============  ============  ==========  =====  ========  =========  ========  =========  ===============
 Clock         Corner        Sinks       Count  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)  Worst slew (ns)
 ============  ============  ==========  =====  ========  =========  ========  =========  ===============
-``clk``       ss_100C_1v60  Registers   8,925  3.390     3.534      3.730     0.339      0.176
-``clk``       ss_100C_1v60  Macros      20     3.488     3.570      3.715     0.226      0.146
-``clk``       tt_025C_1v80  Registers   8,925  1.872     1.956      2.092     0.220      0.113
-``clk``       tt_025C_1v80  Macros      20     1.934     1.981      2.081     0.146      0.086
-``clk``       ff_n40C_1v95  Registers   8,925  1.245     1.304      1.404     0.159      0.081
-``clk``       ff_n40C_1v95  Macros      20     1.282     1.321      1.393     0.111      0.061
-``ring_clk``  ss_100C_1v60  Registers   187    1.060     1.080      1.141     0.081      0.156
-``ring_clk``  tt_025C_1v80  Registers   187    0.593     0.606      0.646     0.053      0.098
-``ring_clk``  ff_n40C_1v95  Registers   187    0.400     0.409      0.438     0.039      0.074
+``clk``       ss_100C_1v60  Registers   8,933  3.276     3.555      3.848     0.572      0.181
+``clk``       ss_100C_1v60  Macros      20     3.366     3.515      3.835     0.470      0.178
+``clk``       tt_025C_1v80  Registers   8,933  1.812     1.959      2.140     0.329      0.114
+``clk``       tt_025C_1v80  Macros      20     1.857     1.951      2.101     0.245      0.109
+``clk``       ff_n40C_1v95  Registers   8,933  1.190     1.299      1.419     0.228      0.083
+``clk``       ff_n40C_1v95  Macros      20     1.221     1.292      1.378     0.157      0.076
+``ring_clk``  ss_100C_1v60  Registers   187    0.887     0.913      0.921     0.034      0.122
+``ring_clk``  tt_025C_1v80  Registers   187    0.499     0.521      0.527     0.028      0.079
+``ring_clk``  ff_n40C_1v95  Registers   187    0.335     0.352      0.357     0.022      0.060
 ============  ============  ==========  =====  ========  =========  ========  =========  ===============
 
-The mean arrival at the macro clock pins is 0.036 ns (ss_100C_1v60),
-0.025 ns (tt_025C_1v80) and 0.017 ns (ff_n40C_1v95) later than that of the
-registers. At ss_100C_1v60 the register skew of ``clk`` is 0.339 ns, so the
-tree misses the 0.2 ns that was aimed at, by more than in release 1.0 (run
-signoff-closing, 0.277 ns). The port registers now stand at the west and
-east edges beside their pins, where the far ends of the band arrive late,
-and the latest arrivals are at the east end. The cause and the designed top
-that was measured and set aside are given in doc/plan.rst, section 10.4.
+The mean arrival at the macro clock pins is 0.041 ns (ss_100C_1v60),
+0.008 ns (tt_025C_1v80) and 0.007 ns (ff_n40C_1v95) earlier than that of the
+registers. At ss_100C_1v60 the register skew of ``clk`` is 0.572 ns, against
+0.339 ns in release 1.1 (run signoff-1.1) and the 0.2 ns that was aimed at.
+The latest registers are the catching registers beside the east SRAMs on
+their gated clocks (3.85 ns), and the earliest are registers in the middle
+of the band (3.28 ns). The cause is given in doc/plan.rst, section 10.4.
 
 The chip's tree must treat each clock pin as a sink with the insertion
 delays above at each corner, and the flops that exchange data with the block
@@ -234,25 +236,23 @@ Its mean arrival at the registers is the reference of the port budgets
 (section 4.2). The port registers are the 134 registers of ``clk`` and the
 20 of ``ring_clk`` on paths to or from the data ports, and the sign-off
 allows them 0.5 ns from the mean in mode ``func``. The figures of the
-sign-off are listed below, from run signoff-1.1.
+sign-off are listed below, from run signoff-1.2, with the port registers'
+spread from the clock report of the same layout.
 
 ============  ============  =========  ===========================
 Clock         Corner        Mean (ns)  Port registers, most from
                                        the mean (ns)
 ============  ============  =========  ===========================
-``clk``       ss_100C_1v60  3.533      0.196
-``clk``       tt_025C_1v80  1.955      0.136
-``clk``       ff_n40C_1v95  1.304      0.100
-``ring_clk``  ss_100C_1v60  1.080      0.061
-``ring_clk``  tt_025C_1v80  0.606      0.040
-``ring_clk``  ff_n40C_1v95  0.409      0.029
+``clk``       ss_100C_1v60  3.555      0.215
+``clk``       tt_025C_1v80  1.959      0.150
+``clk``       ff_n40C_1v95  1.299      0.092
+``ring_clk``  ss_100C_1v60  0.913      0.026
+``ring_clk``  tt_025C_1v80  0.521      0.021
+``ring_clk``  ff_n40C_1v95  0.352      0.017
 ============  ============  =========  ===========================
 
-The port register furthest from the mean of ``clk`` is
-``u_frame_builder.next_block[34][4]$_DFFE_PP_`` at every corner, and that of
-``ring_clk`` is ``u_ring_node.ring_out_valid$_DFF_PP0_``. The worst slew at a
-register clock pin is 112.0 ps at tt_025C_1v80, against the 150 ps that the
-sign-off allows (signoff-1.1).
+The worst slew at a register clock pin is 113.6 ps at tt_025C_1v80, against
+the 150 ps that the sign-off allows (signoff-1.2).
 
 4.2 Port budgets
 ----------------
@@ -262,8 +262,8 @@ modes and interfaces) are applied against the mean clock arrival at the
 block's registers. Each delay names a register clock pin at that arrival as
 its reference pin, so a budget counts from the edge at the registers and not
 at the clock pin. At ss_100C_1v60, for instance, a traffic manager input
-must arrive within 5.8 + 3.533 = 9.333 ns of the edge at the ``clk`` pin
-(signoff-1.1).
+must arrive within 5.8 + 3.555 = 9.355 ns of the edge at the ``clk`` pin
+(signoff-1.2).
 
 The block's constraints find the reference pin with a procedure
 (``at_mean_arrival``) that they source from the sign-off installation, at
@@ -276,7 +276,9 @@ at each corner, and
 a chip flow can read the hand-off constraints without that installation.
 
 The budgets and the worst slack of the paths between each interface and its
-registers are listed below, in mode ``func`` from run signoff-1.1. Setup
+registers are listed below, in mode ``func`` from run signoff-1.1, and were
+not tabulated again for release 1.2, whose port cells and port registers
+stand where they stood. Setup
 is at ss_100C_1v60 and hold at ff_n40C_1v95, where each is worst. The ring
 budget is 50% of the ring period each way, and the slacks are in ns.
 
@@ -303,14 +305,14 @@ repair inverters, and the run from the last flop of chain 8
 (``u_frame_out.skid_write_select[0]``) takes three repair drivers to the
 buffer of ``scan_out[8]`` (final timing report, func, ss_100C_1v60).
 
-In release 1.1 each stage repairs hold to a margin made of parts (doc/plan.rst,
-section 11.5), 30 ps after routing. The repair after routing found a least
-hold slack of 0.068 ns and added no cell (flow report of the repair, run
-signoff-1.1). The least hold slack of the block is 0.068 ns at ff_n40C_1v95
-in both modes, between two frame builder registers, against 0.170 ns in
-release 1.0 (run signoff-closing), which repaired to 0.15 ns. In mode
-``shift`` the scan paths have 37.123 ns (in) and 36.492 ns (out) of setup
-slack at ss_100C_1v60 (signoff-1.1). The resets are bounded at one
+Each stage repairs hold to a margin made of parts (doc/plan.rst, section
+11.5), 30 ps after routing. In release 1.2 the repair after routing found a
+least hold slack of 0.056 ns and added no cell (flow report of the repair,
+run signoff-1.2). The least hold slack of the block is 0.056 ns at
+ff_n40C_1v95 in both modes, from a held level register of the selector on
+its gated clock to a queue index register, against 0.068 ns in release 1.1
+(run signoff-1.1). In mode ``shift`` the scan paths have at least 23.0 ns
+of setup slack at ss_100C_1v60 (signoff-1.2). The resets are bounded at one
 period of their own clock from the pin and have no hold check. ``test_mode``
 and ``scan_en`` are constant in each mode and are not timed.
 
@@ -463,26 +465,29 @@ and only a netlist drives it.
 
 Power is taken from the testbench's sustained workload (run ``workload``,
 513.6 us of simulated time) in mode ``func`` at tt_025C_1v80. The groups are
-listed below, from run signoff-1.1, with those of release 1.0 (run
-signoff-closing) beside them.
+listed below, from run signoff-1.2, with those of release 1.1 (run
+signoff-1.1) beside them.
 
 =====================  ===============  ===============
-Group                  signoff-1.1      signoff-closing
+Group                  signoff-1.2      signoff-1.1
                        (mW)             (mW)
 =====================  ===============  ===============
-SRAM macros            80.3             80.3
-Clock tree             10.5             9.3
-Sequential             10.1             9.9
-Combinational          8.6              8.9
-Total                  109.5            108.4
+SRAM macros            80.2             80.3
+Clock tree             7.2              10.5
+Sequential             6.2              10.1
+Combinational          4.4              8.6
+Total                  98.0             109.5
 =====================  ===============  ===============
 
 The macros' share holds 50.0 mW that the sign-off configuration adds, 5 mW
 for each of the ten macros, all of which are accessed in normal operation.
-The remaining 30.3 mW comes from their typical Liberty views. Leakage is
-0.095 mW of the total. At 1.8 V the total of run signoff-1.1 is a mean
-current of 60.8 mA. The clock tree takes 1.2 mW more than in release 1.0.
-The activity comes from a simulation without cell delays, so glitch power is left out.
+The remaining 30.2 mW comes from their typical Liberty views. The standard
+cells take 17.8 mW, against 29.2 mW in release 1.1, since clock gates stand
+before 7,724 of the 8,933 registers of ``clk`` and the registers that catch
+SRAM outputs stand at the SRAM pins (doc/plan.rst, sections 10.2 and
+11.7). Leakage is 0.095 mW of the total. At 1.8 V the total of run
+signoff-1.2 is a mean current of 54.5 mA. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 9.2 Static IR drop
 ------------------
@@ -490,19 +495,19 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 The static drop was analysed at 1.8 V with the power above and with every
 one of the 54 ``VDD`` and 55 ``VSS`` pin shapes held at the ideal supply over
 its whole length. The worst drop on each rail is listed below, from run
-signoff-1.1.
+signoff-1.2.
 
 =======  ==========  ==============  ================================================
 Rail     Drop (mV)   Drop (% of      Place
                      1.8 V)
 =======  ==========  ==============  ================================================
-``VDD``  0.715       0.040           Frame list macro, at (1,958.45, 761.15) um
-``VSS``  0.627       0.035           Descriptor bank 2, word 1 macro, at
-                                     (850.31, 264.35) um
+``VDD``  0.714       0.040           Frame list macro, at (1,958.45, 761.15) um
+``VSS``  0.625       0.035           Descriptor bank 2, word 0 macro, at
+                                     (300.15, 264.35) um
 =======  ==========  ==============  ================================================
 
-In release 1.0 (run signoff-closing) the worst drops were 0.714 mV on
-``VDD``, at the same place, and 0.626 mV on ``VSS``, at the bank 2 word 0
+In release 1.1 (run signoff-1.1) the worst drops were 0.715 mV on
+``VDD``, at the same place, and 0.627 mV on ``VSS``, at the bank 2 word 1
 macro.
 
 The specification allows 3% on each rail (block implementation specification,
@@ -597,14 +602,17 @@ The cells are named ``spare_<group>_<kind>_<n>`` (for example
 ``spare_07_mux2_0``), and the tie cell of each group ``spare_<group>_tie``.
 The tie cell's low output drives the net ``spare_<group>_low``, which holds
 every input of the group low, the flops' reset included, and every output is
-left open. The 66 spare flops take ``clk`` from leaf nets of its tree like
-any register and are counted among its sinks (section 4.1), so a change
-needs no new clock wire. They are not scan flops and stand on no scan chain
-(section 8).
+left open. Each of the 66 spare flops takes the gated clock of the nearest
+register behind a clock gate, chosen when the tree is built, and hangs on
+that clock's tree like any register (section 4.1). A gated clock runs in a
+few cycles in a thousand, so the spare flops cost almost no clock power. A
+change that uses a spare flop joins its clock pin to the clock that it
+needs, in the same metal change. The spare flops are not scan flops and
+stand on no scan chain (section 8).
 
 The groups are spread over the rows of the core, across the band, the
 channels beside the macros and the edge channels. The place of each group in
-run signoff-1.1 is listed below. The table is generated by
+run signoff-1.2 is listed below. The table is generated by
 ``scripts/spare_cells.py`` from the final DEF, and gives for each group the
 mean of its cells' placement origins and the larger of the spans of those
 origins in x and y.
@@ -623,13 +631,13 @@ spare_07      708.6    1489.7       13.6     13
 spare_08     1828.8    1011.2       13.6     13
 spare_09      562.1     570.4       13.6     13
 spare_10     2082.6     528.5       10.6     13
-spare_11      268.6    1012.3       17.0     13
+spare_11      269.5    1011.8       20.2     13
 spare_12     1562.4     530.4       16.3     13
 spare_13      748.2    1011.6       13.6     13
 spare_14      429.4      12.8        9.7     13
-spare_15     2224.2    1009.7       21.6     13
+spare_15     2225.2    1010.0       13.8     13
 spare_16     1829.3    1490.4       10.9     13
-spare_17     1427.5    1012.0       16.6     13
+spare_17     1428.3    1011.4       16.6     13
 spare_18     1188.2      12.8       15.6     13
 spare_19     1068.9    1490.6       10.9     13
 spare_20      882.3     529.6       13.6     13
@@ -642,7 +650,7 @@ spare_26      802.3     769.8       10.9     13
 spare_27      562.5     851.4       10.9     13
 spare_28     1401.9     769.8       12.4     13
 spare_29     1841.7     528.5       15.6     13
-spare_30       28.4    1010.6       13.6     13
+spare_30       28.5    1012.3       13.6     13
 spare_31     1242.2     929.4       13.6     13
 spare_32      228.7      12.3       15.2     13
 =========  ========  ========  =========  =====
@@ -666,25 +674,25 @@ misses of the timing view check.
   own checker skips some LEF58_ENCLOSURE rules and holds nets with a
   non-default rule to the LEF's spacing. The KLayout deck ran on the whole
   GDS and found nothing.
-* The register skew of ``clk`` at ss_100C_1v60 is 0.339 ns in release 1.1
-  (run signoff-1.1), above the 0.2 ns that was aimed at (section 4.1). The
-  port registers stay within the limit of the sign-off, at most 0.196 ns
-  from the mean.
+* The register skew of ``clk`` at ss_100C_1v60 is 0.572 ns in release 1.2
+  (run signoff-1.2), above release 1.1's 0.339 ns and the 0.2 ns that was
+  aimed at (section 4.1). The port registers stay within the limit of the
+  sign-off, at most 0.215 ns from the mean.
 * The check of the timing views misses its 10 ps bound on ``fr_ready``
-  input hold at all three corners, in both modes. In release 1.1 the view
-  gives a top 78.7 ps (ss_100C_1v60), 56.4 ps (tt_025C_1v80) and 33.3 ps
-  (ff_n40C_1v95) less hold slack there than flat timing of the block, where
-  run route-ports found 17 to 20 ps at tt_025C_1v80 and ff_n40C_1v95. The
-  view costs margin there and is never optimistic. The view's hold
-  constraint for a rising ``fr_ready`` is above the worst that flat timing
-  finds for a rising ``fr_ready``, while its constraint for a falling one
-  equals flat timing. The paths of ``fr_ready`` pass inverting gates before
-  its registers, and the view writer has no option that changes this. This
-  is a listed miss of the check (runs/views_check.rst, section 5).
-* The same check of release 1.1 also misses the bound by 0.2 ps on output
-  setup of ``fr_data[30]`` at ss_100C_1v60, in both modes, where the view
-  gives 10.2 ps less slack than flat timing. Every other slack of the
-  check lies within 10 ps at every corner.
+  input hold at all three corners, in both modes. In release 1.2 the view
+  gives a top 77.0 ps (ss_100C_1v60), 51.1 ps (tt_025C_1v80) and 19.9 ps
+  (ff_n40C_1v95) less hold slack there than flat timing of the block
+  (78.7, 56.4 and 33.3 ps in release 1.1). The view costs margin there and
+  is never optimistic. The view's hold constraint for a rising ``fr_ready``
+  is above the worst that flat timing finds for a rising ``fr_ready``,
+  while its constraint for a falling one equals flat timing. The paths of
+  ``fr_ready`` pass inverting gates before its registers, and the view
+  writer has no option that changes this. This is a listed miss of the
+  check (runs/signoff_1_2.rst, section 5).
+* Every other slack of the check lies within 10 ps at every corner in
+  release 1.2. The output setup of ``fr_data[30]``, 10.2 ps off in release
+  1.1, is now within the bound, and the worst output setup is 8.7 ps at
+  ``scan_out[2]`` (ss_100C_1v60).
 * The crossing check is structural, and mode ``shift`` was not searched for
   crossings.
 * Equivalence holds with ``scan_en`` at 0 and leaves the scan outputs out.

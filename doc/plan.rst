@@ -762,6 +762,17 @@ placement and released for detailed placement, where they move only a few
 microns. The project's check (``make port-wires``) requires every port's
 cell within 50 um of its pin, both in distance and in routed wire.
 
+Each register whose data input an SRAM output drives (the 276 catching
+registers of the descriptor store, the terminal map and the frame list) is
+placed 30 um out from its pin, just past the halo, and held there through
+global placement in the same way. The SRAM models drive their read data
+undefined from each rising edge, and the workload's two-state simulation
+counts that as a toggle of every read data pin at every edge. With the
+catching registers 500 to 1,000 um away, the buffers on these nets took
+3.6 mW in release 1.1 (runs/power_1_2.rst). Beside their pins the nets are
+a few microns long and carry no buffer, and the registers' outputs, which
+change only after a read, cross the die instead.
+
 10.3 Power grid
 ---------------
 
@@ -789,25 +800,36 @@ the mean clock arrival at the registers. Skew and insertion delay are
 measured by the project's own script (``scripts/clock_report.tcl``), midway
 between the early and the late arrival.
 
-The tree of run signoff-1.1 is listed below, for the registers of ``clk``
-(ns), with that of run signoff-closing (release 1.0) beside it.
+The tree of release 1.2 is listed below for the registers of ``clk``
+(ns), from the project's clock report of its final layout (run signoff-1.2),
+with that of run signoff-1.1 beside it. Gated registers are those behind a
+clock gate, and the far ends are the registers within 300 um of the west
+or east core edge.
 
-==============  ===============  ===============  =========  =========  ==============
-Corner          Insertion        Skew             Far ends   Gated      Port registers
-                (mean), 1.1/1.0  1.1/1.0          (mean)     registers  from the mean
-==============  ===============  ===============  =========  =========  ==============
-ss_100C_1v60    3.534 / 3.723    0.339 / 0.277    3.576      0.278      0.196
-tt_025C_1v80    1.956 / 2.058    0.220 / 0.196    1.980      0.165      0.136
-ff_n40C_1v95    1.304 / 1.370    0.159 / 0.146    1.324      0.112      0.099
-==============  ===============  ===============  =========  =========  ==============
+==============  ===============  ===============  ===============  ===============  ==============
+Corner          Insertion        Skew, all        Skew, gated      Skew, ungated    Port registers
+                (mean), 1.2/1.1  1.2/1.1          (7,724)          (1,209)          from the mean
+==============  ===============  ===============  ===============  ===============  ==============
+ss_100C_1v60    3.555 / 3.534    0.572 / 0.339    0.525            0.492            0.214
+tt_025C_1v80    1.959 / 1.956    0.329 / 0.220    0.329            0.289            0.150
+ff_n40C_1v95    1.299 / 1.304    0.228 / 0.159    0.228            0.185            0.092
+==============  ===============  ===============  ===============  ===============  ==============
 
-The far ends are the registers within 300 um of the west or east core edge
-(264 and 322 of them), given as the mean of both ends. The registers count
-the 66 spare flops. ``ring_clk`` has 0.081 ns of skew at ss_100C_1v60 around
-1.080 ns, and its root buffer now stands at its pin.
+The registers count the 66 spare flops. ``ring_clk`` has 0.034 ns of skew at
+ss_100C_1v60 around 0.913 ns (0.081 ns around 1.080 ns in release 1.1).
 
-The tree misses the 0.2 ns skew and the 3.0 ns insertion that were aimed at
-for release 1.1. The tree builder alone builds it, from a root that is moved
+The skew rose from 0.339 to 0.572 ns at ss_100C_1v60. In release 1.2 the
+clock gates stand before 7,724 of the 8,933 registers, against 6,455 in
+release 1.1, and the tree builder balances each gated branch against the
+rest of the tree. The latest arrivals are the catching registers of the
+east word-1 macro, which stand along its pins on one gated clock with two
+pairs of spare flops (3.84 to 3.85 ns), and the earliest are registers of
+the ingress and the selector in the middle of the band (3.28 ns). The port
+registers stay within 0.214 ns of the mean, where sign-off allows 0.5 ns,
+and setup and hold are met at every corner (run signoff-1.2).
+
+In release 1.1 the tree missed the 0.2 ns skew and the 3.0 ns insertion
+that were aimed at for it. The tree builder alone builds it, from a root that is moved
 to the north pin once the tree is built. The port registers now stand at the
 west and east edges beside their pins, where the band's far ends arrive
 late, and they raised the skew from 0.277 to 0.347 ns at ss_100C_1v60 on the
@@ -867,9 +889,14 @@ The cells are named ``spare_<group>_<kind>_<n>`` and the tie cell
 ``spare_<group>_tie`` (for example ``spare_07_mux2_0``). They are placed and
 fixed before global placement and marked so that no repair sizes, moves or
 removes them. Every input is held low by the group's tie cell, the flops'
-reset included, and every output is left open. The spare flops take the core
-clock and hang on the leaf nets of its tree like any register, so that a
-change needs no new clock wire. They are not on the scan chains. A flop on a
+reset included, and every output is left open. Before the tree is built,
+each spare flop is moved to the gated clock of the nearest register whose
+clock is gated (listed in the tree stage's report, ``9_cts.rpt.spares``),
+and it hangs on that clock's tree like any register. A gated clock runs in
+a few cycles in a thousand on the workload, where the core clock cost the
+66 flops about 0.78 mW in release 1.1. A change that uses a spare flop
+joins its clock pin to the clock that it needs, in the same metal change.
+The spare flops are not on the scan chains. A flop on a
 chain shifts with it, so wiring it into new logic would change the chains
 and the test patterns in the same metal change. Where
 each group lies is given in the integration notes, and ``make spare-cells``
@@ -1029,6 +1056,49 @@ reports the worst of each. The two latencies are internal events, so
 ``MAX_PICK`` and ``MAX_ENQUEUE`` measure them in hardware, and the testbench
 also checks them at the framer port in the phase with zero bounds.
 
+11.7 Power
+----------
+
+The block's standard cells are held to 24.8 mW on the workload at
+tt_025C_1v80, with the ``clk`` tree at or below release 1.0's 9.28 mW, and
+the power is read from the sign-off power check. Most of it is clock: every
+register takes about 3.7 uW at tt_025C_1v80 when its clock runs at every
+edge, and about 0.04 uW behind a gate that opens a few times in a thousand
+cycles. In release 1.1 the 2,591 registers with a free clock took 9.65 mW
+and the 6,455 gated ones 0.27 mW (run signoff-1.1).
+
+Registers are gated where their data change in few cycles and the cycles
+that load them are known. The groups gated in release 1.2 are listed below,
+with the share of cycles in which their data changed on the workload in
+release 1.1 and their power there.
+
+=====================================  =====  ===========  ======  ======================
+Registers                              Bits   Data change  Power   Gate enable
+                                              (of cycles)  (mW)
+=====================================  =====  ===========  ======  ======================
+Held tree levels of the selector       561    0.05-0.7%    1.75    P0 (low level), P1
+                                                                   (level 2)
+Frame builder chain links              384    under 0.1%   1.48    A link write, and the
+                                                                   word's select behind it
+Catching registers of the store        228    1.8-2.7%     0.80    A read of the bank in
+                                                                   the cycle before
+Winner, pick interval, candidates      92     0.01-3.8%    0.37    P2, and P0 for the
+                                                                   candidates
+Picked packet and spare row            57     1.8-3.8%     0.23    P4
+Held link                              40     0.7-1.4%     0.16    A link write in P2 or P3
+Frame list write                       28     1.8-4.4%     0.11    An append
+=====================================  =====  ===========  ======  ======================
+
+Each gate is a ``clock_gate`` with ``scan_en`` as its test enable, so every
+register still shifts. The enable registers that became gated ones lost
+their enable multiplexer, and are 10 um2 smaller each as plain scan flops.
+The registers whose clock still runs at every edge are those whose data
+change in most cycles (the ingress pipeline, the counters) and those of the
+crossings and the control state. The catching registers of the SRAMs stand
+at the SRAM pins (section 10.2), and the spare flops hang on gated clocks
+(section 10.6). The design rules (1.0 ns transition, 20% repair margins) and
+the margins of section 11.5 are unchanged.
+
 12. Status
 ==========
 
@@ -1050,9 +1120,24 @@ report of that layout. The worst path into the registers of P0 is now the
 scan input of a head tag flop (+0.709 ns), whose port buffer stands at the
 pin (runs/signoff_1_1.rst).
 
-The RTL is frozen at commit 478bba6. The release check added since to
-``reset_sync`` (section 9.4) is read by the simulator alone, and the
-synthesized netlist stayed byte for byte the same. At the first placement of
+The layout of release 1.2, with the clock gates of section 11.7, the SRAM
+catching registers at the SRAM pins (section 10.2) and the spare flops on
+gated clocks (section 10.6), passed sign-off in run signoff-1.2. Sign-off
+found +0.370 ns of setup at ss_100C_1v60 and +0.056 ns of hold at
+ff_n40C_1v95, and the standard cells took 17.82 mW on the workload at
+tt_025C_1v80, against 29.19 mW in release 1.1 (runs/signoff_1_2.rst).
+
+The RTL was frozen at commit 478bba6 for releases 1.0 and 1.1. For release
+1.2 it changed where the power table of run signoff-1.1 gave the reason
+(registers clocked at every edge whose data change in few cycles, section
+11.7), in commits 09defae, cc615b4 and 8ad3ee1, and it is frozen again at
+commit 8ad3ee1. The bench, coverage, mutants, the equivalence and the
+sign-off RTL check ran again on it (run signoff-1.2), and the changes are
+listed in the design review (finding U5). The release check added to
+``reset_sync`` (section 9.4) is read by the simulator alone. The outline
+stays the one derived below from the frozen RTL of release 1.0, whose placed
+area is kept in the settings, and the smaller netlist of release 1.2 starts
+at 45.35% in it. At the first placement of
 the frozen RTL the standard cells covered 411,756 um2 (354,666 um2
 synthesized and 57,090 um2 added by the scan flops), and the 46% rule gave a
 core of 2,238.4 x 1,493.3 um (3.342 mm2, 1.50:1) around 2,443,694 um2 of

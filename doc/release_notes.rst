@@ -2,7 +2,118 @@
 Valance-SCHED release notes
 =================================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is the block ``valance_sched`` with the outline, pin edges,
+macro places, targets and margins of release 1.1, clock gates on 1,773 more
+registers and a layout that spends less power. Its RTL is frozen at commit
+8ad3ee1. The layout was rebuilt from an empty build folder at commit
+95425eb, and its committed hand-off views are under ``handoff/`` (commit
+0b74e2c). The GDS, the netlists and the SPEF are built by ``make handoff``
+and stand in the committed manifest, with the files that handoff/README.rst
+lists. The integration notes are doc/integration.rst.
+
+The layout passed the whole sign-off command in run signoff-1.2
+(runs/signoff_1_2.rst), ``SIGNOFF PASS`` with 31 checks passed and its
+hand-off views equal to those committed. The release run of the command with the release bars, on the same
+layout, is recorded in runs/release.rst, section 3.
+
+2. Changes from release 1.1
+===========================
+
+The changes are listed below with what each gave in run signoff-1.2. The
+attempts that were measured and set aside are in runs/power_1_2.rst.
+
+- Clock gates. The held tree levels of the selector, the chain links of the
+  frame builder, the catching registers of the descriptor store and the
+  enable registers of the pick loop and the frame list are clocked only in
+  the cycles that load them (doc/plan.rst, section 11.7). Registers now take
+  6.2 mW on the workload, against 10.1 mW.
+- SRAM catching registers at the SRAM pins. The read data nets, which the
+  SRAM models make toggle at every edge in the workload's run, are a few
+  microns long and carry no buffer (doc/plan.rst, section 10.2).
+- Spare flops on gated clocks. They cost almost no clock power now
+  (doc/plan.rst, section 10.6).
+- The outline is derived from the placed area of the release 1.1 RTL, so the
+  smaller netlist keeps the outline of release 1.1.
+- Hand-off. The GDS, both netlists and the SPEF files leave the repository,
+  and a committed manifest gives each one's name, size and SHA-256
+  (doc/integration.rst, section 1).
+- Reset exceptions. The raw resets' fanout is proven on the placed and final
+  netlists, the synchronized release is asserted at the clock edge, and
+  resets held high in ``shift`` are required of the tester and asserted in
+  the scan shift simulation (doc/plan.rst, section 9.4).
+- Power estimate. ``make power-estimate`` runs the workload on a stage's own
+  netlist and reports power by kind of cell, for judging a change at
+  placement or after the tree.
+
+3. Figures of releases 1.1 and 1.2
+==================================
+
+The figures of both releases are listed below, each from its sign-off run.
+
+=============================================  ==================  =================  =================
+Figure                                         Specification or    1.1, run           1.2, run
+                                               aim                 signoff-1.1        signoff-1.2
+=============================================  ==================  =================  =================
+Setup after routing, ss_100C_1v60              not negative        +0.365 ns          +0.370 ns
+Hold after routing, ff_n40C_1v95               not negative        +0.068 ns          +0.056 ns
+Throughput                                     at least 15.6 M/s   15.625 M/s         15.625 M/s
+Pick to next pick                              at most 5 cycles    5                  5
+Descriptor to eligible head tag                at most 9 cycles    7                  7
+Die area                                       3,355,000 to        3,421,869 um2      3,421,869 um2
+                                               3,430,000 um2
+Placed cells                                   about 38,000        41,492             40,882
+Standard-cell power, tt_025C_1v80              at most 24.8 mW     29.19 mW           17.82 mW
+``clk`` tree power, tt_025C_1v80               at most 9.28 mW     9.75 mW            6.49 mW
+Standard-cell area, taps and spares aside      at most 461,722     481,722 um2        473,130 um2
+                                               um2
+Power on the workload, tt_025C_1v80            (no bound)          109.5 mW           98.0 mW
+``clk`` insertion, mean, ss_100C_1v60                              3.533 ns           3.555 ns
+``clk`` register skew, ss_100C_1v60            0.2 ns aim          0.339 ns           0.572 ns
+Hold buffers                                                       81                 177
+Static IR drop                                 within 3% per rail  0.040%             0.040%
+DRC and LVS of the merged GDS                  clean               clean              clean
+Mutants caught (sign-off bar)                  85% all,            29 of 30,          29 of 30,
+                                               70% control         19 of 20           19 of 20
+=============================================  ==================  =================  =================
+
+4. What stays open
+==================
+
+The items below stay open in release 1.2, each with its reason.
+
+- Standard-cell area fell by 8,592 um2, not by the 20,000 um2 aimed
+  at. The repair and clock cells follow from the wire lengths of the fixed
+  outline, pins and macros, and none of the attempts in runs/power_1_2.rst
+  took them down.
+- The ``clk`` tree has 0.572 ns of register skew at ss_100C_1v60, above
+  release 1.1's 0.339 ns, because the builder balances the many gated
+  branches against a sparse ungated tree (doc/plan.rst, section 10.4).
+- The check of the timing views misses its 10 ps bound at ``fr_ready``
+  input hold (77.0, 51.1 and 19.9 ps pessimistic at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95), so ``make signoff`` ends with an error after the
+  sign-off command has passed. The output setup of release 1.1's second
+  miss is now within the bound, at 3.2 ps for ``fr_data[6]``
+  (runs/signoff_1_2.rst, section 5).
+- Two mutants survive, the SRAMs have typical-only views, and the block has
+  no metal fill, no density check and a static drop fed at its pins, as in
+  release 1.1.
+
+5. Rebuilding
+=============
+
+From a clean checkout of the release 1.2 commit, with the tools of
+``tools/README.rst`` and the sign-off command installed, ``make signoff``
+rebuilds every result into an empty ``build/`` and runs the sign-off command
+in full, then the manifest check and the check of the timing views. The
+views of the release are rebuilt by ``make layout handoff`` and compared
+with the committed manifest by ``make handoff-manifest-check``. Release 1.1
+is rebuilt the same way from its own commit, 9cfe3df, and release 1.0 from
+8a39d72, each in a checkout of its own. Their GDS, netlists and SPEF are
+committed at those commits.
+
+6. Release 1.1
 ==============
 
 Release 1.1 is the block ``valance_sched`` with the same frozen RTL (commit
@@ -20,15 +131,15 @@ commit 2519c8c, gave ``SIGNOFF PASS`` with 32 checks passed and nothing
 open, its record check equal to the figures of run signoff-1.1 (run
 release-1.1, runs/release.rst, section 2).
 
-2. Changes from release 1.0
-===========================
+6.1 Changes from release 1.0
+----------------------------
 
 The changes are listed below with what each gave in run signoff-1.1.
 
 - Port cells at their pins. Every input buffer and output driver, the scan
   port buffers and the clock roots are fixed within 22 um of their pins, and
   the port registers stand beside them. The timing views now match flat
-  timing within 10 ps at every port but two (section 4), and the advice of
+  timing within 10 ps at every port but two (section 6.3), and the advice of
   40 ps of hold margin at the inputs is withdrawn.
 - Spare cells. 33 groups of 13 cells (two-input NAND and NOR, inverters,
   buffers, a 2:1 mux, an AND-OR and flops with reset), 429 cells and
@@ -47,8 +158,8 @@ The changes are listed below with what each gave in run signoff-1.1.
   cells, the exceptions, the hold estimates and the area and power by kind
   each run with a failing case.
 
-3. Figures of both releases
-===========================
+6.2 Figures of both releases
+----------------------------
 
 The figures of both releases are listed below, each from its sign-off run.
 
@@ -77,8 +188,8 @@ Mutants caught (sign-off bar)                  85% all,            29 of 30,    
                                                70% control         19 of 20           19 of 20
 =============================================  ==================  =================  =================
 
-4. What stays open
-==================
+6.3 What stays open
+-------------------
 
 The items below stay open in release 1.1, each with its reason.
 
@@ -99,8 +210,8 @@ The items below stay open in release 1.1, each with its reason.
   no metal fill, no density check and a static drop fed at its pins, as in
   release 1.0.
 
-5. Rebuilding
-=============
+6.4 Rebuilding
+--------------
 
 From a clean checkout of the release 1.1 commit, with the tools of
 ``tools/README.rst`` and the sign-off command installed, ``make signoff``
@@ -108,7 +219,7 @@ rebuilds every result into an empty ``build/`` and runs the sign-off command
 in full, then the check of the timing views. Release 1.0 is rebuilt the same
 way from its own commit, 8a39d72, in a checkout of its own.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 
@@ -126,10 +237,10 @@ The layout passed the whole sign-off command in run signoff-closing
 layout, ``signoff run signoff/valance_sched.toml --release`` at commit
 0cad6d9, gave ``SIGNOFF PASS`` with 32 checks passed and nothing open, its
 record check equal to the figures of run signoff-closing (runs/release.rst).
-``make signoff`` rebuilds every result from a clean checkout, as section 6.3
+``make signoff`` rebuilds every result from a clean checkout, as section 7.3
 describes.
 
-6.1 Figures against the specification
+7.1 Figures against the specification
 -------------------------------------
 
 The targets of the specification and the results of the release layout are
@@ -157,7 +268,7 @@ Coverage of lines and branches (sign-off bar)    90% each               100%, 99
 No 512x32 in any netlist, LEF or GDS             none                   none found          signoff-closing
 ===============================================  =====================  ==================  ===============
 
-6.2 What is closed and what stays open
+7.2 What is closed and what stays open
 --------------------------------------
 
 Closed since the first sign-off pass are the following.
@@ -201,7 +312,7 @@ The items that stay open are listed below, each with its reason.
   0.226 ns of hold there, so it should keep 40 ps of hold margin at the
   block's inputs (runs/views_check.rst, section 6).
 
-6.3 Rebuilding
+7.3 Rebuilding
 --------------
 
 From a clean checkout, with the tools of ``tools/README.rst`` and the
@@ -212,4 +323,4 @@ check of the timing views, into an empty ``build/``. On a clean clone of
 commit dce9c28 it took 44 minutes 21 seconds at eight threads, rebuilt the
 same GDS and views, and gave ``SIGNOFF PASS``. It then ended with an error
 from the check of the timing views, on its listed miss at ``fr_ready``
-input hold (section 3).
+input hold (section 7.2).
