@@ -178,7 +178,30 @@ the second miss of release 1.1 is gone, although its cause was not found.
 written one corner to a session from constraints without the slow
 library's driving cells, as before.
 
-6. What failed or went unchecked
+6. The project's own checks
+===========================
+
+The project's checks ran on the same layout, each with its failing cases.
+Their last lines were these.
+
+.. code-block:: text
+
+   eqcheck: Verdict: EQUIVALENT (exit 0), final netlist against the RTL
+   0 of 6 sessions differ from sign-off by more than 25 ps
+   exception-report: 4278 excepted of 42514 timed endpoints in both modes, as sign-off recorded
+   port_wires: 177 ports (108 in, 69 out), 0 failed, 24 exempt, worst distance 21.9 um, worst routed 21.7 um
+   utilization: outline  0.4582 from 411856.3 um2, target 0.460 within 0.005
+   reset_fanout: PASS build/flow/12_final.v: rst_n only u_core_reset, ring_rst_n only u_ring_reset
+   scan_shift: PASS, every chain delivers its sequence after as many cycles as it has flops, with both resets held high
+   handoff-repeat: 20 files written twice, byte for byte equal
+   handoff_manifest: PASS 7 views of build/flow/handoff equal handoff/valance_sched.manifest in name, size and SHA-256
+   power-estimate-negative: the activity table fails a net without its toggle count and a file cut short
+
+The flow's final timing equals the sign-off's in all six sessions, and the
+power estimate of the final layout, 17.59 mW, is 1.3% below the sign-off's
+17.82 mW.
+
+7. What failed or went unchecked
 ================================
 
 - The view check misses its bound at ``fr_ready`` input hold (section 5),
