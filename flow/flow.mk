@@ -112,6 +112,10 @@ flow-tests: $(PLACED).odb
 	    > $(FLOW_BUILD)/logs/floorplan_plain_flop.log 2>&1; then echo "flow-tests: check_floorplan passed a plain flop"; exit 1; fi
 	@grep -q "FAIL 1 flops are not scan flops, such as extra_05_dfrtp_0" $(FLOW_BUILD)/logs/floorplan_plain_flop.log
 	@echo "flow-tests: check_floorplan fails a plain flop that is not a spare"
+	@if $(PYTHON) scripts/check_floorplan.py $(PLACED).def --start tests/cases/utilization_scan_swapped.def --only utilization \
+	    > $(FLOW_BUILD)/logs/floorplan_small_core.log 2>&1; then echo "flow-tests: check_floorplan passed a small core"; exit 1; fi
+	@grep -q "of the outline's area is not 0.46" $(FLOW_BUILD)/logs/floorplan_small_core.log
+	@echo "flow-tests: check_floorplan fails a core too small for the outline's area"
 	@if FLOW_CHECK_MODE=func FLOW_CHECK_SDC=tests/cases/flow_check_unmatched.sdc $(ROUTER_RUN) flow/flow_check.tcl \
 	    > $(FLOW_BUILD)/logs/flow_check_negative.log 2>&1; then echo "flow-tests: flow_check passed an unmatched constraint"; exit 1; fi
 	@grep -q "constraint matches nothing: get_ports tm_descriptor_typo" $(FLOW_BUILD)/logs/flow_check_negative.log

@@ -76,9 +76,13 @@ class Checker:
             self.fault("no floorplan DEF was given for the starting utilization")
             return
         first = utilization(start, self.masters, halo)
-        self.notes.append(f"starting utilization {first['utilization']:.4f} (target {target:.2f})")
-        if abs(first["utilization"] - target) > 0.005:
-            self.fault(f"starting utilization {first['utilization']:.4f} is not {target:.2f}")
+        # The outline is judged by the placed area that it was derived from, which a later netlist with
+        # less area keeps.
+        outline = self.number("outline_placed_area") / (first["core_area_um2"] - first["macro_halo_area_um2"])
+        self.notes.append(f"starting utilization {first['utilization']:.4f} of the netlist, {outline:.4f} of the "
+                          f"outline's area (target {target:.2f})")
+        if abs(outline - target) > 0.005:
+            self.fault(f"starting utilization {outline:.4f} of the outline's area is not {target:.2f}")
         if placed["utilization"] < first["utilization"] - 0.001:
             self.fault("the placed design holds less cell area than the floorplan")
 
