@@ -16,8 +16,11 @@ lists. The integration notes are doc/integration.rst.
 
 The layout passed the whole sign-off command in run signoff-1.2
 (runs/signoff_1_2.rst), ``SIGNOFF PASS`` with 31 checks passed and its
-hand-off views equal to those committed. The release run of the command with the release bars, on the same
-layout, is recorded in runs/release.rst, section 3.
+hand-off views equal to those committed. The release run of the command on
+the same layout, ``signoff run signoff/valance_sched.toml --release`` at
+commit 7cbaf46, gave ``SIGNOFF PASS`` with 32 checks passed and nothing
+open, its record check equal to the figures of run signoff-1.2 (run
+release-1.2, runs/release.rst, section 3).
 
 2. Changes from release 1.1
 ===========================

@@ -74,3 +74,33 @@ signoff-1.1. ``frozen`` has no freeze table and ``levels`` no hardened block
 to judge. The layout is shown in runs/signoff_1_1.rst, and what the run
 leaves out, with the project's own misses, is in runs/signoff_1_1.rst,
 section 7, and doc/release_notes.rst, section 4.
+
+3. Release 1.2
+==============
+
+``signoff run signoff/valance_sched.toml --release --out
+build/signoff_release`` ran at commit 7cbaf46 on the layout of run
+signoff-1.2, built from an empty build folder at commit 95425eb. Between the
+two commits only documents, records, the hand-off views of that layout and
+the utilization check changed. The run took 33 minutes 41 seconds, and its
+``record`` check compared the figures with those that run signoff-1.2 had
+written to ``runs/signoff.csv``. Its verdict and figures are these.
+
+::
+
+    PASS  rebuilt      13 of 13 items passed, 5 s
+    PASS  bench        15 of 15 items passed, 190 s
+    PASS  slack        45 of 45 items passed, 335 s
+    PASS  mutants      2 of 2 items passed, 831 s
+    PASS  drc          3 of 3 items passed, 1834 s
+    PASS  faults       6 of 6 items passed, 178 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... die_area_um2=3.4219e+06 ... power_mw=98.047 period_ns=12.8
+             setup_slack_ns=0.37049 hold_slack_ns=0.055957 ...
+    SIGNOFF PASS valance_sched: 32 passed; not applicable: frozen, levels
+
+Under the release bars nothing was open, and every figure equals that of run
+signoff-1.2. ``frozen`` has no freeze table and ``levels`` no hardened block
+to judge. The layout is shown in runs/signoff_1_2.rst, and what the run
+leaves out, with the project's own misses, is in runs/signoff_1_2.rst,
+section 7, and doc/release_notes.rst, section 4.

@@ -31,3 +31,4 @@ power-no-delay,cc615b4,tree (skew 2.2 ns; stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 signoff-1.2-memories,fdc51f2,sign-off (rtl check stopped; run stopped after LVS),0.193,0,0.089,0,n/a,n/a,n/a
 signoff-1.2-shrunk,8ad3ee1,sign-off (SIGNOFF PASS),0.333,0,0.038,0,0 (DRC deck and router),481498,41728 placed
 signoff-1.2,95425eb,sign-off (SIGNOFF PASS),0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
+release-1.2,7cbaf46,release sign-off (SIGNOFF PASS),0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
