@@ -28,10 +28,12 @@ the set-up script are committed under ``handoff/``, where
 ``make handoff-update`` copies them. The GDS, the netlists and the
 parasitics are built and not committed, and the committed manifest
 ``valance_sched.manifest`` gives the size in bytes and the SHA-256 checksum
-of each. Release 1.1 committed every view (commit 8967efe), and in run
-signoff-1.1 the sign-off compared all 19 files committed then with those
-written from the layout (its ``rebuilt`` check) and found them equal,
-19 of 19. The views are listed below.
+of each. In run signoff-1.2 the sign-off compared the committed views and
+the manifest with those written from the layout (its ``rebuilt`` check) and
+found them equal, 13 of 13, and ``make handoff-manifest-check`` found every
+built view equal to the manifest. Release 1.1 committed every view (commit
+8967efe), 19 files, all equal in run signoff-1.1. The views are listed
+below.
 
 ===========  ==========================================  =========  ===============================================
 View         Files                                       Kept       Content
