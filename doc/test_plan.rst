@@ -253,9 +253,15 @@ out from the RTL and not run. The check run on commit 3b4dd2b
 because the RTL has not changed, and caught 29 of 30 and 19 of 20. Its
 coverage reached 809 of 809 lines and 317 of 320 branches. Run
 signoff-closing, with the three ring runs joined into ring_ratios, gave the
-same counts, 29 of 30 and 19 of 20, with the same two survivors. The
-survivors of signoff-second are listed below with the run that now fails on
-each, or the reason it stays open.
+same counts, 29 of 30 and 19 of 20, with the same two survivors. The clock
+gates of release 1.2 changed the RTL and so the draw. Run signoff-1.2 on
+the RTL of commit 8ad3ee1 caught 29 of 30 and 19 of 20, with the same two
+survivors. A check run on an intermediate RTL of that release (commit
+cc615b4) had drawn a third survivor, an access state bit of the register
+interface stuck at 0 (``cfg_regs.sv:193``), which the later draw no longer
+holds. The bench is locked, so no test was added for it. The survivors of
+signoff-second are listed below with the run that now fails on each, or the
+reason it stays open.
 
 ==========================================================  ====================================================
 Survivor                                                    Run that fails on it, or why it stays open
