@@ -17,6 +17,7 @@
     "rtl/valance_sched.sv"
   ],
   "inc": [],
+  "defines": {"VALANCE_SCHED_TOP": "valance_sched", "VALANCE_SCHED_CLASSES": "3"},
   "clocks": [
     {"port": "clk", "period_ns": 12.8, "target_ns": 12.8},
     {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
