@@ -11,11 +11,11 @@ import sys
 from pathlib import Path
 
 
-def without_scan_outputs(text):
+def without_scan_outputs(text, top):
     """The netlist with scan_out taken off the port list and kept as an inner wire."""
-    header = re.search(r"module\s+valance_sched\s*\((.*?)\);", text, re.S)
+    header = re.search(rf"module\s+{re.escape(top)}\s*\((.*?)\);", text, re.S)
     if not header:
-        sys.exit("eqcheck_job: no valance_sched module in the netlist")
+        sys.exit(f"eqcheck_job: no {top} module in the netlist")
     ports = [p.strip() for p in header.group(1).split(",") if p.strip() != "scan_out"]
     text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
     text, count = re.subn(r"^(\s*)output\s+\[9:0\]\s+scan_out\s*;", r"\1wire [9:0] scan_out;", text, count=1, flags=re.M)
@@ -27,6 +27,7 @@ def without_scan_outputs(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="valance_sched")
     parser.add_argument("--stages", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("libs", nargs="+")
@@ -35,7 +36,7 @@ def main():
     folder = Path(args.folder).resolve()
     inputs = folder / "in"
     inputs.mkdir(parents=True, exist_ok=True)
-    (inputs / "netlist.v").write_text(without_scan_outputs(Path(args.netlist).read_text()))
+    (inputs / "netlist.v").write_text(without_scan_outputs(Path(args.netlist).read_text(), args.top))
     shutil.copytree(args.stages, inputs / "stages", dirs_exist_ok=True)
     libs = []
     for lib in args.libs:
@@ -47,8 +48,8 @@ def main():
         "input_paths:",
         "  - ['in/reference.v', 'in/reference.v.boxes']",
         "  - ['in/netlist.v', 'in/reference.v.boxes']",
-        "verilog_design1_top: 'valance_sched'",
-        "verilog_design2_top: 'valance_sched'",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
         f"liberty_files: [{', '.join(libs)}]",
         "mode: replace",
         "golden_x: free",

@@ -17,7 +17,7 @@ ROUTER_RUN   := laypnr -threads $(TOOL_THREADS) -exit
 flow-check: $(PLACED).odb
 	FLOW_CHECK_MODE=func  $(ROUTER_RUN) flow/flow_check.tcl > $(FLOW_BUILD)/logs/flow_check_func.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/flow_check_func.log; exit 1; }
 	FLOW_CHECK_MODE=shift $(ROUTER_RUN) flow/flow_check.tcl > $(FLOW_BUILD)/logs/flow_check_shift.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/flow_check_shift.log; exit 1; }
-	@cat $(FLOW_BUILD)/reports/flow_check_valance_sched.func.rpt $(FLOW_BUILD)/reports/flow_check_valance_sched.shift.rpt
+	@cat $(FLOW_BUILD)/reports/flow_check_$(TOP).func.rpt $(FLOW_BUILD)/reports/flow_check_$(TOP).shift.rpt
 
 # ---------------------------------------------------------------------------
 # Equivalence
@@ -29,9 +29,9 @@ EQ_LIBS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 
 equivalence: $(PLACED).odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top valance_sched $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(TOOL_THREADS) \
+	gatesyn ref --top $(TOP) $(addprefix -D,$(RTL_DEFINES)) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(TOOL_THREADS) \
 	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(FLOW_BUILD)/logs/eqcheck_reference.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/eqcheck_reference.log; exit 1; }
-	$(PYTHON) tools/eqcheck_job.py --netlist $(PLACED).v --stages $(FLOW_BUILD)/synth/stages --folder $(EQ_DIR) $(EQ_LIBS)
+	$(PYTHON) tools/eqcheck_job.py --top $(TOP) --netlist $(PLACED).v --stages $(FLOW_BUILD)/synth/stages --folder $(EQ_DIR) $(EQ_LIBS)
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > ../logs/eqcheck.log 2>&1 || { tail -30 ../logs/eqcheck.log; exit 1; }
 	@tail -3 $(FLOW_BUILD)/logs/eqcheck.log

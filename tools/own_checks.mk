@@ -5,7 +5,7 @@
 # Included by scripts/own_checks.mk. Poppy runs in four states from X and exits 1 on $error.
 
 OWN_SIM_THREADS := 8
-OWN_SIM         := poppy sim --threads $(OWN_SIM_THREADS) --build-threads $(OWN_SIM_THREADS) --timescale 1ns/1ps
+OWN_SIM         := poppy sim --threads $(OWN_SIM_THREADS) --build-threads $(OWN_SIM_THREADS) --timescale 1ns/1ps $(addprefix -D,$(RTL_DEFINES))
 
 # scripts/scan_shift.py adds the file list and the cycle count
 SCAN_SIM        := $(OWN_SIM) --top scan_shift_tb

@@ -1,6 +1,6 @@
 # ===========================================================================
 # synth.tcl
-# gatesyn script for valance_sched
+# gatesyn script of both blocks
 # ===========================================================================
 # Run from the project root: gatesyn tools/synth.tcl OUT_DIR RTL_FILES...
 
@@ -32,7 +32,12 @@ set_design_rules -same_polarity
 # Each constant output gets a tie cell of its own, which the scan stage replaces on the scan outputs.
 set_tie_cells -high [list $tie_cell HI] -low [list $tie_cell LO] -per_port
 
-read_rtl -top $top {*}$rtl_files
+# The design file's defines choose the top's name and the number of service classes.
+set define_args {}
+if {[info exists ::env(FLOW_DEFINES)]} {
+    foreach define $::env(FLOW_DEFINES) { lappend define_args -define $define }
+}
+read_rtl -top $top {*}$define_args {*}$rtl_files
 read_sdc -read_dir /opt/signoff $func_sdc
 
 synthesize -stages $out_dir/stages
