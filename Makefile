@@ -4,10 +4,10 @@
 # ===========================================================================
 SHELL  := /bin/bash
 PYTHON ?= python3
-CONFIG := signoff/valance_sched.toml
 
 .DEFAULT_GOAL := help
 
+include flow/blocks.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/own_checks.mk

@@ -9,8 +9,8 @@ source flow/views_common.tcl
 set ::clock_tree_built 1
 read_corners 12_final [list $typical_corner]
 
-write_abstract_lef $view_raw_dir/valance_sched.lef
-write_verilog -include_pwr_gnd $view_raw_dir/valance_sched.pg.v
+write_abstract_lef $view_raw_dir/$top.lef
+write_verilog -include_pwr_gnd $view_raw_dir/$top.pg.v
 
 # ---------------------------------------------------------------------------
 # Scan chains
@@ -97,7 +97,7 @@ for {set index 0} {$index < $core_chains + $ring_chains} {incr index} {
     lappend chains [list $index $flops $inversions]
 }
 
-set channel [open $view_raw_dir/valance_sched.scan_chains.txt w]
+set channel [open $view_raw_dir/$top.scan_chains.txt w]
 puts $channel "# The chains shift with test_mode and scan_en at 1. Position 1 takes scan_in, each flop passes"
 puts $channel "# its Q to the SCD pin of the next, and the last drives scan_out. Inverted is 1 where an odd"
 puts $channel "# number of inverters lies between scan_in and the flop, or on the whole chain."

@@ -42,8 +42,10 @@ foreach inst [[block] getInsts] {
 if {$macro_count != 10} { error "floorplan: expected 10 macros, found $macro_count" }
 set placed_area [expr {$cell_area + $scan_area}]
 
-# The outline is derived from the placed area of the RTL of releases 1.0 and 1.1, so that a later netlist
-# with less area keeps the same outline, pins and macro places.
+# The outline is derived from the placed area of the block's first placement (flow/settings.tcl), so that
+# a later netlist keeps the same outline, pins and macro places. A block without that area yet takes its
+# own netlist's.
+if {$outline_placed_area <= 0.0} { set outline_placed_area $placed_area }
 set core_area [expr {$macro_area + $outline_placed_area / $utilization}]
 
 # ---------------------------------------------------------------------------

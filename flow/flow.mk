@@ -5,12 +5,11 @@
 # Include from the project's Makefile. The tool calls themselves are in tools/flow.mk, included below.
 
 PDK_ROOT     ?= /opt/pdk
-FLOW_BUILD   := build/flow
+FLOW_BUILD   := $(BUILD)/flow
 FLOW_STAMPS  := $(FLOW_BUILD)/stamps
-KIT_DIR      := build/kit/sky130_sram_macros
+KIT_DIR      := $(BUILD)/kit/sky130_sram_macros
 KIT_SOURCE   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 PYTHON       ?= python3
-RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 FLOW_STAGES  := synth 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_place 7_scan_stitch 8_detail_place
 FLOW_VIEWS   := $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
@@ -19,7 +18,7 @@ FLOW_VIEWS   := $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                 $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 FLOW_SDC     := $(wildcard constraints/*.sdc)
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/scan_cells.tcl flow/fixed_cells.tcl $(FLOW_SDC) $(FLOW_VIEWS)
-SYNTH_NET    := $(FLOW_BUILD)/synth/valance_sched.v
+SYNTH_NET    := $(FLOW_BUILD)/synth/$(TOP).v
 PLACED       := $(FLOW_BUILD)/8_detail_place
 
 .PHONY: setup views synth floorplan place floorplan-check early flow-tests FORCE
@@ -38,21 +37,21 @@ endef
 # ---------------------------------------------------------------------------
 # Set-up and run-time views
 # ---------------------------------------------------------------------------
-setup: build/kit/manifest.sha256
+setup: $(BUILD)/kit/manifest.sha256
 
 $(FLOW_STAMPS)/kit.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum scripts/setup_kit.sh; cd $(KIT_SOURCE) && find . -type f -printf '%P %s\n' | sort; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/kit/manifest.sha256: $(FLOW_STAMPS)/kit.sha256
-	scripts/setup_kit.sh build/kit
-	cd build/kit && find sky130_sram_macros -type f | sort | xargs sha256sum > manifest.sha256
+$(BUILD)/kit/manifest.sha256: $(FLOW_STAMPS)/kit.sha256
+	scripts/setup_kit.sh $(BUILD)/kit
+	cd $(BUILD)/kit && find sky130_sram_macros -type f | sort | xargs sha256sum > manifest.sha256
 
 views: $(FLOW_VIEWS)
 
-$(FLOW_STAMPS)/views.sha256: FORCE build/kit/manifest.sha256
-	$(call write_stamp,$@,flow/make_views.py build/kit/manifest.sha256)
+$(FLOW_STAMPS)/views.sha256: FORCE $(BUILD)/kit/manifest.sha256
+	$(call write_stamp,$@,flow/make_views.py $(BUILD)/kit/manifest.sha256)
 
 $(FLOW_VIEWS) &: $(FLOW_STAMPS)/views.sha256
 	$(PYTHON) flow/make_views.py --kit $(KIT_DIR) --out $(FLOW_BUILD)/views
@@ -63,8 +62,8 @@ $(FLOW_VIEWS) &: $(FLOW_STAMPS)/views.sha256
 synth: $(SYNTH_NET)
 
 $(FLOW_STAMPS)/synth.sha256: FORCE $(FLOW_VIEWS)
-	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json or RTL_FILES)"; exit 1; }
-	$(call write_stamp,$@,tools/synth.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_VIEWS) $(RTL_FILES))
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files in $(DESIGN_FILE)"; exit 1; }
+	$(call write_stamp,$@,tools/synth.tcl flow/settings.tcl $(DESIGN_FILE) $(FLOW_SDC) $(FLOW_VIEWS) $(RTL_FILES))
 
 $(SYNTH_NET): $(FLOW_STAMPS)/synth.sha256
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -98,7 +97,7 @@ floorplan-check: $(PLACED).odb
 	$(PYTHON) scripts/check_floorplan.py $(PLACED).def --start $(FLOW_BUILD)/5_scan_swap.def
 
 early: $(PLACED).odb
-	signoff run signoff/valance_sched.toml --early $(PLACED).def
+	signoff run $(CONFIG) --early $(PLACED).def
 
 # Each check is seen to fail on a bad input kept in tests/cases.
 flow-tests: $(PLACED).odb

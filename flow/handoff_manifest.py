@@ -7,11 +7,12 @@
 import argparse
 import fnmatch
 import hashlib
+import os
 import re
 import sys
 from pathlib import Path
 
-TOP = "valance_sched"
+TOP = os.environ.get("FLOW_TOP", "valance_sched")
 MANIFEST = f"{TOP}.manifest"
 
 # Kinds committed under handoff/, matched on the name without .gz

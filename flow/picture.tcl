@@ -16,7 +16,7 @@ foreach view $sram_lefs { read_lef $view }
 read_def $build_dir/$stage.def
 
 proc draw_pictures {} {
-    global stage image_dir
+    global stage image_dir top
 
     set die [[ord::get_db_block] getDieArea]
     set height [ord::dbu_to_microns [$die dy]]
@@ -40,7 +40,7 @@ proc draw_pictures {} {
     # The small picture for the README
     if {$stage eq "12_final"} {
         gui::set_display_controls "Shape Types/Routing/*" visible true
-        save_image -resolution [expr {$height / 400.0}] $image_dir/valance_sched_small.png
+        save_image -resolution [expr {$height / 400.0}] $image_dir/${top}_small.png
     }
 
     # Clock trunk, branches and spines, with the tap and trim buffers

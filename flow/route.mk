@@ -91,7 +91,7 @@ final-timing: $(FINAL_TIMING)
 
 # The flow's final timing against the figures of the last sign-off run
 timing-compare: $(FINAL_TIMING)
-	$(PYTHON) scripts/compare_timing.py --flow $(FLOW_BUILD)/reports --signoff build/signoff/valance_sched/report.json
+	$(PYTHON) scripts/compare_timing.py --flow $(FLOW_BUILD)/reports --signoff build/signoff/$(TOP)/report.json
 
 # The case sets the sign-off hold of func at ff_n40C_1v95 30 ps under the flow's.
 timing-compare-negative:
@@ -108,8 +108,8 @@ timing-compare-negative:
 # Endpoints of each exception in both modes, from the final stage's files, which the target never builds.
 # Sign-off counts the endpoints of setup and hold for every path exception and adds up the modes, so both
 # sums must equal the figures of the last sign-off run.
-EXCEPTION_DIR     := build/exceptions
-EXCEPTION_SIGNOFF ?= build/signoff/valance_sched/report.json
+EXCEPTION_DIR     := $(BUILD)/exceptions
+EXCEPTION_SIGNOFF ?= build/signoff/$(TOP)/report.json
 EXCEPTION_RUN      = $(OPENROAD) -no_init -threads 8 -exit scripts/exception_endpoints.tcl
 EXCEPTION_REPORTS := $(foreach mode,$(TIMING_MODES),$(EXCEPTION_DIR)/exceptions.$(mode).rpt)
 
@@ -151,7 +151,7 @@ $(FLOW_STAMPS)/gds.sha256: FORCE $(FINAL).odb
 
 $(FINAL).gds: $(FLOW_STAMPS)/gds.sha256
 	$(PYTHON) flow/gds.py --def $(FINAL).def --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	    $(addprefix --gds ,$(LAYOUT_GDS)) --top valance_sched --out $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	    $(addprefix --gds ,$(LAYOUT_GDS)) --top $(TOP) --out $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/logs/gds.log
 
@@ -166,7 +166,7 @@ $(FLOW_STAMPS)/picture.sha256: FORCE $(FINAL).odb
 $(IMAGE_DIR)/12_final.png: $(FLOW_STAMPS)/picture.sha256
 	PICTURE_STAGE=12_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
 	    > $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
-	@test -s $(IMAGE_DIR)/valance_sched_small.png || { echo "picture: no small picture was written"; exit 1; }
+	@test -s $(IMAGE_DIR)/$(TOP)_small.png || { echo "picture: no small picture was written"; exit 1; }
 
 # The global route stage leaves 10_groute.overflow.def in place of its database when it overflows.
 congestion-map:
@@ -206,7 +206,7 @@ route-tests: $(FLOW_BUILD)/9_cts.odb timing-compare-negative exception-report-ne
 # Each endpoint's hold slack at the fast corner as estimated at the tree and global route stages, against
 # the routed layout as the repair after routing times it and as sign-off does. Like the views check, it
 # reads the stages that the flow has built and never builds them.
-HOLD_DIR      ?= build/hold_estimate
+HOLD_DIR      ?= $(BUILD)/hold_estimate
 HOLD_THREADS  ?= 4
 HOLD_NEGATIVE := $(HOLD_DIR)/negative
 HOLD_COMPARE  := $(PYTHON) scripts/hold_estimate.py
@@ -291,7 +291,6 @@ power-estimate-negative:
 HANDOFF       ?= $(FLOW_BUILD)/handoff
 HANDOFF_RAW   := $(HANDOFF)_raw
 HANDOFF_GDS   ?= $(FINAL).gds
-HANDOFF_DIR   := handoff
 VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES    := func shift
 VIEW_THREADS  ?= 4
@@ -299,10 +298,10 @@ VIEW_RUN       = VIEW_RAW=$(HANDOFF_RAW) VIEW_THREADS=$(VIEW_THREADS) $(ROUTE_RU
 VIEW_SOURCES  := $(FINAL).odb $(FINAL).v $(foreach corner,$(VIEW_CORNERS),$(FINAL).$(corner).spef) \
                  $(FLOW_BUILD)/reports/7_scan_stitch.rpt $(ROUTE_COMMON) flow/views_common.tcl
 VIEW_STAMP    := $(HANDOFF_RAW)/sources.sha256
-VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_RAW)/valance_sched.$(mode).$(corner).lib))
-VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(HANDOFF_RAW)/valance_sched.$(mode).sdc)
-VIEW_ABSTRACT := $(addprefix $(HANDOFF_RAW)/valance_sched.,lef pg.v scan_chains.txt)
-VIEW_MANIFEST := valance_sched.manifest
+VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_RAW)/$(TOP).$(mode).$(corner).lib))
+VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(HANDOFF_RAW)/$(TOP).$(mode).sdc)
+VIEW_ABSTRACT := $(addprefix $(HANDOFF_RAW)/$(TOP).,lef pg.v scan_chains.txt)
+VIEW_MANIFEST := $(TOP).manifest
 MANIFEST_RUN  := $(PYTHON) flow/handoff_manifest.py
 
 .PHONY: handoff handoff-update handoff-manifest handoff-repeat
@@ -314,12 +313,12 @@ $(VIEW_STAMP): FORCE
 	@for file in $(VIEW_SOURCES) $(HANDOFF_GDS); do test -f $$file || { echo "handoff: no $$file, run the layout first"; exit 1; }; done
 	$(call write_stamp,$@,$(VIEW_SOURCES))
 
-$(HANDOFF_RAW)/valance_sched.%.lib: $(VIEW_STAMP) flow/views.tcl
+$(HANDOFF_RAW)/$(TOP).%.lib: $(VIEW_STAMP) flow/views.tcl
 	@mkdir -p $(FLOW_BUILD)/logs
 	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) $(VIEW_RUN) flow/views.tcl \
 	    > $(FLOW_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }
 
-$(HANDOFF_RAW)/valance_sched.%.sdc: $(VIEW_STAMP) flow/views_sdc.tcl
+$(HANDOFF_RAW)/$(TOP).%.sdc: $(VIEW_STAMP) flow/views_sdc.tcl
 	@mkdir -p $(FLOW_BUILD)/logs
 	VIEW_MODE=$* $(VIEW_RUN) flow/views_sdc.tcl > $(FLOW_BUILD)/logs/views_$*_sdc.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/views_$*_sdc.log; exit 1; }
@@ -328,7 +327,7 @@ $(VIEW_ABSTRACT) &: $(VIEW_STAMP) flow/abstract.tcl
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(VIEW_RUN) flow/abstract.tcl > $(FLOW_BUILD)/logs/views_abstract.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/views_abstract.log; exit 1; }
-	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_RAW)/valance_sched.lef --netlist $(FINAL).v
+	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_RAW)/$(TOP).lef --netlist $(FINAL).v
 
 handoff: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_ABSTRACT)
 	$(PYTHON) flow/handoff.py --raw $(HANDOFF_RAW) --flow $(FLOW_BUILD) --gds $(HANDOFF_GDS) --out $(HANDOFF)
@@ -350,7 +349,7 @@ HANDOFF_AGAIN := $(FLOW_BUILD)/handoff_again
 handoff-repeat: handoff
 	rm -rf $(HANDOFF_AGAIN) $(HANDOFF_AGAIN)_raw && mkdir -p $(HANDOFF_AGAIN)_raw
 	$(PYTHON) flow/gds.py --def $(FINAL).def --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	    $(addprefix --gds ,$(LAYOUT_GDS)) --top valance_sched --out $(HANDOFF_AGAIN)_raw/12_final.gds \
+	    $(addprefix --gds ,$(LAYOUT_GDS)) --top $(TOP) --out $(HANDOFF_AGAIN)_raw/12_final.gds \
 	    > $(FLOW_BUILD)/logs/gds_again.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds_again.log; exit 1; }
 	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_AGAIN) HANDOFF_GDS=$(HANDOFF_AGAIN)_raw/12_final.gds
 	diff -r $(HANDOFF) $(HANDOFF_AGAIN)
@@ -361,7 +360,7 @@ handoff-repeat: handoff
 # ---------------------------------------------------------------------------
 # The timing views in a top against flat timing of the routed block, at every corner and in both modes.
 # Like the own checks, these read what the targets above built and never build it.
-VIEWS_CHECK    := build/views_check
+VIEWS_CHECK    := $(BUILD)/views_check
 VIEWS_NEGATIVE := $(VIEWS_CHECK)/negative
 CHECK_VIEWS    := $(PYTHON) scripts/check_views.py --views $(HANDOFF) --flow $(FLOW_BUILD) --work $(VIEWS_CHECK)
 
@@ -376,7 +375,7 @@ handoff-manifest-check:
 
 # A copy of the built views must pass against their own manifest, then fail with one view changed, one
 # missing, one unlisted and with a manifest line spoilt. The copy is real, since a byte is appended to it.
-MANIFEST_NEGATIVE := build/handoff_manifest
+MANIFEST_NEGATIVE := $(BUILD)/handoff_manifest
 MANIFEST_COPY     := $(MANIFEST_NEGATIVE)/views
 MANIFEST_CHECK     = $(MANIFEST_RUN) check --views $(MANIFEST_COPY) --manifest $(HANDOFF)/$(VIEW_MANIFEST)
 
@@ -385,27 +384,27 @@ handoff-manifest-negative:
 	@$(MANIFEST_CHECK) > $(MANIFEST_NEGATIVE)/copy.log 2>&1 \
 	    || { cat $(MANIFEST_NEGATIVE)/copy.log; echo "handoff-manifest-negative: the copied views failed"; exit 1; }
 
-	@printf '\n' >> $(MANIFEST_COPY)/valance_sched.v.gz
+	@printf '\n' >> $(MANIFEST_COPY)/$(TOP).v.gz
 	@if $(MANIFEST_CHECK) > $(MANIFEST_NEGATIVE)/changed.log 2>&1; \
 	    then echo "handoff-manifest-negative: handoff_manifest passed a netlist with a byte appended"; exit 1; fi
-	@grep -q "^FAIL valance_sched.v.gz has [0-9]* bytes, the manifest [0-9]*$$" $(MANIFEST_NEGATIVE)/changed.log
-	@grep -q "^FAIL valance_sched.v.gz differs in SHA-256$$" $(MANIFEST_NEGATIVE)/changed.log
+	@grep -q "^FAIL $(TOP).v.gz has [0-9]* bytes, the manifest [0-9]*$$" $(MANIFEST_NEGATIVE)/changed.log
+	@grep -q "^FAIL $(TOP).v.gz differs in SHA-256$$" $(MANIFEST_NEGATIVE)/changed.log
 	@grep -q "FAIL 1 of 7 views" $(MANIFEST_NEGATIVE)/changed.log
-	@cp $(HANDOFF)/valance_sched.v.gz $(MANIFEST_COPY)/
+	@cp $(HANDOFF)/$(TOP).v.gz $(MANIFEST_COPY)/
 	@echo "handoff-manifest-negative: handoff_manifest fails a netlist with a byte appended"
 
-	@rm $(MANIFEST_COPY)/valance_sched.tt_025C_1v80.spef.gz
+	@rm $(MANIFEST_COPY)/$(TOP).tt_025C_1v80.spef.gz
 	@if $(MANIFEST_CHECK) > $(MANIFEST_NEGATIVE)/missing.log 2>&1; \
 	    then echo "handoff-manifest-negative: handoff_manifest passed without the typical SPEF"; exit 1; fi
-	@grep -q "^FAIL valance_sched.tt_025C_1v80.spef.gz is missing$$" $(MANIFEST_NEGATIVE)/missing.log
-	@cp $(HANDOFF)/valance_sched.tt_025C_1v80.spef.gz $(MANIFEST_COPY)/
+	@grep -q "^FAIL $(TOP).tt_025C_1v80.spef.gz is missing$$" $(MANIFEST_NEGATIVE)/missing.log
+	@cp $(HANDOFF)/$(TOP).tt_025C_1v80.spef.gz $(MANIFEST_COPY)/
 	@echo "handoff-manifest-negative: handoff_manifest fails a missing SPEF"
 
-	@cp $(MANIFEST_COPY)/valance_sched.v.gz $(MANIFEST_COPY)/valance_sched.final.v.gz
+	@cp $(MANIFEST_COPY)/$(TOP).v.gz $(MANIFEST_COPY)/$(TOP).final.v.gz
 	@if $(MANIFEST_CHECK) > $(MANIFEST_NEGATIVE)/unlisted.log 2>&1; \
 	    then echo "handoff-manifest-negative: handoff_manifest passed an unlisted view"; exit 1; fi
-	@grep -q "^FAIL valance_sched.final.v.gz is built but not in the manifest$$" $(MANIFEST_NEGATIVE)/unlisted.log
-	@rm $(MANIFEST_COPY)/valance_sched.final.v.gz
+	@grep -q "^FAIL $(TOP).final.v.gz is built but not in the manifest$$" $(MANIFEST_NEGATIVE)/unlisted.log
+	@rm $(MANIFEST_COPY)/$(TOP).final.v.gz
 	@echo "handoff-manifest-negative: handoff_manifest fails an unlisted view"
 
 	@sed -f tests/cases/manifest_unreadable.sed $(HANDOFF)/$(VIEW_MANIFEST) > $(MANIFEST_NEGATIVE)/unreadable.manifest
@@ -414,7 +413,7 @@ handoff-manifest-negative:
 	@if $(MANIFEST_RUN) check --views $(MANIFEST_COPY) --manifest $(MANIFEST_NEGATIVE)/unreadable.manifest \
 	    > $(MANIFEST_NEGATIVE)/unreadable.log 2>&1; \
 	    then echo "handoff-manifest-negative: handoff_manifest passed an unreadable manifest line"; exit 1; fi
-	@grep -q "unreadable.manifest:[0-9]*: cannot read 'valance_sched.v.gz " $(MANIFEST_NEGATIVE)/unreadable.log
+	@grep -q "unreadable.manifest:[0-9]*: cannot read '$(TOP).v.gz " $(MANIFEST_NEGATIVE)/unreadable.log
 	@echo "handoff-manifest-negative: handoff_manifest fails an unreadable manifest line"
 	@rm -rf $(MANIFEST_COPY)
 
@@ -422,8 +421,8 @@ handoff-manifest-negative:
 # corner the slow view, as a session with both corners loaded would write it.
 handoff-tests: handoff-manifest-negative
 	@mkdir -p $(VIEWS_NEGATIVE)
-	@sed -f tests/cases/view_wrong_edge.sed $(HANDOFF)/valance_sched.func.tt_025C_1v80.lib > $(VIEWS_NEGATIVE)/wrong_edge.lib
-	@test "$$(diff $(HANDOFF)/valance_sched.func.tt_025C_1v80.lib $(VIEWS_NEGATIVE)/wrong_edge.lib | grep -c '^>')" -eq 2 \
+	@sed -f tests/cases/view_wrong_edge.sed $(HANDOFF)/$(TOP).func.tt_025C_1v80.lib > $(VIEWS_NEGATIVE)/wrong_edge.lib
+	@test "$$(diff $(HANDOFF)/$(TOP).func.tt_025C_1v80.lib $(VIEWS_NEGATIVE)/wrong_edge.lib | grep -c '^>')" -eq 2 \
 	    || { echo "handoff-tests: the spoil did not change exactly the two checks of fr_ready"; exit 1; }
 	@if $(CHECK_VIEWS) --modes func --corners tt_025C_1v80 --drives ideal --label wrong_edge \
 	    --view func:tt_025C_1v80=$(VIEWS_NEGATIVE)/wrong_edge.lib > $(VIEWS_NEGATIVE)/wrong_edge.log 2>&1; \
@@ -432,11 +431,11 @@ handoff-tests: handoff-manifest-negative
 	@grep -q "FAIL fr_ready input_hold" $(VIEWS_NEGATIVE)/wrong_edge.log
 	@echo "handoff-tests: check_views fails a view that times fr_ready on the falling edge"
 	@if $(CHECK_VIEWS) --modes func --corners ff_n40C_1v95 --drives ideal --label slow_view \
-	    --view func:ff_n40C_1v95=$(HANDOFF)/valance_sched.func.ss_100C_1v60.lib > $(VIEWS_NEGATIVE)/slow_view.log 2>&1; \
+	    --view func:ff_n40C_1v95=$(HANDOFF)/$(TOP).func.ss_100C_1v60.lib > $(VIEWS_NEGATIVE)/slow_view.log 2>&1; \
 	    then echo "handoff-tests: check_views passed the slow view at the fast corner"; exit 1; fi
 	@grep -q "FAIL tm_ready output_hold" $(VIEWS_NEGATIVE)/slow_view.log
 	@echo "handoff-tests: check_views fails the slow view at the fast corner"
-	@sed -f tests/cases/abstract_spoilt.sed $(HANDOFF_RAW)/valance_sched.lef > $(VIEWS_NEGATIVE)/abstract.lef
+	@sed -f tests/cases/abstract_spoilt.sed $(HANDOFF_RAW)/$(TOP).lef > $(VIEWS_NEGATIVE)/abstract.lef
 	@if $(PYTHON) scripts/check_abstract.py --lef $(VIEWS_NEGATIVE)/abstract.lef --netlist $(FINAL).v \
 	    > $(VIEWS_NEGATIVE)/abstract.log 2>&1; then echo "handoff-tests: check_abstract passed a spoilt abstract"; exit 1; fi
 	@grep -q "FAIL input fr_ready has no ANTENNAGATEAREA" $(VIEWS_NEGATIVE)/abstract.log

@@ -6,9 +6,10 @@
 # ---------------------------------------------------------------------------
 # Design and kit
 # ---------------------------------------------------------------------------
-set top               valance_sched
+# make gives the block and its build folder (flow/blocks.mk); without them the block is valance_sched.
+set top               [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "valance_sched"}]
 set threads           8
-set build_dir         build/flow
+set build_dir         [expr {[info exists ::env(FLOW_BUILD_ROOT)] ? $::env(FLOW_BUILD_ROOT) : "build"}]/flow
 set view_dir          $build_dir/views
 
 set flow_home         [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -44,8 +45,13 @@ set tie_cell          sky130_fd_sc_hd__conb_1
 # Floorplan
 # ---------------------------------------------------------------------------
 set utilization       0.46
-# Placed cell area of the frozen RTL of releases 1.0 and 1.1, from which the outline is derived
-set outline_placed_area 411856.3
+# Placed cell area from which each block's outline is derived: for valance_sched that of the frozen RTL of
+# releases 1.0 and 1.1, for valance_sched_q64 that of its first placement.
+set outline_placed_areas {
+    valance_sched      411856.3
+    valance_sched_q64  0.0
+}
+set outline_placed_area [dict get $outline_placed_areas $top]
 set aspect_ratio      1.5
 set core_margin       10.0
 set site              unithd

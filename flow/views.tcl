@@ -16,5 +16,5 @@ set ::views_without_driver 1
 read_corners 12_final [list $corner] [mode_sdc $mode]
 read_spef -corner $corner $build_dir/12_final.$corner.spef
 
-write_timing_model -corner $corner -library_name valance_sched_${mode}_$corner \
-    $view_raw_dir/valance_sched.$mode.$corner.lib
+write_timing_model -corner $corner -library_name ${top}_${mode}_$corner \
+    $view_raw_dir/$top.$mode.$corner.lib

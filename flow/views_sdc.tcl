@@ -32,4 +32,4 @@ foreach corner $corners {
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc [mode_sdc $mode]
-write_sdc -digits 4 $view_raw_dir/valance_sched.$mode.sdc
+write_sdc -digits 4 $view_raw_dir/$top.$mode.sdc

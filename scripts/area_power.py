@@ -5,6 +5,7 @@
 # ===========================================================================
 
 import argparse
+import os
 import json
 import re
 import sys
@@ -578,7 +579,7 @@ def main():
             if not Path(path).is_file():
                 raise CheckError(f"no LEF {path}")
         masters = read_lef(lefs)
-        synthesis = synthesis_cells(flow_dir / "synth" / "valance_sched.v")
+        synthesis = synthesis_cells(flow_dir / "synth" / f"{os.environ.get('FLOW_TOP', 'valance_sched')}.v")
         power = power_table(args.power)
         result = classify(flow_dir, masters, synthesis, power)
         rows, hold, repair, port_origin = summarize(result, masters, power)

@@ -5,12 +5,13 @@
 # ===========================================================================
 
 import argparse
+import os
 import re
 import sys
 import tomllib
 from pathlib import Path
 
-TOP = "valance_sched"
+TOP = os.environ.get("FLOW_TOP", "valance_sched")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "met5"
 ROUTING_LAYERS = ("met1", "met2", "met3", "met4", "met5")
@@ -113,7 +114,7 @@ def main():
     parser = argparse.ArgumentParser(description="Checks the block's LEF abstract against its netlist")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--config", default="signoff/valance_sched.toml")
+    parser.add_argument("--config", default=f"signoff/{TOP}.toml")
     args = parser.parse_args()
     try:
         failures, count = check(args.lef, args.netlist, args.config)

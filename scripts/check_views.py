@@ -14,6 +14,8 @@ from pathlib import Path
 
 from utilization import CheckError, flow_settings
 
+TOP = os.environ.get("FLOW_TOP", "valance_sched")
+
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 MODES = ("func", "shift")
 CHECKS = ("input_setup", "input_hold", "output_setup", "output_hold", "through_setup", "through_hold",
@@ -90,7 +92,7 @@ def write_top(path, declarations):
     names = [declaration.rstrip(";").split()[-1] for declaration in declarations]
     lines = [f"module views_top ({', '.join(names)});", *(f"  {declaration}" for declaration in declarations)]
     connections = ",\n    ".join(f".{name}({name})" for name in names)
-    lines += [f"  valance_sched u_block (\n    {connections});", "endmodule", ""]
+    lines += [f"  {TOP} u_block (\n    {connections});", "endmodule", ""]
     Path(path).write_text("\n".join(lines))
 
 
@@ -232,7 +234,7 @@ def main():
             for corner in args.corners:
                 libraries = [str(cell_lib_dir / f"sky130_fd_sc_hd__{corner}.lib"), *sram_libs]
                 spef = Path(args.flow) / f"12_final.{corner}.spef"
-                view = replaced.get(f"{mode}:{corner}", Path(args.views) / f"valance_sched.{mode}.{corner}.lib")
+                view = replaced.get(f"{mode}:{corner}", Path(args.views) / f"{TOP}.{mode}.{corner}.lib")
                 inputs = [*libraries, netlist, spef, *sorted(Path("constraints").glob("*.sdc")),
                           Path("scripts/views_flat.tcl"), Path("scripts/views_slacks.tcl")]
                 for path in [*inputs, view]:

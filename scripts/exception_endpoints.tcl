@@ -3,14 +3,14 @@
 # Endpoints reached by each timing exception of a mode
 # ===========================================================================
 # EXCEPTION_MODE (func or shift) names the mode, EXCEPTION_SDC another constraints file for it and
-# EXCEPTION_REPORT the report (build/exceptions/exceptions.MODE.rpt unless set). The final stage is read
+# EXCEPTION_REPORT the report (exceptions/exceptions.MODE.rpt in the build folder unless set). The final stage is read
 # at the slow corner as final timing reads it.
 
 source flow/route_common.tcl
 
 set mode   $::env(EXCEPTION_MODE)
 set sdc    [expr {[info exists ::env(EXCEPTION_SDC)] ? $::env(EXCEPTION_SDC) : [dict get [dict create func $func_sdc shift $shift_sdc] $mode]}]
-set report [expr {[info exists ::env(EXCEPTION_REPORT)] ? $::env(EXCEPTION_REPORT) : "build/exceptions/exceptions.$mode.rpt"}]
+set report [expr {[info exists ::env(EXCEPTION_REPORT)] ? $::env(EXCEPTION_REPORT) : "[file dirname $build_dir]/exceptions/exceptions.$mode.rpt"}]
 set stage  12_final
 set corner $slow_corner
 

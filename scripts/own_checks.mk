@@ -7,9 +7,8 @@
 
 PYTHON         ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-RTL_FILES      ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-OWN_FLOW       := build/flow
-OWN_DIR        := build/own_checks
+OWN_FLOW       := $(BUILD)/flow
+OWN_DIR        := $(BUILD)/own_checks
 OWN_NEGATIVE   := $(OWN_DIR)/negative
 
 include tools/own_checks.mk
@@ -139,7 +138,7 @@ reset-fanout-negative:
 # No 512x32
 # ---------------------------------------------------------------------------
 no-512x32:
-	$(KLAYOUT_PYTHON) scripts/check_no_512x32.py --flow $(OWN_FLOW)
+	$(KLAYOUT_PYTHON) scripts/check_no_512x32.py --flow $(OWN_FLOW) --kit $(BUILD)/kit
 
 no-512x32-negative:
 	@rm -rf $(OWN_NEGATIVE)/kit && mkdir -p $(OWN_NEGATIVE)/kit/sky130_sram_macros/lef
@@ -246,7 +245,7 @@ spare-cells-negative:
 # ---------------------------------------------------------------------------
 # Both targets read the power table of the sign-off command, so they run after it and stay out of
 # own-checks. AREA_LEFS names other cell and macro LEFs than the flow settings' ones.
-AREA_POWER_TABLE ?= build/signoff/valance_sched/power/instances.tsv
+AREA_POWER_TABLE ?= build/signoff/$(TOP)/power/instances.tsv
 AREA_LEFS        ?=
 AREA_POWER       := $(PYTHON) scripts/area_power.py --flow $(OWN_FLOW) $(if $(AREA_LEFS),--lef $(AREA_LEFS))
 

@@ -4,6 +4,11 @@
 // ===========================================================================
 `timescale 1ns / 1ps
 
+// The top's name comes from the block's design file.
+`ifndef VALANCE_SCHED_TOP
+`define VALANCE_SCHED_TOP valance_sched
+`endif
+
 module scan_shift_tb;
 
     localparam int  CHAINS     = 10;
@@ -22,7 +27,7 @@ module scan_shift_tb;
     logic [9:0] scan_in    = '0;
     wire  [9:0] scan_out;
 
-    valance_sched dut (
+    `VALANCE_SCHED_TOP dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .tm_valid       (1'b0),

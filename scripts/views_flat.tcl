@@ -10,7 +10,7 @@ set out_dir $::env(VIEWS_OUT)
 
 foreach library $::env(VIEWS_LIBS) { read_liberty $library }
 read_verilog $::env(VIEWS_NETLIST)
-link_design valance_sched
+link_design [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "valance_sched"}]
 read_spef $::env(VIEWS_SPEF)
 
 # Without a driving cell each input switches as from an ideal source, as when the views were written.
