@@ -9,6 +9,7 @@ TOOL_THREADS := 8
 .PHONY: flow-check equivalence
 
 SYNTH_RUN    := gatesyn tools/synth.tcl
+UNIT_SYNTH_RUN := gatesyn tools/unit_synth.tcl
 ROUTER_RUN   := laypnr -threads $(TOOL_THREADS) -exit
 
 # ---------------------------------------------------------------------------
