@@ -49,10 +49,14 @@ set utilization       0.46
 # releases 1.0 and 1.1, for valance_sched_q64 that of its first placement.
 set outline_placed_areas {
     valance_sched      411856.3
-    valance_sched_q64  0.0
+    valance_sched_q64  459568.3
 }
 set outline_placed_area [dict get $outline_placed_areas $top]
-set aspect_ratio      1.5
+set aspect_ratios {
+    valance_sched      1.5
+    valance_sched_q64  1.5
+}
+set aspect_ratio      [dict get $aspect_ratios $top]
 set core_margin       10.0
 set site              unithd
 set macro_halo        28.0

@@ -2,7 +2,7 @@
 # path_report.tcl
 # Named paths of the block at the slow corner
 # ===========================================================================
-# PATH_REPORT_STAGE names the database (12_final unless set). At the slow corner each group gives its worst
+# PATH_REPORT_STAGE names the database (12_final unless set), read with its SPEF where it has one. At the slow corner each group gives its worst
 # setup path with its slack and its main stages: launch clock, cells and wires of 0.2 ns or more, and
 # capture. At the fast corner (PATH_REPORT_CORNER) each macro gives its worst input hold path.
 
@@ -11,9 +11,15 @@ source flow/route_common.tcl
 set stage  [expr {[info exists ::env(PATH_REPORT_STAGE)] ? $::env(PATH_REPORT_STAGE) : "12_final"}]
 set corner [expr {[info exists ::env(PATH_REPORT_CORNER)] ? $::env(PATH_REPORT_CORNER) : $slow_corner}]
 set ::env(SIGNOFF_CORNER) $corner
-set ::clock_tree_built 1
+# Stages before the tree have ideal clocks, and stages without their own SPEF take placement estimates.
+set ::clock_tree_built [expr {[scan $stage %d] >= 9}]
 read_corners $stage [list $corner]
-read_spef -corner $corner $build_dir/$stage.$corner.spef
+set spef $build_dir/$stage.$corner.spef
+if {[file exists $spef]} {
+    read_spef -corner $corner $spef
+} else {
+    estimate_parasitics -placement
+}
 read_sdc $func_sdc
 
 # ---------------------------------------------------------------------------
