@@ -18,7 +18,7 @@ ROUTER_RUN   := laypnr -threads $(TOOL_THREADS) -exit
 flow-check: $(PLACED).odb
 	FLOW_CHECK_MODE=func  $(ROUTER_RUN) flow/flow_check.tcl > $(FLOW_BUILD)/logs/flow_check_func.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/flow_check_func.log; exit 1; }
 	FLOW_CHECK_MODE=shift $(ROUTER_RUN) flow/flow_check.tcl > $(FLOW_BUILD)/logs/flow_check_shift.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/flow_check_shift.log; exit 1; }
-	@cat $(FLOW_BUILD)/reports/flow_check_$(TOP).func.rpt $(FLOW_BUILD)/reports/flow_check_$(TOP).shift.rpt
+	@cat $(FLOW_BUILD)/reports/flow_check_valance_sched.func.rpt $(FLOW_BUILD)/reports/flow_check_valance_sched.shift.rpt
 
 # ---------------------------------------------------------------------------
 # Equivalence
