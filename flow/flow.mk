@@ -93,8 +93,8 @@ place: $(PLACED).odb
 # ---------------------------------------------------------------------------
 # Cells by unit
 # ---------------------------------------------------------------------------
-# A second synthesis keeps every module, for counts by unit; the placed netlist gives each cell without a
-# unit name to the named cell that it feeds, or else to the one that feeds it.
+# A second synthesis keeps every module, for counts by unit. Cells that placement added go to the unit of the
+# named cell that they feed, or else of the one that feeds them.
 UNIT_DIR := $(FLOW_BUILD)/units
 
 .PHONY: unit-cells
@@ -103,7 +103,7 @@ unit-cells: $(PLACED).odb
 	@mkdir -p $(UNIT_DIR) $(FLOW_BUILD)/logs
 	$(UNIT_SYNTH_RUN) $(UNIT_DIR) $(RTL_FILES) > $(FLOW_BUILD)/logs/unit_synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/unit_synth.log; exit 1; }
 	$(PYTHON) scripts/unit_cells.py --kept synthesis=$(UNIT_DIR)/$(TOP).units.v --top $(TOP) > $(UNIT_DIR)/synthesis.txt && cat $(UNIT_DIR)/synthesis.txt
-	$(PYTHON) scripts/unit_cells.py synthesis=$(SYNTH_NET) placement=$(PLACED).v --top $(TOP) --top $(TOP) > $(UNIT_DIR)/placement.txt && cat $(UNIT_DIR)/placement.txt
+	$(PYTHON) scripts/unit_cells.py added=$(PLACED).v --top $(TOP) --added-since $(SYNTH_NET) > $(UNIT_DIR)/placement.txt && cat $(UNIT_DIR)/placement.txt
 
 # ---------------------------------------------------------------------------
 # Checks

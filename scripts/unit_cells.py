@@ -133,13 +133,16 @@ def label(cells, fanout_limit):
     return units
 
 
-def count(path, top, fanout_limit):
+def count(path, top, fanout_limit, before=None):
     cells = read_netlist(path, top)
     units = label(cells, fanout_limit)
+    earlier = {name for name, _, _ in read_netlist(before, top)} if before else set()
     by_unit = Counter()
     by_kind = Counter()
     named = Counter()
     for (name, master, _), unit in zip(cells, units):
+        if name in earlier:
+            continue
         kind = kind_of(name, master)
         by_kind[kind] += 1
         if kind == "logic":
@@ -155,6 +158,7 @@ def main():
     parser.add_argument("--top", action="append", required=True, help="top module, once for each netlist")
     parser.add_argument("--fanout-limit", type=int, default=40)
     parser.add_argument("--kept", action="store_true", help="the netlists keep every module: count through them")
+    parser.add_argument("--added-since", help="count only the cells that this earlier netlist of the top lacks")
     args = parser.parse_args()
     if len(args.top) != len(args.netlists):
         parser.error("give one --top for each netlist")
@@ -165,7 +169,7 @@ def main():
             label_text, _, path = entry.partition("=")
             if not path:
                 raise NetlistError(f"{entry} is not LABEL=NETLIST")
-            columns.append((label_text, count_kept(path, top) if args.kept else count(path, top, args.fanout_limit)))
+            columns.append((label_text, count_kept(path, top) if args.kept else count(path, top, args.fanout_limit, args.added_since)))
     except (OSError, NetlistError) as error:
         print(f"unit_cells: FAIL {error}")
         return 1
