@@ -1143,3 +1143,185 @@ synthesized and 57,090 um2 added by the scan flops), and the 46% rule gave a
 core of 2,238.4 x 1,493.3 um (3.342 mm2, 1.50:1) around 2,443,694 um2 of
 macros and halos (run place-final). A later change of the RTL needs a reason from a report, a
 review or a failing test, and is recorded in runs/.
+
+13. Derivative valance_sched_q64
+================================
+
+13.1 Build
+----------
+
+The derivative ``valance_sched_q64`` carries the function of the
+specification at its planned queue count: 16 MODCODs by 4 service classes,
+64 head tags of 24 bits in flops and a 64-way tag minimum in the same 5-cycle
+pick loop. It is built from the same RTL, constraints and flow as
+``valance_sched``, which stays the product release. Each block has the
+settings listed below, and everything else is shared.
+
+==========================  =======================  ===============================
+Setting                     ``valance_sched``        ``valance_sched_q64``
+==========================  =======================  ===============================
+Design file                 design.json              design_q64.json
+``CLASSES`` (define)        3                        4
+Top cell (define)           ``valance_sched``        ``valance_sched_q64``
+Sign-off configuration      signoff/valance_sched    signoff/valance_sched_q64
+                            .toml                    .toml
+Build folder                build/                   build_q64/
+Hand-off folder             handoff/                 handoff_q64/
+Outline's placed area       411,856.3 um2            459,568.3 um2
+Make                        ``make TARGET``          ``make BLOCK=valance_sched_q64
+                                                     TARGET``
+==========================  =======================  ===============================
+
+The top cell's name and ``CLASSES`` come from two defines of the design file,
+so that the instance paths inside both blocks are the same and one set of
+constraints serves both. The netlists, LEF, GDS and Liberty of the derivative
+name the cell ``valance_sched_q64``, so the two blocks can stand in one
+library.
+
+13.2 Size
+---------
+
+The cells of each unit at the first synthesis are listed below for both
+blocks, from a synthesis that keeps every module (``make unit-cells``, runs
+synth-q64 and synth-1.3). The flow's own synthesis flattens the design and
+gives 32,126 and 36,778 standard cells.
+
+=====================================  ==================  ======================
+Unit                                   ``valance_sched``   ``valance_sched_q64``
+=====================================  ==================  ======================
+Queue manager (queue state, refill,    8,079               10,193
+store control, catching registers)
+Selector (tree, scrubber, virtual      7,750               9,797
+time)
+Frame builder                          8,767               8,744
+Registers and status counters          4,391               4,605
+Ingress                                1,721               1,774
+Frame output                           808                 830
+Ring node                              360                 365
+Terminal map control                   326                 330
+Top and synchronizers                  86                  57
+Total                                  32,288              36,695
+=====================================  ==================  ======================
+
+The fourth class adds 4,407 cells, nearly all in the queue manager (16 more
+head tags with their state) and the selector. Both trees have 64 leaves, and
+the 48-queue tree leaves 16 of them empty, so the fourth class fills those
+leaves and the compares above them without adding a level. At the first placement the cells that placement added (design
+repair, port and scan-port buffers, setup repair) are listed below by the
+unit of the named cell that each one feeds. Tap cells and the 429 spare
+cells are left out.
+
+=====================================  ==================  ======================
+Unit                                   ``valance_sched``   ``valance_sched_q64``
+=====================================  ==================  ======================
+Queue manager                          2,652               3,494
+Frame builder                          1,349               880
+Selector                               915                 939
+Ingress                                764                 851
+Registers and status counters          712                 788
+Frame output                           493                 486
+Terminal map control                   144                 192
+Ring node                              84                  80
+Top                                    6                   7
+Total added                            7,119               7,717
+Standard cells placed                  38,719              44,293
+=====================================  ==================  ======================
+
+With the spare cells the derivative places 44,722 cells, 18% over the
+specification's 38,000 and 14% over the 48-queue block's 39,148. The
+specification's figure was planned for 64 queues with a unit table of
+32,000 cells before buffers (section 11.2), and the derivative's synthesis
+has 36,695. The difference is in the queue manager and the selector, planned
+at 17,000 cells and synthesized at 19,990: every head tag is a 24-bit
+register with its own compare, refill and scrub logic, and every register is
+a scan flop whose swap and clock gate come on top. The limits allow 92,000
+cells, twice the estimate of 46,000.
+
+13.3 Outline and arrangement
+----------------------------
+
+The outline follows the rule of section 11.3 from the derivative's own first
+placement. The standard cells took 459,568 um2 with scan flops (395,934 um2
+synthesized and 63,635 um2 added by the scan flops), and with 2,443,694 um2 of
+macros and halos the 46% rule at 3:2 gives the outline below (run place-q64).
+
+==================  ======================  ======================
+Figure              ``valance_sched``       ``valance_sched_q64``
+==================  ======================  ======================
+Core (um)           2,238.36 x 1,493.28     2,272.86 x 1,515.04
+Die (um)            2,258.60 x 1,515.04     2,293.10 x 1,536.80
+Die area (um2)      3,421,870               3,524,036
+Aspect ratio        1.50                    1.50
+Band height (um)    about 558               about 580
+==================  ======================  ======================
+
+The arrangement of section 10.1 holds: the descriptor banks in two rows of
+four against the core edges, the terminal map at the west end of the band
+and the frame list at the east end, and the ports on the same edges. The 46%
+rule widens the band by 21.8 um while the queue state and selector grow by a
+quarter.
+
+The 1,536 head-tag bits meet the selector in the west half of the band. In
+the derivative's final layout the middle 80% of the head-tag flops lie
+between x = 587 and 1,027 um, and the level-2 and level-4 held registers of
+the tree lie over the same span (575 to 1,139 um), while the winner and the
+pick registers stand at the die centre (mean x = 1,224 um). The head tags
+take their writes from the ingress at the west end on an enqueue and from the
+catching registers of all four banks on a refill, and their bits go only to
+the first tree level beside them, so placement pulls them west, towards the
+ingress. The winner addresses port 1 of all eight descriptor macros (P2),
+which is why the banks stand in two rows of four with their port-1 edges on
+the band, equidistant from the centre, and why the catching registers stand
+at those edges. The 48-queue layout has its head tags over the same span
+(607 to 937 um).
+
+The arrangement was judged at global route, as the plan's review asked. Two
+outlines of the same area were placed and routed globally side by side: the
+rule's outline at 3:2, and one at the width of the macro stack (2,229.16 x
+1,544.96 um, 1.44:1), which moves the macro rows 30 um further apart. The
+results are listed below.
+
+=========================  =====================  =====================  ======================
+Figure at global route     ``valance_sched``      3:2 (run groute-q64)   1.44:1 (run
+                           (run rebuild-1.2)                             groute-q64-narrow)
+=========================  =====================  =====================  ======================
+Overflow                   0                      0                      2 tracks on 2 edges
+Tightest area              115%                   118%                   118%
+Die above 100%             1.5%                   3.4%                   4.1%
+Setup slack, flow (ns)     +0.222                 +0.042                 failed at overflow
+=========================  =====================  =====================  ======================
+
+The narrower outline narrows the central gap from 114 to 70 um, and its
+overflow and tightest areas lie in the east half of the band (x = 1,380 to
+1,449 um), where the frame builder meets the centre. The rule's outline
+routed without overflow, with its tightest area among the head tags
+(x = 593 to 621 um), so it stands, and the channels between the macro rows
+and the die edge keep only taps and spare cells.
+
+13.4 Timing before routing
+--------------------------
+
+Placed timing at ss_100C_1v60, with the scan flops, clock gates, OCV
+derates and clock uncertainty in and ideal clocks, is listed below for each
+step of the pick loop (``make path-report`` on 8_detail_place, runs place-q64
+and rebuild-1.2). The limit before routing is -0.64 ns, 5% of the period.
+
+===========================  ================  ====================  ================  ====================
+Step                         Placed, 48        Placed, 64            Routed, 48        Routed, 64
+                             queues (ns)       queues (ns)           queues (ns)       queues (ns)
+===========================  ================  ====================  ================  ====================
+P0 head tags to level 2      +0.669            -0.048                +1.203            +0.900
+P1 level 2 to level 4        +1.183            +0.317                +1.483            +1.062
+P2 level 4 to winner, store  +0.070            -0.018                +0.900            +0.330
+P3 store read to catching    +4.713            +4.245                +4.477            +4.216
+P4 catching to selection     +4.103            +3.712                +3.939            +3.813
+Worst of all registers       -0.051            -0.256                +0.589            +0.330
+===========================  ================  ====================  ================  ====================
+
+The derivative's placed timing is -0.256 ns at worst, within the limit, so no
+path needed a change of the RTL. The 64-way minimum has the depth of the
+48-way one, and P0 and P1 lose 0.72 and 0.87 ns at placement to longer runs:
+the middle 80% of the head tags spread over 440 um of the band instead of
+330 um, and the filled leaves put compares where the 48-queue tree passes
+one input through. Repair after the clock tree recovers most of it. The routed figures are the flow's path report on the final
+stage of runs rebuild-1.2 and layout-q64.
