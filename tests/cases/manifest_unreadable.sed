@@ -2,4 +2,4 @@
 # manifest_unreadable.sed
 # Gives the netlist's size in megabytes
 # ===========================================================================
-/^valance_sched\.v\.gz /s/ [0-9][0-9]* / 1.0MB /
+/^valance_sched\(_q64\)\{0,1\}\.v\.gz /s/ [0-9][0-9]* / 1.0MB /
