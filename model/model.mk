@@ -12,10 +12,12 @@ model-test:
 # ---------------------------------------------------------------------------
 # Testbench table
 # ---------------------------------------------------------------------------
-# The model run of the testbench compares the design with this table
+# The model run of the testbench compares the design with the table of its
+# CLASSES, 3 for the 48-queue block and 4 for the 64-queue block
 .PHONY: model-table
 model-table:
-	python3 $(MODEL_DIR)/bench_table.py --out tb/model_table.svh
+	python3 $(MODEL_DIR)/bench_table.py --classes 3 --out tb/model_table.svh
+	python3 $(MODEL_DIR)/bench_table.py --classes 4 --out tb/model_table_q64.svh
 
 # ---------------------------------------------------------------------------
 # Failing cases
@@ -30,19 +32,20 @@ MODEL_RUN_NEGATIVE := build/model_run_negative
 model-tests-negative:
 	@rm -rf $(MODEL_NEGATIVE) && mkdir -p $(MODEL_NEGATIVE)/tb
 	@cp -r $(MODEL_DIR) $(MODEL_NEGATIVE)/
-	@cp tb/model_table.svh $(MODEL_NEGATIVE)/tb/
+	@cp tb/model_table.svh tb/model_table_q64.svh $(MODEL_NEGATIVE)/tb/
 	@patch -s -d $(MODEL_NEGATIVE) -p1 < tests/cases/model_free_after_beats.patch
 	@if PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider -rf \
 	    $(MODEL_NEGATIVE)/model/tests/test_free_timing.py $(MODEL_NEGATIVE)/model/tests/test_bench_table.py \
 	    > $(MODEL_NEGATIVE)/pytest.log 2>&1; then echo "model-tests-negative: the tests passed late frees"; exit 1; fi
 	@grep '^FAILED' $(MODEL_NEGATIVE)/pytest.log
-	@test "$$(grep -c '^FAILED' $(MODEL_NEGATIVE)/pytest.log)" -eq 5 \
+	@test "$$(grep -c '^FAILED' $(MODEL_NEGATIVE)/pytest.log)" -eq 6 \
 	    || { echo "model-tests-negative: not every test failed"; exit 1; }
 	@echo "model-tests-negative: the timing tests and the table fail on late frees"
 
 model-negative: model-tests-negative
 	@rm -rf $(MODEL_RUN_NEGATIVE) && mkdir -p $(MODEL_RUN_NEGATIVE)
 	@cp -r tb $(MODEL_RUN_NEGATIVE)/tb
+	@cp design.json $(MODEL_RUN_NEGATIVE)/
 	@ln -s $(abspath rtl) $(MODEL_RUN_NEGATIVE)/rtl
 	@python3 $(MODEL_NEGATIVE)/model/bench_table.py --out $(MODEL_RUN_NEGATIVE)/tb/model_table.svh
 	@if $(MODEL_RUN_NEGATIVE)/tb/run.sh model > $(MODEL_RUN_NEGATIVE)/run.log 2>&1; \

@@ -5,10 +5,14 @@
 
 from pathlib import Path
 
+import pytest
+
 import bench_table
 
-TABLE = Path(__file__).resolve().parents[2] / "tb" / "model_table.svh"
+BENCH = Path(__file__).resolve().parents[2] / "tb"
 
 
-def test_table_matches_the_model():
-    assert TABLE.read_text() == bench_table.table(), "run make model-table and commit tb/model_table.svh"
+@pytest.mark.parametrize("classes", sorted(bench_table.TABLES))
+def test_table_matches_the_model(classes):
+    name = bench_table.TABLES[classes]
+    assert (BENCH / name).read_text() == bench_table.table(classes), f"run make model-table and commit tb/{name}"
