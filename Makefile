@@ -12,10 +12,10 @@ include model/model.mk
 include flow/flow.mk
 include scripts/own_checks.mk
 
-.PHONY: help bench signoff-function signoff-faults ci-flow signoff layout
+.PHONY: help bench bench-q64 signoff-function signoff-faults ci-flow signoff layout
 
 help:
-	@echo "targets: model-test model-table model-negative bench signoff-function signoff-faults setup synth floorplan place flow-check"
+	@echo "targets: model-test model-table model-negative bench bench-q64 signoff-function signoff-faults setup synth floorplan place flow-check"
 	@echo "         floorplan-check flow-tests equivalence early ci-flow"
 	@echo "         cts groute route final gds picture clock-report exception-report route-tests equivalence-final"
 	@echo "         own-checks own-checks-negative layout handoff handoff-update handoff-manifest handoff-repeat"
@@ -27,6 +27,9 @@ help:
 # ---------------------------------------------------------------------------
 bench:
 	tb/run.sh
+
+bench-q64:
+	tb/run.sh --design design_q64.json
 
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants

@@ -3,7 +3,11 @@
 // Cases replayed against the reference model's results
 // ===========================================================================
 
-    `include "tb/model_table.svh"
+    // Table of the model for the CLASSES of the design file
+    `define MODEL_TABLE_3 "tb/model_table.svh"
+    `define MODEL_TABLE_4 "tb/model_table_q64.svh"
+    `define MODEL_TABLE(classes) `MODEL_TABLE_``classes
+    `include `MODEL_TABLE(`VALANCE_SCHED_CLASSES)
 
     // The scrubber visits a queue every 4 x CLASSES cycles, so a case starts
     // at the model's cycle modulo 240 for any CLASSES from 3 to 5.

@@ -7,21 +7,23 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-TESTS_ALL="workload resets hazards review store_full stalls closes ring drops model ring_ratios"
 PERIOD_NS=12.8
 JOBS=4
-WORK=build/tb
+DESIGN=design.json
+WORK=""
 BAD=""
 
 usage() {
-    echo "usage: tb/run.sh [--bad] [--jobs N] [--work DIR] [TEST ...]"
-    echo "  --bad    also build each wrapper in tests/cases and require the bench to fail on it"
+    echo "usage: tb/run.sh [--design FILE] [--bad] [--jobs N] [--work DIR] [TEST ...]"
+    echo "  --design FILE  design file whose defines choose the top and CLASSES, design.json by default"
+    echo "  --bad          also build each wrapper in tests/cases and require the bench to fail on it"
     exit 2
 }
 
 TESTS=""
 while [ $# -gt 0 ]; do
     case "$1" in
+        --design) DESIGN="$2"; shift ;;
         --bad)  BAD=1 ;;
         --jobs) JOBS="$2"; shift ;;
         --work) WORK="$2"; shift ;;
@@ -31,6 +33,34 @@ while [ $# -gt 0 ]; do
     esac
     shift
 done
+
+# ===========================================================================
+# Design file
+# ===========================================================================
+# The runs are the design file's plusargs entries, and its defines go to the
+# RTL and the bench alike. Each design file gets its own build folder.
+[ -f "$DESIGN" ] || { echo "no design file $DESIGN"; exit 2; }
+read_design() {
+    python3 - "$DESIGN" "$1" <<'PYTHON'
+import json
+import sys
+
+design = json.load(open(sys.argv[1]))
+if sys.argv[2] == "top":
+    print(design["top"])
+elif sys.argv[2] == "defines":
+    print(" ".join(f"-D{name}={value}" for name, value in (design.get("defines") or {}).items()))
+else:
+    print(" ".join(entry.split()[0].removeprefix("+test=") for entry in design["bench"]["plusargs"]))
+PYTHON
+}
+TOP=$(read_design top) || exit 2
+DEFINES=$(read_design defines) || exit 2
+TESTS_ALL=$(read_design tests) || exit 2
+if [ -z "$WORK" ]; then
+    WORK=build/tb
+    [ "$TOP" = valance_sched ] || WORK="build/tb_${TOP#valance_sched_}"
+fi
 [ -z "$TESTS" ] && TESTS="$TESTS_ALL"
 
 BENCH_FILES="tb/bench_pkg.sv tb/order_pkg.sv tb/scoreboard_pkg.sv tb/tm_driver.sv tb/acm_driver.sv
@@ -44,7 +74,7 @@ build() {
     shift
     mkdir -p "$dir"
     if ! verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
-            --top-module valance_sched_tb -Mdir "$dir/obj" -o bench \
+            --top-module valance_sched_tb -Mdir "$dir/obj" -o bench $DEFINES \
             "$@" tb/models/*.sv $BENCH_FILES > "$dir/build.log" 2>&1; then
         grep -E "%Error|error:" "$dir/build.log" | head -20
         echo "build failed, see $dir/build.log"
@@ -89,15 +119,18 @@ passed=$(echo "$results" | grep -c ' PASS ')
 # Faulty designs
 # ===========================================================================
 # Each wrapper in tests/cases spoils one output of the design, renamed
-# valance_sched_core in a copy, and the bench must fail on it.
+# valance_sched_core in a copy, and the bench must fail on it. The wrapper
+# takes the top's name of the design file.
 if [ -n "$BAD" ]; then
     for wrapper in tests/cases/bench_bad_*.sv; do
         name=$(basename "$wrapper" .sv)
         mkdir -p "$WORK/$name"
-        sed 's/^module valance_sched\b/module valance_sched_core/' rtl/valance_sched.sv \
+        sed 's/^module `VALANCE_SCHED_TOP\b/module valance_sched_core/' rtl/valance_sched.sv \
             > "$WORK/$name/valance_sched_core.sv"
+        sed "s/^module valance_sched\b/module $TOP/" "$wrapper" > "$WORK/$name/$name.sv"
         others=$(ls rtl/*.sv | grep -v '/valance_sched.sv$')
-        build "$WORK/$name" $others "$WORK/$name/valance_sched_core.sv" "$wrapper" || { failed=$((failed + 1)); continue; }
+        build "$WORK/$name" $others "$WORK/$name/valance_sched_core.sv" "$WORK/$name/$name.sv" \
+            || { failed=$((failed + 1)); continue; }
         test=$(sed -n 's/^\/\/ Caught by the \([a-z_]*\) run.*/\1/p' "$wrapper")
         run_one "$WORK/$name/obj/bench" "${test:-closes}" "$WORK/$name/run.log" > "$WORK/$name/verdict"
         if grep -q ' FAIL ' "$WORK/$name/verdict"; then

@@ -2,6 +2,14 @@
 // valance_sched_tb.sv
 // Self-checking top-level testbench of the packet scheduler
 // ===========================================================================
+// The design file names the top and its CLASSES, as it does for the RTL
+`ifndef VALANCE_SCHED_TOP
+`define VALANCE_SCHED_TOP valance_sched
+`endif
+`ifndef VALANCE_SCHED_CLASSES
+`define VALANCE_SCHED_CLASSES 3
+`endif
+
 module valance_sched_tb;
 
     timeunit 1ns;
@@ -35,7 +43,7 @@ module valance_sched_tb;
     logic [9:0]  scan_in = '0;
     logic [9:0]  scan_out;
 
-    valance_sched dut (
+    `VALANCE_SCHED_TOP dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .tm_valid       (tm_valid),
