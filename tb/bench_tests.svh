@@ -78,6 +78,8 @@
         phase_id = 0;
     endtask
 
+    localparam int WORKLOAD_CLASS_PICKS = 100;
+
     task automatic run_workload();
         real mpps [3];
         int interval [3];
@@ -122,6 +124,16 @@
         if (order_pkg::backlog_intervals < 700) begin
             fail($sformatf("only %0d pick intervals under backlog in the zero-bound phase",
                            order_pkg::backlog_intervals));
+        end
+
+        // Every class must carry enough picks for its WEIGHT to be checked
+        // by the tag order
+        for (int c = 0; c < classes; c++) begin
+            info($sformatf("class %0d: %0d picks checked against the tag order", c, order_pkg::class_picks[c]));
+            if (order_pkg::class_picks[c] < WORKLOAD_CLASS_PICKS) begin
+                fail($sformatf("only %0d picks of class %0d in the zero-bound phase, expected at least %0d",
+                               order_pkg::class_picks[c], c, WORKLOAD_CLASS_PICKS));
+            end
         end
 
         // Status registers measure the two latencies in hardware

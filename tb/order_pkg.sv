@@ -36,6 +36,7 @@ package order_pkg;
     longint   last_pick = 0;
     longint   last_modcod_pick [MODCODS];
     int       picks = 0;
+    int       class_picks [MAX_CLASSES];
 
     // =======================================================================
     // Figures
@@ -69,6 +70,9 @@ package order_pkg;
                 last_modcod_pick[m] = -1000000;
             end
             picks = 0;
+            for (int c = 0; c < MAX_CLASSES; c++) begin
+                class_picks[c] = 0;
+            end
             max_interval = 0;
             backlog_intervals = 0;
             isolated = 0;
@@ -296,6 +300,7 @@ package order_pkg;
             end
             last_pick = pick_time;
             last_modcod_pick[winner.queue / classes] = pick_time;
+            class_picks[winner.queue % classes]++;
             picks++;
         endfunction
 
