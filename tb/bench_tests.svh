@@ -293,6 +293,64 @@
             fail($sformatf("case 6: %0d unfinished frames discarded, expected one for each reset",
                            u_framer.frames_cut));
         end
+
+        core_reset_pulse_in_traffic();
+    endtask
+
+    // A pulse on rst_n between two rising edges in test mode must clear the
+    // core as any core reset does (interface section 8). It cuts a full frame
+    // of 38 handles after its fourth handle beat, while the beats behind it
+    // fill every stage of the output, and the bench then expects nothing at
+    // the framer port until the clear has ended and a header first.
+    localparam int PULSE_MODCOD  = 11;
+    localparam int PULSE_HANDLES = 38;
+
+    task automatic core_reset_pulse_in_traffic();
+        int waited;
+        step_name = "core reset pulse in test mode";
+        set_terminal(terminal_of(PULSE_MODCOD, 0, 0), PULSE_MODCOD, 0, 1'b1);
+        reg_write(ADDR_BOUND + PULSE_MODCOD, 600);
+        reg_write(ADDR_WEIGHT + 8 * PULSE_MODCOD, 9);
+        u_framer.ready_mode = u_framer.READY_LOW;
+        for (int i = 0; i < PULSE_HANDLES; i++) begin
+            void'(u_tm.send(payload[PULSE_MODCOD] / PULSE_HANDLES, terminal_of(PULSE_MODCOD, 0, 0)));
+        end
+        wait_accepted();
+        cycles(5 * PULSE_HANDLES + 100);
+        u_framer.ready_mode = u_framer.READY_HIGH;
+        waited = 0;
+        while (!(u_framer.current != null && u_framer.current.count == PULSE_HANDLES
+                 && u_framer.current.handles.size() >= 8) && waited < 400) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= 400) begin
+            fail($sformatf("no frame of %0d handles in progress for the pulse", PULSE_HANDLES));
+        end
+        core_reset_pulse_in_test_mode();
+
+        // The clear, as after any core reset
+        u_ring.expect_access(RING_READ, ADDR_BOUND + PULSE_MODCOD, 0, STATUS_NOT_READY, 0);
+        wait_until_cycle(FIRST_ACCEPT + 4);
+        if (u_tm.first_ready != FIRST_ACCEPT) begin
+            fail($sformatf("tm_ready first high in cycle %0d after the pulse, expected %0d", u_tm.first_ready,
+                           FIRST_ACCEPT));
+        end
+        reg_expect(ADDR_BOUND + PULSE_MODCOD, DEFAULT_BOUND);
+        reg_expect(ADDR_WEIGHT + 8 * PULSE_MODCOD, 1);
+        reg_expect(ADDR_TERMINAL + terminal_of(PULSE_MODCOD, 0, 0), 'h00);
+
+        step_name = "traffic after the pulse";
+        setup_queues(0, 7);
+        u_framer.ready_mode = u_framer.READY_RANDOM;
+        for (int i = 0; i < 200; i++) begin
+            void'(send_random(0, 7, 1, 400));
+        end
+        drain(30000);
+        check_status();
+        if (u_framer.frames_cut < 3) begin
+            fail($sformatf("case 6: %0d unfinished frames discarded after three resets", u_framer.frames_cut));
+        end
     endtask
 
     // =======================================================================
@@ -345,9 +403,12 @@
         reg_expect(ADDR_TERMINAL + terminal + 1, 'h00);
     endtask
 
+    // The order model holds only while the output never stalls, so the
+    // framer is ready throughout
     task automatic run_ring_reset();
         setup_queues(0, 3);
         set_bounds(0, 3, 0);
+        u_framer.ready_mode = u_framer.READY_HIGH;
         cycles(20);
         clear_status();
         order_pkg::start();

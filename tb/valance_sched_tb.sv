@@ -274,6 +274,10 @@ module valance_sched_tb;
     task automatic assert_core_reset();
         @(negedge clk);
         rst_n = 1'b0;
+        core_reset_taken();
+    endtask
+
+    task automatic core_reset_taken();
         core_in_reset = 1'b1;
         core_epoch++;
         scoreboard_pkg::core_reset();
@@ -282,6 +286,26 @@ module valance_sched_tb;
         u_tm.flush();
         u_acm.flush();
         reset_config_model();
+    endtask
+
+    // With test_mode high rst_n reaches the flip-flops without the
+    // synchronizer, so a low level between two rising edges clears the core
+    // and releases it in the same cycle, which is cycle 0 of the count.
+    // test_mode changes only while both resets have been high for more than
+    // two edges of their clocks, where it switches no reset.
+    task automatic core_reset_pulse_in_test_mode();
+        @(negedge clk);
+        test_mode = 1'b1;
+        @(negedge clk);
+        rst_n = 1'b0;
+        core_reset_taken();
+        #(clk_period_ns / 4.0);
+        rst_n = 1'b1;
+        core_cycle = 0;
+        core_in_reset = 1'b0;
+        cycles(3);
+        @(negedge clk);
+        test_mode = 1'b0;
     endtask
 
     task automatic release_core_reset();
