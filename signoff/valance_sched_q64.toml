@@ -144,6 +144,17 @@ name = "veto_lost_after_selection"
 patch = "tests/faults/veto_lost_after_selection.patch"
 fails = "bench:run/test=closes"
 
+# The survivor cfg_regs.sv:193 of an intermediate release 1.2 RTL changes no
+# output of the simulated netlist. Where the idle and map branches of the
+# access state both applied, a terminal-map access whose request is lost as
+# the map answers would keep the map state, and the core would take no
+# request again. No run had lost a request in that state, and the ring reset
+# at each core cycle of an access must fail on it.
+[[fault]]
+name = "cut_map_access_held"
+patch = "tests/faults/cut_map_access_held.patch"
+fails = "bench:run/test=ring_ratios"
+
 # ===========================================================================
 # Port drivers, loads and test-mode budgets
 # ===========================================================================

@@ -361,46 +361,69 @@
         run_ring_reset();
     endtask
 
-    task automatic ring_reset_in_access(int terminal, int data, int hold);
+    // A write cut by a ring reset, which comes a ring cycle after the
+    // request's last byte is taken, or at the falling core edge core_offset
+    // cycles after it. The write may or may not take effect. Input during the
+    // reset, a write of the next address, is ignored. A reset at a core edge
+    // can come after the response, and completed then tells that the write
+    // was not cut.
+    task automatic ring_reset_in_write(input int address, input int data, input int hold, input int core_offset,
+                                       output bit completed);
         int status;
         int value;
         bit answered;
-        logic [7:0] entry_before;
-        entry_before = term_entry[terminal];
+        int mask;
+        int previous;
+        mask = register_mask(address);
+        previous = register_value(address);
         access_done = 1'b0;
         u_ring.access_last_byte = -1;
         fork
             begin
-                u_ring.access(RING_WRITE, ADDR_TERMINAL + terminal, data, status, value, answered);
+                u_ring.access(RING_WRITE, address, data, status, value, answered);
                 access_done = 1'b1;
             end
         join_none
         while (u_ring.access_last_byte < 0) begin
             @(posedge ring_clk);
         end
-        ring_cycles(1);
-        assert_ring_reset();
+        if (core_offset < 0) begin
+            ring_cycles(1);
+            assert_ring_reset();
+        end else begin
+            cycles(core_offset);
+            assert_ring_reset(1'b1);
+        end
         while (!access_done) begin
             @(posedge ring_clk);
         end
-        if (answered) begin
+        completed = answered;
+        if (answered && core_offset < 0) begin
             fail("access cut by the ring reset got a response");
         end
 
-        // Input during the ring reset is ignored
-        u_ring.queue_frame(u_ring.frame_of(RING_WRITE, 0, ADDR_TERMINAL + terminal + 1, 'h8B), 0, '0, 1);
+        u_ring.queue_frame(u_ring.frame_of(RING_WRITE, 0, address + 1, 'h8B), 0, '0, 1);
         u_ring.wait_sent();
         ring_cycles(hold);
         release_ring_reset();
-        u_ring.access(RING_READ, ADDR_TERMINAL + terminal, 0, status, value, answered);
+        u_ring.access(RING_READ, address, 0, status, value, answered);
         if (!answered || status != STATUS_DONE) begin
             fail("first request after the ring reset not answered");
-        end else if (value != int'(entry_before) && value != (data & 'hFF)) begin
-            fail($sformatf("terminal %0d reads %02h after a cut write, expected %02h or %02h", terminal, value,
-                           entry_before, data & 'hFF));
+        end else if (value != previous && value != (data & mask)) begin
+            fail($sformatf("register %04h reads %0h after a cut write, expected %0h or %0h", address, value,
+                           previous, data & mask));
         end
-        term_entry[terminal] = 8'(value);
-        reg_expect(ADDR_TERMINAL + terminal + 1, 'h00);
+        if (address < ADDR_PAYLOAD) begin
+            term_entry[address] = 8'(value);
+        end else begin
+            register_written(address, value, core_cycle, core_cycle);
+        end
+        reg_expect(address + 1, register_value(address + 1));
+    endtask
+
+    task automatic ring_reset_in_access(int terminal, int data, int hold);
+        bit completed;
+        ring_reset_in_write(ADDR_TERMINAL + terminal, data, hold, -1, completed);
     endtask
 
     // The order model holds only while the output never stalls, so the
@@ -1843,6 +1866,13 @@
         end
     endtask
 
+    // Core cycles from the request's last byte to a ring reset, at most.
+    // At ring clocks near the core clock and faster, the core takes the
+    // request within five cycles of that byte, and the response is out
+    // within about 20.
+    localparam int CUT_LAST_CYCLE     = 40;
+    localparam int CUT_FIRST_TERMINAL = 960;
+
     task automatic run_ring_ratio();
         bit slow;
         int rounds;
@@ -1894,6 +1924,28 @@
 
         step_name = "ring reset";
         ring_reset_in_access(900, 'h8A, 2);
+
+        // The request falls at every core cycle of the access, from before
+        // the core takes it until its response is out, so that the core sees
+        // it lost while it decodes a register write and while a terminal
+        // write waits for the map. The first request after the release must
+        // still be answered.
+        if (!slow) begin
+            bit terminal_done;
+            bit register_done;
+            step_name = "ring reset at each core cycle of an access";
+            terminal_done = 1'b0;
+            register_done = 1'b0;
+            for (int offset = 0; offset <= CUT_LAST_CYCLE && !(terminal_done && register_done); offset++) begin
+                ring_reset_in_write(ADDR_TERMINAL + CUT_FIRST_TERMINAL + 2 * offset, 'h80 | offset, 1, offset,
+                                    terminal_done);
+                ring_reset_in_write(ADDR_BOUND + 12, 'h100 + offset, 1, offset, register_done);
+            end
+            if (!(terminal_done && register_done)) begin
+                fail($sformatf("bench fault: writes still cut by a ring reset %0d core cycles after the request",
+                               CUT_LAST_CYCLE));
+            end
+        end
 
         step_name = "traffic";
         setup_queues(0, slow ? 0 : 3);

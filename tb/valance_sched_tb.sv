@@ -315,8 +315,13 @@ module valance_sched_tb;
         core_in_reset = 1'b0;
     endtask
 
-    task automatic assert_ring_reset();
-        @(negedge ring_clk);
+    // The reset is asynchronous, and a cut can be placed at a core clock edge
+    task automatic assert_ring_reset(bit at_core_edge = 1'b0);
+        if (at_core_edge) begin
+            @(negedge clk);
+        end else begin
+            @(negedge ring_clk);
+        end
         ring_rst_n = 1'b0;
         ring_in_reset = 1'b1;
         ring_epoch++;
