@@ -174,6 +174,18 @@
     // =======================================================================
     // Core reset alone
     // =======================================================================
+    // A frame at the framer port that has arrived since the last core reset,
+    // of count packets (any count when 0), with at least received handles in
+    // and due still to come. The frame that a reset cut stays in the framer
+    // model until the next header, and must not be taken for one in progress.
+    function automatic bit frame_in_progress(int count, int received, int due);
+        if (u_framer.current == null || u_framer.reset_since_header) begin
+            return 1'b0;
+        end
+        return (count == 0 || u_framer.current.count == count) && u_framer.current.handles.size() >= received
+               && u_framer.handles_due >= due;
+    endfunction
+
     // Reset with frames part sent, the ring running and an access in flight
     task automatic core_reset_in_traffic(bit with_access);
         int status;
@@ -207,8 +219,7 @@
         // the framer ready, so that frame-list reads are in flight
         u_framer.ready_mode = u_framer.READY_HIGH;
         waited = 0;
-        while (!(u_framer.current != null && u_framer.current.handles.size() > 0 && u_framer.handles_due > 2)
-               && waited < 2000) begin
+        while (!frame_in_progress(0, 1, 3) && waited < 2000) begin
             @(posedge clk);
             waited++;
         end
@@ -319,8 +330,7 @@
         cycles(5 * PULSE_HANDLES + 100);
         u_framer.ready_mode = u_framer.READY_HIGH;
         waited = 0;
-        while (!(u_framer.current != null && u_framer.current.count == PULSE_HANDLES
-                 && u_framer.current.handles.size() >= 8) && waited < 400) begin
+        while (!frame_in_progress(PULSE_HANDLES, 8, 1) && waited < 400) begin
             @(posedge clk);
             waited++;
         end
