@@ -78,6 +78,8 @@
         phase_id = 0;
     endtask
 
+    localparam int WORKLOAD_CLASS_PICKS = 100;
+
     task automatic run_workload();
         real mpps [3];
         int interval [3];
@@ -124,6 +126,16 @@
                            order_pkg::backlog_intervals));
         end
 
+        // Every class must carry enough picks for its WEIGHT to be checked
+        // by the tag order
+        for (int c = 0; c < classes; c++) begin
+            info($sformatf("class %0d: %0d picks checked against the tag order", c, order_pkg::class_picks[c]));
+            if (order_pkg::class_picks[c] < WORKLOAD_CLASS_PICKS) begin
+                fail($sformatf("only %0d picks of class %0d in the zero-bound phase, expected at least %0d",
+                               order_pkg::class_picks[c], c, WORKLOAD_CLASS_PICKS));
+            end
+        end
+
         // Status registers measure the two latencies in hardware
         reg_read(ADDR_STATUS + ST_MAX_PICK, max_pick);
         reg_read(ADDR_STATUS + ST_MAX_ENQUEUE, max_enqueue);
@@ -162,6 +174,18 @@
     // =======================================================================
     // Core reset alone
     // =======================================================================
+    // A frame at the framer port that has arrived since the last core reset,
+    // of count packets (any count when 0), with at least received handles in
+    // and due still to come. The frame that a reset cut stays in the framer
+    // model until the next header, and must not be taken for one in progress.
+    function automatic bit frame_in_progress(int count, int received, int due);
+        if (u_framer.current == null || u_framer.reset_since_header) begin
+            return 1'b0;
+        end
+        return (count == 0 || u_framer.current.count == count) && u_framer.current.handles.size() >= received
+               && u_framer.handles_due >= due;
+    endfunction
+
     // Reset with frames part sent, the ring running and an access in flight
     task automatic core_reset_in_traffic(bit with_access);
         int status;
@@ -195,8 +219,7 @@
         // the framer ready, so that frame-list reads are in flight
         u_framer.ready_mode = u_framer.READY_HIGH;
         waited = 0;
-        while (!(u_framer.current != null && u_framer.current.handles.size() > 0 && u_framer.handles_due > 2)
-               && waited < 2000) begin
+        while (!frame_in_progress(0, 1, 3) && waited < 2000) begin
             @(posedge clk);
             waited++;
         end
@@ -281,6 +304,63 @@
             fail($sformatf("case 6: %0d unfinished frames discarded, expected one for each reset",
                            u_framer.frames_cut));
         end
+
+        core_reset_pulse_in_traffic();
+    endtask
+
+    // A pulse on rst_n between two rising edges in test mode must clear the
+    // core as any core reset does (interface section 8). It cuts a full frame
+    // of 38 handles after its fourth handle beat, while the beats behind it
+    // fill every stage of the output, and the bench then expects nothing at
+    // the framer port until the clear has ended and a header first.
+    localparam int PULSE_MODCOD  = 11;
+    localparam int PULSE_HANDLES = 38;
+
+    task automatic core_reset_pulse_in_traffic();
+        int waited;
+        step_name = "core reset pulse in test mode";
+        set_terminal(terminal_of(PULSE_MODCOD, 0, 0), PULSE_MODCOD, 0, 1'b1);
+        reg_write(ADDR_BOUND + PULSE_MODCOD, 600);
+        reg_write(ADDR_WEIGHT + 8 * PULSE_MODCOD, 9);
+        u_framer.ready_mode = u_framer.READY_LOW;
+        for (int i = 0; i < PULSE_HANDLES; i++) begin
+            void'(u_tm.send(payload[PULSE_MODCOD] / PULSE_HANDLES, terminal_of(PULSE_MODCOD, 0, 0)));
+        end
+        wait_accepted();
+        cycles(5 * PULSE_HANDLES + 100);
+        u_framer.ready_mode = u_framer.READY_HIGH;
+        waited = 0;
+        while (!frame_in_progress(PULSE_HANDLES, 8, 1) && waited < 400) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= 400) begin
+            fail($sformatf("no frame of %0d handles in progress for the pulse", PULSE_HANDLES));
+        end
+        core_reset_pulse_in_test_mode();
+
+        // The clear, as after any core reset
+        u_ring.expect_access(RING_READ, ADDR_BOUND + PULSE_MODCOD, 0, STATUS_NOT_READY, 0);
+        wait_until_cycle(FIRST_ACCEPT + 4);
+        if (u_tm.first_ready != FIRST_ACCEPT) begin
+            fail($sformatf("tm_ready first high in cycle %0d after the pulse, expected %0d", u_tm.first_ready,
+                           FIRST_ACCEPT));
+        end
+        reg_expect(ADDR_BOUND + PULSE_MODCOD, DEFAULT_BOUND);
+        reg_expect(ADDR_WEIGHT + 8 * PULSE_MODCOD, 1);
+        reg_expect(ADDR_TERMINAL + terminal_of(PULSE_MODCOD, 0, 0), 'h00);
+
+        step_name = "traffic after the pulse";
+        setup_queues(0, 7);
+        u_framer.ready_mode = u_framer.READY_RANDOM;
+        for (int i = 0; i < 200; i++) begin
+            void'(send_random(0, 7, 1, 400));
+        end
+        drain(30000);
+        check_status();
+        if (u_framer.frames_cut < 3) begin
+            fail($sformatf("case 6: %0d unfinished frames discarded after three resets", u_framer.frames_cut));
+        end
     endtask
 
     // =======================================================================
@@ -291,51 +371,77 @@
         run_ring_reset();
     endtask
 
-    task automatic ring_reset_in_access(int terminal, int data, int hold);
+    // A write cut by a ring reset, which comes a ring cycle after the
+    // request's last byte is taken, or at the falling core edge core_offset
+    // cycles after it. The write may or may not take effect. Input during the
+    // reset, a write of the next address, is ignored. A reset at a core edge
+    // can come after the response, and completed then tells that the write
+    // was not cut.
+    task automatic ring_reset_in_write(input int address, input int data, input int hold, input int core_offset,
+                                       output bit completed);
         int status;
         int value;
         bit answered;
-        logic [7:0] entry_before;
-        entry_before = term_entry[terminal];
+        int mask;
+        int previous;
+        mask = register_mask(address);
+        previous = register_value(address);
         access_done = 1'b0;
         u_ring.access_last_byte = -1;
         fork
             begin
-                u_ring.access(RING_WRITE, ADDR_TERMINAL + terminal, data, status, value, answered);
+                u_ring.access(RING_WRITE, address, data, status, value, answered);
                 access_done = 1'b1;
             end
         join_none
         while (u_ring.access_last_byte < 0) begin
             @(posedge ring_clk);
         end
-        ring_cycles(1);
-        assert_ring_reset();
+        if (core_offset < 0) begin
+            ring_cycles(1);
+            assert_ring_reset();
+        end else begin
+            cycles(core_offset);
+            assert_ring_reset(1'b1);
+        end
         while (!access_done) begin
             @(posedge ring_clk);
         end
-        if (answered) begin
+        completed = answered;
+        if (answered && core_offset < 0) begin
             fail("access cut by the ring reset got a response");
         end
 
-        // Input during the ring reset is ignored
-        u_ring.queue_frame(u_ring.frame_of(RING_WRITE, 0, ADDR_TERMINAL + terminal + 1, 'h8B), 0, '0, 1);
+        u_ring.queue_frame(u_ring.frame_of(RING_WRITE, 0, address + 1, 'h8B), 0, '0, 1);
         u_ring.wait_sent();
         ring_cycles(hold);
         release_ring_reset();
-        u_ring.access(RING_READ, ADDR_TERMINAL + terminal, 0, status, value, answered);
+        u_ring.access(RING_READ, address, 0, status, value, answered);
         if (!answered || status != STATUS_DONE) begin
             fail("first request after the ring reset not answered");
-        end else if (value != int'(entry_before) && value != (data & 'hFF)) begin
-            fail($sformatf("terminal %0d reads %02h after a cut write, expected %02h or %02h", terminal, value,
-                           entry_before, data & 'hFF));
+        end else if (value != previous && value != (data & mask)) begin
+            fail($sformatf("register %04h reads %0h after a cut write, expected %0h or %0h", address, value,
+                           previous, data & mask));
         end
-        term_entry[terminal] = 8'(value);
-        reg_expect(ADDR_TERMINAL + terminal + 1, 'h00);
+        if (address < ADDR_PAYLOAD) begin
+            term_entry[address] = 8'(value);
+        end else begin
+            register_written(address, value, core_cycle, core_cycle);
+        end
+        reg_expect(address + 1, register_value(address + 1));
     endtask
 
+    task automatic ring_reset_in_access(int terminal, int data, int hold);
+        bit completed;
+        ring_reset_in_write(ADDR_TERMINAL + terminal, data, hold, -1, completed);
+    endtask
+
+    // The order model holds only while the output never stalls, so the
+    // framer is ready throughout
     task automatic run_ring_reset();
         setup_queues(0, 3);
         set_bounds(0, 3, 0);
+        u_framer.ready_mode = u_framer.READY_HIGH;
         cycles(20);
         clear_status();
         order_pkg::start();
@@ -1770,6 +1876,13 @@
         end
     endtask
 
+    // Core cycles from the request's last byte to a ring reset, at most.
+    // At ring clocks near the core clock and faster, the core takes the
+    // request within five cycles of that byte, and the response is out
+    // within about 20.
+    localparam int CUT_LAST_CYCLE     = 40;
+    localparam int CUT_FIRST_TERMINAL = 960;
+
     task automatic run_ring_ratio();
         bit slow;
         int rounds;
@@ -1821,6 +1934,28 @@
 
         step_name = "ring reset";
         ring_reset_in_access(900, 'h8A, 2);
+
+        // The request falls at every core cycle of the access, from before
+        // the core takes it until its response is out, so that the core sees
+        // it lost while it decodes a register write and while a terminal
+        // write waits for the map. The first request after the release must
+        // still be answered.
+        if (!slow) begin
+            bit terminal_done;
+            bit register_done;
+            step_name = "ring reset at each core cycle of an access";
+            terminal_done = 1'b0;
+            register_done = 1'b0;
+            for (int offset = 0; offset <= CUT_LAST_CYCLE && !(terminal_done && register_done); offset++) begin
+                ring_reset_in_write(ADDR_TERMINAL + CUT_FIRST_TERMINAL + 2 * offset, 'h80 | offset, 1, offset,
+                                    terminal_done);
+                ring_reset_in_write(ADDR_BOUND + 12, 'h100 + offset, 1, offset, register_done);
+            end
+            if (!(terminal_done && register_done)) begin
+                fail($sformatf("bench fault: writes still cut by a ring reset %0d core cycles after the request",
+                               CUT_LAST_CYCLE));
+            end
+        end
 
         step_name = "traffic";
         setup_queues(0, slow ? 0 : 3);

@@ -2,6 +2,14 @@
 // valance_sched_tb.sv
 // Self-checking top-level testbench of the packet scheduler
 // ===========================================================================
+// The design file names the top and its CLASSES, as it does for the RTL
+`ifndef VALANCE_SCHED_TOP
+`define VALANCE_SCHED_TOP valance_sched
+`endif
+`ifndef VALANCE_SCHED_CLASSES
+`define VALANCE_SCHED_CLASSES 3
+`endif
+
 module valance_sched_tb;
 
     timeunit 1ns;
@@ -35,7 +43,7 @@ module valance_sched_tb;
     logic [9:0]  scan_in = '0;
     logic [9:0]  scan_out;
 
-    valance_sched dut (
+    `VALANCE_SCHED_TOP dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .tm_valid       (tm_valid),
@@ -266,6 +274,10 @@ module valance_sched_tb;
     task automatic assert_core_reset();
         @(negedge clk);
         rst_n = 1'b0;
+        core_reset_taken();
+    endtask
+
+    task automatic core_reset_taken();
         core_in_reset = 1'b1;
         core_epoch++;
         scoreboard_pkg::core_reset();
@@ -276,6 +288,26 @@ module valance_sched_tb;
         reset_config_model();
     endtask
 
+    // With test_mode high rst_n reaches the flip-flops without the
+    // synchronizer, so a low level between two rising edges clears the core
+    // and releases it in the same cycle, which is cycle 0 of the count.
+    // test_mode changes only while both resets have been high for more than
+    // two edges of their clocks, where it switches no reset.
+    task automatic core_reset_pulse_in_test_mode();
+        @(negedge clk);
+        test_mode = 1'b1;
+        @(negedge clk);
+        rst_n = 1'b0;
+        core_reset_taken();
+        #(clk_period_ns / 4.0);
+        rst_n = 1'b1;
+        core_cycle = 0;
+        core_in_reset = 1'b0;
+        cycles(3);
+        @(negedge clk);
+        test_mode = 1'b0;
+    endtask
+
     task automatic release_core_reset();
         @(negedge clk);
         rst_n = 1'b1;
@@ -283,8 +315,13 @@ module valance_sched_tb;
         core_in_reset = 1'b0;
     endtask
 
-    task automatic assert_ring_reset();
-        @(negedge ring_clk);
+    // The reset is asynchronous, and a cut can be placed at a core clock edge
+    task automatic assert_ring_reset(bit at_core_edge = 1'b0);
+        if (at_core_edge) begin
+            @(negedge clk);
+        end else begin
+            @(negedge ring_clk);
+        end
         ring_rst_n = 1'b0;
         ring_in_reset = 1'b1;
         ring_epoch++;
