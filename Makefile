@@ -12,7 +12,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/own_checks.mk
 
-.PHONY: help bench bench-q64 signoff-function signoff-faults ci-flow signoff layout
+.PHONY: help bench bench-q64 signoff-function signoff-faults ci-flow signoff layout rtl-q64 rtl-q64-check rtl-q64-negative
 
 help:
 	@echo "targets: model-test model-table model-negative bench bench-q64 signoff-function signoff-faults setup synth floorplan place flow-check"
@@ -33,6 +33,22 @@ bench-q64:
 
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+# The derivative's top is generated from the 48-queue top, and the check fails on a copy with the 48-queue
+# default of CLASSES.
+rtl-q64:
+	$(PYTHON) scripts/derive_top.py
+
+rtl-q64-check:
+	$(PYTHON) scripts/derive_top.py --check
+
+rtl-q64-negative:
+	@mkdir -p $(BUILD)/derive_top
+	@sed 's/parameter int CLASSES = 4/parameter int CLASSES = 3/' rtl/valance_sched_q64.sv > $(BUILD)/derive_top/valance_sched_q64.sv
+	@if $(PYTHON) scripts/derive_top.py --check $(BUILD)/derive_top/valance_sched_q64.sv > $(BUILD)/derive_top/negative.log 2>&1; \
+	    then echo "rtl-q64-negative: derive_top passed a top with 3 classes"; exit 1; fi
+	@grep -q "differs from the top that rtl/valance_sched.sv gives" $(BUILD)/derive_top/negative.log
+	@echo "rtl-q64-negative: derive_top fails a derivative top with the 48-queue default of CLASSES"
 
 # Each fault of tests/faults, planted in a copy, must fail its named run
 signoff-faults:

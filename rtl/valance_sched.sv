@@ -2,17 +2,8 @@
 // valance_sched.sv
 // Forward-link packet scheduler top level
 // ===========================================================================
-// The design file of each block names the top cell and the number of service classes: valance_sched
-// has 3 (48 queues) and valance_sched_q64 has 4 (64 queues). Without defines the top is valance_sched.
-`ifndef VALANCE_SCHED_TOP
-`define VALANCE_SCHED_TOP valance_sched
-`endif
-`ifndef VALANCE_SCHED_CLASSES
-`define VALANCE_SCHED_CLASSES 3
-`endif
-
-module `VALANCE_SCHED_TOP #(
-    parameter int CLASSES = `VALANCE_SCHED_CLASSES
+module valance_sched #(
+    parameter int CLASSES = 3
 ) (
     input  logic         clk,
     input  logic         rst_n,
