@@ -1161,8 +1161,9 @@ settings listed below, and everything else is shared.
 Setting                     ``valance_sched``        ``valance_sched_q64``
 ==========================  =======================  ===============================
 Design file                 design.json              design_q64.json
-``CLASSES`` (define)        3                        4
-Top cell (define)           ``valance_sched``        ``valance_sched_q64``
+Top file                    rtl/valance_sched.sv     rtl/valance_sched_q64.sv
+                                                     (generated)
+``CLASSES``                 3                        4
 Sign-off configuration      signoff/valance_sched    signoff/valance_sched_q64
                             .toml                    .toml
 Build folder                build/                   build_q64/
@@ -1172,11 +1173,16 @@ Make                        ``make TARGET``          ``make BLOCK=valance_sched_
                                                      TARGET``
 ==========================  =======================  ===============================
 
-The top cell's name and ``CLASSES`` come from two defines of the design file,
-so that the instance paths inside both blocks are the same and one set of
-constraints serves both. The netlists, LEF, GDS and Liberty of the derivative
-name the cell ``valance_sched_q64``, so the two blocks can stand in one
-library.
+The derivative's top file is generated from the 48-queue top by
+``make rtl-q64``, which changes only the module's name and the default of
+``CLASSES``, and CI checks that it is up to date. Every unit below the top is
+the same file in both blocks, so the instance paths inside them are the same
+and one set of constraints serves both. The design file gives the testbench
+the top's name and ``CLASSES`` as defines (``VALANCE_SCHED_TOP`` and
+``VALANCE_SCHED_CLASSES``). The sign-off mutant check finds the top by its
+module name in the text, so each top file names its module literally. The
+netlists, LEF, GDS and Liberty of the derivative name the cell
+``valance_sched_q64``, so the two blocks can stand in one library.
 
 13.2 Size
 ---------
