@@ -1189,7 +1189,7 @@ netlists, LEF, GDS and Liberty of the derivative name the cell
 
 The cells of each unit at the first synthesis are listed below for both
 blocks, from a synthesis that keeps every module (``make unit-cells``, runs
-synth-q64 and synth-1.3). The flow's own synthesis flattens the design and
+units-48 and units-q64). The flow's own synthesis flattens the design and
 gives 32,126 and 36,778 standard cells.
 
 =====================================  ==================  ======================
@@ -1287,15 +1287,15 @@ rule's outline at 3:2, and one at the width of the macro stack (2,229.16 x
 1,544.96 um, 1.44:1), which moves the macro rows 30 um further apart. The
 results are listed below.
 
-=========================  =====================  =====================  ======================
-Figure at global route     ``valance_sched``      3:2 (run groute-q64)   1.44:1 (run
-                           (run rebuild-1.2)                             groute-q64-narrow)
-=========================  =====================  =====================  ======================
-Overflow                   0                      0                      2 tracks on 2 edges
-Tightest area              115%                   118%                   118%
-Die above 100%             1.5%                   3.4%                   4.1%
-Setup slack, flow (ns)     +0.222                 +0.042                 failed at overflow
-=========================  =====================  =====================  ======================
+=========================  ========================  =====================  ======================
+Figure at global route     ``valance_sched``         3:2 (run groute-q64)   1.44:1 (run
+                           (run rebuild-1.2-held)                           groute-q64-narrow)
+=========================  ========================  =====================  ======================
+Overflow                   0                         0                      2 tracks on 2 edges
+Tightest area              115%                      118%                   118%
+Die above 100%             1.5%                      3.4%                   4.1%
+Setup slack, flow (ns)     +0.222                    +0.042                 failed at overflow
+=========================  ========================  =====================  ======================
 
 The narrower outline narrows the central gap from 114 to 70 um, and its
 overflow and tightest areas lie in the east half of the band (x = 1,380 to
@@ -1310,7 +1310,7 @@ and the die edge keep only taps and spare cells.
 Placed timing at ss_100C_1v60, with the scan flops, clock gates, OCV
 derates and clock uncertainty in and ideal clocks, is listed below for each
 step of the pick loop (``make path-report`` on 8_detail_place, runs place-q64
-and rebuild-1.2). The limit before routing is -0.64 ns, 5% of the period.
+and rebuild-1.2-held). The limit before routing is -0.64 ns, 5% of the period.
 
 ===========================  ================  ====================  ================  ====================
 Step                         Placed, 48        Placed, 64            Routed, 48        Routed, 64
@@ -1330,4 +1330,4 @@ path needed a change of the RTL. The 64-way minimum has the depth of the
 the middle 80% of the head tags spread over 440 um of the band instead of
 330 um, and the filled leaves put compares where the 48-queue tree passes
 one input through. Repair after the clock tree recovers most of it. The routed figures are the flow's path report on the final
-stage of runs rebuild-1.2 and layout-q64.
+stage of runs rebuild-1.2-held and layout-q64.
