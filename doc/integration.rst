@@ -21,6 +21,12 @@ flow's own reports are named. Figures that were not measured again name run
 signoff-1.1, and where a figure of release 1.0 (run signoff-closing) is
 given for comparison, it is named so.
 
+The 64-queue derivative ``valance_sched_q64`` has the same ports, clocks,
+modes and interface budgets in an outline of its own (doc/plan.rst, section
+13). Its views in ``handoff_q64/`` are those of its first full pass (run
+signoff-q64), which is not signed off, and are not for integration until its
+closure. These notes cover ``valance_sched``.
+
 The views of this layout are written by ``make handoff`` from the final
 database to ``build/flow/handoff``, where handoff/README.rst lists every
 file. The timing views, the constraints, the abstract, the scan chains and

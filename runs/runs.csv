@@ -32,3 +32,14 @@ signoff-1.2-memories,fdc51f2,sign-off (rtl check stopped; run stopped after LVS)
 signoff-1.2-shrunk,8ad3ee1,sign-off (SIGNOFF PASS),0.333,0,0.038,0,0 (DRC deck and router),481498,41728 placed
 signoff-1.2,95425eb,sign-off (SIGNOFF PASS),0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
 release-1.2,7cbaf46,release sign-off (SIGNOFF PASS),0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
+units-48,c683b57,synthesis with modules kept (counts only),n/a,n/a,n/a,n/a,n/a,n/a,32288 synthesized
+units-q64,c683b57,synthesis with modules kept (counts only),n/a,n/a,n/a,n/a,n/a,n/a,36695 synthesized
+synth-q64,f1d5851,synthesis,0.11,0,n/a,n/a,n/a,395934,36778 synthesized
+place-q64,c683b57,detailed placement,0.478,0,0.270,n/a,n/a,459568 (synthesized with scan),44722 placed
+groute-q64,c683b57,global route,0.042,0,0.023,0,n/a,n/a,n/a
+groute-q64-narrow,c683b57 with a 1.44:1 outline,global route (stopped on overflow),0.418,0,0.041,2,n/a,n/a,n/a
+layout-q64,c683b57,final layout and GDS,0.141,0,0.079,0,0 (router),n/a,n/a
+signoff-q64-a,40d0fad,sign-off (SIGNOFF FAIL: bench not built at 64 queues),0.141,0,0.079,0,0 (DRC deck and router),544586,48581 placed
+signoff-q64,510e065,sign-off (SIGNOFF FAIL: mutants and record),0.141,0,0.079,0,0 (DRC deck and router),544586,48581 placed
+function-q64,f1b0038,"function checks (lock, design, bench, coverage, mutants all passed)",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+rebuild-1.2-held,f1b0038,final layout and hand-off views (manifest equal to release 1.2's),0.370,0,0.056,0,0 (router),n/a,n/a
