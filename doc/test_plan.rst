@@ -5,19 +5,25 @@ Valance-SCHED testbench test plan
 1. Testbench
 ============
 
-The testbench ``valance_sched_tb`` drives ``valance_sched`` through its ports
+The testbench ``valance_sched_tb`` drives the scheduler through its ports
 alone and checks every output against the block specification
-(doc/interface.rst). It never refers to a signal inside the design, overrides
-no parameter and writes no file. ``CLASSES`` is found at the start of every
-run from the ``WEIGHT`` addresses that are decoded. Expected values are
-computed from the specification by the bench itself, and the reference model
-in model/ was used only to confirm timing cases while the bench was written.
+(Valance-SCHED ports and registers). One bench serves both blocks of the RTL,
+the 48-queue ``valance_sched`` (``CLASSES`` = 3) and the 64-queue
+``valance_sched_q64`` (``CLASSES`` = 4). The design file gives
+``VALANCE_SCHED_TOP`` and ``VALANCE_SCHED_CLASSES`` to the RTL and the bench
+alike, and the bench instantiates the top by that name. It never refers to a
+signal inside the design, overrides no parameter and writes no file.
+``CLASSES`` is found at the start of every run from the ``WEIGHT`` addresses
+that are decoded. Expected values are computed from the specification by the
+bench itself. The reference model in model/ confirmed timing cases while the
+bench was written, and it writes the tables of the model run (section 2).
 
 All agents act 1 ps after each falling clock edge, so an output is read after
 the rising edge that changed it and an input is set up a half cycle before the
 edge that takes it. The bench counts core cycles with the same origin as the
 block's cycle count, from the release of ``rst_n`` and the two flip-flops of
-its synchronizer. The units of the bench are listed below.
+its synchronizer, or from the end of a reset pulse in test mode, which the
+synchronizer does not delay. The units of the bench are listed below.
 
 =========================  ==================================================================
 File                       Content
@@ -31,91 +37,103 @@ tb/tm_driver.sv            Descriptor driver and ``tm_ready`` checks
 tb/acm_driver.sv           ACM update driver with a model of the four-entry buffer
 tb/framer_model.sv         ``fr_ready`` patterns, beat checks and frame assembly
 tb/ring_master.sv          Ring requests, responses, forwarding checks and ring output checks
+tb/model_run.svh           Model run, included in the top level
+tb/model_table.svh         Model results for 3 classes, written by model/bench_table.py
+tb/model_table_q64.svh     Model results for 4 classes, written by model/bench_table.py
 tb/models/                 Cycle models of the SRAM macros and of the clock-gate cell
 =========================  ==================================================================
 
 2. Runs
 =======
 
-Each run is one plusargs entry. The clock period comes from ``+period_ns``.
-``ring_clk`` runs at 100 ns in every run except ring_ratios, which steps it
-through 14.3 ns, 4.7 ns and 500 ns with the ring idle across each change,
-and ``+ring_ns`` sets the first ring period of any run. The runs are listed below with the specification
-sections, hazards (doc/interface.rst section 9) and review findings
-(doc/design_review.rst, where S1 to S6 are the second-review cases 1 to 6)
-that each covers. Times are wall-clock times of the RTL runs on the project
-machine, measured by tb/run.sh at commit 3b4dd2b.
+Each run is one plusargs entry, and both design files list the same eleven
+runs. The clock period comes from ``+period_ns``. ``ring_clk`` runs at
+100 ns in every run except ring_ratios, which steps it through 14.3 ns,
+4.7 ns and 500 ns with the ring idle across each change, and ``+ring_ns``
+sets the first ring period of any run. The runs are listed below with the
+specification sections, hazards (Valance-SCHED ports and registers, section
+9) and review findings (Valance-SCHED design review, where S1 to S6 are the
+second-review cases 1 to 6) that each covers. Times are wall-clock times of
+the RTL runs on the project machine, taken from the sign-off command's bench
+check at commit 0fdd220, and vary by a second or so with the load of the
+machine.
 
-============  ===========================================================  =========================  ===========================  =======
-Run           Provokes and checks                                          Specification              Hazards and findings         Time
-============  ===========================================================  =========================  ===========================  =======
-workload      Backlog over all MODCODs, backlog on MODCOD 15, then every   3.4, 3.5, 5.3, 7.2         R2, R4, R12                  1.3 s
+============  ===========================================================  =====================  ========================  =========  =========
+Run           Provokes and checks                                          Specification          Hazards and findings      48 queues  64 queues
+============  ===========================================================  =====================  ========================  =========  =========
+workload      Backlog over all MODCODs, backlog on MODCOD 15, then every   3.4, 3.5, 5.3, 7.2     R2, R4, R12               1.9 s      1.7 s
               bound at zero with isolated descriptors and random backlog.
-              Prints the three figures and compares them with
-              ``MAX_PICK`` and ``MAX_ENQUEUE``.
-resets        Core reset with a frame part sent, the ring running and a    8.1, 8.2, 9                hazards 3, 8 and 10, R15,    1.3 s
-              write in flight. Descriptor accepted at cycle count 1025,                               R17, S4, S6
+              Every class carries at least 100 of the picks that the tag
+              order checks. Prints the three figures and compares them
+              with ``MAX_PICK`` and ``MAX_ENQUEUE``.
+resets        Core reset with a frame part sent, the ring running and a    8, 8.1, 8.2, 9         hazards 3, 8 and 10,      2.5 s      3.0 s
+              write in flight. Descriptor accepted at cycle count 1025,                           R15, R17, S4, S6
               ACM updates at 1023 (ignored) and 1024 (taken), terminal
-              write during the clear. Ring reset during a write with
-              scheduling running at bound zero, input during the ring
-              reset, a request cut by it, and the first request at the
-              third rising edge after the release.
-hazards       Enqueue behind the pick of a queue's only packet at every    3.4, 3.5, 4, 5.3, 9        hazards 1 to 7               0.7 s
+              write during the clear. A pulse on ``rst_n`` between two
+              rising edges with ``test_mode`` high, cutting a frame of 38
+              handles while its beats stream, then the clear, the reset
+              values and a header first. Ring reset during a write with
+              scheduling running at bound zero and the framer ready,
+              input during the ring reset, a request cut by it, and the
+              first request at the third rising edge after the release.
+hazards       Enqueue behind the pick of a queue's only packet at every    3.4, 3.5, 4, 5.3, 9    hazards 1 to 7            0.9 s      1.4 s
               offset, back-to-back enqueues, dense traffic with the free
               list in use, lookups swept against an ACM write and against
               a ring write, two ACM updates of one terminal, a burst
               behind a stalled framer, stale heads raised to V that tie.
-review        R1, R3, R5, R6 and R7 and the second-review cases by name,   3.2, 3.3, 5.3, 6.3, 9      R1, R3, R5, R6, R7,          1.5 s
-              each as the review describes it. S2 is swept over every                                 hazards 1, 9, 11, S1 to S3,
-              offset of the pick loop with one block free.
-                                                                                                      S5
-store_full    All 1,024 rows filled at the full rate with the framer held  3.2, 7.2                   R5, R18                      1.3 s
+review        R1, R3, R5, R6 and R7 and the second-review cases by name,   3.2, 3.3, 5.3, 6.3, 9  R1, R3, R5, R6, R7,       3.5 s      3.0 s
+              each as the review describes it. S2 is swept over every                             hazards 1, 9, 11, S1 to
+              offset of the pick loop with one block free.                                        S3, S5
+store_full    All 1,024 rows filled at the full rate with the framer held  3.2, 7.2               R5, R18                   2.1 s      2.5 s
               off, ``FREE_ROWS`` read as 0, then a fill with drops mixed
               in. Every packet comes out once and ``FREE_ROWS`` returns
               to 1,024.
-stalls        ``fr_ready`` low for 70,000 cycles with a frame held open    5.2, 5.3                   R14, R20, hazard 11, S1      2.8 s
+stalls        ``fr_ready`` low for 70,000 cycles with a frame held open    5.2, 5.3               R14, R20, hazard 11, S1   4.7 s      4.3 s
               behind two closed frames and a later frame of another
               MODCOD that must leave first, a full close waiting for an
               entry beside an open frame of another MODCOD, then random
               stalls on eight MODCODs.
-closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 5.3, 7.1              hazards 7 and 11, R13, R19   2.0 s
-              open frame, ``PAYLOAD`` lowered under queued packets and an
+closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 5.3, 7.1          hazards 7 and 11, R13,    2.8 s      3.5 s
+              open frame, ``PAYLOAD`` lowered under queued packets and an                         R19
               open frame, a list-full close over eight MODCODs, a MODCOD
               picked again in the cycle in which its pick closes padded
               and then full, a frame turning late around a pick that
               fills a frame alone while one entry is taken (every MODCOD,
               five offsets, output stalled), and tag wrap at bound zero
               with costs near 2^20.
-ring          Reset values, read-back with unused bits, not-decoded        6, 7, 8.1                  hazard 8, S4                 3.4 s
+ring          Reset values, read-back with unused bits, not-decoded        6, 7, 8.1              hazard 8, S4              4.1 s      5.6 s
               addresses, writes of status registers, counters read first
               after a ``CONTROL`` clear, registers read first after a
               core reset, hop counts, passed frames, runs of other
               lengths, and frames of each kind behind a held access at
               growing gaps, on both sides of the discard boundary.
-drops         Each drop reason and the first that applies, lengths of      3.3, 4.1, 5.3, 7.2         R23, S5                      1.9 s
+drops         Each drop reason and the first that applies, lengths of      3.3, 4.1, 5.3, 7.2     R23, S5                   2.6 s      1.6 s
               2,048 and more, ACM bursts of 5 to 8 and the sustained
-              rate, and over 2,048 drops at the append in three rounds
-              of ``PAYLOAD`` lowered under queued packets.
-model         Three cases from the table that the reference model          5.2, 5.3, 7.2              S1, S3                       1.5 s
-              writes (``tb/model_table.svh``): a MODCOD of full frames
-              and a list-full close behind a held framer, and three
-              MODCODs under a framer ready in a pattern. ``PICKS`` and
-              ``FREE_ROWS`` during the stall and every frame with its
+              rate, and over 2,048 drops at the append in three rounds of
+              ``PAYLOAD`` lowered under queued packets.
+model         Three cases from the table that the reference model writes   5.2, 5.3, 7.2          S1, S3                    1.0 s      1.3 s
+              for the ``CLASSES`` of the design file: a MODCOD of full
+              frames and a list-full close behind a held framer, and
+              three MODCODs under a framer ready in a pattern. ``PICKS``
+              and ``FREE_ROWS`` during the stall and every frame with its
               packets, pick time and header cycle must equal the model's.
-ring_ratios   Three phases. Near: ``ring_clk`` at 14.3 ns (0.9 times the   6, 8.2                     hazard 8                     3.6 s
+ring_ratios   Three phases. Near: ``ring_clk`` at 14.3 ns (0.9 times the   6, 8.2                 hazard 8                  7.9 s      8.6 s
               core clock), with read-back, writes with a frame one to
               three idle cycles behind, frames of each kind behind a held
-              access at growing gaps, a write cut by a ring reset, then
+              access at growing gaps, a write cut by a ring reset, a ring
+              reset at every core cycle of a terminal write and of a
+              ``BOUND`` write until the write is answered first, then
               traffic and a status check. Fast: the same at 4.7 ns (2.7
               times the core clock), where a request that arrives as the
               response ends is taken while the core still acknowledges
               the access before it. Slow: the same in its shortest form
-              at 500 ns, one gap behind a write and one kind of frame
-              behind an access.
-============  ===========================================================  =========================  ===========================  =======
+              at 500 ns, one gap behind a write, one kind of frame behind
+              an access and no sweep of ring resets.
+============  ===========================================================  =====================  ========================  =========  =========
 
-All eleven runs take about 24 s together. A run that fails stops after 20
-error messages, except the workload run, which always goes on to print its
+The eleven runs take 33.9 s together at 48 queues and 36.4 s at 64 queues,
+below the 40 s of the design files. A run that fails stops after 20 error
+messages, except the workload run, which always goes on to print its
 figures.
 
 3. Checks in every run
@@ -188,16 +206,30 @@ so its tag is the largest of the phase and it is picked last, and it fills a
 frame of its own, so its header shows the time of the last pick. The number
 of picks between the first pick and the sentinel is then known exactly.
 
+The phases take the classes in turn, so every class carries traffic at
+either size. In the zero-bound phase each class must carry at least 100 of
+the picks that the tag order checks, which is how the ``WEIGHT`` of each
+class enters the check. At 48 queues the three classes carry 284, 283 and
+266 such picks, and at 64 queues the four carry 214, 215, 215 and 189. The
+48-queue stimulus is the same as before the count was added, so the figures
+do not move.
+
 5. Running the bench
 ====================
 
 ``tb/run.sh`` builds the bench once with the simulator against rtl/ and
 tb/models/, runs every run from the same binary four at a time, prints each
-verdict and time, and exits non-zero when any run fails. ``tb/run.sh RUN``
-runs some runs only. ``tb/run.sh --bad`` also builds each wrapper in
-tests/cases/, which spoils one output of the design (handles swapped, data
-changed during a stall, ring output one cycle late), and fails unless the
-bench fails on each of them. Logs are in build/tb/logs/. The bench takes
+verdict and time, and exits non-zero when any run fails. The runs are the
+plusargs entries of the design file, and its defines go to the RTL and the
+bench. ``tb/run.sh`` takes design.json (48 queues, ``make bench``), and
+``tb/run.sh --design design_q64.json`` takes the 64-queue block
+(``make bench-q64``). ``tb/run.sh RUN`` runs some runs only. ``tb/run.sh
+--bad`` also builds each wrapper in tests/cases/, which spoils one output of
+the design (handles swapped, data changed during a stall, ring output one
+cycle late), and fails unless the bench fails on each of them. The script
+renames the top to ``valance_sched_core`` in a copy and gives the wrapper
+the name of the design file's top. Logs are in build/tb/logs/ for 48 queues
+and build/tb_q64/logs/ for 64 queues. The bench takes
 ``+seed=N``, ``+errors=N`` (messages before a run stops, 20 by default) and
 ``+trace``, which prints acceptances, frames and tags for replay in the
 reference model.
@@ -219,20 +251,37 @@ are not checked by the bench, because they are tied low in the RTL and driven
 by the chains in a netlist. The scan shift simulation of the project's own
 checks covers them.
 
+The order model assumes that no MODCOD is held back by its closed-frame
+entries, so every step with the tag order checked keeps the framer ready.
+The core reset pulse of the resets run keeps ``test_mode`` high for four core
+cycles with ``scan_en`` low and both clocks at their functional periods. The
+sign-off modes time neither that combination nor a release of ``rst_n``
+between two edges, so the step shows what the reset reaches, not its timing.
+The sweep of ring resets over the core cycles of an access runs in the near
+and fast phases of ring_ratios only. At the 100 ns ring clock the core takes
+a request 16 or 17 core cycles after its last byte, and the two cuts of the
+resets run, one ring cycle after that byte, fall before the core takes the
+request.
+
 The reference model frees a closed-frame entry when the output takes the
 header, and each block once the output has read its handles, as section 5.3 of
 the interface states and the design does. A stalled framer leaves six beats in
 the output, so it takes three frames of one packet each. The model run
 (``+test=model``) compares the design with results that the model writes to
-tb/model_table.svh for three cases: a MODCOD of full frames and a list-full
-close, each behind a held framer, and three MODCODs under a framer that is
-ready in a pattern. It checks ``PICKS`` and ``FREE_ROWS`` read while the
+tb/model_table.svh for 3 classes and tb/model_table_q64.svh for 4, and the
+bench includes the table of ``VALANCE_SCHED_CLASSES``. The cases are a
+MODCOD of full frames and a list-full close, each behind a held framer, and
+three MODCODs under a framer that is ready in a pattern. It checks ``PICKS`` and ``FREE_ROWS`` read while the
 framer is held and every frame with its packets, pick time and the cycle in
 which its header is first offered. At commit 0cc38dd the design and the model
 agreed on both readings of both held cases (5 picks and 1,021 free rows, 499
 picks and 1,024) and on all 36 frames. Against a table from the model patched
 to free only after the beats (``make model-negative``) the run fails, reading
-5 picks where that model has 2 and 499 where it has 498.
+5 picks where that model has 2 and 499 where it has 498. The table for 4
+classes has the same readings and 35 frames, because the pattern case draws
+its classes from 4, and the 64-queue model run agrees with it at commit
+0fdd220. ``make model-negative`` replays only the 48-queue model run, while
+its table test fails on both tables.
 
 7. Mutants
 ==========
@@ -258,23 +307,40 @@ gates of release 1.2 changed the RTL and so the draw. Run signoff-1.2 on
 the RTL of commit 8ad3ee1 caught 29 of 30 and 19 of 20, with the same two
 survivors. A check run on an intermediate RTL of that release (commit
 cc615b4) had drawn a third survivor, an access state bit of the register
-interface stuck at 0 (``cfg_regs.sv:193``), which the later draw no longer
-holds. The bench is locked, so no test was added for it. The survivors of
-signoff-second are listed below with the run that now fails on each, or the
-reason it stays open.
+interface stuck at 0 (``cfg_regs.sv:193``), which the draw of release 1.2
+no longer held. The draws of release 1.3 hold it again at both sizes.
+
+Release 1.3 takes the name of the top module from a define, and the mutant
+check then cannot plant its mutants. The sign-off command renames the top
+module of the RTL before it builds the bench with the mutated netlist, and
+it finds that module by its name in the source text. The line
+``module `VALANCE_SCHED_TOP #(`` does not hold the name, so the unmutated
+top is built beside the mutated one and is the one taken, and every mutant
+survives. The check runs at commit 0fdd220 report 0 of 30 and 0 of 20 at
+both sizes for that reason. The figures of the bench in section 9 come from
+copies of commit 0fdd220 in which that line names the block, the only
+change. The check can judge the committed RTL once the top module's name
+stands in its text, which is a change of the RTL.
+
+The draws of release 1.3 differ between the sizes in two mutants over all
+modules and one in control logic, and both hold the third survivor, which
+the prover shows equivalent and the draw replaces. The bench catches 30 of
+30 and 19 of 20 at 48 queues and 29 of 30 and 19 of 20 at 64 queues. The
+survivors of signoff-second and of the 1.2 and 1.3 draws are listed below
+with the run that now fails on each, or the reason it stays open.
 
 ==========================================================  ====================================================
 Survivor                                                    Run that fails on it, or why it stays open
 ==========================================================  ====================================================
-ring_node.sv:136, ``take`` stuck at 1 for the held write    Caught by ring_ratios, near and fast (step held
-flag                                                        write). The flag then follows the bytes that enter
+ring_node.sv:136, ``take`` stuck at 1 for the write flag    Caught by ring_ratios, near and fast (step held
+                                                            write). The flag then follows the bytes that enter
                                                             the node. The core samples it 2 to 3 core cycles
                                                             after the request rises, and the first byte of a
                                                             frame one idle cycle behind the request enters two
                                                             ring cycles after that rise, so below a ring period
                                                             of about 19 ns a write can be done as a read.
-frame_builder.sv:224, reason of a waiting full close at     Caught by closes (step full frame waiting at the
-the append                                                  next append). The next pick of the MODCOD can be
+frame_builder.sv:224, reason of a waiting full close        Caught by closes (step full frame waiting at the
+                                                            next append). The next pick of the MODCOD can be
                                                             selected in the cycle of the append that leaves the
                                                             full frame waiting, before that append masks the
                                                             MODCOD. While the padded frame holds its entry
@@ -282,48 +348,79 @@ the append                                                  next append). The ne
                                                             back until that pick is in flight, and the pick's
                                                             append closes the full frame. The mutant gives it
                                                             the reason padded.
-selector.sv:216, bit 4 of ``held_candidates``               Caught by closes (step late frame at a pick,
-                                                            MODCOD 4). In the cycle after a selection the
-                                                            inverted bit lets a late frame of a candidate
-                                                            MODCOD with one entry taken close two cycles
-                                                            before the pick's append. Section 5.3 of the
-                                                            interface allows either close time. When the
-                                                            picked packet fills a frame alone, however, that
-                                                            frame closes at once into a third entry and the
-                                                            MODCOD stays eligible, so the packet behind it is
-                                                            picked during the stall. The step checks the entry
-                                                            rule, not the close cycle.
+selector.sv:216, bit 4 of ``held_candidates``               Caught by closes (step late frame at a pick, MODCOD
+                                                            4). In the cycle after a selection the inverted bit
+                                                            lets a late frame of a candidate MODCOD with one
+                                                            entry taken close two cycles before the pick's
+                                                            append. Section 5.3 of the interface allows either
+                                                            close time. When the picked packet fills a frame
+                                                            alone, however, that frame closes at once into a
+                                                            third entry and the MODCOD stays eligible, so the
+                                                            packet behind it is picked during the stall. The
+                                                            step checks the entry rule, not the close cycle.
 ring_node.sv:157, acknowledge stuck low in the wait state   Caught by ring_ratios, fast (step frames during an
-                                                            access). The node takes a new request 8 ring
-                                                            cycles after the previous request falls at the
-                                                            earliest and sees the acknowledge two ring cycles
-                                                            late. The core drops its acknowledge 2 to 3 core
-                                                            cycles after that fall, so the wait state is
-                                                            reached only below a ring period of about 6.4 ns.
-                                                            With the mutant the node leaves the wait state at
-                                                            once and answers with the data of the access
-                                                            before.
-frame_out.sv:176, ``memory_valid`` never reset              Open. With ``test_mode`` low the core reset ends
-                                                            two rising ``clk`` edges after ``rst_n`` rises.
-                                                            At the first of them the stage loads
-                                                            ``request_valid``, which the same reset holds at 0.
-                                                            Only a reset with no clock edge in it can show the
-                                                            mutant, which needs ``test_mode`` high, outside
-                                                            functional operation (interface section 2). The
-                                                            gated configuration registers also need a clock
-                                                            edge in reset, so the reset rules of section 8 do
-                                                            not hold for such a reset either.
-cfg_regs.sv:181, map access state inverted                  Open. The acknowledge of a terminal-map access
-                                                            rises one core cycle later. Section 6.3 of the
-                                                            interface bounds the response only from above, at
-                                                            12 cycles of the 100 ns ring clock, so both timings
-                                                            are allowed. With the mutant switched on, the ring
-                                                            run at commit 3b4dd2b still reports a longest
-                                                            response of 7 ring cycles, as without it. At ring
-                                                            clocks near or above the core clock the interface
-                                                            gives no response time, and the near phase of
-                                                            ring_ratios reports a longest response of 13 ring
-                                                            cycles.
+                                                            access). The node takes a new request 8 ring cycles
+                                                            after the previous request falls at the earliest and
+                                                            sees the acknowledge two ring cycles late. The core
+                                                            drops its acknowledge 2 to 3 core cycles after that
+                                                            fall, so the wait state is reached only below a ring
+                                                            period of about 6.4 ns. With the mutant the node
+                                                            leaves the wait state at once and answers with the
+                                                            data of the access before.
+frame_out.sv:176, ``memory_valid`` never reset              Caught by resets at both sizes (step core reset
+                                                            pulse in test mode). Section 8 of the interface has
+                                                            a low level on ``rst_n`` between two edges with
+                                                            ``test_mode`` high clear the flip-flops. With
+                                                            ``test_mode`` low the core reset ends two rising
+                                                            edges after ``rst_n`` rises, and the first of them
+                                                            loads ``request_valid``, which the same reset holds
+                                                            at 0, so only such a pulse shows the mutant. The
+                                                            step pulses ``rst_n`` low for a quarter period while
+                                                            a frame of 38 handles streams and every stage of the
+                                                            output holds a beat. The stale beat then reaches the
+                                                            port in cycle 3 of the clear, and the run fails with
+                                                            ``fr_valid`` high while the terminal map is cleared.
+                                                            The gated configuration registers reset without a
+                                                            clock edge, because their reset is asynchronous, and
+                                                            the step reads two of them back at their reset
+                                                            values.
+cfg_regs.sv:181, map access state inverted                  Open at both sizes. The acknowledge of a terminal-
+                                                            map access rises one core cycle later. Section 6.3
+                                                            of the interface bounds the response only from
+                                                            above, at 12 cycles of the 100 ns ring clock, so
+                                                            both timings are allowed. With the mutant switched
+                                                            on, the ring run at commit 3b4dd2b still reports a
+                                                            longest response of 7 ring cycles, as without it. At
+                                                            ring clocks near or above the core clock the
+                                                            interface gives no response time, and the near phase
+                                                            of ring_ratios reports a longest response of 13 ring
+                                                            cycles. The 64-queue resets run failed on the mutant
+                                                            at commit d3b3b45 through a fault of the bench
+                                                            (section 10), and every run passes on it since
+                                                            commit 0fdd220.
+cfg_regs.sv:193, bit 1 of ``access_state`` stuck at 0       Changes no output. The bit is stuck at 0 in the test
+                                                            of the idle state, the first item of the case of
+                                                            ``access_state``, and the netlist that the check
+                                                            simulates selects the decode and map items ahead of
+                                                            it, so the changed test, which differs from the true
+                                                            one only in the map state, never decides the next
+                                                            state. The sign-off command's prover shows the
+                                                            mutant equivalent in the draws of release 1.3 at
+                                                            both sizes, and no check can fail on it. If both
+                                                            items applied at once, a map access whose request is
+                                                            lost as the map answers would keep the map state. No
+                                                            run had lost a request during the decode or the map
+                                                            wait, the two branches (``cfg_regs.sv:202`` and
+                                                            ``207``) that coverage had left out. The ring_ratios
+                                                            run does now (step ring reset at each core cycle of
+                                                            an access), and the fault cut_map_access_held of
+                                                            section 8 fails it.
+selector.sv:61, bit 22 of a tag difference, 64 queues       Changes no output. The bit is inverted at tree node
+                                                            56, which compares queues 48 and 49. A tag is
+                                                            earlier when the 24-bit difference is 2^23 or more,
+                                                            which reads bit 23 alone, so bit 22 has no effect.
+                                                            The prover left it undecided, and no check can fail
+                                                            on it.
 ==========================================================  ====================================================
 
 The slow phase of ring_ratios reaches neither the wait state nor the held write flag,
@@ -340,31 +437,42 @@ failed on that mutant applied by hand.
 8. Faults of the design
 =======================
 
-The sign-off configuration lists two faults that undo a rule of the review,
-each as a patch in tests/faults. The sign-off command plants each in a copy
-of the project and requires the named run to fail. Both were caught in a
-faults run on a clean clone of commit 55bec7b (2 of 2, 128 s) and in run
-signoff-second. Four more faults give the behaviour of the mutants that the
-runs of section 7 catch, so that every full sign-off run checks those runs
-again. All six were caught in a faults run at commit c98ab53 (6 of 6,
-747 s, ``make signoff-faults``). The faults are listed below.
+Both sign-off configurations list the same seven faults, each as a patch in
+tests/faults. The sign-off command plants each in a copy of the project and
+requires the named run to fail. Two faults undo a rule of the review. Both
+were caught in a faults run on a clean clone of commit 55bec7b (2 of 2,
+128 s) and in run signoff-second. Four more give the behaviour of the
+mutants that the runs of section 7 catch, so that every full sign-off run
+checks those runs again. All six were caught in a faults run at commit
+c98ab53 (6 of 6, 747 s, ``make signoff-faults``). The seventh,
+cut_map_access_held, keeps the map state of the register interface when a
+terminal-map access loses its request as the map answers. It stands for the
+third survivor of section 7, which itself changes no output, and fails
+ring_ratios with the first request after the ring reset unanswered. At
+commit 0fdd220 ``signoff run signoff/valance_sched.toml --only faults``
+caught 7 of 7 in 462 s, and the same with signoff/valance_sched_q64.toml
+caught 7 of 7 in 434 s. The faults are listed below with the run that each
+configuration names and the runs seen to fail on it.
 
-================================  ==========================================  ======================
-Fault                             Change                                      Runs that fail
-================================  ==========================================  ======================
-eligible_without_inflight_block   A MODCOD is eligible with one free block    review, store_full
+================================  ==========================================  ============  ====================
+Fault                             Change                                      Named run     Runs seen to fail
+================================  ==========================================  ============  ====================
+eligible_without_inflight_block   A MODCOD is eligible with one free block    review        review, store_full
                                   even while a pick is in flight
-ring_ready_during_clear           Ring accesses are taken during the          resets and every other
-                                  terminal-map clear                          run
-ring_write_flag_unheld            The write flag follows every byte that      ring_ratios
+ring_ready_during_clear           Ring accesses are taken during the          resets        resets and every
+                                  terminal-map clear                                        other run
+ring_write_flag_unheld            The write flag follows every byte that      ring_ratios   ring_ratios
                                   enters the node
-wait_ignores_acknowledge          The node leaves the wait state without      ring_ratios
-                                  the old acknowledge falling
-waiting_full_closed_padded        A full frame left waiting is closed by the  closes
+wait_ignores_acknowledge          The node leaves the wait state without the  ring_ratios   ring_ratios
+                                  old acknowledge falling
+waiting_full_closed_padded        A full frame left waiting is closed by the  closes        closes
                                   next append with the reason padded
-veto_lost_after_selection         No close of a candidate is held back in     closes
+veto_lost_after_selection         No close of a candidate is held back in     closes        closes
                                   the cycle after a selection
-================================  ==========================================  ======================
+cut_map_access_held               A terminal-map access whose request is      ring_ratios   ring_ratios, while
+                                  lost as the map answers keeps the map                     resets passes
+                                  state, and the core takes no request again
+================================  ==========================================  ============  ====================
 
 The first fault is reported by the frame builder's own assertion that a
 block is free at every append. Built without assertions, both runs still
@@ -381,3 +489,83 @@ that every push finds a free entry. Built without assertions, the closes
 run fails on it at the ports for every MODCOD at offsets 2 and 3 of its late
 frame step, where the packet behind the full frame is picked during the
 stall.
+
+9. Results at both sizes
+========================
+
+The figures of coverage, the workload and the time of the runs come from
+``signoff run signoff/valance_sched.toml --only
+lock,design,bench,coverage,mutants`` and the same with
+signoff/valance_sched_q64.toml, each at commit 0fdd220. Their mutant checks
+report 0 of 30 and 0 of 20 for the reason given in section 7, and the mutant
+figures come from ``--only mutants`` on copies of commit 0fdd220 whose top
+module line names the block. The 48-queue bench before the changes of
+section 10 (commit f1d5851) was checked with ``--only bench,coverage,mutants``
+on such a copy. The figures are listed below.
+
+==================================  ==================  ==================  ==================
+Figure                              48 queues, f1d5851  48 queues, 0fdd220  64 queues, 0fdd220
+==================================  ==================  ==================  ==================
+Lines covered                       812 of 812          812 of 812          813 of 813
+Branches covered                    303 of 306          306 of 306          306 of 306
+Mutants caught, all modules         29 of 30            30 of 30            29 of 30
+Mutants caught, control logic       19 of 20            19 of 20            19 of 20
+``FIGURE throughput_mpps``          15.625              15.625              15.625
+``FIGURE pick_interval_cycles``     5                   5                   5
+``FIGURE enqueue_latency_cycles``   7                   7                   7
+Runs together                       33.0 s              33.9 s              36.4 s
+==================================  ==================  ==================  ==================
+
+Nothing at 48 queues got worse. The three branches that the earlier bench
+left out are the test-mode branch of the reset synchronizer and the two
+lost-request branches of the access state, which the resets and ring_ratios
+runs now reach, and the survivor frame_out.sv:176 is caught. The survivor
+cfg_regs.sv:181 stays open at both sizes, and the second survivor at 64
+queues, selector.sv:61, changes no output (section 7). The counts of lines
+and branches differ from those of section 7, because the RTL has changed
+since commit 3b4dd2b. The 64-queue bench of commit ae23aa4, which differs
+from that of commit f1d5851 only in the name of the top and the model table,
+covered 813 of 813 lines and 303 of 306 branches in 34.4 s.
+
+10. Changes since release 1.2
+=============================
+
+The bench changed after release 1.2 (commit 7cbaf46) as listed below.
+
+========================  ==================================================  ========================================
+Change                    What changed                                        Reason
+========================  ==================================================  ========================================
+Top and model table       tb/valance_sched_tb.sv instantiates                 One bench serves both blocks with the
+                          ``VALANCE_SCHED_TOP``, and tb/model_run.svh         top and ``CLASSES`` that the design file
+                          includes the table of ``VALANCE_SCHED_CLASSES``,    gives, and the model run compares with
+                          tb/model_table.svh for 3 classes (unchanged) or     the model at the block's own
+                          tb/model_table_q64.svh for 4. ``make model-table``  ``CLASSES``.
+                          writes both (commits 41dd955 and ae23aa4).
+Run script                ``tb/run.sh --design`` builds with the design       Both sizes run from one script. Once the
+                          file's defines and runs its plusargs entries in a   RTL took the top's name from a define,
+                          build folder of its own, and ``--bad`` gives the    the renaming in ``--bad`` found no
+                          wrapper the name of the top. ``make bench-q64``     module line, the wrapper was dropped as
+                          runs the 64-queue bench (commit ae23aa4).           a second module of the same name, and
+                                                                              the unspoilt design was run.
+Classes in the workload   The zero-bound phase counts the picks of each       Shows that every class, the fourth at 64
+                          class that the tag order checks and requires at     queues among them, carries traffic whose
+                          least 100 (commit d2cac21).                         ``WEIGHT`` enters the check. The
+                                                                              48-queue stimulus is unchanged.
+Core reset pulse          The resets run pulses ``rst_n`` between two edges   Catches the survivor frame_out.sv:176
+                          with ``test_mode`` high while a frame of 38         and reaches the test-mode branch of the
+                          handles streams (commit d3b3b45).                   reset synchronizer.
+Framer in the ring reset  The ring reset step of the resets run holds the     Its tag order check is sound only
+                          framer ready (commit d3b3b45).                      without output stalls, and the run had
+                                                                              failed falsely with ``+seed=6`` and
+                                                                              ``+seed=9``.
+Frame cut by a reset      A core reset of the resets run waits for a frame    The frame that the last reset cut had
+                          whose header came after the last reset (commit      been taken for one in progress, and the
+                          0fdd220).                                           64-queue run then failed on the survivor
+                                                                              cfg_regs.sv:181 for want of a cut frame,
+                                                                              a fault of the bench.
+Ring reset sweep          ring_ratios cuts a terminal write and a ``BOUND``   Reaches the lost-request branches of the
+                          write by a ring reset at every core cycle, in its   access state and fails on the fault
+                          near and fast phases, and the top can assert the    cut_map_access_held, the behaviour
+                          ring reset at a core clock edge (commit 094816d).   nearest to the third survivor.
+========================  ==================================================  ========================================
+
