@@ -324,15 +324,20 @@ D5    The 46% rule widens the band by about       Minor     Both arrangements we
       route at 64 queues congested the band.                at the stack's width overflowed in the
                                                             band's east half (plan section 13.3).
 
-V1    A third mutant survivor, an access state    Minor     In ring_ratios a ring reset cuts a          ring_ratios,
-      bit of the register interface stuck at 0              terminal write and a ``BOUND`` write at     faults
-      (``cfg_regs.sv:193``), was drawn on an                every core cycle after the request's last   (signoff-q64,
-      intermediate RTL of release 1.2 and had               byte, so the core sees the request lost     signoff-1.2-held)
-      no test, as the bench was locked.                     while it decodes and while it waits for
-                                                            the terminal map. The fault
-                                                            ``cut_map_access_held`` gives the
-                                                            mutant's behaviour in both configurations
-                                                            and fails that run.
+V1    A third mutant survivor, an access state    Minor     Open as asked. The mutant changes no        ring_ratios,
+      bit of the register interface stuck at 0              output: in the mutated netlist the map      faults
+      (``cfg_regs.sv:193``), was drawn on an                branch is taken ahead of the idle one, so   (signoff-q64,
+      intermediate RTL of release 1.2 and had               the state never changes, and the sign-off   signoff-1.2-held)
+      no test, as the bench was locked.                     prover marks it equivalent in both draws
+                                                            of this release. No check can fail on it.
+                                                            Nearest to it, ring_ratios now cuts a
+                                                            terminal write and a ``BOUND`` write by a
+                                                            ring reset at every core cycle of the
+                                                            access, reaching both lost-request
+                                                            branches of the access state, and the
+                                                            fault ``cut_map_access_held`` (a lost
+                                                            request keeps the map state) fails that
+                                                            run in both configurations.
 
 V2    The README's open list left out that        Minor     The README's open list names every          README, test plan
       third survivor.                                       survivor at both sizes, and the test plan   section 7

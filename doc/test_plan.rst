@@ -234,7 +234,7 @@ and build/tb_q64/logs/ for 64 queues. The bench takes
 ``+trace``, which prints acceptances, frames and tags for replay in the
 reference model.
 
-Runs that fail on the RTL as it stands are listed in tb/pending.
+Runs that fail on the RTL as it stands are listed in signoff/pending.
 
 6. Limits of the checks
 =======================
