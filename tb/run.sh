@@ -37,8 +37,9 @@ done
 # ===========================================================================
 # Design file
 # ===========================================================================
-# The runs are the design file's plusargs entries, and its defines go to the
-# RTL and the bench alike. Each design file gets its own build folder.
+# The design is built from the design file's own list of files, the runs are
+# its plusargs entries, and its defines go to the RTL and the bench alike.
+# Each design file gets its own build folder.
 [ -f "$DESIGN" ] || { echo "no design file $DESIGN"; exit 2; }
 read_design() {
     python3 - "$DESIGN" "$1" <<'PYTHON'
@@ -48,6 +49,8 @@ import sys
 design = json.load(open(sys.argv[1]))
 if sys.argv[2] == "top":
     print(design["top"])
+elif sys.argv[2] == "files":
+    print(" ".join(design["files"]))
 elif sys.argv[2] == "defines":
     print(" ".join(f"-D{name}={value}" for name, value in (design.get("defines") or {}).items()))
 else:
@@ -55,6 +58,7 @@ else:
 PYTHON
 }
 TOP=$(read_design top) || exit 2
+RTL_FILES=$(read_design files) || exit 2
 DEFINES=$(read_design defines) || exit 2
 TESTS_ALL=$(read_design tests) || exit 2
 if [ -z "$WORK" ]; then
@@ -103,7 +107,7 @@ run_one() {
 export -f run_one
 export PERIOD_NS
 
-build "$WORK" rtl/*.sv || exit 1
+build "$WORK" $RTL_FILES || exit 1
 mkdir -p "$WORK/logs"
 rm -f "$WORK"/logs/*.log
 results=$(for test in $TESTS; do echo "$test"; done \
@@ -118,17 +122,27 @@ passed=$(echo "$results" | grep -c ' PASS ')
 # ===========================================================================
 # Faulty designs
 # ===========================================================================
-# Each wrapper in tests/cases spoils one output of the design, renamed
-# valance_sched_core in a copy, and the bench must fail on it. The wrapper
-# takes the top's name of the design file.
+# Each wrapper in tests/cases spoils one output of the design, and the bench
+# must fail on it. The design file's top file is copied with its module
+# renamed valance_sched_core, and the wrapper takes the top's name.
 if [ -n "$BAD" ]; then
+    top_file=$(grep -l "^module $TOP\b" $RTL_FILES | head -1)
+    if [ -z "$top_file" ]; then
+        echo "no file of $DESIGN declares module $TOP"
+        exit 1
+    fi
+    others=$(for file in $RTL_FILES; do [ "$file" = "$top_file" ] || echo "$file"; done)
     for wrapper in tests/cases/bench_bad_*.sv; do
         name=$(basename "$wrapper" .sv)
         mkdir -p "$WORK/$name"
-        sed 's/^module `VALANCE_SCHED_TOP\b/module valance_sched_core/' rtl/valance_sched.sv \
-            > "$WORK/$name/valance_sched_core.sv"
+        sed "s/^module $TOP\b/module valance_sched_core/" "$top_file" > "$WORK/$name/valance_sched_core.sv"
         sed "s/^module valance_sched\b/module $TOP/" "$wrapper" > "$WORK/$name/$name.sv"
-        others=$(ls rtl/*.sv | grep -v '/valance_sched.sv$')
+        if ! grep -q "^module valance_sched_core\b" "$WORK/$name/valance_sched_core.sv" \
+                || ! grep -q "^module $TOP\b" "$WORK/$name/$name.sv"; then
+            printf "%-28s not renamed\n" "$name"
+            failed=$((failed + 1))
+            continue
+        fi
         build "$WORK/$name" $others "$WORK/$name/valance_sched_core.sv" "$WORK/$name/$name.sv" \
             || { failed=$((failed + 1)); continue; }
         test=$(sed -n 's/^\/\/ Caught by the \([a-z_]*\) run.*/\1/p' "$wrapper")
