@@ -43,3 +43,4 @@ signoff-q64-a,40d0fad,sign-off (SIGNOFF FAIL: bench not built at 64 queues),0.14
 signoff-q64,510e065,sign-off (SIGNOFF FAIL: mutants and record),0.141,0,0.079,0,0 (DRC deck and router),544586,48581 placed
 function-q64,f1b0038,"function checks (lock, design, bench, coverage, mutants all passed)",n/a,n/a,n/a,n/a,n/a,n/a,n/a
 rebuild-1.2-held,f1b0038,final layout and hand-off views (manifest equal to release 1.2's),0.370,0,0.056,0,0 (router),n/a,n/a
+signoff-1.2-held,3b19095,sign-off (SIGNOFF PASS; record compared with release 1.2),0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
