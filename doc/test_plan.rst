@@ -226,9 +226,12 @@ bench. ``tb/run.sh`` takes design.json (48 queues, ``make bench``), and
 (``make bench-q64``). ``tb/run.sh RUN`` runs some runs only. ``tb/run.sh
 --bad`` also builds each wrapper in tests/cases/, which spoils one output of
 the design (handles swapped, data changed during a stall, ring output one
-cycle late), and fails unless the bench fails on each of them. The script
-renames the top to ``valance_sched_core`` in a copy and gives the wrapper
-the name of the design file's top. Logs are in build/tb/logs/ for 48 queues
+cycle late), and fails unless the bench fails on each of them. The design
+is built from the design file's own list of files. For each wrapper the
+script copies the design file's top file with its module renamed
+``valance_sched_core``, leaves the top file out of the build, and gives the
+wrapper the name of the design file's top, so that the spoilt design is the
+one built, and it fails when the renamed module line is missing. Logs are in build/tb/logs/ for 48 queues
 and build/tb_q64/logs/ for 64 queues. The bench takes
 ``+seed=N``, ``+errors=N`` (messages before a run stops, 20 by default) and
 ``+trace``, which prints acceptances, frames and tags for replay in the
@@ -310,17 +313,22 @@ cc615b4) had drawn a third survivor, an access state bit of the register
 interface stuck at 0 (``cfg_regs.sv:193``), which the draw of release 1.2
 no longer held. The draws of release 1.3 hold it again at both sizes.
 
-Release 1.3 takes the name of the top module from a define, and the mutant
-check then cannot plant its mutants. The sign-off command renames the top
-module of the RTL before it builds the bench with the mutated netlist, and
-it finds that module by its name in the source text. The line
-``module `VALANCE_SCHED_TOP #(`` does not hold the name, so the unmutated
-top is built beside the mutated one and is the one taken, and every mutant
-survives. The check runs at commit 0fdd220 report 0 of 30 and 0 of 20 at
-both sizes for that reason. The figures of the bench in section 9 come from
-copies of commit 0fdd220 in which that line names the block, the only
-change. The check can judge the committed RTL once the top module's name
-stands in its text, which is a change of the RTL.
+Between commits ae23aa4 and f1b0038 the top files took the name of the top
+module from a define, and the mutant check then could not plant its
+mutants. The sign-off command renames the top module of the RTL before it
+builds the bench with the mutated netlist, and it finds that module by its
+name in the source text. The line ``module `VALANCE_SCHED_TOP #(`` does not
+hold the name, so the unmutated top was built beside the mutated one and
+was the one taken, and every mutant survived. The check runs at commit
+0fdd220 reported 0 of 30 and 0 of 20 at both sizes for that reason, and so
+did the full run signoff-q64 (commit 510e065). The figures of the bench in
+section 9 for commit 0fdd220 come from copies of that commit in which that
+line names the block, the only change. Since commit f1b0038 each top file
+names its module, rtl/valance_sched.sv as in release 1.2 and
+rtl/valance_sched_q64.sv generated from it, and the check judges the
+committed RTL: run function-q64 (commit f1b0038) caught 29 of 30 and 19 of
+20 at 64 queues, and the 48-queue figures of that RTL are those of run
+signoff-1.2-held (section 9).
 
 The draws of release 1.3 differ between the sizes in two mutants over all
 modules and one in control logic, and both hold the third survivor, which
@@ -419,8 +427,9 @@ selector.sv:61, bit 22 of a tag difference, 64 queues       Changes no output. T
                                                             56, which compares queues 48 and 49. A tag is
                                                             earlier when the 24-bit difference is 2^23 or more,
                                                             which reads bit 23 alone, so bit 22 has no effect.
-                                                            The prover left it undecided, and no check can fail
-                                                            on it.
+                                                            This was worked out from the RTL. The sign-off
+                                                            command's prover left it undecided, and no check
+                                                            can fail on it.
 ==========================================================  ====================================================
 
 The slow phase of ring_ratios reaches neither the wait state nor the held write flag,
@@ -526,6 +535,17 @@ and branches differ from those of section 7, because the RTL has changed
 since commit 3b4dd2b. The 64-queue bench of commit ae23aa4, which differs
 from that of commit f1d5851 only in the name of the top and the model table,
 covered 813 of 813 lines and 303 of 306 branches in 34.4 s.
+
+Once each top file named its module (commit f1b0038), the check judged the
+committed RTL. At 64 queues, run function-q64 (``--only
+lock,design,bench,coverage,mutants`` at commit f1b0038) covered 100% of
+lines and branches and caught 29 of 30 and 19 of 20, with the survivors
+selector.sv:61 and cfg_regs.sv:181. At 48 queues, run signoff-1.2-held (the
+sign-off command in full at commit 3b19095, whose bench and RTL are those
+of commit f1b0038, the run script aside) covered 812 of 812 lines and 306 of 306 branches and
+caught 30 of 30 and 19 of 20, with cfg_regs.sv:193 proved equivalent and
+cfg_regs.sv:181 surviving. The bench's workload figures were 15.625 M
+packets/s, 5 and 7 cycles at both sizes.
 
 10. Changes since release 1.2
 =============================
