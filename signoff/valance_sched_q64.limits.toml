@@ -92,3 +92,10 @@ max = 5
 figure = "bench_enqueue_latency_cycles"
 max = 9
 
+
+# Outline set from the derivative's first placement at 46% starting
+# utilization, about 3:2 (core 2,272.86 x 1,515.04 um, die 3,524,036 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 3454000
+max = 3533000
