@@ -22,7 +22,7 @@ LAYOUT_LEFS  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 LAYOUT_GDS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
                 $(KIT_DIR)/gds/$(STORE_MACRO).gds $(KIT_DIR)/gds/$(MAP_MACRO).gds
 
-.PHONY: cts groute route eco final extract gds picture congestion-map clock-report path-report route-tests
+.PHONY: cts groute route eco final extract gds picture congestion-map clock-report path-report route-tests clock-levels hold-paths
 
 # ---------------------------------------------------------------------------
 # Layout stages
@@ -188,6 +188,20 @@ path-report: $(FINAL_SPEF)
 	    PATH_REPORT_STAGE=12_final PATH_REPORT_CORNER=$$corner $(ROUTE_RUN) scripts/path_report.tcl \
 	        > $(FLOW_BUILD)/logs/path_report_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/path_report_$$corner.log; exit 1; }; \
 	    cat $(FLOW_BUILD)/reports/paths_12_final.$$corner.rpt; done
+
+# The clk tree level by level at the slow corner, and the hold buffers by class at the fast corner: as
+# routed, and before the tree stage's hold repair with its buffers taken out
+clock-levels: $(FINAL_SPEF)
+	CLOCK_LEVELS_STAGE=12_final $(ROUTE_RUN) scripts/clock_levels.tcl > $(FLOW_BUILD)/logs/clock_levels.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/clock_levels.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/clock_levels_12_final.rpt
+
+hold-paths: $(FINAL_SPEF)
+	@for run in 12_final:shift:0 12_final:func:0 9_cts:shift:1; do \
+	    IFS=: read stage mode unrepaired <<< "$$run"; \
+	    HOLD_PATHS_STAGE=$$stage HOLD_PATHS_MODE=$$mode HOLD_PATHS_UNREPAIRED=$$unrepaired $(ROUTE_RUN) scripts/hold_paths.tcl \
+	        > $(FLOW_BUILD)/logs/hold_paths_$$stage.$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/hold_paths_$$stage.$$mode.log; exit 1; }; \
+	    head -25 $(FLOW_BUILD)/logs/hold_paths_$$stage.$$mode.log | grep -v '^\[\|^read' ; done
 
 # Each check is seen to fail on a bad input kept in tests/cases.
 route-tests: $(FLOW_BUILD)/9_cts.odb timing-compare-negative exception-report-negative
