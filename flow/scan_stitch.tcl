@@ -125,6 +125,68 @@ proc chains_of {flops count} {
     return $chains
 }
 
+# With the order "gates", the flops behind each clock gate form one unit that a chain passes through at
+# once, so that a shift hop between two gated groups comes once a group and not at every turn of the
+# stripe. Stitched by location alone, the 64-queue block had 5,622 such hops, and the hold repair after
+# routing padded 506 of them (run signoff-q64).
+proc clock_units {flops} {
+    set units [dict create]
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        set gated 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set gated 1 }
+        }
+        dict lappend units [expr {$gated ? [$net getName] : [$inst getName]}] $inst
+    }
+    return [dict values $units]
+}
+
+proc unit_centre {unit} {
+    set points [lmap inst $unit { centre $inst }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    return [list $x $y]
+}
+
+# stripe_order over units, each unit standing at its centre and keeping its flops together
+proc unit_order {flops} {
+    set units [clock_units $flops]
+    set entries [lmap unit $units { list $unit {*}[unit_centre $unit] }]
+    set band [dbu 20.0]
+    set by_x [lsort -integer -index 1 $entries]
+    set half [expr {[llength $by_x] / 2}]
+    set order {}
+    foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {increasing decreasing} {
+        set rows [dict create]
+        foreach entry $part { dict lappend rows [expr {[lindex $entry 2] / $band}] $entry }
+        set flip 0
+        foreach row [lsort -integer -$direction [dict keys $rows]] {
+            foreach entry [lsort -integer -index 1 -[expr {$flip ? "decreasing" : "increasing"}] [dict get $rows $row]] {
+                set unit [lindex $entry 0]
+                lappend order {*}[expr {[llength $unit] > 1 ? [stripe_order $unit] : $unit}]
+            }
+            set flip [expr {!$flip}]
+        }
+    }
+    return $order
+}
+
+# Stripes of equal count from west to east with units kept whole in the west-to-east order, so that only
+# a unit on a stripe's border is split.
+proc unit_chains_of {flops count} {
+    set units [lsort -integer -index 1 [lmap unit [clock_units $flops] { list $unit {*}[unit_centre $unit] }]]
+    set ordered [concat {*}[lmap entry $units { lindex $entry 0 }]]
+    set chains {}
+    set total [llength $ordered]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last  [expr {($chain + 1) * $total / $count - 1}]
+        lappend chains [unit_order [lrange $ordered $first $last]]
+    }
+    return $chains
+}
+
 proc edge_first {chain} {
     global domain
     set falling [lmap inst $chain { expr {[lindex [dict get $domain $inst] 1] eq "fall" ? $inst : [continue]} }]
@@ -144,7 +206,8 @@ proc safe_end {chain} {
 
 set core_flops [lmap {inst clocking} $domain { expr {[lindex $clocking 0] eq "clk" ? $inst : [continue]} }]
 set ring_flops [lmap {inst clocking} $domain { expr {[lindex $clocking 0] eq "ring_clk" ? $inst : [continue]} }]
-set chains [concat [chains_of $core_flops $core_chains] [chains_of $ring_flops $ring_chains]]
+set chain_proc [dict get {location chains_of gates unit_chains_of} $scan_order]
+set chains [concat [$chain_proc $core_flops $core_chains] [$chain_proc $ring_flops $ring_chains]]
 set chains [lmap chain $chains { safe_end [edge_first $chain] }]
 
 # ---------------------------------------------------------------------------

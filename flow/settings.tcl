@@ -103,6 +103,14 @@ set core_chains       9
 set ring_chains       1
 set scan_port_buffer  sky130_fd_sc_hd__buf_2
 
+# Chain order within a stripe: by location alone, or with the flops of each clock gate kept together
+# (flow/scan_stitch.tcl). valance_sched keeps the order of its release 1.2.
+set scan_orders {
+    valance_sched      location
+    valance_sched_q64  gates
+}
+set scan_order        [dict get $scan_orders $top]
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
