@@ -33,6 +33,38 @@ puts "cts: [llength $spare_clock_lines] spare flops moved to gated clocks"
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
+# Placement leaves a clock gate where its enable logic pulls it, a median 59 um and up to 606 um from its
+# registers in the 64-queue block, and the builder then spends levels behind the gate to reach them. Each
+# gate is put at the centre of its registers instead, and the legalizer places it there.
+proc gates_to_registers {} {
+    global clock_gate_pattern clock_gate_move_min
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] ok x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {!$count} continue
+        set master [$inst getMaster]
+        set x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
+        set y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+        lassign [$inst getLocation] old_x old_y
+        if {abs($x - $old_x) + abs($y - $old_y) < [dbu $clock_gate_move_min]} continue
+        $inst setLocation $x $y
+        incr moved
+    }
+    return $moved
+}
+
 # The macro clock pins are sinks of the register tree and are balanced with the flops. A later macro clock
 # would move slack from P3 to P2, but it would take the same time from the hold of every macro input,
 # which has about 0.2 ns at the fast corner, and after repair both paths have more slack than the worst
@@ -63,6 +95,10 @@ if {$clock_top eq "designed"} {
     set_dont_touch [concat [get_cells clock_*] [get_nets [concat $trunk_nets [lmap net $gate_tap_nets { $net getName }]]]]
     set moved_roots {ring_clk}
 } else {
+    if {$clock_gate_place eq "registers"} {
+        puts "cts: [gates_to_registers] clock gates moved to the centre of their registers"
+        detailed_placement
+    }
     clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
         -max_slew $clock_max_slew {*}$tree_options
     set moved_roots {clk ring_clk}

@@ -65,6 +65,15 @@ set tree_options      {}
 set clock_top         [expr {[info exists ::env(CLOCK_TOP)] ? $::env(CLOCK_TOP) : "builder"}]
 if {$clock_top ni {builder designed}} { error "route_settings: CLOCK_TOP is builder or designed, not $clock_top" }
 
+# Clock gates of the builder's tree: where placement left them (placed), or at the centre of their
+# registers (registers). valance_sched keeps the tree of its release 1.2.
+set clock_gate_places {
+    valance_sched      placed
+    valance_sched_q64  registers
+}
+set clock_gate_place  [dict get $clock_gate_places $top]
+set clock_gate_move_min 50.0
+
 # Trunk from the port to the middle of the band, a branch from there to each spine, and taps
 set clock_trunk_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_gate_pattern  sky130_fd_sc_hd__sdlclkp_*
