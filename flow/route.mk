@@ -201,7 +201,7 @@ hold-paths: $(FINAL_SPEF)
 	    IFS=: read stage mode unrepaired <<< "$$run"; \
 	    HOLD_PATHS_STAGE=$$stage HOLD_PATHS_MODE=$$mode HOLD_PATHS_UNREPAIRED=$$unrepaired $(ROUTE_RUN) scripts/hold_paths.tcl \
 	        > $(FLOW_BUILD)/logs/hold_paths_$$stage.$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/hold_paths_$$stage.$$mode.log; exit 1; }; \
-	    head -25 $(FLOW_BUILD)/logs/hold_paths_$$stage.$$mode.log | grep -v '^\[\|^read' ; done
+	    cat $(FLOW_BUILD)/reports/hold_paths_$${stage}_$$mode$$([ $$unrepaired = 1 ] && echo _unrepaired).rpt; done
 
 # Each check is seen to fail on a bad input kept in tests/cases.
 route-tests: $(FLOW_BUILD)/9_cts.odb timing-compare-negative exception-report-negative

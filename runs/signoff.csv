@@ -15,3 +15,19 @@ valance_sched,setup_slack_ns,0.370485
 valance_sched,synth_cells,32126
 valance_sched,timed_endpoints,42514
 valance_sched,wire_length_um,2.39072e+06
+valance_sched_q64,bench_enqueue_latency_cycles,7
+valance_sched_q64,bench_pick_interval_cycles,5
+valance_sched_q64,bench_throughput_mpps,15.625
+valance_sched_q64,cell_area_um2,547221
+valance_sched_q64,core_area_um2,3.44347e+06
+valance_sched_q64,die_area_um2,3.52404e+06
+valance_sched_q64,excepted_endpoints,4598
+valance_sched_q64,exceptions,12
+valance_sched_q64,hold_slack_ns,0.059539
+valance_sched_q64,max_delays_ns,162.8
+valance_sched_q64,period_ns,12.8
+valance_sched_q64,power_mw,101.796
+valance_sched_q64,setup_slack_ns,0.440391
+valance_sched_q64,synth_cells,36778
+valance_sched_q64,timed_endpoints,47070
+valance_sched_q64,wire_length_um,2.82981e+06
