@@ -91,10 +91,23 @@ module valance_sched_tb;
         .ring_out_data  (ring_out_data)
     );
 
-    // Agents act 1 ps after each falling edge, once an asynchronous reset
-    // asserted on that edge has reached the outputs.
+    // Agents act on each falling edge, which saves the simulator a time
+    // step in every cycle. They act 1 ps later, as they did before, when a
+    // reset changes on that edge, so that it has reached the outputs, and
+    // when an edge of the other clock comes at the same time, so that random
+    // numbers are drawn in the same order as other processes draw them.
+    int     reset_changes = 0;
+    longint core_edge_ps [2] = '{0, 0};
+    longint ring_edge_ps [2] = '{0, 0};
+
+    function automatic longint now_ps();
+        return longint'($realtime * 1000.0 + 0.5);
+    endfunction
+
     always @(negedge clk) begin
-        #0.001;
+        if (reset_changes > 0 || now_ps() == ring_edge_ps[0] || now_ps() == ring_edge_ps[1]) begin
+            #0.001;
+        end
         if (!rst_n) begin
             core_in_reset = 1'b1;
         end else begin
@@ -106,7 +119,9 @@ module valance_sched_tb;
     end
 
     always @(negedge ring_clk) begin
-        #0.001;
+        if (reset_changes > 0 || now_ps() == core_edge_ps[0] || now_ps() == core_edge_ps[1]) begin
+            #0.001;
+        end
         if (!ring_rst_n) begin
             ring_in_reset = 1'b1;
         end else begin
@@ -271,10 +286,27 @@ module valance_sched_tb;
     // =======================================================================
     // Resets
     // =======================================================================
+    // A reset change is announced before the edge that takes it, and the
+    // agents go back to acting on the edge 1 ps after it.
+    task automatic reset_change_due();
+        reset_changes++;
+    endtask
+
+    task automatic reset_change_done();
+        fork
+            begin
+                #0.001;
+                reset_changes--;
+            end
+        join_none
+    endtask
+
     task automatic assert_core_reset();
+        reset_change_due();
         @(negedge clk);
         rst_n = 1'b0;
         core_reset_taken();
+        reset_change_done();
     endtask
 
     task automatic core_reset_taken();
@@ -296,9 +328,11 @@ module valance_sched_tb;
     task automatic core_reset_pulse_in_test_mode();
         @(negedge clk);
         test_mode = 1'b1;
+        reset_change_due();
         @(negedge clk);
         rst_n = 1'b0;
         core_reset_taken();
+        reset_change_done();
         #(clk_period_ns / 4.0);
         rst_n = 1'b1;
         core_cycle = 0;
@@ -309,14 +343,17 @@ module valance_sched_tb;
     endtask
 
     task automatic release_core_reset();
+        reset_change_due();
         @(negedge clk);
         rst_n = 1'b1;
         core_cycle = -3;
         core_in_reset = 1'b0;
+        reset_change_done();
     endtask
 
     // The reset is asynchronous, and a cut can be placed at a core clock edge
     task automatic assert_ring_reset(bit at_core_edge = 1'b0);
+        reset_change_due();
         if (at_core_edge) begin
             @(negedge clk);
         end else begin
@@ -326,11 +363,13 @@ module valance_sched_tb;
         ring_in_reset = 1'b1;
         ring_epoch++;
         u_ring.flush();
+        reset_change_done();
     endtask
 
     // A frame may start at the third rising edge after the release, so two
     // idle cycles are queued ahead of anything sent.
     task automatic release_ring_reset();
+        reset_change_due();
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
         ring_in_reset = 1'b0;
@@ -341,6 +380,7 @@ module valance_sched_tb;
             u_ring.slot_action.push_back(0);
             u_ring.slot_frame.push_back('0);
         end
+        reset_change_done();
     endtask
 
     // =======================================================================
@@ -514,9 +554,11 @@ module valance_sched_tb;
         void'($urandom(seed));
         fork
             forever begin
+                core_edge_ps = '{now_ps(), now_ps() + longint'(clk_period_ns * 500.0 + 0.5)};
                 #(clk_period_ns / 2.0) clk = ~clk;
             end
             forever begin
+                ring_edge_ps = '{now_ps(), now_ps() + longint'(ring_period_ns * 500.0 + 0.5)};
                 #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
             end
         join_none
