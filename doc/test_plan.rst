@@ -18,9 +18,12 @@ that are decoded. Expected values are computed from the specification by the
 bench itself. The reference model in model/ confirmed timing cases while the
 bench was written, and it writes the tables of the model run (section 2).
 
-All agents act 1 ps after each falling clock edge, so an output is read after
-the rising edge that changed it and an input is set up a half cycle before the
-edge that takes it. The bench counts core cycles with the same origin as the
+All agents act on each falling clock edge, so an output is read after the
+rising edge that changed it and an input is set up a half cycle before the
+edge that takes it. They act 1 ps after the edge instead when a reset changes
+on it, so that the reset has reached the outputs, and when an edge of the
+other clock comes at the same time, so that random numbers are drawn in a
+fixed order. The bench counts core cycles with the same origin as the
 block's cycle count, from the release of ``rst_n`` and the two flip-flops of
 its synchronizer, or from the end of a reset pulse in test mode, which the
 synchronizer does not delay. The units of the bench are listed below.
@@ -54,19 +57,18 @@ sets the first ring period of any run. The runs are listed below with the
 specification sections, hazards (Valance-SCHED ports and registers, section
 9) and review findings (Valance-SCHED design review, where S1 to S6 are the
 second-review cases 1 to 6) that each covers. Times are wall-clock times of
-the RTL runs on the project machine, taken from the sign-off command's bench
-check at commit 0fdd220, and vary by a second or so with the load of the
-machine.
+the RTL runs on the project machine, measured with ``tb/run.sh`` (four runs
+at a time) at commit ae58b2a, and vary with the load of the machine.
 
 ============  ===========================================================  =====================  ========================  =========  =========
 Run           Provokes and checks                                          Specification          Hazards and findings      48 queues  64 queues
 ============  ===========================================================  =====================  ========================  =========  =========
-workload      Backlog over all MODCODs, backlog on MODCOD 15, then every   3.4, 3.5, 5.3, 7.2     R2, R4, R12               1.9 s      1.7 s
+workload      Backlog over all MODCODs, backlog on MODCOD 15, then every   3.4, 3.5, 5.3, 7.2     R2, R4, R12               0.7 s      0.9 s
               bound at zero with isolated descriptors and random backlog.
               Every class carries at least 100 of the picks that the tag
               order checks. Prints the three figures and compares them
               with ``MAX_PICK`` and ``MAX_ENQUEUE``.
-resets        Core reset with a frame part sent, the ring running and a    8, 8.1, 8.2, 9         hazards 3, 8 and 10,      2.5 s      3.0 s
+resets        Core reset with a frame part sent, the ring running and a    8, 8.1, 8.2, 9         hazards 3, 8 and 10,      1.0 s      1.4 s
               write in flight. Descriptor accepted at cycle count 1025,                           R15, R17, S4, S6
               ACM updates at 1023 (ignored) and 1024 (taken), terminal
               write during the clear. A pulse on ``rst_n`` between two
@@ -76,24 +78,24 @@ resets        Core reset with a frame part sent, the ring running and a    8, 8.
               scheduling running at bound zero and the framer ready,
               input during the ring reset, a request cut by it, and the
               first request at the third rising edge after the release.
-hazards       Enqueue behind the pick of a queue's only packet at every    3.4, 3.5, 4, 5.3, 9    hazards 1 to 7            0.9 s      1.4 s
+hazards       Enqueue behind the pick of a queue's only packet at every    3.4, 3.5, 4, 5.3, 9    hazards 1 to 7            0.4 s      0.5 s
               offset, back-to-back enqueues, dense traffic with the free
               list in use, lookups swept against an ACM write and against
               a ring write, two ACM updates of one terminal, a burst
               behind a stalled framer, stale heads raised to V that tie.
-review        R1, R3, R5, R6 and R7 and the second-review cases by name,   3.2, 3.3, 5.3, 6.3, 9  R1, R3, R5, R6, R7,       3.5 s      3.0 s
+review        R1, R3, R5, R6 and R7 and the second-review cases by name,   3.2, 3.3, 5.3, 6.3, 9  R1, R3, R5, R6, R7,       1.2 s      1.4 s
               each as the review describes it. S2 is swept over every                             hazards 1, 9, 11, S1 to
               offset of the pick loop with one block free.                                        S3, S5
-store_full    All 1,024 rows filled at the full rate with the framer held  3.2, 7.2               R5, R18                   2.1 s      2.5 s
+store_full    All 1,024 rows filled at the full rate with the framer held  3.2, 7.2               R5, R18                   0.8 s      1.3 s
               off, ``FREE_ROWS`` read as 0, then a fill with drops mixed
               in. Every packet comes out once and ``FREE_ROWS`` returns
               to 1,024.
-stalls        ``fr_ready`` low for 70,000 cycles with a frame held open    5.2, 5.3               R14, R20, hazard 11, S1   4.7 s      4.3 s
+stalls        ``fr_ready`` low for 70,000 cycles with a frame held open    5.2, 5.3               R14, R20, hazard 11, S1   1.9 s      2.4 s
               behind two closed frames and a later frame of another
               MODCOD that must leave first, a full close waiting for an
               entry beside an open frame of another MODCOD, then random
               stalls on eight MODCODs.
-closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 5.3, 7.1          hazards 7 and 11, R13,    2.8 s      3.5 s
+closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 5.3, 7.1          hazards 7 and 11, R13,    1.1 s      1.4 s
               open frame, ``PAYLOAD`` lowered under queued packets and an                         R19
               open frame, a list-full close over eight MODCODs, a MODCOD
               picked again in the cycle in which its pick closes padded
@@ -101,23 +103,23 @@ closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 
               fills a frame alone while one entry is taken (every MODCOD,
               five offsets, output stalled), and tag wrap at bound zero
               with costs near 2^20.
-ring          Reset values, read-back with unused bits, not-decoded        6, 7, 8.1              hazard 8, S4              4.1 s      5.6 s
+ring          Reset values, read-back with unused bits, not-decoded        6, 7, 8.1              hazard 8, S4              2.1 s      2.4 s
               addresses, writes of status registers, counters read first
               after a ``CONTROL`` clear, registers read first after a
               core reset, hop counts, passed frames, runs of other
               lengths, and frames of each kind behind a held access at
               growing gaps, on both sides of the discard boundary.
-drops         Each drop reason and the first that applies, lengths of      3.3, 4.1, 5.3, 7.2     R23, S5                   2.6 s      1.6 s
+drops         Each drop reason and the first that applies, lengths of      3.3, 4.1, 5.3, 7.2     R23, S5                   1.1 s      1.1 s
               2,048 and more, ACM bursts of 5 to 8 and the sustained
               rate, and over 2,048 drops at the append in three rounds of
               ``PAYLOAD`` lowered under queued packets.
-model         Three cases from the table that the reference model writes   5.2, 5.3, 7.2          S1, S3                    1.0 s      1.3 s
+model         Three cases from the table that the reference model writes   5.2, 5.3, 7.2          S1, S3                    0.5 s      0.6 s
               for the ``CLASSES`` of the design file: a MODCOD of full
               frames and a list-full close behind a held framer, and
               three MODCODs under a framer ready in a pattern. ``PICKS``
               and ``FREE_ROWS`` during the stall and every frame with its
               packets, pick time and header cycle must equal the model's.
-ring_ratios   Three phases. Near: ``ring_clk`` at 14.3 ns (0.9 times the   6, 8.2                 hazard 8                  7.9 s      8.6 s
+ring_ratios   Three phases. Near: ``ring_clk`` at 14.3 ns (0.9 times the   6, 8.2                 hazard 8                  3.6 s      4.6 s
               core clock), with read-back, writes with a frame one to
               three idle cycles behind, frames of each kind behind a held
               access at growing gaps, a write cut by a ring reset, a ring
@@ -131,8 +133,23 @@ ring_ratios   Three phases. Near: ``ring_clk`` at 14.3 ns (0.9 times the   6, 8.
               an access and no sweep of ring resets.
 ============  ===========================================================  =====================  ========================  =========  =========
 
-The eleven runs take 33.9 s together at 48 queues and 36.4 s at 64 queues,
-below the 40 s of the design files. A run that fails stops after 20 error
+Run one after another, the eleven runs take 14.4 s together at 48 queues and
+17.9 s at 64 queues, against 16.8 s and 21.8 s before the agents acted on the
+clock edge (section 10). The sign-off command's bench check at 64 queues
+gives 14.7 s for them, against 19.0 s before, and the design files allow
+40 s.
+
+Nearly all of the time is the simulator evaluating the design, in proportion
+to the simulated time, and the bench's own work takes a few percent of it.
+The remaining time is set by the checks. The stalls run needs its stall of
+over 65,536 cycles and two stalls past the bound of 7,813 cycles. A register
+access takes about 21 ring cycles, set by the ring protocol, and the ring run
+and the slow phase of ring_ratios (about 900 us of simulated time at 500 ns)
+consist mainly of such accesses. Waits for the last open frames of a step to
+close at their bound could only be cut by lowering ``BOUND``, which would
+leave those latency closes unchecked against the bound.
+
+A run that fails stops after 20 error
 messages, except the workload run, which always goes on to print its
 figures.
 
@@ -256,6 +273,16 @@ checks covers them.
 
 The order model assumes that no MODCOD is held back by its closed-frame
 entries, so every step with the tag order checked keeps the framer ready.
+Under output stalls a MODCOD whose two entries are taken is not eligible.
+The block then rightly passes over a head with a smaller tag, or leaves more
+than 5 cycles between picks, and the model reports either as a fault. The
+bench does not model when the output frees an entry, so the check cannot
+allow for it. With random stalls in the ring reset step of the resets run
+(commit ae58b2a), ``+seed=1`` at 48 queues failed with a pick interval of 7
+cycles under backlog, and ``+seed=12`` at 64 queues with a pick that passed
+over a smaller tag of queue 10. That step therefore holds the framer ready,
+and no run applies a ring reset while the output stalls. A fault that shows
+only when a ring reset meets a stalled output is not caught by the bench.
 The core reset pulse of the resets run keeps ``test_mode`` high for four core
 cycles with ``scan_en`` low and both clocks at their functional periods. The
 sign-off modes time neither that combination nor a release of ``rst_n``
@@ -547,6 +574,12 @@ caught 30 of 30 and 19 of 20, with cfg_regs.sv:193 proved equivalent and
 cfg_regs.sv:181 surviving. The bench's workload figures were 15.625 M
 packets/s, 5 and 7 cycles at both sizes.
 
+With the agents acting on the clock edge (commit ae58b2a), the 64-queue check
+``--only lock,design,bench,coverage,mutants`` covered 813 of 813 lines and
+306 of 306 branches and caught 29 of 30 and 19 of 20, with the same two
+survivors, selector.sv:61 and cfg_regs.sv:181. The figures were 15.625 M
+packets/s, 5 and 7 cycles, and the runs took 14.0 s together.
+
 10. Changes since release 1.2
 =============================
 
@@ -587,5 +620,10 @@ Ring reset sweep          ring_ratios cuts a terminal write and a ``BOUND``   Re
                           write by a ring reset at every core cycle, in its   access state and fails on the fault
                           near and fast phases, and the top can assert the    cut_map_access_held, the behaviour
                           ring reset at a core clock edge (commit 094816d).   nearest to the third survivor.
+Agents on the clock edge  The agents act on each falling edge, and 1 ps       Removes a time step of the simulator
+                          after it only when a reset changes on that edge     from every core and ring cycle, which
+                          or an edge of the other clock comes at the same     cuts the run time by about a fifth
+                          time (commit ae58b2a).                              (section 2). Every run's log is the same
+                                                                              at both sizes apart from its time.
 ========================  ==================================================  ========================================
 
