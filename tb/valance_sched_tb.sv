@@ -91,11 +91,11 @@ module valance_sched_tb;
         .ring_out_data  (ring_out_data)
     );
 
-    // Agents act on each falling edge, which saves the simulator a time
-    // step in every cycle. They act 1 ps later, as they did before, when a
-    // reset changes on that edge, so that it has reached the outputs, and
-    // when an edge of the other clock comes at the same time, so that random
-    // numbers are drawn in the same order as other processes draw them.
+    // Agents act on each falling edge, so that no cycle needs a time step of
+    // its own for them. They act 1 ps after the edge when a reset changes on
+    // it, so that the reset has reached the outputs, and when an edge of the
+    // other clock comes at the same time, so that random numbers are drawn in
+    // a fixed order with the processes woken by that edge.
     int     reset_changes = 0;
     longint core_edge_ps [2] = '{0, 0};
     longint ring_edge_ps [2] = '{0, 0};
@@ -286,8 +286,8 @@ module valance_sched_tb;
     // =======================================================================
     // Resets
     // =======================================================================
-    // A reset change is announced before the edge that takes it, and the
-    // agents go back to acting on the edge 1 ps after it.
+    // A reset change is announced before the edge that takes it and stays
+    // announced until the agents have acted 1 ps after that edge.
     task automatic reset_change_due();
         reset_changes++;
     endtask
