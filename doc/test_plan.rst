@@ -574,11 +574,24 @@ caught 30 of 30 and 19 of 20, with cfg_regs.sv:193 proved equivalent and
 cfg_regs.sv:181 surviving. The bench's workload figures were 15.625 M
 packets/s, 5 and 7 cycles at both sizes.
 
-With the agents acting on the clock edge (commit ae58b2a), the 64-queue check
-``--only lock,design,bench,coverage,mutants`` covered 813 of 813 lines and
-306 of 306 branches and caught 29 of 30 and 19 of 20, with the same two
-survivors, selector.sv:61 and cfg_regs.sv:181. The figures were 15.625 M
-packets/s, 5 and 7 cycles, and the runs took 14.0 s together.
+With the agents acting on the clock edge (commit ae58b2a), the check
+``--only lock,design,bench,coverage,mutants`` gave the results listed below
+at both sizes. The survivors are the same as before, cfg_regs.sv:181 at both
+sizes and selector.sv:61 at 64 queues. ``tb/run.sh --bad`` failed on each of
+the three spoilt designs at both sizes.
+
+==================================  ==================  ==================
+Figure                              48 queues, ae58b2a  64 queues, ae58b2a
+==================================  ==================  ==================
+Lines covered                       812 of 812          813 of 813
+Branches covered                    306 of 306          306 of 306
+Mutants caught, all modules         30 of 30            29 of 30
+Mutants caught, control logic       19 of 20            19 of 20
+``FIGURE throughput_mpps``          15.625              15.625
+``FIGURE pick_interval_cycles``     5                   5
+``FIGURE enqueue_latency_cycles``   7                   7
+Runs together                       14.3 s              14.0 s
+==================================  ==================  ==================
 
 10. Changes since release 1.2
 =============================
