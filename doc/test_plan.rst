@@ -143,8 +143,9 @@ Nearly all of the time is the simulator evaluating the design, in proportion
 to the simulated time, and the bench's own work takes a few percent of it.
 The remaining time is set by the checks. The stalls run needs its stall of
 over 65,536 cycles and two stalls past the bound of 7,813 cycles. A register
-access takes about 21 ring cycles, set by the ring protocol, and the ring run
-and the slow phase of ring_ratios (about 900 us of simulated time at 500 ns)
+access takes 21 ring cycles, of which the bench waits one before it sends
+the request and the ring protocol sets the rest, and the ring run and the
+slow phase of ring_ratios (about 900 us of simulated time at 500 ns)
 consist mainly of such accesses. Waits for the last open frames of a step to
 close at their bound could only be cut by lowering ``BOUND``, which would
 leave those latency closes unchecked against the bound.
