@@ -137,7 +137,8 @@ Run one after another, the eleven runs take 14.4 s together at 48 queues and
 17.9 s at 64 queues, against 16.8 s and 21.8 s before the agents acted on the
 clock edge (section 10). The sign-off command's bench check at 64 queues
 gives 14.7 s for them, against 19.0 s before, and the design files allow
-40 s.
+40 s. The 43 s of run signoff-q64 was measured while layout runs shared the
+machine's cores, and the 19.0 s on the same commit with none.
 
 Nearly all of the time is the simulator evaluating the design, in proportion
 to the simulated time, and the bench's own work takes a few percent of it.
@@ -275,13 +276,15 @@ checks covers them.
 The order model assumes that no MODCOD is held back by its closed-frame
 entries, so every step with the tag order checked keeps the framer ready.
 Under output stalls a MODCOD whose two entries are taken is not eligible.
-The block then rightly passes over a head with a smaller tag, or leaves more
-than 5 cycles between picks, and the model reports either as a fault. The
-bench does not model when the output frees an entry, so the check cannot
-allow for it. With random stalls in the ring reset step of the resets run
+The block can then pass over a head with a smaller tag, or leave more than
+5 cycles between picks, and the model reports either as a fault. The bench
+does not model when the output frees an entry, so the check cannot allow for
+it. With random stalls in the ring reset step of the resets run
 (commit ae58b2a), ``+seed=1`` at 48 queues failed with a pick interval of 7
 cycles under backlog, and ``+seed=12`` at 64 queues with a pick that passed
-over a smaller tag of queue 10. That step therefore holds the framer ready,
+over a smaller tag of queue 10. Both are taken for such false reports, but
+the block's state in them was not inspected, so a real fault behind either
+is not ruled out. That step therefore holds the framer ready,
 and no run applies a ring reset while the output stalls. A fault that shows
 only when a ring reset meets a stalled output is not caught by the bench.
 The core reset pulse of the resets run keeps ``test_mode`` high for four core
