@@ -138,7 +138,7 @@ Run one after another, the eleven runs take 14.4 s together at 48 queues and
 clock edge (section 10). The sign-off command's bench check at 64 queues
 gives 14.7 s for them, against 19.0 s before, and the design files allow
 40 s. The 43 s of run signoff-q64 was measured while layout runs shared the
-machine's cores, and the 19.0 s on the same commit with none.
+machine's cores, and the 19.0 s above with none.
 
 Nearly all of the time is the simulator evaluating the design, in proportion
 to the simulated time, and the bench's own work takes a few percent of it.
