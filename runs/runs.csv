@@ -44,3 +44,12 @@ signoff-q64,510e065,sign-off (SIGNOFF FAIL: mutants and record),0.141,0,0.079,0,
 function-q64,f1b0038,"function checks (lock, design, bench, coverage, mutants all passed)",n/a,n/a,n/a,n/a,n/a,n/a,n/a
 rebuild-1.2-held,f1b0038,final layout and hand-off views (manifest equal to release 1.2's),0.370,0,0.056,0,0 (router),n/a,n/a
 signoff-1.2-held,3b19095,sign-off (SIGNOFF PASS; record compared with release 1.2),0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
+layout-q64-base,aa7d6d2,final layout and hand-off views (manifest equal to run signoff-q64's),0.141,0,0.079,0,0 (router),544586,48581 placed
+power-q64-base,aa7d6d2,sign-off power check alone on layout-q64-base (100.59 mW),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+layout-q64-gates,f7b4c23,"final layout, chains by clock gate, tree of signoff-q64 (71 hold buffers)",n/a,0,0.042 before repair after routing,0,0 (router),n/a,n/a
+layout-q64-designed,f7b4c23,global route (stopped: 2 tracks over capacity),n/a,n/a,n/a,2,n/a,n/a,n/a
+layout-q64-move,f7b4c23,global route (stopped: 1 track over capacity),n/a,n/a,n/a,1,n/a,n/a,n/a
+cts-q64-experiments,f7b4c23,tree stage alone (eight settings of the tree builder),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+layout-q64-v2,00275ca,final layout and hand-off views (views check passed),0.440,0,0.060,0,0 (router),n/a,n/a
+signoff-q64-closure,b72a3af,sign-off (SIGNOFF PASS; record written),0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
+gatesim-q64-agents,3086482,"sign-off lock, design, bench and gatesim with the agents on the clock edge (all passed)",n/a,n/a,n/a,n/a,n/a,n/a,n/a
