@@ -287,7 +287,8 @@ U6    Standard-cell area is to fall by 20,000     Minor     Open. Eleven attempt
 
 The review of the derivative's plan found the faults D1 to D5 where the
 64-queue derivative and the released 48-queue block meet. Two more findings
-came from the records of release 1.2. Each is listed with the run or check
+came from the records of release 1.2, and C1 to C8 from the derivative's
+first full pass (runs/signoff_q64.rst). Each is listed with the run or check
 that shows it closed, or with what stays open.
 
 ====  ==========================================  ========  ==========================================  ====================
@@ -307,9 +308,11 @@ D2    The bench has 11 of its 12 runs, so a run   Minor     New checks fold into
 D3    The derivative's outline has no goal in     Minor     The outline is set from the first           place-q64
       its limits, so its release run would pass             placement (core 2,272.86 x 1,515.04 um,
       any outline.                                          die 3,524,036 um2) and reported in the
-                                                            plan and README. Open: the die-area goal
-                                                            joins the derivative's limits after this
-                                                            release, before its closure.
+                                                            plan and README. The die-area goal of
+                                                            3,454,000 to 3,533,000 um2 is now in the
+                                                            derivative's limits, and the goals check
+                                                            passed at 3,524,036 um2
+                                                            (signoff-q64-closure).
 
 D4    Nothing holds the 48-queue block to its     Serious   Each block has its own design file, build   rebuild-1.2-held,
       1.2 state: shared settings, one build                 folder, hand-off folder and outline area    handoff-manifest-
@@ -343,4 +346,56 @@ V2    The README's open list left out that        Minor     The README's open li
       third survivor.                                       survivor at both sizes, and the test plan   section 7
                                                             gives the run that fails on each or why
                                                             it stays.
+
+C1    The derivative needed 1,194 hold buffers    Serious   The chains were stitched by location and    hold-paths,
+      against 177 at 48 queues, most on the scan            changed clock gate at 5,622 of 10,079       signoff-q64-closure
+      inputs of head tags, open-frame registers,            hops, between branches that part below the
+      held tree levels and counters.                        root. Each chain now keeps the flops
+                                                            behind one gate together (395 such hops).
+                                                            78 hold buffers, none after routing, with
+                                                            the margins and chain balance unchanged.
+
+C2    The derivative's clk tree is 0.95 ns        Minor     Gated groups whose gate stood far from its  clock-levels,
+      deeper than the 48-queue block's at                   registers set the latest branches, and      signoff-q64-closure
+      ss_100C_1v60 (4.509 ns mean insertion).               every other branch was padded. Gates over
+                                                            50 um from their registers now stand at
+                                                            their centre. Insertion 3.963 ns and skew
+                                                            0.356 ns. Open: the insertion aim of 3.555
+                                                            ns, missed by 0.408 ns, with the extra
+                                                            depth above the gates.
+
+C3    The timing views give scan_out[2] and       Minor     The two paths had the longest wire behind   views-check (signoff
+      scan_out[5] output setup 10 and 11 ps less            the port cell (0.13 pF, 0.57 ns slew into   -q64-closure)
+      than flat timing at ss_100C_1v60.                     it). In the closure the check passes, the
+                                                            closest port at 9.2 ps. Open: the cause is
+                                                            not removed in the view generation or at
+                                                            the port cell.
+
+C4    Setup and hold must hold at every corner    Minor     Met. Worst setup +0.440 ns on the           slack (signoff-q64-
+      in both modes, and a port path that is                scan_out[0] port path, which meets the 10   closure)
+      worst must meet its budget.                           ns budget, and worst hold +0.060 ns on a
+                                                            shift hop in both modes.
+
+C5    The closure layout must pass the checks of  Minor     All pass on the closure layout in the       signoff-q64-closure,
+      release 1.2: port cells, spares, drop,                sign-off command and the project's own      release-1.3-q64
+      DRC, LVS, no 512x32, equivalence, resets              checks.
+      and scan shift.
+
+C6    The mutant check had not run in full on     Minor     The full run caught 29 of 30 and 19 of 20.  mutants (signoff-
+      the corrected top.                                    The survivors selector.sv:61 and            q64-closure)
+                                                            cfg_regs.sv:181 stay listed, since no
+                                                            output changes on the first and the
+                                                            specification allows both response times
+                                                            of the second.
+
+C7    The bench's eleven runs took 43 s at 64     Minor     The 43 s was timed with layout runs on the  bench
+      queues, over the 40 s that the sign-off               machine. The agents now act on the clock    (gatesim-q64-agents)
+      command advises.                                      edge, every log unchanged, and the runs
+                                                            take 14.7 s in the sign-off's bench check.
+
+C8    The ring reset step holds the framer        Minor     Open and listed. The order check fails      test plan section 6
+      ready, so no run puts a ring reset under              falsely under stalls, since the bench does
+      output stalls.                                        not model when the output frees an entry.
+                                                            The test plan names the loss and the two
+                                                            failing seeds.
 ====  ==========================================  ========  ==========================================  ====================

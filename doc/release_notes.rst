@@ -2,7 +2,132 @@
 Valance-SCHED release notes
 =================================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 adds the 64-queue derivative ``valance_sched_q64`` (64 queues,
+16 MODCODs by 4 service classes) beside ``valance_sched``, which stays at
+release 1.2. Both are built from one RTL, one set of constraints and one
+flow, each with its own design file, build folder, hand-off folder and
+locked limits. The derivative's outline is that of its first placement
+(core 2,272.86 x 1,515.04 um, die 3,524,036 um2), within the die-area goal
+of 3,454,000 to 3,533,000 um2. Its layout was rebuilt into an empty build
+folder at commit b72a3af, and its hand-off views are under ``handoff_q64/``
+(commit 9789e2f). The integration notes (doc/integration.rst, section 14)
+set out what differs between the two blocks.
+
+The derivative passed the whole sign-off command in run signoff-q64-closure
+(runs/signoff_q64_closure.rst), ``SIGNOFF PASS`` with 31 checks passed and
+its record written. At the release commit bf58403, from a fresh clone with
+empty build folders, ``make layout handoff`` built both blocks and the
+release runs gave the following (runs/release.rst, section 4).
+
+======================  ==============================================================
+Run                     Command and verdict
+======================  ==============================================================
+release-1.3-48          ``signoff run signoff/valance_sched.toml --release`` gave
+                        ``SIGNOFF PASS``, 32 checks passed, record 18 of 18 equal to
+                        release 1.2's, nothing open
+release-1.3-q64         ``signoff run signoff/valance_sched_q64.toml --release`` gave
+                        ``SIGNOFF PASS``, 32 checks passed, record 18 of 18 equal to
+                        run signoff-q64-closure's, nothing open
+make-signoff-1.3-48     ``make signoff`` gave ``SIGNOFF PASS`` again, the own checks
+                        passed, the manifest equal to release 1.2's and ``handoff/``
+                        unchanged, and the views check failed on its listed
+                        ``fr_ready`` miss
+make-signoff-1.3-q64    ``make BLOCK=valance_sched_q64 signoff``, given in
+                        runs/release.rst, section 4
+======================  ==============================================================
+
+1.1 Changes
+-----------
+
+The changes are listed below with what each gave.
+
+- Derivative. Its top is generated from the 48-queue top, its model table
+  and bench runs are those of 4 classes, and ``make BLOCK=valance_sched_q64``
+  builds it (doc/plan.rst, section 13).
+- Scan chains of the derivative keep the flops behind each clock gate
+  together. Hold buffers fell from 1,194 to 78, none after routing.
+- Clock gates of the derivative over 50 um from their registers stand at
+  their centre before the tree is built. The mean ``clk`` insertion at
+  ss_100C_1v60 fell from 4.509 to 3.963 ns and the skew from 0.365 to
+  0.356 ns.
+- Testbench agents act on the falling clock edge itself, which cuts the
+  bench's run time by about a fifth with every log unchanged
+  (doc/test_plan.rst, section 10).
+- Reports of the tree level by level and of the hold buffers by class
+  (``make clock-levels`` and ``make hold-paths``).
+
+The 48-queue block keeps its flow settings, and its layout, GDS, netlists
+and SPEF equal those of release 1.2.
+
+1.2 Figures
+-----------
+
+The derivative's figures are listed below beside release 1.2's, each from
+its sign-off run.
+
+=============================================  ==================  =================  ====================
+Figure                                         Specification or    1.2, run           1.3 derivative, run
+                                               aim                 signoff-1.2        signoff-q64-closure
+=============================================  ==================  =================  ====================
+Setup after routing, ss_100C_1v60              not negative        +0.370 ns          +0.440 ns
+Hold after routing, ff_n40C_1v95               not negative        +0.056 ns          +0.060 ns
+Throughput                                     at least 15.6 M/s   15.625 M/s         15.625 M/s
+Pick to next pick                              at most 5 cycles    5                  5
+Descriptor to eligible head tag                at most 9 cycles    7                  7
+Die area                                       goal of each block  3,421,869 um2      3,524,036 um2
+Placed cells (sign-off)                        about 38,000        40,882             47,747
+Standard-cell power, tt_025C_1v80              24.8 mW aim         17.82 mW           21.52 mW
+``clk`` tree power, tt_025C_1v80               9.28 mW aim         6.49 mW            9.08 mW
+Power on the workload, tt_025C_1v80            (no bound)          98.0 mW            101.8 mW
+``clk`` insertion, mean, ss_100C_1v60          3.555 ns aim (1.3)  3.555 ns           3.963 ns
+``clk`` register skew, ss_100C_1v60            0.365 ns aim (1.3)  0.572 ns           0.356 ns
+Hold buffers                                   250 aim (1.3)       177                78
+Static IR drop                                 within 3% per rail  0.040%             0.040%
+DRC and LVS of the merged GDS                  clean               clean              clean
+Mutants caught (sign-off bar)                  85% all,            29 of 30,          29 of 30,
+                                               70% control         19 of 20           19 of 20
+=============================================  ==================  =================  ====================
+
+1.3 What stays open
+-------------------
+
+The items below stay open in release 1.3, each with its reason.
+
+- The derivative's mean ``clk`` insertion is 3.963 ns, 0.408 ns over the
+  aim of 3.555 ns. Its gates hang three levels lower than the 48-queue
+  block's, behind light stages in the upper tree, and the builder's
+  settings tried did not remove them without copying 866 clock gates
+  (runs/signoff_q64_closure.rst, section 3).
+- The derivative's views check passes with 0.8 ps to spare at
+  ``scan_out[2]`` output setup at ss_100C_1v60. Its misses of run
+  signoff-q64 followed a long wire behind the port cell and were not
+  removed at their cause (runs/signoff_q64_closure.rst, section 4).
+- The 48-queue block's views check misses its 10 ps bound at ``fr_ready``
+  input hold, as in release 1.2, so ``make signoff`` ends with that check
+  failing after the sign-off command has passed.
+- Mutant survivors: ``cfg_regs.sv:181`` at both sizes and ``selector.sv:61``
+  at 64 queues, with ``cfg_regs.sv:193`` proved equivalent
+  (doc/test_plan.rst, section 7).
+- No run puts a ring reset under output stalls, since the order check fails
+  falsely there (doc/test_plan.rst, section 6).
+- The standard-cell area and tree aims of release 1.2 for the 48-queue
+  block, the typical-only SRAM views, no metal fill or density check, and a
+  static drop fed at the pins, as in release 1.2.
+
+1.4 Rebuilding
+--------------
+
+From a clean checkout of the release commit, ``make signoff`` and ``make
+BLOCK=valance_sched_q64 signoff`` rebuild each block into its empty build
+folder and run the sign-off command in full, then the manifest check and
+the check of the timing views. The views are rebuilt by ``make layout
+handoff`` (with ``BLOCK=valance_sched_q64`` for the derivative) and
+compared with the committed manifests by ``make handoff-manifest-check``.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is the block ``valance_sched`` with the outline, pin edges,
@@ -22,7 +147,7 @@ commit 7cbaf46, gave ``SIGNOFF PASS`` with 32 checks passed and nothing
 open, its record check equal to the figures of run signoff-1.2 (run
 release-1.2, runs/release.rst, section 3).
 
-2. Changes from release 1.1
+3. Changes from release 1.1
 ===========================
 
 The changes are listed below with what each gave in run signoff-1.2. The
@@ -51,7 +176,7 @@ attempts that were measured and set aside are in runs/power_1_2.rst.
   netlist and reports power by kind of cell, for judging a change at
   placement or after the tree.
 
-3. Figures of releases 1.1 and 1.2
+4. Figures of releases 1.1 and 1.2
 ==================================
 
 The figures of both releases are listed below, each from its sign-off run.
@@ -82,7 +207,7 @@ Mutants caught (sign-off bar)                  85% all,            29 of 30,    
                                                70% control         19 of 20           19 of 20
 =============================================  ==================  =================  =================
 
-4. What stays open
+5. What stays open
 ==================
 
 The items below stay open in release 1.2, each with its reason.
@@ -103,7 +228,7 @@ The items below stay open in release 1.2, each with its reason.
   no metal fill, no density check and a static drop fed at its pins, as in
   release 1.1.
 
-5. Rebuilding
+6. Rebuilding
 =============
 
 From a clean checkout of the release 1.2 commit, with the tools of
@@ -116,7 +241,7 @@ is rebuilt the same way from its own commit, 9cfe3df, and release 1.0 from
 8a39d72, each in a checkout of its own. Their GDS, netlists and SPEF are
 committed at those commits.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is the block ``valance_sched`` with the same frozen RTL (commit
@@ -134,7 +259,7 @@ commit 2519c8c, gave ``SIGNOFF PASS`` with 32 checks passed and nothing
 open, its record check equal to the figures of run signoff-1.1 (run
 release-1.1, runs/release.rst, section 2).
 
-6.1 Changes from release 1.0
+7.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed below with what each gave in run signoff-1.1.
@@ -142,7 +267,7 @@ The changes are listed below with what each gave in run signoff-1.1.
 - Port cells at their pins. Every input buffer and output driver, the scan
   port buffers and the clock roots are fixed within 22 um of their pins, and
   the port registers stand beside them. The timing views now match flat
-  timing within 10 ps at every port but two (section 6.3), and the advice of
+  timing within 10 ps at every port but two (section 7.3), and the advice of
   40 ps of hold margin at the inputs is withdrawn.
 - Spare cells. 33 groups of 13 cells (two-input NAND and NOR, inverters,
   buffers, a 2:1 mux, an AND-OR and flops with reset), 429 cells and
@@ -161,7 +286,7 @@ The changes are listed below with what each gave in run signoff-1.1.
   cells, the exceptions, the hold estimates and the area and power by kind
   each run with a failing case.
 
-6.2 Figures of both releases
+7.2 Figures of both releases
 ----------------------------
 
 The figures of both releases are listed below, each from its sign-off run.
@@ -191,7 +316,7 @@ Mutants caught (sign-off bar)                  85% all,            29 of 30,    
                                                70% control         19 of 20           19 of 20
 =============================================  ==================  =================  =================
 
-6.3 What stays open
+7.3 What stays open
 -------------------
 
 The items below stay open in release 1.1, each with its reason.
@@ -213,7 +338,7 @@ The items below stay open in release 1.1, each with its reason.
   no metal fill, no density check and a static drop fed at its pins, as in
   release 1.0.
 
-6.4 Rebuilding
+7.4 Rebuilding
 --------------
 
 From a clean checkout of the release 1.1 commit, with the tools of
@@ -222,7 +347,7 @@ rebuilds every result into an empty ``build/`` and runs the sign-off command
 in full, then the check of the timing views. Release 1.0 is rebuilt the same
 way from its own commit, 8a39d72, in a checkout of its own.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 
@@ -240,10 +365,10 @@ The layout passed the whole sign-off command in run signoff-closing
 layout, ``signoff run signoff/valance_sched.toml --release`` at commit
 0cad6d9, gave ``SIGNOFF PASS`` with 32 checks passed and nothing open, its
 record check equal to the figures of run signoff-closing (runs/release.rst).
-``make signoff`` rebuilds every result from a clean checkout, as section 7.3
+``make signoff`` rebuilds every result from a clean checkout, as section 8.3
 describes.
 
-7.1 Figures against the specification
+8.1 Figures against the specification
 -------------------------------------
 
 The targets of the specification and the results of the release layout are
@@ -271,7 +396,7 @@ Coverage of lines and branches (sign-off bar)    90% each               100%, 99
 No 512x32 in any netlist, LEF or GDS             none                   none found          signoff-closing
 ===============================================  =====================  ==================  ===============
 
-7.2 What is closed and what stays open
+8.2 What is closed and what stays open
 --------------------------------------
 
 Closed since the first sign-off pass are the following.
@@ -315,7 +440,7 @@ The items that stay open are listed below, each with its reason.
   0.226 ns of hold there, so it should keep 40 ps of hold margin at the
   block's inputs (runs/views_check.rst, section 6).
 
-7.3 Rebuilding
+8.3 Rebuilding
 --------------
 
 From a clean checkout, with the tools of ``tools/README.rst`` and the
@@ -326,4 +451,4 @@ check of the timing views, into an empty ``build/``. On a clean clone of
 commit dce9c28 it took 44 minutes 21 seconds at eight threads, rebuilt the
 same GDS and views, and gave ``SIGNOFF PASS``. It then ended with an error
 from the check of the timing views, on its listed miss at ``fr_ready``
-input hold (section 7.2).
+input hold (section 8.2).
