@@ -1331,3 +1331,30 @@ the middle 80% of the head tags spread over 440 um of the band instead of
 330 um, and the filled leaves put compares where the 48-queue tree passes
 one input through. Repair after the clock tree recovers most of it. The routed figures are the flow's path report on the final
 stage of runs rebuild-1.2-held and layout-q64.
+
+13.5 Scan order and clock gates
+-------------------------------
+
+Two flow settings of the derivative differ from those of the 48-queue
+block, which keeps its release 1.2 settings. Both are chosen by block in
+the flow settings.
+
+=====================  ==========================================  ==========================================
+Setting                ``valance_sched``                           ``valance_sched_q64``
+=====================  ==========================================  ==========================================
+Chain order            By location in serpentine bands             By location, with the flops behind each
+                                                                   clock gate visited together
+Clock gate places      Where placement leaves them                 At the centre of their registers when
+                                                                   over 50 um from it, before the tree
+=====================  ==========================================  ==========================================
+
+Stitched by location, the derivative's chains changed clock gate at 5,622 of
+10,079 shift hops, between branches of the tree that part near its root,
+and the hold repairs padded 677 of them with 1,194 buffers. With the flops
+of each gate kept together 395 such hops remain, and 78 hold buffers are
+placed, 67 of them on input ports. The chains keep their equal stripes of
+1,100 or 1,101 flops. The gates moved to their registers shorten the
+branches behind them, which set the tree's latest paths, and the mean
+insertion at ss_100C_1v60 falls from 4.509 to 3.963 ns. Moving every gate
+raised one global-route edge over capacity in the head-tag array, so gates
+within 50 um stay put (runs/signoff_q64_closure.rst, sections 2 and 3).
