@@ -53,3 +53,7 @@ cts-q64-experiments,f7b4c23,tree stage alone (eight settings of the tree builder
 layout-q64-v2,00275ca,final layout and hand-off views (views check passed),0.440,0,0.060,0,0 (router),n/a,n/a
 signoff-q64-closure,b72a3af,sign-off (SIGNOFF PASS; record written),0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
 gatesim-q64-agents,3086482,"sign-off lock, design, bench and gatesim with the agents on the clock edge (all passed)",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+release-1.3-48,bf58403,sign-off with --release (SIGNOFF PASS; nothing open; record compared),0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
+make-signoff-1.3-48,bf58403,"make signoff (SIGNOFF PASS; manifest equal to release 1.2's; views check failed on fr_ready)",0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
+release-1.3-q64,bf58403,sign-off with --release (SIGNOFF PASS; nothing open; record compared),0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
+make-signoff-1.3-q64,bf58403,"make signoff (SIGNOFF PASS; own checks, manifest and views check passed)",0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
