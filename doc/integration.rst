@@ -23,9 +23,12 @@ given for comparison, it is named so.
 
 The 64-queue derivative ``valance_sched_q64`` has the same ports, clocks,
 modes and interface budgets in an outline of its own (doc/plan.rst, section
-13). Its views in ``handoff_q64/`` are those of its first full pass (run
-signoff-q64), which is not signed off, and are not for integration until its
-closure. These notes cover ``valance_sched``.
+13). Its views in ``handoff_q64/`` are those of its closure layout (run
+signoff-q64-closure), on which the sign-off command gave ``SIGNOFF PASS``
+with 31 checks passed and found the committed views equal to those written
+from the layout, 13 of 13. These notes cover both blocks. Sections 2 to 13
+describe ``valance_sched``, and section 14 gives what differs for the
+derivative, so that an integrator can choose between the two.
 
 The views of this layout are written by ``make handoff`` from the final
 database to ``build/flow/handoff``, where handoff/README.rst lists every
@@ -122,19 +125,21 @@ each region, so the bits of a bus are not in order, and a later layout may
 move a pin within its region. The hand-off LEF gives every position.
 
 The pins are listed below by edge, with the span of their centres in the final
-DEF of run signoff-1.1. The x positions are measured from the west edge and
-the y positions from the south edge of the die. No pin moved from release 1.0
-(run signoff-closing), and every one of the 177 centres is the same in both
-final DEFs.
+DEF of release 1.2 (run signoff-1.2, rebuilt in run make-signoff-1.3-48). The x
+positions are measured from the west edge and the y positions from the south
+edge of the die. Each pin stayed in its region from release 1.1, but the pin
+placer moved pins within it: in run signoff-1.1 the east pins began at
+y 911.54 um and ``clk`` stood at x 1,120.79 um. The hand-off LEF of the
+release is the reference.
 
 =====  =====  ============================================================  =====  ========================
 Edge   Layer  Pins                                                          Count  Span of centres (um)
 =====  =====  ============================================================  =====  ========================
 West   met3   ``tm_valid``, ``tm_desc[63:0]``, ``tm_ready``,                83     y 464.78 to 1,052.30
               ``acm_valid``, ``acm_update[15:0]``
-East   met3   ``fr_valid``, ``fr_data[47:0]``, ``fr_ready``                 50     y 911.54 to 1,050.26
-North  met2   ``clk`` (x 1,120.79), ``rst_n`` (x 1,123.09)                  2      x 1,120.79 to 1,123.09
-North  met2   ``ring_clk`` (x 1,118.49), ``ring_rst_n``,                    20     x 1,090.89 to 1,166.79
+East   met3   ``fr_valid``, ``fr_data[47:0]``, ``fr_ready``                 50     y 944.18 to 1,050.26
+North  met2   ``clk`` (x 1,134.59), ``rst_n`` (x 1,132.29)                  2      x 1,132.29 to 1,134.59
+North  met2   ``ring_clk`` (x 1,136.89), ``ring_rst_n``,                    20     x 1,090.89 to 1,166.79
               ``ring_in_valid``, ``ring_in_data[7:0]``,
               ``ring_out_valid``, ``ring_out_data[7:0]``
 South  met2   ``test_mode``, ``scan_en``, ``scan_in[9:0]``,                 22     x 1,090.89 to 1,166.79
@@ -276,10 +281,12 @@ must arrive within 5.8 + 3.555 = 9.355 ns of the edge at the ``clk`` pin
 The block's constraints find the reference pin with a procedure
 (``at_mean_arrival``) that they source from the sign-off installation, at
 the corner of the session. The hand-off constraints were written with all
-three corners loaded and name the pins found there,
-``u_frame_builder.g_entry[14].record[6]$_DFF_P_/CLK`` for ``clk`` and
-``u_ring_node.ring_write_data[11]$_DFFE_PP_/CLK`` for ``ring_clk``. In run
-signoff-1.1 their arrivals lie within 1 ps of the sign-off's own reference
+three corners loaded and name the pins found there. In release 1.2 these are
+``u_queue_mgr.g_queue[39].tail[4]$_DFF_P_/CLK`` for ``clk`` and
+``u_ring_node.byte_count[1]$_DFFE_PP0P_/CLK`` for ``ring_clk``, and in run signoff-1.1 they
+were ``u_frame_builder.g_entry[14].record[6]$_DFF_P_/CLK`` and
+``u_ring_node.ring_write_data[11]$_DFFE_PP_/CLK``. In run signoff-1.1 their
+arrivals lie within 1 ps of the sign-off's own reference
 at each corner, and
 a chip flow can read the hand-off constraints without that installation.
 
@@ -449,17 +456,17 @@ at their pins on the south edge. The scan port budgets (section 4.2) are a
 fifth of the shift period and count from the mean arrival of the chain's own
 clock.
 
-The chains are listed below, from the stitch report of run signoff-1.1. They
-are the same lengths as in release 1.0 (run signoff-closing).
+The chains are listed below, from the hand-off scan chains of release 1.2.
+Run signoff-1.1 had 984 or 985 flops in each core chain, 8,859 in all.
 
 =======  ============  ===============================  ================================
 Chain    Clock         Flops                            Ports
 =======  ============  ===============================  ================================
-0 to 8   ``clk``       984 or 985 each, 8,859 in all    ``scan_in[8:0]``, ``scan_out[8:0]``
+0 to 8   ``clk``       985 or 986 each, 8,867 in all    ``scan_in[8:0]``, ``scan_out[8:0]``
 9        ``ring_clk``  187                              ``scan_in[9]``, ``scan_out[9]``
 =======  ============  ===============================  ================================
 
-One load of the core chains takes 985 cycles, 49.3 us at 20 MHz. On the
+One load of the core chains takes 986 cycles, 49.3 us at 20 MHz. On the
 final netlist of release 1.1, rebuilt for run signoff-1.1, the project's
 scan shift simulation (``make own-checks``) delivered the sequence of every
 chain with a delay equal to its flop count. The RTL ties ``scan_out`` low,
@@ -712,3 +719,285 @@ misses of the timing view check.
 * Two mutants survive the mutant check (29 of 30 caught over all modules
   and 19 of 20 in control logic), with the reason for each in
   doc/test_plan.rst, section 7.
+
+14. The 64-queue derivative
+===========================
+
+``valance_sched_q64`` is the same scheduler with 64 queues in place of 48,
+16 MODCODs by 4 service classes instead of 3, with 64 head tags in flops and
+a 64-way tag minimum in the same 5-cycle pick loop (doc/plan.rst, section
+13.1). Every unit is the same file in both blocks, and the derivative's top
+is generated from the 48-queue top with only the module name and the default
+of ``CLASSES`` changed. Every view names the cell ``valance_sched_q64``, so
+both blocks can stand in one library. The two abstracts and the two sets of
+timing views list the same 177 signal pins and two supply pins, with the
+same names and directions, and the clocks, modes, resets and interfaces are
+the same. What sections 5 to 7 describe at the ports therefore holds for
+both blocks, but the cell counts and distances given there were measured on
+``valance_sched`` only.
+
+The derivative's figures below come from its closure layout (run
+signoff-q64-closure, runs/signoff_q64_closure.rst), built from an empty
+build folder, and those of ``valance_sched`` from the layout of release 1.2
+(run signoff-1.2). In the derivative's sign-off run the checks frozen, levels
+and record were not applicable. Setup is met with
++0.440 ns at ss_100C_1v60 and hold with +0.060 ns at ff_n40C_1v95 in both
+modes, against +0.370 and +0.056 ns for ``valance_sched``. Release 1.3
+(commit bf58403) carries these views, and its release run on the derivative
+gave ``SIGNOFF PASS`` with 32 checks passed and nothing open (run
+release-1.3-q64, runs/release.rst, section 4).
+
+14.1 Outline
+------------
+
+The outlines of the two blocks are listed below, from the die area and rows
+of each final DEF and the size of each abstract. The derivative's outline
+follows the plan's rule from its own first placement (doc/plan.rst, section
+13.3).
+
+=======================  ============================  ============================
+Item                     ``valance_sched``             ``valance_sched_q64``
+=======================  ============================  ============================
+Die (um)                 2,258.60 x 1,515.04           2,293.10 x 1,536.80
+Die area                 3.422 mm2                     3.524 mm2
+Core (um)                2,238.36 x 1,493.28           2,272.86 x 1,515.04
+Core lower left (um)     (10.12, 10.88)                (10.12, 10.88)
+Met5 obstruction (um)    x 10.12 to 2,248.48,          x 10.12 to 2,282.98,
+                         y 23.68 to 1,494.08           y 23.68 to 1,521.28
+=======================  ============================  ============================
+
+The derivative is 34.50 um wider and 21.76 um taller. It uses the layers of
+section 2.1, with 2,062 um of met5 wire (signoff-q64-closure), and its
+abstract obstructs met1 to met4 over its routing and met5 over the whole
+core, as that of ``valance_sched`` does.
+
+14.2 Pins
+---------
+
+The pins stand on the same edges and layers as in section 2.2, with the same
+pin shapes and the same least spacing on each layer. The spans of their
+centres are listed below, measured from the pin section of each final DEF,
+and each block's hand-off abstract gives the same centres. The x positions
+are measured from the west edge and the y positions from the south edge of
+the die.
+
+=====  =====  ========================================================  =====  ==========================  ==========================
+Edge   Layer  Pins                                                      Count  ``valance_sched`` (um)      ``valance_sched_q64`` (um)
+=====  =====  ========================================================  =====  ==========================  ==========================
+West   met3   ``tm_valid``, ``tm_desc[63:0]``, ``tm_ready``,            83     y 464.78 to 1,052.30        y 464.78 to 1,072.70
+              ``acm_valid``, ``acm_update[15:0]``
+East   met3   ``fr_valid``, ``fr_data[47:0]``, ``fr_ready``             50     y 944.18 to 1,050.26        y 968.66 to 1,072.70
+North  met2   ``clk``, ``rst_n``                                        2      x 1,132.29 to 1,134.59      x 1,136.89 to 1,143.79
+North  met2   ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,          20     x 1,090.89 to 1,166.79      x 1,113.89 to 1,164.49
+              ``ring_in_data[7:0]``, ``ring_out_valid``,
+              ``ring_out_data[7:0]``
+South  met2   ``test_mode``, ``scan_en``, ``scan_in[9:0]``,             22     x 1,090.89 to 1,166.79      x 1,090.89 to 1,201.29
+              ``scan_out[9:0]``
+=====  =====  ========================================================  =====  ==========================  ==========================
+
+The regions follow the larger outline. The band between the macro rows, which
+holds the west and east pins, runs from y 463.10 to 1,073.00 um in the
+derivative against 1,052.30 um, and the gap between the banks, which holds
+the north and south pins, from x 1,090.20 to 1,202.90 um against
+1,168.40 um. Both are read from the macro places of the final DEFs.
+
+The middle of the derivative's north edge is at x 1,146.55 um. ``clk``
+stands 2.76 um west of it (x 1,143.79 um) and ``rst_n`` 9.66 um west of it
+(x 1,136.89 um), so both lie within 10 um of the middle, and ``ring_clk`` is
+at x 1,129.99 um. In ``valance_sched`` ``clk`` is at x 1,134.59 um,
+``rst_n`` at x 1,132.29 um and ``ring_clk`` at x 1,136.89 um, around a
+middle at x 1,129.30 um. A chip floorplan drawn for one block must move its
+channels on the north, east and south edges for the other. Every port's
+cell stands within 21.9 um of its pin, and within 21.7 um of routed wire
+(``make port-wires`` in run make-signoff-1.3-q64).
+
+14.3 Supplies
+-------------
+
+The derivative has the supply pair and grid of section 3.1. Its final DEF
+gives the same widths of met1 rails and met4 and met5 straps and the same
+strap pitches, and its met5 straps are again the supply pins. The supply
+pins of both blocks are listed below, from the pin sections of the final
+DEFs, and the abstracts give the same shapes.
+
+=====================  =======  =====  ======  ==========  ==================  ====================  ==========
+Block                  Net      Layer  Shapes  Width (um)  x (um)              Centres in y (um)     Pitch (um)
+=====================  =======  =====  ======  ==========  ==================  ====================  ==========
+``valance_sched``      ``VDD``  met5   54      1.6         10.12 to 2,248.48   38.08 to 1,479.68     27.2
+``valance_sched``      ``VSS``  met5   55      1.6         10.12 to 2,248.48   24.48 to 1,493.28     27.2
+``valance_sched_q64``  ``VDD``  met5   55      1.6         10.12 to 2,282.98   38.08 to 1,506.88     27.2
+``valance_sched_q64``  ``VSS``  met5   56      1.6         10.12 to 2,282.98   24.48 to 1,520.48     27.2
+=====================  =======  =====  ======  ==========  ==================  ====================  ==========
+
+The taller core holds one more strap of each net, and the straps end
+10.12 um inside the die edge at the west and east as in ``valance_sched``,
+so the chip's grid joins them as section 3.2 describes.
+
+14.4 Clocks and port budgets
+----------------------------
+
+In the derivative ``clk`` drives 9,968 registers, the 66 spare flops among
+them and 8,743 of them behind clock gates (8,933 and 7,724 in
+``valance_sched``), and the same 20 macro clock pins. ``ring_clk`` drives the same 187 registers. The derivative's gates hang
+lower in the tree, and each gate that stands over 50 um from the centre of
+its registers is moved there before the tree is built
+(runs/signoff_q64_closure.rst, section 3). The insertion delays of both
+blocks are listed below, from the project's clock report of each final
+layout with extracted parasitics. The skew is that of the registers, and the
+port spread is the most that a port register stands from the registers'
+mean.
+
+============  ============  =====================  =========  =========  ================
+Clock         Corner        Block                  Mean (ns)  Skew (ns)  Port spread (ns)
+============  ============  =====================  =========  =========  ================
+``clk``       ss_100C_1v60  ``valance_sched``      3.555      0.572      0.214
+``clk``       ss_100C_1v60  ``valance_sched_q64``  3.963      0.356      0.171
+``clk``       tt_025C_1v80  ``valance_sched``      1.959      0.329      0.150
+``clk``       tt_025C_1v80  ``valance_sched_q64``  2.184      0.221      0.102
+``clk``       ff_n40C_1v95  ``valance_sched``      1.299      0.228      0.092
+``clk``       ff_n40C_1v95  ``valance_sched_q64``  1.451      0.152      0.070
+``ring_clk``  ss_100C_1v60  ``valance_sched``      0.913      0.034      0.026
+``ring_clk``  ss_100C_1v60  ``valance_sched_q64``  1.086      0.046      0.032
+``ring_clk``  tt_025C_1v80  ``valance_sched``      0.521      0.028      0.021
+``ring_clk``  tt_025C_1v80  ``valance_sched_q64``  0.611      0.030      0.020
+``ring_clk``  ff_n40C_1v95  ``valance_sched``      0.352      0.022      0.017
+``ring_clk``  ff_n40C_1v95  ``valance_sched_q64``  0.411      0.022      0.013
+============  ============  =====================  =========  =========  ================
+
+The derivative's ``clk`` arrives 0.408 ns later at ss_100C_1v60 with less
+skew, and every port register of ``clk`` stands within the 0.5 ns that the
+sign-off allows. Its macro clock pins arrive 0.039 ns (ss_100C_1v60), 0.004 ns
+(tt_025C_1v80) and 0.001 ns (ff_n40C_1v95) earlier on average than its
+registers, and the worst slew at a register clock pin is 116.8 ps at
+tt_025C_1v80 (a spare flop), against the 150 ps that the sign-off allows.
+
+The port budgets are the same constraints. The hand-off constraints of the
+two blocks were compared line by line in both modes, and apart from the
+comment at their head and the design name they differ only in the reference
+pins of the port delays, which each block finds at its own mean arrival. The
+derivative's are ``u_cfg_regs.g_queue[49].weight[6]$_DFF_PP0_/CLK`` for the
+255 delays of ``clk`` and ``u_ring_node.out_shift[20]$_DFF_P_/CLK`` for the
+41 of ``ring_clk``. Because each budget counts from that mean arrival, it
+stands later at the derivative's clock pin. At ss_100C_1v60 a traffic
+manager input must arrive within 5.8 + 3.963 = 9.763 ns of the edge at the
+``clk`` pin, against 9.355 ns for ``valance_sched``.
+
+The worst setup path of the derivative is the output path to ``scan_out[0]``,
+which meets its 10 ns budget with 0.440 ns to spare, and the worst input path
+into a register starts at ``scan_in[1]`` with 0.452 ns
+(runs/signoff_q64_closure.rst, section 5.2). The slacks of each interface, as
+section 4.2 tabulates them, were not tabulated for the derivative.
+
+14.5 Timing views
+-----------------
+
+The derivative's views are written the same way as those of
+``valance_sched`` (section 1). Each Liberty view is written in a session of
+its own mode and corner from the extracted parasitics, without the driving
+cell of the constraints, and the constraints of each mode are written with
+all three corners loaded. The macros take the derates of section 11 in both
+blocks.
+
+The check of the timing views passed for the derivative in both modes at all
+three corners, with 296 slacks each. The closest is the output setup of
+``scan_out[2]`` at ss_100C_1v60 in mode ``func``, which the views give 9.2 ps
+less than flat timing of the block, 0.8 ps inside the 10 ps bound
+(runs/signoff_q64_closure.rst, section 4). The cause of that gap was not
+removed, and a longer wire behind a port cell in a later layout can take it
+over the bound. Unlike ``valance_sched`` (section 13), the derivative has no
+miss at ``fr_ready`` input hold.
+
+14.6 Scan
+---------
+
+Both blocks have ten chains on the same ports, nine on ``clk`` and one on
+``ring_clk``, with no inverter on any chain. The flop counts are listed
+below, from the committed chain view of each block.
+
+=======  ============  =================================  =================================  ===================================
+Chain    Clock         ``valance_sched``                  ``valance_sched_q64``              Ports
+=======  ============  =================================  =================================  ===================================
+0 to 8   ``clk``       985 or 986 each, 8,867 in all      1,100 or 1,101 each, 9,902 in all  ``scan_in[8:0]``, ``scan_out[8:0]``
+9        ``ring_clk``  187                                187                                ``scan_in[9]``, ``scan_out[9]``
+=======  ============  =================================  =================================  ===================================
+
+The derivative orders its chains by clock gate. Within each chain's band the
+flops behind one clock gate form one unit, and the chain visits every flop
+of a unit before it leaves it. Few shift hops then run between two branches
+of the tree, and the closure layout holds 78 hold buffers against 177 in
+``valance_sched`` (runs/signoff_q64_closure.rst, section 2). The flop order
+therefore differs from that of ``valance_sched``, and test patterns must be
+made from the derivative's own chain view. One load of its core chains takes
+1,101 cycles, 55.1 us at 20 MHz, against 986 cycles (49.3 us).
+
+14.7 Memories
+-------------
+
+The final DEFs of both blocks hold the same ten SRAM macros under the same
+instance names. Nine are ``sky130_sram_1kbyte_1rw1r_32x256_8`` (the eight
+words of the four descriptor banks and the frame list) and one is
+``sky130_sram_1kbyte_1rw1r_8x1024_8`` (the terminal map). The arrangement is
+the same, and in the derivative the upper bank row stands 20.70 um higher and
+the two east columns 34.50 um further east. The typical-only views, their
+derates and the pin limits of section 11 apply to both.
+
+14.8 Power and IR drop
+----------------------
+
+Power on the workload in mode ``func`` at tt_025C_1v80 is listed below by
+group, from the sign-off's power check of each run. The workload simulates
+549.4 us in the derivative and 513.6 us in ``valance_sched``.
+
+=====================  ===============  =====================
+Group                  signoff-1.2      signoff-q64-closure
+                       (mW)             (mW)
+=====================  ===============  =====================
+SRAM macros            80.2             80.3
+Clock tree             7.2              10.0
+Sequential             6.2              6.6
+Combinational          4.4              4.9
+Total                  98.0             101.8
+=====================  ===============  =====================
+
+The macros' share holds the same 50.0 mW that the sign-off configuration adds
+for the ten macros. The derivative's standard cells take 21.5 mW against
+17.8 mW, and its ``clk`` tree buffers 9.08 mW against 6.49 mW
+(``make area-power``, runs/signoff_q64_closure.rst, section 5.3). The clock tree
+group of the sign-off holds the tree buffers and the 453 clock gates, which
+take 0.84 mW. Leakage is 0.095 mW of the total. At 1.8 V the derivative's
+total is a mean current of 56.6 mA, against 54.5 mA.
+
+The static drop was analysed as in section 9.2, with the derivative's 55
+``VDD`` and 56 ``VSS`` pin shapes held at the ideal supply. The worst drop on
+each rail is listed below.
+
+=======  =====================  ==========  ==============  ================================================
+Rail     Block                  Drop (mV)   Drop (% of      Place
+                                            1.8 V)
+=======  =====================  ==========  ==============  ================================================
+``VDD``  ``valance_sched``      0.714       0.040           Frame list macro, at (1,958.45, 761.15) um
+``VDD``  ``valance_sched_q64``  0.701       0.039           Descriptor bank 0, word 0 macro, at
+                                                            (300.15, 1,271.75) um
+``VSS``  ``valance_sched``      0.625       0.035           Descriptor bank 2, word 0 macro, at
+                                                            (300.15, 264.35) um
+``VSS``  ``valance_sched_q64``  0.713       0.040           Terminal map macro, at (287.91, 771.17) um
+=======  =====================  ==========  ==============  ================================================
+
+14.9 Limits of the sign-off
+---------------------------
+
+The limits of section 13 apply to the derivative as well, with the
+differences below.
+
+* The ``clk`` insertion at ss_100C_1v60 is 3.963 ns, over the derivative's
+  aim of 3.555 ns, while its register skew of 0.356 ns meets the aim of
+  0.365 ns (runs/signoff_q64_closure.rst, section 3.4).
+* The check of the timing views has no listed miss and passes with 0.8 ps
+  to spare (section 14.5).
+* The mutant check caught 29 of 30 over all modules and 19 of 20 in control
+  logic, with ``selector.sv:61`` and ``cfg_regs.sv:181`` surviving
+  (doc/test_plan.rst, section 7).
+* The project's own checks (equivalence of the final netlist with the RTL,
+  scan shift, resets, port cells, spare cells and the absence of the 512x32)
+  passed on this layout in run make-signoff-1.3-q64 (runs/release.rst,
+  section 4).
