@@ -80,6 +80,9 @@
 
     localparam int WORKLOAD_CLASS_PICKS = 100;
 
+    // Intervals under backlog that a step with framer stalls must show
+    localparam int STALLED_BACKLOG = 250;
+
     task automatic run_workload();
         real mpps [3];
         int interval [3];
@@ -139,8 +142,9 @@
         // Status registers measure the two latencies in hardware
         reg_read(ADDR_STATUS + ST_MAX_PICK, max_pick);
         reg_read(ADDR_STATUS + ST_MAX_ENQUEUE, max_enqueue);
-        if (max_pick != order_pkg::max_interval) begin
-            fail($sformatf("MAX_PICK reads %0d, the framer port shows %0d", max_pick, order_pkg::max_interval));
+        if (max_pick < order_pkg::max_interval || max_pick > order_pkg::max_interval_high) begin
+            fail($sformatf("MAX_PICK reads %0d, the framer port shows %0d to %0d", max_pick, order_pkg::max_interval,
+                           order_pkg::max_interval_high));
         end
         if (max_enqueue != order_pkg::worst_enqueue) begin
             fail($sformatf("MAX_ENQUEUE reads %0d, isolated descriptors show %0d", max_enqueue,
@@ -169,6 +173,30 @@
         if (enqueue_latency_cycles > 9) begin
             fail($sformatf("enqueue latency %0d cycles misses the goal of 9", enqueue_latency_cycles));
         end
+
+        // Phase 4, every bound at zero behind a framer that stalls in bursts.
+        // The figures come from the phases above, with the framer ready, and
+        // this phase checks the tag order, the pick interval and MAX_PICK.
+        step_name = "phase 4, framer stalls";
+        clear_status();
+        order_pkg::start();
+        u_framer.ready_mode = u_framer.READY_BURSTS;
+        for (int i = 0; i < 600; i++) begin
+            void'(send_random(0, MODCODS - 1, 1, 300));
+        end
+        drain();
+        order_pkg::stop();
+        u_framer.ready_mode = u_framer.READY_HIGH;
+        if (order_pkg::backlog_intervals < STALLED_BACKLOG) begin
+            fail($sformatf("only %0d pick intervals under backlog in the zero-bound phase with stalls",
+                           order_pkg::backlog_intervals));
+        end
+        reg_read(ADDR_STATUS + ST_MAX_PICK, max_pick);
+        if (max_pick < order_pkg::max_interval || max_pick > order_pkg::max_interval_high) begin
+            fail($sformatf("MAX_PICK reads %0d under stalls, the framer port shows %0d to %0d", max_pick,
+                           order_pkg::max_interval, order_pkg::max_interval_high));
+        end
+        check_status();
     endtask
 
     // =======================================================================
@@ -369,6 +397,48 @@
     task automatic run_resets();
         run_core_reset();
         run_ring_reset();
+        core_reset_under_stalls();
+    endtask
+
+    // A core reset in bound-zero traffic behind a framer that stalls in
+    // bursts. The tag order is checked up to the reset, for the picks that
+    // no lost pick can precede, and again in the traffic after the clear.
+    task automatic core_reset_under_stalls();
+        step_name = "core reset under stalls";
+        setup_queues(0, 3);
+        set_bounds(0, 3, 0);
+        u_framer.ready_mode = u_framer.READY_BURSTS;
+        cycles(20);
+        clear_status();
+        order_pkg::start();
+        for (int i = 0; i < 300; i++) begin
+            void'(send_random(0, 3, 1, 370));
+        end
+        cycles(700);
+        if (pending_count < 20) begin
+            fail($sformatf("only %0d packets queued when the core reset comes", pending_count));
+        end
+        assert_core_reset();
+        cycles(20);
+        release_core_reset();
+        wait_until_cycle(FIRST_ACCEPT + 4);
+
+        step_name = "traffic after the reset under stalls";
+        setup_queues(0, 3);
+        set_bounds(0, 3, 0);
+        cycles(20);
+        order_pkg::start();
+        for (int i = 0; i < 300; i++) begin
+            void'(send_random(0, 3, 1, 370));
+        end
+        drain();
+        order_pkg::stop();
+        u_framer.ready_mode = u_framer.READY_HIGH;
+        if (order_pkg::backlog_intervals < STALLED_BACKLOG) begin
+            fail($sformatf("only %0d pick intervals under backlog after the core reset with stalls",
+                           order_pkg::backlog_intervals));
+        end
+        check_status();
     endtask
 
     // A write cut by a ring reset, which comes a ring cycle after the
@@ -436,12 +506,12 @@
         ring_reset_in_write(ADDR_TERMINAL + terminal, data, hold, -1, completed);
     endtask
 
-    // The order model holds only while the output never stalls, so the
-    // framer is ready throughout
+    // Ring resets while scheduling runs at bound zero behind a framer that
+    // stalls in bursts, with the tag order and the pick interval checked
     task automatic run_ring_reset();
         setup_queues(0, 3);
         set_bounds(0, 3, 0);
-        u_framer.ready_mode = u_framer.READY_HIGH;
+        u_framer.ready_mode = u_framer.READY_BURSTS;
         cycles(20);
         clear_status();
         order_pkg::start();
@@ -462,6 +532,7 @@
         reg_expect(ADDR_TERMINAL + 920, 'h00);
         drain();
         order_pkg::stop();
+        u_framer.ready_mode = u_framer.READY_HIGH;
         if (order_pkg::backlog_intervals < 400) begin
             fail($sformatf("only %0d picks under backlog around the ring resets", order_pkg::backlog_intervals));
         end
@@ -701,12 +772,15 @@
         enqueue_behind_pick("hazard 1", terminal_of(0, 0, 0), 2, 9);
         enqueue_behind_pick("hazard 1", terminal_of(3, 1, 0), 2, 9);
 
+        // Dense traffic behind a framer that stalls in bursts
         step_name = "hazards 5 and 7";
+        u_framer.ready_mode = u_framer.READY_BURSTS;
         for (int i = 0; i < 600; i++) begin
             void'(send_random(0, 3, 1, 370, core_cycle + random_range(0, 3)));
         end
         drain();
         order_pkg::stop();
+        u_framer.ready_mode = u_framer.READY_HIGH;
 
         step_name = "hazard 3";
         acm_lookup_sweep();

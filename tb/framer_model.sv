@@ -17,9 +17,16 @@ module framer_model (
     localparam int READY_HIGH   = 0;
     localparam int READY_LOW    = 1;
     localparam int READY_RANDOM = 2;
+    localparam int READY_BURSTS = 3;
 
     int     ready_mode = READY_HIGH;
     int     ready_percent = 60;
+
+    // Bursts: fr_ready low for 1 to BURST_CYCLES cycles, then high for 1 to
+    // twice BURST_CYCLES cycles, and so on
+    localparam int BURST_CYCLES = 40;
+    int     burst_left = 0;
+    bit     burst_low = 0;
 
     // Beat state
     bit          waiting = 0;
@@ -48,6 +55,8 @@ module framer_model (
     endfunction
 
     function automatic void beat(logic [47:0] data, longint first_cycle);
+        longint index;
+        index = order_pkg::enabled ? order_pkg::beat_transferred(core_cycle) : -1;
         if (data[47]) begin
             if (current != null) begin
                 if (reset_since_header) begin
@@ -68,6 +77,9 @@ module framer_model (
             current.length = int'(data[30:20]);
             current.pick = int'(data[15:0]);
             current.header_cycle = first_cycle;
+            current.header_xfer = core_cycle;
+            current.header_index = index;
+            current.last_xfer = core_cycle;
             current.idle_since = idle_since;
             if (data[19:16] != 0) begin
                 fail($sformatf("header bits [19:16] are %0h", data[19:16]));
@@ -91,6 +103,7 @@ module framer_model (
         if (data[47:32] != 0) begin
             fail($sformatf("handle beat bits [47:32] are %0h", data[47:32]));
         end
+        current.last_xfer = core_cycle;
         current.handles.push_back(int'(data[15:0]));
         handles_due--;
         if (handles_due > 0) begin
@@ -138,6 +151,14 @@ module framer_model (
         case (ready_mode)
             READY_HIGH: fr_ready = 1'b1;
             READY_LOW:  fr_ready = 1'b0;
+            READY_BURSTS: begin
+                if (burst_left == 0) begin
+                    burst_low = !burst_low;
+                    burst_left = random_range(1, burst_low ? BURST_CYCLES : 2 * BURST_CYCLES);
+                end
+                burst_left--;
+                fr_ready = !burst_low;
+            end
             default:    fr_ready = chance(ready_percent);
         endcase
 

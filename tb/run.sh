@@ -14,19 +14,22 @@ WORK=""
 BAD=""
 
 usage() {
-    echo "usage: tb/run.sh [--design FILE] [--bad] [--jobs N] [--work DIR] [TEST ...]"
+    echo "usage: tb/run.sh [--design FILE] [--bad] [--jobs N] [--work DIR] [--seeds FIRST-LAST] [TEST ...]"
     echo "  --design FILE  design file whose defines choose the top and CLASSES, design.json by default"
     echo "  --bad          also build each wrapper in tests/cases and require the bench to fail on it"
+    echo "  --seeds A-B    run each test once for every seed from A to B, not with the default seed"
     exit 2
 }
 
 TESTS=""
+SEEDS=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --design) DESIGN="$2"; shift ;;
         --bad)  BAD=1 ;;
         --jobs) JOBS="$2"; shift ;;
         --work) WORK="$2"; shift ;;
+        --seeds) SEEDS="$2"; shift ;;
         -h|--help) usage ;;
         -*) usage ;;
         *) TESTS="$TESTS $1" ;;
@@ -92,16 +95,16 @@ build() {
 # A run passes when its last line from the bench is BENCH PASS and no line
 # reports an error. The simulator's own closing report is skipped.
 run_one() {
-    local binary="$1" test="$2" log="$3"
+    local binary="$1" test="$2" log="$3" seed="${4:-}"
     local start end verdict
     start=$(date +%s.%N)
-    timeout 300 "$binary" "+test=$test" "+period_ns=$PERIOD_NS" > "$log" 2>&1
+    timeout 300 "$binary" "+test=$test" "+period_ns=$PERIOD_NS" ${seed:+"+seed=$seed"} > "$log" 2>&1
     end=$(date +%s.%N)
     verdict=$(grep -v '^- ' "$log" | tail -1)
     if [ "$verdict" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|BENCH ERROR|%Error" "$log"; then
-        printf "%-12s PASS  %6.2f s\n" "$test" "$(awk "BEGIN { print $end - $start }")"
+        printf "%-12s PASS  %6.2f s\n" "$test${seed:+ +seed=$seed}" "$(awk "BEGIN { print $end - $start }")"
     else
-        printf "%-12s FAIL  %6.2f s  (%s)\n" "$test" "$(awk "BEGIN { print $end - $start }")" "$log"
+        printf "%-12s FAIL  %6.2f s  (%s)\n" "$test${seed:+ +seed=$seed}" "$(awk "BEGIN { print $end - $start }")" "$log"
     fi
 }
 export -f run_one
@@ -110,11 +113,20 @@ export PERIOD_NS
 build "$WORK" $RTL_FILES || exit 1
 mkdir -p "$WORK/logs"
 rm -f "$WORK"/logs/*.log
-results=$(for test in $TESTS; do echo "$test"; done \
-    | xargs -P "$JOBS" -I{} bash -c "run_one $WORK/obj/bench {} $WORK/logs/{}.log")
+if [ -n "$SEEDS" ]; then
+    case "$SEEDS" in
+        [0-9]*-[0-9]*) ;;
+        *) echo "--seeds takes FIRST-LAST, not $SEEDS"; exit 2 ;;
+    esac
+    results=$(for test in $TESTS; do for seed in $(seq "${SEEDS%-*}" "${SEEDS#*-}"); do echo "$test $seed"; done; done \
+        | xargs -P "$JOBS" -L1 bash -c 'run_one '"$WORK"'/obj/bench "$0" '"$WORK"'/logs/"$0".seed"$1".log "$1"')
+else
+    results=$(for test in $TESTS; do echo "$test"; done \
+        | xargs -P "$JOBS" -I{} bash -c "run_one $WORK/obj/bench {} $WORK/logs/{}.log")
+fi
 echo "$results"
 case " $TESTS " in
-    *" workload "*) grep -h '^FIGURE' "$WORK/logs/workload.log" ;;
+    *" workload "*) [ -z "$SEEDS" ] && grep -h '^FIGURE' "$WORK/logs/workload.log" ;;
 esac
 failed=$(echo "$results" | grep -c ' FAIL ')
 passed=$(echo "$results" | grep -c ' PASS ')

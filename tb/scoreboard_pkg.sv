@@ -36,6 +36,9 @@ package scoreboard_pkg;
         int     pick;
         int     handles [$];
         longint header_cycle;
+        longint header_xfer;
+        longint header_index;
+        longint last_xfer;
         longint idle_since;
         longint pick_time;
         int     first_length;
@@ -414,8 +417,12 @@ package scoreboard_pkg;
         if (trace) begin
             $display("TRACE frame %0d %0d %0d %0d", item.pick_time, modcod, item.count, item.handles[0]);
         end
-            if (order_pkg::enabled && item.count == 1) begin
-                order_pkg::pick(first.id, item.pick_time);
+            if (order_pkg::enabled) begin
+                order_pkg::frame(modcod, item.count, item.pick_time, item.header_xfer, item.header_index,
+                                 item.last_xfer);
+                if (item.count == 1) begin
+                    order_pkg::pick(first.id, item.pick_time);
+                end
             end
 
             if (phase_id > 0 && first.accepted >= phase_start) begin
