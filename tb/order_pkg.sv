@@ -42,10 +42,10 @@ package order_pkg;
     // T + 1 and T + 2 and is appended in T + 3, where it still counts
     // against its MODCOD. Its frame can close at the append at the
     // earliest. The mask applied at P0 in cycle p is registered from the
-    // state of cycle p - 1. The bench takes a header as surely taken one
-    // cycle earlier than the pipeline allows (TAKE_LATENCY 4, not 5), and
-    // as possibly taken from the transfer of the beat six ahead of it.
-    localparam int TAKE_LATENCY   = 4;
+    // state of cycle p - 1. The bench takes a header as surely taken
+    // TAKE_LATENCY cycles before its transfer, and as possibly taken from
+    // the transfer of the beat BEATS_IN_OUTPUT ahead of it.
+    localparam int TAKE_LATENCY   = 5;
     localparam int BEATS_IN_OUTPUT = 6;
     localparam int APPEND_DELAY   = 3;
     localparam int FREE_LATENCY   = 3;
@@ -123,6 +123,7 @@ package order_pkg;
                 last_seen_pick[q] = -1000000;
             end
             beat_xfer.delete();
+            state_cycle = -1;
             max_interval = 0;
             max_interval_high = 0;
             backlog_intervals = 0;
@@ -248,6 +249,7 @@ package order_pkg;
             item.header_index = header_index;
             item.last_xfer = last_xfer;
             modcod_frames[modcod].push_back(item);
+            state_cycle = -1;
         endfunction
 
         // -------------------------------------------------------------------
@@ -340,7 +342,7 @@ package order_pkg;
                 end
                 // A close at the append of the next pick in cycle s is the
                 // entry that the pick in flight counts, not one more
-                if (f.header_xfer - TAKE_LATENCY - 1 <= s
+                if (f.header_xfer - TAKE_LATENCY - 1 < s
                     || (i + 1 < modcod_frames[m].size()
                         && modcod_frames[m][i + 1].pick_time + APPEND_DELAY < s)) begin
                     n++;
@@ -377,25 +379,43 @@ package order_pkg;
             return BLOCKS - used >= 1 + flying;
         endfunction
 
-        // MODCOD m in the mask applied at P0 in cycle p, for certain
-        static function bit surely_eligible(int m, longint p);
+        // Both bounds for every MODCOD at P0 in cycle p: surely in the mask
+        // applied there, and surely out of it, with both entries taken
+        // counting the pick in flight
+        static longint state_cycle = -1;
+        static bit     state_sure [MODCODS];
+        static bit     state_held [MODCODS];
+
+        static function void modcod_state(longint p);
+            bit blocks;
             longint s;
-            s = p - 1;
-            if (hidden_picks(m, s)) begin
-                return 1'b0;
+            if (p == state_cycle) begin
+                return;
             end
-            return entries_high(m, s) + in_flight(m, s) <= 1 && blocks_free(s);
+            state_cycle = p;
+            s = p - 1;
+            blocks = blocks_free(s);
+            for (int m = 0; m < MODCODS; m++) begin
+                int flying;
+                if (hidden_picks(m, s)) begin
+                    state_sure[m] = 1'b0;
+                    state_held[m] = 1'b0;
+                    continue;
+                end
+                flying = in_flight(m, s);
+                state_sure[m] = blocks && entries_high(m, s) + flying <= 1;
+                state_held[m] = entries_low(m, s) + flying >= 2;
+            end
         endfunction
 
-        // MODCOD m out of that mask for certain: both entries taken, counting
-        // the pick in flight
-        static function bit surely_ineligible(int m, longint p);
-            longint s;
-            s = p - 1;
-            if (hidden_picks(m, s)) begin
-                return 1'b0;
-            end
-            return entries_low(m, s) + in_flight(m, s) >= 2;
+        static function bit sure_at(int m, longint p);
+            modcod_state(p);
+            return state_sure[m];
+        endfunction
+
+        static function bit held_at(int m, longint p);
+            modcod_state(p);
+            return state_held[m];
         endfunction
 
         // Head of queue q present at P0 in cycle p
@@ -555,10 +575,10 @@ package order_pkg;
                         if (head_at(q, p) == null) begin
                             continue;
                         end
-                        if (!surely_ineligible(q / classes, p)) begin
+                        if (!held_at(q / classes, p)) begin
                             possible = 1'b1;
                         end
-                        if (!reported && surely_eligible(q / classes, p)) begin
+                        if (!reported && sure_at(q / classes, p)) begin
                             fail($sformatf("pick interval %0d (picks at %0d and %0d), but queue %0d was eligible at P0 in cycle %0d",
                                            pick_time - last_pick, last_pick, pick_time, q, p));
                             reported = 1'b1;
@@ -570,7 +590,7 @@ package order_pkg;
                 end
                 for (int q = 0; q < queue_count(); q++) begin
                     if (head_at(q, last_pick + APPEND_DELAY) != null
-                        && surely_eligible(q / classes, last_pick + APPEND_DELAY)) begin
+                        && sure_at(q / classes, last_pick + APPEND_DELAY)) begin
                         backlog = 1'b1;
                     end
                 end
@@ -586,7 +606,7 @@ package order_pkg;
             end
 
             // The winner's MODCOD must not have been held back for certain
-            if (surely_ineligible(winner.queue / classes, pick_time - 2)) begin
+            if (held_at(winner.queue / classes, pick_time - 2)) begin
                 fail($sformatf("pick at %0d took queue %0d, whose MODCOD %0d had both closed-frame entries taken, counting a pick in flight",
                                pick_time, winner.queue, winner.queue / classes));
             end
@@ -594,7 +614,7 @@ package order_pkg;
             // Enqueue latency of an isolated descriptor whose MODCOD was surely
             // in the mask
             if (alone && last_pick <= winner.accepted + 5
-                && surely_eligible(winner.queue / classes, winner.accepted + PICK_DELAY - 2)) begin
+                && sure_at(winner.queue / classes, winner.accepted + PICK_DELAY - 2)) begin
                 isolated++;
                 if (pick_time - winner.accepted - SELECT_DELAY > worst_enqueue) begin
                     worst_enqueue = int'(pick_time - winner.accepted - SELECT_DELAY);
@@ -620,8 +640,8 @@ package order_pkg;
                 if (rival == null) begin
                     continue;
                 end
-                if (!surely_eligible(q / classes, pick_time - 2)) begin
-                    if (surely_ineligible(q / classes, pick_time - 2)) begin
+                if (!sure_at(q / classes, pick_time - 2)) begin
+                    if (held_at(q / classes, pick_time - 2)) begin
                         rivals_held++;
                     end else begin
                         rivals_unsure++;
