@@ -202,3 +202,16 @@ output_pct = [0.0, 50.0]
 [[timing.macro_pin]]
 name = ["*.u_ram/addr0*", "*.u_ram/addr1*", "*.u_ram/wmask0*"]
 reason = "the SRAM views limit these pins to 0.04 ns, the end of their slew tables, which no cell of the kit meets into the pin's load; the constraints hold them to 1.0 ns and the flow repairs them to 0.3 ns"
+
+# Each shows only behind a framer that stalls in bursts, passes the bench of
+# release 1.3, and must fail the tag order or pick interval check of the
+# hazards run's dense traffic
+[[fault]]
+name = "mask_held_after_late_close"
+patch = "tests/faults/mask_held_after_late_close.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+name = "idle_append_p0_repeats"
+patch = "tests/faults/idle_append_p0_repeats.patch"
+fails = "bench:run/test=hazards"
