@@ -12,10 +12,10 @@ include model/model.mk
 include flow/flow.mk
 include scripts/own_checks.mk
 
-.PHONY: help bench bench-q64 signoff-function signoff-faults ci-flow signoff layout rtl-q64 rtl-q64-check rtl-q64-negative
+.PHONY: help bench bench-q64 bench-sweep stall-diagnosis signoff-function signoff-faults ci-flow signoff layout rtl-q64 rtl-q64-check rtl-q64-negative
 
 help:
-	@echo "targets: model-test model-table model-negative bench bench-q64 signoff-function signoff-faults setup synth floorplan place flow-check"
+	@echo "targets: model-test model-table model-negative bench bench-q64 bench-sweep stall-diagnosis signoff-function signoff-faults setup synth floorplan place flow-check"
 	@echo "         floorplan-check flow-tests equivalence early ci-flow"
 	@echo "         cts groute route final gds picture clock-report exception-report route-tests equivalence-final"
 	@echo "         own-checks own-checks-negative layout handoff handoff-update handoff-manifest handoff-repeat"
@@ -30,6 +30,18 @@ bench:
 
 bench-q64:
 	tb/run.sh --design design_q64.json
+
+# Seeds 1 to 20 of the runs with framer stalls in their order-checked steps,
+# at both sizes, outside the sign-off bench
+SWEEP_SEEDS ?= 1-20
+bench-sweep:
+	tb/run.sh --work $(BUILD)/sweep_48 --seeds $(SWEEP_SEEDS) workload resets hazards
+	tb/run.sh --design design_q64.json --work $(BUILD)/sweep_64 --seeds $(SWEEP_SEEDS) workload resets hazards
+
+# The two ring-reset runs that failed under random stalls at commit ae58b2a,
+# listed in the design's state (runs/stall_diagnosis.rst)
+stall-diagnosis:
+	scripts/stall_diagnosis.sh $(BUILD)/stall_diagnosis
 
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
