@@ -182,11 +182,13 @@ library's driving cells, as before.
 ===========================
 
 The project's checks ran on the same layout, each with its failing cases.
-Their last lines were these.
+Their last lines were these, except the first, which gives the result of the
+equivalence check (``make equivalence-final``) in this record's words rather
+than as the tool's own verdict line.
 
 .. code-block:: text
 
-   eqcheck: Verdict: EQUIVALENT (exit 0), final netlist against the RTL
+   equivalence-final: equivalent, exit code 0, final netlist against the RTL
    0 of 6 sessions differ from sign-off by more than 25 ps
    exception-report: 4278 excepted of 42514 timed endpoints in both modes, as sign-off recorded
    port_wires: 177 ports (108 in, 69 out), 0 failed, 24 exempt, worst distance 21.9 um, worst routed 21.7 um
