@@ -63,26 +63,34 @@ at a time) at commit ae58b2a, and vary with the load of the machine.
 ============  ===========================================================  =====================  ========================  =========  =========
 Run           Provokes and checks                                          Specification          Hazards and findings      48 queues  64 queues
 ============  ===========================================================  =====================  ========================  =========  =========
-workload      Backlog over all MODCODs, backlog on MODCOD 15, then every   3.4, 3.5, 5.3, 7.2     R2, R4, R12               0.7 s      0.9 s
+workload      Backlog over all MODCODs, backlog on MODCOD 15, then every   3.4, 3.5, 5.3, 7.2     R2, R4, R12, hazard 6     0.7 s      0.9 s
               bound at zero with isolated descriptors and random backlog.
               Every class carries at least 100 of the picks that the tag
               order checks. Prints the three figures and compares them
-              with ``MAX_PICK`` and ``MAX_ENQUEUE``.
-resets        Core reset with a frame part sent, the ring running and a    8, 8.1, 8.2, 9         hazards 3, 8 and 10,      1.0 s      1.4 s
+              with ``MAX_PICK`` and ``MAX_ENQUEUE``. Then phase 4: every
+              bound at zero behind a framer that stalls in bursts, with
+              the tag order, the pick interval and ``MAX_PICK`` checked
+              and no figure taken.
+resets        Core reset with a frame part sent, the ring running and a    8, 8.1, 8.2, 9         hazards 3, 6, 8 and 10,   1.0 s      1.4 s
               write in flight. Descriptor accepted at cycle count 1025,                           R15, R17, S4, S6
               ACM updates at 1023 (ignored) and 1024 (taken), terminal
               write during the clear. A pulse on ``rst_n`` between two
               rising edges with ``test_mode`` high, cutting a frame of 38
               handles while its beats stream, then the clear, the reset
               values and a header first. Ring reset during a write with
-              scheduling running at bound zero and the framer ready,
-              input during the ring reset, a request cut by it, and the
-              first request at the third rising edge after the release.
+              scheduling running at bound zero behind a framer that
+              stalls in bursts, input during the ring reset, a request
+              cut by it, and the first request at the third rising edge
+              after the release. A core reset in bound-zero traffic
+              behind such a framer, with the tag order checked before
+              the reset and in the traffic after the clear.
 hazards       Enqueue behind the pick of a queue's only packet at every    3.4, 3.5, 4, 5.3, 9    hazards 1 to 7            0.4 s      0.5 s
               offset, back-to-back enqueues, dense traffic with the free
-              list in use, lookups swept against an ACM write and against
-              a ring write, two ACM updates of one terminal, a burst
-              behind a stalled framer, stale heads raised to V that tie.
+              list in use behind a framer that stalls in bursts, with the
+              tag order checked, lookups swept against an ACM write and
+              against a ring write, two ACM updates of one terminal, a
+              burst behind a stalled framer, stale heads raised to V that
+              tie.
 review        R1, R3, R5, R6 and R7 and the second-review cases by name,   3.2, 3.3, 5.3, 6.3, 9  R1, R3, R5, R6, R7,       1.2 s      1.4 s
               each as the review describes it. S2 is swept over every                             hazards 1, 9, 11, S1 to
               offset of the pick loop with one block free.                                        S3, S5
@@ -140,6 +148,14 @@ gives 14.7 s for them, against 19.0 s before, and the design files allow
 40 s. The 43 s of run signoff-q64 was measured while layout runs shared the
 machine's cores, and the 19.0 s above with none.
 
+The times above are those of release 1.3. The machine of release 1.4 is
+slower: there, with nothing else running, the eleven runs of the release 1.3
+bench (commit 9d745fe) took 36.5 s one after another at 64 queues, and the
+stalled steps of this release add about 2 s to them (workload 1.9 s to 2.5 s,
+resets 3.1 s to 2.6 s and hazards 0.8 s in single runs that vary by about a
+second). The sign-off command's own figure at 64 queues is given in
+section 9.
+
 Nearly all of the time is the simulator evaluating the design, in proportion
 to the simulated time, and the bench's own work takes a few percent of it.
 The remaining time is set by the checks. The stalls run needs its stall of
@@ -192,15 +208,79 @@ the port was idle). Pick times of a MODCOD's frames increase, and no pick
 time lies before acceptance plus 10. At the end of each part of a run the
 status registers are read and compared with the counts of the scoreboard.
 
-With every bound at zero each frame shows one pick. The order model then
-checks that each pick took the smallest finish tag among the queue heads
-that were eligible (accepted at least 10 cycles before the pick time), with
-ties to the lower queue. Tags are kept unwrapped. The specification does not
-say in which cycle between acceptance and commit V is read, so a tag is held
-as the range of the values of V in that window, and each pick narrows the
-ranges. Picks are also checked to be exactly 5 cycles apart whenever a head
-was eligible at the start of the selection, and an isolated descriptor must
-have pick time a + 10.
+With every bound at zero each frame shows one pick, and the order model
+checks the picks of the zero-bound steps in pick order. Frames reach the port
+in the order of closing, so a pick is taken only once no descriptor that has
+not yet reached the port can have an earlier pick time: the first such
+descriptor of each queue is picked no earlier than its acceptance plus 10
+and the last seen pick of its queue plus 5. Tags are kept unwrapped. The
+specification does not say in which cycle between acceptance and commit V is
+read, so a tag is held as the range of the values of V in that window, and
+each pick narrows the ranges. A head whose MODCOD was held back falls behind
+V, and the scrubber raises it to V, so a head's tag at P0 is held between its
+own lower bound and the later of its own upper bound and V at P0. A refill
+writes the winner's tag, which the scrubber may have raised, plus the cost,
+raised to V.
+
+The model keeps the eligibility of each MODCOD by plan section 6.2 from what
+it sees at the framer port and from its own scoreboard, and never from a
+signal of the design. The mask applied at P0 is registered, so each MODCOD
+is judged in the cycle before the P0:
+
+* Entries: each frame of the MODCOD may hold an entry from its pick time plus
+  3 (the append, where a frame that the packet fills closes at once) until
+  its header is taken. The header is surely taken 5 cycles before it
+  transfers, and may have been taken once the beat six ahead of it in the
+  output has transferred.
+* Pick in flight: a pick counts against its MODCOD from the cycle after its
+  pick time (P3) to its append three cycles after the pick time.
+* Blocks: each frame holds its blocks from the append until its last beat has
+  transferred 3 cycles before, and one block more is kept for a pick in
+  flight of any MODCOD.
+* Waiting full close (hazard 11): the frame that a pick fills alone is one
+  of the MODCOD's frames from its append, so it counts as an entry.
+
+A MODCOD is surely in the mask when the entries that it may hold and its pick
+in flight come to at most one and the blocks leave one free besides the one
+for a pick in flight. It is surely out of it when frames surely closed before
+that cycle, which cannot yet have been taken, and its pick in flight come to
+two. A frame is surely closed once its header has transferred more than 6
+cycles later or the next pick of its MODCOD has been appended before that
+cycle, because a close at the append of the next pick is the entry that
+this pick in flight counts. A MODCOD that is neither is unsure, and no check
+judges it.
+
+The window comes from the output pipeline of plan section 6.3: a header taken
+from its entry passes the request, memory, catch and skid stages and the
+output register and transfers 5 cycles later at the earliest, and the
+output takes a header only with at most four beats in its stages and one in
+its output register. The bench cannot know how long a header or a block waits
+in that pipeline behind a stalled framer, so the entries and blocks of a
+MODCOD are known only within this window.
+
+The checks of each selection are the following:
+
+* The pick took the smallest tag among the heads whose queue had a head
+  accepted at least 10 cycles before the pick and whose MODCOD was surely in
+  the mask, with ties to the lower queue.
+* The MODCOD of the pick was not surely out of the mask.
+* P0 repeated only while no head's MODCOD was surely in the mask. The first
+  P0 after a pick is the cycle of its append, 3 cycles after its pick time,
+  and the P0 of the next pick is 2 cycles before that pick's time. Under
+  backlog picks are therefore exactly 5 cycles apart.
+* ``MAX_PICK`` lies between the longest interval whose first P0 had a queue
+  surely eligible and the longest whose every repeated P0 had a queue that
+  was not surely held back. By interface section 7.2 an interval counts only
+  where every cycle had an eligible queue or a pick in flight, and a P0 that
+  found no queue eligible, in the append cycle or after it, has neither.
+* An isolated descriptor whose MODCOD was surely in the mask at its P0 has
+  pick time a + 10.
+
+A core reset loses the picks whose frames had not reached the port, so the
+model then takes only the picks that none of those can precede and starts
+again after the clear. Each zero-bound step prints the picks, the rival heads
+compared, those held back by their MODCOD, those left unsure and the
+intervals under backlog.
 
 4. Workload figures
 ===================
@@ -254,7 +334,9 @@ one built, and it fails when the renamed module line is missing. Logs are in bui
 and build/tb_q64/logs/ for 64 queues. The bench takes
 ``+seed=N``, ``+errors=N`` (messages before a run stops, 20 by default) and
 ``+trace``, which prints acceptances, frames and tags for replay in the
-reference model.
+reference model. ``tb/run.sh --seeds A-B RUN ...`` runs each named run once
+for every seed from A to B, and ``make bench-sweep`` runs seeds 1 to 20 of
+workload, resets and hazards at both sizes.
 
 Runs that fail on the RTL as it stands are listed in signoff/pending.
 
@@ -273,20 +355,57 @@ are not checked by the bench, because they are tied low in the RTL and driven
 by the chains in a netlist. The scan shift simulation of the project's own
 checks covers them.
 
-The order model assumes that no MODCOD is held back by its closed-frame
-entries, so every step with the tag order checked keeps the framer ready.
-Under output stalls a MODCOD whose two entries are taken is not eligible.
-The block can then pass over a head with a smaller tag, or leave more than
-5 cycles between picks, and the model reports either as a fault. The bench
-does not model when the output frees an entry, so the check cannot allow for
-it. With random stalls in the ring reset step of the resets run
-(commit ae58b2a), ``+seed=1`` at 48 queues failed with a pick interval of 7
-cycles under backlog, and ``+seed=12`` at 64 queues with a pick that passed
-over a smaller tag of queue 10. Both are taken for such false reports, but
-the block's state in them was not inspected, so a real fault behind either
-is not ruled out. That step therefore holds the framer ready,
-and no run applies a ring reset while the output stalls. A fault that shows
-only when a ring reset meets a stalled output is not caught by the bench.
+Under framer stalls the order model judges a MODCOD only where the window of
+section 3 bounds it. A rival head whose MODCOD is unsure is not compared, a
+repeated P0 is a miss only where some MODCOD was surely in the mask, and
+``MAX_PICK`` is held only between two bounds. At commit a64e7e5 the stalled
+steps compared 3,732 to 20,559 rival heads and left 101 to 1,533 unsure in
+each step (tb/run.sh at both sizes, the counts that each step prints), so a
+wrong pick among unsure MODCODs is not caught. The window counts a frame that
+closes at the append of the next pick of its MODCOD both as a closed frame and
+as that pick in flight, because the bench cannot tell such a close from a
+close without a pick two cycles before it. In those cycles a MODCOD with one
+such frame is never surely in the mask. The bench does not model when a close
+without a pick comes, only that it comes at the append or later. A head that
+the scrubber may have raised is compared at the later of its tag and V, so a
+wrong order among heads behind V is not caught, and the scrubber is seen only
+through the order of picks. The stalls come in bursts of 1 to 40 cycles with
+``fr_ready`` low, each followed by 1 to 80 cycles with it high. Few MODCODs
+then have both entries taken: the steps counted 0 to 34 rival heads held back
+for certain.
+
+The window was derived from the output pipeline and first taken one cycle
+wider (a header surely taken 4 cycles before its transfer). With it, the fault
+idle_append_p0_repeats of section 8 passed every run, and with the exact
+5 cycles it fails. With the exact window, the check that a pick's MODCOD was
+not surely held back first failed falsely, at ``+seed=3`` of workload and
+``+seed=8``, 18 and 19 of resets at 48 queues, because a frame closed by the
+append of the next pick was counted beside that pick in flight. Frames are now
+taken as surely closed only before that append (commit a64e7e5).
+
+The fault idle_append_p0_repeats is caught narrowly. In the sign-off
+command's fault check it failed the hazards run at 48 queues and the resets
+run at 64 queues, with a few intervals each, while the other run passed. On
+the project's build with ``tb/run.sh`` the 64-queue hazards run fails on it
+and the resets run passes. Each configuration names the run that the sign-off
+command saw fail.
+
+The two ring-reset runs that failed under random stalls in release 1.3
+(``+seed=1`` at 48 queues and ``+seed=12`` at 64 queues) were read in the
+design's state in run stall-diagnosis (runs/stall_diagnosis.rst). Both were
+false reports of the bench's earlier model, which took every head as
+eligible 10 cycles after acceptance. In both, the MODCOD had one entry taken
+by a frame behind the stalled output and a pick in flight, so plan
+section 6.2 kept it out of the mask. The ring reset step now runs with stalls
+in bursts, and a core reset meets bound-zero traffic behind a stalled framer
+at the end of the resets run.
+
+Seeds 1 to 20 of workload, resets and hazards, the three runs with stalled
+order-checked steps, passed at both sizes (``make bench-sweep``, 60 of 60 at
+each size, at commit a64e7e5). Seeds 1 to 20 also passed at commit 40d2469,
+with the wider window. No failure of the sweep is left unexplained: the four
+false failures above came before the fix, and none after it.
+
 The core reset pulse of the resets run keeps ``test_mode`` high for four core
 cycles with ``scan_en`` low and both clocks at their functional periods. The
 sign-off modes time neither that combination nor a release of ``rst_n``
@@ -477,7 +596,7 @@ failed on that mutant applied by hand.
 8. Faults of the design
 =======================
 
-Both sign-off configurations list the same seven faults, each as a patch in
+Both sign-off configurations list the same nine faults, each as a patch in
 tests/faults. The sign-off command plants each in a copy of the project and
 requires the named run to fail. Two faults undo a rule of the review. Both
 were caught in a faults run on a clean clone of commit 55bec7b (2 of 2,
@@ -512,7 +631,28 @@ veto_lost_after_selection         No close of a candidate is held back in     cl
 cut_map_access_held               A terminal-map access whose request is      ring_ratios   ring_ratios, while
                                   lost as the map answers keeps the map                     resets passes
                                   state, and the core takes no request again
+mask_held_after_late_close        A MODCOD whose last free entry a close      hazards       hazards, resets and
+                                  without a pick took stays out of the mask                 workload at both
+                                  until both entries are free                               sizes
+idle_append_p0_repeats            After a P0 in an append cycle that found    hazards at    hazards and resets
+                                  no queue eligible with a queue non-empty,   48, resets    at 48 queues; one of
+                                  the next P0 repeats too                     at 64         them at 64 (section 6)
 ================================  ==========================================  ============  ====================
+
+The last two faults show only behind a framer that stalls in bursts. Each
+passed all eleven runs of the release 1.3 bench (commit 9d745fe) at both
+sizes, with the patch applied to a copy, and fails only the new checks of the
+stalled steps: mask_held_after_late_close with a pick interval over 5 cycles
+while a queue was surely eligible and with a pick that passed over a smaller
+tag of a MODCOD surely in the mask, and idle_append_p0_repeats with a pick
+interval of 7 cycles while a queue was surely eligible at the second P0. In
+``signoff run --only lock,design,bench,faults`` of both configurations on the
+bench of commit a64e7e5, with the same checks computed once per queue as
+before that commit, and both faults named for the hazards run (run
+faults-1.4), the 48-queue check caught 9 of 9, and the 64-queue check caught
+8 of 9, because idle_append_p0_repeats failed its resets run and passed its
+hazards run there. The 64-queue configuration therefore names the resets run
+(commit 2d1a58f), and section 9 gives the full sign-off runs.
 
 The first fault is reported by the frame builder's own assertion that a
 block is free at every append. Built without assertions, both runs still
@@ -600,7 +740,8 @@ Runs together                       14.3 s              14.0 s
 10. Changes since release 1.2
 =============================
 
-The bench changed after release 1.2 (commit 7cbaf46) as listed below.
+The bench changed after release 1.2 (commit 7cbaf46) as listed below. The
+last four rows are those of release 1.4.
 
 ========================  ==================================================  ========================================
 Change                    What changed                                        Reason
@@ -642,5 +783,23 @@ Agents on the clock edge  The agents act on each falling edge, and 1 ps       Re
                           or an edge of the other clock comes at the same     cuts the run time by about a fifth
                           time (commit ae58b2a).                              (section 2). Every run's log is the same
                                                                               at both sizes apart from its time.
+Eligibility in the order  The order model bounds each MODCOD's entries,       Under framer back-pressure the earlier
+model                     pick in flight and blocks from the framer port,     model took every head as eligible and
+                          compares only heads surely in the mask with raised  reported false misses (section 6), so no
+                          tags up to V, checks repeated P0s, picks of held    stalled step checked the order.
+                          MODCODs and ``MAX_PICK`` against a range (commits
+                          40d2469 and a64e7e5).
+Stalls in the order-      Framer stalls in bursts in the workload's new       Checks the tag order and the pick
+checked steps             phase 4, the hazards run's dense traffic and the    interval with the output stalled, as the
+                          ring reset step, which had held the framer ready    framer drives it in operation. The
+                          since commit d3b3b45, and a core reset in           figures stay measured with the framer
+                          bound-zero traffic under stalls at the end of the   ready.
+                          resets run (commit 40d2469).
+Seeds                     ``tb/run.sh --seeds A-B`` runs each run for a       The seed sweep of section 6.
+                          range of seeds, and ``make bench-sweep`` runs
+                          seeds 1 to 20 of the three stalled runs at both
+                          sizes (commits 40d2469 and 126a14b).
+Faults behind stalls      mask_held_after_late_close and                      Faults that only the new checks catch
+                          idle_append_p0_repeats in both configurations       (section 8).
+                          (commit 2d1a58f).
 ========================  ==================================================  ========================================
-
