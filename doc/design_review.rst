@@ -393,9 +393,15 @@ C7    The bench's eleven runs took 43 s at 64     Minor     The 43 s was timed w
       command advises.                                      edge, every log unchanged, and the runs
                                                             take 14.7 s in the sign-off's bench check.
 
-C8    The ring reset step holds the framer        Minor     Open and listed. The order check fails      test plan section 6
-      ready, so no run puts a ring reset under              falsely under stalls, since the bench does
-      output stalls.                                        not model when the output frees an entry.
-                                                            The test plan names the loss and the two
-                                                            failing seeds.
+C8    The ring reset step holds the framer        Minor     Closed in release 1.4. Both failing seeds   stall-diagnosis,
+      ready, so no run puts a ring reset under              were read in the design's state: false      bench and faults
+      output stalls.                                        reports of a model that took every head     (make-signoff-1.4-48,
+                                                            as eligible, where plan section 6.2 held    make-signoff-1.4-q64),
+                                                            the MODCOD back. The order model now        bench-sweep-1.4
+                                                            bounds each MODCOD's eligibility from the
+                                                            port, the ring reset step and three other
+                                                            order-checked steps run with stalls in
+                                                            bursts, seeds 1 to 20 pass at both sizes,
+                                                            and two faults behind stalls fail them.
+                                                            No design fault was found.
 ====  ==========================================  ========  ==========================================  ====================
