@@ -2,7 +2,125 @@
 Valance-SCHED release notes
 =================================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 checks the tag order and the pick interval under framer
+back-pressure, which the framer drives from logic in ordinary operation, and
+reads in the design's state the two runs that had failed under random stalls
+in release 1.3. Neither showed a fault of the design, so the RTL, the
+constraints, the flow and both layouts stay as released: ``valance_sched``
+at release 1.2 and ``valance_sched_q64`` at release 1.3. No ECO was made and
+no limit changed. The release commit is 7535567. The bench, its faults and
+the diagnosis changed; the design did not.
+
+1.1 Changes
+-----------
+
+- Diagnosis (run stall-diagnosis, runs/stall_diagnosis.rst). ``+seed=1`` at
+  48 queues, a 7-cycle pick interval, and ``+seed=12`` at 64 queues, a pick
+  that passed over a smaller tag of queue 10, were re-run on the bench of
+  commit ae58b2a with the random stalls in the ring reset step and listed
+  cycle by cycle with a probe of the design's state. In both the MODCOD had
+  one closed-frame entry taken by a frame behind the stalled output and a
+  pick in flight, so plan section 6.2 kept it out of the mask. Both were
+  false reports of the bench, whose model took every head as eligible.
+  ``make stall-diagnosis`` repeats them.
+- Order model (doc/test_plan.rst, section 3). The bench keeps each MODCOD's
+  eligibility from the frames at the framer port, with a stated window for
+  the take of a header and the read of a block, never from a signal of the
+  design. It compares a pick only with heads surely in the mask, allows for
+  tags that the scrubber raised to V, fails a repeated P0 while a queue was
+  surely eligible and a pick of a MODCOD surely held back, and holds
+  ``MAX_PICK`` between the intervals that it must and may count.
+- Stalls. The workload run has a fourth phase at bound zero behind a framer
+  that stalls in bursts, and the hazards run's dense traffic and the ring
+  reset step run behind such a framer. The resets run ends with a core reset
+  in bound-zero traffic under stalls. The figures stay measured with the
+  framer ready.
+- Faults. mask_held_after_late_close and idle_append_p0_repeats show only
+  behind a stalled framer. Each passed every run of the release 1.3 bench at
+  both sizes and fails the new checks (doc/test_plan.rst, section 8).
+- Seeds. ``tb/run.sh --seeds`` and ``make bench-sweep``: seeds 1 to 20 of
+  workload, resets and hazards pass at both sizes.
+- The record of release 1.2 gives the equivalence check's result in its own
+  words rather than as the tool's verdict line.
+
+1.2 Runs
+--------
+
+Both blocks were rebuilt from fresh clones with empty build folders, by
+``make signoff`` at commit 2d1a58f, whose design, bench, constraints, flow
+and sign-off configurations are those of the release commit, and by ``make
+layout handoff`` and ``signoff run ... --release`` at the release commit
+(runs/release.rst, section 5). The release runs found no lock beside their
+clone, so their ``lock`` check had nothing to compare. It passed, 2 of 2
+for each block, in the project's own checkout at the release commit.
+
+======================  ==============================================================
+Run                     Command and verdict
+======================  ==============================================================
+make-signoff-1.4-48     ``make signoff``: ``SIGNOFF PASS``, 31 checks passed, record 18
+                        of 18 equal to release 1.2's, manifest equal to release 1.2's,
+                        then the views check failed on its listed ``fr_ready`` miss
+                        (50 minutes 23 seconds)
+make-signoff-1.4-q64    ``make BLOCK=valance_sched_q64 signoff``: ``SIGNOFF PASS``, 31
+                        checks passed, record 18 of 18, own checks, manifest check and
+                        views check passed (77 minutes 24 seconds)
+release-1.4-48          ``signoff run signoff/valance_sched.toml --release``: ``SIGNOFF
+                        PASS``, 31 checks passed, nothing open, record 18 of 18, faults
+                        9 of 9, then ``make handoff-manifest-check`` equal to release
+                        1.2's manifest
+release-1.4-q64         ``signoff run signoff/valance_sched_q64.toml --release``:
+                        ``SIGNOFF PASS``, 31 checks passed, nothing open, record 18 of
+                        18, faults 9 of 9, then the manifest check equal to release
+                        1.3's manifest
+======================  ==============================================================
+
+1.3 Figures
+-----------
+
+The layout figures are those of releases 1.2 and 1.3 (sections 2.2 and 5),
+and the record checks found every recorded figure again. The bench figures
+of this release are listed below.
+
+=============================================  ==================  ======================  ======================
+Figure                                         Specification or    48 queues, run          64 queues, run
+                                               bar                 make-signoff-1.4-48     release-1.4-q64
+=============================================  ==================  ======================  ======================
+Throughput                                     at least 15.6 M/s   15.625 M/s              15.625 M/s
+Pick to next pick                              at most 5 cycles    5                       5
+Descriptor to eligible head tag                at most 9 cycles    7                       7
+Lines and branches covered                     90% each            812 of 812, 306 of 306  813 of 813, 306 of 306
+Mutants caught, all modules                    85%                 30 of 30                29 of 30  
+Mutants caught, control logic                  70%                 19 of 20                19 of 20  
+Faults caught                                  all                 9 of 9                  9 of 9    
+Bench time in the sign-off command             40 s advised        30.1 s                  31.2 s    
+Power on the workload, tt_025C_1v80            (no bound)          98.2 mW                 101.9 mW  
+=============================================  ==================  ======================  ======================
+
+The power on the workload moved from 98.0 to 98.2 mW at 48 queues because
+the workload run, whose activity the power check reads, gained its stalled
+fourth phase. The bench times are those of a machine about half as fast as
+release 1.3's (doc/test_plan.rst, section 2).
+
+1.4 What stays open
+-------------------
+
+- The eligibility window leaves some MODCODs unsure in every stalled step,
+  and those are not judged. Few MODCODs have both entries taken under the
+  stalls in bursts, and a wrong order among heads behind V is not caught
+  (doc/test_plan.rst, section 6).
+- The fault idle_append_p0_repeats is caught narrowly, by one run at 64
+  queues in the sign-off command (doc/test_plan.rst, section 6).
+- Every item of release 1.3 that does not concern the ring reset under
+  stalls (section 2.3): the derivative's insertion aim and its views margin
+  at ``scan_out[2]``, the 48-queue ``fr_ready`` views miss and its area and
+  tree aims of release 1.2, the mutant survivors, the typical-only SRAM
+  views, no metal fill or density check, and a static drop fed at the pins.
+
+
+2. Release 1.3
 ==============
 
 Release 1.3 adds the 64-queue derivative ``valance_sched_q64`` (64 queues,
@@ -39,7 +157,7 @@ make-signoff-1.3-q64    ``make BLOCK=valance_sched_q64 signoff``, given in
                         runs/release.rst, section 4
 ======================  ==============================================================
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below with what each gave.
@@ -62,7 +180,7 @@ The changes are listed below with what each gave.
 The 48-queue block keeps its flow settings, and its layout, GDS, netlists
 and SPEF equal those of release 1.2.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The derivative's figures are listed below beside release 1.2's, each from
@@ -91,7 +209,7 @@ Mutants caught (sign-off bar)                  85% all,            29 of 30,    
                                                70% control         19 of 20           19 of 20
 =============================================  ==================  =================  ====================
 
-1.3 What stays open
+2.3 What stays open
 -------------------
 
 The items below stay open in release 1.3, each with its reason.
@@ -117,7 +235,7 @@ The items below stay open in release 1.3, each with its reason.
   block, the typical-only SRAM views, no metal fill or density check, and a
   static drop fed at the pins, as in release 1.2.
 
-1.4 Rebuilding
+2.4 Rebuilding
 --------------
 
 From a clean checkout of the release commit, ``make signoff`` and ``make
@@ -127,7 +245,7 @@ the check of the timing views. The views are rebuilt by ``make layout
 handoff`` (with ``BLOCK=valance_sched_q64`` for the derivative) and
 compared with the committed manifests by ``make handoff-manifest-check``.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is the block ``valance_sched`` with the outline, pin edges,
@@ -147,7 +265,7 @@ commit 7cbaf46, gave ``SIGNOFF PASS`` with 32 checks passed and nothing
 open, its record check equal to the figures of run signoff-1.2 (run
 release-1.2, runs/release.rst, section 3).
 
-3. Changes from release 1.1
+4. Changes from release 1.1
 ===========================
 
 The changes are listed below with what each gave in run signoff-1.2. The
@@ -176,7 +294,7 @@ attempts that were measured and set aside are in runs/power_1_2.rst.
   netlist and reports power by kind of cell, for judging a change at
   placement or after the tree.
 
-4. Figures of releases 1.1 and 1.2
+5. Figures of releases 1.1 and 1.2
 ==================================
 
 The figures of both releases are listed below, each from its sign-off run.
@@ -207,7 +325,7 @@ Mutants caught (sign-off bar)                  85% all,            29 of 30,    
                                                70% control         19 of 20           19 of 20
 =============================================  ==================  =================  =================
 
-5. What stays open
+6. What stays open
 ==================
 
 The items below stay open in release 1.2, each with its reason.
@@ -228,7 +346,7 @@ The items below stay open in release 1.2, each with its reason.
   no metal fill, no density check and a static drop fed at its pins, as in
   release 1.1.
 
-6. Rebuilding
+7. Rebuilding
 =============
 
 From a clean checkout of the release 1.2 commit, with the tools of
@@ -241,7 +359,7 @@ is rebuilt the same way from its own commit, 9cfe3df, and release 1.0 from
 8a39d72, each in a checkout of its own. Their GDS, netlists and SPEF are
 committed at those commits.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is the block ``valance_sched`` with the same frozen RTL (commit
@@ -259,7 +377,7 @@ commit 2519c8c, gave ``SIGNOFF PASS`` with 32 checks passed and nothing
 open, its record check equal to the figures of run signoff-1.1 (run
 release-1.1, runs/release.rst, section 2).
 
-7.1 Changes from release 1.0
+8.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed below with what each gave in run signoff-1.1.
@@ -267,7 +385,7 @@ The changes are listed below with what each gave in run signoff-1.1.
 - Port cells at their pins. Every input buffer and output driver, the scan
   port buffers and the clock roots are fixed within 22 um of their pins, and
   the port registers stand beside them. The timing views now match flat
-  timing within 10 ps at every port but two (section 7.3), and the advice of
+  timing within 10 ps at every port but two (section 8.3), and the advice of
   40 ps of hold margin at the inputs is withdrawn.
 - Spare cells. 33 groups of 13 cells (two-input NAND and NOR, inverters,
   buffers, a 2:1 mux, an AND-OR and flops with reset), 429 cells and
@@ -286,7 +404,7 @@ The changes are listed below with what each gave in run signoff-1.1.
   cells, the exceptions, the hold estimates and the area and power by kind
   each run with a failing case.
 
-7.2 Figures of both releases
+8.2 Figures of both releases
 ----------------------------
 
 The figures of both releases are listed below, each from its sign-off run.
@@ -316,7 +434,7 @@ Mutants caught (sign-off bar)                  85% all,            29 of 30,    
                                                70% control         19 of 20           19 of 20
 =============================================  ==================  =================  =================
 
-7.3 What stays open
+8.3 What stays open
 -------------------
 
 The items below stay open in release 1.1, each with its reason.
@@ -338,7 +456,7 @@ The items below stay open in release 1.1, each with its reason.
   no metal fill, no density check and a static drop fed at its pins, as in
   release 1.0.
 
-7.4 Rebuilding
+8.4 Rebuilding
 --------------
 
 From a clean checkout of the release 1.1 commit, with the tools of
@@ -347,7 +465,7 @@ rebuilds every result into an empty ``build/`` and runs the sign-off command
 in full, then the check of the timing views. Release 1.0 is rebuilt the same
 way from its own commit, 8a39d72, in a checkout of its own.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 
@@ -365,10 +483,10 @@ The layout passed the whole sign-off command in run signoff-closing
 layout, ``signoff run signoff/valance_sched.toml --release`` at commit
 0cad6d9, gave ``SIGNOFF PASS`` with 32 checks passed and nothing open, its
 record check equal to the figures of run signoff-closing (runs/release.rst).
-``make signoff`` rebuilds every result from a clean checkout, as section 8.3
+``make signoff`` rebuilds every result from a clean checkout, as section 9.3
 describes.
 
-8.1 Figures against the specification
+9.1 Figures against the specification
 -------------------------------------
 
 The targets of the specification and the results of the release layout are
@@ -396,7 +514,7 @@ Coverage of lines and branches (sign-off bar)    90% each               100%, 99
 No 512x32 in any netlist, LEF or GDS             none                   none found          signoff-closing
 ===============================================  =====================  ==================  ===============
 
-8.2 What is closed and what stays open
+9.2 What is closed and what stays open
 --------------------------------------
 
 Closed since the first sign-off pass are the following.
@@ -440,7 +558,7 @@ The items that stay open are listed below, each with its reason.
   0.226 ns of hold there, so it should keep 40 ps of hold margin at the
   block's inputs (runs/views_check.rst, section 6).
 
-8.3 Rebuilding
+9.3 Rebuilding
 --------------
 
 From a clean checkout, with the tools of ``tools/README.rst`` and the
@@ -451,4 +569,4 @@ check of the timing views, into an empty ``build/``. On a clean clone of
 commit dce9c28 it took 44 minutes 21 seconds at eight threads, rebuilt the
 same GDS and views, and gave ``SIGNOFF PASS``. It then ended with an error
 from the check of the timing views, on its listed miss at ``fr_ready``
-input hold (section 8.2).
+input hold (section 9.2).

@@ -737,6 +737,28 @@ Mutants caught, control logic       19 of 20            19 of 20
 Runs together                       14.3 s              14.0 s
 ==================================  ==================  ==================
 
+In release 1.4, with the stalled steps, the two new faults and the order
+model of section 3, the full sign-off runs gave the results below: runs
+make-signoff-1.4-48 and release-1.4-48 at 48 queues and release-1.4-q64 at
+64 queues (runs/release.rst, section 5). The survivors are those of release
+1.3, cfg_regs.sv:181 at both sizes and selector.sv:61 at 64 queues, and no
+new one appeared. Every fault was caught at both sizes.
+
+==================================  ========================  ==================
+Figure                              48 queues, 2d1a58f and    64 queues, 7535567
+                                    7535567
+==================================  ========================  ==================
+Lines covered                       812 of 812                813 of 813
+Branches covered                    306 of 306                306 of 306
+Mutants caught, all modules         30 of 30                  29 of 30
+Mutants caught, control logic       19 of 20                  19 of 20
+Faults caught                       9 of 9                    9 of 9
+``FIGURE throughput_mpps``          15.625                    15.625
+``FIGURE pick_interval_cycles``     5                         5
+``FIGURE enqueue_latency_cycles``   7                         7
+Sign-off bench simulation time      30.1 s and 25.9 s         31.2 s
+==================================  ========================  ==================
+
 10. Changes since release 1.2
 =============================
 

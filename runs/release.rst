@@ -73,7 +73,7 @@ Under the release bars nothing was open, and every figure equals that of run
 signoff-1.1. ``frozen`` has no freeze table and ``levels`` no hardened block
 to judge. The layout is shown in runs/signoff_1_1.rst, and what the run
 leaves out, with the project's own misses, is in runs/signoff_1_1.rst,
-section 7, and doc/release_notes.rst, section 7.3.
+section 7, and doc/release_notes.rst, section 8.3.
 
 3. Release 1.2
 ==============
@@ -103,7 +103,7 @@ Under the release bars nothing was open, and every figure equals that of run
 signoff-1.2. ``frozen`` has no freeze table and ``levels`` no hardened block
 to judge. The layout is shown in runs/signoff_1_2.rst, and what the run
 leaves out, with the project's own misses, is in runs/signoff_1_2.rst,
-section 7, and doc/release_notes.rst, section 5.
+section 7, and doc/release_notes.rst, section 6.
 
 4. Release 1.3
 ==============
@@ -162,4 +162,94 @@ and the 33 spare groups of 429 cells were in place. The sign-off command gave
 status`` showed ``handoff_q64/`` unchanged, and the check of the timing views
 passed, with ``scan_out[2]`` output setup at ss_100C_1v60 the closest at
 9.2 ps. What these runs leave open is listed in doc/release_notes.rst,
-section 1.3.
+section 2.3.
+
+5. Release 1.4
+==============
+
+Release 1.4 is commit 7535567. It changes the bench, its faults, the
+diagnosis probe and the documents, and neither block's design, constraints
+or flow, so each block was rebuilt and signed off again as released. The
+machine of this release is about half as fast as that of release 1.3, and
+the runs below shared it, so their times are longer.
+
+======================  ==========================================================  ========
+Run                     Command, in a fresh clone with empty build folders          Time
+======================  ==========================================================  ========
+make-signoff-1.4-48     ``make signoff`` at commit 2d1a58f                          50 min
+make-signoff-1.4-q64    ``make BLOCK=valance_sched_q64 signoff`` after it, in the   77 min 
+                        same clone
+release-1.4-48          ``make layout handoff`` (13 min), then ``signoff run        43 min
+                        signoff/valance_sched.toml --release`` at commit 7535567
+release-1.4-q64         ``make BLOCK=valance_sched_q64 layout handoff`` (16 min),   47 min
+                        then ``signoff run signoff/valance_sched_q64.toml
+                        --release`` at commit 7535567, beside release-1.4-48
+======================  ==========================================================  ========
+
+Commit 2d1a58f differs from the release commit by the diagnosis probe and
+script, two make targets that run them and the seed sweep, and documents,
+none of which the sign-off command or ``make signoff`` reads. Both release
+runs passed with nothing open, the ``record`` check comparing their figures
+with those of runs signoff-1.2 and signoff-q64-closure. The clone stood where
+no lock is beside it, so ``lock`` had nothing to compare. In the project's
+checkout at the release commit, ``signoff run ... --only lock`` passed 2 of
+2 for each block. Their last lines were these.
+
+::
+
+    PASS  bench        15 of 15 items passed, 267 s
+    PASS  mutants      2 of 2 items passed, 1048 s
+    PASS  drc          3 of 3 items passed, 2075 s
+    PASS  faults       9 of 9 items passed, 473 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS valance_sched: 31 passed; not applicable: lock, frozen, levels
+
+    PASS  mutants      2 of 2 items passed, 1398 s
+    PASS  drc          3 of 3 items passed, 2248 s
+    PASS  faults       9 of 9 items passed, 582 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS valance_sched_q64: 31 passed; not applicable: lock, frozen, levels
+
+The bench check's simulation time was 25.9 s at 48 queues and 31.2 s at 64
+queues in the release runs, and 30.1 s at 48 queues in run
+make-signoff-1.4-48, against the 40 s that the design files allow. Coverage
+was 812 of 812 lines and 306 of 306 branches at 48 queues, 813 of 813 and
+306 of 306 at 64. The mutants caught were 30 of 30 and 19 of 20 at 48
+queues, 29 of 30 and 19 of 20 at 64, with the survivors of release 1.3
+(cfg_regs.sv:181 at both sizes and selector.sv:61 at 64 queues) and no new
+one. The fault check caught all nine faults at each size, the two new ones
+by the runs that each configuration names:
+
+::
+
+    mask_held_after_late_close caught by bench:run/test=hazards: BENCH FAIL, after:
+        BENCH ERROR [hazards / hazards 5 and 7] cycle 12280: pick interval 7 (picks at
+        11966 and 11973), but queue 0 was eligible at P0 in cycle 11969
+    idle_append_p0_repeats caught by bench:run/test=resets: BENCH FAIL, after:
+        BENCH ERROR [resets / ring reset in traffic] cycle 23835: pick interval 7
+        (picks at 23265 and 23272), but queue 12 was eligible at P0 in cycle 23269
+
+(64 queues, run release-1.4-q64.) After each release run, ``make
+handoff-manifest-check`` (with ``BLOCK=valance_sched_q64`` for the
+derivative) found the GDS, netlists and SPEF equal to the committed
+manifests, and ``git status`` showed ``handoff/`` and ``handoff_q64/``
+unchanged. The layouts are those of runs signoff-1.2 and signoff-q64-closure,
+whose pictures stand in runs/img/ and in those runs' records.
+
+``make signoff`` of the 48-queue block gave ``SIGNOFF PASS`` with 31 checks
+passed and record 18 of 18. The own checks passed with their failing cases,
+the manifest check passed, and the target ended with the check of the timing
+views failing on its listed miss at ``fr_ready`` input hold (77 ps at
+ss_100C_1v60, in both modes at every corner), as in releases 1.2 and 1.3.
+The workload power of the power check was 98.2 mW against the 98.0 mW
+recorded, since the workload run, whose activity it reads, gained its
+stalled phase.
+
+``make BLOCK=valance_sched_q64 signoff`` passed in full: ``SIGNOFF PASS``
+with 31 checks passed and record 18 of 18, the final netlist equivalent to
+the RTL, the scan shift simulation through every chain with both resets
+held, the reset checks, no 512x32, every port's cell within 21.9 um of its
+pin, the 33 spare groups in place, the manifest equal to release 1.3's and
+the check of the timing views passed, with ``scan_out[2]`` output setup at
+ss_100C_1v60 the closest at 9.2 ps, as in release 1.3. ``git status`` of the
+clone was clean after both targets.

@@ -57,3 +57,10 @@ release-1.3-48,bf58403,sign-off with --release (SIGNOFF PASS; nothing open; reco
 make-signoff-1.3-48,bf58403,"make signoff (SIGNOFF PASS; manifest equal to release 1.2's; views check failed on fr_ready)",0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
 release-1.3-q64,bf58403,sign-off with --release (SIGNOFF PASS; nothing open; record compared),0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
 make-signoff-1.3-q64,bf58403,"make signoff (SIGNOFF PASS; own checks, manifest and views check passed)",0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
+stall-diagnosis,126a14b,"bench of ae58b2a with random stalls in the ring reset step and the state probe (+seed=1 at 48 queues, +seed=12 at 64; both false reports of the bench)",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+faults-1.4,a64e7e5,"sign-off lock, design, bench and faults at both sizes, on the checks of a64e7e5 computed once per queue and both new faults named for the hazards run (9 of 9 at 48 queues; 8 of 9 at 64)",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+bench-sweep-1.4,a64e7e5,"seeds 1 to 20 of workload, resets and hazards at both sizes (60 of 60 at each size)",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+make-signoff-1.4-48,2d1a58f,"make signoff from a fresh clone (SIGNOFF PASS; record compared; manifest equal to release 1.2's; views check failed on fr_ready)",0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
+release-1.4-48,7535567,sign-off with --release from a fresh clone (SIGNOFF PASS; nothing open; record compared),0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
+make-signoff-1.4-q64,2d1a58f,"make BLOCK=valance_sched_q64 signoff from a fresh clone (SIGNOFF PASS; own checks, manifest and views check passed)",0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
+release-1.4-q64,7535567,sign-off with --release from a fresh clone (SIGNOFF PASS; nothing open; record compared),0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
