@@ -230,7 +230,8 @@ The items below stay open in release 1.3, each with its reason.
   at 64 queues, with ``cfg_regs.sv:193`` proved equivalent
   (doc/test_plan.rst, section 7).
 - No run puts a ring reset under output stalls, since the order check fails
-  falsely there (doc/test_plan.rst, section 6).
+  falsely there (doc/test_plan.rst, section 6). Closed in release 1.4
+  (section 1).
 - The standard-cell area and tree aims of release 1.2 for the 48-queue
   block, the typical-only SRAM views, no metal fill or density check, and a
   static drop fed at the pins, as in release 1.2.
