@@ -1,0 +1,171 @@
+include = "signoff/valance_sched_q64.limits.toml"
+name = "valance_sched_q64-hold"
+design = "design_q64_hold.json"
+
+# The ingress hold, a metal-only change of the released layout. The netlist is that of the patched RTL's
+# synthesis, and the layout that of the change on the released routed database.
+[files]
+synth = "build_q64/hold/flow/synth/valance_sched_q64.v"
+def = "build_q64/hold/flow/12_final.def"
+gds = "build_q64/hold/flow/12_final.gds"
+
+# ===========================================================================
+# Modes
+# ===========================================================================
+[[mode]]
+name = "func"
+sdc = ["constraints/valance_sched.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/valance_sched.shift.sdc"]
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+# Timing views as the kit ships them; the LEF copies carry antenna gate area on the input pins.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build_q64/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { typical = "build_q64/kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build_q64/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib = { typical = "build_q64/kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
+
+# ===========================================================================
+# Structure
+# ===========================================================================
+[[allow]]
+what = "unread_input"
+names = ["tm_desc[42]", "tm_desc[43]", "tm_desc[44]", "tm_desc[45]", "tm_desc[46]", "tm_desc[47]", "tm_desc[48]", "tm_desc[49]", "tm_desc[50]", "tm_desc[51]", "tm_desc[52]", "tm_desc[53]", "tm_desc[54]", "tm_desc[55]", "tm_desc[56]", "tm_desc[57]", "tm_desc[58]", "tm_desc[59]", "tm_desc[60]", "tm_desc[61]", "tm_desc[62]", "tm_desc[63]", "acm_update[14]", "acm_update[15]"]
+reason = "the specification leaves descriptor bits 63 to 42 and ACM update bits 15 and 14 unused, and they are ignored"
+
+# ===========================================================================
+# Crossings
+# ===========================================================================
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_request", "u_cfg_regs.ring_acknowledge", "u_cfg_regs.core_ready"]
+reason = "four-phase request and acknowledge between the ring node and the registers, and the core's ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_address", "u_ring_node.ring_write_data", "u_ring_node.ring_write"]
+reason = "held by the ring node from before its request until the acknowledge, and taken by the core when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.ring_read_data", "u_cfg_regs.ring_status"]
+reason = "held by the core from before its acknowledge until the request falls, and taken by the ring node when its synchronized acknowledge rises"
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ===========================================================================
+# Frozen layout
+# ===========================================================================
+[frozen]
+start = "build_q64/flow/12_final.def"
+keep = ["base_layers", "placement", "pins", "outline", "ports"]
+layers = ["met4", "via4", "met5"]
+reason = "a metal-only change on spare cells, routed below met4 with every other net held"
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+# make handoff writes each view of handoff_q64/ again into build_q64/hold/flow/handoff, from the layout of the change.
+[[rebuilt]]
+committed = "handoff_q64/*.lib"
+built = "build_q64/hold/flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff_q64/*.sdc"
+built = "build_q64/hold/flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff_q64/valance_sched_q64.lef.gz"
+built = "build_q64/hold/flow/handoff/valance_sched_q64.lef.gz"
+
+[[rebuilt]]
+committed = "handoff_q64/*.txt"
+built = "build_q64/hold/flow/handoff/*.txt"
+
+[[rebuilt]]
+committed = "handoff_q64/*.sh"
+built = "build_q64/hold/flow/handoff/*.sh"
+
+[[rebuilt]]
+committed = "handoff_q64/valance_sched_q64.manifest"
+built = "build_q64/hold/flow/handoff/valance_sched_q64.manifest"
+
+[[rebuilt]]
+committed = "handoff_q64/README.rst"
+built = "build_q64/hold/flow/handoff/README.rst"
+
+# ===========================================================================
+# Port drivers, loads and test-mode budgets
+# ===========================================================================
+# Every port: the driver and load of the constraints
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# Scan ports, both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Functional ports keep their functional budgets in shift
+[[timing.port]]
+name = "tm_*"
+modes = ["shift"]
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = "acm_*"
+modes = ["shift"]
+input_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = "fr_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_pct = [0.0, 50.0]
+
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["*.u_ram/addr0*", "*.u_ram/addr1*", "*.u_ram/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns, the end of their slew tables, which no cell of the kit meets into the pin's load; the constraints hold them to 1.0 ns and the flow repairs them to 0.3 ns"
+
+# ===========================================================================
+# Faults of this design
+# ===========================================================================
