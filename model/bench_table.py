@@ -10,7 +10,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 from frames import parse_beats
-from registers import ADDR_TERMINAL, terminal_entry
+from registers import ADDR_INGRESS, ADDR_TERMINAL, RELEASE_1_4, RELEASE_1_5, RELEASES, terminal_entry
 from timing import CLEAR_CYCLES
 from valance_sched_model import Descriptor, Scheduler
 
@@ -86,13 +86,17 @@ CASES = (entries_case, blocks_case, pattern_case)
 # ---------------------------------------------------------------------------
 # Model runs
 # ---------------------------------------------------------------------------
-def run_case(case, classes):
+def run_case(case, classes, release=RELEASE_1_4):
     if case.ready[-1][1:] != (1, 1):
         raise SystemExit(f"{case.name}: the last segment leaves the framer stalled")
-    sched = Scheduler(classes, lambda cycle: case.framer_ready(cycle - BASE))
+    sched = Scheduler(classes, lambda cycle: case.framer_ready(cycle - BASE), release)
     sched.run(until=CLEAR_CYCLES)
     for _, modcod, service_class, _ in case.descriptors:
         sched.write(ADDR_TERMINAL + terminal_of(modcod, service_class), terminal_entry(modcod, service_class))
+
+    # Bring-up of release 1.5: the terminal map first, then HOLD cleared
+    if release == RELEASE_1_5:
+        sched.write(ADDR_INGRESS, 0)
 
     stimulus = [(BASE + offset, Descriptor(index, length, terminal_of(modcod, service_class)))
                 for index, (offset, modcod, service_class, length) in enumerate(case.descriptors)]
@@ -125,7 +129,7 @@ def sv_list(values, indent):
     return "'{" + (",\n" + " " * indent).join(rows) + "}"
 
 
-def table(classes=CLASSES):
+def table(classes=CLASSES, release=RELEASE_1_4):
     descriptors = []
     ready = []
     frames = []
@@ -133,7 +137,7 @@ def table(classes=CLASSES):
     cases = []
     for make in CASES:
         case = make(classes)
-        picks, free_rows, rows = run_case(case, classes)
+        picks, free_rows, rows = run_case(case, classes, release)
         cases.append((case.name, len(descriptors), len(case.descriptors), len(ready), len(case.ready),
                       len(frames), len(rows), case.sample, picks, free_rows))
         descriptors += case.descriptors
@@ -205,9 +209,11 @@ def main():
     parser = argparse.ArgumentParser(description="Write the model run's table for the testbench")
     parser.add_argument("--classes", type=int, choices=sorted(TABLES), default=CLASSES,
                         help="CLASSES of the block, 3 by default")
+    parser.add_argument("--release", choices=RELEASES, default=RELEASE_1_4,
+                        help="behaviour of the model, 1.4 for the frozen bench and 1.5 for the bench of the ingress hold")
     parser.add_argument("--out", type=Path, help="file to write, else standard output")
     arguments = parser.parse_args()
-    text = table(arguments.classes)
+    text = table(arguments.classes, arguments.release)
     if arguments.out:
         arguments.out.write_text(text)
     else:

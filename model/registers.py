@@ -25,6 +25,7 @@ ADDR_SYMBOLS  = 0x0410
 ADDR_BOUND    = 0x0420
 ADDR_WEIGHT   = 0x0500
 ADDR_CONTROL  = 0x0600
+ADDR_INGRESS  = 0x0601
 ADDR_STATUS   = 0x0700
 
 TERMINAL_BITS = 8
@@ -33,6 +34,10 @@ SYMBOLS_BITS  = 12
 BOUND_BITS    = 16
 WEIGHT_BITS   = 8
 CONTROL_BITS  = 1
+
+# INGRESS fields, from release 1.5
+INGRESS_HOLD  = 1 << 0
+INGRESS_EMPTY = 1 << 1
 
 # Status registers in address order, with their widths
 STATUS = (
@@ -63,6 +68,13 @@ DONE        = 0
 NOT_READY   = 1
 NOT_DECODED = 2
 
+# ---------------------------------------------------------------------------
+# Releases
+# ---------------------------------------------------------------------------
+RELEASE_1_4 = "1.4"
+RELEASE_1_5 = "1.5"
+RELEASES    = (RELEASE_1_4, RELEASE_1_5)
+
 
 def mask(bits):
     return (1 << bits) - 1
@@ -77,8 +89,11 @@ def split_terminal_entry(entry):
 
 
 class Registers:
-    def __init__(self, classes=4):
+    def __init__(self, classes=4, release=RELEASE_1_4):
+        if release not in RELEASES:
+            raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
         self.classes = classes
+        self.ingress = release != RELEASE_1_4
         self.terminal = [0] * TERMINALS
         self.payload = list(PAYLOAD_RESET)
         self.symbols = list(SYMBOLS_RESET)
@@ -87,6 +102,10 @@ class Registers:
         self.control = 0
         self.status = dict.fromkeys(STATUS_NAMES, 0)
         self.status["FREE_ROWS"] = 1024
+
+        # HOLD is set by a core reset, and EMPTY comes from the scheduler
+        self.hold = int(self.ingress)
+        self.empty = lambda: True
 
     # -----------------------------------------------------------------------
     # Decode
@@ -105,6 +124,8 @@ class Registers:
             return None
         if address == ADDR_CONTROL:
             return "CONTROL", 0
+        if address == ADDR_INGRESS and self.ingress:
+            return "INGRESS", 0
         if ADDR_STATUS <= address < ADDR_STATUS + len(STATUS_NAMES):
             return STATUS_NAMES[address - ADDR_STATUS], None
         return None
@@ -129,6 +150,8 @@ class Registers:
             return DONE, self.weight[index[0]][index[1]]
         if name == "CONTROL":
             return DONE, self.control
+        if name == "INGRESS":
+            return DONE, (INGRESS_EMPTY if self.empty() else 0) | self.hold
         return DONE, self.status[name]
 
     def write(self, address, data):
@@ -146,6 +169,9 @@ class Registers:
             self.bound[index] = data & mask(BOUND_BITS)
         elif name == "WEIGHT":
             self.weight[index[0]][index[1]] = data & mask(WEIGHT_BITS)
+        elif name == "INGRESS":
+            # EMPTY is read only
+            self.hold = data & INGRESS_HOLD
         else:
             # CONTROL keeps the bit as written and clears on every write of 1
             self.control = data & mask(CONTROL_BITS)

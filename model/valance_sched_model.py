@@ -8,8 +8,8 @@ from dataclasses import dataclass
 
 from acm import TerminalMapPort
 from frames import FrameBuilder, ModelError
-from registers import (ADDR_TERMINAL, MODCODS, NOT_READY, TERMINALS, Registers,
-                       split_terminal_entry)
+from registers import (ADDR_INGRESS, ADDR_TERMINAL, MODCODS, NOT_READY, RELEASE_1_4, TERMINALS,
+                       Registers, split_terminal_entry)
 from ring import KIND_READ, KIND_WRITE, RingNode
 from selector import select
 from tags import cost, earlier, later_of, tag_add
@@ -72,15 +72,25 @@ class IngressSlot:
 # Scheduler
 # ---------------------------------------------------------------------------
 class Scheduler:
-    def __init__(self, classes=4, framer_ready=None):
+    def __init__(self, classes=4, framer_ready=None, release=RELEASE_1_4):
         self.classes = classes
         self.queue_count = MODCODS * classes
-        self.registers = Registers(classes)
-        self.frames = FrameBuilder(self.registers)
-        self.responses = []
-        self.port0 = TerminalMapPort(self.registers, self.responses)
-        self.ring_node = RingNode(self.access)
+        self.release = release
         self.framer_ready = framer_ready or (lambda cycle: True)
+        self.responses = []
+        self.ring_reset()
+        self.core_reset()
+
+    # -----------------------------------------------------------------------
+    # Resets
+    # -----------------------------------------------------------------------
+    # Stimulus scheduled before a core reset is dropped with the rest of the
+    # core's state, since the cycle count starts again at 0
+    def core_reset(self):
+        self.registers = Registers(self.classes, self.release)
+        self.registers.empty = self.empty
+        self.frames = FrameBuilder(self.registers)
+        self.port0 = TerminalMapPort(self.registers, self.responses)
 
         self.cycle = 0
         self.virtual_time = 0
@@ -100,6 +110,14 @@ class Scheduler:
         self.pending_acm = {}
         self.pending_writes = {}
 
+        # HOLD before the last write of INGRESS and the cycle from which the
+        # written value holds
+        self.hold_before = self.registers.hold
+        self.hold_from = 0
+
+    def ring_reset(self):
+        self.ring_node = RingNode(self.access)
+
     def queue_index(self, modcod, service_class):
         return modcod * self.classes + service_class
 
@@ -114,7 +132,25 @@ class Scheduler:
             return NOT_READY, 0
         if kind == KIND_READ:
             return self.registers.read(address)
-        return self.registers.write(address, data)
+        return self.write_register(self.cycle, address, data)
+
+    # A write at cycle c takes effect at the edge that begins cycle c, the
+    # edge W of the interface
+    def write_register(self, cycle, address, data):
+        hold = self.registers.hold
+        result = self.registers.write(address, data)
+        if address == ADDR_INGRESS and self.registers.hold != hold:
+            self.hold_before, self.hold_from = hold, cycle
+        return result
+
+    # tm_ready in cycle c is registered from HOLD in cycle c - 1, so a set
+    # still lets a descriptor in at W + 1 and a clear lets the first in at
+    # W + 2
+    def held(self, cycle):
+        return self.registers.hold if cycle - 1 >= self.hold_from else self.hold_before
+
+    def empty(self):
+        return not (self.ingress or self.rows_queued or self.in_flight or self.frames.busy())
 
     def read(self, address):
         return self.access(KIND_READ, address)
@@ -271,6 +307,8 @@ class Scheduler:
             self.accept(cycle, descriptor)
 
     def accept(self, cycle, descriptor):
+        if self.held(cycle):
+            raise StimulusError(f"descriptor at cycle {cycle} while HOLD keeps tm_ready low")
         if self.rows_reserved + self.rows_queued >= STORE_ROWS:
             raise StimulusError(f"descriptor at cycle {cycle} with no free row")
         if not 0 <= descriptor.terminal < TERMINALS:
@@ -326,5 +364,5 @@ class Scheduler:
         elif ADDR_TERMINAL <= address < ADDR_TERMINAL + TERMINALS:
             self.port0.ring_write(cycle, address - ADDR_TERMINAL, data)
         else:
-            status, echo = self.registers.write(address, data)
+            status, echo = self.write_register(cycle, address, data)
             self.responses.append((cycle, address, status, echo))

@@ -3,7 +3,7 @@
 # Scheduler set-up common to the model tests
 # ===========================================================================
 
-from registers import ADDR_TERMINAL, DONE, terminal_entry
+from registers import ADDR_TERMINAL, DONE, RELEASE_1_4, terminal_entry
 from timing import CLEAR_CYCLES, FIRST_ACCEPT
 from valance_sched_model import Descriptor, Scheduler
 
@@ -14,9 +14,9 @@ FRAMES_TAKEN_IN_STALL = 3
 HOLDING_FRAMES        = FRAMES_TAKEN_IN_STALL + 2
 
 
-def configured(terminals=(), classes=4, framer_ready=None, writes=()):
+def configured(terminals=(), classes=4, framer_ready=None, writes=(), release=RELEASE_1_4):
     """Scheduler past the terminal map clear, with terminals and registers set."""
-    sched = Scheduler(classes, framer_ready)
+    sched = Scheduler(classes, framer_ready, release)
     sched.run(until=CLEAR_CYCLES)
     for terminal, (modcod, service_class) in dict(terminals).items():
         status, _ = sched.write(ADDR_TERMINAL + terminal, terminal_entry(modcod, service_class))
