@@ -11,7 +11,12 @@ queues, picks the smallest eligible head tag once every 5 cycles, packs the
 picked packets into one open DVB-S2X short frame per MODCOD and streams closed
 frames to the framer. This document gives what is seen at the ports and in
 the registers, with the outcome wherever requests meet on one address or
-resource. The internal structure is in doc/plan.rst.
+resource. The internal structure is given in the block plan.
+
+This document describes release 1.5 of both blocks, ``valance_sched`` with
+48 queues and ``valance_sched_q64`` with 64. Release 1.5 adds the register
+``INGRESS``, which holds the traffic manager port and shows when the block
+has drained (section 7.3). Everything else is as in release 1.4.
 
 Time at the core ports is counted in ``clk`` cycles. A transfer on a
 valid/ready port completes at a rising edge at which both are high. The
@@ -44,7 +49,7 @@ Port                Dir  Width  Clock         Edge   Use
 ``ring_in_data``    in   8      ``ring_clk``  north  Ring byte
 ``ring_out_valid``  out  1      ``ring_clk``  north  Ring byte valid
 ``ring_out_data``   out  8      ``ring_clk``  north  Ring byte
-``test_mode``       in   1      static        south  Reset synchronizer bypass for scan
+``test_mode``       in   1      static        south  Bypass of reset synchronizers and hold, for scan
 ``scan_en``         in   1      static        south  Scan shift enable and clock-gate test enable
 ``scan_in``         in   10     both          south  Chains 0 to 8 on ``clk``, chain 9 on ``ring_clk``
 ``scan_out``        out  10     both          south  Chain outputs
@@ -77,9 +82,25 @@ Bits         Field     Meaning
 ``tm_ready`` comes from a flip-flop. A descriptor is accepted at a rising
 edge at which ``tm_valid`` and ``tm_ready`` are both high. The traffic manager
 may hold ``tm_valid`` high for any time and may change the descriptor while it
-is not accepted. The port accepts at least one descriptor every two cycles
-while the store has a free row, and ``tm_ready`` is low in the cycle after
-each acceptance.
+is not accepted. ``tm_ready`` is low in the cycle after each acceptance. While
+``HOLD`` is 0 and the store has a free row, ``tm_ready`` is never low in two
+cycles running, so the port accepts at least one descriptor every two cycles.
+
+While ``HOLD`` (section 7.3) is 1, ``tm_ready`` is low and no descriptor is
+accepted, and the rule of two cycles does not apply. A write of ``INGRESS``
+takes effect at its edge W (section 6.3), and the port follows it as listed
+below.
+
+===========  ==============================================================
+Write        At the traffic manager port
+===========  ==============================================================
+Sets HOLD    A descriptor can still be accepted at edge W+1, because
+             ``tm_ready`` may be high in the cycle before it, and it is
+             scheduled as usual. ``tm_ready`` is low from edge W+1, and
+             W+2 is the first edge at which no descriptor can be accepted.
+Clears HOLD  ``tm_ready`` can rise at edge W+1 by the rules above, and the
+             first descriptor can be accepted at edge W+2.
+===========  ==============================================================
 
 A row of the descriptor store is reserved at acceptance and released if the
 descriptor is dropped. ``tm_ready`` falls early enough that a descriptor that
@@ -299,9 +320,17 @@ in the ring cycle after its last byte, when ``ring_in_valid`` is low and the
 run is known to be seven bytes long. A frame that arrives while the block
 holds an access of its own, from the request's arrival up to the ring cycle
 in which the last byte of the response is on ``ring_out_data``, is discarded.
-A frame that arrives in that cycle or later is taken or passed on as usual. A write is done in
-the core domain a few core cycles after the request crosses, and its response
-follows within 12 ring cycles of the request's last byte. Ring accesses reach
+A frame that arrives in that cycle or later is taken or passed on as usual.
+
+The request crosses into the core domain through two flip-flops of ``clk``.
+If S is the rising edge at which the second of them first holds it, the
+core decodes the access in the cycle from edge S+1 to edge S+2, its decode
+cycle, and S+2 is called the access's edge W. W lies after the request's
+last byte and before the first byte of its response, and the response
+follows within 12 ring cycles of the request's last byte. A register write
+takes effect at W, as the clear of ``CONTROL`` does, and a read returns the
+value that the register holds in the decode cycle. A ``TERMINAL`` access is
+made on port 0 of the terminal map after W. Ring accesses reach
 port 0 of the terminal map only while no ACM update is between its read and
 its write, so neither write is lost (hazard 9). While a ring access waits, no
 new ACM update starts, and the buffer goes on taking updates, so a ring access
@@ -311,8 +340,9 @@ applied in the order in which they reach port 0.
 7. Register map
 ===============
 
-Registers are 32 bits wide, read back as written, with unused bits reading 0.
-Writes to read-only registers are answered not decoded.
+Registers are 32 bits wide and read back as written, with unused bits
+reading 0, except ``INGRESS`` (section 7.3). Writes to read-only registers
+are answered not decoded.
 
 7.1 Configuration
 -----------------
@@ -329,6 +359,7 @@ Address               Name          Bits    Reset value and meaning
 0x0420 + m            ``BOUND``     [15:0]  7,813. Latency bound in cycles (100 us)
 0x0500 + 8 m + c      ``WEIGHT``    [7:0]   2^c. Inverse weight of queue (m, c)
 0x0600                ``CONTROL``   [0]     0. Each write with bit 0 set clears status
+0x0601                ``INGRESS``   [1:0]   1. [0] HOLD, [1] EMPTY (section 7.3)
 ====================  ============  ======  ==========================================
 
 ``WEIGHT`` addresses with c of ``CLASSES`` or more are not decoded. The
@@ -366,8 +397,10 @@ pick of its MODCOD that is not dropped at the append, or for latency.
 
 The status registers are read-only. Counters are 32 bits and wrap. Each write
 to ``CONTROL`` with bit 0 set sets every counter and maximum to 0 once, and
-``CONTROL`` reads back the value last written. The status registers
-are listed below.
+``CONTROL`` reads back the value last written. The drain status ``EMPTY`` is
+bit 1 of ``INGRESS`` (section 7.3) and no status register of its own, so a
+write of ``CONTROL`` leaves it as it is. The status registers are listed
+below.
 
 =======  ====================  ==============================================
 Address  Name                  Content
@@ -395,12 +428,83 @@ was in flight. Under backlog with ``fr_ready`` high it is 5. ``MAX_ENQUEUE``
 holds the longest enqueue latency of a descriptor that arrived at an empty
 queue.
 
+7.3 Ingress hold and drain status
+---------------------------------
+
+Release 1.5 adds ``INGRESS`` at 0x0601 to both blocks, an address that
+earlier releases answer not decoded. It holds the traffic manager port and
+shows when the block has drained, so that no descriptor or frame needs to
+be lost to a core reset or a rewrite of the terminal map. It has an address
+of its own, so that no write or read-modify-write of ``CONTROL`` can change
+the hold. Its bits are listed below.
+
+=======  =========  ==========  =====  ====================================================
+Bits     Field      Access      Reset  Meaning
+=======  =========  ==========  =====  ====================================================
+[0]      ``HOLD``   Read/write  1      While 1, ``tm_ready`` is low and no descriptor is
+                                       accepted (section 3.2)
+[1]      ``EMPTY``  Read only          1 when the block holds no descriptor, frame or beat
+[31:2]                                 0
+=======  =========  ==========  =====  ====================================================
+
+A read returns {``EMPTY``, ``HOLD``} in bits [1:0] and 0 above them. A write
+sets ``HOLD`` to bit 0 of its data and ignores every other bit, bit 1
+included, and its response holds the data written, as for every register. A
+core reset sets ``HOLD`` (section 8.1), and a ring reset leaves it (section
+8.2).
+
+While ``HOLD`` is 1 only the traffic manager port is held. Queued
+descriptors are picked, frames close and are sent, ACM updates are taken
+and ring accesses are answered as at any other time.
+
+With ``test_mode`` high, ``HOLD`` is taken out of ``tm_ready`` and bit 0
+reads 0. The flip-flop that keeps ``HOLD`` is on no scan chain and can
+change during shift and capture, so in test mode its value must reach no
+scan flop. ``EMPTY`` reads the same in both modes.
+
+``EMPTY`` is 1 exactly when all of the following hold in the decode cycle of
+the read (section 6.3):
+
+* all 1,024 rows of the descriptor store are free, as ``FREE_ROWS`` counts
+  them,
+* no descriptor was accepted at the edge that begins the cycle,
+* all 64 blocks of the frame list are free,
+* no pick is between the release of its row and the append of its packet,
+* no beat is in the output, inside the block or on ``fr_data`` with
+  ``fr_valid`` high.
+
+``EMPTY`` therefore never reads 1 while a descriptor is queued, reserved or
+in flight, a frame is open or closed and waiting, or a beat is in the
+output. A descriptor holds a row from the edge after its acceptance until it
+is dropped at the ingress or its pick releases the row, and the second and
+fourth terms cover the cycle before the row is counted and the cycle between
+its release and the append. Every open frame holds at least one block, and
+so does every closed frame until the output has read its last handles from
+the frame list. A beat that has been read stays in the output until it
+transfers. The count of free blocks rises at the edge after a block's last
+read, while the beat of that read is still in the output, so that edge is
+covered as well.
+
+``EMPTY`` reads 1 from the cycle that begins at the edge at which the last
+of these ends: the transfer of the last beat, the append of the last pick
+when its packet is dropped there, or the return of the row of the last
+descriptor dropped at the ingress. Only the last lags the block's state. A
+descriptor dropped at the ingress gives its row back at the fourth edge
+after its acceptance, the edge at which its drop is counted and one edge
+after the checks of section 3.3 have decided it, so ``EMPTY`` can read 0 for
+one cycle after the block holds nothing.
+
+``EMPTY`` looks at one cycle, and a descriptor can still be accepted at the
+edge W that ends it. It marks a drained block only while ``HOLD`` is 1,
+from edge W+2 of the write that set it.
+
 8. Resets
 =========
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through two flip-flops of its own
-clock. With ``test_mode`` high both synchronizers are bypassed.
+clock. With ``test_mode`` high both synchronizers are bypassed, and ``HOLD``
+is taken out of ``tm_ready`` (section 7.3).
 
 While ``scan_en`` is high the tester must hold ``rst_n`` and ``ring_rst_n``
 high. With ``test_mode`` high both pins reach the flip-flops' resets directly,
@@ -412,33 +516,37 @@ so a low level at a shift edge or between edges clears the chains.
 When ``rst_n`` falls, ``tm_ready`` and ``fr_valid`` fall at once, so no
 transfer completes at either port at any edge while ``rst_n`` is low. Every
 descriptor accepted before, queued or in flight, every open and closed frame,
-and the configuration and status registers are lost. A frame whose beats had
-partly transferred stays unfinished at the framer, and the next beat after the
-reset is a header beat.
+and the configuration and status registers are lost. ``HOLD`` is set. A frame
+whose beats had partly transferred stays unfinished at the framer, and the
+next beat after the reset is a header beat.
 
 After the release the terminal map is cleared, one row a cycle, in cycles 0
 to 1023 of the cycle count. Until then ``tm_ready`` and ``fr_valid`` stay low,
-ACM updates are ignored and ring accesses are answered not ready.
-``tm_ready`` is first high in the cycle with cycle count 1025, and a
-descriptor presented then is accepted. An ACM update is taken from the cycle
-with cycle count 1024. The ring node keeps running, and an access that is cut
-by the core reset is answered not ready and may or may not have taken effect.
+ACM updates are ignored and ring accesses are answered not ready. An ACM
+update is taken from the cycle with cycle count 1024. ``tm_ready`` stays low
+after the clear while ``HOLD`` is 1. A ring write is answered not ready during
+the clear, so the edge W of the write that clears ``HOLD`` comes after the
+clear. ``tm_ready`` first rises at that write's edge W+1, and the first
+descriptor can be accepted at W+2. The ring node keeps running, and an access
+that is cut by the core reset is answered not ready and may or may not have
+taken effect.
 
 8.2 Ring reset alone
 --------------------
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ring input is
-ignored. Scheduling goes on unchanged. An access cut by the ring reset gets no
-response and may or may not have taken effect. After the release the node
-waits for the core to settle the cut access, so the first request may be
-answered up to 12 ring cycles later than usual. The first frame may start at
-the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+ignored. Scheduling goes on unchanged, and ``HOLD`` keeps its value. An access
+cut by the ring reset gets no response and may or may not have taken effect.
+After the release the node waits for the core to settle the cut access, so the
+first request may be answered up to 12 ring cycles later than usual. The first
+frame may start at the third rising edge of ``ring_clk`` after ``ring_rst_n``
+rises.
 
 9. Requests that meet
 =====================
 
 The outcome of each case in which requests meet on one address or resource is
-listed below. The hazard numbers are those of doc/plan.rst.
+listed below. The hazard numbers are those of the block plan.
 
 ======  ===========================================================  ===========================================
 Hazard  Case                                                         Outcome
