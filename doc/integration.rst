@@ -30,6 +30,11 @@ from the layout, 13 of 13. These notes cover both blocks. Sections 2 to 13
 describe ``valance_sched``, and section 14 gives what differs for the
 derivative, so that an integrator can choose between the two.
 
+Release 1.5 adds the ingress hold and drain status to both blocks, made on
+each released layout in metal alone, on the spare cells of section 12.
+Section 15 gives its use, its drain time and what it changed. The figures of
+sections 2 to 14 are those of the released layouts.
+
 The views of this layout are written by ``make handoff`` from the final
 database to ``build/flow/handoff``, where handoff/README.rst lists every
 file. The timing views, the constraints, the abstract, the scan chains and
@@ -360,23 +365,27 @@ Ring accesses answered not ready (status 1), with no effect    From the reset to
                                                                clear
 ACM updates ignored and not counted                            up to 1,023
 First ACM update taken                                         1,024
-``tm_ready`` first high, and a descriptor accepted             1,025
+``tm_ready`` first high (section 15.1)                         Edge W+1 of the
+                                                               write that
+                                                               clears ``HOLD``
 =============================================================  ===================
 
 The clear takes about 13.1 us at 12.8 ns. ``fr_valid`` stays low until it
 ends. The cleared map leaves every terminal disabled, and a descriptor of a
-disabled terminal is dropped and counted in ``DROP_DISABLED``, so the
-terminal entries must be written before traffic starts. A ring write sent
-during the clear is answered not ready and has no effect. The ring master
-should therefore read a register until the response is done and only then
-write the configuration. The configuration and status registers return to
-their reset values (doc/interface.rst, section 7) at every core reset.
+disabled terminal is dropped and counted in ``DROP_DISABLED``. A core reset
+sets ``HOLD``, so ``tm_ready`` stays low after the clear until the ring
+master has written the terminal map and cleared ``HOLD`` (section 15.1). A
+ring write sent during the clear is answered not ready and has no effect.
+The ring master should therefore read a register until the response is done
+and only then write the configuration. The configuration and status
+registers return to their reset values (interface, section 7) at every core
+reset.
 
-A ring reset alone leaves scheduling running. While ``ring_rst_n`` is low,
-``ring_out_valid`` is low and ring input is ignored. The first frame may
-start at the third rising edge of ``ring_clk`` after the release, and the
-first response may come up to 12 ring cycles later than usual. An access cut
-by either reset may or may not have taken effect.
+A ring reset alone leaves scheduling running and ``HOLD`` as it was. While
+``ring_rst_n`` is low, ``ring_out_valid`` is low and ring input is ignored.
+The first frame may start at the third rising edge of ``ring_clk`` after the
+release, and the first response may come up to 12 ring cycles later than
+usual. An access cut by either reset may or may not have taken effect.
 
 6. Framer port
 ==============
@@ -432,11 +441,12 @@ change (doc/test_plan.rst, section 2), always with ``clk`` at 12.8 ns.
 Every flop of the logic is a scan flop. The 66 spare flops (section 12) are
 not, because a flop on a chain shifts with it, so wiring a spare flop into
 new logic would change the chains and the test patterns in the same metal
-change. ``scan_en`` is the shift enable of every scan flop and the test
-enable of every clock gate, and it is buffered as a tree.
-``test_mode`` bypasses both reset synchronizers, so the tester must hold
-``rst_n`` and ``ring_rst_n`` high while ``scan_en`` is high. The modes are
-listed below.
+change. In release 1.5 a spare flop keeps ``HOLD``, and what the patterns
+therefore leave out is given in section 15.4. ``scan_en`` is the shift
+enable of every scan flop and the test enable of every clock gate, and it is
+buffered as a tree. ``test_mode`` bypasses both reset synchronizers, so the
+tester must hold ``rst_n`` and ``ring_rst_n`` high while ``scan_en`` is high.
+The modes are listed below.
 
 =========  =============  ===========  ===============  ===============  ======================
 Mode       ``test_mode``  ``scan_en``  ``clk`` period   ``ring_clk``     Use
@@ -672,7 +682,8 @@ spare_32      228.7      12.3       15.2     13
 
 On the final DEF of run signoff-1.1 the script found 33 complete groups of
 the same 13 fixed cells, which ``make spare-cells`` requires of the latest
-layout.
+layout. Release 1.5 wires some of these cells into the ingress hold, and
+section 15.5 lists the cells used and those left in each group.
 
 13. Limits of the sign-off
 ==========================
@@ -719,6 +730,8 @@ misses of the timing view check.
 * Two mutants survive the mutant check (29 of 30 caught over all modules
   and 19 of 20 in control logic), with the reason for each in
   doc/test_plan.rst, section 7.
+* From release 1.5 the scan patterns do not cover the ``HOLD`` flop and the
+  terms of the ingress hold (section 15.4).
 
 14. The 64-queue derivative
 ===========================
@@ -1001,3 +1014,129 @@ differences below.
   scan shift, resets, port cells, spare cells and the absence of the 512x32)
   passed on this layout in run make-signoff-1.3-q64 (runs/release.rst,
   section 4).
+
+15. Ingress hold and drain
+==========================
+
+Release 1.5 adds the register ``INGRESS`` to both blocks (interface, section
+7.3). Its bit ``HOLD`` keeps ``tm_ready`` low while everything else runs on,
+and its bit ``EMPTY`` shows when the block holds no descriptor, frame or
+beat. Before it the only way to stop acceptance was to stop the traffic
+manager. A core reset loses every queued descriptor and open frame, and in
+release 1.4 ``tm_ready`` rose at cycle count 1,025 after the clear with every
+terminal disabled, so descriptors offered then were dropped as
+``DROP_DISABLED`` until the map had been written again, about 2.2 ms for
+1,024 entries over the ring. With ``HOLD`` the block is drained before a
+reset or a rewrite of the map and brought up again without a drop.
+
+The change is made in metal alone on the released layouts, ``valance_sched``
+at release 1.2 and ``valance_sched_q64`` at release 1.3. Every cell, the
+placement, the pins and the outline stay as released, and so do the scan
+chains.
+
+15.1 Bring-up after a reset
+---------------------------
+
+A core reset sets ``HOLD``, so ``tm_ready`` stays low after the clear until
+the ring master clears it. The ring master brings the block up in the order
+below.
+
+1. It reads a register until the response is done, which shows that the
+   clear has ended.
+2. It writes the terminal map, and every configuration register whose reset
+   value does not serve.
+3. It writes ``INGRESS`` with bit 0 clear. ``tm_ready`` rises at edge W+1 of
+   this write, and the first descriptor can be accepted at W+2 (interface,
+   section 8.1).
+
+A ring reset leaves ``HOLD`` as it was and needs no bring-up of its own.
+
+15.2 Drain
+----------
+
+A drain empties the block without losing a descriptor, before a core reset
+or a rewrite of the terminal map. The ring master takes the steps below.
+
+1. It writes ``INGRESS`` with bit 0 set. A descriptor can still be accepted
+   at edge W+1 of the write and none from W+2 on, and every descriptor
+   already accepted is scheduled and sent as usual.
+2. It may write each ``BOUND`` to 0, so that every open frame is late at
+   once and closes within 12 cycles while its MODCOD has a free entry.
+   Otherwise an open frame whose queues are empty waits for its latency
+   bound.
+3. It reads ``INGRESS`` until bit 1 (``EMPTY``) is 1. Every access after
+   the write of step 1 is decoded well after its edge W+2, because an
+   access takes more than 20 ring cycles.
+4. It resets the core, or rewrites the terminal map. After a rewrite
+   without a reset it writes back any ``BOUND`` that step 2 changed, and
+   then clears ``HOLD``.
+
+While ``HOLD`` is 1, picks, closes, the output, ACM updates and ring
+accesses go on, so an ACM update during the drain still rewrites the map.
+
+15.3 Drain time
+---------------
+
+The drain's time is bounded only while the framer takes beats. ``fr_ready``
+may stay low for any time (interface, section 5.2), and while it is low the
+drain has no bound. While the framer takes every beat, the drain ends
+within the sum of the three parts below, counted from edge W of the write
+that sets ``HOLD``.
+
+======  ==========================================  ==================================================
+Part    Work left at W                              Time with ``fr_ready`` high
+======  ==========================================  ==================================================
+Picks   The descriptors in the store, 1,024 less    5 cycles a pick under backlog (``MAX_PICK``,
+        ``FREE_ROWS`` and at most 1,024, one of     interface, section 7.2), and 10 cycles from W+1 to
+        them possibly accepted at W+1               the pick of a descriptor accepted there, at most
+                                                    5,130 cycles (65.7 us)
+Closes  Up to 16 open frames                        12 cycles after the last pick with every
+                                                    ``BOUND`` at 0. Otherwise the MODCOD's bound after
+                                                    the frame's first pick and 12 cycles more, 7,825
+                                                    cycles (100.2 us) at the reset value and 65,547
+                                                    cycles (839.0 us) at the largest
+Beats   The frames in the frame list, at most 16    A frame of n packets takes 1 + ceil(n / 2) beats,
+        open, 32 closed and the one being sent      so 49 frames with 512 handles take at most
+        with 512 handles between them, and up to    49 + 280 = 329 beats. With the 6 already read,
+        6 beats already read into the output        335 beats leave at one a cycle, and the last
+                                                    header leaves 5 cycles after its take, 340 cycles
+                                                    (4.4 us) in all
+======  ==========================================  ==================================================
+
+With all 1,024 rows in use the sum is 5,130 + 12 + 340 = 5,482 cycles
+(70.2 us) with every ``BOUND`` at 0 and 5,130 + 7,825 + 340 = 13,295 cycles
+(170.2 us) at the reset bounds. The ring master sees the end at its next
+read of ``INGRESS``, which takes up to 26 ring cycles (2.6 us), seven bytes
+each way and up to 12 ring cycles between them.
+
+The sum holds for traffic that keeps some queue eligible in every cycle,
+since only then do picks come every 5 cycles. A pick waits while its MODCOD
+has no free closed-frame entry or the frame list no free block, until the
+output takes a header or reads a block or a list-full close frees blocks
+(interface, section 5.3). With the framer taking every beat each such wait
+ends once the output has sent the frames ahead of it, but how often picks
+wait depends on the lengths and MODCODs of the queued descriptors and on
+the frames open at W, and the interface gives no figure for it. Such waits
+add to the sum.
+
+15.4 Scan
+---------
+
+The ``HOLD`` flop is a spare flop and stands on no scan chain (section 8).
+With ``test_mode`` high the hold is taken out of ``tm_ready`` and of the
+read data (interface, section 7.3), because the flop can change during shift
+and capture. The scan patterns therefore neither load nor observe the flop,
+and they do not cover the new terms: the hold term at the D input of
+``tm_ready``, the decode of ``INGRESS`` and its read data. A fault there
+shows only in functional mode, where a test that sets and clears ``HOLD``
+with a descriptor offered and reads ``INGRESS`` back covers it. The chains
+keep their lengths and flop order, so patterns made for the released chains
+load as before. Their expected captures must be simulated again on the
+changed netlist, because a pattern that loads a decode of 0x0601 into the
+registers' access now captures the response of a decoded register.
+
+15.5 Spare cells used and changed views
+---------------------------------------
+
+The spare cells used and those left in each group, and the views that the
+change rebuilt, are listed here from the run record of the layout change.
