@@ -405,3 +405,57 @@ C8    The ring reset step holds the framer        Minor     Closed in release 1.
                                                             and two faults behind stalls fail them.
                                                             No design fault was found.
 ====  ==========================================  ========  ==========================================  ====================
+
+5. Findings of release 1.5
+==========================
+
+The plan of the ingress hold (plan section 14) was checked against the
+function that it must give at the ports and against the released layouts
+that it must leave in place, and the faults E1 to E5 were found in it. Each
+fix is now part of the plan, the RTL patch or the interface. Each is listed
+with the test or run that covers it.
+
+====  ==========================================  ========  ========================================  ========================
+ID    Failing case                                Severity  Fix, or reason for none                   Covered by
+====  ==========================================  ========  ========================================  ========================
+E1    A core reset clears ``HOLD``, which the     Serious   A core reset sets ``HOLD``. Its flop      the directed
+      first plan kept in ``CONTROL``. After a               holds the inverse and resets to 0, so     ingress-hold case of the
+      drain and a reset ``tm_ready`` rises again            ``tm_ready`` stays low after the clear    patched bench
+      at cycle count 1,025 while every terminal             until the map is written and ``HOLD``
+      is disabled, and the descriptors offered              cleared (interface section 8.1).
+      then are dropped as ``DROP_DISABLED``
+      until the map has been written again,
+      about 2.2 ms for 1,024 entries.
+
+E2    ``HOLD`` as bit 1 of ``CONTROL`` is         Serious   ``HOLD`` has a register of its own,       the directed
+      rewritten by every write of ``CONTROL``. A            ``INGRESS`` at 0x0601, which no write of  ingress-hold case of the
+      status clear written as 0x1 releases the              ``CONTROL`` reaches (interface section    patched bench, the fault
+      hold, a read-modify-write that sets the               7.3).                                     hold_misses_accept_edge
+      hold clears the counters again, and the
+      release 1.4 bench's write of 0xFFFF_FFFE
+      to ``CONTROL`` sets it and stops all
+      traffic.
+
+E3    The ``HOLD`` flop is a spare flop on no     Serious   ``test_mode`` takes the hold out of the   the scan patterns' mode
+      chain and changes during shift and                    ``tm_ready`` term and out of the read     check: the ``test_mode``
+      capture. The capture of ``tm_ready`` then             data, in the RTL patch as in the layout.  term of the RTL patch,
+      depends on the pattern before, and                                                              by equivalence of the
+      modelled as unknown the flop hides every                                                        change's netlist with
+      fault seen through the D input of                                                               the patched RTL
+      ``tm_ready``.
+
+E4    The drain has no end that software can      Serious   ``EMPTY``, bit 1 of ``INGRESS``, is 1     the directed
+      read. With ``FREE_ROWS`` at 1,024, up to              only while every row and block is free,   ingress-hold case of the
+      16 open and 32 closed frames can still                no descriptor or pick is between two      patched bench, the fault
+      hold 512 handles, and a framer may hold               counts and the output holds no beat       empty_ignores_output
+      ``fr_ready`` low for any time.                        (interface section 7.3).
+
+E5    An ordinary ECO route cannot leave met4     Serious   Only the changed nets are routed, in a    make-signoff-1.5-48 and
+      and met5 unchanged. The router reroutes               session where every other net is held as  make-signoff-1.5-q64,
+      neighbouring nets and clock trunks                    special wiring, and they are spliced      with their frozen check
+      whatever their wire type, met5 carries                into the database. Antennas are mended
+      clock trunks and met4 the vertical signal             by jumpers below met4. The two clock
+      wiring, and antenna repair by diodes adds             nets whose sinks change are exceptions
+      cells.                                                of the frozen-layout check, with their
+                                                            reason.
+====  ==========================================  ========  ========================================  ========================
