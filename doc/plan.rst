@@ -1142,7 +1142,9 @@ the frozen RTL the standard cells covered 411,756 um2 (354,666 um2
 synthesized and 57,090 um2 added by the scan flops), and the 46% rule gave a
 core of 2,238.4 x 1,493.3 um (3.342 mm2, 1.50:1) around 2,443,694 um2 of
 macros and halos (run place-final). A later change of the RTL needs a reason from a report, a
-review or a failing test, and is recorded in runs/.
+review or a failing test, and is recorded in runs/. Release 1.5 changes the
+RTL only by the patch of the ingress hold, built as a copy, and both layouts
+only in metal (section 14).
 
 13. Derivative valance_sched_q64
 ================================
@@ -1358,3 +1360,124 @@ branches behind them, which set the tree's latest paths, and the mean
 insertion at ss_100C_1v60 falls from 4.509 to 3.963 ns. Moving every gate
 raised one global-route edge over capacity in the head-tag array, so gates
 within 50 um stay put (runs/signoff_q64_closure.rst, sections 2 and 3).
+
+14. Ingress hold, release 1.5
+=============================
+
+14.1 Function
+-------------
+
+Release 1.5 adds the register ``INGRESS`` at 0x0601 to both blocks
+(interface, section 7.3). While its bit ``HOLD`` is 1 no descriptor is
+accepted, from the second edge after the write that sets it, and a core
+reset sets it, so that the block can be drained before a reset or a rewrite
+of the terminal map and brought up again without a drop. Its bit ``EMPTY``
+is 1 when no row or block is in use, no descriptor or pick is between two
+counts and the output holds no beat. Everything else runs on under the hold.
+
+The change is made in metal alone on the released layouts,
+``valance_sched`` at release 1.2 and ``valance_sched_q64`` at release 1.3,
+with the 33 spare groups of section 10.6. The RTL, bench, constraints and
+flow of both blocks stay frozen. The RTL change is eco/hold/rtl.patch, which
+is applied to a copy in the build folder, and the faults that shaped it are
+findings E1 to E5 of the design review.
+
+14.2 Logic
+----------
+
+The patched logic is listed below as the RTL patch gives it. The registers
+hold the flop, the decode and the read, and the ingress, the frame builder
+and the output each give one term of ``EMPTY``.
+
+================  =============  ============================================================
+Signal            Unit           Logic
+================  =============  ============================================================
+``is_ingress``    Registers      Address of the access is 0x0601
+``ingress_open``  Registers      Flop on ``clk`` with asynchronous reset to 0 by the core
+                                 reset. D is ``!access_data[0]`` in a write of ``INGRESS``
+                                 (``write_strobe`` and ``is_ingress``), else ``ingress_open``
+``ingress_hold``  Registers      ``!ingress_open & !test_mode``
+``tm_ready``      Ingress        The released D, AND ``!ingress_hold``
+``ingress_idle``  Ingress        ``!s0_valid``
+``frames_empty``  Frame builder  ``free_blocks[6] & !pick_valid``
+``output_empty``  Frame output   ``!memory_valid & !catch_valid & !fr_valid`` and
+                                 ``skid_count`` 0
+``drain_empty``   Registers      ``free_rows[10] & ingress_idle & frames_empty &
+                                 output_empty``
+``decoded``       Registers      The released decode, OR ``is_ingress``
+Read value        Registers      With ``is_ingress``, ``drain_empty`` in bit 1,
+                                 ``ingress_hold`` in bit 0 and 0 above
+================  =============  ============================================================
+
+The flop holds the inverse of ``HOLD``, so that the spare flop's reset to 0
+sets ``HOLD``. It takes every edge of ``clk``, unlike the gated clock that a
+spare flop hangs on, and ``test_mode`` keeps its value out of the scan
+flops of ``tm_ready`` and the read data, because it is on no chain and can
+change during shift and capture.
+
+A read of ``INGRESS`` must give 0 in bits [31:2]. In the released RTL the
+address falls through to the status read, where address bits [3:0] of 1
+select ``ACCEPTED``, and the response is 0 only because the address is not
+decoded. Once ``is_ingress`` is decoded the read data of all 32 bits take
+the value of ``INGRESS`` in a read and the data written in a write.
+
+The hold term lands on the D input of ``u_ingress.tm_ready``, whose path
+from ``tm_valid`` is the traffic manager's worst input path (1.686 ns of
+setup slack at ss_100C_1v60 in release 1.1, integration notes section 4.2),
+so its gate should come from the spare group nearest that flop.
+
+14.3 Spare-cell mapping
+-----------------------
+
+The gates of each term and the spare cells that carry them, group by group,
+are listed here from the mapping of the layout change.
+
+14.4 Flow
+---------
+
+Each block's change is made in the steps below.
+
+1. The released routed database is rebuilt from its release, release 1.2 of
+   ``valance_sched`` and release 1.3 of ``valance_sched_q64``, and first
+   shown to give that release's hand-off manifest exactly. The change starts
+   from this database alone.
+2. A scripted stage finds the nets and cells it needs in the database by
+   query, registers by name and decodes by function, and maps the patched
+   logic onto spare cells alone, taking the nearest groups first.
+3. The spare flop's clock pin leaves its gated clock for a leaf of the
+   ungated ``clk`` tree, and its reset pin joins the core reset net. Every
+   spare input that the change leaves unused stays on its group's tie net.
+4. No cell is added, moved or removed, and the filler cells stay as they
+   are.
+5. Only the changed nets are routed, in a session in which every other net
+   is held as special wiring, and the new wires are spliced into the
+   released database. An ordinary change route would reroute neighbouring
+   nets and the clock trunks on met5 whatever their wire type.
+6. Antennas are mended by jumpers below met4, because a diode is a cell.
+7. Each block is signed off with its own configuration, listed below.
+
+==============  ========================================  ==============================================
+Setting         ``valance_sched``                         ``valance_sched_q64``
+==============  ========================================  ==============================================
+Configuration   signoff/valance_sched_hold.toml           signoff/valance_sched_q64_hold.toml
+Name            valance_sched-hold                        valance_sched_q64-hold
+Limits          signoff/valance_sched.limits.toml,        signoff/valance_sched_q64.limits.toml,
+                unchanged                                 unchanged
+Design file     design_hold.json                          design_q64_hold.json
+Synthesis       build/hold/flow/synth/valance_sched.v     build_q64/hold/flow/synth/valance_sched_q64.v
+Frozen start    build/flow/12_final.def, release 1.2      build_q64/flow/12_final.def, release 1.3
+Rebuilt views   handoff/ against build/hold/flow/handoff  handoff_q64/ against
+                                                          build_q64/hold/flow/handoff
+==============  ========================================  ==============================================
+
+Each configuration includes the block's locked limits unchanged and names
+the patched copy's design file. Its ``files.synth`` is the patched RTL
+synthesised again, so the equivalence check compares the change's netlist
+with the patched RTL, ``test_mode`` term included. Its frozen table starts from the released
+routed database and keeps the base layers, the placement, the pins, the
+outline and the ports, with met4, via4 and met5 frozen. The two clock nets
+whose sinks change, the gated clock that the spare flop leaves and the leaf
+of the ``clk`` tree that it joins, are the exceptions of that check, each
+with its reason. Its rebuilt entries compare the change's hand-off views
+with those committed.
+
