@@ -11,6 +11,7 @@ include flow/blocks.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/own_checks.mk
+include eco/hold/hold.mk
 
 .PHONY: help bench bench-q64 bench-sweep stall-diagnosis signoff-function signoff-faults ci-flow signoff layout rtl-q64 rtl-q64-check rtl-q64-negative
 
