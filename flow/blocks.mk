@@ -22,6 +22,18 @@ endif
 
 TOP         := $(BLOCK)
 CONFIG      := signoff/$(BLOCK).toml
+
+# ECO=hold builds the ingress hold of release 1.5, a metal-only change of the released layout, in a folder
+# inside the block's own, from the patched copy of the RTL that its design file names.
+ECO        ?=
+BASE_BUILD := $(BUILD)
+ifeq ($(ECO),hold)
+    DESIGN_FILE := $(DESIGN_FILE:.json=_hold.json)
+    BUILD       := $(BASE_BUILD)/hold
+    CONFIG      := signoff/$(BLOCK)_hold.toml
+else ifneq ($(ECO),)
+    $(error ECO is hold or empty, not $(ECO))
+endif
 PYTHON      ?= python3
 RTL_FILES   := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 RTL_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(DESIGN_FILE))

@@ -56,7 +56,11 @@ $(eval $(call route_stage,9_cts,$(PLACED).odb,cts,flow/clock_trunk.tcl))
 $(eval $(call route_stage,10_groute,$(FLOW_BUILD)/9_cts.odb,global_route,))
 $(eval $(call route_stage,11_route,$(FLOW_BUILD)/10_groute.odb,route,))
 $(eval $(call route_stage,11_eco,$(FLOW_BUILD)/11_route.odb,eco,$(ROUTE_SPEF)))
+ifeq ($(ECO),)
 $(eval $(call route_stage,12_final,$(FLOW_BUILD)/11_eco.odb,final,flow/fill.tcl))
+else
+include flow/eco.mk
+endif
 $(eval $(call extract_stage,11_route,$(ROUTE_SPEF)))
 $(eval $(call extract_stage,12_final,$(FINAL_SPEF)))
 
@@ -66,7 +70,9 @@ extract: $(FINAL_SPEF)
 cts: $(FLOW_BUILD)/9_cts.odb
 groute: $(FLOW_BUILD)/10_groute.odb
 route: $(FLOW_BUILD)/11_route.odb
+ifeq ($(ECO),)
 eco: $(FLOW_BUILD)/11_eco.odb
+endif
 final: $(FINAL).odb
 
 # ---------------------------------------------------------------------------

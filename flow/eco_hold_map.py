@@ -1,0 +1,795 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# eco_hold_map.py
+# Ingress hold mapped onto spare cells of a routed block
+# ===========================================================================
+"""Finds the nets that the ingress hold needs in a released netlist, by name for registers and by function
+for decodes, maps the patched logic onto the spare cells nearest its nets, checks the patched netlist
+against the synthesis of the patched RTL by random simulation, and writes the edits for the layout."""
+
+import argparse
+import random
+import re
+import sys
+from collections import defaultdict
+
+WIDTH = 4096
+ALL = (1 << WIDTH) - 1
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO", "GCLK", "SUM", "COUT"}
+SEQUENTIAL = ("df", "sdf", "sedf", "edf", "dlx", "dlr", "dlclkp", "sdlclkp")
+
+
+# ---------------------------------------------------------------------------
+# Netlist and cell functions
+# ---------------------------------------------------------------------------
+def cell_functions(liberty):
+    text = open(liberty).read()
+    parts = re.split(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)', text)
+    functions = {}
+    for index in range(1, len(parts), 2):
+        pins = re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{((?:(?!\bpin\s*\().)*?)function\s*:\s*"([^"]+)"',
+                          parts[index + 1], re.S)
+        functions[parts[index]] = {pin: function for pin, _, function in pins}
+    return functions
+
+
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.ports = set(re.findall(r'^\s*input\s+(?:\[[^\]]*\]\s*)?([^;]+);', text, re.M))
+        for match in re.finditer(r'^\s*(sky130_\w+)\s+(\S+)\s*\((.*?)\);', text, re.M | re.S):
+            kind, name, body = match.groups()
+            pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r'\.(\w+)\(\s*(.*?)\s*\)\s*(?=,|$)', body, re.S)}
+            self.add(name.lstrip("\\"), kind, pins)
+
+    def add(self, name, kind, pins):
+        self.cells[name] = [kind, dict(pins)]
+        for pin, net in pins.items():
+            if not net:
+                continue
+            if pin in OUTPUT_PINS:
+                self.driver[net] = (name, pin)
+            else:
+                self.loads[net].append((name, pin))
+
+    def connect(self, name, pin, net):
+        kind, pins = self.cells[name]
+        old = pins.get(pin)
+        if old:
+            if pin in OUTPUT_PINS:
+                del self.driver[old]
+            else:
+                self.loads[old].remove((name, pin))
+        pins[pin] = net
+        if pin in OUTPUT_PINS:
+            self.driver[net] = (name, pin)
+        else:
+            self.loads[net].append((name, pin))
+        return old
+
+    def register(self, base):
+        """The register cell whose name, before the synthesis suffix, is base"""
+        for name in self.cells:
+            if name.split("$")[0] == base:
+                return name
+        raise SystemExit(f"eco_hold_map: no register {base}")
+
+    def registers(self):
+        found = {}
+        for name, (kind, pins) in self.cells.items():
+            short = kind.replace("sky130_fd_sc_hd__", "")
+            if short.startswith(("df", "sdf", "sedf", "edf")) and "Q" in pins:
+                found[name.split("$")[0]] = name
+        return found
+
+
+class Simulator:
+    """Bit-parallel simulation of the combinational logic, with registers and ports as free inputs"""
+
+    def __init__(self, netlist, functions, seed):
+        self.netlist = netlist
+        self.functions = functions
+        self.fixed = {}
+        self.memo = {}
+        self.seed = seed
+        self.compiled = {}
+
+    def free(self, net):
+        """A free input is named by the port, or by the cell and pin that drive it, so that two netlists agree"""
+        driver = self.netlist.driver.get(net)
+        key = f"{driver[0].split('$')[0]}:{driver[1]}" if driver else net
+        return random.Random(f"{self.seed}:{key}").getrandbits(WIDTH)
+
+    def code(self, kind, pin):
+        if (kind, pin) not in self.compiled:
+            text = self.functions[kind][pin].replace("!", "~")
+            text = re.sub(r"\b([A-Z][A-Z0-9_]*)\b", r'P["\1"]', text)
+            self.compiled[(kind, pin)] = compile(text, kind, "eval")
+        return self.compiled[(kind, pin)]
+
+    def value(self, net):
+        stack = [net]
+        expanding = set()
+        while stack:
+            current = stack[-1]
+            if current in self.memo or current in self.fixed:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'h0"):
+                self.memo[current] = 0
+                stack.pop()
+                continue
+            if current in ("1'b1", "1'h1"):
+                self.memo[current] = ALL
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            kind = self.netlist.cells[driver[0]][0] if driver else None
+            short = kind.replace("sky130_fd_sc_hd__", "") if kind else ""
+            if driver is None or short.startswith(SEQUENTIAL) or kind not in self.functions \
+                    or driver[1] not in self.functions[kind]:
+                if short.startswith("conb"):
+                    self.memo[current] = ALL if driver[1] == "HI" else 0
+                else:
+                    self.memo[current] = self.free(current)
+                stack.pop()
+                continue
+            inputs = {pin: net for pin, net in self.netlist.cells[driver[0]][1].items() if pin not in OUTPUT_PINS}
+            missing = [net for net in inputs.values() if net not in self.memo and net not in self.fixed]
+            if missing:
+                if current in expanding:
+                    raise SystemExit(f"eco_hold_map: a combinational loop through {current}")
+                expanding.add(current)
+                loop = [net for net in missing if net in expanding]
+                if loop:
+                    raise SystemExit(f"eco_hold_map: a combinational loop through {loop[0]}")
+                stack.extend(missing)
+                continue
+            values = {pin: self.fixed.get(net, self.memo.get(net)) for pin, net in inputs.items()}
+            self.memo[current] = eval(self.code(kind, driver[1]), {"P": values}) & ALL
+            stack.pop()
+        return self.fixed.get(net, self.memo.get(net))
+
+    def reset(self):
+        self.memo = {}
+
+
+def ones(value):
+    return bin(value).count("1")
+
+
+# ---------------------------------------------------------------------------
+# Functional search
+# ---------------------------------------------------------------------------
+def address_patterns():
+    """Patterns that walk every value of the 16 address bits, repeated over the width"""
+    bits = []
+    for bit in range(16):
+        value = 0
+        for index in range(WIDTH):
+            address = index % 65536 if WIDTH >= 65536 else random.Random(index).getrandbits(16)
+            if (address >> bit) & 1:
+                value |= 1 << index
+        bits.append(value)
+    return bits
+
+
+def cone_nets(netlist, roots, depth):
+    seen = set()
+    frontier = [(net, 0) for net in roots]
+    while frontier:
+        net, level = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None or level >= depth:
+            continue
+        kind, pins = netlist.cells[driver[0]]
+        if kind.replace("sky130_fd_sc_hd__", "").startswith(SEQUENTIAL):
+            continue
+        frontier.extend((other, level + 1) for pin, other in pins.items() if pin not in OUTPUT_PINS and pin != "CLK")
+    return seen
+
+
+def fanout_nets(netlist, roots, depth=1000):
+    seen = set()
+    frontier = [(net, 0) for net in roots]
+    while frontier:
+        net, level = frontier.pop()
+        if net in seen or level > depth:
+            continue
+        seen.add(net)
+        for cell, _ in netlist.loads.get(net, []):
+            kind, pins = netlist.cells[cell]
+            if kind.replace("sky130_fd_sc_hd__", "").startswith(SEQUENTIAL):
+                continue
+            frontier.extend((other, level + 1) for pin, other in pins.items() if pin in OUTPUT_PINS)
+    return seen
+
+
+def root_of(netlist, nets, target_values, simulator):
+    """Of the nets with the target function or its inverse, the one that no other such net drives"""
+    matching = {}
+    for net in nets:
+        value = simulator.value(net)
+        for polarity, wanted in ((1, target_values[0]), (0, target_values[1])):
+            if value & target_values[2] == wanted & target_values[2]:
+                matching[net] = polarity
+    roots = []
+    for net, polarity in matching.items():
+        driver = netlist.driver.get(net)
+        inputs = netlist.cells[driver[0]][1] if driver else {}
+        fed = [other for pin, other in inputs.items() if pin not in OUTPUT_PINS and other in matching]
+        if not fed:
+            roots.append((len(netlist.loads[net]), net, polarity))
+    return matching, sorted(roots, reverse=True)
+
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+def def_layers(path):
+    """Metal layers of each net's wiring in a routed DEF"""
+    text = open(path).read()
+    body = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    layers = {}
+    for match in re.finditer(r"^\s*- (\S+) (.*?);\s*$", body, re.M | re.S):
+        found = set(re.findall(r"(?:ROUTED|NEW) (\w+)", match.group(2)))
+        found |= set("met4" for via in re.findall(r"\) (M3M4\w*|M4M5\w*)", match.group(2)))
+        layers[match.group(1).replace("\\", "")] = found
+    return layers
+
+
+def def_locations(path):
+    text = open(path).read()
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    locations = {}
+    for match in re.finditer(r'-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?!PLACED|FIXED)\w+\s+\S+\s+)*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', components):
+        locations[match.group(1).replace("\\", "")] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
+    return locations
+
+
+class Mapper:
+    def __init__(self, netlist, locations, layers, simulator):
+        self.netlist = netlist
+        self.locations = locations
+        self.layers = layers
+        self.simulator = simulator
+        self.taps = []
+        self.free = defaultdict(list)
+        for name, (kind, pins) in netlist.cells.items():
+            match = re.fullmatch(r"spare_(\d+)_([a-z0-9]+)_(\d+)", name)
+            if match and match.group(2) != "tie":
+                self.free[match.group(2)].append(name)
+        self.used = []
+        self.original = {}
+        self.final = {}
+
+    def place_of_net(self, net):
+        points = []
+        driver = self.netlist.driver.get(net)
+        ends = ([driver] if driver else []) + self.netlist.loads.get(net, [])
+        for cell, _ in ends:
+            if cell in self.locations:
+                points.append(self.locations[cell])
+        return points
+
+    def new_net(self, role):
+        return f"eco_hold_{role}"
+
+    def usable(self, net):
+        """A released net can take a new pin if it has no wiring on met4 or met5, which stay as they are"""
+        return net.startswith("eco_hold_") or not (self.layers.get(net, set()) & {"met4", "met5"})
+
+    def tap(self, net, role):
+        """The net, or a copy of it in its fanout (a buffer, an inverter or equal logic) that can take a pin"""
+        if self.usable(net):
+            return net
+        wanted = self.simulator.value(net)
+        copies = []
+        for other in sorted(fanout_nets(self.netlist, [net], depth=4)):
+            if other == net or not self.usable(other) or other not in self.netlist.driver:
+                continue
+            value = self.simulator.value(other)
+            if value == wanted:
+                copies.append((0, len(self.netlist.loads[other]), other, True))
+            elif value == ALL ^ wanted:
+                copies.append((1, len(self.netlist.loads[other]), other, False))
+        if not copies:
+            self.taps.append(f"{role}: {net} has met4 wiring and no copy without it, so it is routed again")
+            return net
+        _, _, other, positive = min(copies)
+        self.taps.append(f"{role}: {net} is taken from {'its copy' if positive else 'its inverse'} {other}")
+        if positive:
+            return other
+        return self.gate("inv", f"{role}_copy", {"A": other})
+
+    def gate(self, kind, role, inputs, near=None, direct=()):
+        """A spare cell of kind with the named inputs, placed at the free one nearest its nets. A pin in
+        direct takes its net itself, never a copy: the net of a term whose loads move to the gate."""
+        inputs = {pin: net if pin in direct else self.tap(net, f"{role}.{pin}") for pin, net in inputs.items()}
+        points = list(near) if near else []
+        if not points:
+            for net in inputs.values():
+                points.extend(self.place_of_net(net))
+        if not points:
+            raise SystemExit(f"eco_hold_map: no place for {role}")
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        candidates = sorted(self.free[kind], key=lambda cell: abs(self.locations[cell][0] - x) + abs(self.locations[cell][1] - y))
+        if not candidates:
+            raise SystemExit(f"eco_hold_map: no spare {kind} left for {role}")
+        cell = candidates[0]
+        self.free[kind].remove(cell)
+        output = self.new_net(role)
+        for pin, net in inputs.items():
+            self.rewire(cell, pin, net)
+        out_pin = "Q" if kind == "dfrtp" else ("X" if kind in ("buf", "mux2", "a21o") else "Y")
+        self.rewire(cell, out_pin, output)
+        self.used.append((cell, kind, role, self.locations[cell], x, y))
+        return output
+
+    def rewire(self, cell, pin, net):
+        old = self.netlist.connect(cell, pin, net)
+        self.original.setdefault((cell, pin), old)
+        self.final[(cell, pin)] = net
+
+    def changed_nets(self):
+        """Nets whose pins differ from the released netlist's, and that still have pins"""
+        nets = set()
+        for key, net in self.final.items():
+            if self.original[key] == net:
+                continue
+            nets.update(other for other in (self.original[key], net) if other)
+        return sorted(net for net in nets if net in self.netlist.driver or self.netlist.loads.get(net))
+
+    def moves(self):
+        return [(cell, pin, net) for (cell, pin), net in self.final.items() if self.original[(cell, pin)] != net]
+
+    def drive(self, placeholder, net):
+        """Moves every pin on a placeholder net to the net that now drives it"""
+        for cell, pin in list(self.netlist.loads[placeholder]):
+            self.rewire(cell, pin, net)
+
+    def move_loads(self, old_net, new_net, keep):
+        """Every load of old_net but those in keep moves to new_net"""
+        for cell, pin in list(self.netlist.loads[old_net]):
+            if (cell, pin) in keep:
+                continue
+            self.rewire(cell, pin, new_net)
+
+
+# ---------------------------------------------------------------------------
+# Logic of the change
+# ---------------------------------------------------------------------------
+def and_tree(mapper, terms, role):
+    """AND of terms given as (net, positive); returns (net, positive) of the product"""
+    level = 0
+    while len(terms) > 1:
+        positive = [term for term in terms if term[1]]
+        negative = [term for term in terms if not term[1]]
+        merged = []
+        while len(positive) >= 2:
+            a, b = positive.pop(), positive.pop()
+            merged.append((mapper.gate("nand2", f"{role}_{level}_{len(merged)}", {"A": a[0], "B": b[0]}), False))
+        while len(negative) >= 2:
+            a, b = negative.pop(), negative.pop()
+            merged.append((mapper.gate("nor2", f"{role}_{level}_{len(merged)}", {"A": a[0], "B": b[0]}), True))
+        if positive and negative:
+            a = positive.pop()
+            inverted = mapper.gate("inv", f"{role}_{level}_{len(merged)}i", {"A": a[0]})
+            b = negative.pop()
+            merged.append((mapper.gate("nor2", f"{role}_{level}_{len(merged)}", {"A": inverted, "B": b[0]}), True))
+        terms = merged + positive + negative
+        level += 1
+    return terms[0]
+
+
+def polarity(mapper, term, positive, role):
+    net, is_positive = term
+    if is_positive == positive:
+        return net
+    return mapper.gate("inv", role, {"A": net})
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="routed netlist of the released layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the released layout")
+    parser.add_argument("--synth", required=True, help="synthesis of the patched RTL")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--classes", type=int, required=True)
+    parser.add_argument("--edits", required=True, help="Tcl list of pin moves, for the layout")
+    parser.add_argument("--nets", required=True, help="changed nets, one a line")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--netlist-out", help="the patched netlist, for reading only")
+    args = parser.parse_args()
+
+    functions = cell_functions(args.liberty)
+    netlist = Netlist(args.netlist)
+    locations = def_locations(args.def_file)
+    report = []
+
+    def q(base):
+        return netlist.cells[netlist.register(base)][1]["Q"]
+
+    def d(base):
+        return netlist.cells[netlist.register(base)][1]["D"]
+
+    address = [q(f"u_cfg_regs.access_address[{bit}]") for bit in range(16)]
+    state = [q(f"u_cfg_regs.access_state[{bit}]") for bit in range(2)]
+    write = q("u_cfg_regs.access_write")
+    data0 = q("u_cfg_regs.access_data[0]")
+
+    # -----------------------------------------------------------------------
+    # Decode nets by function
+    # -----------------------------------------------------------------------
+    simulator = Simulator(netlist, functions, seed=1)
+    patterns = address_patterns()
+    for bit in range(16):
+        simulator.fixed[address[bit]] = patterns[bit]
+    simulator.fixed[state[0]] = ALL
+    simulator.fixed[state[1]] = 0
+    write_pattern = random.Random(7).getrandbits(WIDTH)
+    simulator.fixed[write] = write_pattern
+
+    def address_is(value, mask=0xFFFF):
+        result = ALL
+        for bit in range(16):
+            if (mask >> bit) & 1:
+                result &= patterns[bit] if (value >> bit) & 1 else ALL ^ patterns[bit]
+        return result
+
+    queues = 16 * args.classes
+    is_payload = address_is(0x0400, 0xFFF0)
+    is_symbols = address_is(0x0410, 0xFFF0)
+    is_bound = address_is(0x0420, 0xFFF0)
+    is_weight = 0
+    for m in range(16):
+        for c in range(args.classes):
+            is_weight |= address_is(0x0500 + 8 * m + c)
+    is_control = address_is(0x0600)
+    is_status = address_is(0x0700, 0xFFF0) & (ALL ^ address_is(0x070F))
+    decoded = is_payload | is_symbols | is_bound | is_weight | is_control | (is_status & (ALL ^ write_pattern))
+    terminal = address_is(0x0000, 0xFC00)
+    care = ALL ^ terminal
+
+    read_roots = [netlist.cells[netlist.register(f"u_cfg_regs.ring_read_data[{bit}]")][1]["D"] for bit in range(32)]
+    status_root = d("u_cfg_regs.ring_status[1]")
+    decode_cone = cone_nets(netlist, read_roots + [status_root], 14)
+    _, decoded_roots = root_of(netlist, decode_cone, (decoded, ALL ^ decoded, care), simulator)
+    if not decoded_roots:
+        raise SystemExit("eco_hold_map: no net gives the decoded term")
+    low_one = address_is(0x0001, 0x000F)
+    _, low_roots = root_of(netlist, decode_cone, (low_one, ALL ^ low_one, ALL), simulator)
+    if not low_roots:
+        raise SystemExit("eco_hold_map: no net decodes address bits [3:0] = 1")
+
+    # Cubes of address literals among the decode nets, for the INGRESS decode. Nets behind the two terms
+    # that the decode gates are left out, or the change would close a loop.
+    behind = fanout_nets(netlist, [decoded_roots[0][1], low_roots[0][1]])
+    target = 0x0601
+    cubes = []
+    for net in decode_cone - behind:
+        value = simulator.value(net)
+        for positive in (True, False):
+            function = value if positive else ALL ^ value
+            if function == 0:
+                continue
+            literals = {}
+            for bit in range(16):
+                if function & patterns[bit] == 0:
+                    literals[bit] = 0
+                elif function & (ALL ^ patterns[bit]) == 0:
+                    literals[bit] = 1
+            cube = ALL
+            for bit, level in literals.items():
+                cube &= patterns[bit] if level else ALL ^ patterns[bit]
+            if cube != function or not literals:
+                continue
+            if any(((target >> bit) & 1) != level for bit, level in literals.items()):
+                continue
+            cubes.append((len(literals), net, positive, frozenset(literals)))
+    for bit in range(16):
+        cubes.append((1, address[bit], True, frozenset({bit: 1}.keys())) if (target >> bit) & 1
+                     else (1, address[bit], False, frozenset({bit: 0}.keys())))
+    cubes = [(size, net, positive, frozenset(bits)) for size, net, positive, bits in cubes]
+    covered = set()
+    chosen = []
+    while len(covered) < 16:
+        best = max(cubes, key=lambda cube: (len(cube[3] - covered), cube[2], -len(netlist.loads[cube[1]])))
+        if not best[3] - covered:
+            raise SystemExit("eco_hold_map: the INGRESS address cannot be covered")
+        chosen.append(best)
+        covered |= best[3]
+    report.append("INGRESS decode from " + ", ".join(f"{net} ({'' if positive else 'not '}{sorted(bits)})"
+                                                      for _, net, positive, bits in chosen))
+    report.append(f"decoded term at {decoded_roots[0][1]} (positive {decoded_roots[0][2]})")
+    report.append(f"address [3:0] = 1 decode at {low_roots[0][1]} (positive {low_roots[0][2]})")
+
+    simulator.reset()
+
+    # -----------------------------------------------------------------------
+    # Mapping
+    # -----------------------------------------------------------------------
+    mapper = Mapper(netlist, locations, def_layers(args.def_file), Simulator(netlist, functions, seed=3))
+    ingress_high = mapper.new_net("ingress_high")
+    ingress_low = mapper.new_net("ingress_low")
+    read_select = mapper.new_net("read_select")
+    hold = mapper.new_net("hold")
+    empty = mapper.new_net("empty")
+
+    def place(net):
+        return mapper.place_of_net(net)
+
+    # The terms on the read path come first, so that they take the spares nearest their drivers.
+    root = decoded_roots[0]
+    gate_term(mapper, functions, root[1], root[2], ingress_high, ingress_low, "decoded")
+    for bit, value in ((1, empty), (0, hold)):
+        cell, pin = netlist.register(f"u_cfg_regs.ring_read_data[{bit}]"), "D"
+        old = netlist.cells[cell][1][pin]
+        while not mapper.usable(old) and len(netlist.loads[old]) == 1 and old in netlist.driver:
+            driver = netlist.driver[old][0]
+            if not netlist.cells[driver][0].replace("sky130_fd_sc_hd__", "").startswith(("buf", "clkbuf")):
+                break
+            mapper.taps.append(f"read_data_{bit}: the data net {old} has met4 wiring, so the change enters at its buffer")
+            cell, pin = driver, "A"
+            old = netlist.cells[cell][1][pin]
+        new = mapper.gate("a21o", f"read_data_{bit}", {"A1": read_select, "A2": value, "B1": old},
+                          near=place(old), direct=("B1",))
+        mapper.rewire(cell, pin, new)
+    root = low_roots[0]
+    gate_term(mapper, functions, root[1], root[2], ingress_high, ingress_low, "low_one", clear=True)
+
+    # INGRESS decode and the access selects, from the registers
+    anchor = netlist.register("u_cfg_regs.control_bit")
+    anchor_pins = netlist.cells[anchor][1]
+    cfg_place = [locations[anchor]]
+    ingress = and_tree(mapper, [(net, positive) for _, net, positive, _ in chosen], "ingress")
+    ingress_nets = (polarity(mapper, ingress, False, "ingress_inverse"), polarity(mapper, ingress, True, "ingress_positive"))
+    state_one_low = mapper.gate("inv", "state_one_low", {"A": state[1]})
+    decode_low = mapper.gate("nand2", "decode_low", {"A": state[0], "B": state_one_low})
+    select = mapper.gate("nor2", "select", {"A": decode_low, "B": ingress_low}, near=cfg_place)
+    select_low = mapper.gate("inv", "select_low", {"A": select}, near=cfg_place)
+    write_low = mapper.gate("inv", "write_low", {"A": write}, near=cfg_place)
+    write_select = mapper.gate("nor2", "write_select", {"A": select_low, "B": write_low}, near=cfg_place)
+    read_select_net = mapper.gate("nor2", "read_select", {"A": select_low, "B": write}, near=cfg_place)
+
+    # HOLD register, holding its inverse, on the ungated clock and the core reset
+    check_ungated(netlist, anchor_pins["CLK"], report)
+    data_low = mapper.gate("inv", "data_low", {"A": data0}, near=cfg_place)
+    open_net = mapper.new_net("open")
+    hold_next = mapper.gate("mux2", "next", {"A0": open_net, "A1": data_low, "S": write_select}, near=cfg_place)
+    raw = mapper.gate("dfrtp", "open_raw", {"D": hold_next, "CLK": anchor_pins["CLK"], "RESET_B": anchor_pins["RESET_B"]},
+                      near=cfg_place, direct=("CLK", "RESET_B"))
+    flop = mapper.used[-1][0]
+    mapper.rewire(flop, "Q", open_net)
+    test_mode = nearest_copy(netlist, locations, "test_mode", locations[anchor])
+    hold_net = mapper.gate("nor2", "hold", {"A": open_net, "B": test_mode}, near=cfg_place)
+
+    # tm_ready, far from the registers: the hold term crosses on a buffer
+    ready = netlist.register("u_ingress.tm_ready")
+    ready_old = netlist.cells[ready][1]["D"]
+    ready_places = [locations[ready]]
+    hold_far = mapper.gate("buf", "hold_far", {"A": hold}, near=[((locations[ready][0] + cfg_place[0][0]) / 2, locations[ready][1])])
+    ready_low = mapper.gate("inv", "ready_inverse", {"A": ready_old}, near=ready_places, direct=("A",))
+    ready_new = mapper.gate("nor2", "ready", {"A": ready_low, "B": hold_far}, near=ready_places)
+    mapper.rewire(ready, "D", ready_new)
+
+    empty_net = build_empty(mapper, q)
+
+    # Placeholders that gates took before their drivers were built
+    for placeholder, net in ((ingress_low, ingress_nets[0]), (ingress_high, ingress_nets[1]),
+                             (read_select, read_select_net), (hold, hold_net), (empty, empty_net)):
+        mapper.drive(placeholder, net)
+
+    # -----------------------------------------------------------------------
+    # Check against the patched synthesis
+    # -----------------------------------------------------------------------
+    print("\n".join(report + mapper.taps), flush=True)
+    failures = compare(netlist, Netlist(args.synth), functions, flop, report)
+
+    with open(args.edits, "w") as edits:
+        edits.write("# Generated by flow/eco_hold_map.py: pin moves of the ingress hold\n")
+        edits.write("set eco_pin_moves {\n")
+        for cell, pin, net in mapper.moves():
+            edits.write(f"    {{{cell} {pin} {{{net}}}}}\n")
+        edits.write("}\n")
+        edits.write(f"set eco_hold_flop {{{flop}}}\n")
+    with open(args.nets, "w") as nets:
+        for net in mapper.changed_nets():
+            nets.write(net + "\n")
+    report.extend(mapper.taps)
+    with open(args.report, "w") as out:
+        out.write("\n".join(report) + "\n\n")
+        out.write(f"{'cell':<22} {'kind':<6} {'role':<22} {'x um':>8} {'y um':>8} {'aim x':>8} {'aim y':>8}\n")
+        for cell, kind, role, place, x, y in mapper.used:
+            out.write(f"{cell:<22} {kind:<6} {role:<22} {place[0]:8.1f} {place[1]:8.1f} {x:8.1f} {y:8.1f}\n")
+        out.write(f"\n{len(mapper.used)} spare cells used, {len(mapper.changed_nets())} nets changed, {failures} registers differ\n")
+    print(open(args.report).read())
+    return 1 if failures else 0
+
+
+def gate_term(mapper, functions, root, positive, ingress_high, ingress_low, role, clear=False):
+    """Gives a decode term the INGRESS address: root | INGRESS for a positive term, or for clear the term
+    without INGRESS (root & !INGRESS). Where an input of the term's own cell controls its output and is
+    driven by an inverter, a gate takes the inverter's place, so the path gains no level."""
+    netlist = mapper.netlist
+    add = not clear
+    # the term to build, on the root net as it stands: add -> root' = root | ing (positive) or root & !ing
+    # (negative); clear -> root' = root & !ing (positive) or root | ing (negative)
+    want_or = (add and positive) or (clear and not positive)
+    driver = netlist.driver.get(root)
+    if driver:
+        cell = driver[0]
+        kind, pins = netlist.cells[cell]
+        simulator = Simulator(netlist, functions, seed=5)
+        for pin, net in sorted(pins.items()):
+            if pin in OUTPUT_PINS or net not in netlist.driver:
+                continue
+            source = netlist.driver[net][0]
+            if not netlist.cells[source][0].replace("sky130_fd_sc_hd__", "").startswith(("inv", "clkinv")):
+                continue
+            if len(netlist.loads[net]) != 1 or not mapper.usable(netlist.cells[source][1]["A"]):
+                continue
+            for level in (0, 1):
+                simulator.reset()
+                simulator.fixed = {net: ALL if level else 0}
+                forced = simulator.value(root)
+                if forced != (ALL if want_or else 0):
+                    continue
+                # the pin forces the output, so the pin takes the INGRESS term in its controlling sense
+                inverted_input = netlist.cells[source][1]["A"]
+                if level == 0:
+                    new = mapper.gate("nor2", role, {"A": inverted_input, "B": ingress_high},
+                                      near=mapper.place_of_net(root), direct=("A",))
+                else:
+                    new = mapper.gate("nand2", role, {"A": inverted_input, "B": ingress_low},
+                                      near=mapper.place_of_net(root), direct=("A",))
+                mapper.rewire(cell, pin, new)
+                mapper.taps.append(f"{role}: {pin} of {cell} takes the INGRESS term in place of inverter {source}")
+                return
+    keep = set()
+    inverted = mapper.gate("inv", f"{role}_inverse", {"A": root}, near=mapper.place_of_net(root), direct=("A",))
+    keep.add((mapper.used[-1][0], "A"))
+    if not mapper.usable(root):
+        mapper.taps.append(f"{role}: the term {root} has met4 wiring, and its loads move, so it is routed again")
+    if want_or:
+        new = mapper.gate("nand2", role, {"A": inverted, "B": ingress_low}, near=mapper.place_of_net(root))
+    else:
+        new = mapper.gate("nor2", role, {"A": inverted, "B": ingress_high}, near=mapper.place_of_net(root))
+    mapper.move_loads(root, new, keep)
+
+
+def nearest_copy(netlist, locations, port, point):
+    """Of the nets of a port's buffer tree, the one with a load nearest the point"""
+    tree = []
+    frontier = [cell for cell, _ in netlist.loads[port]]
+    while frontier:
+        cell = frontier.pop()
+        kind, pins = netlist.cells[cell]
+        if not kind.replace("sky130_fd_sc_hd__", "").startswith(("buf", "clkbuf")):
+            continue
+        tree.append(pins["X"])
+        frontier.extend(load for load, _ in netlist.loads[pins["X"]])
+    if not tree:
+        raise SystemExit(f"eco_hold_map: {port} has no input buffer")
+
+    def distance(net):
+        places = [locations[cell] for cell, _ in netlist.loads[net] if cell in locations]
+        return min(abs(x - point[0]) + abs(y - point[1]) for x, y in places) if places else 1e9
+    return min(tree, key=distance)
+
+
+def check_ungated(netlist, net, report):
+    """The clock net must reach the clk port through buffers and inverters alone"""
+    chain = [net]
+    while net != "clk":
+        driver = netlist.driver.get(net)
+        if driver is None:
+            raise SystemExit(f"eco_hold_map: clock net {chain[0]} does not reach clk")
+        kind, pins = netlist.cells[driver[0]]
+        if not kind.replace("sky130_fd_sc_hd__", "").startswith(("clkbuf", "buf", "clkinv", "inv")):
+            raise SystemExit(f"eco_hold_map: clock net {chain[0]} passes {kind}")
+        net = pins["A"]
+        chain.append(net)
+    report.append(f"clock leaf {chain[0]}, {len(chain) - 1} buffers from clk")
+
+
+def build_empty(mapper, q):
+    memory = q("u_frame_out.memory_valid")
+    catch = q("u_frame_out.catch_valid")
+    skid = [q(f"u_frame_out.skid_count[{bit}]") for bit in range(3)]
+    valid = q("u_frame_out.fr_valid")
+    rows = q("u_queue_mgr.free_rows[10]")
+    blocks = q("u_frame_builder.free_blocks[6]")
+    accepted = q("u_ingress.s0_valid")
+    pick = q("u_queue_mgr.pick_valid")
+
+    stages_idle = mapper.gate("nor2", "stages_idle", {"A": memory, "B": catch})
+    skid_idle = mapper.gate("nor2", "skid_idle", {"A": skid[0], "B": skid[1]})
+    output_busy = mapper.gate("nand2", "output_busy", {"A": stages_idle, "B": skid_idle})
+    last_idle = mapper.gate("nor2", "last_idle", {"A": skid[2], "B": valid})
+    output_idle_low = mapper.gate("inv", "output_idle", {"A": output_busy})
+    busy = mapper.gate("nand2", "busy", {"A": output_idle_low, "B": last_idle})
+    front_idle = mapper.gate("nor2", "front_idle", {"A": accepted, "B": pick})
+    all_free_low = mapper.gate("nand2", "all_free_low", {"A": rows, "B": blocks})
+    back_idle = mapper.gate("nor2", "back_idle", {"A": all_free_low, "B": busy})
+    empty_low = mapper.gate("nand2", "empty_low", {"A": front_idle, "B": back_idle})
+    return mapper.gate("inv", "empty", {"A": empty_low})
+
+
+# ---------------------------------------------------------------------------
+# Random comparison of next states
+# ---------------------------------------------------------------------------
+def next_state(netlist, simulator, cell):
+    kind, pins = netlist.cells[cell]
+    short = kind.replace("sky130_fd_sc_hd__", "")
+    data = simulator.value(pins["D"])
+    current = simulator.value(pins["Q"])
+    if "DE" in pins:
+        enable = simulator.value(pins["DE"])
+        data = (data & enable) | (current & (ALL ^ enable))
+    if short.startswith(("sdf", "sedf")) and "SCE" in pins:
+        scan = simulator.value(pins["SCE"])
+        data = (data & (ALL ^ scan)) | (simulator.value(pins["SCD"]) & scan)
+    enable = clock_enable(netlist, simulator, pins["CLK"])
+    return (data & enable) | (current & (ALL ^ enable))
+
+
+def clock_enable(netlist, simulator, net):
+    enable = ALL
+    for _ in range(64):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return enable
+        kind, pins = netlist.cells[driver[0]]
+        short = kind.replace("sky130_fd_sc_hd__", "")
+        if "dlclkp" in short:
+            gate = simulator.value(pins["GATE"])
+            if "SCE" in pins:
+                gate |= simulator.value(pins["SCE"])
+            enable &= gate
+            net = pins["CLK"]
+        elif short.startswith(("clkbuf", "buf", "clkdlybuf", "dlygate")):
+            net = pins["A"]
+        else:
+            return enable
+    return enable
+
+
+def compare(eco, synth, functions, hold_flop, report):
+    """Every register of the patched synthesis against the same register of the patched layout netlist"""
+    eco_registers = eco.registers()
+    eco_registers["u_cfg_regs.ingress_open"] = hold_flop
+    synth_registers = synth.registers()
+    failures = 0
+    for seed in (11, 12):
+        left = Simulator(eco, functions, seed)
+        right = Simulator(synth, functions, seed)
+        for base in set(eco_registers) & set(synth_registers):
+            shared = random.Random(f"{seed}:{base}").getrandbits(WIDTH)
+            left.fixed[eco.cells[eco_registers[base]][1]["Q"]] = shared
+            right.fixed[synth.cells[synth_registers[base]][1]["Q"]] = shared
+        for port in ("scan_en",):
+            left.fixed[port] = 0
+            right.fixed[port] = 0
+        missing = sorted(set(synth_registers) - set(eco_registers))
+        if missing:
+            report.append(f"registers of the synthesis not in the layout: {missing[:5]}")
+            failures += len(missing)
+        for base in sorted(set(synth_registers) & set(eco_registers)):
+            if next_state(eco, left, eco_registers[base]) != next_state(synth, right, synth_registers[base]):
+                failures += 1
+                if failures <= 10:
+                    report.append(f"register {base} differs (seed {seed})")
+    report.append(f"compared {len(set(synth_registers) & set(eco_registers))} registers with two seeds of {WIDTH} patterns")
+    return failures
+
+
+if __name__ == "__main__":
+    sys.exit(main())
