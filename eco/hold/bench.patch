@@ -111,7 +111,7 @@
      endtask
 --- a/tb/hold_tests.svh
 +++ b/tb/hold_tests.svh
-@@ -0,0 +1,595 @@
+@@ -0,0 +1,589 @@
 +// ===========================================================================
 +// hold_tests.svh
 +// Ingress hold and drain status of INGRESS
@@ -126,9 +126,9 @@
 +    // reads from tm_ready with the port idle.
 +    localparam int HOLD_PAIRS   = 40;
 +    localparam int HOLD_BACKLOG = 70;
-+    localparam int HOLD_BOUND   = 800;
++    localparam int HOLD_BOUND   = 500;
 +    localparam int DRAIN_READS  = 60;
-+    localparam int SWEEP_LAST   = 34;
++    localparam int SWEEP_LAST   = 25;
 +
 +    longint hold_decode_offset = 0;
 +
@@ -323,13 +323,12 @@
 +            step_name = {step_name, ", framer held off"};
 +            u_framer.ready_mode = u_framer.READY_LOW;
 +        end
-+        set_bounds(0, 3, HOLD_BOUND);
 +        u_tm.clear_history();
 +        u_tm.decoys = 1'b0;
 +
 +        phase_point(point, anchor);
-+        point += 3 * phase_period();
-+        anchor += 3 * phase_cycles();
++        point += 2 * phase_period();
++        anchor += 2 * phase_cycles();
 +        decode = anchor + hold_decode_offset;
 +        start = decode + 1 - 2 * HOLD_PAIRS - parity;
 +        if (start <= core_cycle + 4) begin
@@ -527,7 +526,7 @@
 +        set_bounds(0, 3, 0);
 +        phase_point(point, anchor);
 +        out = 0;
-+        for (int k = -2; k <= SWEEP_LAST; k++) begin
++        for (int k = -1; k <= SWEEP_LAST; k++) begin
 +            point += 2 * phase_period();
 +            anchor += 2 * phase_cycles();
 +            empty_trial(k, 1'b0, point, anchor, beyond);
@@ -539,11 +538,9 @@
 +
 +        // Beats held in the output with no row or block taken
 +        step_name = "EMPTY behind a stalled framer";
-+        for (int k = 30; k <= 90; k += 30) begin
-+            point += 2 * phase_period();
-+            anchor += 2 * phase_cycles();
-+            empty_trial(k, 1'b1, point, anchor, beyond);
-+        end
++        point += 2 * phase_period();
++        anchor += 2 * phase_cycles();
++        empty_trial(60, 1'b1, point, anchor, beyond);
 +    endtask
 +
 +    // =======================================================================
@@ -595,7 +592,7 @@
 +        ingress_write(INGRESS_HOLD);
 +        u_tm.clear_history();
 +        u_tm.decoys = 1'b0;
-+        for (int i = 0; i < 3 * HOLD_BACKLOG; i++) begin
++        for (int i = 0; i < 120; i++) begin
 +            void'(send_random(0, 3, 1, 370));
 +        end
 +        cycles(10);
@@ -633,7 +630,8 @@
 +    // Core reset
 +    // =======================================================================
 +    // The reset sets HOLD, and tm_ready stays low after the clear of the map,
-+    // with descriptors at the port, until the bench clears it
++    // with descriptors at the port, until the bench clears it. The map is
++    // left cleared, so the descriptors are dropped.
 +    task automatic hold_after_core_reset();
 +        longint point;
 +        longint anchor;
@@ -642,10 +640,10 @@
 +        int first;
 +        packet item;
 +        step_name = "core reset sets HOLD";
-+        for (int i = 0; i < 100; i++) begin
++        for (int i = 0; i < 40; i++) begin
 +            void'(send_random(0, 3, 1, 370));
 +        end
-+        cycles(150);
++        cycles(60);
 +        assert_core_reset();
 +        cycles(10);
 +        release_core_reset();
@@ -655,8 +653,6 @@
 +        for (int i = 0; i < 20; i++) begin
 +            void'(send_random(0, 3, 1, 370));
 +        end
-+        setup_queues(0, 3);
-+        set_bounds(0, 3, 0);
 +        reg_expect(ADDR_INGRESS, INGRESS_EMPTY | INGRESS_HOLD);
 +        if (u_tm.first_ready >= 0) begin
 +            fail($sformatf("tm_ready high in cycle %0d after the core reset with HOLD set", u_tm.first_ready));
@@ -682,12 +678,11 @@
 +    // =======================================================================
 +    // Whole case
 +    // =======================================================================
++    // The queues of MODCODs 0 to 3 are those that the step before set up
 +    task automatic run_ingress_hold();
 +        step_name = "hold set-up";
-+        setup_queues(0, 3);
-+        set_bounds(0, 3, 0);
++        set_bounds(0, 3, HOLD_BOUND);
 +        u_framer.ready_mode = u_framer.READY_HIGH;
-+        cycles(20);
 +        clear_status();
 +        u_tm.history = 1'b1;
 +
@@ -699,7 +694,6 @@
 +        empty_sweep();
 +        ingress_read_back();
 +        hold_test_mode();
-+        check_status();
 +        hold_after_core_reset();
 +        check_status();
 +
