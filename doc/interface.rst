@@ -295,7 +295,7 @@ on unchanged. A frame that is passed on leaves the block starting in the third
 ring cycle after its last byte arrives, because the end of a run is known
 only once ``ring_in_valid`` has been seen low.
 The response of a read holds the register's value, and that of a write holds
-the data written.
+the data written, except for ``INGRESS`` (section 7.3).
 
 6.2 Status
 ----------
@@ -449,9 +449,12 @@ Bits     Field      Access      Reset  Meaning
 
 A read returns {``EMPTY``, ``HOLD``} in bits [1:0] and 0 above them. A write
 sets ``HOLD`` to bit 0 of its data and ignores every other bit, bit 1
-included, and its response holds the data written, as for every register. A
-core reset sets ``HOLD`` (section 8.1), and a ring reset leaves it (section
-8.2).
+included. Unlike the response of any other write, that of a write of
+``INGRESS`` holds bits [1:0] of the data written and 0 in bits [31:2]. The
+register is added to the released layouts on spare cells, and routing the
+upper bits of the data into the response would lengthen the decode path of
+every read. A core reset sets ``HOLD`` (section 8.1), and a ring reset leaves
+it (section 8.2).
 
 While ``HOLD`` is 1 only the traffic manager port is held. Queued
 descriptors are picked, frames close and are sent, ACM updates are taken

@@ -37,27 +37,31 @@ diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
      logic                clear;
      logic [31:0]         status_counter [COUNTERS];
      logic [COUNTERS-1:0] counter_event;
-@@ -259,9 +267,10 @@ module cfg_regs #(
+@@ -233,11 +241,13 @@ module cfg_regs #(
+         end
+     end
+ 
+-    // Response, held while the acknowledge is high
++    // Response, held while the acknowledge is high. INGRESS answers from its
++    // own two bits, and a write of it gives back bits [1:0] of the data.
+     always_ff @(posedge clk) begin
+         if (decoding && !is_terminal) begin
+-            ring_status    <= decoded ? STATUS_DONE : STATUS_NOT_DECODED;
+-            ring_read_data <= !decoded     ? 32'd0 :
++            ring_status    <= decoded || is_ingress ? STATUS_DONE : STATUS_NOT_DECODED;
++            ring_read_data <= is_ingress   ? 32'(access_write ? access_data[1:0] : {drain_empty, ingress_hold}) :
++                              !decoded     ? 32'd0 :
+                               access_write ? access_data :
+                                              read_value;
+         end else if (access_state == ACCESS_MAP && map_done) begin
+@@ -259,6 +269,7 @@ module cfg_regs #(
      assign is_weight   = access_address[15:7] == 9'h00A && 32'(access_address[2:0]) < CLASSES;
      assign is_control  = access_address == 16'h0600;
      assign is_status   = access_address[15:4] == 12'h070 && access_address[3:0] != 4'hF;
 +    assign is_ingress  = access_address == 16'h0601;
  
      // Status registers are read only
--    assign decoded = is_payload || is_symbols || is_bound || is_weight || is_control ||
-+    assign decoded = is_payload || is_symbols || is_bound || is_weight || is_control || is_ingress ||
-                      (is_status && !access_write);
- 
-     always_comb begin
-@@ -291,6 +300,8 @@ module cfg_regs #(
-             read_value = 32'(weight_value);
-         end else if (is_control) begin
-             read_value = 32'(control_bit);
-+        end else if (is_ingress) begin
-+            read_value = 32'({drain_empty, ingress_hold});
-         end else begin
-             case (access_address[3:0])
-                 4'hC:    read_value = 32'(max_pick);
+     assign decoded = is_payload || is_symbols || is_bound || is_weight || is_control ||
 @@ -403,6 +414,23 @@ module cfg_regs #(
  
      assign clear = write_strobe && is_control && access_data[0];
