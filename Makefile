@@ -75,7 +75,13 @@ ci-flow: setup synth place flow-check floorplan-check flow-tests equivalence ear
 # ---------------------------------------------------------------------------
 # Whole layout and sign-off
 # ---------------------------------------------------------------------------
+# With ECO=hold the layout is the metal-only change of the released layout, which the make call without
+# ECO builds first.
+ifeq ($(ECO),)
 layout: setup synth place picture clock-report gds final-timing path-report
+else
+layout: setup synth eco-hold picture eco-picture clock-report gds final-timing path-report eco-paths
+endif
 
 # Every result from a clean checkout to the GDS, then the sign-off command and
 # the project's own checks with their negative cases. The hand-off views are
@@ -83,7 +89,25 @@ layout: setup synth place picture clock-report gds final-timing path-report
 # manifest check and the check of the timing views run after the sign-off
 # command, whose verdict they do not change. The second runs even when the
 # first fails, and the target fails if either does.
-signoff: layout equivalence-final route-tests own-checks own-checks-negative
+#
+# The block's sign-off is that of its latest release, the ingress hold: the
+# released layout and its views are rebuilt first, the change shows that they
+# equal the release's manifest, and is then made on them and signed off with
+# ECO=hold. make signoff-released signs off the released layout alone, against
+# the manifest of its release.
+ifeq ($(ECO),)
+signoff: layout
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory ECO=hold signoff
+else
+signoff: layout equivalence-final own-checks own-checks-negative
 	$(MAKE) --no-print-directory handoff handoff-tests
 	signoff run $(CONFIG)
 	$(MAKE) --no-print-directory --keep-going handoff-manifest-check views-check
+endif
+
+.PHONY: signoff-released
+signoff-released: layout equivalence-final route-tests own-checks own-checks-negative
+	$(MAKE) --no-print-directory handoff handoff-tests
+	signoff run $(CONFIG)
+	$(MAKE) --no-print-directory ECO=hold eco-start

@@ -26,6 +26,7 @@ CONFIG      := signoff/$(BLOCK).toml
 # ECO=hold builds the ingress hold of release 1.5, a metal-only change of the released layout, in a folder
 # inside the block's own, from the patched copy of the RTL that its design file names.
 ECO        ?=
+export ECO
 BASE_BUILD := $(BUILD)
 ifeq ($(ECO),hold)
     DESIGN_FILE := $(DESIGN_FILE:.json=_hold.json)

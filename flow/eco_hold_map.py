@@ -211,27 +211,6 @@ def fanout_nets(netlist, roots, depth=1000):
     return seen
 
 
-def root_of(netlist, nets, target_values, simulator):
-    """Of the nets with the target function or its inverse, the one that no other such net drives"""
-    matching = {}
-    for net in nets:
-        value = simulator.value(net)
-        for polarity, wanted in ((1, target_values[0]), (0, target_values[1])):
-            if value & target_values[2] == wanted & target_values[2]:
-                matching[net] = polarity
-    roots = []
-    for net, polarity in matching.items():
-        driver = netlist.driver.get(net)
-        inputs = netlist.cells[driver[0]][1] if driver else {}
-        fed = [other for pin, other in inputs.items() if pin not in OUTPUT_PINS and other in matching]
-        if not fed:
-            roots.append((len(netlist.loads[net]), net, polarity))
-    return matching, sorted(roots, reverse=True)
-
-
-# ---------------------------------------------------------------------------
-# Placement
-# ---------------------------------------------------------------------------
 def def_layers(path):
     """Metal layers of each net's wiring in a routed DEF"""
     text = open(path).read()
@@ -366,7 +345,7 @@ class Mapper:
 # ---------------------------------------------------------------------------
 # Logic of the change
 # ---------------------------------------------------------------------------
-def and_tree(mapper, terms, role):
+def and_tree(mapper, terms, role, near=None):
     """AND of terms given as (net, positive); returns (net, positive) of the product"""
     level = 0
     while len(terms) > 1:
@@ -375,25 +354,25 @@ def and_tree(mapper, terms, role):
         merged = []
         while len(positive) >= 2:
             a, b = positive.pop(), positive.pop()
-            merged.append((mapper.gate("nand2", f"{role}_{level}_{len(merged)}", {"A": a[0], "B": b[0]}), False))
+            merged.append((mapper.gate("nand2", f"{role}_{level}_{len(merged)}", {"A": a[0], "B": b[0]}, near=near), False))
         while len(negative) >= 2:
             a, b = negative.pop(), negative.pop()
-            merged.append((mapper.gate("nor2", f"{role}_{level}_{len(merged)}", {"A": a[0], "B": b[0]}), True))
+            merged.append((mapper.gate("nor2", f"{role}_{level}_{len(merged)}", {"A": a[0], "B": b[0]}, near=near), True))
         if positive and negative:
             a = positive.pop()
-            inverted = mapper.gate("inv", f"{role}_{level}_{len(merged)}i", {"A": a[0]})
+            inverted = mapper.gate("inv", f"{role}_{level}_{len(merged)}i", {"A": a[0]}, near=near)
             b = negative.pop()
-            merged.append((mapper.gate("nor2", f"{role}_{level}_{len(merged)}", {"A": inverted, "B": b[0]}), True))
+            merged.append((mapper.gate("nor2", f"{role}_{level}_{len(merged)}", {"A": inverted, "B": b[0]}, near=near), True))
         terms = merged + positive + negative
         level += 1
     return terms[0]
 
 
-def polarity(mapper, term, positive, role):
+def polarity(mapper, term, positive, role, near=None):
     net, is_positive = term
     if is_positive == positive:
         return net
-    return mapper.gate("inv", role, {"A": net})
+    return mapper.gate("inv", role, {"A": net}, near=near)
 
 
 def main():
@@ -406,7 +385,7 @@ def main():
     parser.add_argument("--edits", required=True, help="Tcl list of pin moves, for the layout")
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--netlist-out", help="the patched netlist, for reading only")
+    parser.add_argument("--exclude", help="spare cells that the router cannot reach, one a line with a reason")
     args = parser.parse_args()
 
     functions = cell_functions(args.liberty)
@@ -444,37 +423,14 @@ def main():
                 result &= patterns[bit] if (value >> bit) & 1 else ALL ^ patterns[bit]
         return result
 
-    queues = 16 * args.classes
-    is_payload = address_is(0x0400, 0xFFF0)
-    is_symbols = address_is(0x0410, 0xFFF0)
-    is_bound = address_is(0x0420, 0xFFF0)
-    is_weight = 0
-    for m in range(16):
-        for c in range(args.classes):
-            is_weight |= address_is(0x0500 + 8 * m + c)
-    is_control = address_is(0x0600)
-    is_status = address_is(0x0700, 0xFFF0) & (ALL ^ address_is(0x070F))
-    decoded = is_payload | is_symbols | is_bound | is_weight | is_control | (is_status & (ALL ^ write_pattern))
-    terminal = address_is(0x0000, 0xFC00)
-    care = ALL ^ terminal
-
     read_roots = [netlist.cells[netlist.register(f"u_cfg_regs.ring_read_data[{bit}]")][1]["D"] for bit in range(32)]
     status_root = d("u_cfg_regs.ring_status[1]")
     decode_cone = cone_nets(netlist, read_roots + [status_root], 14)
-    _, decoded_roots = root_of(netlist, decode_cone, (decoded, ALL ^ decoded, care), simulator)
-    if not decoded_roots:
-        raise SystemExit("eco_hold_map: no net gives the decoded term")
-    low_one = address_is(0x0001, 0x000F)
-    _, low_roots = root_of(netlist, decode_cone, (low_one, ALL ^ low_one, ALL), simulator)
-    if not low_roots:
-        raise SystemExit("eco_hold_map: no net decodes address bits [3:0] = 1")
 
-    # Cubes of address literals among the decode nets, for the INGRESS decode. Nets behind the two terms
-    # that the decode gates are left out, or the change would close a loop.
-    behind = fanout_nets(netlist, [decoded_roots[0][1], low_roots[0][1]])
+    # Cubes of address literals among the decode nets, for the INGRESS decode
     target = 0x0601
     cubes = []
-    for net in decode_cone - behind:
+    for net in decode_cone:
         value = simulator.value(net)
         for positive in (True, False):
             function = value if positive else ALL ^ value
@@ -498,38 +454,42 @@ def main():
         cubes.append((1, address[bit], True, frozenset({bit: 1}.keys())) if (target >> bit) & 1
                      else (1, address[bit], False, frozenset({bit: 0}.keys())))
     cubes = [(size, net, positive, frozenset(bits)) for size, net, positive, bits in cubes]
-    covered = set()
-    chosen = []
-    while len(covered) < 16:
-        best = max(cubes, key=lambda cube: (len(cube[3] - covered), cube[2], -len(netlist.loads[cube[1]])))
-        if not best[3] - covered:
-            raise SystemExit("eco_hold_map: the INGRESS address cannot be covered")
-        chosen.append(best)
-        covered |= best[3]
+    layers = def_layers(args.def_file)
+    clear_of_met4 = [cube for cube in cubes if not (layers.get(cube[1], set()) & {"met4", "met5"})]
+    chosen = cover(clear_of_met4, set(range(16)), netlist, fallback=cubes)
     report.append("INGRESS decode from " + ", ".join(f"{net} ({'' if positive else 'not '}{sorted(bits)})"
                                                       for _, net, positive, bits in chosen))
-    report.append(f"decoded term at {decoded_roots[0][1]} (positive {decoded_roots[0][2]})")
-    report.append(f"address [3:0] = 1 decode at {low_roots[0][1]} (positive {low_roots[0][2]})")
 
     simulator.reset()
 
     # -----------------------------------------------------------------------
     # Mapping
     # -----------------------------------------------------------------------
-    mapper = Mapper(netlist, locations, def_layers(args.def_file), Simulator(netlist, functions, seed=3))
-    ingress_high = mapper.new_net("ingress_high")
-    ingress_low = mapper.new_net("ingress_low")
-    read_select = mapper.new_net("read_select")
-    hold = mapper.new_net("hold")
-    empty = mapper.new_net("empty")
+    mapper = Mapper(netlist, locations, layers, Simulator(netlist, functions, seed=3))
+    if args.exclude:
+        for line in open(args.exclude):
+            if line.strip() and not line.startswith("#"):
+                cell = line.split()[0]
+                kind = re.fullmatch(r"spare_\d+_([a-z0-9]+)_\d+", cell)
+                if not kind or cell not in mapper.free[kind.group(1)]:
+                    raise SystemExit(f"eco_hold_map: {args.exclude} names {cell}, which is no free spare")
+                mapper.free[kind.group(1)].remove(cell)
+                report.append(f"left out: {line.strip()}")
+    anchor = netlist.register("u_cfg_regs.control_bit")
+    anchor_pins = netlist.cells[anchor][1]
+    cfg_place = [locations[anchor]]
+    select = mapper.new_net("select")
+    values = [mapper.new_net("value_0"), mapper.new_net("value_1")]
 
     def place(net):
         return mapper.place_of_net(net)
 
-    # The terms on the read path come first, so that they take the spares nearest their drivers.
-    root = decoded_roots[0]
-    gate_term(mapper, functions, root[1], root[2], ingress_high, ingress_low, "decoded")
-    for bit, value in ((1, empty), (0, hold)):
+    # -----------------------------------------------------------------------
+    # Response of an INGRESS access
+    # -----------------------------------------------------------------------
+    # Read data bits 1 and 0 take their value last, behind the old term, and the status is forced done.
+    # The old terms read 0 at INGRESS, which is not decoded for them.
+    for bit in (1, 0):
         cell, pin = netlist.register(f"u_cfg_regs.ring_read_data[{bit}]"), "D"
         old = netlist.cells[cell][1][pin]
         while not mapper.usable(old) and len(netlist.loads[old]) == 1 and old in netlist.driver:
@@ -539,53 +499,58 @@ def main():
             mapper.taps.append(f"read_data_{bit}: the data net {old} has met4 wiring, so the change enters at its buffer")
             cell, pin = driver, "A"
             old = netlist.cells[cell][1][pin]
-        new = mapper.gate("a21o", f"read_data_{bit}", {"A1": read_select, "A2": value, "B1": old},
+        new = mapper.gate("a21o", f"read_data_{bit}", {"A1": select, "A2": values[bit], "B1": old},
                           near=place(old), direct=("B1",))
         mapper.rewire(cell, pin, new)
-    root = low_roots[0]
-    gate_term(mapper, functions, root[1], root[2], ingress_high, ingress_low, "low_one", clear=True)
+    status = netlist.register("u_cfg_regs.ring_status[1]")
+    select_low = mapper.new_net("select_low")
+    gate_low(mapper, functions, status, select, select_low, "status")
 
-    # INGRESS decode and the access selects, from the registers
-    anchor = netlist.register("u_cfg_regs.control_bit")
-    anchor_pins = netlist.cells[anchor][1]
-    cfg_place = [locations[anchor]]
-    ingress = and_tree(mapper, [(net, positive) for _, net, positive, _ in chosen], "ingress")
-    ingress_nets = (polarity(mapper, ingress, False, "ingress_inverse"), polarity(mapper, ingress, True, "ingress_positive"))
-    state_one_low = mapper.gate("inv", "state_one_low", {"A": state[1]})
-    decode_low = mapper.gate("nand2", "decode_low", {"A": state[0], "B": state_one_low})
-    select = mapper.gate("nor2", "select", {"A": decode_low, "B": ingress_low}, near=cfg_place)
-    select_low = mapper.gate("inv", "select_low", {"A": select}, near=cfg_place)
+    # tm_ready, far from the registers. Its term from tm_valid comes late, so the hold enters at an input
+    # of the term's logic that forces tm_ready low and that tm_valid does not reach.
+    ready = netlist.register("u_ingress.tm_ready")
+    hold_far = mapper.new_net("hold_far")
+    hold_far_low = mapper.new_net("hold_far_low")
+    gate_low(mapper, functions, ready, hold_far, hold_far_low, "ready", late_port="tm_valid")
+
+    # -----------------------------------------------------------------------
+    # INGRESS decode, access terms and the HOLD register
+    # -----------------------------------------------------------------------
+    terms = [(net, positive) for _, net, positive, _ in chosen]
+    ingress = and_tree(mapper, terms, "ingress", near=cfg_place)
+    ingress_low = polarity(mapper, ingress, False, "ingress_low", near=cfg_place)
+    state_one_low = mapper.gate("inv", "state_one_low", {"A": state[1]}, near=cfg_place)
+    decode_low = mapper.gate("nand2", "decode_low", {"A": state[0], "B": state_one_low}, near=cfg_place)
+    select_net = mapper.gate("nor2", "select", {"A": ingress_low, "B": decode_low}, near=cfg_place)
+    if netlist.loads.get(select_low):
+        mapper.drive(select_low, mapper.gate("inv", "select_inverse", {"A": select_net}, near=cfg_place))
     write_low = mapper.gate("inv", "write_low", {"A": write}, near=cfg_place)
-    write_select = mapper.gate("nor2", "write_select", {"A": select_low, "B": write_low}, near=cfg_place)
-    read_select_net = mapper.gate("nor2", "read_select", {"A": select_low, "B": write}, near=cfg_place)
+    write_select = mapper.gate("nor2", "write_select", {"A": mapper.gate("inv", "select_low_copy", {"A": select_net}, near=cfg_place),
+                                                         "B": write_low}, near=cfg_place)
 
-    # HOLD register, holding its inverse, on the ungated clock and the core reset
     check_ungated(netlist, anchor_pins["CLK"], report)
     data_low = mapper.gate("inv", "data_low", {"A": data0}, near=cfg_place)
     open_net = mapper.new_net("open")
     hold_next = mapper.gate("mux2", "next", {"A0": open_net, "A1": data_low, "S": write_select}, near=cfg_place)
-    raw = mapper.gate("dfrtp", "open_raw", {"D": hold_next, "CLK": anchor_pins["CLK"], "RESET_B": anchor_pins["RESET_B"]},
-                      near=cfg_place, direct=("CLK", "RESET_B"))
+    mapper.gate("dfrtp", "open_raw", {"D": hold_next, "CLK": anchor_pins["CLK"], "RESET_B": anchor_pins["RESET_B"]},
+                near=cfg_place, direct=("CLK", "RESET_B"))
     flop = mapper.used[-1][0]
     mapper.rewire(flop, "Q", open_net)
     test_mode = nearest_copy(netlist, locations, "test_mode", locations[anchor])
-    hold_net = mapper.gate("nor2", "hold", {"A": open_net, "B": test_mode}, near=cfg_place)
+    hold = mapper.gate("nor2", "hold", {"A": open_net, "B": test_mode}, near=cfg_place)
+    far_place = [((locations[ready][0] + cfg_place[0][0]) / 2, locations[ready][1])]
+    if netlist.loads.get(hold_far):
+        mapper.drive(hold_far, mapper.gate("buf", "hold_far", {"A": hold}, near=far_place))
+    if netlist.loads.get(hold_far_low):
+        hold_low = mapper.gate("inv", "hold_low", {"A": hold}, near=cfg_place)
+        mapper.drive(hold_far_low, mapper.gate("buf", "hold_far_low", {"A": hold_low}, near=far_place))
 
-    # tm_ready, far from the registers: the hold term crosses on a buffer
-    ready = netlist.register("u_ingress.tm_ready")
-    ready_old = netlist.cells[ready][1]["D"]
-    ready_places = [locations[ready]]
-    hold_far = mapper.gate("buf", "hold_far", {"A": hold}, near=[((locations[ready][0] + cfg_place[0][0]) / 2, locations[ready][1])])
-    ready_low = mapper.gate("inv", "ready_inverse", {"A": ready_old}, near=ready_places, direct=("A",))
-    ready_new = mapper.gate("nor2", "ready", {"A": ready_low, "B": hold_far}, near=ready_places)
-    mapper.rewire(ready, "D", ready_new)
-
-    empty_net = build_empty(mapper, q)
-
-    # Placeholders that gates took before their drivers were built
-    for placeholder, net in ((ingress_low, ingress_nets[0]), (ingress_high, ingress_nets[1]),
-                             (read_select, read_select_net), (hold, hold_net), (empty, empty_net)):
-        mapper.drive(placeholder, net)
+    # A read gives HOLD and EMPTY, a write bits 1 and 0 of its data
+    empty = mapper.gate("inv", "empty", {"A": build_empty(mapper, q)}, near=cfg_place)
+    data1 = q("u_cfg_regs.access_data[1]")
+    for bit, value, data in ((0, hold, data0), (1, empty, data1)):
+        mapper.drive(values[bit], mapper.gate("mux2", f"value_{bit}", {"A0": value, "A1": data, "S": write}, near=cfg_place))
+    mapper.drive(select, select_net)
 
     # -----------------------------------------------------------------------
     # Check against the patched synthesis
@@ -614,55 +579,110 @@ def main():
     return 1 if failures else 0
 
 
-def gate_term(mapper, functions, root, positive, ingress_high, ingress_low, role, clear=False):
-    """Gives a decode term the INGRESS address: root | INGRESS for a positive term, or for clear the term
-    without INGRESS (root & !INGRESS). Where an input of the term's own cell controls its output and is
-    driven by an inverter, a gate takes the inverter's place, so the path gains no level."""
+def logic_depth(netlist, net, memo):
+    """Levels of logic between the net and the registers or ports that feed it"""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        driver = netlist.driver.get(current)
+        kind = netlist.cells[driver[0]][0].replace("sky130_fd_sc_hd__", "") if driver else ""
+        if driver is None or kind.startswith(SEQUENTIAL):
+            memo[current] = 0
+            stack.pop()
+            continue
+        inputs = [other for pin, other in netlist.cells[driver[0]][1].items() if pin not in OUTPUT_PINS]
+        missing = [other for other in inputs if other not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        buffer = kind.startswith(("buf", "clkbuf", "inv", "clkinv"))
+        memo[current] = max(memo[other] for other in inputs) + (0 if buffer else 1)
+        stack.pop()
+    return memo[net]
+
+
+def cover(cubes, literals, netlist, fallback=None):
+    """Fewest cubes, of the shallowest that serve, whose literals together are the wanted ones. A deep
+    decode net arrives late, and the change's gates follow it. The fallback cubes serve where the first
+    ones cannot."""
+    memo = {}
+    for limit in list(range(1, 12)) + ["fallback"]:
+        if limit == "fallback":
+            if not fallback:
+                break
+            cubes, limit = fallback, 11
+        usable = [cube for cube in cubes if logic_depth(netlist, cube[1], memo) <= limit]
+        covered = set()
+        chosen = []
+        while covered != literals:
+            best = max(usable, key=lambda cube: (len((cube[3] & literals) - covered), cube[2], -len(netlist.loads[cube[1]])))
+            if not (best[3] & literals) - covered:
+                break
+            chosen.append(best)
+            covered |= best[3] & literals
+        if covered == literals and len(chosen) <= 8:
+            return chosen
+    raise SystemExit(f"eco_hold_map: address bits {sorted(literals)} cannot be covered")
+
+
+def gate_low(mapper, functions, flop, hold_high, hold_low, role, late_port=None):
+    """A flop's next state and-ed with the inverse of a term, at the input nearest the flop that forces it
+    low, has one load and is not reached from the late port"""
     netlist = mapper.netlist
-    add = not clear
-    # the term to build, on the root net as it stands: add -> root' = root | ing (positive) or root & !ing
-    # (negative); clear -> root' = root & !ing (positive) or root | ing (negative)
-    want_or = (add and positive) or (clear and not positive)
-    driver = netlist.driver.get(root)
-    if driver:
-        cell = driver[0]
-        kind, pins = netlist.cells[cell]
-        simulator = Simulator(netlist, functions, seed=5)
-        for pin, net in sorted(pins.items()):
-            if pin in OUTPUT_PINS or net not in netlist.driver:
-                continue
-            source = netlist.driver[net][0]
-            if not netlist.cells[source][0].replace("sky130_fd_sc_hd__", "").startswith(("inv", "clkinv")):
-                continue
-            if len(netlist.loads[net]) != 1 or not mapper.usable(netlist.cells[source][1]["A"]):
-                continue
-            for level in (0, 1):
+    ready = flop
+    data = netlist.cells[ready][1]["D"]
+    late = set()
+    if late_port:
+        late = fanout_nets(netlist, [netlist.cells[cell][1].get("X") for cell, _ in netlist.loads.get(late_port, [])], depth=12)
+        late.add(late_port)
+    simulator = Simulator(netlist, functions, seed=9)
+    frontier = [(data, 0)]
+    seen = set()
+    while frontier:
+        net, level = frontier.pop(0)
+        if net in seen or level > 8:
+            continue
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            continue
+        kind, pins = netlist.cells[driver[0]]
+        if kind.replace("sky130_fd_sc_hd__", "").startswith(SEQUENTIAL):
+            continue
+        if net != data and net not in late and len(netlist.loads[net]) == 1:
+            for level_value in (0, 1):
                 simulator.reset()
-                simulator.fixed = {net: ALL if level else 0}
-                forced = simulator.value(root)
-                if forced != (ALL if want_or else 0):
+                simulator.fixed = {net: ALL if level_value else 0}
+                if simulator.value(data) != 0:
                     continue
-                # the pin forces the output, so the pin takes the INGRESS term in its controlling sense
-                inverted_input = netlist.cells[source][1]["A"]
-                if level == 0:
-                    new = mapper.gate("nor2", role, {"A": inverted_input, "B": ingress_high},
-                                      near=mapper.place_of_net(root), direct=("A",))
+                (load, pin), = netlist.loads[net]
+                source_kind, source_pins = kind, pins
+                inverter = source_kind.replace("sky130_fd_sc_hd__", "").startswith(("inv", "clkinv"))
+                if inverter and mapper.usable(source_pins["A"]):
+                    source = source_pins["A"]
+                    if level_value == 0:
+                        new = mapper.gate("nor2", role, {"A": source, "B": hold_high}, near=mapper.place_of_net(net), direct=("A",))
+                    else:
+                        new = mapper.gate("nand2", role, {"A": source, "B": hold_low}, near=mapper.place_of_net(net), direct=("A",))
+                    note = f"in place of inverter {driver[0]}"
                 else:
-                    new = mapper.gate("nand2", role, {"A": inverted_input, "B": ingress_low},
-                                      near=mapper.place_of_net(root), direct=("A",))
-                mapper.rewire(cell, pin, new)
-                mapper.taps.append(f"{role}: {pin} of {cell} takes the INGRESS term in place of inverter {source}")
+                    inverse = mapper.gate("inv", f"{role}_inverse", {"A": net}, near=mapper.place_of_net(net), direct=("A",))
+                    if level_value == 0:
+                        new = mapper.gate("nor2", role, {"A": inverse, "B": hold_high}, near=mapper.place_of_net(net))
+                    else:
+                        new = mapper.gate("nand2", role, {"A": inverse, "B": hold_low}, near=mapper.place_of_net(net))
+                    note = "behind an inverter of its own"
+                mapper.rewire(load, pin, new)
+                mapper.taps.append(f"{role}: the term enters at {net}, pin {pin} of {load}, forcing {level_value}, {note}")
                 return
-    keep = set()
-    inverted = mapper.gate("inv", f"{role}_inverse", {"A": root}, near=mapper.place_of_net(root), direct=("A",))
-    keep.add((mapper.used[-1][0], "A"))
-    if not mapper.usable(root):
-        mapper.taps.append(f"{role}: the term {root} has met4 wiring, and its loads move, so it is routed again")
-    if want_or:
-        new = mapper.gate("nand2", role, {"A": inverted, "B": ingress_low}, near=mapper.place_of_net(root))
-    else:
-        new = mapper.gate("nor2", role, {"A": inverted, "B": ingress_high}, near=mapper.place_of_net(root))
-    mapper.move_loads(root, new, keep)
+        frontier.extend((other, level + 1) for other_pin, other in pins.items() if other_pin not in OUTPUT_PINS)
+    inverse = mapper.gate("inv", f"{role}_inverse", {"A": data}, near=mapper.place_of_net(data), direct=("A",))
+    new = mapper.gate("nor2", role, {"A": inverse, "B": hold_high}, near=mapper.place_of_net(data))
+    mapper.rewire(ready, "D", new)
+    mapper.taps.append(f"{role}: the term enters at the data pin of {flop}")
 
 
 def nearest_copy(netlist, locations, port, point):
@@ -719,8 +739,7 @@ def build_empty(mapper, q):
     front_idle = mapper.gate("nor2", "front_idle", {"A": accepted, "B": pick})
     all_free_low = mapper.gate("nand2", "all_free_low", {"A": rows, "B": blocks})
     back_idle = mapper.gate("nor2", "back_idle", {"A": all_free_low, "B": busy})
-    empty_low = mapper.gate("nand2", "empty_low", {"A": front_idle, "B": back_idle})
-    return mapper.gate("inv", "empty", {"A": empty_low})
+    return mapper.gate("nand2", "empty_low", {"A": front_idle, "B": back_idle})
 
 
 # ---------------------------------------------------------------------------

@@ -21,7 +21,8 @@ CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 MODES = ("func", "shift")
 TOP = os.environ.get("FLOW_TOP", "valance_sched")
 BUILD_ROOT = os.environ.get("FLOW_BUILD_ROOT", "build")
-MAKE = "make" if TOP == "valance_sched" else f"make BLOCK={TOP}"
+ECO = os.environ.get("ECO", "")
+MAKE = ("make" if TOP == "valance_sched" else f"make BLOCK={TOP}") + (f" ECO={ECO}" if ECO else "")
 
 # Files over this size are handed over compressed.
 COMPRESS_BYTES = 2_000_000
@@ -237,7 +238,9 @@ def readme(rows, gds_digest):
               "3. Rebuilding the views of a release", "====================================", "",
               "The views of a release are rebuilt from its commit in four steps:", "",
               "1. The commit is checked out with an empty ``build/``.",
-              "2. ``make layout`` builds the routed layout and its GDS.",
+              "2. ``make layout`` builds the routed layout and its GDS." if not ECO else
+              "2. ``make layout`` builds the routed layout and its GDS, after the make call without ECO has "
+              "built the released layout that the change starts from.",
               "3. ``make handoff`` writes every view and the manifest of the built views",
               "   into ``build/flow/handoff``.",
               "4. ``make handoff-manifest-check`` compares each built view with the",

@@ -43,6 +43,29 @@ proc draw_pictures {} {
         save_image -resolution [expr {$height / 400.0}] $image_dir/${top}_small.png
     }
 
+    # The changed nets and spare cells of a metal-only change, which PICTURE_NETS and PICTURE_CELLS list
+    if {[info exists ::env(PICTURE_NETS)]} {
+        gui::clear_selections
+        gui::clear_highlights -1
+        gui::set_display_controls "Shape Types/Routing/*" visible true
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_display_controls "Nets/*" visible false
+        set channel [open $::env(PICTURE_NETS)]
+        foreach name [split [string trim [read $channel]] "\n"] {
+            select -type Net -name $name -highlight 0
+        }
+        close $channel
+        set channel [open $::env(PICTURE_CELLS)]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^(spare_\S+)} $line -> cell]} { select -type Inst -name $cell -highlight 1 }
+        }
+        close $channel
+        save_image -resolution $resolution $image_dir/${stage}_changed.png
+        gui::clear_highlights -1
+        gui::set_display_controls "Instances/StdCells/*" visible true
+        gui::set_display_controls "Nets/*" visible true
+    }
+
     # Clock trunk, branches and spines, with the tap and trim buffers
     set trunk_nets [lmap net [[ord::get_db_block] getNets] { expr {[regexp {^clock_(trunk|branch_|spine_)} [$net getName]] ? [$net getName] : [continue]} }]
     if {[llength $trunk_nets]} {

@@ -77,36 +77,12 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # ===========================================================================
 # Hand-off views
 # ===========================================================================
-# make handoff writes each view of handoff_q64/ again into build_q64/flow/handoff, from the layout of this run. The
-# GDS, netlists and parasitics are not committed, and the manifest with their sizes and checksums stands
-# for them.
+# make handoff writes the views of the released layout into build_q64/flow/handoff. handoff_q64/ holds the views of the
+# ingress hold now, so the released views are judged by the manifest of their release, which the change
+# keeps as the record of its start.
 [[rebuilt]]
-committed = "handoff_q64/*.lib"
-built = "build_q64/flow/handoff/*.lib"
-
-[[rebuilt]]
-committed = "handoff_q64/*.sdc"
-built = "build_q64/flow/handoff/*.sdc"
-
-[[rebuilt]]
-committed = "handoff_q64/valance_sched_q64.lef.gz"
-built = "build_q64/flow/handoff/valance_sched_q64.lef.gz"
-
-[[rebuilt]]
-committed = "handoff_q64/*.txt"
-built = "build_q64/flow/handoff/*.txt"
-
-[[rebuilt]]
-committed = "handoff_q64/*.sh"
-built = "build_q64/flow/handoff/*.sh"
-
-[[rebuilt]]
-committed = "handoff_q64/valance_sched_q64.manifest"
+committed = "eco/hold/start/valance_sched_q64.manifest"
 built = "build_q64/flow/handoff/valance_sched_q64.manifest"
-
-[[rebuilt]]
-committed = "handoff_q64/README.rst"
-built = "build_q64/flow/handoff/README.rst"
 
 # ===========================================================================
 # Faults of this design
