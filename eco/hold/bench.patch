@@ -8,13 +8,15 @@
      localparam int ADDR_STATUS   = 'h0700;
  
      localparam int ST_PICKS          = 0;
-@@ -57,6 +58,10 @@
+@@ -57,6 +58,12 @@
      localparam int REASON_LATENCY = 2;
      localparam int REASON_LIST    = 3;
  
-+    // INGRESS bits
++    // INGRESS bits. The response of an INGRESS write gives back these two
++    // bits of the data and 0 above them (interface, section 7.3).
 +    localparam int INGRESS_HOLD  = 'h1;
 +    localparam int INGRESS_EMPTY = 'h2;
++    localparam int INGRESS_BITS  = 'h3;
 +
      localparam int RING_READ     = 1;
      localparam int RING_WRITE    = 2;
@@ -199,7 +201,7 @@
 +            fail("bench fault: INGRESS access missed its phase point");
 +        end
 +        u_ring.access(kind, ADDR_INGRESS, data, status, value, answered);
-+        if (!answered || status != STATUS_DONE || (kind == RING_WRITE && value != data)) begin
++        if (!answered || status != STATUS_DONE || (kind == RING_WRITE && value != (data & INGRESS_BITS))) begin
 +            fail($sformatf("%s of INGRESS answered %0d status %0d data %08h", kind == RING_READ ? "read" : "write",
 +                           answered, status, value));
 +        end
@@ -959,7 +961,7 @@
 +    // response
 +    task automatic ingress_write(int data);
 +        u_tm.hold_state = u_tm.HOLD_UNKNOWN;
-+        reg_write(ADDR_INGRESS, data);
++        u_ring.expect_access(RING_WRITE, ADDR_INGRESS, data, STATUS_DONE, data & INGRESS_BITS);
 +        u_tm.hold_state = data[0] ? u_tm.HOLD_SET : u_tm.HOLD_CLEAR;
 +    endtask
 +
