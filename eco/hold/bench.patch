@@ -77,7 +77,22 @@
  
          step_name = "traffic after the reset under stalls";
          setup_queues(0, 3);
-@@ -1783,6 +1784,7 @@
+@@ -1772,17 +1773,20 @@
+             reg_expect(ADDR_SYMBOLS + m, DEFAULT_SYMBOLS[m]);
+             reg_expect(ADDR_BOUND + m, DEFAULT_BOUND);
+         end
+-        for (int m = 0; m < MODCODS; m += 5) begin
++        // Every WEIGHT of every queue, so that a read of one queue's
++        // register through another queue's decode is seen
++        for (int m = 0; m < MODCODS; m++) begin
+             for (int c = 0; c < 8; c++) begin
+                 if (c < classes) begin
+                     reg_expect(ADDR_WEIGHT + 8 * m + c, 1 << c);
+-                end else begin
++                end else if (m % 5 == 0) begin
+                     u_ring.expect_access(RING_READ, ADDR_WEIGHT + 8 * m + c, 0, STATUS_NOT_DECODED, 0);
+                     u_ring.expect_access(RING_WRITE, ADDR_WEIGHT + 8 * m + c, 7, STATUS_NOT_DECODED, 0);
+                 end
              end
          end
          reg_expect(ADDR_CONTROL, 0);
@@ -85,7 +100,7 @@
          for (int i = 0; i < STATUS_COUNT; i++) begin
              reg_expect(ADDR_STATUS + i, i == ST_FREE_ROWS ? ROWS : 0);
          end
-@@ -1816,10 +1818,16 @@
+@@ -1816,10 +1820,16 @@
          end
          reg_write(ADDR_CONTROL, 'hFFFF_FFFE);
          reg_expect(ADDR_CONTROL, 0);
@@ -103,7 +118,7 @@
                        'h4000, 'h8000, 'hFFFF};
          foreach (addresses[i]) begin
              u_ring.expect_access(RING_READ, addresses[i], 0, STATUS_NOT_DECODED, 0);
-@@ -1927,6 +1935,7 @@
+@@ -1927,6 +1937,7 @@
              release_core_reset();
              wait_until_cycle(FIRST_ACCEPT + 4);
              reg_expect(addresses[i], reset_value);
