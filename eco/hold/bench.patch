@@ -77,7 +77,78 @@
  
          step_name = "traffic after the reset under stalls";
          setup_queues(0, 3);
-@@ -1772,17 +1773,20 @@
+@@ -574,6 +575,62 @@
+         end
+     endtask
+ 
++    // Hazard 1 beside a queue that is not eligible. A MODCOD 5 packet waits
++    // with both entries of its MODCOD taken behind a stalled output, so the
++    // P0 in the append cycle after each pick finds no queue eligible while a
++    // queue is not empty. A packet of another MODCOD then becomes eligible
++    // at each cycle around that P0 and must be picked at the first P0 that
++    // sees it.
++    task automatic pick_beside_blocked_queue();
++        int first [$];
++        int second [$];
++        longint start;
++        step_name = "hazard 1 beside a queue that is not eligible";
++        for (int m = 4; m < MODCODS; m++) begin
++            set_terminal(terminal_of(m, 0, 0), m, 0, 1'b1);
++        end
++        set_bounds(5, MODCODS - 1, 0);
++        block_output(4);
++        for (int i = 0; i < 3; i++) begin
++            void'(u_tm.send(100, terminal_of(5, 0, 0), core_cycle + 12 * i));
++        end
++        wait_accepted();
++        cycles(60);
++
++        // MODCODs 6 to 15 in pairs, each pair twice, one entry a time
++        for (int trial = 0; trial < 10; trial++) begin
++            int modcod;
++            modcod = 6 + 2 * (trial % 5);
++            start = core_cycle + 4;
++            first.push_back(u_tm.send(random_range(1, 300), terminal_of(modcod, 0, 0), start));
++            second.push_back(u_tm.send(random_range(1, 300), terminal_of(modcod + 1, 0, 0), start + 2 + trial));
++            wait_accepted();
++            cycles(40);
++        end
++        u_framer.ready_mode = u_framer.READY_HIGH;
++        drain();
++
++        foreach (first[i]) begin
++            packet a;
++            packet b;
++            longint first_pick;
++            longint second_pick;
++            a = packet_of(first[i]);
++            b = packet_of(second[i]);
++            if (a == null || b == null) begin
++                continue;
++            end
++            first_pick = a.accepted + PICK_DELAY;
++            second_pick = b.accepted + PICK_DELAY > first_pick + PICK_INTERVAL ? b.accepted + PICK_DELAY
++                                                                             : first_pick + PICK_INTERVAL;
++            if (a.pick_time != first_pick || b.pick_time != second_pick) begin
++                fail($sformatf("hazard 1 beside a blocked queue, second packet %0d cycles behind: picks at %0d and %0d, expected %0d and %0d",
++                               b.accepted - a.accepted, a.pick_time, b.pick_time, first_pick, second_pick));
++            end
++        end
++        set_bounds(5, MODCODS - 1, DEFAULT_BOUND);
++    endtask
++
+     // Lookup against an ACM write of the same terminal, at each offset
+     task automatic acm_lookup_sweep();
+         int terminal;
+@@ -781,6 +838,7 @@
+         drain();
+         order_pkg::stop();
+         u_framer.ready_mode = u_framer.READY_HIGH;
++        pick_beside_blocked_queue();
+ 
+         step_name = "hazard 3";
+         acm_lookup_sweep();
+@@ -1772,17 +1830,20 @@
              reg_expect(ADDR_SYMBOLS + m, DEFAULT_SYMBOLS[m]);
              reg_expect(ADDR_BOUND + m, DEFAULT_BOUND);
          end
@@ -100,7 +171,7 @@
          for (int i = 0; i < STATUS_COUNT; i++) begin
              reg_expect(ADDR_STATUS + i, i == ST_FREE_ROWS ? ROWS : 0);
          end
-@@ -1816,10 +1820,16 @@
+@@ -1816,10 +1877,16 @@
          end
          reg_write(ADDR_CONTROL, 'hFFFF_FFFE);
          reg_expect(ADDR_CONTROL, 0);
@@ -118,7 +189,7 @@
                        'h4000, 'h8000, 'hFFFF};
          foreach (addresses[i]) begin
              u_ring.expect_access(RING_READ, addresses[i], 0, STATUS_NOT_DECODED, 0);
-@@ -1927,6 +1937,7 @@
+@@ -1927,6 +1994,7 @@
              release_core_reset();
              wait_until_cycle(FIRST_ACCEPT + 4);
              reg_expect(addresses[i], reset_value);
