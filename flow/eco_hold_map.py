@@ -8,6 +8,7 @@ for decodes, maps the patched logic onto the spare cells nearest its nets, check
 against the synthesis of the patched RTL by random simulation, and writes the edits for the layout."""
 
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -345,6 +346,73 @@ class Mapper:
 # ---------------------------------------------------------------------------
 # Logic of the change
 # ---------------------------------------------------------------------------
+def group_tree(mapper, terms, role, group):
+    """AND of terms given as (net, positive) on the cells of one spare group where it can, with a mux2 or
+    an a21o and the group's tie as AND gates too, so that the tree's nets stay short"""
+    netlist = mapper.netlist
+    prefix = f"spare_{group}_"
+    low = netlist.cells[prefix + "tie"][1]["LO"]
+    place = [mapper.locations[prefix + "tie"]]
+
+    def free(kind):
+        return any(cell.startswith(prefix) for cell in mapper.free[kind])
+
+    terms = list(terms)
+    step = 0
+    while len(terms) > 1:
+        positive = [term for term in terms if term[1]]
+        negative = [term for term in terms if not term[1]]
+        name = f"{role}_{step}"
+        step += 1
+        if len(negative) >= 2 and free("nor2"):
+            a, b = negative[:2]
+            out = (mapper.gate("nor2", name, {"A": a[0], "B": b[0]}, near=place), True)
+        elif len(positive) >= 2 and free("nand2"):
+            a, b = positive[:2]
+            out = (mapper.gate("nand2", name, {"A": a[0], "B": b[0]}, near=place), False)
+        elif len(positive) >= 2 and free("mux2") and not free("inv"):
+            a, b = positive[:2]
+            out = (mapper.gate("mux2", name, {"S": a[0], "A0": low, "A1": b[0]}, near=place, direct=("A0",)), True)
+        elif negative and positive and free("inv"):
+            a = positive[0]
+            terms.remove(a)
+            terms.append((mapper.gate("inv", name, {"A": a[0]}, near=place), False))
+            continue
+        elif len(negative) >= 2:
+            a, b = negative[:2]
+            out = (mapper.gate("nor2", name, {"A": a[0], "B": b[0]}, near=place), True)
+        elif len(positive) >= 2:
+            a, b = positive[:2]
+            out = (mapper.gate("nand2", name, {"A": a[0], "B": b[0]}, near=place), False)
+        else:
+            a = positive[0]
+            terms.remove(a)
+            terms.append((mapper.gate("inv", name, {"A": a[0]}, near=place), False))
+            continue
+        terms.remove(a)
+        terms.remove(b)
+        terms.append(out)
+    return terms[0]
+
+
+def room_near(mapper, point, kinds):
+    """The place of the nearest spare group with a free cell of every kind named (with repeats)"""
+    for group in nearest_group(mapper, point):
+        prefix = f"spare_{group}_"
+        if all(sum(cell.startswith(prefix) for cell in mapper.free[kind]) >= kinds.count(kind) for kind in set(kinds)):
+            return [mapper.locations[prefix + "tie"]]
+    return [point]
+
+
+def nearest_group(mapper, point):
+    groups = {}
+    for cell, location in mapper.locations.items():
+        match = re.fullmatch(r"spare_(\d+)_tie", cell)
+        if match:
+            groups[match.group(1)] = location
+    return sorted(groups, key=lambda group: abs(groups[group][0] - point[0]) + abs(groups[group][1] - point[1]))
+
+
 def and_tree(mapper, terms, role, near=None):
     """AND of terms given as (net, positive); returns (net, positive) of the product"""
     level = 0
@@ -469,92 +537,127 @@ def main():
     if args.exclude:
         for line in open(args.exclude):
             if line.strip() and not line.startswith("#"):
-                cell = line.split()[0]
-                kind = re.fullmatch(r"spare_\d+_([a-z0-9]+)_\d+", cell)
-                if not kind or cell not in mapper.free[kind.group(1)]:
-                    raise SystemExit(f"eco_hold_map: {args.exclude} names {cell}, which is no free spare")
-                mapper.free[kind.group(1)].remove(cell)
+                pattern = line.split()[0]
+                cells = [cell for kind in mapper.free for cell in mapper.free[kind] if fnmatch.fnmatchcase(cell, pattern)]
+                if not cells:
+                    raise SystemExit(f"eco_hold_map: {args.exclude} names {pattern}, which matches no free spare")
+                for cell in cells:
+                    mapper.free[re.fullmatch(r"spare_\d+_([a-z0-9]+)_\d+", cell).group(1)].remove(cell)
                 report.append(f"left out: {line.strip()}")
     anchor = netlist.register("u_cfg_regs.control_bit")
     anchor_pins = netlist.cells[anchor][1]
     cfg_place = [locations[anchor]]
-    select = mapper.new_net("select")
-    values = [mapper.new_net("value_0"), mapper.new_net("value_1")]
 
     def place(net):
         return mapper.place_of_net(net)
 
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
     # -----------------------------------------------------------------------
-    # Response of an INGRESS access
+    # Select of an INGRESS access, in the group nearest the registers
     # -----------------------------------------------------------------------
-    # Read data bits 1 and 0 take their value last, behind the old term, and the status is forced done.
-    # The old terms read 0 at INGRESS, which is not decoded for them.
-    for bit in (1, 0):
+    # The select is INGRESS in the decode cycle. The decode cycle comes from a net of the released decode
+    # where one has its function, and the tree stays in one group, so that its nets stay short.
+    simulator = Simulator(netlist, functions, seed=13)
+    decoding = simulator.value(state[0]) & (ALL ^ simulator.value(state[1]))
+    cycle_term = None
+    for net in sorted(fanout_nets(netlist, state, depth=2)):
+        if net in state or not mapper.usable(net) or net not in netlist.driver:
+            continue
+        value = simulator.value(net)
+        if value in (decoding, ALL ^ decoding):
+            cycle_term = (net, value == decoding)
+            break
+    cycle_terms = [cycle_term] if cycle_term else [(state[0], True), (state[1], False)]
+    report.append(f"decode cycle from {', '.join(net for net, _ in cycle_terms)}")
+    group = nearest_group(mapper, cfg_place[0])[0]
+    group_place = [mapper.locations[f"spare_{group}_tie"]]
+    select_term = group_tree(mapper, [(net, positive) for _, net, positive, _ in chosen] + cycle_terms, "select", group)
+    select = polarity(mapper, select_term, True, "select", near=group_place)
+    select_low = polarity(mapper, select_term, False, "select_low", near=group_place)
+
+    # -----------------------------------------------------------------------
+    # Read data bits 1 and 0, and the status
+    # -----------------------------------------------------------------------
+    # Each bit takes the select last, behind its old term, which reads 0 at INGRESS because the address
+    # is not decoded for it. A read gives HOLD and EMPTY, a write bits 1 and 0 of its data.
+    values = [mapper.new_net("value_0"), mapper.new_net("value_1")]
+    for bit in (0, 1):
+        # The gate goes in at the flop, behind the old term's own driver: further back, a driver of the
+        # smallest drive took the new wire and the path missed by 0.13 ns.
         cell, pin = netlist.register(f"u_cfg_regs.ring_read_data[{bit}]"), "D"
         old = netlist.cells[cell][1][pin]
-        while not mapper.usable(old) and len(netlist.loads[old]) == 1 and old in netlist.driver:
-            driver = netlist.driver[old][0]
-            if not netlist.cells[driver][0].replace("sky130_fd_sc_hd__", "").startswith(("buf", "clkbuf")):
-                break
-            mapper.taps.append(f"read_data_{bit}: the data net {old} has met4 wiring, so the change enters at its buffer")
-            cell, pin = driver, "A"
-            old = netlist.cells[cell][1][pin]
-        new = mapper.gate("a21o", f"read_data_{bit}", {"A1": select, "A2": values[bit], "B1": old},
-                          near=place(old), direct=("B1",))
+        if not mapper.usable(old):
+            mapper.taps.append(f"read_data_{bit}: the data net {old} has met4 wiring, and its flop moves to the gate, "
+                               "so it is routed again")
+        aim = (place(old)[:1] or cfg_place)[0]
+        a21o = sorted(mapper.free["a21o"], key=lambda spare: distance(mapper.locations[spare], aim))
+        mux = sorted(mapper.free["mux2"], key=lambda spare: distance(mapper.locations[spare], aim))
+        if a21o and (not mux or distance(mapper.locations[a21o[0]], aim) <= distance(mapper.locations[mux[0]], aim) + 50):
+            new = mapper.gate("a21o", f"read_data_{bit}", {"A1": select, "A2": values[bit], "B1": old},
+                              near=[aim], direct=("B1",))
+        else:
+            # a mux2 beside the old term passes the group's tie high while the select and the value are
+            # high, so the old term keeps a short wire
+            mux_group = re.fullmatch(r"spare_(\d+)_mux2_\d+", mux[0]).group(1)
+            high = mapper.new_net(f"tie_high_{mux_group}")
+            mapper.rewire(f"spare_{mux_group}_tie", "HI", high)
+            value_low = mapper.gate("inv", f"value_low_{bit}", {"A": values[bit]}, near=[aim])
+            load = mapper.gate("nor2", f"read_load_{bit}", {"A": select_low, "B": value_low}, near=[aim])
+            new = mapper.gate("mux2", f"read_data_{bit}", {"S": load, "A0": old, "A1": high},
+                              near=[mapper.locations[mux[0]]], direct=("A0", "A1"))
         mapper.rewire(cell, pin, new)
     status = netlist.register("u_cfg_regs.ring_status[1]")
-    select_low = mapper.new_net("select_low")
     gate_low(mapper, functions, status, select, select_low, "status")
 
-    # tm_ready, far from the registers. Its term from tm_valid comes late, so the hold enters at an input
-    # of the term's logic that forces tm_ready low and that tm_valid does not reach.
+    hold_value = mapper.new_net("hold_value")
+    empty_value = mapper.new_net("empty_value")
+    data1 = q("u_cfg_regs.access_data[1]")
+    for bit, value, data in ((1, empty_value, data1), (0, hold_value, data0)):
+        users = netlist.loads.get(values[bit], [])
+        near = room_near(mapper, mapper.locations[users[0][0]], ["mux2"])
+        mapper.drive(values[bit], mapper.gate("mux2", f"value_{bit}", {"A0": value, "A1": data, "S": write}, near=near))
+    empty_low = build_empty(mapper, q)
+    mapper.drive(empty_value, mapper.gate("inv", "empty", {"A": empty_low}, near=mapper.place_of_net(empty_low)[:1]))
+
+    # -----------------------------------------------------------------------
+    # tm_ready and the HOLD register
+    # -----------------------------------------------------------------------
+    # tm_ready's term from tm_valid comes late, so the hold enters at an input of the term's logic that
+    # forces tm_ready low and that tm_valid does not reach.
     ready = netlist.register("u_ingress.tm_ready")
     hold_far = mapper.new_net("hold_far")
     hold_far_low = mapper.new_net("hold_far_low")
     gate_low(mapper, functions, ready, hold_far, hold_far_low, "ready", late_port="tm_valid")
 
-    # -----------------------------------------------------------------------
-    # INGRESS decode, access terms and the HOLD register
-    # -----------------------------------------------------------------------
-    terms = [(net, positive) for _, net, positive, _ in chosen]
-    ingress = and_tree(mapper, terms, "ingress", near=cfg_place)
-    ingress_low = polarity(mapper, ingress, False, "ingress_low", near=cfg_place)
-    state_one_low = mapper.gate("inv", "state_one_low", {"A": state[1]}, near=cfg_place)
-    decode_low = mapper.gate("nand2", "decode_low", {"A": state[0], "B": state_one_low}, near=cfg_place)
-    select_net = mapper.gate("nor2", "select", {"A": ingress_low, "B": decode_low}, near=cfg_place)
-    if netlist.loads.get(select_low):
-        mapper.drive(select_low, mapper.gate("inv", "select_inverse", {"A": select_net}, near=cfg_place))
-    write_low = mapper.gate("inv", "write_low", {"A": write}, near=cfg_place)
-    write_select = mapper.gate("nor2", "write_select", {"A": mapper.gate("inv", "select_low_copy", {"A": select_net}, near=cfg_place),
-                                                         "B": write_low}, near=cfg_place)
-
+    # The flop loads the inverse of data bit 0 when the select is high in a write. The select's mux and
+    # the flop stand in the nearest group with room, the write's mux further off.
     check_ungated(netlist, anchor_pins["CLK"], report)
-    data_low = mapper.gate("inv", "data_low", {"A": data0}, near=cfg_place)
+    hold_users = netlist.loads.get(hold_far_low, []) + netlist.loads.get(hold_far, []) + netlist.loads.get(hold_value, [])
+    flop_place = room_near(mapper, mapper.locations[hold_users[0][0]] if hold_users else group_place[0], ["dfrtp", "nor2"])
     open_net = mapper.new_net("open")
-    hold_next = mapper.gate("mux2", "next", {"A0": open_net, "A1": data_low, "S": write_select}, near=cfg_place)
+    data_low = mapper.gate("inv", "data_low", {"A": data0}, near=cfg_place)
+    written = mapper.gate("mux2", "written", {"A0": open_net, "A1": data_low, "S": write}, near=cfg_place)
+    hold_next = mapper.gate("mux2", "next", {"A0": open_net, "A1": written, "S": select},
+                            near=room_near(mapper, flop_place[0], ["mux2"]))
     mapper.gate("dfrtp", "open_raw", {"D": hold_next, "CLK": anchor_pins["CLK"], "RESET_B": anchor_pins["RESET_B"]},
-                near=cfg_place, direct=("CLK", "RESET_B"))
+                near=flop_place, direct=("CLK", "RESET_B"))
     flop = mapper.used[-1][0]
     mapper.rewire(flop, "Q", open_net)
     test_mode = nearest_copy(netlist, locations, "test_mode", locations[anchor])
-    hold = mapper.gate("nor2", "hold", {"A": open_net, "B": test_mode}, near=cfg_place)
-    far_place = [((locations[ready][0] + cfg_place[0][0]) / 2, locations[ready][1])]
+    hold = mapper.gate("nor2", "hold", {"A": open_net, "B": test_mode}, near=flop_place)
+    mapper.drive(hold_value, hold)
     if netlist.loads.get(hold_far):
-        mapper.drive(hold_far, mapper.gate("buf", "hold_far", {"A": hold}, near=far_place))
+        mapper.drive(hold_far, hold)
     if netlist.loads.get(hold_far_low):
-        hold_low = mapper.gate("inv", "hold_low", {"A": hold}, near=cfg_place)
-        mapper.drive(hold_far_low, mapper.gate("buf", "hold_far_low", {"A": hold_low}, near=far_place))
-
-    # A read gives HOLD and EMPTY, a write bits 1 and 0 of its data
-    empty = mapper.gate("inv", "empty", {"A": build_empty(mapper, q)}, near=cfg_place)
-    data1 = q("u_cfg_regs.access_data[1]")
-    for bit, value, data in ((0, hold, data0), (1, empty, data1)):
-        mapper.drive(values[bit], mapper.gate("mux2", f"value_{bit}", {"A0": value, "A1": data, "S": write}, near=cfg_place))
-    mapper.drive(select, select_net)
+        users = netlist.loads[hold_far_low]
+        mapper.drive(hold_far_low, mapper.gate("inv", "hold_low", {"A": hold}, near=[mapper.locations[users[0][0]]]))
 
     # -----------------------------------------------------------------------
     # Check against the patched synthesis
     # -----------------------------------------------------------------------
+    repeat_far_nets(mapper)
     print("\n".join(report + mapper.taps), flush=True)
     failures = compare(netlist, Netlist(args.synth), functions, flop, report)
 
@@ -609,22 +712,22 @@ def cover(cubes, literals, netlist, fallback=None):
     decode net arrives late, and the change's gates follow it. The fallback cubes serve where the first
     ones cannot."""
     memo = {}
-    for limit in list(range(1, 12)) + ["fallback"]:
-        if limit == "fallback":
-            if not fallback:
-                break
-            cubes, limit = fallback, 11
-        usable = [cube for cube in cubes if logic_depth(netlist, cube[1], memo) <= limit]
-        covered = set()
-        chosen = []
-        while covered != literals:
-            best = max(usable, key=lambda cube: (len((cube[3] & literals) - covered), cube[2], -len(netlist.loads[cube[1]])))
-            if not (best[3] & literals) - covered:
-                break
-            chosen.append(best)
-            covered |= best[3] & literals
-        if covered == literals and len(chosen) <= 8:
-            return chosen
+    found = []
+    for pool in (cubes, fallback or []):
+        for limit in range(1, 6):
+            usable = [cube for cube in pool if logic_depth(netlist, cube[1], memo) <= limit]
+            covered = set()
+            chosen = []
+            while covered != literals and usable:
+                best = max(usable, key=lambda cube: (len((cube[3] & literals) - covered), cube[2], -len(netlist.loads[cube[1]])))
+                if not (best[3] & literals) - covered:
+                    break
+                chosen.append(best)
+                covered |= best[3] & literals
+            if covered == literals:
+                found.append((len(chosen), limit, chosen))
+        if found:
+            return min(found, key=lambda item: (item[0], item[1]))[2]
     raise SystemExit(f"eco_hold_map: address bits {sorted(literals)} cannot be covered")
 
 
@@ -720,7 +823,57 @@ def check_ungated(netlist, net, report):
     report.append(f"clock leaf {chain[0]}, {len(chain) - 1} buffers from clk")
 
 
+def repeat_far_nets(mapper, near_um=150.0, hop_um=700.0):
+    """Each net that a spare gate takes from far away is driven through spare buffers: one beside the
+    net's driver, and one more for each hop of hop_um beyond it. The spares are of the smallest drive,
+    and a long wire behind one took 2 to 4 ns at the slow corner."""
+    netlist = mapper.netlist
+    locations = mapper.locations
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    spare_gates = [cell for cell, _, _, _, _, _ in mapper.used]
+    for net in sorted({net for cell in spare_gates for pin, net in netlist.cells[cell][1].items()
+                       if pin not in OUTPUT_PINS and pin not in ("CLK", "RESET_B")}):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] not in locations:
+            continue
+        source = locations[driver[0]]
+        far = [(cell, pin) for cell, pin in netlist.loads[net]
+               if cell in spare_gates and distance(locations[cell], source) > near_um]
+        if not far:
+            continue
+        target = max(distance(locations[cell], source) for cell, _ in far)
+        current, place = net, source
+        hops = 0
+        while True:
+            towards = max(far, key=lambda load: distance(locations[load[0]], place))[0]
+            buffers = sorted(mapper.free["buf"], key=lambda cell: distance(locations[cell], place)
+                             + distance(locations[cell], locations[towards]) - distance(place, locations[towards]))
+            if not buffers or distance(locations[buffers[0]], place) > max(near_um, target / 2) or \
+                    distance(locations[buffers[0]], locations[towards]) > distance(place, locations[towards]):
+                break
+            repeater = mapper.gate("buf", f"repeat_{net.replace('[', '_').replace(']', '').replace('.', '_')}_{hops}",
+                                   {"A": current}, near=[place], direct=("A",))
+            current = repeater
+            place = locations[mapper.used[-1][0]]
+            hops += 1
+            remaining = max(distance(locations[cell], place) for cell, _ in far)
+            if remaining <= hop_um:
+                break
+            towards = max(far, key=lambda load: distance(locations[load[0]], place))[0]
+            step = hop_um / max(remaining, 1.0)
+            place = (place[0] + (locations[towards][0] - place[0]) * step, place[1] + (locations[towards][1] - place[1]) * step)
+        if current != net:
+            for cell, pin in far:
+                mapper.rewire(cell, pin, current)
+            mapper.taps.append(f"{net}: {hops} spare buffers drive its loads {int(target)} um away")
+
+
 def build_empty(mapper, q):
+    """The inverse of EMPTY. The output stages are joined where they stand, then fr_valid, and the long
+    wire to the registers carries their sum, so that each place sends one net."""
     memory = q("u_frame_out.memory_valid")
     catch = q("u_frame_out.catch_valid")
     skid = [q(f"u_frame_out.skid_count[{bit}]") for bit in range(3)]
@@ -729,17 +882,21 @@ def build_empty(mapper, q):
     blocks = q("u_frame_builder.free_blocks[6]")
     accepted = q("u_ingress.s0_valid")
     pick = q("u_queue_mgr.pick_valid")
+    stages = [mapper.locations[mapper.netlist.driver[net][0]] for net in (memory, catch)]
 
-    stages_idle = mapper.gate("nor2", "stages_idle", {"A": memory, "B": catch})
-    skid_idle = mapper.gate("nor2", "skid_idle", {"A": skid[0], "B": skid[1]})
-    output_busy = mapper.gate("nand2", "output_busy", {"A": stages_idle, "B": skid_idle})
-    last_idle = mapper.gate("nor2", "last_idle", {"A": skid[2], "B": valid})
-    output_idle_low = mapper.gate("inv", "output_idle", {"A": output_busy})
-    busy = mapper.gate("nand2", "busy", {"A": output_idle_low, "B": last_idle})
-    front_idle = mapper.gate("nor2", "front_idle", {"A": accepted, "B": pick})
-    all_free_low = mapper.gate("nand2", "all_free_low", {"A": rows, "B": blocks})
-    back_idle = mapper.gate("nor2", "back_idle", {"A": all_free_low, "B": busy})
-    return mapper.gate("nand2", "empty_low", {"A": front_idle, "B": back_idle})
+    stages_idle = mapper.gate("nor2", "stages_idle", {"A": memory, "B": catch}, near=stages)
+    skid_idle = mapper.gate("nor2", "skid_idle", {"A": skid[0], "B": skid[1]}, near=stages)
+    stages_busy = mapper.gate("nand2", "stages_busy", {"A": stages_idle, "B": skid_idle}, near=stages)
+    output_busy = mapper.gate("a21o", "output_busy", {"A1": skid[2], "A2": skid[2], "B1": stages_busy}, near=stages)
+    beat_place = [mapper.locations[mapper.netlist.driver[valid][0]]]
+    busy = mapper.gate("a21o", "busy", {"A1": valid, "A2": valid, "B1": output_busy}, near=beat_place)
+    users = mapper.netlist.loads.get("eco_hold_empty_value", [])
+    anchor = mapper.locations[users[0][0]] if users else mapper.locations[mapper.netlist.driver[accepted][0]]
+    near = room_near(mapper, anchor, ["nor2", "nor2", "nand2", "nand2", "inv"])
+    front_idle = mapper.gate("nor2", "front_idle", {"A": accepted, "B": pick}, near=near)
+    all_free_low = mapper.gate("nand2", "all_free_low", {"A": rows, "B": blocks}, near=near)
+    back_idle = mapper.gate("nor2", "back_idle", {"A": all_free_low, "B": busy}, near=near)
+    return mapper.gate("nand2", "empty_low", {"A": front_idle, "B": back_idle}, near=near)
 
 
 # ---------------------------------------------------------------------------
