@@ -44,6 +44,9 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
+    # A net with a non-default rule keeps its wider spacing from the changed nets: its wires are held
+    # wider by one spacing, which the router cannot see in special wiring otherwise.
+    bloat = 140 if net.getNonDefaultRule() is not None else 0
     special = odb.dbSWire_create(net, "ROUTED")
     iterator = odb.dbWirePathItr()
     iterator.begin(wire)
@@ -57,8 +60,8 @@ for net in block.getNets():
                 via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
                 odb.dbSBox_create(special, via, x, y, "NONE")
             else:
-                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
+                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin() - bloat, shape.yMin() - bloat,
+                                  shape.xMax() + bloat, shape.yMax() + bloat, "NONE")
             shapes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()

@@ -370,7 +370,7 @@ def group_tree(mapper, terms, role, group):
         elif len(positive) >= 2 and free("nand2"):
             a, b = positive[:2]
             out = (mapper.gate("nand2", name, {"A": a[0], "B": b[0]}, near=place), False)
-        elif len(positive) >= 2 and free("mux2") and not free("inv"):
+        elif len(positive) >= 2 and free("mux2"):
             a, b = positive[:2]
             out = (mapper.gate("mux2", name, {"S": a[0], "A0": low, "A1": b[0]}, near=place, direct=("A0",)), True)
         elif negative and positive and free("inv"):
@@ -744,6 +744,7 @@ def gate_low(mapper, functions, flop, hold_high, hold_low, role, late_port=None)
     simulator = Simulator(netlist, functions, seed=9)
     frontier = [(data, 0)]
     seen = set()
+    found = []
     while frontier:
         net, level = frontier.pop(0)
         if net in seen or level > 8:
@@ -755,37 +756,56 @@ def gate_low(mapper, functions, flop, hold_high, hold_low, role, late_port=None)
         kind, pins = netlist.cells[driver[0]]
         if kind.replace("sky130_fd_sc_hd__", "").startswith(SEQUENTIAL):
             continue
-        if net != data and net not in late and len(netlist.loads[net]) == 1:
+        if net != data and net not in late and len(netlist.loads[net]) == 1 and only_reaches(netlist, net, ready):
             for level_value in (0, 1):
                 simulator.reset()
                 simulator.fixed = {net: ALL if level_value else 0}
-                if simulator.value(data) != 0:
-                    continue
-                (load, pin), = netlist.loads[net]
-                source_kind, source_pins = kind, pins
-                inverter = source_kind.replace("sky130_fd_sc_hd__", "").startswith(("inv", "clkinv"))
-                if inverter and mapper.usable(source_pins["A"]):
-                    source = source_pins["A"]
-                    if level_value == 0:
-                        new = mapper.gate("nor2", role, {"A": source, "B": hold_high}, near=mapper.place_of_net(net), direct=("A",))
-                    else:
-                        new = mapper.gate("nand2", role, {"A": source, "B": hold_low}, near=mapper.place_of_net(net), direct=("A",))
-                    note = f"in place of inverter {driver[0]}"
-                else:
-                    inverse = mapper.gate("inv", f"{role}_inverse", {"A": net}, near=mapper.place_of_net(net), direct=("A",))
-                    if level_value == 0:
-                        new = mapper.gate("nor2", role, {"A": inverse, "B": hold_high}, near=mapper.place_of_net(net))
-                    else:
-                        new = mapper.gate("nand2", role, {"A": inverse, "B": hold_low}, near=mapper.place_of_net(net))
-                    note = "behind an inverter of its own"
-                mapper.rewire(load, pin, new)
-                mapper.taps.append(f"{role}: the term enters at {net}, pin {pin} of {load}, forcing {level_value}, {note}")
-                return
+                if simulator.value(data) == 0:
+                    found.append((not mapper.usable(net), level, net, level_value, driver))
+                    break
         frontier.extend((other, level + 1) for other_pin, other in pins.items() if other_pin not in OUTPUT_PINS)
+    if found:
+        # an input clear of met4 first; one with met4 wiring is routed again and is an exception of the
+        # frozen check, which the data pin would avoid only at the cost of the late input's path
+        _, _, net, level_value, driver = min(found)
+        kind, pins = netlist.cells[driver[0]]
+        (load, pin), = netlist.loads[net]
+        inverter = kind.replace("sky130_fd_sc_hd__", "").startswith(("inv", "clkinv"))
+        if inverter and mapper.usable(pins["A"]):
+            source = pins["A"]
+            if level_value == 0:
+                new = mapper.gate("nor2", role, {"A": source, "B": hold_high}, near=mapper.place_of_net(net), direct=("A",))
+            else:
+                new = mapper.gate("nand2", role, {"A": source, "B": hold_low}, near=mapper.place_of_net(net), direct=("A",))
+            note = f"in place of inverter {driver[0]}"
+        else:
+            inverse = mapper.gate("inv", f"{role}_inverse", {"A": net}, near=mapper.place_of_net(net), direct=("A",))
+            if level_value == 0:
+                new = mapper.gate("nor2", role, {"A": inverse, "B": hold_high}, near=mapper.place_of_net(net))
+            else:
+                new = mapper.gate("nand2", role, {"A": inverse, "B": hold_low}, near=mapper.place_of_net(net))
+            note = "behind an inverter of its own"
+        mapper.rewire(load, pin, new)
+        wiring = "" if mapper.usable(net) else ", and its met4 wiring is routed again"
+        mapper.taps.append(f"{role}: the term enters at {net}, pin {pin} of {load}, forcing {level_value}, {note}{wiring}")
+        return
     inverse = mapper.gate("inv", f"{role}_inverse", {"A": data}, near=mapper.place_of_net(data), direct=("A",))
     new = mapper.gate("nor2", role, {"A": inverse, "B": hold_high}, near=mapper.place_of_net(data))
     mapper.rewire(ready, "D", new)
     mapper.taps.append(f"{role}: the term enters at the data pin of {flop}")
+
+
+def only_reaches(netlist, net, flop):
+    """The net's logic feeds no register but the flop"""
+    for other in fanout_nets(netlist, [net]):
+        for cell, _ in netlist.loads.get(other, []):
+            kind = netlist.cells[cell][0].replace("sky130_fd_sc_hd__", "")
+            if kind.startswith(SEQUENTIAL) and cell != flop:
+                return False
+            if not kind.startswith(SEQUENTIAL) and kind not in ("conb_1",) and not any(
+                    pin in OUTPUT_PINS for pin in netlist.cells[cell][1]):
+                return False
+    return True
 
 
 def nearest_copy(netlist, locations, port, point):
@@ -823,25 +843,27 @@ def check_ungated(netlist, net, report):
     report.append(f"clock leaf {chain[0]}, {len(chain) - 1} buffers from clk")
 
 
-def repeat_far_nets(mapper, near_um=150.0, hop_um=700.0):
-    """Each net that a spare gate takes from far away is driven through spare buffers: one beside the
-    net's driver, and one more for each hop of hop_um beyond it. The spares are of the smallest drive,
-    and a long wire behind one took 2 to 4 ns at the slow corner."""
+def repeat_far_nets(mapper, near_um=150.0, reach_um=350.0, hop_um=500.0):
+    """Each net that the change gives a load more than near_um from its driver is driven to those loads
+    through spare buffers: the free one nearest the driver, and one more for each hop of hop_um beyond
+    it. A driver of the smallest drive behind one long wire broke the slew limit of 1 ns, and a flop's
+    output its load limit, and took 2 to 4 ns at the slow corner."""
     netlist = mapper.netlist
     locations = mapper.locations
 
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    spare_gates = [cell for cell, _, _, _, _, _ in mapper.used]
-    for net in sorted({net for cell in spare_gates for pin, net in netlist.cells[cell][1].items()
-                       if pin not in OUTPUT_PINS and pin not in ("CLK", "RESET_B")}):
+    strong = set()
+    moved = {key for key, net in mapper.final.items() if mapper.original.get(key) != net}
+    for net in sorted({net for (cell, pin), net in mapper.final.items() if pin not in OUTPUT_PINS
+                       and pin not in ("CLK", "RESET_B") and net}):
         driver = netlist.driver.get(net)
-        if driver is None or driver[0] not in locations:
+        if driver is None or driver[0] not in locations or driver[0] in strong:
             continue
         source = locations[driver[0]]
         far = [(cell, pin) for cell, pin in netlist.loads[net]
-               if cell in spare_gates and distance(locations[cell], source) > near_um]
+               if (cell, pin) in moved and cell in locations and distance(locations[cell], source) > near_um]
         if not far:
             continue
         target = max(distance(locations[cell], source) for cell, _ in far)
@@ -849,22 +871,20 @@ def repeat_far_nets(mapper, near_um=150.0, hop_um=700.0):
         hops = 0
         while True:
             towards = max(far, key=lambda load: distance(locations[load[0]], place))[0]
-            buffers = sorted(mapper.free["buf"], key=lambda cell: distance(locations[cell], place)
-                             + distance(locations[cell], locations[towards]) - distance(place, locations[towards]))
-            if not buffers or distance(locations[buffers[0]], place) > max(near_um, target / 2) or \
-                    distance(locations[buffers[0]], locations[towards]) > distance(place, locations[towards]):
+            buffers = sorted(mapper.free["buf"], key=lambda cell: 2 * distance(locations[cell], place)
+                             + distance(locations[cell], locations[towards]))
+            if not buffers or distance(locations[buffers[0]], place) > reach_um or \
+                    distance(locations[buffers[0]], locations[towards]) > distance(place, locations[towards]) + near_um:
                 break
-            repeater = mapper.gate("buf", f"repeat_{net.replace('[', '_').replace(']', '').replace('.', '_')}_{hops}",
-                                   {"A": current}, near=[place], direct=("A",))
+            name = re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
+            repeater = mapper.gate("buf", f"repeat_{name}_{hops}", {"A": current}, near=[locations[buffers[0]]], direct=("A",))
+            strong.add(mapper.used[-1][0])
             current = repeater
             place = locations[mapper.used[-1][0]]
             hops += 1
             remaining = max(distance(locations[cell], place) for cell, _ in far)
             if remaining <= hop_um:
                 break
-            towards = max(far, key=lambda load: distance(locations[load[0]], place))[0]
-            step = hop_um / max(remaining, 1.0)
-            place = (place[0] + (locations[towards][0] - place[0]) * step, place[1] + (locations[towards][1] - place[1]) * step)
         if current != net:
             for cell, pin in far:
                 mapper.rewire(cell, pin, current)
