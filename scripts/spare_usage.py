@@ -58,10 +58,10 @@ def main():
     widths = [max(len(headers[i]), *(len(row[i]) for row in rows)) for i in range(4)]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
-    print("  ".join(f"{headers[i]:<{widths[i]}}" for i in range(4)))
+    print("  ".join(f"{headers[i]:<{widths[i]}}" for i in range(4)).rstrip())
     print(rule)
     for row in rows:
-        print("  ".join(f"{row[i]:<{widths[i]}}" for i in range(4)))
+        print("  ".join(f"{row[i]:<{widths[i]}}" for i in range(4)).rstrip())
     print(rule)
     print(f"\n{total} cells in {len(used)} of {len(spares)} groups; the other groups are whole.")
 

@@ -84,7 +84,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 start = "build/flow/12_final.def"
 keep = ["base_layers", "placement", "pins", "outline", "ports"]
 layers = ["met4", "via4", "met5"]
-reason = "a metal-only change on spare cells, routed below met4 with every other net held"
+except = ["u_queue_mgr.free_rows[10]", "net4644", "net9837"]
+reason = "a metal-only change on spare cells, routed below met4 with every other net held. The router routes a changed net anew in whole, and three changed nets had wiring on met4 in the release: bit 10 of the free-row count, from which the EMPTY term takes a pin and of which there is no copy below met4, net4644, the data net of read data bit 1, whose flop pin moves to the gate that gives INGRESS its value, and net9837, the input of the logic of tm_ready that clear_busy drives, whose load moves to the gate that adds the hold there, where tm_valid does not reach. Each loses its met4 wire, and nothing is added on met4 or met5. The clock leaf that the HOLD flop joins and the gated clock that it leaves are routed anew below met4 too. Neither had wiring on met4, so neither is an exception here"
 
 # ===========================================================================
 # Hand-off views
@@ -169,3 +170,67 @@ reason = "the SRAM views limit these pins to 0.04 ns, the end of their slew tabl
 # ===========================================================================
 # Faults of this design
 # ===========================================================================
+# The faults of the released block, in copies that patch the RTL of build/hold
+# (written by tests/faults/hold/retarget.py), each failing the run that it
+# fails on the released bench
+[[fault]]
+name = "eligible_without_inflight_block"
+patch = "tests/faults/hold/eligible_without_inflight_block.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "ring_ready_during_clear"
+patch = "tests/faults/hold/ring_ready_during_clear.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "ring_write_flag_unheld"
+patch = "tests/faults/hold/ring_write_flag_unheld.patch"
+fails = "bench:run/test=ring_ratios"
+
+[[fault]]
+name = "wait_ignores_acknowledge"
+patch = "tests/faults/hold/wait_ignores_acknowledge.patch"
+fails = "bench:run/test=ring_ratios"
+
+[[fault]]
+name = "waiting_full_closed_padded"
+patch = "tests/faults/hold/waiting_full_closed_padded.patch"
+fails = "bench:run/test=closes"
+
+[[fault]]
+name = "veto_lost_after_selection"
+patch = "tests/faults/hold/veto_lost_after_selection.patch"
+fails = "bench:run/test=closes"
+
+[[fault]]
+name = "cut_map_access_held"
+patch = "tests/faults/hold/cut_map_access_held.patch"
+fails = "bench:run/test=ring_ratios"
+
+[[fault]]
+name = "mask_held_after_late_close"
+patch = "tests/faults/hold/mask_held_after_late_close.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+name = "idle_append_p0_repeats"
+patch = "tests/faults/hold/idle_append_p0_repeats.patch"
+fails = "bench:run/test=hazards"
+
+# Each undoes one term of the hold or of EMPTY, passes every other run, and
+# must fail the hold case at the end of the resets run
+[[fault]]
+name = "hold_misses_accept_edge"
+patch = "tests/faults/hold/hold_misses_accept_edge.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "empty_ignores_output"
+patch = "tests/faults/hold/empty_ignores_output.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "empty_misses_pick"
+patch = "tests/faults/hold/empty_misses_pick.patch"
+fails = "bench:run/test=resets"

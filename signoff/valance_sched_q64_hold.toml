@@ -84,7 +84,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 start = "build_q64/flow/12_final.def"
 keep = ["base_layers", "placement", "pins", "outline", "ports"]
 layers = ["met4", "via4", "met5"]
-reason = "a metal-only change on spare cells, routed below met4 with every other net held"
+reason = "a metal-only change on spare cells, routed below met4 with every other net held. No changed net had wiring on met4 or met5, the clock leaf that the HOLD flop joins and the gated clock that it leaves among them, so nothing is excepted"
 
 # ===========================================================================
 # Hand-off views
@@ -169,3 +169,71 @@ reason = "the SRAM views limit these pins to 0.04 ns, the end of their slew tabl
 # ===========================================================================
 # Faults of this design
 # ===========================================================================
+# The faults of the released block, in copies that patch the RTL of build_q64/hold
+# (written by tests/faults/hold/retarget.py), each failing the run that it
+# fails on the released bench
+[[fault]]
+name = "eligible_without_inflight_block"
+patch = "tests/faults/hold_q64/eligible_without_inflight_block.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "ring_ready_during_clear"
+patch = "tests/faults/hold_q64/ring_ready_during_clear.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "ring_write_flag_unheld"
+patch = "tests/faults/hold_q64/ring_write_flag_unheld.patch"
+fails = "bench:run/test=ring_ratios"
+
+[[fault]]
+name = "wait_ignores_acknowledge"
+patch = "tests/faults/hold_q64/wait_ignores_acknowledge.patch"
+fails = "bench:run/test=ring_ratios"
+
+[[fault]]
+name = "waiting_full_closed_padded"
+patch = "tests/faults/hold_q64/waiting_full_closed_padded.patch"
+fails = "bench:run/test=closes"
+
+[[fault]]
+name = "veto_lost_after_selection"
+patch = "tests/faults/hold_q64/veto_lost_after_selection.patch"
+fails = "bench:run/test=closes"
+
+[[fault]]
+name = "cut_map_access_held"
+patch = "tests/faults/hold_q64/cut_map_access_held.patch"
+fails = "bench:run/test=ring_ratios"
+
+[[fault]]
+name = "mask_held_after_late_close"
+patch = "tests/faults/hold_q64/mask_held_after_late_close.patch"
+fails = "bench:run/test=hazards"
+
+# The released bench caught this one at 64 queues in the resets run, by its
+# random stalls alone. The patched bench shifts those stalls and no longer
+# reaches it there with the default seed, and its directed step beside a
+# queue that is not eligible fails the hazards run at both sizes.
+[[fault]]
+name = "idle_append_p0_repeats"
+patch = "tests/faults/hold_q64/idle_append_p0_repeats.patch"
+fails = "bench:run/test=hazards"
+
+# Each undoes one term of the hold or of EMPTY, passes every other run, and
+# must fail the hold case at the end of the resets run
+[[fault]]
+name = "hold_misses_accept_edge"
+patch = "tests/faults/hold_q64/hold_misses_accept_edge.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "empty_ignores_output"
+patch = "tests/faults/hold_q64/empty_ignores_output.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "empty_misses_pick"
+patch = "tests/faults/hold_q64/empty_misses_pick.patch"
+fails = "bench:run/test=resets"
