@@ -7,6 +7,7 @@
 # that one routing session; only the changed nets' new wiring leaves it.
 
 import argparse
+import re
 import sys
 
 import odb
@@ -33,11 +34,24 @@ missing = sorted(changed - names)
 if missing:
     sys.exit(f"eco_hold_held: no net {missing[0]}")
 
+# The wire iterator passes over the patches that a routed DEF writes as RECT after a point; they are read
+# from the DEF's text, each with its layer and the point it stands on, so that they are held too. Left out,
+# a changed net was routed at less than the met3 spacing from a held net's patch.
+patches = {}
+text = open(args.def_file).read()
+body = text[text.index("\nNETS "):text.index("\nEND NETS")]
+for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", body, re.M | re.S):
+    found = re.findall(r"(\w+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)",
+                       match.group(2))
+    if found:
+        patches[match.group(1).replace("\\", "")] = found
+
 # ---------------------------------------------------------------------------
 # Held nets
 # ---------------------------------------------------------------------------
 held = 0
 shapes = 0
+rects = 0
 for net in block.getNets():
     if net.getName().replace("\\", "") in changed or net.isSpecial():
         continue
@@ -63,10 +77,18 @@ for net in block.getNets():
                 odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin() - bloat, shape.yMin() - bloat,
                                   shape.xMax() + bloat, shape.yMax() + bloat, "NONE")
             shapes += 1
+    for layer, x, y, left, bottom, right, top in patches.get(net.getName().replace("\\", ""), []):
+        x, y = int(x), int(y)
+        if tech.getTech().findLayer(layer) is None:
+            sys.exit(f"eco_hold_held: patch of {net.getName()} on {layer}, which is no layer")
+        odb.dbSBox_create(special, tech.getTech().findLayer(layer), x + int(left) - bloat,
+                          y + int(bottom) - bloat, x + int(right) + bloat, y + int(top) + bloat, "NONE")
+        shapes += 1
+        rects += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     net.setWireOrdered(False)
     held += 1
 
-print(f"eco_hold_held: {held} nets held with {shapes} shapes, {len(changed)} nets left to route")
+print(f"eco_hold_held: {held} nets held with {shapes} shapes ({rects} patches), {len(changed)} nets left to route")
 odb.write_def(block, args.out)
