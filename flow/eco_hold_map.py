@@ -65,6 +65,8 @@ class Netlist:
             else:
                 self.loads[old].remove((name, pin))
         pins[pin] = net
+        if not net:
+            return old
         if pin in OUTPUT_PINS:
             self.driver[net] = (name, pin)
         else:
@@ -633,7 +635,6 @@ def main():
 
     # The flop loads the inverse of data bit 0 when the select is high in a write. The select's mux and
     # the flop stand in the nearest group with room, the write's mux further off.
-    check_ungated(netlist, anchor_pins["CLK"], report)
     hold_users = netlist.loads.get(hold_far_low, []) + netlist.loads.get(hold_far, []) + netlist.loads.get(hold_value, [])
     flop_place = room_near(mapper, mapper.locations[hold_users[0][0]] if hold_users else group_place[0], ["dfrtp", "nor2"])
     open_net = mapper.new_net("open")
@@ -657,7 +658,11 @@ def main():
     # -----------------------------------------------------------------------
     # Check against the patched synthesis
     # -----------------------------------------------------------------------
-    repeat_far_nets(mapper)
+    placer = chain_repeat(mapper, report)
+    flop = next(cell for cell, role in placer.role.items() if role == "open_raw")
+    connect_flop(mapper, flop, anchor_pins["CLK"], anchor_pins["RESET_B"], report)
+    gate = next(cell for cell, role in placer.role.items() if role == "hold")
+    mapper.rewire(gate, "B", mapper.tap(nearest_copy(netlist, locations, "test_mode", locations[gate]), "hold.B"))
     print("\n".join(report + mapper.taps), flush=True)
     failures = compare(netlist, Netlist(args.synth), functions, flop, report)
 
@@ -843,52 +848,301 @@ def check_ungated(netlist, net, report):
     report.append(f"clock leaf {chain[0]}, {len(chain) - 1} buffers from clk")
 
 
-def repeat_far_nets(mapper, near_um=150.0, reach_um=350.0, hop_um=500.0):
-    """Each net that the change gives a load more than near_um from its driver is driven to those loads
-    through spare buffers: the free one nearest the driver, and one more for each hop of hop_um beyond
-    it. A driver of the smallest drive behind one long wire broke the slew limit of 1 ns, and a flop's
-    output its load limit, and took 2 to 4 ns at the slow corner."""
-    netlist = mapper.netlist
+# ---------------------------------------------------------------------------
+# Repeaters for the drive limits
+# ---------------------------------------------------------------------------
+# Wire length of a net is estimated by the spanning tree of its pins' places (Manhattan). The router's
+# wiring of the changed nets came out at 1.05 to 1.1 times that, on met1 to met3 at about 0.18 fF/um.
+# Each driver has a budget of estimated length that keeps the slow corner's slew under 0.8 ns and its
+# load under its limit, from the slews that the first routed mapping gave: a nor2_1 took 4.4 ns over
+# 740 um, a nand2_1 1.3 ns over 370 um, a dfrtp_1 2.9 ns over 1000 um, a buf_2 2.1 ns over 1570 um.
+SPARE_BUDGET_UM = {"nor2": 100.0, "nand2": 150.0, "mux2": 200.0, "a21o": 200.0, "dfrtp": 220.0,
+                   "buf": 480.0, "inv": 480.0}
+# A released driver may take this much wire beyond its own net's, by its drive strength: a flop of drive 1
+# took 1.5 ns over 430 um, an o32ai_1 1.3 ns with a load 90 um off.
+RELEASED_GROWTH_UM = {1: 60.0, 2: 200.0, 4: 400.0}
+TIE_NET = re.compile(r"spare_\d+_low$|eco_hold_tie_high_\d+$")
+SPARE_CELL = re.compile(r"spare_(\d+)_([a-z0-9]+)_\d+$")
+
+
+def spanning_length(points):
+    """Length of the Manhattan spanning tree of the points"""
+    if len(points) < 2:
+        return 0.0
+    inside = [False] * len(points)
+    best = [float("inf")] * len(points)
+    best[0] = 0.0
+    total = 0.0
+    for _ in range(len(points)):
+        index = min((i for i in range(len(points)) if not inside[i]), key=lambda i: best[i])
+        inside[index] = True
+        total += best[index]
+        x, y = points[index]
+        for other in range(len(points)):
+            if not inside[other]:
+                distance = abs(points[other][0] - x) + abs(points[other][1] - y)
+                if distance < best[other]:
+                    best[other] = distance
+    return total
+
+
+class Budgets:
+    """Estimated wire of the change's nets against the budgets of their drivers"""
+
+    def __init__(self, mapper):
+        self.mapper = mapper
+        self.netlist = mapper.netlist
+        self.locations = mapper.locations
+        self.role = {cell: role for cell, _, role, _, _, _ in mapper.used}
+        self.baseline = {}
+
+    def counted_nets(self, cell):
+        kind, pins = self.netlist.cells[cell]
+        nets = set()
+        for pin, net in pins.items():
+            if not net or TIE_NET.match(net) or net.startswith("1'"):
+                continue
+            if pin in ("CLK", "RESET_B"):
+                continue
+            nets.add(net)
+        return nets
+
+    def pins_of(self, net):
+        ends = []
+        driver = self.netlist.driver.get(net)
+        if driver:
+            ends.append(driver)
+        ends.extend(self.netlist.loads.get(net, []))
+        return ends
+
+    def length(self, net):
+        return spanning_length([self.locations[cell] for cell, _ in self.pins_of(net) if cell in self.locations])
+
+    def budget(self, net):
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return float("inf")
+        cell = driver[0]
+        match = SPARE_CELL.match(cell)
+        if match:
+            return SPARE_BUDGET_UM.get(match.group(2), 200.0)
+        kind = self.netlist.cells[cell][0]
+        strength = int(re.search(r"_(\d+)$", kind).group(1)) if re.search(r"_(\d+)$", kind) else 1
+        growth = RELEASED_GROWTH_UM[max(size for size in RELEASED_GROWTH_UM if size <= max(strength, 1))]
+        if net not in self.baseline:
+            original = [(load, pin) for load, pin in self.netlist.loads.get(net, [])
+                        if self.mapper.original.get((load, pin), net) == net and not SPARE_CELL.match(load)]
+            self.baseline[net] = spanning_length([self.locations[c] for c, _ in [driver] + original if c in self.locations])
+        return self.baseline[net] + growth
+
+    def all_nets(self):
+        nets = set()
+        for cell in self.role:
+            nets |= self.counted_nets(cell)
+        return nets
+
+    def over(self):
+        """Nets over their budget, with their estimated length and budget"""
+        found = []
+        for net in sorted(self.all_nets()):
+            length, budget = self.length(net), self.budget(net)
+            if length > budget:
+                found.append((net, length, budget))
+        return found
+
+def movable_loads(mapper, net):
+    """Loads of a net that the change put there, or every load of a net that a spare drives"""
+    driver = mapper.netlist.driver.get(net)
+    loads = list(mapper.netlist.loads.get(net, []))
+    if driver and SPARE_CELL.match(driver[0]):
+        return loads
+    return [(cell, pin) for cell, pin in loads if mapper.original.get((cell, pin), net) != net]
+
+
+def split(points, items):
+    """Two groups of items by their places, when they lie apart, else one"""
+    if len(items) < 2:
+        return [items]
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    if max(xs) - min(xs) + max(ys) - min(ys) < 250.0:
+        return [items]
+    # two-means from the two points furthest apart
+    pairs = [(abs(points[i][0] - points[j][0]) + abs(points[i][1] - points[j][1]), i, j)
+             for i in range(len(points)) for j in range(i + 1, len(points))]
+    _, first, second = max(pairs)
+    centres = [points[first], points[second]]
+    for _ in range(8):
+        groups = [[], []]
+        for index, point in enumerate(points):
+            side = min((0, 1), key=lambda k: abs(point[0] - centres[k][0]) + abs(point[1] - centres[k][1]))
+            groups[side].append(index)
+        centres = [(sum(points[i][0] for i in group) / len(group), sum(points[i][1] for i in group) / len(group))
+                   if group else centres[k] for k, group in enumerate(groups)]
+    return [[items[i] for i in group] for group in groups if group]
+
+
+def chain_repeat(mapper, report, hop_um=450.0, progress_um=100.0, beside_um=150.0):
+    """Each net over its driver's budget drives the loads that the change gave it through a chain of
+    spare buffers: the first beside the driver, the next ones each at most hop_um on from the last and
+    at least progress_um nearer the loads, until the loads are within a buffer's budget. Loads that lie
+    apart get a chain each."""
+    placer = Budgets(mapper)
     locations = mapper.locations
 
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    strong = set()
-    moved = {key for key, net in mapper.final.items() if mapper.original.get(key) != net}
-    for net in sorted({net for (cell, pin), net in mapper.final.items() if pin not in OUTPUT_PINS
-                       and pin not in ("CLK", "RESET_B") and net}):
-        driver = netlist.driver.get(net)
-        if driver is None or driver[0] not in locations or driver[0] in strong:
+    added = 0
+    def order(item):
+        net, length, budget = item
+        driver = mapper.netlist.driver.get(net)
+        return (bool(driver and SPARE_CELL.match(driver[0])), budget - length, net)
+
+    # released drivers first, for the buffers beside them
+    for net, length, budget in sorted(placer.over(), key=order):
+        if length <= placer.budget(net):
+            continue
+        driver = mapper.netlist.driver.get(net)
+        if driver is None or driver[0] not in locations:
+            continue
+        loads = movable_loads(mapper, net)
+        if not loads:
             continue
         source = locations[driver[0]]
-        far = [(cell, pin) for cell, pin in netlist.loads[net]
-               if (cell, pin) in moved and cell in locations and distance(locations[cell], source) > near_um]
-        if not far:
+        name = re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
+        clusters = split([locations[cell] for cell, _ in loads], loads)
+        for index, cluster in enumerate(clusters):
+            points = [locations[cell] for cell, _ in cluster]
+            target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            if len(clusters) > 1 and spanning_length([source] + points) <= 0.5 * placer.budget(net):
+                continue
+            current, place, hops = net, source, 0
+            while mapper.free["buf"]:
+                if hops and spanning_length([place] + points) <= SPARE_BUDGET_UM["buf"]:
+                    break
+                free = mapper.free["buf"]
+                if hops == 0:
+                    # beside the driver, or failing that the free one that is nearest it
+                    nearest = min(free, key=lambda cell: (distance(locations[cell], source), cell))
+                    if distance(locations[nearest], source) > beside_um and \
+                            distance(locations[nearest], target) >= distance(source, target):
+                        break
+                    choice = nearest
+                else:
+                    ahead = [cell for cell in free if distance(locations[cell], place) <= hop_um
+                             and distance(locations[cell], target) <= distance(place, target) - progress_um]
+                    if not ahead:
+                        break
+                    choice = min(ahead, key=lambda cell: (distance(locations[cell], target), cell))
+                current = mapper.gate("buf", f"repeat_{name}_{index}_{hops}", {"A": current},
+                                      near=[locations[choice]], direct=("A",))
+                place = locations[mapper.used[-1][0]]
+                hops += 1
+            if hops:
+                for cell, pin in cluster:
+                    mapper.rewire(cell, pin, current)
+                added += hops
+                mapper.taps.append(f"{net}: {hops} spare buffers drive {len(cluster)} of its loads "
+                                   f"{int(distance(source, target))} um away")
+    placer = Budgets(mapper)
+    report.append(f"repeaters: {added} spare buffers added")
+    for net, length, budget in placer.over():
+        report.append(f"over budget: {net} estimated {length:.0f} um, budget {budget:.0f} um")
+    return placer
+
+
+def clock_leaves(netlist):
+    """Nets of the ungated clk tree that reach register clock pins, through buffers and an even number
+    of inverters from the clk port"""
+    leaves = []
+    frontier = [("clk", 0)]
+    seen = set()
+    while frontier:
+        net, inversions = frontier.pop()
+        if net in seen:
             continue
-        target = max(distance(locations[cell], source) for cell, _ in far)
-        current, place = net, source
-        hops = 0
-        while True:
-            towards = max(far, key=lambda load: distance(locations[load[0]], place))[0]
-            buffers = sorted(mapper.free["buf"], key=lambda cell: 2 * distance(locations[cell], place)
-                             + distance(locations[cell], locations[towards]))
-            if not buffers or distance(locations[buffers[0]], place) > reach_um or \
-                    distance(locations[buffers[0]], locations[towards]) > distance(place, locations[towards]) + near_um:
-                break
-            name = re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
-            repeater = mapper.gate("buf", f"repeat_{name}_{hops}", {"A": current}, near=[locations[buffers[0]]], direct=("A",))
-            strong.add(mapper.used[-1][0])
-            current = repeater
-            place = locations[mapper.used[-1][0]]
-            hops += 1
-            remaining = max(distance(locations[cell], place) for cell, _ in far)
-            if remaining <= hop_um:
-                break
-        if current != net:
-            for cell, pin in far:
-                mapper.rewire(cell, pin, current)
-            mapper.taps.append(f"{net}: {hops} spare buffers drive its loads {int(target)} um away")
+        seen.add(net)
+        registers = False
+        for cell, pin in netlist.loads.get(net, []):
+            kind, pins = netlist.cells[cell]
+            short = kind.replace("sky130_fd_sc_hd__", "")
+            if short.startswith(("clkbuf", "buf")) and pin == "A" and pins.get("X"):
+                frontier.append((pins["X"], inversions))
+            elif short.startswith(("clkinv", "inv")) and pin == "A" and pins.get("Y"):
+                frontier.append((pins["Y"], inversions + 1))
+            elif pin == "CLK" and short.startswith(SEQUENTIAL) and not short.startswith(("dlclkp", "sdlclkp")):
+                registers = True
+        if registers and inversions % 2 == 0:
+            leaves.append(net)
+    return leaves
+
+
+def buffer_tree(netlist, net):
+    """Nets of the buffer tree that the net belongs to, through buffers and inverters, that carry the
+    net's own polarity"""
+    inverting = ("inv", "clkinv")
+    root, parity = net, 0
+    while True:
+        driver = netlist.driver.get(root)
+        if driver is None:
+            break
+        kind, pins = netlist.cells[driver[0]]
+        short = kind.replace("sky130_fd_sc_hd__", "")
+        if not short.startswith(("buf", "clkbuf") + inverting) or not pins.get("A"):
+            break
+        parity ^= 1 if short.startswith(inverting) else 0
+        root = pins["A"]
+    tree = []
+    frontier = [(root, 0)]
+    seen = set()
+    while frontier:
+        current, level = frontier.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if level == parity:
+            tree.append(current)
+        for cell, pin in netlist.loads.get(current, []):
+            kind, pins = netlist.cells[cell]
+            short = kind.replace("sky130_fd_sc_hd__", "")
+            output = pins.get("X") or pins.get("Y")
+            if pin == "A" and output and short.startswith(("buf", "clkbuf") + inverting):
+                frontier.append((output, level ^ (1 if short.startswith(inverting) else 0)))
+    return tree
+
+
+def nearest_net(mapper, nets, point, skip=()):
+    """Of the nets, one clear of met4 with a load nearest the point"""
+    best = None
+    for net in nets:
+        if not mapper.usable(net):
+            continue
+        places = [mapper.locations[cell] for cell, _ in mapper.netlist.loads.get(net, [])
+                  if cell in mapper.locations and cell not in skip]
+        if not places:
+            continue
+        distance = min(abs(x - point[0]) + abs(y - point[1]) for x, y in places)
+        if best is None or distance < best[0]:
+            best = (distance, net)
+    return best
+
+
+def connect_flop(mapper, flop, clock, reset, report):
+    """The HOLD flop's clock from the leaf of the ungated clk tree nearest it, its reset from the net of
+    the core reset's buffer tree nearest it"""
+    place = mapper.locations[flop]
+    leaf = nearest_net(mapper, clock_leaves(mapper.netlist), place, skip=(flop,))
+    if leaf is None:
+        raise SystemExit("eco_hold_map: no leaf of the clk tree clear of met4")
+    mapper.rewire(flop, "CLK", leaf[1])
+    check_ungated(mapper.netlist, leaf[1], report)
+    report.append(f"clock leaf {leaf[1]}, its nearest register {leaf[0]:.0f} um from the flop")
+    branch = nearest_net(mapper, buffer_tree(mapper.netlist, reset), place, skip=(flop,))
+    if branch is None:
+        raise SystemExit("eco_hold_map: no net of the core reset tree clear of met4")
+    mapper.rewire(flop, "RESET_B", branch[1])
+    report.append(f"reset from {branch[1]}, its nearest load {branch[0]:.0f} um from the flop")
 
 
 def build_empty(mapper, q):
