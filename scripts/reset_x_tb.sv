@@ -160,6 +160,15 @@ module reset_x_tb;
         ring_in_data  = '0;
         repeat (20) @(posedge ring_clk);
 
+        // Ring write of INGRESS, HOLD cleared. The block of release 1.5 sets HOLD at a core reset, and the
+        // released block answers the address not decoded.
+        request = {2'd2, 6'd0, 16'h0601, 32'h0000_0000};
+        for (int index = 6; index >= 0; index--) ring_byte(request[index * 8 +: 8]);
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data  = '0;
+        repeat (20) @(posedge ring_clk);
+
         // One descriptor of the full payload
         @(negedge clk);
         tm_valid = 1'b1;
