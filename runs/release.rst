@@ -73,7 +73,7 @@ Under the release bars nothing was open, and every figure equals that of run
 signoff-1.1. ``frozen`` has no freeze table and ``levels`` no hardened block
 to judge. The layout is shown in runs/signoff_1_1.rst, and what the run
 leaves out, with the project's own misses, is in runs/signoff_1_1.rst,
-section 7, and doc/release_notes.rst, section 8.3.
+section 7, and doc/release_notes.rst, section 9.3.
 
 3. Release 1.2
 ==============
@@ -103,7 +103,7 @@ Under the release bars nothing was open, and every figure equals that of run
 signoff-1.2. ``frozen`` has no freeze table and ``levels`` no hardened block
 to judge. The layout is shown in runs/signoff_1_2.rst, and what the run
 leaves out, with the project's own misses, is in runs/signoff_1_2.rst,
-section 7, and doc/release_notes.rst, section 6.
+section 7, and doc/release_notes.rst, section 7.
 
 4. Release 1.3
 ==============

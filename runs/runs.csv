@@ -64,3 +64,9 @@ make-signoff-1.4-48,2d1a58f,"make signoff from a fresh clone (SIGNOFF PASS; reco
 release-1.4-48,7535567,sign-off with --release from a fresh clone (SIGNOFF PASS; nothing open; record compared),0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
 make-signoff-1.4-q64,2d1a58f,"make BLOCK=valance_sched_q64 signoff from a fresh clone (SIGNOFF PASS; own checks, manifest and views check passed)",0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
 release-1.4-q64,7535567,sign-off with --release from a fresh clone (SIGNOFF PASS; nothing open; record compared),0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
+signoff-1.5-48,d6dd49d,"ECO=hold sign-off with --record (SIGNOFF FAIL: electrical, routing, drc; 29 passed)",0.217,0,0.057,0,4 (met3 spacing; DRC deck and router),476598,40882 placed
+signoff-1.5-q64,d6dd49d,"ECO=hold sign-off with --record (SIGNOFF FAIL: electrical, routing, drc, clocks; 28 passed)",0.055,0,0.060,0,7 (met3 spacing; DRC deck and router),547221,47747 placed
+eco-hold-48,7162097,make ECO=hold eco-hold and final timing (flow),0.243,0,0.058,0,0 (router),476598,40882 placed
+eco-hold-q64,7162097,make BLOCK=valance_sched_q64 ECO=hold eco-hold and final timing (flow),0.111,0,0.060,0,0 (router),547221,47747 placed
+signoff-1.5b-48,7162097,"ECO=hold sign-off with --record (SIGNOFF FAIL: electrical only; 31 passed)",0.243,0,0.058,0,0 (DRC deck and router),476598,40882 placed
+signoff-1.5b-q64,7162097,"ECO=hold sign-off with --record (SIGNOFF FAIL: electrical only; 31 passed)",0.111,0,0.060,0,0 (DRC deck and router),547221,47747 placed
