@@ -418,18 +418,18 @@ with the test or run that covers it.
 ====  ==========================================  ========  ========================================  ========================
 ID    Failing case                                Severity  Fix, or reason for none                   Covered by
 ====  ==========================================  ========  ========================================  ========================
-E1    A core reset clears ``HOLD``, which the     Serious   A core reset sets ``HOLD``. Its flop      the directed
-      first plan kept in ``CONTROL``. After a               holds the inverse and resets to 0, so     ingress-hold case of the
-      drain and a reset ``tm_ready`` rises again            ``tm_ready`` stays low after the clear    patched bench
+E1    A core reset clears ``HOLD``, which the     Serious   A core reset sets ``HOLD``. Its flop      the ingress-hold case at
+      first plan kept in ``CONTROL``. After a               holds the inverse and resets to 0, so     the end of the resets run
+      drain and a reset ``tm_ready`` rises again            ``tm_ready`` stays low after the clear    of the patched bench
       at cycle count 1,025 while every terminal             until the map is written and ``HOLD``
       is disabled, and the descriptors offered              cleared (interface section 8.1).
       then are dropped as ``DROP_DISABLED``
       until the map has been written again,
       about 2.2 ms for 1,024 entries.
 
-E2    ``HOLD`` as bit 1 of ``CONTROL`` is         Serious   ``HOLD`` has a register of its own,       the directed
-      rewritten by every write of ``CONTROL``. A            ``INGRESS`` at 0x0601, which no write of  ingress-hold case of the
-      status clear written as 0x1 releases the              ``CONTROL`` reaches (interface section    patched bench, the fault
+E2    ``HOLD`` as bit 1 of ``CONTROL`` is         Serious   ``HOLD`` has a register of its own,       the ingress-hold case of
+      rewritten by every write of ``CONTROL``. A            ``INGRESS`` at 0x0601, which no write of  the resets run, the fault
+      status clear written as 0x1 releases the              ``CONTROL`` reaches (interface section
       hold, a read-modify-write that sets the               7.3).                                     hold_misses_accept_edge
       hold clears the counters again, and the
       release 1.4 bench's write of 0xFFFF_FFFE
@@ -444,18 +444,19 @@ E3    The ``HOLD`` flop is a spare flop on no     Serious   ``test_mode`` takes 
       fault seen through the D input of                                                               the patched RTL
       ``tm_ready``.
 
-E4    The drain has no end that software can      Serious   ``EMPTY``, bit 1 of ``INGRESS``, is 1     the directed
-      read. With ``FREE_ROWS`` at 1,024, up to              only while every row and block is free,   ingress-hold case of the
-      16 open and 32 closed frames can still                no descriptor or pick is between two      patched bench, the fault
+E4    The drain has no end that software can      Serious   ``EMPTY``, bit 1 of ``INGRESS``, is 1     the ingress-hold case of
+      read. With ``FREE_ROWS`` at 1,024, up to              only while every row and block is free,   the resets run, the fault
+      16 open and 32 closed frames can still                no descriptor or pick is between two
       hold 512 handles, and a framer may hold               counts and the output holds no beat       empty_ignores_output
       ``fr_ready`` low for any time.                        (interface section 7.3).
 
-E5    An ordinary ECO route cannot leave met4     Serious   Only the changed nets are routed, in a    make-signoff-1.5-48 and
-      and met5 unchanged. The router reroutes               session where every other net is held as  make-signoff-1.5-q64,
-      neighbouring nets and clock trunks                    special wiring, and they are spliced      with their frozen check
-      whatever their wire type, met5 carries                into the database. Antennas are mended
-      clock trunks and met4 the vertical signal             by jumpers below met4. The two clock
-      wiring, and antenna repair by diodes adds             nets whose sinks change are exceptions
-      cells.                                                of the frozen-layout check, with their
-                                                            reason.
+E5    An ordinary ECO route cannot leave met4     Serious   Only the changed nets are routed, in a    runs eco-hold-48 and
+      and met5 unchanged. The router reroutes               session where every other net is held as  eco-hold-q64, and the
+      neighbouring nets and clock trunks                    special wiring, and they are spliced      frozen check of runs
+      whatever their wire type, met5 carries                into the database. Antennas are mended    signoff-1.5b-48 and
+      clock trunks and met4 the vertical signal             by bridges below met4. A changed net      signoff-1.5b-q64
+      wiring, and antenna repair by diodes adds             with met4 wiring in the release loses
+      cells.                                                it and is an exception of the frozen
+                                                            check, with its reason (three nets at
+                                                            48 queues, none at 64).
 ====  ==========================================  ========  ========================================  ========================

@@ -1138,5 +1138,61 @@ registers' access now captures the response of a decoded register.
 15.5 Spare cells used and changed views
 ---------------------------------------
 
-The spare cells used and those left in each group, and the views that the
-change rebuilt, are listed here from the run record of the layout change.
+The change uses 47 spare cells in 11 of the 33 groups of ``valance_sched``
+and 51 in 13 groups of ``valance_sched_q64`` (runs eco-hold-48 and
+eco-hold-q64, mapping of commit 7162097). The other groups are whole, and the groups used keep the
+cells listed below for a later change. The groups of
+``valance_sched`` are listed first.
+
+=====  ==========  ================================================  ================================================
+Group  Place (um)  Used                                              Left
+=====  ==========  ================================================  ================================================
+08     1829, 1012  1 buf                                             1 a21o 1 buf 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+10     2083, 530   1 a21o 2 buf 1 nand2 2 nor2                       2 dfrtp 2 inv 1 mux2 1 nand2
+13     749, 1012   2 buf 2 inv 1 mux2 2 nand2 2 nor2                 1 a21o 2 dfrtp
+15     2230, 1009  1 a21o 1 buf                                      1 buf 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+17     1429, 1012  2 buf 1 mux2                                      1 a21o 2 dfrtp 2 inv 2 nand2 2 nor2
+20     883, 530    1 buf                                             1 a21o 1 buf 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+24     1029, 1012  1 a21o 2 buf 1 dfrtp 2 inv 1 mux2 1 nand2 2 nor2  1 dfrtp 1 nand2
+25     1283, 530   2 buf                                             1 a21o 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+26     803, 770    1 buf                                             1 a21o 1 buf 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+28     1403, 770   1 buf 1 mux2                                      1 a21o 1 buf 2 dfrtp 2 inv 2 nand2 2 nor2
+31     1243, 930   1 a21o 2 buf 2 inv 1 mux2 2 nand2 2 nor2          2 dfrtp
+=====  ==========  ================================================  ================================================
+
+47 cells in 11 of 33 groups; the other groups are whole.
+
+The groups of ``valance_sched_q64`` are listed below. Groups 26 and 17 of
+that block keep all their cells but are left out of changes, because the
+router could not reach their pins past their tie wiring
+(eco/hold/unreachable_valance_sched_q64.txt).
+
+=====  ==========  =========================================  ================================================
+Group  Place (um)  Used                                       Left
+=====  ==========  =========================================  ================================================
+02     2123, 1012  1 a21o 2 buf                               2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+06     563, 1012   2 buf 1 dfrtp 2 inv 1 mux2 1 nand2 1 nor2  1 a21o 1 dfrtp 1 nand2 1 nor2
+08     1603, 1012  2 buf                                      1 a21o 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+10     2243, 530   1 a21o 1 buf 1 nand2 2 nor2                1 buf 2 dfrtp 2 inv 1 mux2 1 nand2
+13     1138, 1132  2 buf 1 inv 1 mux2 2 nand2 2 nor2          1 a21o 2 dfrtp 1 inv
+19     1403, 811   2 buf 1 mux2                               1 a21o 2 dfrtp 2 inv 2 nand2 2 nor2
+21     603, 770    1 buf                                      1 a21o 1 buf 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+22     1883, 1012  1 buf                                      1 a21o 1 buf 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+24     1323, 1012  2 buf 2 inv 1 mux2 1 nor2                  1 a21o 2 dfrtp 2 nand2 1 nor2
+25     1203, 571   1 buf                                      1 a21o 1 buf 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+29     1563, 612   1 buf                                      1 a21o 1 buf 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+30     763, 1012   2 buf                                      1 a21o 2 dfrtp 2 inv 1 mux2 2 nand2 2 nor2
+32     1123, 930   1 a21o 2 buf 2 inv 1 mux2 2 nand2 2 nor2   2 dfrtp
+=====  ==========  =========================================  ================================================
+
+51 cells in 13 of 33 groups; the other groups are whole.
+
+Every hand-off view of section 1 is written again from the changed layout,
+and ``handoff/`` and ``handoff_q64/`` hold those of release 1.5 with new
+manifests. The pins, the outline and the abstract's blockages are those of
+the release, so a top built on the release's LEF needs no change of its
+floorplan. The Liberty views are written again from the changed layout, the
+netlists have the same cells with new connections, and the GDS keeps its
+base layers, met4 and met5 but for the nets of plan section 14.4. The
+manifests of release 1.2 and 1.3, which the change's start database must
+reproduce, stay in eco/hold/start.

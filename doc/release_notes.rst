@@ -2,7 +2,126 @@
 Valance-SCHED release notes
 =================================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 adds the ingress hold and drain status, register ``INGRESS`` at
+0x0601 (interface, section 7.3), to both released blocks as a metal-only
+change of their routed layouts: ``valance_sched`` at release 1.2 and
+``valance_sched_q64`` at release 1.3. The frozen RTL, bench, constraints and
+flow are unchanged, so ``make layout`` still rebuilds both released
+databases, and the change's RTL and bench are patches in eco/hold that make
+applies to a copy in the build folder. ``make ECO=hold`` builds the change,
+and ``make signoff`` builds the released layout and signs off the change.
+
+1.1 Changes
+-----------
+
+- Specification. ``INGRESS`` has ``HOLD`` (read and write, set by a core
+  reset, left by a ring reset) and ``EMPTY`` (read only). A set of ``HOLD``
+  stops acceptance from the second edge after the write's decode edge, a
+  clear lets ``tm_ready`` rise at the first, and ``test_mode`` takes the
+  hold out of ``tm_ready`` and the read data. After a core reset
+  ``tm_ready`` stays low until ``HOLD`` is cleared, in place of rising at
+  cycle count 1025 (interface, sections 3.2, 6.3, 7.3 and 8). A write of
+  ``INGRESS`` is answered with bits [1:0] of its data and 0 above, unlike
+  every other write, so that the change adds no gate to the read path of
+  the other registers (plan, section 14.2).
+- Integration notes section 15: the drain (set ``HOLD``, optionally every
+  ``BOUND`` to 0, poll ``EMPTY``, then reset or rewrite), its time while the
+  framer takes beats and its missing bound behind a stalled framer, the
+  bring-up after a reset, what the scan patterns leave out, and the spares
+  used and left per group.
+- RTL patch eco/hold/rtl.patch: the ``HOLD`` flop and the response terms in
+  ``cfg_regs``, the hold at ``tm_ready`` and the idle term in ``ingress``,
+  the empty terms of the frame builder and the output, and the top's new
+  internal ports. The reference model gains the register behind a release
+  option, and its bench tables are unchanged.
+- Bench patch eco/hold/bench.patch: every run clears ``HOLD`` after each
+  core reset, the release 1.4 checks that ``HOLD`` changes take their new
+  forms, and the resets run ends with a directed case of the hold, the
+  drain and ``EMPTY`` (doc/test_plan.rst, section 11).
+- Change stage (plan, section 14.4; runs/eco_hold.rst): the released
+  database is first shown to give its release's manifest, the patched logic
+  is mapped onto spare cells by flow/eco_hold_map.py and compared register
+  by register with the patched synthesis, and only the changed nets are
+  routed, below met4, with every other net held.
+- Sign-off configurations signoff/valance_sched_hold.toml and
+  signoff/valance_sched_q64_hold.toml, each with its block's locked limits,
+  the patched copy's design file, the resynthesised patched RTL, a frozen
+  table on the released routed database and the change's hand-off views.
+- Hand-off: ``handoff/`` and ``handoff_q64/`` hold the views of the change
+  with new manifests. The manifests of releases 1.2 and 1.3 stay in
+  eco/hold/start, and the released blocks' own configurations compare their
+  rebuilt views with them.
+- CI builds the patched copies and runs the lock, design and bench checks of
+  both change configurations.
+
+1.2 Runs
+--------
+
+The change was built on the released layouts rebuilt in the build folders of
+this checkout (runs eco-hold-48 and eco-hold-q64, runs/eco_hold.rst), and the
+sign-off command ran in full on each change configuration with
+``--record``, first at the mapping of commit d6dd49d (runs signoff-1.5-48
+and signoff-1.5-q64) and then at that of commit 7162097 (runs
+signoff-1.5b-48 and signoff-1.5b-q64). No run signed off. The checks that
+passed and failed are listed below.
+
+======================  ==============================================================
+Run                     Result
+======================  ==============================================================
+signoff-1.5-48          Passed: lock, rebuilt (13 of 13), design, bench, coverage,
+                        mutants, gatesim (the patched bench on the synthesized and the
+                        change's netlist), equiv, rtl, structure, crossings, frozen,
+                        placement, macros, grid, antenna, power, ir, lvs, corners,
+                        parasitics, slack (45 of 45), clocks, sdc, constrained,
+                        exceptions, faults (12 of 12). Failed: electrical (slew and
+                        load on the change's long nets; 69 pins over 1 ns at the slow
+                        corner), routing and drc (4 met3 spacings between a new net
+                        and a held one)
+signoff-1.5-q64         Passed as at 48 queues. Failed: electrical (80 pins over),
+                        routing (7 met3 spacings between a new and a held net) and
+                        clocks (302 ps of clock slew at the ``HOLD`` flop, 770 um
+                        from the leaf that it joined)
+signoff-1.5b-48         31 passed, routing, drc and clocks among them. Failed:
+                        electrical alone (60 pins over 1 ns, 6 over their load limit
+                        at the slow corner)
+signoff-1.5b-q64        31 passed, as at 48 queues. Failed: electrical alone (44 pins
+                        over 1 ns, 7 over their load limit at the slow corner)
+======================  ==============================================================
+
+The faults of both configurations, nine of the released block aimed at the
+patched copy and three of the change, were caught 12 of 12 at each size in
+every run above (doc/test_plan.rst, section 11.4). The project's scan shift
+and four-state reset checks passed on the change at 48 queues at the mapping
+of commit d6dd49d; they were not run again at 7162097.
+
+1.3 What stays open
+-------------------
+
+- Release 1.5 is not signed off. The change's long nets break the slew and
+  load limits where a spare of the smallest drive, a flop or a released gate
+  of drive 1 drives a wire between groups 250 to 1,000 um apart
+  (runs/eco_hold.rst, section 6, names them). Chains of spare buffers cut the
+  faults but cannot remove them where the group beside the driver has no
+  free buffer; meeting the limits would need stronger buffers placed beside
+  the ``HOLD`` flop, the ``tm_ready`` term and the free-row count, a
+  base-layer change that was not made. The mapping meets setup and hold in
+  both modes at every corner at both sizes, and DRC, LVS, routing, clocks,
+  frozen and equivalence pass.
+- ``make signoff`` from a fresh clone and ``signoff run ... --release`` of
+  both change configurations were not run, because the change did not pass.
+  The released layouts still build and sign off as released, with their
+  views compared against the manifests in eco/hold/start.
+- A write of ``INGRESS`` is answered with bits [1:0] of its data, not the
+  whole word (interface, section 7.3).
+- The views check and the project's own checks other than the scan shift
+  and the reset check were not run on the change.
+- The weaknesses of the change's bench are listed in doc/test_plan.rst,
+  section 11.8, and every item of release 1.4 stays open (section 2.4).
+
+2. Release 1.4
 ==============
 
 Release 1.4 checks the tag order and the pick interval under framer
@@ -14,7 +133,7 @@ at release 1.2 and ``valance_sched_q64`` at release 1.3. No ECO was made and
 no limit changed. The release commit is 7535567. The bench, its faults and
 the diagnosis changed; the design did not.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 - Diagnosis (run stall-diagnosis, runs/stall_diagnosis.rst). ``+seed=1`` at
@@ -46,7 +165,7 @@ the diagnosis changed; the design did not.
 - The record of release 1.2 gives the equivalence check's result in its own
   words rather than as the tool's verdict line.
 
-1.2 Runs
+2.2 Runs
 --------
 
 Both blocks were rebuilt from fresh clones with empty build folders, by
@@ -77,10 +196,10 @@ release-1.4-q64         ``signoff run signoff/valance_sched_q64.toml --release``
                         1.3's manifest
 ======================  ==============================================================
 
-1.3 Figures
+2.3 Figures
 -----------
 
-The layout figures are those of releases 1.2 and 1.3 (sections 2.2 and 5),
+The layout figures are those of releases 1.2 and 1.3 (sections 3.2 and 6),
 and the record checks found every recorded figure again. The bench figures
 of this release are listed below.
 
@@ -104,7 +223,7 @@ the workload run, whose activity the power check reads, gained its stalled
 fourth phase. The bench times are those of a machine about half as fast as
 release 1.3's (doc/test_plan.rst, section 2).
 
-1.4 What stays open
+2.4 What stays open
 -------------------
 
 - The eligibility window leaves some MODCODs unsure in every stalled step,
@@ -114,13 +233,13 @@ release 1.3's (doc/test_plan.rst, section 2).
 - The fault idle_append_p0_repeats is caught narrowly, by one run at 64
   queues in the sign-off command (doc/test_plan.rst, section 6).
 - Every item of release 1.3 that does not concern the ring reset under
-  stalls (section 2.3): the derivative's insertion aim and its views margin
+  stalls (section 3.3): the derivative's insertion aim and its views margin
   at ``scan_out[2]``, the 48-queue ``fr_ready`` views miss and its area and
   tree aims of release 1.2, the mutant survivors, the typical-only SRAM
   views, no metal fill or density check, and a static drop fed at the pins.
 
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 adds the 64-queue derivative ``valance_sched_q64`` (64 queues,
@@ -157,7 +276,7 @@ make-signoff-1.3-q64    ``make BLOCK=valance_sched_q64 signoff``, given in
                         runs/release.rst, section 4
 ======================  ==============================================================
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below with what each gave.
@@ -180,7 +299,7 @@ The changes are listed below with what each gave.
 The 48-queue block keeps its flow settings, and its layout, GDS, netlists
 and SPEF equal those of release 1.2.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The derivative's figures are listed below beside release 1.2's, each from
@@ -209,7 +328,7 @@ Mutants caught (sign-off bar)                  85% all,            29 of 30,    
                                                70% control         19 of 20           19 of 20
 =============================================  ==================  =================  ====================
 
-2.3 What stays open
+3.3 What stays open
 -------------------
 
 The items below stay open in release 1.3, each with its reason.
@@ -231,12 +350,12 @@ The items below stay open in release 1.3, each with its reason.
   (doc/test_plan.rst, section 7).
 - No run puts a ring reset under output stalls, since the order check fails
   falsely there (doc/test_plan.rst, section 6). Closed in release 1.4
-  (section 1).
+  (section 2).
 - The standard-cell area and tree aims of release 1.2 for the 48-queue
   block, the typical-only SRAM views, no metal fill or density check, and a
   static drop fed at the pins, as in release 1.2.
 
-2.4 Rebuilding
+3.4 Rebuilding
 --------------
 
 From a clean checkout of the release commit, ``make signoff`` and ``make
@@ -246,7 +365,7 @@ the check of the timing views. The views are rebuilt by ``make layout
 handoff`` (with ``BLOCK=valance_sched_q64`` for the derivative) and
 compared with the committed manifests by ``make handoff-manifest-check``.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is the block ``valance_sched`` with the outline, pin edges,
@@ -266,7 +385,7 @@ commit 7cbaf46, gave ``SIGNOFF PASS`` with 32 checks passed and nothing
 open, its record check equal to the figures of run signoff-1.2 (run
 release-1.2, runs/release.rst, section 3).
 
-4. Changes from release 1.1
+5. Changes from release 1.1
 ===========================
 
 The changes are listed below with what each gave in run signoff-1.2. The
@@ -295,7 +414,7 @@ attempts that were measured and set aside are in runs/power_1_2.rst.
   netlist and reports power by kind of cell, for judging a change at
   placement or after the tree.
 
-5. Figures of releases 1.1 and 1.2
+6. Figures of releases 1.1 and 1.2
 ==================================
 
 The figures of both releases are listed below, each from its sign-off run.
@@ -326,7 +445,7 @@ Mutants caught (sign-off bar)                  85% all,            29 of 30,    
                                                70% control         19 of 20           19 of 20
 =============================================  ==================  =================  =================
 
-6. What stays open
+7. What stays open
 ==================
 
 The items below stay open in release 1.2, each with its reason.
@@ -347,7 +466,7 @@ The items below stay open in release 1.2, each with its reason.
   no metal fill, no density check and a static drop fed at its pins, as in
   release 1.1.
 
-7. Rebuilding
+8. Rebuilding
 =============
 
 From a clean checkout of the release 1.2 commit, with the tools of
@@ -360,7 +479,7 @@ is rebuilt the same way from its own commit, 9cfe3df, and release 1.0 from
 8a39d72, each in a checkout of its own. Their GDS, netlists and SPEF are
 committed at those commits.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 is the block ``valance_sched`` with the same frozen RTL (commit
@@ -378,7 +497,7 @@ commit 2519c8c, gave ``SIGNOFF PASS`` with 32 checks passed and nothing
 open, its record check equal to the figures of run signoff-1.1 (run
 release-1.1, runs/release.rst, section 2).
 
-8.1 Changes from release 1.0
+9.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed below with what each gave in run signoff-1.1.
@@ -386,7 +505,7 @@ The changes are listed below with what each gave in run signoff-1.1.
 - Port cells at their pins. Every input buffer and output driver, the scan
   port buffers and the clock roots are fixed within 22 um of their pins, and
   the port registers stand beside them. The timing views now match flat
-  timing within 10 ps at every port but two (section 8.3), and the advice of
+  timing within 10 ps at every port but two (section 9.3), and the advice of
   40 ps of hold margin at the inputs is withdrawn.
 - Spare cells. 33 groups of 13 cells (two-input NAND and NOR, inverters,
   buffers, a 2:1 mux, an AND-OR and flops with reset), 429 cells and
@@ -405,7 +524,7 @@ The changes are listed below with what each gave in run signoff-1.1.
   cells, the exceptions, the hold estimates and the area and power by kind
   each run with a failing case.
 
-8.2 Figures of both releases
+9.2 Figures of both releases
 ----------------------------
 
 The figures of both releases are listed below, each from its sign-off run.
@@ -435,7 +554,7 @@ Mutants caught (sign-off bar)                  85% all,            29 of 30,    
                                                70% control         19 of 20           19 of 20
 =============================================  ==================  =================  =================
 
-8.3 What stays open
+9.3 What stays open
 -------------------
 
 The items below stay open in release 1.1, each with its reason.
@@ -457,7 +576,7 @@ The items below stay open in release 1.1, each with its reason.
   no metal fill, no density check and a static drop fed at its pins, as in
   release 1.0.
 
-8.4 Rebuilding
+9.4 Rebuilding
 --------------
 
 From a clean checkout of the release 1.1 commit, with the tools of
@@ -466,8 +585,8 @@ rebuilds every result into an empty ``build/`` and runs the sign-off command
 in full, then the check of the timing views. Release 1.0 is rebuilt the same
 way from its own commit, 8a39d72, in a checkout of its own.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 
 Release 1.0 is the block ``valance_sched`` as handed to the chip: the
@@ -484,11 +603,11 @@ The layout passed the whole sign-off command in run signoff-closing
 layout, ``signoff run signoff/valance_sched.toml --release`` at commit
 0cad6d9, gave ``SIGNOFF PASS`` with 32 checks passed and nothing open, its
 record check equal to the figures of run signoff-closing (runs/release.rst).
-``make signoff`` rebuilds every result from a clean checkout, as section 9.3
+``make signoff`` rebuilds every result from a clean checkout, as section 10.3
 describes.
 
-9.1 Figures against the specification
--------------------------------------
+10.1 Figures against the specification
+--------------------------------------
 
 The targets of the specification and the results of the release layout are
 listed below, each with the run that gave it.
@@ -515,8 +634,8 @@ Coverage of lines and branches (sign-off bar)    90% each               100%, 99
 No 512x32 in any netlist, LEF or GDS             none                   none found          signoff-closing
 ===============================================  =====================  ==================  ===============
 
-9.2 What is closed and what stays open
---------------------------------------
+10.2 What is closed and what stays open
+---------------------------------------
 
 Closed since the first sign-off pass are the following.
 
@@ -559,8 +678,8 @@ The items that stay open are listed below, each with its reason.
   0.226 ns of hold there, so it should keep 40 ps of hold margin at the
   block's inputs (runs/views_check.rst, section 6).
 
-9.3 Rebuilding
---------------
+10.3 Rebuilding
+---------------
 
 From a clean checkout, with the tools of ``tools/README.rst`` and the
 sign-off command installed, ``make signoff`` runs synthesis, the layout,

@@ -825,3 +825,333 @@ Faults behind stalls      mask_held_after_late_close and                      Fa
                           idle_append_p0_repeats in both configurations       (section 8).
                           (commit 2d1a58f).
 ========================  ==================================================  ========================================
+
+11. Ingress hold of release 1.5
+===============================
+
+The change of release 1.5 is checked on the patched copy of the RTL and
+testbench (eco/hold), in the configurations valance_sched-hold and
+valance_sched_q64-hold. The tables of this section list the checks, the
+faults and the results of those runs.
+
+11.1 Testbench of the change
+----------------------------
+
+The change is checked on a patched copy of the released RTL and testbench,
+one for each block, and the frozen files stay as they are. The patched bench
+sees only the ports of the block, as the released one does, so it can run
+unchanged on the synthesized and final netlists. Every run reads INGRESS after
+the clear of the terminal map and expects 0x3 (HOLD set by the core reset,
+EMPTY with the block empty). It then clears HOLD with a write of 0 and expects
+0x2 before any traffic. HOLD is cleared in the same way after every later core
+reset of every run.
+
+The tm_ready checks of the traffic manager agent follow HOLD as the bench
+knows it. HOLD is taken as set from each core reset, as unknown from the
+request of an INGRESS write until its response, and as set or clear after the
+response as the write gave it. While HOLD is known to be set, tm_ready must be
+low in every cycle from cycle count 1025 on. The rule that tm_ready is never
+low two cycles running with rows free applies only while HOLD is known to be
+clear. The response of an INGRESS write must hold bits [1:0] of the data
+written and 0 above them (interface, section 7.3).
+
+The directed case of the change is placed at the end of the resets run, after
+the core reset under framer stalls, and uses the queues of MODCODs 0 to 3 that
+this step sets up. Its steps are listed below in the order in which they run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stimulus
+     - Checks
+   * - Calibration
+     - HOLD set, then cleared, each by a write started at the phase point (section 2), with no descriptor at the port
+     - tm_ready falls at the second edge after the decode cycle, inside the write's window, and rises at the second edge after that of the clear
+   * - Hold in traffic, parity 0
+     - 70 descriptors presented with tm_valid held high from a start cycle chosen so that one is accepted at the edge after the decode edge, and HOLD set by a phased write
+     - tm_ready by the usual rule up to that edge, the acceptance at it, tm_ready low from the next edge on while tm_valid stays high
+   * - Drain
+     - INGRESS polled until EMPTY, with frames held open by a BOUND of 500 (three reads see packets inside)
+     - HOLD reads 1, EMPTY never reads 1 while a packet has not transferred in full, EMPTY reads 1 for a read requested after the last beat, every accepted packet delivered, FREE_ROWS at 1,024
+   * - Restart
+     - HOLD cleared by a phased write with the 29 held descriptors at the port
+     - tm_ready low through the edge after the decode edge and high at the second, where the first held descriptor is accepted
+   * - Hold in traffic, parity 1
+     - As parity 0 with fr_ready held low from before the traffic, and the last acceptance at the decode edge itself
+     - As parity 0, with no acceptance at the edge after the decode edge
+   * - Drain behind the stalled framer
+     - Three reads of INGRESS, a status clear (CONTROL written with 1), a ring reset, then the framer released and the drain polled as above
+     - INGRESS reads 0x1 throughout the stall, ACCEPTED reads 0 after the clear, HOLD stays set through the clear and the ring reset, and tm_ready stays low
+   * - EMPTY over a packet's way
+     - 27 trials, each with one packet accepted k cycles before the decode cycle of a phased read of INGRESS, k from -1 to 25
+     - EMPTY reads 0 exactly when the decode cycle lies after the acceptance edge and no later than the cycle in which the last beat transfers (22 cycles after the acceptance), and 1 otherwise
+   * - EMPTY behind a stalled framer
+     - One trial with fr_ready low from before the acceptance to after the read, k = 60
+     - EMPTY reads 0 while the frame's beats wait in the output stages with every row and block free
+   * - Read-back
+     - Writes of 0xFFFFFFFF, 0xFFFFFFFD and 0xFFFFFFFE with the block empty, a ring reset with HOLD clear, then writes of 0x2 and 0x3 with one packet held in the output
+     - Each response holds bits [1:0] of its data. HOLD follows bit 0, EMPTY is not written (it reads 1 after a write of 0 and 0 after a write of 1), bits [31:2] read 0, and HOLD stays clear through the ring reset
+   * - test_mode
+     - With HOLD set and descriptors at the port, test_mode raised, INGRESS read, and test_mode lowered in a cycle after an acceptance
+     - tm_ready high at the first edge after test_mode rises and by the usual rule while it is high, HOLD reads 0 in test mode, tm_ready low from the first edge after it falls, and HOLD reads 1 again
+   * - Core reset
+     - A core reset in traffic, then descriptors at the port with tm_valid high after the clear of the map
+     - INGRESS reads 0x3, tm_ready stays low until a phased write clears HOLD, then rises at the second edge after its decode cycle, where the first descriptor is accepted
+
+
+The case ends with the status registers checked against the counts since the
+last clear, as every run does.
+
+11.2 How exactly the edges are known
+------------------------------------
+
+W, the edge at which a ring write takes effect, ends the access's decode cycle
+inside the block, and the ports show it only through its effects. From the
+ring ports alone the decode cycle lies between the core cycle of the request's
+last byte and that of the response's first byte. At the 100 ns ring clock this
+window is 47 core cycles wide (the decode cycle comes 23 cycles after the last
+request byte and 24 before the first response byte). In every run except the
+directed case, the rise of tm_ready after the clear of HOLD is checked against
+this window only.
+
+The directed case knows the decode cycle exactly. Both clocks return to the
+same phase every 1.6 us (125 core cycles, 16 ring cycles), and every INGRESS
+access of the case starts at the falling ring edge 100 ns into that period,
+which no core edge meets. The block then takes each such access through the
+same synchronizer cycles, so its decode cycle lies a fixed number of core
+cycles after that edge. The calibration measures this number once from the
+fall of tm_ready with the port idle, where nothing but the hold can lower
+tm_ready (78 cycles at both sizes). Every later check of the case places the
+decode cycle from it, to the cycle.
+
+Two further checks close the ways in which the calibration could move with a
+fault. The EMPTY sweep places the same decode cycle by a different path, the
+acceptance of a packet and the transfer of its last beat, and both edges of
+EMPTY must fall where the calibration puts them. The test_mode step checks the
+hold's own path to tm_ready from a port, one edge from a change of test_mode
+to tm_ready. A fault that delays the hold term at tm_ready by a cycle moves
+the calibration by one, and both checks then fail. A fault that delays the
+register write itself by a cycle moves the calibration and the EMPTY sweep
+together, and is not seen. The calibration also assumes that the block takes
+an access at a fixed delay for a fixed clock phase. This holds in the RTL and
+in the netlists, which are simulated without delays, but not for a
+synchronizer on silicon.
+
+11.3 Release 1.4 checks that the change alters
+----------------------------------------------
+
+Every check of release 1.4 is kept except in the forms that HOLD changes,
+which are listed below with their new forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.4 check
+     - New form
+   * - tm_ready high in the cycle with cycle count 1025, in every run
+     - tm_ready low in every cycle from cycle count 1025 while HOLD is set, after every core reset until the write that clears HOLD is answered. It is first high at the second edge after that write's decode cycle, at least three cycles after the request's last byte and at most one after the response's first byte
+   * - tm_ready never low two cycles running with at most 1,016 rows in use
+     - Applies only while HOLD is known to be clear
+   * - Resets run, core reset: tm_ready first high in cycle 1025, and the descriptor that waited through the clear accepted in that cycle
+     - The waiting descriptor is not accepted while HOLD is set, and it is accepted in the first cycle of tm_ready after the clear of HOLD, inside that write's window
+   * - Resets run, reset pulse in test mode: tm_ready first high in cycle 1025 after the pulse
+     - tm_ready first high inside the window of the write that clears HOLD after the pulse
+   * - Ring run: 0x0601 answered not decoded to a read and to a write
+     - 0x0602 takes its place in the list of addresses answered not decoded. 0x0601 reads 0x2 among the reset values, after the bench cleared HOLD, and four writes (0, 1 and two random words) read back {EMPTY, bit 0 of the data}
+
+
+Two checks of release 1.4 runs are widened, and both are needed to keep the
+mutant and fault results of release 1.4. The ring run reads the reset value of
+every WEIGHT of every MODCOD, where it read every fifth MODCOD. The hazards run
+adds hazard 1 beside a queue that is not eligible: a MODCOD 5 packet waits with
+both entries of its MODCOD taken behind a stalled output, ten pairs of packets
+of other MODCODs follow with the second 2 to 11 cycles behind the first, and
+both pick times of each pair are checked as in hazard 1. The watchdog of the
+resets run is raised from 1,200 us to 2,400 us for the directed case.
+
+11.4 Faults
+-----------
+
+Three faults of the change patch the RTL of the patched copy. Each passes
+every other run and fails the directed case of the resets run at both sizes.
+The nine faults of release 1.4 are kept in copies that patch the RTL of the
+patched copy, written by a script from the originals. The results are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Run that fails
+     - Check that fails
+     - 48 queues
+     - 64 queues
+   * - hold_misses_accept_edge
+     - The hold reaches tm_ready through a flip-flop of its own, one edge late
+     - resets
+     - The test_mode step (tm_ready an edge late after each change of test_mode), and the EMPTY sweep at k = 1 and k = 23, because the calibration moved by one
+     - Caught
+     - Caught
+   * - empty_ignores_output
+     - EMPTY without the output stages
+     - resets
+     - The EMPTY sweep at k = 19 to 22, the stalled trial, and the read-back with a packet held
+     - Caught
+     - Caught
+   * - empty_misses_pick
+     - EMPTY without the pick between its row's release and its append
+     - resets
+     - The EMPTY sweep at k = 13
+     - Caught
+     - Caught
+   * - The nine faults of release 1.4
+     - As in release 1.4
+     - review, resets, ring_ratios, closes, hazards
+     - As in release 1.4
+     - 9 of 9 caught
+     - 9 of 9 caught
+
+
+At 64 queues, idle_append_p0_repeats failed the resets run of release 1.4
+through its random framer stalls alone. The patched bench shifts those stalls,
+since every run now spends a few ring accesses on INGRESS after each reset,
+and with the default seed the fault then passed every run. It was caught with
+seeds 4, 6, 7 and 8 of the resets run and 2, 3, 4, 7 and 8 of the hazards run
+(seeds 1 to 8 tried). The new step of the hazards run (section 3) now fails
+it deterministically at both sizes, the second packet picked one cycle late at
+6 cycles behind the first, and the 64-queue configuration names the hazards
+run for it.
+
+A hold applied to the acceptance (the input register) instead of tm_ready
+leaves tm_ready high with HOLD set. Every run then fails at its first cycle of
+tm_ready after the clear of the map, and not only the directed case, so it is
+not kept as a fault.
+
+11.5 Mutants
+------------
+
+The full mutant draw was run on the patched copy at both sizes. The results
+are listed below. The survivors are those of release 1.4, at their new line
+numbers in the patched cfg_regs.sv (181 became 189).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 48 queues
+     - 64 queues
+   * - Mutants caught, all modules
+     - 30 of 30 (1 proved equivalent)
+     - 29 of 30 (1 proved equivalent)
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - Survivors
+     - cfg_regs.sv:189
+     - selector.sv:61, cfg_regs.sv:189
+
+
+An earlier run at 64 queues, before the ring run read every WEIGHT, left a new
+survivor at cfg_regs.sv:282, one queue's class compare of the WEIGHT read with
+address bit 0 inverted. A read of that queue's WEIGHT then returns 0 and the
+read of its neighbour returns both values. The ring run read back one random
+class of each MODCOD and every class of every fifth MODCOD, so the mutant was
+caught only when the random class fell on that queue, which the shifted random
+numbers of the patched bench no longer did. The reset value of every WEIGHT is
+now read, and a copy of the RTL with this change at queue 13 fails the ring
+run.
+
+No mutant of the default draw lands in the new logic. Single-term changes of
+it were tried by hand on copies of the RTL (section 8).
+
+11.6 Bench time
+---------------
+
+Sign-off gave the bench simulation times below for the final bench. The
+machine carried other jobs, and the same bench measured up to 39.3 s at 48
+queues and 37.5 s at 64 queues in earlier runs under heavier load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 48 queues
+     - 64 queues
+   * - Sign-off bench simulation time, final bench
+     - 22.2 s
+     - 28.9 s
+   * - Release 1.4 bench in a run at comparable load
+     -  
+     - 30.6 s
+   * - Resets run, released and patched bench, paired runs
+     -  
+     - 2.30 s and 2.99 s
+   * - All runs one after another, released and patched bench
+     -  
+     - 31.3 s and 31.5 s
+
+
+The directed case adds about 0.7 s to the resets run at 64 queues, and the
+wider WEIGHT read and the INGRESS accesses after each reset add a few tenths
+of a second to the other runs.
+
+11.7 Model table
+----------------
+
+Clearing HOLD after every reset leaves the model run as it was. Its cases
+start at a cycle aligned to the scrubber's period, the descriptors are
+accepted at the model's offsets, and the model run passes at both sizes with
+the tables of release 1.4. The model's table needs no change.
+
+11.8 Weaknesses and misses
+--------------------------
+
+Single-term changes of the new logic were tried by hand on copies of the
+patched RTL at 48 queues, with the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - EMPTY without the ingress stage term
+     - Fails at k = 1 of the EMPTY sweep
+   * - EMPTY without the pick term
+     - Fails at k = 13 (kept as a fault)
+   * - EMPTY without all output terms
+     - Fails (kept as a fault)
+   * - Output term without fr_valid
+     - Fails at k = 22 of the EMPTY sweep
+   * - Output term without the memory stage
+     - Passes every run
+   * - Output term without the catch stage
+     - Passes every run
+   * - Hold term a flip-flop late
+     - Fails (kept as a fault)
+   * - Hold applied to the acceptance instead of tm_ready
+     - Fails every run at power-up
+
+
+The memory and catch stages are never the only ones that hold EMPTY at 0 in
+the bench. By the order of the output pipeline, the header of a frame is at
+most one stage ahead of its last word, so a beat in the memory or catch stage
+always comes with one further on. These terms look redundant rather than
+untested, but the bench does not show it.
+
+The other weaknesses are listed below.
+
+- A delay of the INGRESS register write that is common to every access is
+  not seen (section 2).
+- The EMPTY sweep follows packets of one frame of two beats. Longer frames,
+  several MODCODs at once and drops are seen only by the drain polls, which
+  read INGRESS about every 100 core cycles.
+- EMPTY is not read while an ACM update, a drop at the ingress or a drop at
+  the append is under way.
+- A ring reset or a core reset that cuts an INGRESS write is not exercised.
+- The netlist runs of the change use the sign-off's gate-level runs of this
+  bench on the netlist of each ECO layout (runs signoff-1.5-48,
+  signoff-1.5-q64, signoff-1.5b-48 and signoff-1.5b-q64, 22 of 22 passed in
+  each). The bench's own
+  ``make bench-hold`` runs the patched RTL only.
