@@ -93,9 +93,8 @@ signoff-1.5b-q64        31 passed, as at 48 queues. Failed: electrical alone (44
 
 The faults of both configurations, nine of the released block aimed at the
 patched copy and three of the change, were caught 12 of 12 at each size in
-every run above (doc/test_plan.rst, section 11.4). The project's scan shift
-and four-state reset checks passed on the change at 48 queues at the mapping
-of commit d6dd49d; they were not run again at 7162097.
+every run above (doc/test_plan.rst, section 11.4). The project's own checks on the
+change's layouts are listed in section 1.3.
 
 1.3 What stays open
 -------------------
@@ -116,8 +115,11 @@ of commit d6dd49d; they were not run again at 7162097.
   views compared against the manifests in eco/hold/start.
 - A write of ``INGRESS`` is answered with bits [1:0] of its data, not the
   whole word (interface, section 7.3).
-- The views check and the project's own checks other than the scan shift
-  and the reset check were not run on the change.
+- The project's own checks passed on both changes' layouts (no-512x32,
+  utilization, scan shift on the change's netlist, four-state reset), and the
+  views check at 64 queues. At 48 queues the views check fails on
+  ``fr_ready`` input hold (20 ps over its 10 ps tolerance), as it does on the
+  released block; it stays listed (runs/eco_hold.rst, section 6).
 - The weaknesses of the change's bench are listed in doc/test_plan.rst,
   section 11.8, and every item of release 1.4 stays open (section 2.4).
 

@@ -201,9 +201,13 @@ What is open:
   beside its driver still has a free buffer. Meeting them would need buffers
   of drive 2 or more placed beside the ``HOLD`` flop, the ``tm_ready`` term
   and the free-row count, which is a base-layer change, and none was made.
-- The project's own checks on the change's layout: scan shift through every
-  chain and the four-state reset check passed on the earlier mapping's
-  layout (commit d6dd49d); the views check, utilization and the check for
-  the 512x32 were not run on either change.
+- The project's own checks, run on each change's layout of this mapping
+  (``make ECO=hold`` with the check's target, both blocks): ``no-512x32``,
+  ``utilization-check``, ``scan-shift`` (every chain on the change's routed
+  netlist) and ``reset-x`` (the patched RTL in four states) passed at both
+  sizes, and ``views-check`` passed at 64 queues. At 48 queues
+  ``views-check`` fails on ``fr_ready`` input hold (flat 0.216 ns, top
+  0.196 ns, six slacks over the 10 ps tolerance), the miss that the released
+  block's views check lists too; it stays listed.
 - ``make signoff`` from a fresh clone and ``--release`` of both
   configurations were not run.
