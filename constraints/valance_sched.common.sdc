@@ -48,10 +48,11 @@ set_timing_derate -cell_delay -early $sram_early $sram_cells
 set_timing_derate -cell_delay -late  $sram_late  $sram_cells
 set_timing_derate -cell_check -late  $sram_late  $sram_cells
 
-# The SRAMs' hold times are negative (-0.056 ns). With an early check factor of 1.10 the timer asks
-# -0.050 ns, 10% more than the view, and with the fast corner's 0.553 it would ask -0.031 ns. Sign-off
-# reads an early check factor under one as easing, so 1.10 stands here, and the path report gives the
-# macro inputs' hold slack at the fast corner with 0.553 as well.
+# The SRAMs' hold times are negative (-0.056 ns), and sign-off multiplies them by the early check factor.
+# With 1.10 it asks -0.062 ns, 10% under the view, where the fast corner's 0.553 would ask -0.031 ns, so
+# its hold check at the macro inputs is looser than the view. Sign-off reads an early check factor under
+# one as easing, so 1.10 stands here as a listed miss, and hold at the macro inputs is judged by the path
+# report, which times them at the fast corner with 0.553.
 set_timing_derate -cell_check -early 1.10 $sram_cells
 
 # The kit's 0.04 ns limit on the SRAM address and mask pins is met by no cell. The timer takes no slew

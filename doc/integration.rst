@@ -577,10 +577,14 @@ hand-off constraints and timing views were written that way, so a chip top
 that reads them times the macros with 0.553 and 2.20 at every corner. That
 is pessimistic inside the block and changes no port arc, since no port path
 passes through a macro. The early check factor stays at 1.10, because the
-sign-off reads a factor under one as easing. The path report therefore also
-gives the hold slack into every macro at ff_n40C_1v95 with a factor of
-0.553. The least is 0.212 ns (``u_frame_builder.u_frame_list.u_ram/csb0``),
-against 0.232 ns with 1.10 (path report of run signoff-1.1).
+sign-off reads a factor under one as easing. The sign-off timer multiplies
+the SRAMs' negative hold times (-0.056 ns) by it and asks -0.062 ns, 10%
+under the view, so its hold check at the macro inputs is looser than the
+view (plan section 7.4). The path report therefore gives the hold slack into
+every macro at ff_n40C_1v95 with a factor of 0.553. The least is 0.171 ns
+(``u_frame_builder.u_frame_list.u_ram/csb0``, run rebuild-1.5-48) and
+0.187 ns at 64 queues (``wmask0[1]`` of the same macro, run
+rebuild-1.5-q64).
 
 The minimum period at the macro clock pins reads 1.881 ns at all three
 corners, because the one view is read at each and the derates do not scale

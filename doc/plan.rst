@@ -440,12 +440,19 @@ ff_n40C_1v95    0.553        1.10        1.10         1.10
 
 The constraints pick the row from the corner that the session names, and a
 session with several corners takes 0.553 and 2.20. The early check factor
-stays at 1.10. The SRAMs' hold times are negative (-0.056 ns), and with 1.10
-the timer asks -0.050 ns. The fast corner's ratio would ask -0.031 ns, but
-sign-off reads an early check factor under one as easing. The path report
-of each run therefore gives the hold slack into every macro input at
-ff_n40C_1v95 with 0.553 as well. The SRAMs still have no view at another
-voltage or temperature, so these figures remain estimates.
+stays at 1.10, because sign-off reads an early check factor under one as
+easing. The SRAMs' hold times are negative (-0.056 ns), and the sign-off
+timer multiplies them by the factor, so it asks -0.062 ns, 10% under the
+view and 31 ps under the -0.031 ns that the fast corner's ratio of 0.553
+gives. Sign-off's hold check at the macro inputs is therefore looser than
+the view, which is a listed miss. Hold there is judged by the path report
+of each run, which gives the hold slack into every macro input at
+ff_n40C_1v95 with a factor of 0.553 (0.171 ns or more at 48 queues and
+0.187 ns or more at 64 in the layouts rebuilt in runs rebuild-1.5-48 and
+rebuild-1.5-q64). The router's timer reads the factor of 1.10 as -0.050 ns,
+which the hold repair after routing allows for (section 11.5). The SRAMs
+still have no view at another voltage or temperature, so these figures
+remain estimates.
 
 8. Hazards
 ==========
@@ -1025,9 +1032,13 @@ Estimate against the routed layout (p99)    64 ps       39 ps         0
 Sum, rounded up                             95 ps       70 ps         30 ps
 ==========================================  ==========  ============  ============
 
-Sign-off times the SRAMs' hold checks with an early factor of 1.10, where
-the derate of section 7.4 gives 0.553, and the difference is 19 ps at the
-fast corner. The hand-off views may differ from flat timing by up to 10 ps
+The repair after routing runs in the router's timer, which reads the SRAMs'
+early check factor of 1.10 as a hold time of -0.050 ns, 19 ps above the
+-0.031 ns of the fast corner's ratio of 0.553 (section 7.4). The 19 ps
+bring a repaired macro input to that ratio, and they stand because the
+repair is timed by that reading. Sign-off asks -0.062 ns, 31 ps under
+-0.031 ns, so its hold check does not show the 19 ps kept, and the path
+report does. The hand-off views may differ from flat timing by up to 10 ps
 at a port. The chip's tree is common to both ends of every path inside the
 block and adds nothing to them. Its effect at the ports falls within the
 port budgets. The estimate's miss is taken at its 99th percentile, so that

@@ -56,6 +56,11 @@ and ``make signoff`` builds the released layout and signs off the change.
   rebuilt views with them.
 - CI builds the patched copies and runs the lock, design and bench checks of
   both change configurations.
+- The SRAMs' early check factor of 1.10 is documented as it acts: the
+  sign-off asks -0.062 ns of the macros' -0.056 ns hold times, 10% under
+  the view, and the router's timer -0.050 ns (plan, sections 7.4 and 11.5;
+  runs/sram_hold_factor.rst). The constraints and flow are unchanged but
+  for comments.
 
 1.2 Runs
 --------
@@ -120,6 +125,10 @@ change's layouts are listed in section 1.3.
   views check at 64 queues. At 48 queues the views check fails on
   ``fr_ready`` input hold (20 ps over its 10 ps tolerance), as it does on the
   released block; it stays listed (runs/eco_hold.rst, section 6).
+- Sign-off's hold check at the SRAM inputs is looser than the view (plan,
+  section 7.4). Hold there is judged by the path report at the fast
+  corner's 0.553, 0.171 ns or more at 48 queues and 0.187 ns at 64 (runs
+  rebuild-1.5-48 and rebuild-1.5-q64), and it is listed in signoff/pending.
 - The weaknesses of the change's bench are listed in doc/test_plan.rst,
   section 11.8, and every item of release 1.4 stays open (section 2.4).
 

@@ -122,9 +122,11 @@ set clock_gate_sizes    {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 s
 # Timing repair
 # ---------------------------------------------------------------------------
 # Hold margins by stage, in ns, on top of the constraints' 50 ps. After routing the flow times hold as
-# sign-off does, so the margin there covers only what sign-off does not see: the SRAMs' early check factor
-# (19 ps at ff_n40C_1v95) and the difference allowed between the timing views and flat timing (10 ps). The
-# chip's tree is common to both ends of every path inside the block and adds nothing there. Before routing,
+# sign-off does but at the SRAM inputs, so the margin there covers the SRAMs' early check factor and the
+# difference allowed between the timing views and flat timing (10 ps). The router's timer reads the factor
+# of 1.10 as a hold time of -0.050 ns, 19 ps above the -0.031 ns of the fast corner's 0.553, and the
+# repair is timed by that reading, so 19 ps is kept for it. Sign-off asks -0.062 ns, 31 ps under the
+# fast corner's figure, and shows none of that margin. The chip's tree is common to both ends of every path inside the block and adds nothing there. Before routing,
 # the estimate's miss against the routed layout is added, at its 99th percentile for endpoints within
 # 0.2 ns of failing (64 ps from the placement, 39 ps from the global routes, release 1.0), so that about
 # one endpoint in a hundred is left to the repair after routing.

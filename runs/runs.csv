@@ -70,3 +70,5 @@ eco-hold-48,7162097,make ECO=hold eco-hold and final timing (flow),0.243,0,0.058
 eco-hold-q64,7162097,make BLOCK=valance_sched_q64 ECO=hold eco-hold and final timing (flow),0.111,0,0.060,0,0 (router),547221,47747 placed
 signoff-1.5b-48,7162097,"ECO=hold sign-off with --record (SIGNOFF FAIL: electrical only; 31 passed)",0.243,0,0.058,0,0 (DRC deck and router),476598,40882 placed
 signoff-1.5b-q64,7162097,"ECO=hold sign-off with --record (SIGNOFF FAIL: electrical only; 31 passed)",0.111,0,0.060,0,0 (DRC deck and router),547221,47747 placed
+rebuild-1.5-48,7e136c2,"make layout and make handoff into an empty build folder (views equal to release 1.2's manifest; views check failed on fr_ready; SRAM hold read in both timers, runs/sram_hold_factor.rst)",0.370,0,0.056,0,0 (router),476598,40882 placed
+rebuild-1.5-q64,7e136c2,"make BLOCK=valance_sched_q64 layout and handoff into an empty build folder (views equal to release 1.3's manifest; SRAM hold read in both timers)",0.440,0,0.060,0,0 (router),547221,47747 placed
