@@ -438,11 +438,16 @@ E2    ``HOLD`` as bit 1 of ``CONTROL`` is         Serious   ``HOLD`` has a regis
 
 E3    The ``HOLD`` flop is a spare flop on no     Serious   ``test_mode`` takes the hold out of the   the scan patterns' mode
       chain and changes during shift and                    ``tm_ready`` term and out of the read     check: the ``test_mode``
-      capture. The capture of ``tm_ready`` then             data, in the RTL patch as in the layout.  term of the RTL patch,
-      depends on the pattern before, and                                                              by equivalence of the
-      modelled as unknown the flop hides every                                                        change's netlist with
-      fault seen through the D input of                                                               the patched RTL
-      ``tm_ready``.
+      capture. The capture of ``tm_ready`` then             data, in the RTL patch as in the layout,  term of the RTL patch,
+      depends on the pattern before, and                    which covers shift. Capture is not        by equivalence of the
+      modelled as unknown the flop hides every              fixed: it runs with ``test_mode`` low,    change's netlist with
+      fault seen through the D input of                     and a change in metal cannot put the      the patched RTL
+      ``tm_ready``.                                         flop on a chain. In capture the flop
+                                                            must be treated as unknown, and the
+                                                            faults seen only through the D input of
+                                                            ``tm_ready`` and bit 0 of the read data
+                                                            are not covered (integration notes,
+                                                            section 15.4).
 
 E4    The drain has no end that software can      Serious   ``EMPTY``, bit 1 of ``INGRESS``, is 1     the ingress-hold case of
       read. With ``FREE_ROWS`` at 1,024, up to              only while every row and block is free,   the resets run, the fault

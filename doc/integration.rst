@@ -362,7 +362,10 @@ Event                                                          Cycle count
 Terminal map cleared, one row a cycle                          0 to 1,023
 Ring accesses answered not ready (status 1), with no effect    From the reset to
                                                                the end of the
-                                                               clear
+                                                               clear, and for a
+                                                               request up to four
+                                                               ring cycles after
+                                                               it
 ACM updates ignored and not counted                            up to 1,023
 First ACM update taken                                         1,024
 ``tm_ready`` first high (section 15.1)                         Edge W+1 of the
@@ -383,9 +386,12 @@ reset.
 
 A ring reset alone leaves scheduling running and ``HOLD`` as it was. While
 ``ring_rst_n`` is low, ``ring_out_valid`` is low and ring input is ignored.
-The first frame may start at the third rising edge of ``ring_clk`` after the
-release, and the first response may come up to 12 ring cycles later than
-usual. An access cut by either reset may or may not have taken effect.
+The first byte of the first frame may be sampled at the third rising edge of
+``ring_clk`` after the release, and the first response may come up to 12
+ring cycles later than usual. An access cut by a ring reset may or may not
+have taken effect. One cut by a core reset is answered not ready, or done if
+the core acknowledged it before the reset, and the reset undoes whatever it
+wrote.
 
 6. Framer port
 ==============
@@ -418,9 +424,11 @@ The ring ports run on ``ring_clk``, which needs no phase relation to
 ``clk`` at the chip level. Frames are seven bytes. A request
 whose hop count is zero on arrival is taken by this block, and others are
 passed on with the count less one, starting in the third ring cycle after
-their last byte. The response to a request follows within 12 ring cycles of
-its last byte. The ring master keeps one request outstanding
-(doc/interface.rst, section 6).
+their last byte. At most 12 ring cycles lie between the request's last byte
+and the response's first byte at a 100 ns ``ring_clk``. At other periods the
+bound is 12 ring cycles plus 16 ``clk`` cycles, rounded up to whole ring
+cycles. The ring master keeps one request outstanding (doc/interface.rst,
+section 6).
 
 Inside the block the ring node reaches the registers and the terminal map
 over a four-phase request and acknowledge handshake. The request, the
@@ -431,9 +439,13 @@ without clock latency and have no hold check. The sign-off found 90
 crossings, each of a listed scheme (4 of the core reset, 3 synchronizers and
 83 bits of held buses qualified by the handshake), in run signoff-1.1 as in
 release 1.0 (run signoff-closing).
-The chip needs no constraint for them. The testbench runs the ring at 100 ns
-and, in one run, at 14.3, 4.7 and 500 ns with the ring idle across each
-change (doc/test_plan.rst, section 2), always with ``clk`` at 12.8 ns.
+The chip needs no constraint for them. When ``ring_clk`` may stop or change
+its period, and how short the period may be, is given in doc/interface.rst,
+section 6.3. The testbench runs the ring at 100 ns and, in one run, at 14.3,
+4.7 and 500 ns with the ring idle across each change (doc/test_plan.rst,
+section 2), always with ``clk`` at 12.8 ns. The step at 4.7 ns lies below
+the shortest period of the interface and shows the function only, with no
+timing behind it.
 
 8. Scan
 =======
@@ -452,7 +464,10 @@ The modes are listed below.
 Mode       ``test_mode``  ``scan_en``  ``clk`` period   ``ring_clk``     Use
                                                         period
 =========  =============  ===========  ===============  ===============  ======================
-``func``   0              0            12.8 ns          100 ns           Operation and capture
+``func``   0              0            12.8 ns          100 ns           Operation and capture,
+                                                                         with the ``HOLD`` flop
+                                                                         unknown in capture
+                                                                         (section 15.4)
 ``shift``  1              1            50 ns            50 ns            Shift
 =========  =============  ===========  ===============  ===============  ======================
 
@@ -1110,8 +1125,10 @@ Beats   The frames in the frame list, at most 16    A frame of n packets takes 1
 With all 1,024 rows in use the sum is 5,130 + 12 + 340 = 5,482 cycles
 (70.2 us) with every ``BOUND`` at 0 and 5,130 + 7,825 + 340 = 13,295 cycles
 (170.2 us) at the reset bounds. The ring master sees the end at its next
-read of ``INGRESS``, which takes up to 26 ring cycles (2.6 us), seven bytes
-each way and up to 12 ring cycles between them.
+read of ``INGRESS``. From the request's first byte to the response's last
+that read takes up to 25 ring cycles (2.5 us), because each frame is seven
+bytes long and the response's first byte comes at most 12 ring cycles after
+the request's last.
 
 The sum holds for traffic that keeps some queue eligible in every cycle,
 since only then do picks come every 5 cycles. A pick waits while its MODCOD
@@ -1127,13 +1144,18 @@ add to the sum.
 ---------
 
 The ``HOLD`` flop is a spare flop and stands on no scan chain (section 8).
-With ``test_mode`` high the hold is taken out of ``tm_ready`` and of the
-read data (interface, section 7.3), because the flop can change during shift
-and capture. The scan patterns therefore neither load nor observe the flop,
-and they do not cover the new terms: the hold term at the D input of
-``tm_ready``, the decode of ``INGRESS`` and its read data. A fault there
-shows only in functional mode, where a test that sets and clears ``HOLD``
-with a descriptor offered and reads ``INGRESS`` back covers it. The chains
+Its next value is decoded from scan flops of the register access, so a
+shift can load it. With ``test_mode`` high the hold is taken out of
+``tm_ready`` and of the read data (interface, section 7.3), which keeps the
+flop out of every scan flop during shift. Capture runs in mode ``func`` with
+``test_mode`` low (section 8), where the flop's value reaches the D input of
+``tm_ready`` and bit 0 of the read data. In capture the flop must therefore
+be treated as unknown, and the scan patterns do not cover the faults seen
+only through those two points: those of ``tm_valid``, the clear, the
+free-row compare and the ingress valid at the D input of ``tm_ready``, and
+those of bit 0 of the read data, including the decode of ``INGRESS``. Such
+a fault can be found only in functional mode, by a test that sets and clears
+``HOLD`` with a descriptor offered and reads ``INGRESS`` back. The chains
 keep their lengths and flop order, so patterns made for the released chains
 load as before. Their expected captures must be simulated again on the
 changed netlist, because a pattern that loads a decode of 0x0601 into the

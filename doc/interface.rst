@@ -22,7 +22,9 @@ Time at the core ports is counted in ``clk`` cycles. A transfer on a
 valid/ready port completes at a rising edge at which both are high. The
 *cycle count* is a free-running 16-bit counter that is 0 in the first cycle in
 which the synchronized core reset is released and then wraps. It is the time
-base of the pick times in frame headers.
+base of the pick times in frame headers. Cycle a is the cycle whose cycle
+count is a. It begins at rising edge a, and a transfer in cycle a completes
+at edge a + 1, which ends it.
 
 2. Ports
 ========
@@ -81,8 +83,9 @@ Bits         Field     Meaning
 
 ``tm_ready`` comes from a flip-flop. A descriptor is accepted at a rising
 edge at which ``tm_valid`` and ``tm_ready`` are both high. The traffic manager
-may hold ``tm_valid`` high for any time and may change the descriptor while it
-is not accepted. ``tm_ready`` is low in the cycle after each acceptance. While
+may hold ``tm_valid`` high for any time, may change the descriptor while it
+is not accepted and may lower ``tm_valid`` before the descriptor is
+accepted. ``tm_ready`` is low in the cycle after each acceptance. While
 ``HOLD`` is 0 and the store has a free row, ``tm_ready`` is never low in two
 cycles running, so the port accepts at least one descriptor every two cycles.
 
@@ -111,8 +114,11 @@ is ever lost for want of a row. With all 1,024 rows in queues or reserved,
 3.3 Checks and drops
 --------------------
 
-The terminal map entry of the descriptor's terminal is read when it is
-accepted. Its MODCOD and class select the queue
+For a descriptor accepted in cycle a (section 3.5), the terminal map entry
+of its terminal is read in cycle a + 1 and includes every port-0 write made
+in that cycle or earlier. The checks and the cost use ``PAYLOAD``,
+``SYMBOLS`` and ``WEIGHT`` as they stand in cycle a + 3. The entry's MODCOD
+and class select the queue
 (queue = MODCOD x ``CLASSES`` + class). The descriptor is dropped and counted
 for the first reason that applies, in the order below.
 
@@ -139,7 +145,9 @@ Tags are 24 bits and wrap. Tag a is earlier than tag b when
     cost = min(air time x inverse weight of its queue, 2^20 - 1)
 
 A packet that arrives at an empty queue gets the tag V + cost, where V is the
-virtual time. A packet behind another gets the tag of the packet ahead plus
+virtual time as it stands in cycle a + 7 for a descriptor accepted in cycle a
+(section 3.5), which includes every pick whose pick time is a + 6 or
+earlier. A packet behind another gets the tag of the packet ahead plus
 its own cost. V is the tag of the last picked packet, and a pick sets it to
 the later of V and the winner's tag. A head tag that lies behind V is raised
 to V within ``CLASSES`` x 4 cycles (16 at 64 queues). The selector takes the
@@ -189,6 +197,13 @@ Sustained rate                                         1 per 3 cycles
 Longest burst on consecutive cycles with no overflow   6
 =====================================================  ========
 
+The rules below decide which update of any other pattern overflows. An
+update taken at edge e enters the buffer at edge e + 1 if, in cycle e, an
+entry is free or an update starts. An update starts, by reading port 0, in
+cycle e + 1 at the earliest and in a cycle in which port 0 is idle and no
+ring access waits. It writes two cycles after its start and frees its entry
+at its start, so starts are at least three cycles apart.
+
 5. Framer port
 ==============
 
@@ -206,7 +221,7 @@ Bits         Header beat field
 [47]         1, marks a header beat
 [46:45]      Close reason
 [44:41]      MODCOD
-[40:31]      Packet count, 1 to 512
+[40:31]      Packet count, 1 to 505
 [30:20]      Data field length in bytes
 [19:16]      0
 [15:0]       Pick time of the frame's first packet
@@ -240,16 +255,23 @@ the framer in step after a core reset (section 8.1).
 5.3 Frame rules
 ---------------
 
-Each MODCOD has one open frame, filled to that MODCOD's payload. A picked
-packet is appended when it fits. Otherwise the open frame closes padded and
-the packet opens the next frame. A frame whose data field length reaches the
-payload closes full. A frame is late once the age of its first packet
-(cycle count minus pick time) has reached the MODCOD's latency bound, and this
-is remembered, so a frame that waits longer than 2^16 cycles still counts as
-late. A late frame closes for latency at the next pick of its MODCOD, before
-that packet is appended, or else within 12 cycles of becoming late while it
-has a free entry. With a bound of zero every frame holds exactly one packet. A packet whose length is above its MODCOD's payload when it is
-appended is dropped and counted in ``DROP_APPEND``.
+Each MODCOD has one open frame, filled to that MODCOD's payload. The packet
+of a pick with pick time T is appended in cycle T + 3, if it fits. Otherwise
+the open frame closes padded and the packet opens the next frame. A frame
+whose data field length reaches the payload closes full.
+
+The age of an open frame is the cycle count minus the pick time of its first
+packet. It is compared with the MODCOD's latency bound in every cycle from
+the one after the append of the first packet (age 4). A frame is late once a
+comparison finds the age at or above the bound, and this is remembered, so a
+frame that waits longer than 2^16 cycles still counts as late. A late frame
+closes for latency at the next pick of its MODCOD, before that packet is
+appended, or else within 12 cycles of becoming late while it has a free
+entry. With a bound of zero every frame holds exactly one packet. A closed
+frame's header is valid on ``fr_data`` at most 7 cycles after its close when
+no earlier frame waits or is being sent. A packet whose length is above its
+MODCOD's payload when it is appended is dropped and counted in
+``DROP_APPEND``.
 
 The frame list holds 512 handles in 64 blocks of eight, and every frame starts
 on a block. A closed frame returns each of its blocks to the free list once
@@ -261,11 +283,11 @@ closes with reason list full (the lowest MODCOD on a tie).
 
 Each MODCOD has two closed-frame entries waiting for the output, and an entry
 is free again once the output has taken the frame's header, which can be
-before the header transfers to the framer. A MODCOD can
-be picked only while it has a free entry and a block is free, with the pick in
-flight counted as taking one of each. A close that finds no free entry waits,
-and its MODCOD cannot be picked until it has closed. No packet and no frame is
-ever lost or reordered within its MODCOD.
+before the header transfers to the framer. A MODCOD can be picked only while
+it has a free entry and a block is free, with the pick in flight counted as
+taking one of each, so a frame holds at most 505 packets. A close that finds
+no free entry waits, and its MODCOD cannot be picked until it has closed. No
+packet and no frame is ever lost or reordered within its MODCOD.
 
 6. Register ring
 ================
@@ -326,16 +348,22 @@ The request crosses into the core domain through two flip-flops of ``clk``.
 If S is the rising edge at which the second of them first holds it, the
 core decodes the access in the cycle from edge S+1 to edge S+2, its decode
 cycle, and S+2 is called the access's edge W. W lies after the request's
-last byte and before the first byte of its response, and the response
-follows within 12 ring cycles of the request's last byte. A register write
+last byte and before the first byte of its response. At most 12 ring cycles
+lie between the request's last byte and the response's first byte at a
+100 ns ``ring_clk``. At other periods the bound is 12 ring cycles plus 16
+``clk`` cycles, rounded up to whole ring cycles. A register write
 takes effect at W, as the clear of ``CONTROL`` does, and a read returns the
 value that the register holds in the decode cycle. A ``TERMINAL`` access is
-made on port 0 of the terminal map after W. Ring accesses reach
-port 0 of the terminal map only while no ACM update is between its read and
+made on port 0 of the terminal map in cycle W + 1, W + 2 or W + 3. Ring
+accesses reach port 0 of the terminal map only while no ACM update is between its read and
 its write, so neither write is lost (hazard 9). While a ring access waits, no
 new ACM update starts, and the buffer goes on taking updates, so a ring access
 waits at most one update. A ring write and an ACM update of one terminal are
 applied in the order in which they reach port 0.
+
+``ring_clk`` may stop, or change its period, while the ring is idle. Its
+period must be 6.4 ns or longer, so that two ring cycles cover the 12.8 ns
+bound of the crossing paths.
 
 7. Register map
 ===============
@@ -359,13 +387,16 @@ Address               Name          Bits    Reset value and meaning
 0x0420 + m            ``BOUND``     [15:0]  7,813. Latency bound in cycles (100 us)
 0x0500 + 8 m + c      ``WEIGHT``    [7:0]   2^c. Inverse weight of queue (m, c)
 0x0600                ``CONTROL``   [0]     0. Each write with bit 0 set clears status
-0x0601                ``INGRESS``   [1:0]   1. [0] HOLD, [1] EMPTY (section 7.3)
+0x0601                ``INGRESS``   [1:0]   3 (HOLD 1, and EMPTY 1 in an empty block).
+                                            [0] HOLD, [1] EMPTY (section 7.3)
 ====================  ============  ======  ==========================================
 
 ``WEIGHT`` addresses with c of ``CLASSES`` or more are not decoded. The
 terminal map is cleared to 0 (disabled) after every core reset. The reset
-values of ``PAYLOAD`` and ``SYMBOLS`` follow the DVB-S2X short frame (16,200
-coded bits, data field = Kbch - 80 bits) and are listed below.
+values of ``PAYLOAD`` follow the DVB-S2X short frame (16,200 coded bits, data
+field = Kbch - 80 bits). ``SYMBOLS`` is 64 x symbols per frame / ``PAYLOAD``,
+rounded to the nearest integer, except for MODCOD 11, whose 211.51 is rounded
+down to 211. Both are listed below.
 
 =====  ==============  ============  ==========
 m      Modulation      ``PAYLOAD``   ``SYMBOLS``
@@ -389,8 +420,8 @@ m      Modulation      ``PAYLOAD``   ``SYMBOLS``
 =====  ==============  ============  ==========
 
 A write of ``PAYLOAD`` or ``BOUND`` takes effect for the next check that reads
-it. A frame already fuller than a reduced payload closes padded at the next
-pick of its MODCOD that is not dropped at the append, or for latency.
+it. A frame already as full as a reduced payload, or fuller, closes padded at
+the next pick of its MODCOD that is not dropped at the append, or for latency.
 
 7.2 Status
 ----------
@@ -422,11 +453,19 @@ Address  Name                  Content
 0x070E   ``FREE_ROWS``         Rows neither queued nor reserved, [10:0]
 =======  ====================  ==============================================
 
+For a pick with pick time T and an ACM update taken at edge e, the counters
+count at the edges given here. ``ACCEPTED`` counts at the edge after the
+acceptance, a drop at the ingress at the fourth edge after it, ``PICKS`` at
+edge T + 2, ``DROP_APPEND`` at edge T + 5 and ``ACM_OVERFLOW`` at edge e + 2.
+A ``CLOSED`` counter counts no later than the end of the first cycle in which
+the frame's header is valid on ``fr_data``.
+
 ``MAX_PICK`` holds the longest interval between the pick times of two
 successive picks in which, in every cycle, some queue was eligible or a pick
-was in flight. Under backlog with ``fr_ready`` high it is 5. ``MAX_ENQUEUE``
-holds the longest enqueue latency of a descriptor that arrived at an empty
-queue.
+was in flight. It is 5 for backlogged 40-byte packets with ``fr_ready`` high.
+Packets of a few bytes spread over many MODCODs fill the frame list, and its
+list-full closes lengthen the pick interval. ``MAX_ENQUEUE`` holds the longest
+enqueue latency of a descriptor that arrived at an empty queue.
 
 7.3 Ingress hold and drain status
 ---------------------------------
@@ -461,9 +500,14 @@ descriptors are picked, frames close and are sent, ACM updates are taken
 and ring accesses are answered as at any other time.
 
 With ``test_mode`` high, ``HOLD`` is taken out of ``tm_ready`` and bit 0
-reads 0. The flip-flop that keeps ``HOLD`` is on no scan chain and can
-change during shift and capture, so in test mode its value must reach no
-scan flop. ``EMPTY`` reads the same in both modes.
+reads 0. ``EMPTY`` reads the same in both modes. The flip-flop that keeps
+``HOLD`` is on no scan chain, and its next value is decoded from scan flops
+of the register access, so a shift can load it. Scan capture runs with
+``test_mode`` low (integration notes, section 8), where the flop's value
+reaches the D input of ``tm_ready`` and bit 0 of the read data. In capture
+the flop must therefore be treated as unknown, and the faults seen only
+through those two points are not covered by the scan patterns (integration
+notes, section 15.4).
 
 ``EMPTY`` is 1 exactly when all of the following hold in the decode cycle of
 the read (section 6.3):
@@ -523,16 +567,18 @@ and the configuration and status registers are lost. ``HOLD`` is set. A frame
 whose beats had partly transferred stays unfinished at the framer, and the
 next beat after the reset is a header beat.
 
-After the release the terminal map is cleared, one row a cycle, in cycles 0
-to 1023 of the cycle count. Until then ``tm_ready`` and ``fr_valid`` stay low,
-ACM updates are ignored and ring accesses are answered not ready. An ACM
-update is taken from the cycle with cycle count 1024. ``tm_ready`` stays low
-after the clear while ``HOLD`` is 1. A ring write is answered not ready during
-the clear, so the edge W of the write that clears ``HOLD`` comes after the
-clear. ``tm_ready`` first rises at that write's edge W+1, and the first
-descriptor can be accepted at W+2. The ring node keeps running, and an access
-that is cut by the core reset is answered not ready and may or may not have
-taken effect.
+After the release the terminal map is cleared, one row a cycle, in cycles 0 to
+1023 of the cycle count. Until then ``tm_ready`` and ``fr_valid`` stay low,
+ACM updates are ignored and ring accesses are answered not ready, and a
+request that arrives up to four ring cycles after the clear ends may still be
+answered not ready. An ACM update is taken from the cycle with cycle count
+1024. ``tm_ready`` stays low after the clear while ``HOLD`` is 1. A ring write
+is answered not ready during the clear, so the edge W of the write that clears
+``HOLD`` comes after the clear. ``tm_ready`` first rises at that write's edge
+W+1, and the first descriptor can be accepted at W+2. The ring node keeps
+running. An access that is cut by the core reset is answered not ready, or
+done if the core acknowledged it before the reset. The reset undoes whatever
+it wrote.
 
 8.2 Ring reset alone
 --------------------
@@ -542,8 +588,8 @@ ignored. Scheduling goes on unchanged, and ``HOLD`` keeps its value. An access
 cut by the ring reset gets no response and may or may not have taken effect.
 After the release the node waits for the core to settle the cut access, so the
 first request may be answered up to 12 ring cycles later than usual. The first
-frame may start at the third rising edge of ``ring_clk`` after ``ring_rst_n``
-rises.
+byte of the first frame may be sampled at the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises.
 
 9. Requests that meet
 =====================

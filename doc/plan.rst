@@ -87,9 +87,9 @@ V is held in the selector. At P2 it is set to the later of V and the winner
 tag. A stale head that wins after its MODCOD unblocks thus cannot move it
 back.
 
-The scrubber visits the queues of one MODCOD each cycle (four queues at 64)
-and raises any head tag that lies behind V to V. A sweep therefore takes 16
-cycles at any queue count. A refill or enqueue of the queue under visit
+The scrubber visits four queues each cycle and raises any head tag that
+lies behind V to V. A sweep therefore takes 4 x ``CLASSES`` cycles (12 at 48
+queues, 16 at 64 and 20 at 80). A refill or enqueue of the queue under visit
 wins over the scrubber. The refill raises the tag that it loads to V when it
 lies behind V, because a refill that met the scrubber would otherwise skip
 that visit.
@@ -108,14 +108,14 @@ below show that no live head tag comes near that distance from V.
    tag stays below V + 2^20.
 3. A pick moves V forward by less than 2^20, because the winner is a live
    head tag and is below V + 2^20 by step 2.
-4. The scrubber visits each queue every 16 cycles, and picks are at least 5
-   cycles apart. At most four picks fall between two visits, and V moves less
-   than 4 x 2^20 = 2^22 in that time. A head tag is at V or later after a
-   visit and after any later write (step 1). It is therefore less than 2^22
-   behind V.
+4. The scrubber visits each queue every 4 x ``CLASSES`` cycles (at most 20),
+   and picks are at least 5 cycles apart. At most five picks fall between two
+   visits, and V moves less than 5 x 2^20 in that time. A head tag is at V or
+   later after a visit and after any later write (step 1). It is therefore
+   less than 5 x 2^20 behind V.
 
-All live head tags lie between V - 2^22 and V + 2^20. Two of them differ by
-less than 5 x 2^20, which leaves 3 x 2^20 of margin below 2^23.
+All live head tags lie between V - 5 x 2^20 and V + 2^20. Two of them differ
+by less than 6 x 2^20, which leaves 2 x 2^20 of margin below 2^23.
 
 3.4 Descriptor rows
 -------------------
@@ -523,7 +523,8 @@ Mode       ``test_mode``  ``scan_en``  Use
 =========  =============  ===========  =======================================
 
 Each scan capture pulses one clock only, because the paths between the two
-domains are not timed in any mode.
+domains are not timed in any mode. From release 1.5 the ``HOLD`` flop must
+be treated as unknown in capture (section 14).
 
 9.2 Resets
 ----------
@@ -1422,9 +1423,12 @@ Response          Registers      In the decode cycle of an ``INGRESS`` access: s
 
 The flop holds the inverse of ``HOLD``, so that the spare flop's reset to 0
 sets ``HOLD``. It takes every edge of ``clk``, unlike the gated clock that a
-spare flop hangs on, and ``test_mode`` keeps its value out of the scan
-flops of ``tm_ready`` and the read data, because it is on no chain and can
-change during shift and capture.
+spare flop hangs on. It is on no chain, and its next value is decoded from
+scan flops of the register access, so a shift can load it. ``test_mode``
+keeps its value out of the scan flops of ``tm_ready`` and the read data
+during shift. Capture runs in mode ``func`` with ``test_mode`` low, where the
+value reaches both, so in capture the flop must be treated as unknown
+(integration notes, section 15.4).
 
 The released decode is left as it is. ``INGRESS`` is not decoded for it, so
 the old terms of the response give status not decoded and read data 0 at

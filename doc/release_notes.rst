@@ -56,6 +56,16 @@ and ``make signoff`` builds the released layout and signs off the change.
   rebuilt views with them.
 - CI builds the patched copies and runs the lock, design and bench checks of
   both change configurations.
+- Documents of the release. The interface gives the cycle of each lookup,
+  check, append, terminal access and count, the ACM buffer's rules, the
+  comparison that makes a frame late, the header time after a close, the
+  largest packet count (505), the rule behind the ``SYMBOLS`` reset values,
+  the reset value of ``INGRESS`` (3), the response bound at other ring
+  periods, the ring clock's shortest period and its stopping, the answer to
+  an access cut by a core reset, and the ``HOLD`` flop as unknown in scan
+  capture (sections 1 and 3 to 8). The plan's scrubber sweep and tag range
+  (sections 3.2 and 3.3), the integration notes, review row E3 and the
+  README's throughput workload follow them.
 - The SRAMs' early check factor of 1.10 is documented as it acts: the
   sign-off asks -0.062 ns of the macros' -0.056 ns hold times, 10% under
   the view, and the router's timer -0.050 ns (plan, sections 7.4 and 11.5;
@@ -123,12 +133,15 @@ change's layouts are listed in section 1.3.
 - The project's own checks passed on both changes' layouts (no-512x32,
   utilization, scan shift on the change's netlist, four-state reset), and the
   views check at 64 queues. At 48 queues the views check fails on
-  ``fr_ready`` input hold (20 ps over its 10 ps tolerance), as it does on the
-  released block; it stays listed (runs/eco_hold.rst, section 6).
+  ``fr_ready`` input hold, 77.0 ps under flat timing at ss_100C_1v60 against
+  its 10 ps tolerance, as it does on the released block, and it stays listed
+  (runs/eco_hold.rst, section 6).
 - Sign-off's hold check at the SRAM inputs is looser than the view (plan,
   section 7.4). Hold there is judged by the path report at the fast
   corner's 0.553, 0.171 ns or more at 48 queues and 0.187 ns at 64 (runs
   rebuild-1.5-48 and rebuild-1.5-q64), and it is listed in signoff/pending.
+- signoff/pending lists the electrical miss of each change configuration
+  and the views check at 48 queues, each with its figure.
 - The weaknesses of the change's bench are listed in doc/test_plan.rst,
   section 11.8, and every item of release 1.4 stays open (section 2.4).
 

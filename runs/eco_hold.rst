@@ -206,8 +206,11 @@ What is open:
   ``utilization-check``, ``scan-shift`` (every chain on the change's routed
   netlist) and ``reset-x`` (the patched RTL in four states) passed at both
   sizes, and ``views-check`` passed at 64 queues. At 48 queues
-  ``views-check`` fails on ``fr_ready`` input hold (flat 0.216 ns, top
-  0.196 ns, six slacks over the 10 ps tolerance), the miss that the released
-  block's views check lists too; it stays listed.
+  ``views-check`` fails on ``fr_ready`` input hold, the miss that the
+  released block's views check lists too, and it stays listed. The view is
+  77.0 ps under flat timing at ss_100C_1v60, 51.1 ps at tt_025C_1v80 and
+  19.9 ps at ff_n40C_1v95 (flat 0.216 ns, top 0.196 ns with driven inputs),
+  six slacks over the 10 ps tolerance, figures that the check gave again on
+  the change rebuilt at commit 7e136c2.
 - ``make signoff`` from a fresh clone and ``--release`` of both
   configurations were not run.
