@@ -518,13 +518,13 @@ The sign-off modes are listed below.
 =========  =============  ===========  =======================================
 Mode       ``test_mode``  ``scan_en``  Use
 =========  =============  ===========  =======================================
-``func``   0              0            Operation, and scan capture
+``func``   0              0            Operation, and scan capture with the
+                                       ``HOLD`` flop unknown (section 14)
 ``shift``  1              1            Scan shift, both clocks at 50 ns
 =========  =============  ===========  =======================================
 
 Each scan capture pulses one clock only, because the paths between the two
-domains are not timed in any mode. From release 1.5 the ``HOLD`` flop must
-be treated as unknown in capture (section 14).
+domains are not timed in any mode.
 
 9.2 Resets
 ----------
