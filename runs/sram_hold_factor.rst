@@ -11,7 +11,10 @@ threads. Their final timing repeats that of releases 1.2 and 1.3 (setup
 +0.370 and +0.440 ns at ss_100C_1v60, hold +0.056 and +0.060 ns at
 ff_n40C_1v95), and the start check of the change stage (``make ECO=hold
 layout``) found their views equal to the release manifests, 7 of 7 at each
-size. ``make views-check`` ran on the 48-queue block.
+size. ``make views-check`` ran on the 48-queue block. At commit 5c18ccd,
+whose constraints and route settings differ in comments alone, both layouts
+were built again from synthesis, and their views again equal the release
+manifests (``make ECO=hold eco-start``, 7 of 7 at each size).
 
 On each rebuilt layout the worst hold path into a macro input was then timed
 at ff_n40C_1v95, mode ``func``, with three early check factors on the SRAM
