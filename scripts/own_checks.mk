@@ -66,6 +66,8 @@ scan-shift-reset-negative:
 # ---------------------------------------------------------------------------
 # The RTL in four states, with the SRAM and clock-gate models of the testbench
 RESET_FILES := $(wildcard tb/models/*.sv) $(RTL_FILES) scripts/reset_x_tb.sv
+# The case takes the reset off the frame_out of the design file, which is the patched copy with ECO=hold.
+RESET_FRAME_OUT := $(filter %/frame_out.sv,$(RTL_FILES))
 
 reset-x:
 	@mkdir -p $(OWN_DIR)
@@ -75,17 +77,20 @@ reset-x:
 
 reset-x-negative:
 	@mkdir -p $(OWN_NEGATIVE)
-	@sed -E -f tests/cases/reset_x_fr_valid.sed rtl/frame_out.sv > $(OWN_NEGATIVE)/frame_out.sv
-	@test "$$(diff rtl/frame_out.sv $(OWN_NEGATIVE)/frame_out.sv | grep -c '^<')" -eq 1 \
+	@test "$(words $(RESET_FRAME_OUT))" -eq 1 \
+	    || { echo "reset-x-negative: the design file names no single frame_out.sv"; exit 1; }
+	@sed -E -f tests/cases/reset_x_fr_valid.sed $(RESET_FRAME_OUT) > $(OWN_NEGATIVE)/frame_out.sv
+	@test "$$(diff $(RESET_FRAME_OUT) $(OWN_NEGATIVE)/frame_out.sv | grep -c '^<')" -eq 1 \
 	    || { echo "reset-x-negative: the reset of fr_valid is no longer where the case expects it"; exit 1; }
-	@if $(call reset_sim,$(subst rtl/frame_out.sv,$(OWN_NEGATIVE)/frame_out.sv,$(RESET_FILES)),$(OWN_NEGATIVE)/reset_x.log); \
+	@if $(call reset_sim,$(patsubst $(RESET_FRAME_OUT),$(OWN_NEGATIVE)/frame_out.sv,$(RESET_FILES)),$(OWN_NEGATIVE)/reset_x.log); \
 	    then echo "reset-x-negative: reset_x passed fr_valid without a reset"; exit 1; fi
 	@grep -q "reset_x: fr_valid is X" $(OWN_NEGATIVE)/reset_x.log
 	@echo "reset-x-negative: reset_x fails an fr_valid flop without a reset"
 
 # The release check of reset_sync, which the testbench and reset_x also carry, on releases at offsets across
-# the cycle, and on a copy whose flops take the falling edge
-RELEASE_FILES := rtl/reset_sync.sv scripts/reset_release_tb.sv
+# the cycle, and on a copy whose flops take the falling edge. Both read the reset_sync of the design file.
+RESET_SYNC    := $(filter %/reset_sync.sv,$(RTL_FILES))
+RELEASE_FILES := $(RESET_SYNC) scripts/reset_release_tb.sv
 
 reset-release:
 	@mkdir -p $(OWN_DIR)
@@ -95,10 +100,12 @@ reset-release:
 
 reset-release-negative:
 	@mkdir -p $(OWN_NEGATIVE)
-	@sed -f tests/cases/reset_sync_falling_edge.sed rtl/reset_sync.sv > $(OWN_NEGATIVE)/reset_sync.sv
-	@test "$$(diff rtl/reset_sync.sv $(OWN_NEGATIVE)/reset_sync.sv | grep -c '^>')" -eq 1 \
+	@test "$(words $(RESET_SYNC))" -eq 1 \
+	    || { echo "reset-release-negative: the design file names no single reset_sync.sv"; exit 1; }
+	@sed -f tests/cases/reset_sync_falling_edge.sed $(RESET_SYNC) > $(OWN_NEGATIVE)/reset_sync.sv
+	@test "$$(diff $(RESET_SYNC) $(OWN_NEGATIVE)/reset_sync.sv | grep -c '^>')" -eq 1 \
 	    || { echo "reset-release-negative: the case did not change exactly one clock edge"; exit 1; }
-	@if $(call reset_release_sim,$(subst rtl/reset_sync.sv,$(OWN_NEGATIVE)/reset_sync.sv,$(RELEASE_FILES)),$(OWN_NEGATIVE)/reset_release.log); \
+	@if $(call reset_release_sim,$(patsubst $(RESET_SYNC),$(OWN_NEGATIVE)/reset_sync.sv,$(RELEASE_FILES)),$(OWN_NEGATIVE)/reset_release.log); \
 	    then echo "reset-release-negative: the release check passed flops on the falling edge"; exit 1; fi
 	@grep -q "rst_n_out released at 25.600 ns, off the rising edge of clk" $(OWN_NEGATIVE)/reset_release.log
 	@echo "reset-release-negative: the release check fails a synchronizer that releases at the falling edge"
