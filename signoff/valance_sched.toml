@@ -120,6 +120,14 @@ name = "veto_lost_after_selection"
 patch = "tests/faults/veto_lost_after_selection.patch"
 fails = "bench:run/test=closes"
 
+# The list-full choice keeps the upper MODCOD of a pair of open frames with the
+# block count of the lower one; the closes run's list-full step over frames of
+# 8, 40 and 16 blocks must fail on it
+[[fault]]
+name = "list_full_pair_count"
+patch = "tests/faults/list_full_pair_count.patch"
+fails = "bench:run/test=closes"
+
 # The survivor cfg_regs.sv:193 of an intermediate release 1.2 RTL changes no
 # output of the simulated netlist. Where the idle and map branches of the
 # access state both applied, a terminal-map access whose request is lost as

@@ -203,6 +203,14 @@ name = "veto_lost_after_selection"
 patch = "tests/faults/hold/veto_lost_after_selection.patch"
 fails = "bench:run/test=closes"
 
+# The list-full choice keeps the upper MODCOD of a pair of open frames with the
+# block count of the lower one; the closes run's list-full step over frames of
+# 8, 40 and 16 blocks must fail on it
+[[fault]]
+name = "list_full_pair_count"
+patch = "tests/faults/hold/list_full_pair_count.patch"
+fails = "bench:run/test=closes"
+
 [[fault]]
 name = "cut_map_access_held"
 patch = "tests/faults/hold/cut_map_access_held.patch"

@@ -1459,6 +1459,37 @@
         end
     endtask
 
+    // The three MODCODs are given 64, 320 and 128 packets of one byte, so the
+    // last of the 64 blocks is taken when their open frames hold 8, 40 and 16
+    // blocks, and the list is full while packets still wait. Exactly one
+    // frame closes for the full list, the MODCOD 1 frame of 40 blocks (313
+    // to 320 packets), and every packet is delivered.
+    task automatic list_full_most_blocks();
+        int log_start;
+        int closed;
+        log_start = frame_log.size();
+        for (int i = 0; i < 512; i++) begin
+            void'(u_tm.send(1, terminal_of(i % 8 == 0 ? 0 : i % 8 < 6 ? 1 : 2, 0, 0)));
+        end
+        wait_accepted();
+        cycles(5 * 512 + 50);
+        flush_open_frames(0, 2);
+        drain();
+        closed = 0;
+        for (int i = log_start; i < frame_log.size(); i++) begin
+            if (frame_log[i].reason == REASON_LIST) begin
+                closed++;
+                if (frame_log[i].modcod != 1 || (frame_log[i].count + 7) / 8 != 40) begin
+                    fail($sformatf("list full: MODCOD %0d frame of %0d packets closed for a full list, expected the MODCOD 1 frame of 40 blocks",
+                                   frame_log[i].modcod, frame_log[i].count));
+                end
+            end
+        end
+        if (closed != 1) begin
+            fail($sformatf("%0d frames closed for a full list over frames of 8, 40 and 16 blocks, expected 1", closed));
+        end
+    endtask
+
     task automatic run_closes();
         int log_start;
         int handle;
@@ -1568,6 +1599,21 @@
         if (value != 1) begin
             fail($sformatf("%0d frames closed for a full list, expected 1", value));
         end
+        // The list is full once each of the eight frames holds eight blocks,
+        // and the tie goes to the lowest MODCOD
+        frames_of(8, log_start, found);
+        if (found.size() < 1 || found[0].reason != REASON_LIST || (found[0].count + 7) / 8 != 8) begin
+            fail($sformatf("list full: the first MODCOD 8 frame is not a frame of eight blocks closed for a full list:%s",
+                           frames_text(found)));
+        end
+
+        // List full over open frames of 8, 40 and 16 blocks on MODCODs 0, 1
+        // and 2. The frame of most blocks is on the upper MODCOD of the pair
+        // 0 and 1 and has a smaller frame above it on MODCOD 2, so that a
+        // choice that kept the lower MODCOD's block count for the pair, or
+        // took the lowest or the highest MODCOD, would close another frame.
+        step_name = "list full, most blocks";
+        list_full_most_blocks();
 
         step_name = "full frame waiting at the next append";
         waiting_full_then_pick(2);
