@@ -55,7 +55,17 @@ and ``make signoff`` builds the released layout and signs off the change.
   eco/hold/start, and the released blocks' own configurations compare their
   rebuilt views with them.
 - CI builds the patched copies and runs the lock, design and bench checks of
-  both change configurations.
+  both change configurations, and the four-state reset and reset release
+  checks with their failing cases on the patched RTL.
+- The failing cases of the four-state reset and reset release checks take
+  ``frame_out`` and ``reset_sync`` from the design file, which with
+  ``ECO=hold`` is the patched copy, so that ``make signoff`` reaches the
+  sign-off command.
+- Bench. The closes run checks which frame a full list closes: of eight
+  frames of eight blocks the MODCOD 8 frame (the lowest), and of frames of
+  8, 40 and 16 blocks on MODCODs 0, 1 and 2 the MODCOD 1 frame. The fault
+  list_full_pair_count, in all four configurations, must fail it
+  (doc/test_plan.rst, section 8).
 - Documents of the release. The interface gives the cycle of each lookup,
   check, append, terminal access and count, the ACM buffer's rules, the
   comparison that makes a frame late, the header time after a close, the
@@ -108,7 +118,14 @@ signoff-1.5b-q64        31 passed, as at 48 queues. Failed: electrical alone (44
 
 The faults of both configurations, nine of the released block aimed at the
 patched copy and three of the change, were caught 12 of 12 at each size in
-every run above (doc/test_plan.rst, section 11.4). The project's own checks on the
+every run above (doc/test_plan.rst, section 11.4). ``make signoff`` then ran from
+fresh clones at both sizes, at commit 02181b7 and again at commit 16d2350
+with the new fault (runs make-signoff-1.5a and make-signoff-1.5,
+runs/make_signoff_1_5.rst). Each gave ``SIGNOFF OPEN`` on the change
+configuration, 31 checks passed and ``electrical`` open on its pending row,
+the faults caught 12 of 12 and then 13 of 13. ``make signoff-released`` in
+the same clones gave ``SIGNOFF PASS`` with 31 checks passed for both
+released blocks, faults 10 of 10. The project's own checks on the
 change's layouts are listed in section 1.3.
 
 1.3 What stays open
@@ -124,10 +141,12 @@ change's layouts are listed in section 1.3.
   base-layer change that was not made. The mapping meets setup and hold in
   both modes at every corner at both sizes, and DRC, LVS, routing, clocks,
   frozen and equivalence pass.
-- ``make signoff`` from a fresh clone and ``signoff run ... --release`` of
-  both change configurations were not run, because the change did not pass.
-  The released layouts still build and sign off as released, with their
-  views compared against the manifests in eco/hold/start.
+- ``signoff run ... --release`` of both change configurations was not run,
+  because the change does not pass. ``make signoff`` from fresh clones ends
+  in ``SIGNOFF OPEN`` at both sizes, and at 48 queues with exit status 2
+  from the views check below (runs/make_signoff_1_5.rst). The released
+  layouts still build and sign off as released, with their views compared
+  against the manifests in eco/hold/start.
 - A write of ``INGRESS`` is answered with bits [1:0] of its data, not the
   whole word (interface, section 7.3).
 - The project's own checks passed on both changes' layouts (no-512x32,

@@ -105,7 +105,10 @@ stalls        ``fr_ready`` low for 70,000 cycles with a frame held open    5.2, 
               stalls on eight MODCODs.
 closes        Full, padded and latency closes, ``BOUND`` lowered under an  5.1, 5.3, 7.1          hazards 7 and 11, R13,    1.1 s      1.4 s
               open frame, ``PAYLOAD`` lowered under queued packets and an                         R19
-              open frame, a list-full close over eight MODCODs, a MODCOD
+              open frame, a list-full close over eight MODCODs of eight
+              blocks each, which closes the lowest one's frame, a
+              list-full close over frames of 8, 40 and 16 blocks on
+              MODCODs 0, 1 and 2, which closes the frame of 40, a MODCOD
               picked again in the cycle in which its pick closes padded
               and then full, a frame turning late around a pick that
               fills a frame alone while one entry is taken (every MODCOD,
@@ -349,7 +352,11 @@ of tags within their ranges can explain, which can be some picks after the
 one that went wrong. Hazards 5 and 7 are internal coincidences, provoked by
 dense traffic at every cycle offset, and are seen only through their effect
 on packets and order. The frame that the list-full rule closes is checked in
-the review cases, where it is the only candidate, and not in random traffic.
+the review cases, where one open frame holds most of the blocks, and in two
+steps of the closes run: eight frames of eight blocks each, where the tie
+goes to MODCOD 8, and frames of 8, 40 and 16 blocks on MODCODs 0, 1 and 2,
+where the frame of 40 closes. No other arrangement of block counts is tried,
+and the rule is not checked in random traffic.
 A core reset that cuts a ring access accepts either outcome. Scan outputs
 are not checked by the bench, because they are tied low in the RTL and driven
 by the chains in a netlist. The scan shift simulation of the project's own
@@ -596,7 +603,7 @@ failed on that mutant applied by hand.
 8. Faults of the design
 =======================
 
-Both sign-off configurations list the same nine faults, each as a patch in
+Both sign-off configurations list the same ten faults, each as a patch in
 tests/faults. The sign-off command plants each in a copy of the project and
 requires the named run to fail. Two faults undo a rule of the review. Both
 were caught in a faults run on a clean clone of commit 55bec7b (2 of 2,
@@ -637,6 +644,10 @@ mask_held_after_late_close        A MODCOD whose last free entry a close      ha
 idle_append_p0_repeats            After a P0 in an append cycle that found    hazards at    hazards and resets
                                   no queue eligible with a queue non-empty,   48, resets    at 48 queues; one of
                                   the next P0 repeats too                     at 64         them at 64 (section 6)
+list_full_pair_count              At a full list, of a pair of open frames    closes        closes alone at 48
+                                  whose upper MODCOD holds more blocks, the                 queues
+                                  choice keeps the upper MODCOD with the
+                                  lower one's block count
 ================================  ==========================================  ============  ====================
 
 The last two faults show only behind a framer that stalls in bursts. Each
@@ -663,6 +674,19 @@ new block, at every offset of the pick loop. Before that case was added
 (commit f71b4a6) the review run passed on this fault, because its case
 for S2 had no free block at all, which the changed rule still keeps
 ineligible.
+
+The fault list_full_pair_count is the change of ``frame_builder.sv:462``
+that gives a pair of open frames the block count of its lower MODCOD
+where the upper one wins. It passed every run of the bench of commit
+67b6908, whose one list-full step in the closes run had eight frames of
+equal size and counted the list-full closes without naming the frame. The
+closes run's step over frames of 8, 40 and 16 blocks on MODCODs 0, 1 and 2
+fails on it at both sizes and on both patched copies, with the MODCOD 2
+frame of 128 packets closed for the full list, and every other run of the
+48-queue bench passes on it (all eleven runs on a copy with the patch, at
+commit 16d2350). The other runs were not tried on it at 64 queues. The
+fault checks of runs make-signoff-1.5-48 and make-signoff-1.5-q64 and of
+both runs signoff-released-1.5 caught it (runs/make_signoff_1_5.rst).
 
 The fault veto_lost_after_selection is also first reported by an assertion,
 that every push finds a free entry. Built without assertions, the closes
@@ -975,9 +999,10 @@ resets run is raised from 1,200 us to 2,400 us for the directed case.
 
 Three faults of the change patch the RTL of the patched copy. Each passes
 every other run and fails the directed case of the resets run at both sizes.
-The nine faults of release 1.4 are kept in copies that patch the RTL of the
-patched copy, written by a script from the originals. The results are listed
-below.
+The nine faults of release 1.4 and list_full_pair_count are kept in copies
+that patch the RTL of the patched copy, written by a script from the
+originals. The results are listed below, those of list_full_pair_count from
+runs make-signoff-1.5-48 and make-signoff-1.5-q64 (13 of 13 at each size).
 
 .. list-table::
    :header-rows: 1
@@ -1012,6 +1037,12 @@ below.
      - As in release 1.4
      - 9 of 9 caught
      - 9 of 9 caught
+   * - list_full_pair_count
+     - As in section 8
+     - closes
+     - The list-full step over frames of 8, 40 and 16 blocks (the MODCOD 2 frame closed)
+     - Caught
+     - Caught
 
 
 At 64 queues, idle_append_p0_repeats failed the resets run of release 1.4
@@ -1150,6 +1181,10 @@ The other weaknesses are listed below.
 - EMPTY is not read while an ACM update, a drop at the ingress or a drop at
   the append is under way.
 - A ring reset or a core reset that cuts an INGRESS write is not exercised.
+- The list-full choice is checked in two arrangements of block counts
+  (section 6). A fault that shows only where the frame of most blocks lies
+  on another MODCOD, or only on a tie away from the lowest MODCOD of those
+  open, would pass.
 - The netlist runs of the change use the sign-off's gate-level runs of this
   bench on the netlist of each ECO layout (runs signoff-1.5-48,
   signoff-1.5-q64, signoff-1.5b-48 and signoff-1.5b-q64, 22 of 22 passed in

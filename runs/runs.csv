@@ -72,3 +72,9 @@ signoff-1.5b-48,7162097,"ECO=hold sign-off with --record (SIGNOFF FAIL: electric
 signoff-1.5b-q64,7162097,"ECO=hold sign-off with --record (SIGNOFF FAIL: electrical only; 31 passed)",0.111,0,0.060,0,0 (DRC deck and router),547221,47747 placed
 rebuild-1.5-48,7e136c2,"make layout and make handoff into an empty build folder (views equal to release 1.2's manifest; views check failed on fr_ready; SRAM hold read in both timers, runs/sram_hold_factor.rst)",0.370,0,0.056,0,0 (router),476598,40882 placed
 rebuild-1.5-q64,7e136c2,"make BLOCK=valance_sched_q64 layout and handoff into an empty build folder (views equal to release 1.3's manifest; SRAM hold read in both timers)",0.440,0,0.060,0,0 (router),547221,47747 placed
+make-signoff-1.5a-48,02181b7,"make signoff from a fresh clone (SIGNOFF OPEN on the change: electrical pending; 31 passed; views check failed on fr_ready)",0.243,0,0.058,0,0 (DRC deck and router),476598,40882 placed
+make-signoff-1.5a-q64,02181b7,"make BLOCK=valance_sched_q64 signoff from a fresh clone (SIGNOFF OPEN on the change: electrical pending; 31 passed; views check passed)",0.111,0,0.060,0,0 (DRC deck and router),547221,47747 placed
+make-signoff-1.5-48,16d2350,"make signoff from a fresh clone (SIGNOFF OPEN on the change: electrical pending; 31 passed, faults 13 of 13; views check failed on fr_ready)",0.243,0,0.058,0,0 (DRC deck and router),476598,40882 placed
+make-signoff-1.5-q64,16d2350,"make BLOCK=valance_sched_q64 signoff from a fresh clone (SIGNOFF OPEN on the change: electrical pending; 31 passed, faults 13 of 13; views check passed)",0.111,0,0.060,0,0 (DRC deck and router),547221,47747 placed
+signoff-released-1.5-48,16d2350,"make signoff-released after make-signoff-1.5-48 (SIGNOFF PASS; 31 passed, faults 10 of 10)",0.370,0,0.056,0,0 (DRC deck and router),476598,40882 placed
+signoff-released-1.5-q64,16d2350,"make BLOCK=valance_sched_q64 signoff-released after make-signoff-1.5-q64 (SIGNOFF PASS; 31 passed, faults 10 of 10)",0.440,0,0.060,0,0 (DRC deck and router),547221,47747 placed
